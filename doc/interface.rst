@@ -1,0 +1,256 @@
+=========================
+Moldavite-DSC interface
+=========================
+
+This is what you see at the ports and registers of ``dsc_top`` and of its
+partitions. The behaviour behind them is in the specification
+(``doc/specification.rst``).
+
+Top ports
+=========
+
+All ports are timed from the mean clock arrival at the registers. Inputs are
+driven by ``BUFx4_ASAP7_75t_R`` and outputs load 3 fF.
+
+AXI4 read master (north edge, ``clk``, input 640 ps, output 590 ps)
+-------------------------------------------------------------------
+
+================== ===== ===== ==================================================
+Port               Dir   Bits  Use
+================== ===== ===== ==================================================
+``m_axi_arvalid``  out   1     address valid
+``m_axi_arready``  in    1     address ready
+``m_axi_araddr``   out   40    byte address of the burst, 16-byte aligned
+``m_axi_arlen``    out   8     beats minus one (0 to 15)
+``m_axi_rvalid``   in    1     read data valid
+``m_axi_rready``   out   1     read data ready
+``m_axi_rdata``    in    128   four pixels, lowest address in bits 31:0
+``m_axi_rresp``    in    2     OKAY (0), SLVERR (2) or DECERR (3)
+``m_axi_rlast``    in    1     last beat of a burst
+================== ===== ===== ==================================================
+
+Bursts are INCR of 16-byte beats with one ID; ``ARSIZE``, ``ARBURST`` and
+``ARID`` are not driven and are tied at the fabric port. No burst crosses a
+4 KB boundary. Data must return in order.
+
+AXI4-Lite register port (north edge, ``reg_clk``, 940 ps)
+---------------------------------------------------------
+
+================== ===== ===== ==================================================
+Port               Dir   Bits  Use
+================== ===== ===== ==================================================
+``s_axil_awvalid`` in    1     write address valid
+``s_axil_awready`` out   1     write address ready
+``s_axil_awaddr``  in    12    byte address, bits 1:0 ignored
+``s_axil_wvalid``  in    1     write data valid
+``s_axil_wready``  out   1     write data ready
+``s_axil_wdata``   in    32    write data
+``s_axil_wstrb``   in    4     byte strobes
+``s_axil_bvalid``  out   1     write response valid
+``s_axil_bready``  in    1     write response ready
+``s_axil_bresp``   out   2     OKAY, or SLVERR for an unmapped address
+``s_axil_arvalid`` in    1     read address valid
+``s_axil_arready`` out   1     read address ready
+``s_axil_araddr``  in    12    byte address, bits 1:0 ignored
+``s_axil_rvalid``  out   1     read data valid
+``s_axil_rready``  in    1     read data ready
+``s_axil_rdata``   out   32    read data
+``s_axil_rresp``   out   2     OKAY, or SLVERR for an unmapped address
+``irq``            out   1     interrupt, active high, level
+``reg_clk_phase``  out   1     ``clk`` flop, high in each ``clk`` cycle that ends
+                               on a rising edge of ``reg_clk``
+================== ===== ===== ==================================================
+
+The register port is timed against ``reg_clk``. Drive it on a half-rate
+clock or enable aligned to ``reg_clk_phase``: a transfer is sampled on the
+``clk`` edge that ends a cycle in which ``reg_clk_phase`` is high. The port
+takes one write and one read at a time. A write and a read that meet on one
+register are served in the order of their address handshakes; when both
+handshake on the same edge the write goes first.
+
+DSI stream (east edge, ``clk``, 420 ps)
+---------------------------------------
+
+================== ===== ===== ==================================================
+Port               Dir   Bits  Use
+================== ===== ===== ==================================================
+``dsi_tvalid``     out   1     word valid
+``dsi_tready``     in    1     word ready
+``dsi_tdata``      out   64    packet word, first bit in bit 63
+``dsi_tlast``      out   1     last word of a packet
+``dsi_te``         in    1     tearing-effect input; a frame starts on its first
+                               rising edge after the start command
+================== ===== ===== ==================================================
+
+``dsi_tdata`` and ``dsi_tlast`` hold while ``dsi_tvalid`` is high and
+``dsi_tready`` low. With ``dsi_tready`` low the encoders fill their rate
+buffers and then stop taking pixels; nothing is lost.
+
+Test port (west edge, ``scan_clk``, 4.5 ns)
+-------------------------------------------
+
+================== ===== ===== ==================================================
+Port               Dir   Bits  Use
+================== ===== ===== ==================================================
+``scan_clk``       in    1     test clock, 100 MHz
+``test_rst_n``     in    1     test controller reset, asynchronous, active low
+``scan_mode``      in    1     1 selects ``scan_clk`` for every flop
+``scan_en``        in    1     1 shifts the chains
+``scan_in``        in    32    chain inputs
+``scan_out``       out   32    chain outputs, 0 unless ``scan_mode`` is 1
+``mbist_mode``     in    1     1 gives every SRAM to BIST
+``mbist_start``    in    1     a rising edge starts a BIST run
+``mbist_done``     out   1     the run has ended
+``mbist_fail``     out   20    1 for each SRAM that failed, by SRAM number
+================== ===== ===== ==================================================
+
+Clock and resets (south edge)
+-----------------------------
+
+============== ===== =================================================================
+Port           Dir   Use
+============== ===== =================================================================
+``clk``        in    core clock, 850 MHz
+``por_n``      in    power-on reset, asynchronous, active low, with the fabric's reset
+``rst_n``      in    core reset, asynchronous, active low
+``reg_rst_n``  in    register reset, asynchronous, active low
+============== ===== =================================================================
+
+Registers
+=========
+
+Registers are 32 bits wide at word addresses. Bytes whose strobe is 0 are not
+written. Reserved bits read 0. An unmapped address reads 0, ignores a write
+and answers SLVERR.
+
+========== ================ ====== ==============================================================
+Address    Name             Access Fields
+========== ================ ====== ==============================================================
+0x000      ``ID``           RO     0x4D445331
+0x004      ``CTRL``         RW     0: START (write 1 to start a frame, reads 0);
+                                   8: IRQ_DONE_EN; 9: IRQ_ERROR_EN
+0x008      ``STATUS``       RO/W1C 0: BUSY (RO); 1: DONE; 2: AXI_ERROR; 3: START_REFUSED;
+                                   4: CONFIG_ERROR; 5: ABORTED
+0x00C      ``BASE_LO``      RW     31:0 frame base address bits 31:0
+0x010      ``BASE_HI``      RW     7:0 frame base address bits 39:32
+0x014      ``STRIDE``       RW     19:0 line stride in bytes
+0x018      ``GEOMETRY``     RW     3:0 slice columns; 15:8 slice rows
+0x01C      ``BPP``          RW     4:0 bits per pixel
+0x020      ``RECT_ENABLE``  RW     15:0 one enable bit for each rectangle
+0x024      ``FRAME_COUNT``  RO     frames done since reset, wrapping
+0x028      ``SLICE_COUNT``  RO     11:0 touched slices of the last started frame
+0x100+8i   ``RECT_X[i]``    RW     11:0 x0; 27:16 x1 (pixels, inclusive)
+0x104+8i   ``RECT_Y[i]``    RW     11:0 y0; 27:16 y1 (lines, inclusive)
+========== ================ ====== ==============================================================
+
+Every RW register resets to 0. ``irq`` is
+``DONE & IRQ_DONE_EN | (AXI_ERROR | START_REFUSED | CONFIG_ERROR | ABORTED) & IRQ_ERROR_EN``.
+The W1C bits are sticky: writing 1 clears them, and an event in the same
+cycle as the clearing write wins.
+
+Requests that meet
+------------------
+
+================================================ ==================================================
+Case                                             Outcome
+================================================ ==================================================
+Two rectangles on one slice                      The slice is sent once.
+Register write during a frame                    Written to the registers only; the running frame
+                                                 keeps the settings it was started with.
+Register write during the settings copy          Held by ``s_axil_awready`` low until the copy ends.
+START while ``BUSY``                             Refused, START_REFUSED set, the frame goes on.
+START with invalid settings                      Refused, CONFIG_ERROR set.
+START while the read master drains after a       Accepted; the frame waits for ``dsi_te``, then
+core reset                                       for the last outstanding beat.
+START and a clearing write to STATUS together    The start is taken after the write, in the order
+                                                 of the AXI4-Lite handshakes.
+Burst answered with SLVERR or DECERR             Its pixels are taken as zero, AXI_ERROR is set,
+                                                 the frame goes on.
+``dsi_tready`` low                               Packets wait; encoders stop taking pixels when a
+                                                 rate buffer is nearly full. Nothing is lost.
+Drains of several encoders ready at once         Round-robin, one chunk at a time; the packet
+                                                 order between slices is free.
+``mbist_start`` with ``mbist_mode`` at 0         Ignored; ``mbist_done`` stays as it was.
+Frame started with ``mbist_mode`` at 1           Output undefined; assert ``rst_n`` afterwards.
+================================================ ==================================================
+
+Partition ports
+===============
+
+Every partition output comes straight from a flop and every input goes
+straight to one, except a ready that completes a handshake on a registered
+valid (``m_axi_arready``, ``pixel_ready``, ``drain_ready``), which passes one
+gate to the load enable of that output register.
+
+Configuration bus (top to every partition)
+------------------------------------------
+
+``config_valid`` (1), ``config_addr`` (8) and ``config_data`` (32) carry one
+write a cycle and have no ready. The top sends the whole set of settings at
+each start, then the start command.
+
+=========== ==================================================
+Address     Content
+=========== ==================================================
+0x00+2i     rectangle i x: 11:0 x0, 27:16 x1
+0x01+2i     rectangle i y: 11:0 y0, 27:16 y1
+0x20        rectangle enables, 15:0
+0x21        base address 31:0
+0x22        base address 39:32 in 7:0
+0x23        stride in bytes, 19:0
+0x24        3:0 slice columns, 15:8 slice rows
+0x25        bits per pixel, 4:0
+0x3F        start (data ignored)
+=========== ==================================================
+
+The encoders take only 0x25.
+
+``dsc_fetch``
+-------------
+
+=========================== ===== ======= ===================================================
+Port                        Dir   Bits    Use
+=========================== ===== ======= ===================================================
+``clk``                     in    1       core clock (``scan_clk`` in scan modes)
+``rst_n``                   in    1       synchronized core reset, active low
+``por_n``                   in    1       synchronized power-on reset, active low
+``config_*``                in    1/8/32  configuration bus
+``status_busy``             out   1       a frame runs or bursts are outstanding
+``status_frame_end``        out   1       one-cycle pulse: every touched slice handed out
+``status_slices``           out   12      touched slices of the frame, valid with frame_end
+``status_axi_error``        out   1       one-cycle pulse for each beat with an error response
+``m_axi_*``                 both          as at the top
+``pixel_valid``             out   4       one for each lane
+``pixel_ready``             in    4
+``pixel_data``              out   128     lane n in bits 32n+31:32n
+``scan_in``, ``scan_out``   both  4       chains 4 to 7
+``scan_en``                 in    1
+``mbist_mode``              in    1
+``mbist_start``             in    1       one-cycle pulse on ``clk``
+``mbist_done``              out   1
+``mbist_fail``              out   2       SRAMs 0 and 1
+=========================== ===== ======= ===================================================
+
+``dsc_enc``
+-----------
+
+=========================== ===== ======= ===================================================
+Port                        Dir   Bits    Use
+=========================== ===== ======= ===================================================
+``clk``                     in    1       core clock (``scan_clk`` in scan modes)
+``rst_n``                   in    1       synchronized core reset, active low
+``config_*``                in    1/8/32  configuration bus
+``pixel_valid``             in    1
+``pixel_ready``             out   1
+``pixel_data``              in    32      descriptor or pixel word
+``drain_valid``             out   1
+``drain_ready``             in    1
+``drain_data``              out   64      packet header or chunk word
+``drain_last``              out   1       last word of a chunk
+``scan_in``, ``scan_out``   both  6
+``scan_en``                 in    1
+``mbist_mode``              in    1
+``mbist_start``             in    1       one-cycle pulse on ``clk``
+``mbist_done``              out   1
+``mbist_fail``              out   4       line A, line B, rate A, rate B
+=========================== ===== ======= ===================================================

@@ -1,0 +1,427 @@
+==========================
+Moldavite-DSC specification
+==========================
+
+Moldavite-DSC is a display stream compression encoder for partial updates of
+a command-mode panel. The panel keeps its own frame, so only the slices that
+changed are compressed and sent again. Software lists up to 16 dirty
+rectangles for a frame. The block rounds them out to the 360 x 16 slice grid,
+reads the touched slices from memory over an AXI4 read master, codes each
+slice at a constant size and sends one addressed packet for each slice line
+on a 64-bit stream to the DSI controller. The chip carries two copies, one for
+each display pipe.
+
+The block is built in ASAP7 at 850 MHz as a two-level hierarchy: one fetch
+partition, four encoder partitions and the top logic, about 119,000 cells and
+20 SRAMs. Ports and registers are given in the interface description
+(``doc/interface.rst``). This document states the behaviour that the
+reference model (``model/dsc_model.py``) and the testbench check.
+
+Levels
+======
+
+=================  ===========  ======================  =================  ===================================
+Level              Module       Instances               Planned cells      SRAMs
+=================  ===========  ======================  =================  ===================================
+top                ``dsc_top``  one                     12,000 (own)       2 x 256x64 packet buffers
+fetch partition    ``dsc_fetch`` ``u_fetch``            19,000             2 x 256x128 staging banks
+encoder partition  ``dsc_enc``  ``u_enc0`` to ``u_enc3`` 22,000 each        2 x 256x64 line, 2 x 256x128 rate
+=================  ===========  ======================  =================  ===================================
+
+The SRAMs are the platform's single-port ``fakeram_256x64`` (16.72 x 42 um)
+and ``fakeram_256x128`` (16.72 x 84 um). Each stands behind a wrapper that
+holds its BIST collar and the register that loads its read data.
+
+The encoder parameter ``SLICES`` in ``dsc_pkg`` is the number of slices that
+one encoder interleaves. It is 2, and it is never overridden where an encoder
+is instantiated.
+
+Frame operation
+===============
+
+Start
+-----
+
+You write the frame registers and rectangles, then write ``CTRL.START``. The
+register block checks the settings. If a frame is running, the start is
+refused and ``STATUS.START_REFUSED`` is set. If a setting is out of range,
+the start is refused and ``STATUS.CONFIG_ERROR`` is set. Otherwise
+``STATUS.BUSY`` is set and the register block copies the whole set of
+settings to the core over the configuration bus, followed by a start command.
+Register writes that arrive during the copy are held (``s_axil_awready``
+stays low) until it ends. A frame therefore uses exactly the settings present
+when it was started, and you can write the next frame's settings at any time
+during a frame.
+
+The settings are valid when all of these hold:
+
+* bits per pixel from 6 to 12,
+* slice columns from 1 to 8 and slice rows from 1 to 255,
+* base address and stride multiples of 16 bytes,
+* stride at least 1,440 bytes times the slice columns.
+
+After the copy the top waits for the first rising edge of ``dsi_te`` and
+then sends the start command. The fetch partition then walks the slice rows,
+once no burst from before a core reset is outstanding.
+
+Slice selection
+---------------
+
+A rectangle is enabled by its bit in ``RECT_ENABLE`` and covers the pixels
+from (x0, y0) to (x1, y1), both corners included. A rectangle with x0 > x1 or
+y0 > y1 is empty. Coordinates beyond the frame (columns x 360 pixels wide,
+rows x 16 lines high) are clipped to it, and a rectangle wholly outside it is
+empty. A slice (column c, row r) is touched when an enabled, non-empty
+rectangle has ``x0 div 360 <= c <= x1 div 360`` and ``y0 div 16 <= r <= y1 div
+16`` after clipping. Overlapping rectangles touch a slice once.
+
+The touched slices are listed in raster order, row by row and column by
+column. Consecutive slices of that list form pairs, and an odd last slice
+forms a pair alone. Pair k goes to encoder lane k mod 4, as soon as that lane
+has delivered the last pixel of its previous pair. A frame with no touched
+slice is done at its tearing-effect edge.
+
+Memory layout
+-------------
+
+Pixel (x, y) is the 32-bit little-endian word at byte address
+``base + y * stride + 4 * x``, with red in bits 29:20, green in bits 19:10
+and blue in bits 9:0. Bits 31:30 are ignored. One 128-bit AXI beat carries
+four pixels, the lowest address in bits 31:0. Line l of slice (c, r) is the
+90 beats from ``base + (16 r + l) * stride + 1440 c``.
+
+Fetch
+=====
+
+The read master issues 16-beat INCR bursts of 16-byte beats and a 10-beat
+tail for each 90-beat slice line, splitting any burst that would cross a
+4 KB boundary. It serves the eight slices in flight round-robin, and issues a
+burst for a slice only when that slice's ring has 16 free words. With one
+ARID, data returns in order. ``ARSIZE`` and ``ARBURST`` are not driven; the
+fabric port ties them to 16 bytes and INCR.
+
+The two staging banks form one store of 512 words, split into eight rings of
+64 words, one for each slice in flight (lane n owns rings 2n and 2n+1). Word k
+of ring s lies in bank ``k mod 2`` at address ``32 s + (k mod 64) div 2``. In
+even cycles bank 0 is written and bank 1 is read, in odd cycles the reverse.
+A two-entry write queue holds a beat that arrives in the other bank's turn.
+Each cycle the read scheduler serves one lane whose next word lies in the bank
+being read. Space is freed word by word as lanes read it.
+
+A ring keeps 48 words of read-ahead, which covers a fabric latency of 384
+cycles at one beat a cycle. The specified latency, for which four pixels a
+cycle hold, is 300 cycles from the AR handshake to the first beat.
+
+A beat with ``RRESP`` other than OKAY (SLVERR or DECERR) is stored as zero
+pixels and ``STATUS.AXI_ERROR`` is set. The frame goes on.
+
+Pixel stream
+------------
+
+Each lane sends 32-bit words on its valid/ready stream. A pair starts with
+two descriptor words, slice A then slice B, followed by the pixels of both
+slices alternating A, B, each slice in raster order. When slice B is absent
+its descriptor has ``present`` at 0 and only slice A's pixels follow.
+
+=======  ================  ============
+Bits     Descriptor        Pixel
+=======  ================  ============
+31:30    ``11``            ``00``
+29       present           red 9:0
+28       zero              in 29:20
+27:20    slice row
+19:16    slice column      green 9:0
+15:10    zero              in 19:10
+9:0      zero              blue 9:0
+=======  ================  ============
+
+A pixel word is ``{2'b00, R[9:0], G[9:0], B[9:0]}`` and a descriptor is
+``{2'b11, present, 1'b0, row[7:0], column[3:0], 16'h0000}``.
+
+Encoder
+=======
+
+Each encoder takes one word a cycle and codes the two slices of its pair in
+turn. The coding tools follow VESA DSC 1.2 without indexed color history or
+block prediction. Every operation below is on integers; ``>>`` of a
+negative number rounds towards minus infinity.
+
+Color conversion
+----------------
+
+From 10-bit R, G and B::
+
+    co = R - B
+    t  = B + (co >> 1)
+    cg = G - t
+    Y  = t + (cg >> 1)
+    Co = co + 1024
+    Cg = cg + 1024
+
+Y lies in 0 to 1023 and Co and Cg in 0 to 2047. A reconstructed pixel is
+stored as 32 bits ``{Y, Co, Cg}``.
+
+Prediction
+----------
+
+Each component is predicted from its reconstructed neighbours, a to the left,
+b above and c above-left, in the same slice. The median-adaptive predictor is
+``P = median(a, b, a + b - c)``. At the edges of the slice:
+
+=====================  =====================================
+Position               Neighbours
+=====================  =====================================
+line 0, pixel 0        a = b = c = 512 for Y, 1024 for Co, Cg
+line 0, pixel x > 0    b = c = a
+line l > 0, pixel 0    a = c = b
+otherwise              a, b and c as read
+=====================  =====================================
+
+Quantization and reconstruction
+-------------------------------
+
+The residual is ``e = X - P``. With the group's quantization level q (0 to
+10, the same for all three components)::
+
+    half = (q > 0) ? 1 << (q - 1) : 0
+    m    = (|e| + half) >> q           quantized magnitude
+    qe   = (e < 0) ? -m : m            coded value
+    R    = clamp(P + (qe << q), 0, max)
+
+where max is 1023 for Y and 2047 for Co and Cg. R is the reconstructed
+value used for later predictions.
+
+The reconstruction loop is two cycles: a reconstructed pixel of a slice is
+used for the prediction of the next pixel of the same slice two cycles later.
+The slices alternate, so the loop holds exactly one stage of each. The
+above-row read is one cycle from the address register to the predictor
+register.
+
+Entropy coding
+--------------
+
+The pixels of a slice line form 120 groups of three. For each component the
+bits needed by a coded value v are 0 when v is 0, else the least n with
+``-2^(n-1) <= v < 2^(n-1)``. For the group:
+
+* ``req`` is the largest of the three values' bits,
+* ``pred`` is the ``req`` of the same component in the slice's previous
+  group (0 for the first group of the slice; groups continue across lines),
+* ``used = max(req, pred)``.
+
+The group's code is, for Y, then Co, then Cg: ``used - pred`` ones and a zero,
+then the three coded values in order, each as its low ``used`` bits in two's
+complement, most significant bit first. The longest group code is 143 bits.
+
+Rate control
+------------
+
+Group n of a slice (counted from 0 across the whole slice) has quantization
+level::
+
+    q(n) = clamp(F(n - 3) >> 6, 0, 10)
+
+where F is the slice's modelled fullness. F(k) for k < 0 is 256, and after
+group k::
+
+    F(k) = max(F(k - 1) + bits(k) - 3 * bpp, -1024)
+
+bits(k) is the length of group k's code. Rate control uses this model, never
+the rate buffer's level, so the bitstream does not depend on how fast the
+drain is served.
+
+A line may not exceed its budget ``B = 360 * bpp`` bits. Let U(n) be the
+total length of the groups of the same line with index at most n - 3 (0 when
+there is none). Group n is skipped when ``U(n) + 429 > B``. A skipped group
+has no code, its coded values are 0 (so R = P and req = 0), and it still
+updates F with bits = 0. A decoder repeats both decisions from the bits it
+has read, and the three-group lag gives the encoder's pipeline time to form
+them.
+
+Chunks
+------
+
+Each slice line becomes one chunk of exactly ``45 * bpp`` bytes: the line's
+group codes in order, most significant bit first, then zeros. The bits fill
+64-bit words from bit 63 down, and the last word is padded with zeros, so a
+chunk is ``ceil(45 * bpp / 8)`` words.
+
+======  ======  ============
+bpp     bytes   64-bit words
+======  ======  ============
+6       270     34
+8       360     45
+10      450     57
+12      540     68
+======  ======  ============
+
+Rate buffers and drain
+----------------------
+
+Coded bits are packed into 128-bit words in each slice's rate buffer, one
+line's chunk starting on a word boundary. Only the coded words are stored;
+the drain adds the zero words that complete a chunk. The encoder stops
+taking pixels when a rate buffer has fewer free words than its pipeline may
+still write. The drain sends a line's chunk once all of its words are in the
+buffer, headed by its packet header, 64 bits a cycle, and sets ``drain_last``
+on the chunk's last word. The drain alternates between the slices when both
+have a line ready.
+
+Packets
+=======
+
+The top takes the four drains, each through a two-entry skid register,
+arbitrates round-robin between them one chunk at a time, and moves each chunk
+through one of two 256x64 packet buffers used in turn. Each packet is one
+header word followed by the chunk, with ``dsi_tlast`` on its last word.
+
+======  ===========================================
+Bits    Header field
+======  ===========================================
+63:56   marker ``0xD5``
+55:48   slice row
+47:44   slice column
+43:40   line within the slice
+39:32   bits per pixel
+31:16   zero
+15:0    chunk length in bytes (``45 * bpp``)
+======  ===========================================
+
+The byte count lets the DSI controller write the long-packet word count
+before the payload. Packets of one slice come in line order. The order of
+packets from different slices is free.
+
+The frame is done when the fetch has handed out every touched slice and
+16 packets of each have left on the DSI stream. ``STATUS.DONE`` is then set
+and ``BUSY`` cleared.
+
+Throughput
+==========
+
+Four encoders at one pixel a cycle take four pixels a cycle, which is one AXI
+beat a cycle. A slice pair is 2 x 5,760 = 11,520 pixels, so 980 cycles of the
+12,500-cycle budget are left for descriptors, pipeline fill and the last
+chunks. At 12 bits per pixel eight slices give 128 packets of 69 words in the
+8 x 1,440 = 11,520 cycles that their pixels take, 8,832 output cycles, so the
+DSI stream keeps up. At 16 bits per pixel it would need 11,648 and fall
+behind, which is why bits per pixel stop at 12.
+
+Clocks, resets and modes
+========================
+
+========== ============================== ========= =====================================
+Clock      Source                         Period    Reaches
+========== ============================== ========= =====================================
+clk        port ``clk``                   1.176 ns  every partition and the top core logic
+reg_clk    ``clk`` divided by 2 in the top 2.352 ns register block
+scan_clk   port ``scan_clk``              10 ns     test controller; every flop in shift
+========== ============================== ========= =====================================
+
+The clock root in the top is a wrapped clock mux that selects ``scan_clk``
+when ``scan_mode`` is 1. The divider follows the mux, and a second wrapped
+mux bypasses its output in scan mode. ``reg_clk`` is synchronous to ``clk``,
+so paths between them are timed normally. Output ``reg_clk_phase`` is a flop
+on ``clk`` that is high in each ``clk`` cycle that ends on a rising edge of
+``reg_clk``.
+
+Resets
+------
+
+Four reset inputs are asynchronous at the top. Each is released through a
+wrapped synchronizer on its own clock, and the flops behind it use
+synchronous resets.
+
+============== ========== ===================================================== ===================
+Reset          Clock      Clears                                                Minimum length
+============== ========== ===================================================== ===================
+``por_n``      clk        everything, the divider and the read master's count   16 ``clk`` cycles
+                          of outstanding bursts included
+``rst_n``      clk        the core: fetch, encoders, packetizer, BIST           16 ``clk`` cycles
+``reg_rst_n``  reg_clk    the register block                                    8 ``reg_clk`` cycles
+``test_rst_n`` scan_clk   the test controller                                   4 ``scan_clk`` cycles
+============== ========== ===================================================== ===================
+
+``por_n`` is asserted at power-on, together with the fabric's reset, and
+asserts the other three domains' resets too. Only ``por_n`` resets the
+divider, so ``reg_clk`` keeps running and keeps its phase through any other
+reset. While a domain is in reset none of its ports accepts a transfer.
+
+``rst_n`` alone, in mid-traffic:
+
+* The frame is aborted: ``STATUS.BUSY`` clears and ``STATUS.ABORTED`` is set.
+* The fetch stops issuing bursts. An address already offered on
+  ``m_axi_arvalid`` stays offered until it is accepted. ``m_axi_rready``
+  stays high and beats are discarded until every outstanding burst has
+  returned its last beat. A frame started meanwhile waits for ``dsi_te``
+  and then for the last outstanding beat.
+* A packet that was leaving on the DSI stream is completed with zero words up
+  to its byte count, with ``dsi_tlast`` on its last word, before the stream
+  goes idle.
+
+``reg_rst_n`` alone returns every register to its reset value and drops an
+AXI4-Lite transfer in progress. A running frame goes on with the settings it
+was started with. ``DONE`` of that frame is lost if it falls in the reset.
+
+``test_rst_n`` alone clears ``mbist_done``, ``mbist_fail`` and the test
+controller's synchronizers. A BIST run in progress goes on and its result is
+lost.
+
+Modes
+-----
+
+======= ============= ============== =========== =============================
+Mode    ``scan_mode`` ``mbist_mode`` ``scan_en`` Clocks
+======= ============= ============== =========== =============================
+func    0             0              0           clk, reg_clk, scan_clk
+mbist   0             1              0           clk, reg_clk, scan_clk
+shift   1             0              1           scan_clk only
+capture 1             0              0           scan_clk only
+======= ============= ============== =========== =============================
+
+At a partition the clock on port ``clk`` is named ``clk`` in func and mbist,
+and ``scan_clk`` in shift and capture.
+
+Memory BIST
+===========
+
+Each partition holds a March C- controller next to its SRAMs, and the top
+holds one for its two packet buffers. The collars add one mux level at the
+SRAM inputs and nothing after the output. The compare reads the register that
+loads the SRAM output on every read. The March C- elements on each SRAM are::
+
+    up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
+
+with all-zero and all-one words, 2,560 operations on a 256-word SRAM. All
+SRAMs run together at 850 MHz.
+
+BIST runs only with ``mbist_mode`` at 1. A rising edge of ``mbist_start``
+starts a run. When every SRAM's last compare is registered, the sequencer
+raises done. The fail bits are captured into the ``scan_clk`` domain on the
+synchronized rising edge of done, so ``mbist_done`` never shows before a fail
+bit. ``mbist_done`` and ``mbist_fail`` then hold until the next start or
+``test_rst_n``. A start with ``mbist_mode`` at 0 is ignored.
+
+========== ===================================
+SRAM       Function
+========== ===================================
+0, 1       fetch staging banks 0 and 1
+2 to 5     ``u_enc0`` line A, line B, rate A, rate B
+6 to 9     ``u_enc1``, in the same order
+10 to 13   ``u_enc2``
+14 to 17   ``u_enc3``
+18, 19     packet buffers 0 and 1
+========== ===================================
+
+While ``mbist_mode`` is 1 the collars give every SRAM to BIST, and a frame
+that runs meanwhile has undefined output. Change ``mbist_mode`` only while the
+block is idle, and assert ``rst_n`` before the next frame.
+
+Scan
+====
+
+There are 32 chains at the boundary, none over 1,000 flops, each stitched
+inside its partition: chains 0 to 3 in the top, 4 to 7 in the fetch, and six
+in each encoder (8 to 13 in ``u_enc0``, 14 to 19, 20 to 25 and 26 to 31 in
+the others). Scan flops replace every flop but synchronizer stages. The chains
+shift at 100 MHz on ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1.
+``scan_out`` is gated by ``scan_mode``, so it is constant in func and mbist.

@@ -1,0 +1,12 @@
+// Clock multiplexer
+
+module clock_mux (
+  input  logic clk0,
+  input  logic clk1,
+  input  logic sel,
+  output logic clk_out
+);
+
+  assign clk_out = sel ? clk1 : clk0;
+
+endmodule

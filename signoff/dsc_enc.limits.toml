@@ -1,0 +1,34 @@
+# Encoder partition (dsc_enc): the specification's limits
+
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 22,000 cells
+cells = 44000
+
+[limits]
+# 0.5% of the 3% static drop is this level's; the top takes 2.5%
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power for the drop analysis
+[power.macro_mw]
+fakeram_256x64 = 3.0
+fakeram_256x128 = 5.0
+
+# Core clock on port clk
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 1.176
+uncertainty_ns = [0.010, 0.035]
+
+# Scan shift clock on port clk
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
