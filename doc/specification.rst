@@ -1,6 +1,6 @@
-==========================
+===========================
 Moldavite-DSC specification
-==========================
+===========================
 
 Moldavite-DSC is a display stream compression encoder for partial updates of
 a command-mode panel. The panel keeps its own frame, so only the slices that
@@ -13,20 +13,21 @@ each display pipe.
 
 The block is built in ASAP7 at 850 MHz as a two-level hierarchy: one fetch
 partition, four encoder partitions and the top logic, about 119,000 cells and
-20 SRAMs. Ports and registers are given in the interface description
-(``doc/interface.rst``). This document states the behaviour that the
-reference model (``model/dsc_model.py``) and the testbench check.
+20 SRAMs. Ports and registers are given in the Moldavite-DSC interface. This
+document states the behaviour that the reference model and the testbench
+check, and the floorplan, clocking, power and test structure that the layout
+follows.
 
 Levels
 ======
 
-=================  ===========  ======================  =================  ===================================
-Level              Module       Instances               Planned cells      SRAMs
-=================  ===========  ======================  =================  ===================================
-top                ``dsc_top``  one                     12,000 (own)       2 x 256x64 packet buffers
-fetch partition    ``dsc_fetch`` ``u_fetch``            19,000             2 x 256x128 staging banks
-encoder partition  ``dsc_enc``  ``u_enc0`` to ``u_enc3`` 22,000 each        2 x 256x64 line, 2 x 256x128 rate
-=================  ===========  ======================  =================  ===================================
+=================  =============  ==========================  =============  ==================================
+Level              Module         Instances                   Planned cells  SRAMs
+=================  =============  ==========================  =============  ==================================
+top                ``dsc_top``    one                         12,000 (own)   2 x 256x64 packet buffers
+fetch partition    ``dsc_fetch``  ``u_fetch``                 19,000         2 x 256x128 staging banks
+encoder partition  ``dsc_enc``    ``u_enc0`` to ``u_enc3``    22,000 each    2 x 256x64 line, 2 x 256x128 rate
+=================  =============  ==========================  =============  ==================================
 
 The SRAMs are the platform's single-port ``fakeram_256x64`` (16.72 x 42 um)
 and ``fakeram_256x128`` (16.72 x 84 um). Each stands behind a wrapper that
@@ -93,9 +94,9 @@ four pixels, the lowest address in bits 31:0. Line l of slice (c, r) is the
 Fetch
 =====
 
-The read master issues 16-beat INCR bursts of 16-byte beats and a 10-beat
+The read master requests 16-beat INCR bursts of 16-byte beats and a 10-beat
 tail for each 90-beat slice line, splitting any burst that would cross a
-4 KB boundary. It serves the eight slices in flight round-robin, and issues a
+4 KB boundary. It serves the eight slices in flight round-robin, and requests a
 burst for a slice only when that slice's ring has 16 free words. With one
 ARID, data returns in order. ``ARSIZE`` and ``ARBURST`` are not driven; the
 fabric port ties them to 16 bytes and INCR.
@@ -219,16 +220,19 @@ Rate control
 Group n of a slice (counted from 0 across the whole slice) has quantization
 level::
 
-    q(n) = clamp(F(n - 3) >> 6, 0, 10)
+    q(n) = clamp(F(n - 3) >> 5, 0, 10)
 
-where F is the slice's modelled fullness. F(k) for k < 0 is 256, and after
-group k::
+where F is the slice's modelled fullness: the bits coded, less the target
+bits of the groups coded, plus an initial offset of 256. F(k) for k < 0 is
+256, and after group k::
 
-    F(k) = max(F(k - 1) + bits(k) - 3 * bpp, -1024)
+    F(k) = max(F(k - 1) + bits(k) - (3 * bpp - 4), 0)
 
-bits(k) is the length of group k's code. Rate control uses this model, never
-the rate buffer's level, so the bitstream does not depend on how fast the
-drain is served.
+bits(k) is the length of group k's code. The target is 4 bits a group below
+the line budget, so that a line on target ends 480 bits short of its budget
+and the skip rule below is rarely reached. Rate control uses this model,
+never the rate buffer's level, so the bitstream does not depend on how fast
+the drain is served.
 
 A line may not exceed its budget ``B = 360 * bpp`` bits. Let U(n) be the
 total length of the groups of the same line with index at most n - 3 (0 when
@@ -309,13 +313,14 @@ behind, which is why bits per pixel stop at 12.
 Clocks, resets and modes
 ========================
 
-========== ============================== ========= =====================================
-Clock      Source                         Period    Reaches
-========== ============================== ========= =====================================
-clk        port ``clk``                   1.176 ns  every partition and the top core logic
-reg_clk    ``clk`` divided by 2 in the top 2.352 ns register block
-scan_clk   port ``scan_clk``              10 ns     test controller; every flop in shift
-========== ============================== ========= =====================================
+========== ================================ ========= ==============================================
+Clock      Source                           Period    Reaches
+========== ================================ ========= ==============================================
+clk        port ``clk``                     1.176 ns  every partition and the top core logic
+reg_clk    ``clk`` divided by 2 in the top  2.352 ns  register block
+scan_clk   port ``scan_clk``                10 ns     test controller, and every flop in shift and
+                                                      capture
+========== ================================ ========= ==============================================
 
 The clock root in the top is a wrapped clock mux that selects ``scan_clk``
 when ``scan_mode`` is 1. The divider follows the mux, and a second wrapped
@@ -349,7 +354,7 @@ reset. While a domain is in reset none of its ports accepts a transfer.
 ``rst_n`` alone, in mid-traffic:
 
 * The frame is aborted: ``STATUS.BUSY`` clears and ``STATUS.ABORTED`` is set.
-* The fetch stops issuing bursts. An address already offered on
+* The fetch stops requesting bursts. An address already offered on
   ``m_axi_arvalid`` stays offered until it is accepted. ``m_axi_rready``
   stays high and beats are discarded until every outstanding burst has
   returned its last beat. A frame started meanwhile waits for ``dsi_te``
@@ -416,12 +421,318 @@ While ``mbist_mode`` is 1 the collars give every SRAM to BIST, and a frame
 that runs meanwhile has undefined output. Change ``mbist_mode`` only while the
 block is idle, and assert ``rst_n`` before the next frame.
 
-Scan
-====
+Floorplan
+=========
 
-There are 32 chains at the boundary, none over 1,000 flops, each stitched
-inside its partition: chains 0 to 3 in the top, 4 to 7 in the fetch, and six
-in each encoder (8 to 13 in ``u_enc0``, 14 to 19, 20 to 25 and 26 to 31 in
-the others). Scan flops replace every flop but synchronizer stages. The chains
-shift at 100 MHz on ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1.
+The die is laid out in three columns. The west column holds ``u_enc0`` above
+``u_enc2``, both placed R0. The east column holds ``u_enc1`` above
+``u_enc3``, both mirrored MY. The middle column holds ``u_fetch`` above the
+top logic. Channels of 10 um separate the columns, and a central channel of
+the same width separates the upper and lower rows. The figure is drawn
+roughly to scale (one character about 6 um across, one line about 12 um
+down).
+
+::
+
+                      north: AXI4 read master, AXI4-Lite register port
+     +-------------------------------------------------------------------------+
+     | +----------------------+  +-----AXI4 pins---+  +----------------------+ |
+     | |RA RB LA LB    u_enc0 |  |px    B0 B1    px|  | u_enc1    LB LA RB RA| |
+     | |## ## ## ##   (R0)  px|<=|px    ## ##    px|=>|px  (MY)   ## ## ## ##| |
+     | |## ## ## ##         px|  |      ## ##      |  |px         ## ## ## ##| |
+     | |## ## ## ##           |  |      ## ##      |  |           ## ## ## ##| |
+     | |## ##               ck|  |      ## ##      |  |ck               ## ##| |
+     | |## ## drain         dr|  |px    ## ##    px|  |dr         drain ## ##| |
+     | |## ##               dr|  |      ## ##      |  |dr               ## ##| |
+     | |## ##                 |  |     u_fetch     |  |                 ## ##| |
+     | +----------------------+  +--------ck-------+  +----------------------+ |
+    W  test port ========================(X)============================= DSI  E
+     | +----------------------+  +-----------------+  +----------------------+ |
+     | |RA RB LA LB    u_enc2 |  |dr             dr|  | u_enc3    LB LA RB RA| |
+     | |## ## ## ##   (R0)  px|  |    top logic    |  |px  (MY)   ## ## ## ##| |
+     | |## ## ## ##         px|  |                 |  |px         ## ## ## ##| |
+     | |## ## ## ##           |  |  packet buffers |  |           ## ## ## ##| |
+     | |## ##               ck|  |  register block |  |ck               ## ##| |
+     | |## ## drain         dr|=>|dr             dr|<=|dr         drain ## ##| |
+     | |## ##               dr|  |                 |  |dr               ## ##| |
+     | |## ##                 |  |                 |  |                 ## ##| |
+     | +----------------------+  +-----------------+  +----------------------+ |
+     +-------------------------------------------------------------------------+
+                     south: clk, por_n, rst_n, reg_rst_n
+
+In the figure ``#`` marks an SRAM (RA and RB the rate buffers, LA and LB the
+line buffers, B0 and B1 the staging banks), ``px``, ``dr`` and ``ck`` mark
+pixel, drain and clock pins, and ``(X)`` is the root clock mux at the die
+centre.
+
+Ports
+-----
+
+================ ================================================ ===========================================
+Die edge         Ports                                            Position
+================ ================================================ ===========================================
+north            ``m_axi_*``, ``s_axil_*``, ``irq``,               above the fetch
+                 ``reg_clk_phase``
+east             ``dsi_*``                                        east end of the central channel
+west             ``scan_clk``, ``test_rst_n``, ``scan_mode``,      west end of the central channel
+                 ``scan_en``, ``scan_in``, ``scan_out``,
+                 ``mbist_*``
+south            ``clk``, ``por_n``, ``rst_n``, ``reg_rst_n``      below the top logic
+================ ================================================ ===========================================
+
+The fetch takes the AXI4 read master on its north edge, right under the
+fabric ports. The register port's wires cross the fetch on M7 to reach the
+register block in the top logic.
+
+Partitions and channels
+-----------------------
+
+All partition pins face the middle column. The fetch sits between the two
+encoder columns, so that each pixel stream crosses one channel. The top logic
+sits below the fetch, so that each drain also crosses one channel. On an
+encoder's inner edge the pixel pins lie in the north half and the drain pins
+in the south half, with the clock pin at the middle. With this order the
+pixel pins of ``u_enc0`` face the fetch and its drain pins lie next to the
+central channel, while the pixel pins of ``u_enc2`` lie next to the fetch
+and its drain pins face the top logic. The MY mirror of the east column keeps
+the rows and the pin order from north to south, so that one encoder layout
+serves all four instances.
+
+The top routes signals on M1 to M7, and over a partition only on M7, which
+runs vertically. Every horizontal bus between levels therefore runs in a
+channel. The DSI stream leaves the top logic eastwards along the central
+channel, and the test port comes in from the west along it.
+
+SRAM placement
+--------------
+
+Inside a partition the SRAMs stand side by side in a row at the edge away
+from the pins. All signal pins of a ``fakeram`` lie on one long edge (on M4),
+and that edge faces the logic, with a routing gap of about 4 um in front of
+it. The gap leaves room for about five hold buffers on each SRAM input.
+
+In an encoder the row runs from the die's outer edge inwards: rate A, rate B,
+line A and line B. The line buffers stand next to the predictor, at the north
+end of the row. The drain is placed in the space south of them, beside the
+rate buffers and close to the drain pins. The fetch has pins on all four
+edges, so its two banks stand back to back at its centre, bank 0 facing west
+and bank 1 facing east, with the lane logic on both sides.
+
+Sizes
+=====
+
+The outlines follow from the planned cells, the SRAM areas and an average
+cell area. The platform's cells are 0.27 um high on a 0.054 um site. A
+two-input gate is 4 to 6 sites wide (0.06 to 0.09 um2), a flop 20 sites
+(0.29 um2) and a scan flop 25 sites (0.36 um2). With about one cell in five a
+scan flop and the rest averaging 0.1 um2, a cell takes about 0.15 um2. This
+average is an estimate, to be replaced by the figure of the first synthesis.
+
+An SRAM covers 702 um2 (``fakeram_256x64``) or 1,404 um2
+(``fakeram_256x128``). Utilization is the area of the cells and SRAMs over
+the outline.
+
+============ ======== ========== =========== ============ ============ ===========
+Region       Cells    Cell area  SRAM area   Outline      Outline      Utilization
+                                                          area
+============ ======== ========== =========== ============ ============ ===========
+encoder      22,000   3,300 um2  4,213 um2   143 x 97 um  13,871 um2   54%
+fetch        19,000   2,850 um2  2,809 um2   106 x 97 um  10,282 um2   55%
+top logic    12,000   1,800 um2  1,404 um2   106 x 97 um  10,282 um2   31%
+============ ======== ========== =========== ============ ============ ===========
+
+The top logic is less full because the top's port buffers, channel repeaters
+and clock tree stand in the channels and along the die edge as well.
+
+In an encoder the SRAM row is 4 x 16.72 = 66.9 um wide, and 82.9 um with its
+four gaps. That leaves a strip of 60 x 97 um for logic, plus the space south
+of the two line buffers (2 x 20.7 x 55 um), about 8,100 um2 for 3,300 um2 of
+cells. The hold buffers take five on each of 424 SRAM inputs (74 on a
+``fakeram_256x64`` and 138 on a ``fakeram_256x128``, counting address, write
+data, chip enable and write enable), about 2,100 buffers or 150 um2. They fit in
+the gaps and add about 1% to the utilization. In the fetch the two banks and
+their gaps take 41.4 um, and 64.6 x 97 um is left for 2,850 um2 of cells.
+
+The die is three columns and two channels wide (143 + 10 + 106 + 10 + 143 =
+412 um) and two rows and the central channel high (97 + 10 + 97 = 204 um). A
+margin of 4 um on each side holds the port pins and their buffers, which
+gives a die of 420 x 212 um (0.089 mm2, about 2:1). The cells and SRAMs
+(17,850 + 21,067 um2) fill 44% of it.
+
+A channel is at most 10 um wide. Across that width it holds about 208 tracks
+on M4 or M5 and 156 on M6 or M7. The busiest channel is the west one, which
+carries the drain of ``u_enc0`` (67 wires) and the pixel stream of
+``u_enc2`` (34) down, and the configuration bus, scan and BIST wires of
+``u_enc0`` up, about 160 wires in all.
+
+Clock tree and insertion delay
+==============================
+
+The ``clk`` pin is at the middle of the south edge. The top's tree runs from
+the pin to the root mux at the die centre, in the central channel, and from
+there to each partition's clock pin at the middle of its inner edge. Each
+partition builds its own tree from that pin to its flops and SRAM clock pins.
+
+The specification's limit on insertion delay applies from the clock pin to
+every flop and SRAM clock pin, across both levels, with the 5% late derate at
+the slow corner:
+
+============ ==========
+Clock        Limit
+============ ==========
+``clk``      600 ps
+``reg_clk``  700 ps
+``scan_clk`` none
+============ ==========
+
+The ``clk`` limit is divided as below. Each part is a late-derated delay at
+the slow corner.
+
+============================================== ========
+Part of the path                               Budget
+============================================== ========
+port driver (``BUFx4_ASAP7_75t_R``)            40 ps
+top, from the pin through the root mux to      210 ps
+each partition's clock pin
+inside a partition, to its flops and SRAMs     300 ps
+reserve                                        50 ps
+total                                          600 ps
+============================================== ========
+
+At the slow corner the port driver adds 34 to 39 ps to a rising edge with 2.9
+to 5.8 fF on the pin, and up to 45 ps to a falling edge. The flops clock on
+the rising edge, and the 40 ps budget holds when the pin drives one buffer
+placed next to it.
+
+The top's 210 ps cover about 106 um from the pin to the die centre and 117 um
+on to an encoder's clock pin (63 um across and 54 um up or down). The fetch's
+clock pin is only 5 um from the mux. The top balances each partition's pin
+arrival against that partition's internal latency, so that the flops on both
+sides of every boundary see the same total latency. The top's own flops and
+SRAMs are balanced to the same total. (If the fetch's tree is 30 ps shorter
+than an encoder's, the fetch's pin receives the clock 30 ps later.)
+
+``reg_clk`` leaves the ``clk`` tree at the root mux. The divider flop and its
+bypass mux must together stay within 150 ps, and both are LVT or SLVT cells.
+An RVT flop's clock-to-output alone is 84 to 91 ps at the slow corner, which
+leaves too little for the mux and the wire.
+
+The limit does not apply to ``scan_clk``, whose pin lies at the west end of
+the central channel, about 210 um from the root mux. In shift and capture
+``scan_clk`` takes the tree of ``clk`` from the mux on. Shift-mode hold is
+closed at each boundary with the tree as built. The capture mode is timed for
+setup and hold at both corners.
+
+The insertion-delay script checks the limits on flat timing at the slow
+corner, over every flop and SRAM clock pin.
+
+Budgets between partitions
+==========================
+
+A path between levels starts at a flop in one partition, crosses a channel of
+the top and ends at a flop in another partition or in the top logic. The
+period is divided as follows:
+
+============================================= ====== ========
+Part                                          Share  Time
+============================================= ====== ========
+inside the launching partition                28%    329 ps
+in the top's channel                          28%    329 ps
+inside the receiving partition                28%    329 ps
+uncertainty and OCV of the clock paths        16%    188 ps
+============================================= ====== ========
+
+The first three parts are derated delays, so they already contain the 5%
+late derate on the data path. The last part pays for the 35 ps setup
+uncertainty and for the OCV of the clock paths that are not common to the two
+ends. About 470 ps of each end's clock path lie after the point where the two
+paths part. The 5% late derate on the launching side and the 5% early derate
+on the receiving side take 23.5 ps each, 47 ps together. That leaves 188 -
+35 - 47 = 106 ps for the latency difference that the balancing leaves
+between the two ends.
+
+A reserve of 10% (118 ps), with data shares that are not derated, is too
+small. It has to
+carry the 35 ps uncertainty, the 47 ps OCV and the 5% late derate on the
+other 90% of the period (53 ps), 135 ps in all.
+
+SRAM paths
+----------
+
+Every functional path into or out of an SRAM keeps 60 ps of setup slack. The
+SRAMs have a typical view only, which is timed with a 10% derate, so every
+figure for a path through an SRAM is an estimate.
+
+Power and IR drop
+=================
+
+Each level routes its signals and builds its supply grid on its own layers.
+
+============ ============= ===================================== ==============
+Level        Signals       Supply                                Supply pins
+============ ============= ===================================== ==============
+partition    M1 to M6      rails on M1 and M2, straps on M5      M6 straps
+                           and M6
+top          M1 to M7      grid on M7, M8 and M9                 pads on M9
+============ ============= ===================================== ==============
+
+The specification's limit on the static drop is 3% of the supply, from the
+pads to any cell. A cell in a partition sees the top's drop from the pads to
+the partition's M6 pins plus the partition's drop from those pins to the
+cell, so the limit is divided between the levels. The top takes 2.5% and
+each partition 0.5% (17.5 mV and 3.5 mV of 0.7 V). A partition fed at its M6
+pins drops about 0.2% (estimated).
+
+The block assumes VDD and VSS pads of 16 um that alternate on a 25 um grid
+over the whole die, the outer rows and columns included. Each rail then has a
+pad every 50 um. Each pad feeds the M9 straps under it at all the points it
+covers, which matters because M9 is thin.
+
+SRAM power for the drop analysis:
+
+===================== ====================================== =========
+Level                 SRAMs                                  Power
+===================== ====================================== =========
+encoder               2 x 256x64 at 3 mW, 2 x 256x128 at     16 mW
+                      5 mW
+four encoders                                                64 mW
+fetch                 2 x 256x128                            10 mW
+top                   2 x 256x64                             6 mW
+die                   20                                     80 mW
+===================== ====================================== =========
+
+These figures rest on the SRAMs' typical model, so they are estimates.
+
+Sixteen of the 20 SRAMs stand in the encoders' rows at the die's west and
+east edges. A row dissipates 16 mW in about 83 x 97 um, 2.0 W/mm2, and about
+2.2 W/mm2 with the cells around it (estimated). With each rail's pads 50 um
+apart and the row fed from one side only, the drop there was estimated at
+2.7 to 3.1%, against the 2.0% then allotted to the top. The pads in the outer
+rows and columns feed these rows from the die edge too.
+
+The ir check judges each level against its own part of the limit. An early
+drop run on the first placed top is planned.
+
+Scan chains
+===========
+
+There are 32 chains at the boundary. Each is stitched inside its own level,
+and no chain holds more than 1,000 flops.
+
+============== ======== =========== ===========
+Level          Chains   Numbers     Flop budget
+============== ======== =========== ===========
+top            4        0 to 3      4,000
+``u_fetch``    4        4 to 7      4,000
+``u_enc0``     6        8 to 13     6,000
+``u_enc1``     6        14 to 19    6,000
+``u_enc2``     6        20 to 25    6,000
+``u_enc3``     6        26 to 31    6,000
+============== ======== =========== ===========
+
+The flop budgets are set again from the first synthesis, keeping 32 chains.
+Scan flops replace every flop but synchronizer stages. The flops are swapped
+after the floorplan, and the chains are ordered by location after a first
+global placement. The chains shift at 100 MHz on ``scan_clk`` with
+``scan_mode`` and ``scan_en`` at 1, and a full chain loads in 10 us.
 ``scan_out`` is gated by ``scan_mode``, so it is constant in func and mbist.

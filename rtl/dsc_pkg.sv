@@ -19,8 +19,9 @@ package dsc_pkg;
   localparam int BPP_MAX = 12;
   localparam int QLEVEL_MAX = 10;
   localparam int RC_INIT_FULLNESS = 256;
-  localparam int RC_FULLNESS_FLOOR = -1024;
-  localparam int RC_QLEVEL_SHIFT = 6;
+  localparam int RC_FULLNESS_FLOOR = 0;
+  localparam int RC_QLEVEL_SHIFT = 5;
+  localparam int RC_GROUP_MARGIN = 4;
   localparam int WORST_GROUP_BITS = 143;
   localparam int SKIP_RESERVE_BITS = 3 * WORST_GROUP_BITS;
 
