@@ -4,7 +4,7 @@ Moldavite-DSC interface
 
 This is what you see at the ports and registers of ``dsc_top`` and of its
 partitions. The behaviour behind them is in the specification
-(``doc/specification.rst``).
+(the Moldavite-DSC specification).
 
 Top ports
 =========

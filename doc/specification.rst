@@ -499,8 +499,8 @@ the rows and the pin order from north to south, so that one encoder layout
 serves all four instances.
 
 The top routes signals on M1 to M7, and over a partition only on M7, which
-runs vertically. Every horizontal bus between levels therefore runs in a
-channel. The DSI stream leaves the top logic eastwards along the central
+runs vertically. Horizontal buses between levels therefore run in the
+channels. The DSI stream leaves the top logic eastwards along the central
 channel, and the test port comes in from the west along it.
 
 SRAM placement
@@ -549,8 +549,8 @@ four gaps. That leaves a strip of 60 x 97 um for logic, plus the space south
 of the two line buffers (2 x 20.7 x 55 um), about 8,100 um2 for 3,300 um2 of
 cells. The hold buffers take five on each of 424 SRAM inputs (74 on a
 ``fakeram_256x64`` and 138 on a ``fakeram_256x128``, counting address, write
-data, chip enable and write enable), about 2,100 buffers or 150 um2. They fit in
-the gaps and add about 1% to the utilization. In the fetch the two banks and
+data, chip enable and write enable), about 2,100 buffers or 150 um2. They fit
+in the gaps and add about 1% to the utilization. In the fetch the two banks and
 their gaps take 41.4 um, and 64.6 x 97 um is left for 2,850 um2 of cells.
 
 The die is three columns and two channels wide (143 + 10 + 106 + 10 + 143 =
@@ -608,7 +608,7 @@ The top's 210 ps cover about 106 um from the pin to the die centre and 117 um
 on to an encoder's clock pin (63 um across and 54 um up or down). The fetch's
 clock pin is only 5 um from the mux. The top balances each partition's pin
 arrival against that partition's internal latency, so that the flops on both
-sides of every boundary see the same total latency. The top's own flops and
+sides of each boundary see the same total latency. The top's own flops and
 SRAMs are balanced to the same total. (If the fetch's tree is 30 ps shorter
 than an encoder's, the fetch's pin receives the clock 30 ps later.)
 
@@ -624,7 +624,7 @@ closed at each boundary with the tree as built. The capture mode is timed for
 setup and hold at both corners.
 
 The insertion-delay script checks the limits on flat timing at the slow
-corner, over every flop and SRAM clock pin.
+corner, over all flops and SRAM clock pins.
 
 Budgets between partitions
 ==========================
@@ -652,16 +652,15 @@ on the receiving side take 23.5 ps each, 47 ps together. That leaves 188 -
 between the two ends.
 
 A reserve of 10% (118 ps), with data shares that are not derated, is too
-small. It has to
-carry the 35 ps uncertainty, the 47 ps OCV and the 5% late derate on the
-other 90% of the period (53 ps), 135 ps in all.
+small. It has to carry the 35 ps uncertainty, the 47 ps OCV and the 5% late
+derate on the other 90% of the period (53 ps), 135 ps in all.
 
 SRAM paths
 ----------
 
 Every functional path into or out of an SRAM keeps 60 ps of setup slack. The
-SRAMs have a typical view only, which is timed with a 10% derate, so every
-figure for a path through an SRAM is an estimate.
+SRAMs have a typical view only, which is timed with a 10% derate, and all
+figures for paths through an SRAM are therefore estimates.
 
 Power and IR drop
 =================

@@ -1,0 +1,196 @@
+============================
+Moldavite-DSC design review
+============================
+
+Each row below is a case in which an earlier form of the design failed. It
+gives the severity, the fix that the Moldavite-DSC specification now carries
+and the test or run that covers the case. Figures in the failing cases
+describe the earlier design, not the present one.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The staging banks were used as whole-bank ping-pong buffers with
+       90-beat bursts. A 256-word bank holds two 90-beat lines, not three, so
+       a full-width update with eight slices in flight ran at about one pixel
+       a cycle and a slice pair took about 46,000 cycles. With shorter bursts
+       a whole-bank swap still waits for the read latency L at each swap, and
+       11,520 + 45 L exceeds 12,500 cycles for L of 22 or more.
+     - high
+     - Eight rings of 64 words across both banks, word k in bank k mod 2,
+       with the banks taking turns. A 16-beat burst is requested once a ring
+       has 16 free words. The fabric latency is specified as 300 cycles.
+     - The workload with a 300-cycle memory model, whose goals are at least
+       4.0 pixels a cycle at peak and at most 12,500 cycles a slice pair. A
+       run with a stalling fabric.
+   * - R2
+     - The register reset stopped the divider. ``reg_clk`` then stopped, and
+       a release synchronizer on ``reg_clk`` never released. One on ``clk``
+       would have left the register flops in reset without a clock, answering
+       from stale state.
+     - high
+     - Only the power-on reset clears the divider. The register reset is
+       released on ``reg_clk``.
+     - A bench run with ``reg_rst_n`` alone in mid-traffic at its minimum
+       length, and an AXI4-Lite access in the first register-clock cycle
+       after release.
+   * - R3
+     - The phase of ``reg_clk`` was unknown at the boundary. A fabric that
+       divides the same ``clk`` in the opposite phase leaves about 200 ps for
+       an AXI4-Lite input that was timed with 1,377 ps.
+     - high
+     - The output ``reg_clk_phase``. The divider's phase is fixed at power-on,
+       and the AXI4-Lite port is timed against ``reg_clk``.
+     - The bench drives the register port from its own phase, taken from
+       ``reg_clk_phase``. The sdc check holds the port budget.
+   * - R4
+     - A core reset in mid-burst. With three 90-beat bursts outstanding and
+       40 beats received, ``rst_n`` made the fetch forget 230 beats. A frame
+       started right after took them as its own, or RVALID was held indefinitely.
+     - high
+     - The outstanding count is cleared only at power-on. On ``rst_n`` alone
+       the fetch stops requesting, keeps ``m_axi_rready`` high and discards
+       beats until the last outstanding one is in. No frame starts before
+       then.
+     - A bench run with bursts outstanding and a frame started in the first
+       cycle after reset. The memory model checks each beat taken and each
+       pixel.
+   * - R5
+     - BIST done could be seen before a fail bit, because done and fail
+       crossed through separate synchronizers.
+     - medium
+     - Done rises after the last compare is registered. The fail bits are
+       captured into the test-clock domain on the synchronized rising edge of
+       done, as a qualified crossing.
+     - The BIST run with a fault in SRAM 19 on its last March read, which
+       checks ``mbist_fail[19]`` in the first test-clock cycle with
+       ``mbist_done`` high. The crossings check.
+   * - R6
+     - Rate control followed the physical buffer level. Two encoders coding
+       identical slices reached different quantization when one was drained
+       about 140 cycles later and held up to 2,880 more bits. A decoder that
+       tracks the fullness then decoded wrongly.
+     - medium
+     - Rate control works on the modelled fullness. The buffer only stalls
+       the encoder when it is nearly full.
+     - A bench run with identical slices on two encoders and ``dsi_tready``
+       throttled, compared with the model bit for bit.
+   * - R7
+     - The DSI controller could not know a chunk's length. At 10 bits per
+       pixel a chunk is 450 bytes, which is 56 words and 2 bytes, and the
+       stream has no byte enables.
+     - medium
+     - Chunks start on a word boundary and the last word is padded with
+       zeros. The packet header carries the byte count.
+     - Bench runs at several bits per pixel, compared with the model.
+   * - R8
+     - A registered ready requested a burst twice. With ``m_axi_arready``
+       held high, the same address completed a handshake on two edges.
+     - medium
+     - A ready that completes a handshake on a registered valid passes one
+       gate to the load enable of that register. Skid buffers between
+       registered ends hold two entries.
+     - Bench runs with ``m_axi_arready`` held high and random, with protocol
+       assertions.
+   * - R9
+     - A reserve of 10% of the period for paths between partitions was too
+       small, 118 ps against the 135 ps needed.
+     - medium
+     - The 28/28/28/16 split of the specification's section "Budgets between
+       partitions".
+     - The flat timing run across both levels in each mode.
+   * - R10
+     - The insertion-delay split left out the port driver and the divider.
+       The 250 + 320 ps from the pin, with the 34 to 45 ps driver and 30 ps of
+       derate, came to about 637 ps. The 100 ps allowed for the divider was
+       less than an RVT flop and a mux take.
+     - medium
+     - The 40/210/300/50 ps split, and a divider in LVT or SLVT cells within
+       150 ps. The limit applies to ``clk`` and ``reg_clk`` only, and the pin
+       of ``scan_clk`` moved to the west end of the central channel.
+     - The insertion-delay script on flat timing at the slow corner, over
+       each flop and SRAM clock pin.
+   * - R11
+     - The static drop at the die's west and east edges, where 16 of the 20
+       SRAMs stand. At about 2.2 W/mm2, with each rail's pads 50 um apart and
+       fed from one side, the drop came to 2.7 to 3.1% against the 2.0% then
+       allotted to the top.
+     - medium (estimate)
+     - 2.5% of the drop in the top and 0.5% in each partition, which drops
+       about 0.2% when fed at its M6 pins. Pads alternate on a 25 um grid
+       that includes the outer rows and columns.
+     - The ir check at each level, and an early drop run on the first placed
+       top.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Writing the next frame's rectangles changed the frame in progress. The
+       register block forwarded writes to the only table, in the fetch, and
+       masks formed later in the frame came out empty. The two copies of the
+       settings also diverged after ``rst_n`` alone.
+     - high
+     - Software writes stay in the register block. At each start the whole
+       set of settings is copied to the core while further writes are held,
+       and a start is refused while a frame runs.
+     - A bench run that writes the next frame's rectangles during a frame and
+       checks the running frame against the model.
+   * - S2
+     - At 16 bits per pixel the DSI stream cannot carry four pixels a cycle.
+       Eight slices give 128 packets of 91 words, 11,648 output cycles
+       against 11,520 pixel cycles. The rate buffers fill after about 32
+       groups of eight slices, and a pair then takes about 4,000 + 11,648
+       cycles.
+     - medium
+     - Bits per pixel are limited to 6 to 12. At 12, eight slices need
+       128 x 69 = 8,832 output cycles.
+     - Bench runs at 8, 10 and 12 bits per pixel, and a start at 16 that is
+       refused.
+   * - S3
+     - Scan capture was timed in no mode. In capture the bypass removes the
+       divider flop's delay (about 60 ps), and the register flops launch
+       early. A hold path closed with 10 ps in func has -50 ps there.
+     - medium
+     - A capture mode (``scan_mode`` 1, ``scan_en`` 0, ``scan_clk`` to all
+       flops) in the constraints and in flat timing, with setup and hold
+       closed in it at both corners.
+     - The capture mode in the timing runs.
+   * - S4
+     - Asserting ``rst_n`` and ``reg_rst_n`` together in mid-traffic was taken
+       as power-on. It cleared the count of outstanding bursts, and 48 old
+       beats were stored as new pixels. The divider could also flip the phase
+       of ``reg_clk``.
+     - high
+     - A power-on reset input ``por_n``, asserted only with the fabric's
+       reset, is the one reset that clears the divider and the burst count.
+       The fetch has a pin for it.
+     - A bench run that asserts both resets with bursts outstanding.
+   * - S5
+     - A core reset alone cut a DSI packet short and withdrew an offered read
+       address, which breaks the AXI protocol.
+     - high
+     - The AR output stage and the DSI output stage lie outside the core-only
+       reset. An offered address stays until it is accepted, and a packet in
+       progress is completed with zero words and ``dsi_tlast``.
+     - A bench run that asserts ``rst_n`` during a packet, and one with
+       ``m_axi_arvalid`` high and ``m_axi_arready`` low.
