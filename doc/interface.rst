@@ -3,8 +3,8 @@ Moldavite-DSC interface
 =========================
 
 This is what you see at the ports and registers of ``dsc_top`` and of its
-partitions. The behaviour behind them is in the specification
-(the Moldavite-DSC specification).
+partitions. The behaviour behind them is in the Moldavite-DSC
+specification.
 
 Top ports
 =========
