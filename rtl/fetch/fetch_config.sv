@@ -1,0 +1,137 @@
+// Fetch configuration
+
+module fetch_config
+  import dsc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        config_valid,
+  input  logic [7:0]  config_addr,
+  input  logic [31:0] config_data,
+
+  input  logic [7:0]  walk_row,
+  output logic [7:0]  row_columns,
+
+  output logic        start,
+  output logic [35:0] base,
+  output logic [15:0] stride,
+  output logic [7:0]  rows
+);
+
+  logic        write_valid;
+  logic [7:0]  write_addr;
+  logic [31:0] write_data;
+
+  logic [11:0] first_pixel;
+  logic [11:0] last_pixel;
+  logic [7:0]  span_columns;
+  logic [11:0] first_line;
+  logic [11:0] last_line;
+  logic [7:0]  first_row;
+  logic [7:0]  last_row;
+  logic        rectangle_write;
+  logic [3:0]  rectangle;
+
+  logic [7:0]  rectangle_columns [RECTANGLES];
+  logic [7:0]  rectangle_first_row [RECTANGLES];
+  logic [7:0]  rectangle_last_row [RECTANGLES];
+  logic [RECTANGLES-1:0] rectangle_enable;
+  logic [3:0]  columns;
+  logic [7:0]  frame_columns;
+  logic [7:0]  touched_columns;
+
+  // Register the bus
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= config_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= config_addr;
+    write_data <= config_data;
+  end
+
+  assign rectangle_write = write_valid && (write_addr[7:5] == 3'b000);
+  assign rectangle = write_addr[4:1];
+  assign start = write_valid && (write_addr == CFG_START);
+
+  // Map x to slice columns
+  assign first_pixel = write_data[11:0];
+  assign last_pixel = write_data[27:16];
+
+  always_comb begin
+    for (int column = 0; column < MAX_SLICE_COLUMNS; column++) begin
+      span_columns[column] = (first_pixel < 12'(SLICE_WIDTH * (column + 1)))
+                             && (last_pixel >= 12'(SLICE_WIDTH * column))
+                             && (first_pixel <= last_pixel);
+    end
+  end
+
+  // Map y to slice rows
+  // An inverted range is stored as rows 255 to 0, which matches no row of a frame.
+  assign first_line = write_data[11:0];
+  assign last_line = write_data[27:16];
+
+  always_comb begin
+    if (first_line <= last_line) begin
+      first_row = first_line[11:4];
+      last_row = last_line[11:4];
+    end else begin
+      first_row = 8'hff;
+      last_row = 8'h00;
+    end
+  end
+
+  // Store rectangles
+  always_ff @(posedge clk) begin
+    if (rectangle_write && !write_addr[0]) begin
+      rectangle_columns[rectangle] <= span_columns;
+    end
+    if (rectangle_write && write_addr[0]) begin
+      rectangle_first_row[rectangle] <= first_row;
+      rectangle_last_row[rectangle] <= last_row;
+    end
+  end
+
+  // Store frame settings
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      case (write_addr)
+        CFG_RECT_ENABLE: rectangle_enable <= write_data[15:0];
+        CFG_BASE_LO: base[27:0] <= write_data[31:4];
+        CFG_BASE_HI: base[35:28] <= write_data[7:0];
+        CFG_STRIDE: stride <= write_data[19:4];
+        CFG_GEOMETRY: begin
+          columns <= write_data[3:0];
+          rows <= write_data[15:8];
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Select the columns of one row
+  always_comb begin
+    for (int column = 0; column < MAX_SLICE_COLUMNS; column++) begin
+      frame_columns[column] = (4'(column) < columns);
+    end
+  end
+
+  always_comb begin
+    touched_columns = 8'h00;
+    for (int index = 0; index < RECTANGLES; index++) begin
+      if (rectangle_enable[index]
+          && (walk_row >= rectangle_first_row[index])
+          && (walk_row <= rectangle_last_row[index])) begin
+        touched_columns = touched_columns | rectangle_columns[index];
+      end
+    end
+  end
+
+  assign row_columns = touched_columns & frame_columns;
+
+endmodule

@@ -1,0 +1,304 @@
+// AXI4 read master
+
+module fetch_read_master
+  import dsc_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               por_n,
+
+  input  logic [35:0]        base,
+  input  logic [15:0]        stride,
+
+  input  logic               handout,
+  input  logic [1:0]         handout_lane,
+  input  logic [7:0]         first_row,
+  input  logic [2:0]         first_column,
+  input  logic [7:0]         second_row,
+  input  logic [2:0]         second_column,
+  input  logic               second_present,
+  output logic [7:0][7:0]    slot_row,
+  output logic [7:0][2:0]    slot_column,
+
+  input  logic [7:0][6:0]    ring_read_pointer,
+  input  logic               queue_space,
+  output logic               beat_valid,
+  output logic [2:0]         beat_ring,
+  output logic [119:0]       beat_data,
+  output logic               drain_busy,
+  output logic               status_axi_error,
+
+  output logic               m_axi_arvalid,
+  input  logic               m_axi_arready,
+  output logic [39:0]        m_axi_araddr,
+  output logic [7:0]         m_axi_arlen,
+  input  logic               m_axi_rvalid,
+  output logic               m_axi_rready,
+  input  logic [127:0]       m_axi_rdata,
+  input  logic [1:0]         m_axi_rresp,
+  input  logic               m_axi_rlast
+);
+
+  localparam int BURSTS = 32;
+  localparam int RING_LIMIT = RING_WORDS - BURST_BEATS;
+
+  typedef enum logic [1:0] {
+    SCAN,
+    MULTIPLY,
+    ISSUE,
+    UPDATE
+  } state_t;
+
+  logic [7:0][3:0]  slot_line;
+  logic [7:0][6:0]  slot_offset;
+  logic [7:0]       slot_active;
+
+  state_t           state;
+  logic [2:0]       scan_slot;
+  logic [2:0]       selected;
+  logic [7:0]       selected_row;
+  logic [2:0]       selected_column;
+  logic [3:0]       selected_line;
+  logic [6:0]       selected_offset;
+  logic [6:0]       line_words;
+  logic [6:0]       issued_words;
+  logic [6:0]       held_words;
+  logic             eligible;
+  logic [27:0]      product;
+  logic [9:0]       column_offset;
+  logic [35:0]      address;
+  logic [4:0]       nominal_length;
+  logic [4:0]       boundary_length;
+  logic [4:0]       length;
+  logic [4:0]       burst_length;
+  logic [6:0]       next_offset;
+  logic             issue;
+
+  logic [35:0]      request_address;
+  logic [3:0]       request_length;
+
+  logic [2:0]       burst_slot [BURSTS];
+  logic [5:0]       write_pointer;
+  logic [5:0]       read_pointer;
+  logic [5:0]       outstanding;
+  logic [5:0]       outstanding_next;
+  logic             discard;
+  logic             discard_next;
+
+  logic             read_valid;
+  logic             read_accepted;
+  logic [119:0]     read_data;
+  logic [1:0]       read_response;
+  logic             read_last;
+  logic             beat;
+  logic             beat_error;
+
+  // Load slots at handout
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_active <= 8'h00;
+    end else begin
+      if (handout) begin
+        slot_active[{handout_lane, 1'b0}] <= 1'b1;
+        slot_active[{handout_lane, 1'b1}] <= second_present;
+      end
+      if ((state == UPDATE) && (next_offset == 7'(BEATS_PER_LINE)) && (selected_line == 4'(SLICE_HEIGHT - 1))) begin
+        slot_active[selected] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handout) begin
+      slot_row[{handout_lane, 1'b0}] <= first_row;
+      slot_column[{handout_lane, 1'b0}] <= first_column;
+      slot_row[{handout_lane, 1'b1}] <= second_row;
+      slot_column[{handout_lane, 1'b1}] <= second_column;
+    end
+  end
+
+  // Step through the lines of each slice
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_line <= '0;
+      slot_offset <= '0;
+    end else begin
+      if (state == UPDATE) begin
+        if (next_offset == 7'(BEATS_PER_LINE)) begin
+          slot_line[selected] <= selected_line + 4'd1;
+          slot_offset[selected] <= 7'd0;
+        end else begin
+          slot_offset[selected] <= next_offset;
+        end
+      end
+      if (handout) begin
+        slot_line[{handout_lane, 1'b0}] <= 4'd0;
+        slot_offset[{handout_lane, 1'b0}] <= 7'd0;
+        slot_line[{handout_lane, 1'b1}] <= 4'd0;
+        slot_offset[{handout_lane, 1'b1}] <= 7'd0;
+      end
+    end
+  end
+
+  // Check ring space of the scanned slot
+  // Words issued so far are 90 per line plus the offset, taken modulo 128 like the ring pointers.
+  assign line_words = 7'(BEATS_PER_LINE * int'(slot_line[scan_slot]));
+
+  assign issued_words = line_words + slot_offset[scan_slot];
+  assign held_words = issued_words - ring_read_pointer[scan_slot];
+  assign eligible = slot_active[scan_slot] && (held_words <= 7'(RING_LIMIT)) && !outstanding[5];
+
+  // Form the next burst
+  assign column_offset = 10'(BEATS_PER_LINE) * 10'(selected_column) + 10'(selected_offset);
+  assign address = base + 36'(product) + 36'(column_offset);
+  assign nominal_length = ((selected_offset >= 7'(BEATS_PER_LINE - 10)) ? 5'd10 : 5'd16) - 5'(selected_offset[3:0]);
+  assign boundary_length = 5'd16 - 5'(address[3:0]);
+  assign length = ((address[7:4] == 4'hf) && (boundary_length < nominal_length)) ? boundary_length : nominal_length;
+  assign issue = (state == ISSUE) && !m_axi_arvalid;
+  assign next_offset = selected_offset + 7'(burst_length);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= SCAN;
+      scan_slot <= 3'd0;
+    end else begin
+      case (state)
+        SCAN: begin
+          if (eligible) begin
+            state <= MULTIPLY;
+          end else begin
+            scan_slot <= scan_slot + 3'd1;
+          end
+        end
+        MULTIPLY: begin
+          state <= ISSUE;
+        end
+        ISSUE: begin
+          if (issue) begin
+            state <= UPDATE;
+          end
+        end
+        UPDATE: begin
+          state <= SCAN;
+          scan_slot <= selected + 3'd1;
+        end
+        default: begin
+          state <= SCAN;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == SCAN) begin
+      selected <= scan_slot;
+      selected_row <= slot_row[scan_slot];
+      selected_column <= slot_column[scan_slot];
+      selected_line <= slot_line[scan_slot];
+      selected_offset <= slot_offset[scan_slot];
+    end
+    if (state == MULTIPLY) begin
+      product <= {selected_row, selected_line} * stride;
+    end
+    if (issue) begin
+      burst_length <= length;
+    end
+  end
+
+  // Offer the address
+  // The valid bit resets only on por_n, so an address offered before a core reset stays offered.
+  always_ff @(posedge clk) begin
+    if (!por_n) begin
+      m_axi_arvalid <= 1'b0;
+    end else if (m_axi_arvalid) begin
+      m_axi_arvalid <= !m_axi_arready;
+    end else begin
+      m_axi_arvalid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      request_address <= address;
+      request_length <= 4'(length - 5'd1);
+    end
+  end
+
+  assign m_axi_araddr = {request_address, 4'h0};
+  assign m_axi_arlen = {4'h0, request_length};
+
+  // Keep the issued bursts
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      burst_slot[write_pointer[4:0]] <= selected;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!por_n) begin
+      write_pointer <= 6'd0;
+      read_pointer <= 6'd0;
+    end else begin
+      if (issue) begin
+        write_pointer <= write_pointer + 6'd1;
+      end
+      if (beat && read_last) begin
+        read_pointer <= read_pointer + 6'd1;
+      end
+    end
+  end
+
+  assign outstanding = write_pointer - read_pointer;
+  assign outstanding_next = outstanding + 6'(issue) - 6'(beat && read_last);
+
+  // Take read data
+  always_ff @(posedge clk) begin
+    read_valid <= m_axi_rvalid;
+    read_last <= m_axi_rlast;
+    read_response <= m_axi_rresp;
+    for (int pixel = 0; pixel < 4; pixel++) begin
+      read_data[30*pixel +: 30] <= m_axi_rdata[32*pixel +: 30];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!por_n) begin
+      read_accepted <= 1'b0;
+    end else begin
+      read_accepted <= m_axi_rready;
+    end
+  end
+
+  assign beat = read_valid && read_accepted;
+  assign beat_error = (read_response != 2'b00);
+
+  // Drop beats of bursts issued before a core reset
+  assign discard_next = (discard || !rst_n) && (outstanding_next != 6'd0);
+
+  always_ff @(posedge clk) begin
+    if (!por_n) begin
+      discard <= 1'b0;
+      m_axi_rready <= 1'b0;
+    end else begin
+      discard <= discard_next;
+      m_axi_rready <= !rst_n || discard_next || queue_space;
+    end
+  end
+
+  // Report the drain from the first reset cycle on, before the flag is set
+  assign drain_busy = discard || (!rst_n && (outstanding != 6'd0));
+
+  // Pass beats to the staging store
+  assign beat_valid = beat && !discard;
+  assign beat_ring = burst_slot[read_pointer[4:0]];
+  assign beat_data = beat_error ? 120'd0 : read_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_axi_error <= 1'b0;
+    end else begin
+      status_axi_error <= beat_valid && beat_error;
+    end
+  end
+
+endmodule

@@ -1,0 +1,195 @@
+// Slice scheduler
+
+module fetch_scheduler
+  import dsc_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic             start,
+  input  logic [7:0]       rows,
+  output logic [7:0]       walk_row,
+  input  logic [7:0]       row_columns,
+
+  input  logic             drain_busy,
+  input  logic [LANES-1:0] lane_free,
+
+  output logic             handout,
+  output logic [1:0]       handout_lane,
+  output logic [7:0]       first_row,
+  output logic [2:0]       first_column,
+  output logic [7:0]       second_row,
+  output logic [2:0]       second_column,
+  output logic             second_present,
+
+  output logic             status_busy,
+  output logic             status_frame_end,
+  output logic [11:0]      status_slices
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DRAIN,
+    ROW,
+    COLUMNS,
+    FLUSH
+  } state_t;
+
+  state_t      state;
+  logic [7:0]  pending_columns;
+  logic [2:0]  column;
+  logic        take;
+  logic        row_done;
+  logic        last_row;
+  logic        frame_done;
+
+  logic        half_valid;
+  logic [7:0]  half_row;
+  logic [2:0]  half_column;
+  logic        pair_valid;
+  logic [1:0]  lane;
+  logic [11:0] slices;
+
+  // Find the lowest touched column
+  always_comb begin
+    column = 3'd0;
+    for (int index = MAX_SLICE_COLUMNS - 1; index >= 0; index--) begin
+      if (pending_columns[index]) begin
+        column = 3'(index);
+      end
+    end
+  end
+
+  assign row_done = (pending_columns == 8'h00);
+  assign last_row = (walk_row == rows - 8'd1);
+  assign take = (state == COLUMNS) && !row_done && !(half_valid && pair_valid);
+  assign frame_done = (state == FLUSH) && !half_valid && !pair_valid;
+
+  // Hand a pair to its lane
+  assign handout = pair_valid && lane_free[lane];
+  assign handout_lane = lane;
+
+  // Walk the rows
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= DRAIN;
+          end
+        end
+        DRAIN: begin
+          if (!drain_busy) begin
+            state <= ROW;
+          end
+        end
+        ROW: begin
+          state <= COLUMNS;
+        end
+        COLUMNS: begin
+          if (row_done) begin
+            state <= last_row ? FLUSH : ROW;
+          end
+        end
+        FLUSH: begin
+          if (frame_done) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == DRAIN)) begin
+      walk_row <= 8'd0;
+    end else if ((state == COLUMNS) && row_done) begin
+      walk_row <= walk_row + 8'd1;
+    end
+  end
+
+  // Take the touched columns one by one
+  always_ff @(posedge clk) begin
+    if (state == ROW) begin
+      pending_columns <= row_columns;
+    end else if (take) begin
+      pending_columns <= pending_columns & (pending_columns - 8'd1);
+    end
+  end
+
+  // Form pairs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_valid <= 1'b0;
+      pair_valid <= 1'b0;
+    end else begin
+      if (take) begin
+        half_valid <= !half_valid;
+      end else if ((state == FLUSH) && half_valid && !pair_valid) begin
+        half_valid <= 1'b0;
+      end
+      if ((take && half_valid) || ((state == FLUSH) && half_valid && !pair_valid)) begin
+        pair_valid <= 1'b1;
+      end else if (handout) begin
+        pair_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && !half_valid) begin
+      half_row <= walk_row;
+      half_column <= column;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && half_valid) begin
+      first_row <= half_row;
+      first_column <= half_column;
+      second_row <= walk_row;
+      second_column <= column;
+      second_present <= 1'b1;
+    end else if ((state == FLUSH) && half_valid && !pair_valid) begin
+      first_row <= half_row;
+      first_column <= half_column;
+      second_row <= 8'd0;
+      second_column <= 3'd0;
+      second_present <= 1'b0;
+    end
+  end
+
+  // Count slices and lanes
+  always_ff @(posedge clk) begin
+    if (!rst_n || (state == DRAIN)) begin
+      lane <= 2'd0;
+      slices <= 12'd0;
+    end else begin
+      if (handout) begin
+        lane <= lane + 2'd1;
+      end
+      if (take) begin
+        slices <= slices + 12'd1;
+      end
+    end
+  end
+
+  // Report status
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_busy <= drain_busy;
+      status_frame_end <= 1'b0;
+    end else begin
+      status_busy <= ((state != IDLE) && !frame_done) || start || drain_busy;
+      status_frame_end <= frame_done;
+    end
+  end
+
+  assign status_slices = slices;
+
+endmodule
