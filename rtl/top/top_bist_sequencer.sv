@@ -1,0 +1,139 @@
+// Memory BIST sequencer
+
+module top_bist_sequencer
+  import dsc_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              mbist_mode,
+  input  logic              start_request,
+  output logic              mode,
+  output logic              start_pulse,
+
+  input  logic [LANES:0]    part_done,
+  input  logic [SRAMS-3:0]  part_fail,
+
+  output logic              bist_req,
+  output logic              bist_write,
+  output logic [7:0]        bist_addr,
+  output logic              bist_data,
+  input  logic [63:0]       buffer0_rdata,
+  input  logic [63:0]       buffer1_rdata,
+
+  output logic              bist_done,
+  output logic [SRAMS-1:0]  bist_fail
+);
+
+  logic             start_sync;
+  logic             start_last;
+  logic             compare;
+  logic             expect_data;
+  logic             clear;
+  logic             march_done;
+  logic [1:0]       buffer_fail;
+  logic [LANES+1:0] done_sample;
+  logic [LANES+1:0] low_seen;
+  logic             running;
+  logic             all_done;
+
+  // mode is static within a mode, one flop for every collar
+  always_ff @(posedge clk) begin
+    mode <= mbist_mode;
+  end
+
+  // start on a rising edge of the test controller's request
+  sync_2ff u_start_sync (
+    .clk (clk),
+    .d   (start_request),
+    .q   (start_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_last <= 1'b0;
+      start_pulse <= 1'b0;
+    end else begin
+      start_last <= start_sync;
+      start_pulse <= start_sync && !start_last && mode;
+    end
+  end
+
+  // march over the packet buffers
+  mbist_march u_march (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .mbist_mode  (mode),
+    .start       (start_pulse),
+    .bist_req    (bist_req),
+    .bist_write  (bist_write),
+    .bist_addr   (bist_addr),
+    .bist_data   (bist_data),
+    .compare     (compare),
+    .expect_data (expect_data),
+    .clear       (clear),
+    .done        (march_done)
+  );
+
+  mbist_check #(
+    .WIDTH (64)
+  ) u_check0 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .compare     (compare),
+    .expect_data (expect_data),
+    .rdata       (buffer0_rdata),
+    .fail        (buffer_fail[0])
+  );
+
+  mbist_check #(
+    .WIDTH (64)
+  ) u_check1 (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .clear       (clear),
+    .compare     (compare),
+    .expect_data (expect_data),
+    .rdata       (buffer1_rdata),
+    .fail        (buffer_fail[1])
+  );
+
+  // Collect the done bits. Each must be seen low after the start, since a
+  // partition clears its done only some cycles after the pulse.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_sample <= '0;
+      low_seen <= '0;
+      running <= 1'b0;
+    end else begin
+      done_sample <= {march_done, part_done};
+      if (start_pulse) begin
+        low_seen <= '0;
+        running <= 1'b1;
+      end else begin
+        low_seen <= low_seen | ~done_sample;
+        if (all_done) begin
+          running <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign all_done = running && (&(done_sample & low_seen));
+
+  // hold the result until the next start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_done <= 1'b0;
+      bist_fail <= '0;
+    end else if (start_pulse) begin
+      bist_done <= 1'b0;
+      bist_fail <= '0;
+    end else if (all_done) begin
+      bist_done <= 1'b1;
+      bist_fail <= {buffer_fail, part_fail};
+    end
+  end
+
+endmodule

@@ -1,0 +1,89 @@
+// DSI output stage
+
+module top_dsi_output (
+  input  logic        clk,
+  input  logic        por_rst_n,
+  input  logic        core_rst_n,
+
+  input  logic        word_valid,
+  output logic        word_pop,
+  input  logic [63:0] word_data,
+  input  logic        word_last,
+
+  output logic        dsi_tvalid,
+  input  logic        dsi_tready,
+  output logic [63:0] dsi_tdata,
+  output logic        dsi_tlast,
+
+  output logic        packet_sent
+);
+
+  logic        stage_ready;
+  logic        in_packet;
+  logic        flushing;
+  logic        flush_push;
+  logic        flush_last;
+  logic [15:0] bytes_left;
+  logic        push;
+  logic [64:0] push_data;
+  logic        push_last;
+  logic        output_flush;
+
+  // This stage and its byte count see only the power-on reset, so that a
+  // packet cut by a core reset is still completed to its byte count.
+  assign word_pop = stage_ready && word_valid && core_rst_n && !flushing;
+  assign flush_push = stage_ready && flushing;
+  assign flush_last = (bytes_left <= 16'd8);
+
+  assign push = word_pop || flush_push;
+  assign push_data = flushing ? {1'b1, 64'd0} : {1'b0, word_data};
+  assign push_last = flushing ? flush_last : word_last;
+
+  // count the payload bytes still to come, from the header's byte count
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      in_packet <= 1'b0;
+      flushing <= 1'b0;
+      bytes_left <= 16'd0;
+    end else begin
+      if (word_pop) begin
+        if (!in_packet) begin
+          in_packet <= !word_last;
+          bytes_left <= word_data[15:0];
+        end else begin
+          if (word_last) begin
+            in_packet <= 1'b0;
+          end
+          bytes_left <= flush_last ? 16'd0 : bytes_left - 16'd8;
+        end
+      end else if (flush_push) begin
+        bytes_left <= flush_last ? 16'd0 : bytes_left - 16'd8;
+        if (flush_last) begin
+          in_packet <= 1'b0;
+          flushing <= 1'b0;
+        end
+      end else if (!core_rst_n && in_packet) begin
+        flushing <= 1'b1;
+      end
+    end
+  end
+
+  // complete a cut packet with zero words
+  top_skid_buffer #(
+    .WIDTH (65)
+  ) u_stage (
+    .clk       (clk),
+    .rst_n     (por_rst_n),
+    .in_valid  (push),
+    .in_ready  (stage_ready),
+    .in_data   (push_data),
+    .in_last   (push_last),
+    .out_valid (dsi_tvalid),
+    .out_ready (dsi_tready),
+    .out_data  ({output_flush, dsi_tdata}),
+    .out_last  (dsi_tlast)
+  );
+
+  assign packet_sent = dsi_tvalid && dsi_tready && dsi_tlast && !output_flush;
+
+endmodule

@@ -1,0 +1,139 @@
+// Frame monitor
+
+module top_frame_monitor (
+  input  logic        clk,
+  input  logic        por_rst_n,
+  input  logic        core_rst_n,
+  input  logic        reg_edge,
+
+  input  logic        copy_begin,
+  input  logic        packet_sent,
+  input  logic        status_busy,
+  input  logic        status_frame_end,
+  input  logic [11:0] status_slices,
+  input  logic        status_axi_error,
+
+  output logic        frame_active,
+  output logic [11:0] frame_slices,
+  output logic        frame_busy,
+  output logic        fetch_busy,
+  output logic        done_event,
+  output logic        slices_event,
+  output logic        axi_error_event,
+  output logic        abort_event
+);
+
+  logic [3:0]  line_count;
+  logic        slice_carry;
+  logic [11:0] slice_count;
+  logic        count_match;
+  logic        frame_end_seen;
+  logic        frame_end;
+  logic        frame_done;
+  logic        frame_abort;
+  logic        frame_active_next;
+  logic        done_pending;
+  logic        slices_pending;
+  logic        axi_error_pending;
+  logic        abort_pending;
+
+  assign frame_end = status_frame_end && frame_active && core_rst_n;
+
+  // Count the frame's packets, sixteen to a slice. The slice count takes
+  // its carry a cycle late, which packets dozens of cycles apart allow.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      line_count <= 4'd0;
+      slice_carry <= 1'b0;
+      slice_count <= 12'd0;
+      frame_end_seen <= 1'b0;
+      count_match <= 1'b0;
+    end else if (copy_begin) begin
+      line_count <= 4'd0;
+      slice_carry <= 1'b0;
+      slice_count <= 12'd0;
+      frame_end_seen <= 1'b0;
+      count_match <= 1'b0;
+    end else begin
+      if (packet_sent) begin
+        line_count <= line_count + 4'd1;
+      end
+      slice_carry <= packet_sent && (line_count == 4'd15);
+      if (slice_carry) begin
+        slice_count <= slice_count + 12'd1;
+      end
+      if (frame_end) begin
+        frame_end_seen <= 1'b1;
+      end
+      count_match <= frame_end_seen && !slice_carry && (line_count == 4'd0) && (slice_count == frame_slices);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_end) begin
+      frame_slices <= status_slices;
+    end
+  end
+
+  // end the frame when its last packet has left, or abort it
+  assign frame_done = frame_active && count_match && core_rst_n;
+  assign frame_abort = frame_active && !core_rst_n;
+
+  always_comb begin
+    frame_active_next = frame_active;
+    if (copy_begin) begin
+      frame_active_next = 1'b1;
+    end else if (frame_done || frame_abort) begin
+      frame_active_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      frame_active <= 1'b0;
+    end else begin
+      frame_active <= frame_active_next;
+    end
+  end
+
+  // In zero-delay simulation reg_clk rises after the clk flops have taken
+  // their new values. Change what the register block reads only on clk edges
+  // that are not reg_clk edges, and keep events that come meanwhile.
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      done_pending <= 1'b0;
+      slices_pending <= 1'b0;
+      axi_error_pending <= 1'b0;
+      abort_pending <= 1'b0;
+    end else if (reg_edge) begin
+      done_pending <= done_pending || frame_done;
+      slices_pending <= slices_pending || frame_end;
+      axi_error_pending <= axi_error_pending || status_axi_error;
+      abort_pending <= abort_pending || frame_abort;
+    end else begin
+      done_pending <= 1'b0;
+      slices_pending <= 1'b0;
+      axi_error_pending <= 1'b0;
+      abort_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      frame_busy <= 1'b0;
+      fetch_busy <= 1'b0;
+      done_event <= 1'b0;
+      slices_event <= 1'b0;
+      axi_error_event <= 1'b0;
+      abort_event <= 1'b0;
+    end else if (!reg_edge) begin
+      frame_busy <= frame_active_next;
+      fetch_busy <= status_busy;
+      done_event <= done_pending || frame_done;
+      slices_event <= slices_pending || frame_end;
+      axi_error_event <= axi_error_pending || status_axi_error;
+      abort_event <= abort_pending || frame_abort;
+    end
+  end
+
+endmodule

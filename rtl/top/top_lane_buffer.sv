@@ -1,0 +1,60 @@
+// Two-entry drain buffer
+
+module top_lane_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  logic [63:0] in_data,
+  input  logic        in_last,
+
+  output logic        out_valid,
+  input  logic        out_ready,
+  output logic [63:0] out_data,
+  output logic        out_last
+);
+
+  logic [64:0] entries [2];
+  logic        write_pointer;
+  logic        read_pointer;
+  logic [1:0]  count;
+  logic [1:0]  count_next;
+  logic        push;
+  logic        pop;
+
+  assign push = in_valid && in_ready;
+  assign pop = out_valid && out_ready;
+  assign out_valid = (count != 2'd0);
+  assign count_next = count + {1'b0, push} - {1'b0, pop};
+
+  // Ready comes from a flop and stays high while one word a cycle passes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= 2'd0;
+      in_ready <= 1'b0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+    end else begin
+      count <= count_next;
+      in_ready <= (count_next != 2'd2);
+      if (push) begin
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= !read_pointer;
+      end
+    end
+  end
+
+  // Write by pointer, so the pop does not reach the data enables.
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entries[write_pointer] <= {in_last, in_data};
+    end
+  end
+
+  assign out_data = entries[read_pointer][63:0];
+  assign out_last = entries[read_pointer][64];
+
+endmodule

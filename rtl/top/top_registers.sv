@@ -1,0 +1,457 @@
+// Register block
+
+module top_registers
+  import dsc_pkg::*;
+(
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+
+  input  logic        s_axil_awvalid,
+  output logic        s_axil_awready,
+  input  logic [11:0] s_axil_awaddr,
+  input  logic        s_axil_wvalid,
+  output logic        s_axil_wready,
+  input  logic [31:0] s_axil_wdata,
+  input  logic [3:0]  s_axil_wstrb,
+  output logic        s_axil_bvalid,
+  input  logic        s_axil_bready,
+  output logic [1:0]  s_axil_bresp,
+  input  logic        s_axil_arvalid,
+  output logic        s_axil_arready,
+  input  logic [11:0] s_axil_araddr,
+  output logic        s_axil_rvalid,
+  input  logic        s_axil_rready,
+  output logic [31:0] s_axil_rdata,
+  output logic [1:0]  s_axil_rresp,
+  output logic        irq,
+
+  input  logic        frame_busy,
+  input  logic        fetch_busy,
+  input  logic        copy_sending,
+  input  logic        copy_sent,
+  input  logic        done_event,
+  input  logic        slices_event,
+  input  logic [11:0] frame_slices,
+  input  logic        axi_error_event,
+  input  logic        abort_event,
+
+  output logic        copy_request,
+  input  logic [5:0]  copy_index,
+  output logic [31:0] copy_word
+);
+
+  localparam logic [31:0] ID_VALUE = 32'h4d44_5331;
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  // word addresses
+  localparam logic [9:0] ADDR_ID = 10'h000;
+  localparam logic [9:0] ADDR_CTRL = 10'h001;
+  localparam logic [9:0] ADDR_STATUS = 10'h002;
+  localparam logic [9:0] ADDR_BASE_LO = 10'h003;
+  localparam logic [9:0] ADDR_BASE_HI = 10'h004;
+  localparam logic [9:0] ADDR_STRIDE = 10'h005;
+  localparam logic [9:0] ADDR_GEOMETRY = 10'h006;
+  localparam logic [9:0] ADDR_BPP = 10'h007;
+  localparam logic [9:0] ADDR_RECT_ENABLE = 10'h008;
+  localparam logic [9:0] ADDR_FRAME_COUNT = 10'h009;
+  localparam logic [9:0] ADDR_SLICE_COUNT = 10'h00a;
+
+  // software view
+  logic        irq_done_enable;
+  logic        irq_error_enable;
+  logic        status_done;
+  logic        status_axi_error;
+  logic        status_start_refused;
+  logic        status_config_error;
+  logic        status_aborted;
+  logic [31:0] base_lo;
+  logic [7:0]  base_hi;
+  logic [19:0] stride;
+  logic [3:0]  slice_columns;
+  logic [7:0]  slice_rows;
+  logic [4:0]  bits_per_pixel;
+  logic [15:0] rect_enable;
+  logic [31:0] frame_count;
+  logic [11:0] slice_count;
+  logic [11:0] rect_x0 [RECTANGLES];
+  logic [11:0] rect_x1 [RECTANGLES];
+  logic [11:0] rect_y0 [RECTANGLES];
+  logic [11:0] rect_y1 [RECTANGLES];
+
+  // settings of the started frame
+  logic [31:0] frame_base_lo;
+  logic [7:0]  frame_base_hi;
+  logic [19:0] frame_stride;
+  logic [3:0]  frame_columns;
+  logic [7:0]  frame_rows;
+  logic [4:0]  frame_bpp;
+  logic [15:0] frame_rect_enable;
+  logic [11:0] frame_x0 [RECTANGLES];
+  logic [11:0] frame_x1 [RECTANGLES];
+  logic [11:0] frame_y0 [RECTANGLES];
+  logic [11:0] frame_y1 [RECTANGLES];
+
+  logic        hold;
+  logic        write_accept;
+  logic        write_fire;
+  logic        write_pending;
+  logic        write_commit;
+  logic [9:0]  write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobes;
+  logic        read_accept;
+  logic        read_fire;
+  logic        read_pending;
+  logic [9:0]  read_address;
+  logic [9:0]  write_word;
+  logic [9:0]  read_word;
+  logic        write_mapped;
+  logic        read_mapped;
+  logic        write_rect;
+  logic [3:0]  write_rect_index;
+  logic        start_write;
+  logic [5:1]  status_clear;
+  logic        busy;
+  logic        copy_requested;
+  logic        settings_valid;
+  logic [15:0] stride_minimum;
+  logic        start_refused;
+  logic        start_invalid;
+  logic        start_accepted;
+  logic [31:0] read_value;
+
+  function automatic logic address_mapped(input logic [9:0] word);
+    return (word <= ADDR_SLICE_COUNT) || (word[9:5] == 5'b00010);
+  endfunction
+
+  // Show the request only out of reset. reg_clk stands still in power-on
+  // reset, so these flops take their reset values only once it runs.
+  assign copy_request = copy_requested && reg_rst_n;
+
+  // hold the port while the settings copy runs
+  assign hold = copy_request || copy_sending;
+
+  // Take address and data together, writes before reads. Writes and reads
+  // are done one cycle after their handshakes, from registered addresses,
+  // and never handshake on one edge, so each sees the other in their order.
+  assign write_accept = s_axil_awvalid && s_axil_wvalid && !s_axil_awready && !write_pending
+                     && !s_axil_bvalid && !hold;
+  assign write_fire = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
+  assign read_accept = s_axil_arvalid && !s_axil_arready && !read_pending && !s_axil_rvalid && !hold
+                    && !write_accept && !s_axil_awready;
+  assign read_fire = s_axil_arready && s_axil_arvalid;
+
+  assign s_axil_wready = s_axil_awready;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      s_axil_awready <= 1'b0;
+      write_pending <= 1'b0;
+      s_axil_bvalid <= 1'b0;
+    end else begin
+      write_pending <= write_fire;
+      if (write_fire) begin
+        s_axil_awready <= 1'b0;
+      end else if (write_accept) begin
+        s_axil_awready <= 1'b1;
+      end
+      if (write_pending) begin
+        s_axil_bvalid <= 1'b1;
+      end else if (s_axil_bready) begin
+        s_axil_bvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (write_fire) begin
+      write_address <= s_axil_awaddr[11:2];
+      write_data <= s_axil_wdata;
+      write_strobes <= s_axil_wstrb;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (write_pending) begin
+      s_axil_bresp <= write_mapped ? RESP_OKAY : RESP_SLVERR;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      s_axil_arready <= 1'b0;
+      read_pending <= 1'b0;
+      s_axil_rvalid <= 1'b0;
+    end else begin
+      read_pending <= read_fire;
+      if (read_fire) begin
+        s_axil_arready <= 1'b0;
+      end else if (read_accept) begin
+        s_axil_arready <= 1'b1;
+      end
+      if (read_pending) begin
+        s_axil_rvalid <= 1'b1;
+      end else if (s_axil_rready) begin
+        s_axil_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (read_fire) begin
+      read_address <= s_axil_araddr[11:2];
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (read_pending) begin
+      s_axil_rdata <= read_value;
+      s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+    end
+  end
+
+  // decode the write
+  assign write_word = write_address;
+  assign write_mapped = address_mapped(write_word);
+  assign write_rect = (write_word[9:5] == 5'b00010);
+  assign write_rect_index = write_word[4:1];
+  assign write_commit = write_pending && write_mapped;
+  assign start_write = write_commit && (write_word == ADDR_CTRL) && write_strobes[0] && write_data[0];
+  assign status_clear = (write_commit && (write_word == ADDR_STATUS) && write_strobes[0]) ? write_data[5:1] : 5'd0;
+
+  // check the settings
+  assign stride_minimum = ({12'd0, slice_columns} << 10) + ({12'd0, slice_columns} << 8)
+                        + ({12'd0, slice_columns} << 7) + ({12'd0, slice_columns} << 5);
+  assign settings_valid = (bits_per_pixel >= 5'(BPP_MIN)) && (bits_per_pixel <= 5'(BPP_MAX))
+                        && (slice_columns != 4'd0) && (slice_columns <= 4'(MAX_SLICE_COLUMNS))
+                        && (slice_rows != 8'd0)
+                        && (base_lo[3:0] == 4'd0) && (stride[3:0] == 4'd0)
+                        && ({4'd0, stride_minimum} <= stride);
+
+  // decide on a start
+  assign busy = copy_request || frame_busy;
+  assign start_refused = start_write && busy;
+  assign start_invalid = start_write && !busy && !settings_valid;
+  assign start_accepted = start_write && !busy && settings_valid;
+
+  // frame settings, byte by byte
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      base_lo <= 32'd0;
+      base_hi <= 8'd0;
+      stride <= 20'd0;
+      slice_columns <= 4'd0;
+      slice_rows <= 8'd0;
+      bits_per_pixel <= 5'd0;
+      rect_enable <= 16'd0;
+    end else if (write_commit) begin
+      case (write_word)
+        ADDR_BASE_LO: begin
+          for (int i = 0; i < 4; i++) begin
+            if (write_strobes[i]) begin
+              base_lo[8*i +: 8] <= write_data[8*i +: 8];
+            end
+          end
+        end
+        ADDR_BASE_HI: begin
+          if (write_strobes[0]) begin
+            base_hi <= write_data[7:0];
+          end
+        end
+        ADDR_STRIDE: begin
+          if (write_strobes[0]) begin
+            stride[7:0] <= write_data[7:0];
+          end
+          if (write_strobes[1]) begin
+            stride[15:8] <= write_data[15:8];
+          end
+          if (write_strobes[2]) begin
+            stride[19:16] <= write_data[19:16];
+          end
+        end
+        ADDR_GEOMETRY: begin
+          if (write_strobes[0]) begin
+            slice_columns <= write_data[3:0];
+          end
+          if (write_strobes[1]) begin
+            slice_rows <= write_data[15:8];
+          end
+        end
+        ADDR_BPP: begin
+          if (write_strobes[0]) begin
+            bits_per_pixel <= write_data[4:0];
+          end
+        end
+        ADDR_RECT_ENABLE: begin
+          if (write_strobes[0]) begin
+            rect_enable[7:0] <= write_data[7:0];
+          end
+          if (write_strobes[1]) begin
+            rect_enable[15:8] <= write_data[15:8];
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // rectangles, x0 or y0 in the low half and x1 or y1 in the high half
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      for (int i = 0; i < RECTANGLES; i++) begin
+        rect_x0[i] <= 12'd0;
+        rect_x1[i] <= 12'd0;
+        rect_y0[i] <= 12'd0;
+        rect_y1[i] <= 12'd0;
+      end
+    end else if (write_commit && write_rect) begin
+      if (write_word[0]) begin
+        if (write_strobes[0]) begin
+          rect_y0[write_rect_index][7:0] <= write_data[7:0];
+        end
+        if (write_strobes[1]) begin
+          rect_y0[write_rect_index][11:8] <= write_data[11:8];
+        end
+        if (write_strobes[2]) begin
+          rect_y1[write_rect_index][7:0] <= write_data[23:16];
+        end
+        if (write_strobes[3]) begin
+          rect_y1[write_rect_index][11:8] <= write_data[27:24];
+        end
+      end else begin
+        if (write_strobes[0]) begin
+          rect_x0[write_rect_index][7:0] <= write_data[7:0];
+        end
+        if (write_strobes[1]) begin
+          rect_x0[write_rect_index][11:8] <= write_data[11:8];
+        end
+        if (write_strobes[2]) begin
+          rect_x1[write_rect_index][7:0] <= write_data[23:16];
+        end
+        if (write_strobes[3]) begin
+          rect_x1[write_rect_index][11:8] <= write_data[27:24];
+        end
+      end
+    end
+  end
+
+  // Copy the settings at an accepted start. The core reads this copy, so a
+  // register reset during the settings copy leaves the frame intact.
+  always_ff @(posedge reg_clk) begin
+    if (start_accepted) begin
+      frame_base_lo <= base_lo;
+      frame_base_hi <= base_hi;
+      frame_stride <= stride;
+      frame_columns <= slice_columns;
+      frame_rows <= slice_rows;
+      frame_bpp <= bits_per_pixel;
+      frame_rect_enable <= rect_enable;
+      for (int i = 0; i < RECTANGLES; i++) begin
+        frame_x0[i] <= rect_x0[i];
+        frame_x1[i] <= rect_x1[i];
+        frame_y0[i] <= rect_y0[i];
+        frame_y1[i] <= rect_y1[i];
+      end
+    end
+  end
+
+  // select the word to copy
+  always_comb begin
+    copy_word = 32'd0;
+    if (!copy_index[5]) begin
+      if (copy_index[0]) begin
+        copy_word = {4'd0, frame_y1[copy_index[4:1]], 4'd0, frame_y0[copy_index[4:1]]};
+      end else begin
+        copy_word = {4'd0, frame_x1[copy_index[4:1]], 4'd0, frame_x0[copy_index[4:1]]};
+      end
+    end else begin
+      case (copy_index[2:0])
+        3'd0: copy_word = {16'd0, frame_rect_enable};
+        3'd1: copy_word = frame_base_lo;
+        3'd2: copy_word = {24'd0, frame_base_hi};
+        3'd3: copy_word = {12'd0, frame_stride};
+        3'd4: copy_word = {16'd0, frame_rows, 4'd0, frame_columns};
+        3'd5: copy_word = {27'd0, frame_bpp};
+        default: copy_word = 32'd0;
+      endcase
+    end
+  end
+
+  // control, status and counters
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      irq_done_enable <= 1'b0;
+      irq_error_enable <= 1'b0;
+      status_done <= 1'b0;
+      status_axi_error <= 1'b0;
+      status_start_refused <= 1'b0;
+      status_config_error <= 1'b0;
+      status_aborted <= 1'b0;
+      copy_requested <= 1'b0;
+      frame_count <= 32'd0;
+      slice_count <= 12'd0;
+      irq <= 1'b0;
+    end else begin
+      if (write_commit && (write_word == ADDR_CTRL) && write_strobes[1]) begin
+        irq_done_enable <= write_data[8];
+        irq_error_enable <= write_data[9];
+      end
+
+      status_done <= (status_done && !status_clear[1]) || done_event;
+      status_axi_error <= (status_axi_error && !status_clear[2]) || axi_error_event;
+      status_start_refused <= (status_start_refused && !status_clear[3]) || start_refused;
+      status_config_error <= (status_config_error && !status_clear[4]) || start_invalid;
+      status_aborted <= (status_aborted && !status_clear[5]) || abort_event;
+
+      if (start_accepted) begin
+        copy_requested <= 1'b1;
+      end else if (copy_sent || abort_event) begin
+        copy_requested <= 1'b0;
+      end
+
+      if (done_event) begin
+        frame_count <= frame_count + 32'd1;
+      end
+      if (slices_event) begin
+        slice_count <= frame_slices;
+      end
+
+      irq <= (status_done && irq_done_enable)
+          || ((status_axi_error || status_start_refused || status_config_error || status_aborted) && irq_error_enable);
+    end
+  end
+
+  // read back
+  assign read_word = read_address;
+  assign read_mapped = address_mapped(read_word);
+
+  always_comb begin
+    read_value = 32'd0;
+    if (read_word[9:5] == 5'b00010) begin
+      if (read_word[0]) begin
+        read_value = {4'd0, rect_y1[read_word[4:1]], 4'd0, rect_y0[read_word[4:1]]};
+      end else begin
+        read_value = {4'd0, rect_x1[read_word[4:1]], 4'd0, rect_x0[read_word[4:1]]};
+      end
+    end else begin
+      case (read_word)
+        ADDR_ID: read_value = ID_VALUE;
+        ADDR_CTRL: read_value = {22'd0, irq_error_enable, irq_done_enable, 8'd0};
+        ADDR_STATUS: read_value = {26'd0, status_aborted, status_config_error, status_start_refused,
+                                   status_axi_error, status_done, busy || fetch_busy};
+        ADDR_BASE_LO: read_value = base_lo;
+        ADDR_BASE_HI: read_value = {24'd0, base_hi};
+        ADDR_STRIDE: read_value = {12'd0, stride};
+        ADDR_GEOMETRY: read_value = {16'd0, slice_rows, 4'd0, slice_columns};
+        ADDR_BPP: read_value = {27'd0, bits_per_pixel};
+        ADDR_RECT_ENABLE: read_value = {16'd0, rect_enable};
+        ADDR_FRAME_COUNT: read_value = frame_count;
+        ADDR_SLICE_COUNT: read_value = {20'd0, slice_count};
+        default: read_value = 32'd0;
+      endcase
+    end
+  end
+
+endmodule
