@@ -1,0 +1,46 @@
+// Queue of completed lines
+
+module enc_line_queue #(
+  parameter int INDEX_BITS = 3,
+  parameter int WIDTH = 22
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+
+  input  logic               push,
+  input  logic [WIDTH-1:0]   push_entry,
+
+  input  logic               pop,
+  output logic               ready,
+  output logic [WIDTH-1:0]   head,
+  output logic [INDEX_BITS:0] count
+);
+
+  localparam int DEPTH = 1 << INDEX_BITS;
+
+  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [INDEX_BITS-1:0]       write_index;
+  logic [INDEX_BITS-1:0]       read_index;
+
+  assign ready = (count != '0);
+  assign head = entry[read_index];
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= push_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      write_index <= write_index + INDEX_BITS'(push);
+      read_index <= read_index + INDEX_BITS'(pop);
+      count <= count + (INDEX_BITS+1)'(push) - (INDEX_BITS+1)'(pop);
+    end
+  end
+
+endmodule
