@@ -1,0 +1,56 @@
+{
+  "top": "dsc_enc",
+  "files": [
+    "rtl/dsc_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/enc/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "dsc_tb",
+    "files": [
+      "rtl/fetch/*.sv",
+      "rtl/top/*.sv",
+      "tb/dsc_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_enc0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dsc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dsc_enc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

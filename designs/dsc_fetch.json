@@ -1,0 +1,61 @@
+{
+  "top": "dsc_fetch",
+  "files": [
+    "rtl/dsc_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/fetch/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "por_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "dsc_tb",
+    "files": [
+      "rtl/enc/*.sv",
+      "rtl/top/*.sv",
+      "tb/dsc_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_fetch",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dsc_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dsc_fetch.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

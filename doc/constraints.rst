@@ -1,0 +1,166 @@
+=====================
+Timing constraints
+=====================
+
+Moldavite-DSC is timed at three levels, the top ``dsc_top`` and the partitions
+``dsc_fetch`` and ``dsc_enc``. Each level has one constraint file in
+``constraints/``, written in picoseconds and femtofarads, that serves
+synthesis, the layout flow and sign-off alike. The file reads the mode from
+``SIGNOFF_MODE``, as a Tcl variable or from the environment. Sign-off sets it
+for each mode that ``signoff/LEVEL.toml`` lists. The layout flow leaves it
+unset and gets the mode ``layout``, which is func with ``scan_en`` left free,
+so that the shift paths get hold repair at the core clock.
+
+Modes
+=====
+
+======= ============= ============== =========== ===============================
+Mode    ``scan_mode`` ``mbist_mode`` ``scan_en`` Clocks at the top
+======= ============= ============== =========== ===============================
+func    0             0              0           clk, reg_clk, scan_clk
+mbist   0             1              0           clk, reg_clk, scan_clk
+shift   1             0              1           scan_clk
+capture 1             0              0           scan_clk
+layout  0             0              free        clk, reg_clk, scan_clk
+======= ============= ============== =========== ===============================
+
+Each mode pin is held by case analysis, with the reason beside it in the
+file. A partition has no ``scan_mode`` pin. Its clock on port ``clk`` is
+named ``clk`` in func and mbist and ``scan_clk`` in shift and capture, since
+the top's root mux then feeds it from ``scan_clk``.
+
+Clocks
+======
+
+========== ===================================== ========== =============
+Clock      Defined on                            Period     Uncertainty
+========== ===================================== ========== =============
+clk        port ``clk``                          1176 ps    35 ps setup,
+                                                            10 ps hold
+reg_clk    output of the register clock mux,     2352 ps    the same
+           ``clk`` divided by 2
+scan_clk   port ``scan_clk``                     10000 ps   the same
+========== ===================================== ========== =============
+
+``reg_clk`` is defined on the register clock mux after the divider flop,
+because the tree builder fails on a clock defined on a flop's own output.
+Both clock muxes are and-or gates with a consensus term, so case analysis on
+``scan_mode`` alone does not stop the other clock. In func and mbist the file
+therefore holds the root mux's ``scan_clk`` inputs and the register mux's
+bypass inputs at 0. It finds these pins by query, from the instance names
+``u_root_clock_mux`` and ``u_reg_clock_mux`` and the clock port that reaches
+each pin, so the constraints hold at every stage of the flow.
+
+Every cell and net has a derate of 5% early and late. The SRAMs have only a
+typical timing view, so their cells get 10%.
+
+Top ports
+=========
+
+Port delays count from the mean clock arrival at the registers, as
+``at_mean_arrival`` from the sign-off installation gives it. The minimum
+delay is 0 on every port. Every input is driven by ``BUFx4_ASAP7_75t_R``, and
+every output loads 3 fF. The four resets have no port delay in func and
+mbist, since they are asynchronous (see Exceptions).
+
+=============================== ========== =========== ============
+Ports                           Clock      Input       Output
+=============================== ========== =========== ============
+``m_axi_*``                     clk        640 ps      590 ps
+``s_axil_*``, ``irq``           reg_clk    940 ps      940 ps
+``reg_clk_phase``               clk                    940 ps
+``dsi_*``                       clk        420 ps      420 ps
+``scan_*``, ``mbist_*``         scan_clk   4500 ps     4500 ps
+every port in shift and capture scan_clk   4500 ps     4500 ps
+=============================== ========== =========== ============
+
+Partition budgets
+=================
+
+A path from a flop in one partition to a flop in another has 28% of the
+period inside the launching partition, 28% in the top's channel and 28%
+inside the receiving partition, each as a derated delay. The remaining 16%
+(188 ps at 1176 ps) covers the 35 ps uncertainty and the variation of the
+clock paths that the two ends do not share. A partition's own timing already
+takes the uncertainty, so each partition port gets the period less the
+uncertainty and less the partition's share as its external delay:
+
+.. math::
+
+   d = T - U - 0.28\,T = 1176 - 35 - 329 = 812 \text{ ps}
+
+In shift and capture the same rule on the 10 ns clock gives 7165 ps.
+
+The fetch partition's AXI4 ports run from the top's pins straight to its
+own. Here the outside party takes the top's port budget, and what is left
+inside the die is split equally between the top's wiring and the fetch, as
+the budget splits a channel and a partition. For the inputs that is
+(1176 - 35 - 640) / 2 = 250 ps of wiring, so the fetch sees 640 + 250 =
+890 ps. For the outputs it is 275 ps, so the fetch sees 865 ps. In shift and
+capture the same split of the 4.5 ns test budget gives 7232 ps both ways.
+
+=================================== =========== =========== ============
+Ports                               Mode        Input       Output
+=================================== =========== =========== ============
+``m_axi_*`` (fetch)                 func, mbist 890 ps      865 ps
+``m_axi_*`` (fetch)                 shift,      7232 ps     7232 ps
+                                    capture
+every other port                    func, mbist 812 ps      812 ps
+every other port                    shift,      7165 ps     7165 ps
+                                    capture
+=================================== =========== =========== ============
+
+``rst_n`` and ``por_n`` of a partition come from top flops, so they are
+ordinary inputs. The minimum delay is 0 on every port, which leaves the
+launching flop's clock-to-output and the channel as margin for the clock skew
+between the levels.
+
+A partition input is driven by ``BUFx2_ASAP7_75t_R``, the port buffer at the
+neighbour's output across the channel, and every output loads 3 fF, about
+15 um of channel wire and the next port buffer. The clock port is driven by
+``BUFx4_ASAP7_75t_R`` from the top's tree. The same budgets, drivers and
+loads stand as ``[[timing.port]]`` entries in ``signoff/dsc_fetch.toml`` and
+``signoff/dsc_enc.toml``.
+
+When you write a partition's timing views, set ``SDC_VIEWS``. The file then
+leaves out the drivers, because a view would count the clock port's driver
+into every arc.
+
+Exceptions
+==========
+
+Every exception stands with its reason in the file. There is no clock group
+and no full false path in any sign-off mode. Case analysis on the mode pins
+is listed under Modes above.
+
+=========================================== ======================================================
+Exception                                   Reason
+=========================================== ======================================================
+Case analysis 0 on the root mux's           The and-or muxes pass the other clock despite case
+``scan_clk`` inputs and the register mux's  analysis on ``scan_mode``.
+bypass inputs (func, mbist)
+Case analysis 0 on the root mux's ``clk``   The timer would otherwise infer clock gating checks on
+inputs and the register mux's divided       the muxes from these unused inputs.
+inputs (shift, capture)
+Case analysis 1 on ``por_n``, ``rst_n``,    The tester holds every reset inactive. The reset
+``reg_rst_n`` and ``test_rst_n`` (shift,    synchronizers are not in the chains, so an asserted
+capture)                                    reset would clear the scan flops behind them.
+Maximum delay of one core period from the   The resets are asynchronous and reach only the clear
+four resets (func, mbist)                   pins of their reset synchronizers. Hold is not checked.
+Maximum delay of one ``scan_clk`` period    These paths enter two-flop synchronizers, or are test
+from ``scan_clk`` to ``clk`` (func, mbist)  port inputs that count their 4.5 ns budget into the
+                                            bound. Hold is not checked.
+Maximum delay of one core period from       The BIST done flag enters a two-flop synchronizer, and
+``clk`` to ``scan_clk`` (func, mbist)       the fail bits hold until the synchronized done samples
+                                            them. Hold is not checked.
+False path from ``scan_en`` (layout only)   ``scan_en`` is free in the flow only for hold repair of
+                                            the shift paths. Its own paths are timed in shift.
+=========================================== ======================================================
+
+Open points
+===========
+
+The locked limits do not cover capture mode fully. At the top they give the
+functional ports no budget in capture, and at a partition they list
+``scan_clk`` for shift only. The constraints time capture like shift, and the
+resulting sign-off items stand in ``signoff/pending``.
