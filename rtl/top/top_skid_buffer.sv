@@ -50,11 +50,24 @@ module top_skid_buffer #(
   always_ff @(posedge clk) begin
     if (head_load) begin
       out_data <= (count == 2'd2) ? tail_data : in_data;
-      out_last <= (count == 2'd2) ? tail_last : in_last;
     end
     if (tail_load) begin
       tail_data <= in_data;
-      tail_last <= in_last;
+    end
+  end
+
+  // reset the last flags, since out_last is a control output of the block
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+      tail_last <= 1'b0;
+    end else begin
+      if (head_load) begin
+        out_last <= (count == 2'd2) ? tail_last : in_last;
+      end
+      if (tail_load) begin
+        tail_last <= in_last;
+      end
     end
   end
 

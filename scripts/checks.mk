@@ -1,0 +1,175 @@
+# Checks beyond the sign-off command
+
+include tools/checks.mk
+
+CHECKS = $(BUILD)/checks
+CHECK_CASES := tests/cases
+
+# Limits of the specification
+SLVT_LIMIT := 25
+LATENCY_LIMITS ?= clk 600 reg_clk 700
+SRAM_SLACK_LIMIT := 60
+CHAIN_LIMIT := 1000
+
+# Design that the checks read, the whole top unless a partition is named
+CHECK_TOP ?= dsc_top
+CHECK_LEVELS ?= dsc_top dsc_fetch dsc_enc
+CHECK_SDC ?= constraints/$(CHECK_TOP).sdc
+CHAINS_dsc_top := 32
+CHAINS_dsc_fetch := 4
+CHAINS_dsc_enc := 6
+
+# Layout stage, placed until the levels are routed and final after
+CHECK_STAGE ?= placed
+
+# Netlists and parasitics, written from each level's database unless CHECK_FOLDER holds LEVEL.v and LEVEL.spef
+CHECK_FOLDER ?=
+CHECK_DESIGN = $(if $(CHECK_FOLDER),$(CHECK_FOLDER),$(CHECKS)/$(CHECK_STAGE))
+CHECK_MODES := func mbist shift capture
+CHECK_CORNERS := slow fast
+
+# Longest run of one layout session, in seconds
+CHECK_TIMEOUT ?= 1800
+
+# Run-time copies of the kit's cell models stay outside the project
+CELL_MODELS ?= /tmp/moldavite_cell_models
+
+CHECK_NAMES := unknown-outputs slvt-share insertion-delay sram-slack flat-timing scan-chains
+
+.PHONY: checks checks-selftest $(foreach c,$(CHECK_NAMES),check-$(c) check-$(c)-selftest)
+
+# Run every check, or every self-test, and list the failures at the end
+checks checks-selftest:
+	@failed=""; \
+	for name in $(CHECK_NAMES); do \
+	  target=check-$$name$(if $(filter checks-selftest,$@),-selftest); \
+	  echo "==> $$target"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "==> $@ failed:$$failed"; exit 1; fi; \
+	echo "==> $@ passed"
+
+# Write each level's netlist and parasitics from its database: $(call write_design,CHECK)
+define write_design
+	@mkdir -p $(CHECK_DESIGN)
+	@if [ -n "$(CHECK_FOLDER)" ]; then echo "$(1): netlists and parasitics as given in $(CHECK_FOLDER)"; exit 0; fi; \
+	for level in $(CHECK_LEVELS); do \
+	  rm -f $(CHECK_DESIGN)/$$level.v $(CHECK_DESIGN)/$$level.spef $(CHECK_DESIGN)/$$level.source; \
+	  timeout $(CHECK_TIMEOUT) env LEVEL=$$level BUILD_DIR=$(BUILD)/$$level OUT_DIR=$(CHECK_DESIGN) STAGE=$(CHECK_STAGE) \
+	    THREADS=$(THREADS) $(PNR_RUN) scripts/level_parasitics.tcl > $(CHECK_DESIGN)/$$level.log 2>&1 \
+	    || { grep -h 'parasitics:' $(CHECK_DESIGN)/$$level.log; \
+	         echo "$(1): FAIL, no netlist or parasitics of $$level, log in $(CHECK_DESIGN)/$$level.log"; exit 1; }; \
+	  grep -h '^parasitics: $(CHECK_DESIGN)' $(CHECK_DESIGN)/$$level.log; \
+	done
+endef
+
+# Run one timing script on a flat design: $(call flat_run,SCRIPT,TOP,LEVELS,FOLDER,SDC,MODE,CORNER,REPORT)
+flat_run = timeout $(CHECK_TIMEOUT) env TOP=$(2) LEVELS="$(3)" DESIGN_DIR=$(4) SDC_FILE=$(5) SIGNOFF_MODE=$(6) CORNER=$(7) REPORT=$(8) \
+  THREADS=$(THREADS) LATENCY_LIMITS="$(LATENCY_LIMITS)" SRAM_SLACK_LIMIT=$(SRAM_SLACK_LIMIT) \
+  $(if $(WITHOUT_PARASITICS),WITHOUT_PARASITICS="$(WITHOUT_PARASITICS)") \
+  $(PNR_RUN) scripts/$(1).tcl > $(8).log 2>&1
+
+# Show a run's own lines and insist on its verdict: $(call verdict,CHECK,REPORT)
+verdict = status=$$?; grep -E '^(flat design|$(1)):' $(2).log; \
+  if [ $$status -ne 0 ]; then grep -q '^$(1): FAIL' $(2).log || echo "$(1): FAIL, the run stopped, log in $(2).log"; exit 1; fi; \
+  grep -q '^$(1): PASS' $(2).log || { echo "$(1): FAIL, no verdict, log in $(2).log"; exit 1; }
+
+# Pass a self-test only where the check failed, and for the reason planted: $(call expect_failure,CHECK,OUTPUT,PATTERN)
+# The recipe sets status from the check's own exit just before.
+expect_failure = cat $(2); \
+  if [ $$status -eq 0 ]; then echo "==> $(1) passed a bad input"; exit 1; fi; \
+  grep -Eq '$(3)' $(2) || { echo "==> $(1) failed, but not for the planted fault"; exit 1; }; \
+  echo "==> $(1) failed the bad input, as it should"
+
+# Known outputs after reset
+check-unknown-outputs:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/unknown_outputs.py --list $(CHECKS)/unknown_outputs.f --log $(CHECKS)/unknown_outputs.log \
+	  -- $(call SIM_CHECK,unknown_outputs_tb,$(CHECKS)/unknown_outputs.f)
+
+check-unknown-outputs-selftest:
+	@mkdir -p $(CHECKS)
+	@echo "==> unknown outputs on a top whose interrupt flop has no reset"
+	@python3 scripts/unknown_outputs.py --rtl $(CHECK_CASES)/unknown_irq_top.sv \
+	  --list $(CHECKS)/unknown_irq.f --log $(CHECKS)/unknown_irq.log \
+	  -- $(call SIM_CHECK,unknown_outputs_tb,$(CHECKS)/unknown_irq.f) > $(CHECKS)/unknown_irq.out 2>&1; status=$$?; \
+	  $(call expect_failure,unknown outputs,$(CHECKS)/unknown_irq.out,unknown outputs: irq unknown)
+
+# SLVT share of the cells
+SLVT_INPUTS ?= $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).def)
+
+check-slvt-share:
+	@python3 scripts/slvt_share.py --top $(CHECK_TOP) --limit $(SLVT_LIMIT) $(SLVT_INPUTS)
+
+check-slvt-share-selftest:
+	@mkdir -p $(CHECKS)
+	@echo "==> SLVT share of a netlist with half its cells SLVT"
+	@python3 scripts/slvt_share.py --top heavy_top --limit $(SLVT_LIMIT) $(CHECK_CASES)/slvt_heavy.v > $(CHECKS)/slvt_heavy.out 2>&1; status=$$?; \
+	  $(call expect_failure,slvt share,$(CHECKS)/slvt_heavy.out,slvt share: FAIL.*50.00%)
+
+# Insertion delay to every register and SRAM clock pin at the slow corner
+check-insertion-delay:
+	$(call write_design,insertion delay)
+	@$(call flat_run,insertion_delay,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),func,slow,$(CHECKS)/insertion_delay.txt); \
+	  $(call verdict,insertion delay,$(CHECKS)/insertion_delay.txt)
+
+check-insertion-delay-selftest: LATENCY_LIMITS = clk 600
+check-insertion-delay-selftest:
+	@mkdir -p $(CHECKS)
+	@echo "==> insertion delay of a two-level design whose partition clock leaf is late"
+	@$(call flat_run,insertion_delay,tiny_top,tiny_top tiny_part,$(CHECK_CASES)/late_clock,$(CHECK_CASES)/late_clock/tiny.sdc,func,slow,$(CHECKS)/late_clock_insertion.txt); status=$$?; \
+	  grep -E '^(flat design|insertion delay):' $(CHECKS)/late_clock_insertion.txt.log > $(CHECKS)/late_clock_insertion.out; \
+	  $(call expect_failure,insertion delay,$(CHECKS)/late_clock_insertion.out,MISSED clk on 3 pins)
+
+# Setup slack of the SRAM paths at the slow corner
+check-sram-slack:
+	$(call write_design,sram slack)
+	@$(call flat_run,sram_slack,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),func,slow,$(CHECKS)/sram_slack.txt); \
+	  $(call verdict,sram slack,$(CHECKS)/sram_slack.txt)
+
+check-sram-slack-selftest:
+	@mkdir -p $(CHECKS)
+	@echo "==> SRAM slack of a report with one path at 59 ps"
+	@env SRAM_SLACK_LIMIT=$(SRAM_SLACK_LIMIT) REPORT_IN=$(CHECK_CASES)/sram_slack_59ps.rpt \
+	  tclsh scripts/sram_slack.tcl > $(CHECKS)/sram_slack_59ps.out 2>&1; status=$$?; \
+	  $(call expect_failure,sram slack,$(CHECKS)/sram_slack_59ps.out,MISSED.*worst 59.0 ps)
+
+# Flat timing in every mode at both corners
+check-flat-timing:
+	$(call write_design,flat timing)
+	@failed=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    report=$(CHECKS)/flat_timing_$${mode}_$${corner}.txt; \
+	    $(call flat_run,flat_timing,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),$$mode,$$corner,$$report); \
+	    status=$$?; \
+	    grep -E '^flat timing: (PASS|FAIL)' $$report.log || echo "flat timing: FAIL $$mode $$corner, the run stopped, log in $$report.log"; \
+	    if [ $$status -ne 0 ] || ! grep -q '^flat timing: PASS' $$report.log; then failed=$$((failed + 1)); fi; \
+	  done; \
+	done; \
+	runs=$$(( $(words $(CHECK_MODES)) * $(words $(CHECK_CORNERS)) )); \
+	if [ $$failed -gt 0 ]; then echo "flat timing: FAIL, $$failed of $$runs mode and corner runs"; exit 1; fi; \
+	echo "flat timing: PASS, $$runs mode and corner runs"
+
+check-flat-timing-selftest:
+	@mkdir -p $(CHECKS)
+	@echo "==> flat timing of a two-level design whose partition clock leaf is late"
+	@$(call flat_run,flat_timing,tiny_top,tiny_top tiny_part,$(CHECK_CASES)/late_clock,$(CHECK_CASES)/late_clock/tiny.sdc,func,fast,$(CHECKS)/late_clock_timing.txt); status=$$?; \
+	  grep -E '^(flat design|flat timing):' $(CHECKS)/late_clock_timing.txt.log > $(CHECKS)/late_clock_timing.out; \
+	  $(call expect_failure,flat timing,$(CHECKS)/late_clock_timing.out,flat timing: FAIL func fast .* hold -)
+
+# Scan shift through every chain
+check-scan-chains:
+	$(call write_design,scan chains)
+	@python3 scripts/scan_chains.py --top $(CHECK_TOP) --chains $(CHAINS_$(CHECK_TOP)) --limit $(CHAIN_LIMIT) \
+	  --work $(CHECKS)/scan_$(CHECK_TOP) --models $(CELL_MODELS) \
+	  --netlists $(foreach level,$(CHECK_LEVELS),$(CHECK_DESIGN)/$(level).v) \
+	  -- $(call SIM_NETLIST_CHECK,scan_chains_tb,$(CHECKS)/scan_$(CHECK_TOP)/scan_files.f)
+
+check-scan-chains-selftest:
+	@mkdir -p $(CHECKS)
+	@echo "==> scan shift through two chains, the second with a broken link"
+	@python3 scripts/scan_chains.py --top chain_case --chains 2 --limit $(CHAIN_LIMIT) \
+	  --work $(CHECKS)/scan_broken --models $(CELL_MODELS) --netlists $(CHECK_CASES)/broken_chain.v \
+	  -- $(call SIM_NETLIST_CHECK,scan_chains_tb,$(CHECKS)/scan_broken/scan_files.f) > $(CHECKS)/scan_broken.out 2>&1; status=$$?; \
+	  $(call expect_failure,scan chains,$(CHECKS)/scan_broken.out,chain 1 broken)

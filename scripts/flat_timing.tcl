@@ -1,0 +1,36 @@
+# Flat timing of one mode and corner
+
+source [file dirname [info script]]/flat_design.tcl
+
+set report $::env(REPORT)
+
+# Measure setup and hold over every endpoint
+set setup_worst [expr {[sta::worst_slack -max] * 1.0}]
+set hold_worst [expr {[sta::worst_slack -min] * 1.0}]
+set setup_total [expr {[sta::total_negative_slack -max] * 1.0}]
+set hold_total [expr {[sta::total_negative_slack -min] * 1.0}]
+set setup_failing [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+set hold_failing [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
+
+# Keep the worst paths beside the summary
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $report.paths
+report_checks -path_delay min -group_path_count 5 >> $report.paths
+
+# Judge the mode and corner
+set verdict PASS
+if {$setup_worst < 0 || $hold_worst < 0 || [llength $unannotated]} {
+  set verdict FAIL
+}
+set summary [format "flat timing: %s %s %s setup %.1f ps (%d endpoints, %.1f ps total), hold %.1f ps (%d endpoints, %.1f ps total), parasitics %s" \
+  $verdict $mode $corner $setup_worst $setup_failing $setup_total $hold_worst $hold_failing $hold_total $parasitics]
+if {[llength $unannotated]} {
+  append summary ", none for [join $unannotated {, }]"
+}
+puts $summary
+puts "flat timing: worst paths in $report.paths"
+set file [open $report w]
+puts $file $summary
+close $file
+if {$verdict ne "PASS"} {
+  exit 1
+}
