@@ -1,0 +1,22 @@
+# Tool commands for the flow
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+# Runs pinned to a fixed thread count
+THREADS ?= 4
+
+# Synthesis of one level by its script
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Cell and flop counts from the synthesis reports
+SYNTH_COUNTS = bash tools/synth_counts.sh
+
+# A layout session running one script
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Equivalence of a placed netlist against the RTL: level, build folder, netlist, sources
+EQUIVALENCE_SCRIPT = tools/equivalence.sh
+EQUIVALENCE = bash $(EQUIVALENCE_SCRIPT)
