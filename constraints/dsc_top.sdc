@@ -205,6 +205,11 @@ if {$test_mode} {
   set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks clk]
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks scan_clk]
   set_false_path -hold -from [get_clocks clk] -to [get_clocks scan_clk]
+
+  # Bound the scan links from scan_clk into reg_clk flops in the same way, and drop their hold check.
+  # Only the stitched chains join these domains, and their scan inputs are deselected while scan_en is 0.
+  set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks reg_clk]
 }
 
 # Leave scan_en untimed in the flow, where it is free only so that shift paths get hold repair.

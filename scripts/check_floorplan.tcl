@@ -174,6 +174,7 @@ proc planned_orientation {name orientations} {
 }
 
 set faults {}
+set gaps {}
 set channel [ord::microns_to_dbu $sram_channel]
 foreach inst [block_instances $block $sram_masters] {
   set name [$inst getName]
@@ -208,8 +209,35 @@ foreach inst [block_instances $block $sram_masters] {
       lappend faults "[$other getName] stands in front of $name"
     }
   }
+  lappend gaps [list $name $fx0 $fy0 $fx1 $fy1]
 }
 result sram_orientation [expr {[llength $faults] == 0}] "[llength [block_instances $block $sram_masters]] SRAMs, pins facing the logic[expr {[llength $faults] ? ": [join $faults {, }]" : ""}]"
+
+# Gaps in front of the SRAM pins left to hold buffers: logic takes at most a tenth of each
+set crowded {}
+set fullest 0.0
+foreach gap $gaps {
+  lassign $gap name gx0 gy0 gx1 gy1
+  set taken 0.0
+  foreach cell $cells {
+    if {[is_tap $cell]} {
+      continue
+    }
+    set cbox [$cell getBBox]
+    set width [expr {min([$cbox xMax], $gx1) - max([$cbox xMin], $gx0)}]
+    set height [expr {min([$cbox yMax], $gy1) - max([$cbox yMin], $gy0)}]
+    if {$width > 0 && $height > 0} {
+      set taken [expr {$taken + double($width) * $height}]
+    }
+  }
+  set share [expr {$taken / (double($gx1 - $gx0) * ($gy1 - $gy0))}]
+  set fullest [expr {max($fullest, $share)}]
+  if {$share > 0.1} {
+    lappend crowded [format "%s %.0f%%" $name [expr {100 * $share}]]
+  }
+}
+result sram_gaps [expr {[llength $crowded] == 0}] \
+  [format "logic takes at most %.1f%% of a gap in front of SRAM pins%s" [expr {100 * $fullest}] [expr {[llength $crowded] ? ": [join $crowded {, }]" : ""}]]
 
 # Keep-outs: no standard cell within the halo of a macro
 set halo [ord::microns_to_dbu $sram_halo]
@@ -322,7 +350,7 @@ foreach cell $cells {
   set master [[$cell getMaster] getName]
   if {[$cell findITerm SI] ne "NULL"} {
     lappend scan_flops $cell
-  } elseif {[scan_twin $master $scan_flop_map] ne "" && ![is_synchronizer_flop [$cell getName] $synchronizers]} {
+  } elseif {[string match DFF* $master] && ![is_synchronizer_flop [$cell getName] $synchronizers]} {
     lappend plain [$cell getName]
   }
 }

@@ -1,0 +1,244 @@
+# Moldavite-DSC implementation flow
+
+include tools/tools.mk
+include scripts/checks.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+BUILD := build
+PICTURE := openroad
+SDC_HELPER_DIR ?= /opt/signoff
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Sources of each level
+COMMON_RTL := rtl/dsc_pkg.sv $(sort $(wildcard rtl/common/*.sv))
+RTL_dsc_enc := $(COMMON_RTL) $(sort $(wildcard rtl/enc/*.sv))
+RTL_dsc_fetch := $(COMMON_RTL) $(sort $(wildcard rtl/fetch/*.sv))
+RTL_dsc_top := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/fetch/dsc_fetch.sv rtl/enc/dsc_enc.sv
+BLACKBOXES_dsc_top := dsc_fetch dsc_enc
+
+# Constraints of each level
+SDC_dsc_enc ?= constraints/dsc_enc.sdc
+SDC_dsc_fetch ?= constraints/dsc_fetch.sdc
+SDC_dsc_top ?= constraints/dsc_top.sdc
+
+# Timing modes reported after placement
+MODES := func mbist
+
+# Flow scripts that each stage reads
+SESSION := flow/common/session.tcl flow/common/platform.tcl flow/common/wire_rc.tcl
+FLOORPLAN_SCRIPTS := $(SESSION) flow/common/run_floorplan.tcl flow/common/floorplan.tcl flow/common/grid.tcl flow/common/scan.tcl
+PLACE_SCRIPTS := $(SESSION) flow/common/run_place.tcl flow/common/scan.tcl
+PARTITIONS := dsc_enc dsc_fetch
+LEVELS := $(PARTITIONS) dsc_top
+
+# Partition views that the top reads
+VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib)
+
+.PHONY: all rtl partitions clean help FORCE
+all: $(foreach l,$(LEVELS),$(l)-place)
+partitions: $(foreach p,$(PARTITIONS),$(p)-place)
+rtl: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
+
+help:
+	@echo "Targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-timing LEVEL-picture LEVEL-check LEVEL-congestion"
+	@echo "         LEVEL-views (partitions), rtl, partitions, all, images, ci-flow, check-selftest"
+	@echo "Levels:  $(LEVELS)"
+
+# Stage stamps hold the checksums of a stage's inputs and change only when the inputs' content does,
+# so that a stage restarts when what it reads changed, not when a file was merely written again.
+define stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@echo "$(1)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "==> inputs of $@ changed"; fi
+endef
+
+# Run a layout script of one level with its log, showing the flow's own progress lines
+define layout
+	@echo "==> $(1) $(2)"
+	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(3) \
+	  $(PNR_RUN) flow/common/run_$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(2).log; echo "==> $(1) $(2) failed, log in $(BUILD)/$(1)/$(2).log"; exit 1; }
+	@grep -E '^(floorplan|scan|place|timing|views|check|netlist|congestion):' $(BUILD)/$(1)/$(2).log || true
+endef
+
+define level_rules
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-timing $(1)-picture $(1)-check $(1)-congestion
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-place: $(BUILD)/$(1)/placed.odb $(foreach m,$(MODES),$(BUILD)/$(1)/timing_$(m).txt) $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/check.txt
+$(1)-timing: $(foreach m,$(MODES),$(BUILD)/$(1)/timing_$(m).txt)
+$(1)-picture: $(BUILD)/$(1)/placed.png
+$(1)-check: $(BUILD)/$(1)/check.txt
+$(1)-congestion: $(BUILD)/$(1)/congestion.rpt
+
+# Synthesis
+$(BUILD)/$(1)/synth.stamp: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/common/platform.tcl FORCE
+	$$(call stamp,$(BLACKBOXES_$(1)))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	@echo "==> $(1) synthesis"
+	@env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" $(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/synth.log; echo "==> $(1) synthesis failed"; exit 1; }
+	@$(SYNTH_COUNTS) $(BUILD)/$(1) | tee $(BUILD)/$(1)/synth_counts.txt
+
+# Floorplan: die, SRAMs, taps, pins, grid and the scan swap
+$(BUILD)/$(1)/floorplan.stamp: $(BUILD)/$(1)/synth.v $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOORPLAN_SCRIPTS) $(if $(filter dsc_top,$(1)),$(VIEWS)) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	$$(call layout,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth.v)
+
+# Placement: first placement, scan stitching, timing-driven placement, repair and legalization
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(PLACE_SCRIPTS) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.stamp
+	$$(call layout,$(1),place)
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/placed.odb ;
+
+# Timing of each mode at the slow corner
+$(BUILD)/$(1)/timing_%.txt: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) $(SESSION) flow/common/run_timing.tcl
+	$$(call layout,$(1),timing,SIGNOFF_MODE=$$* REPORT=$$@)
+
+# Global routing of the placed level, to judge congestion
+$(BUILD)/$(1)/congestion.rpt: $(BUILD)/$(1)/placed.odb flow/common/run_congestion.tcl
+	$$(call layout,$(1),congestion)
+	@touch $$@
+
+# Picture of the placed level
+$(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb flow/common/picture.tcl
+	@echo "==> $(1) picture"
+	@env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$$$USER DEF=$(BUILD)/$(1)/placed.def \
+	  BLOCK_LEFS="$(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS)))" WIDTH=1600 IMAGE=$$@ \
+	  $(PICTURE) -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
+	@echo "picture: $$@"
+
+# Floorplan and scan targets held against the placed level
+$(BUILD)/$(1)/check.txt: $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl flow/$(1)/setup.tcl flow/common/scan.tcl flow/common/floorplan.tcl
+	@echo "==> $(1) floorplan check"
+	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) DATABASE=$(BUILD)/$(1)/placed.odb \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $$@.log 2>&1 \
+	  || { grep -E '^check:' $$@.log; tail -5 $$@.log; echo "==> $(1) floorplan check failed"; exit 1; }
+	@grep -E '^check:' $$@.log | tee $$@
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
+
+# Partition views: abstract LEF and a timing model for each corner, each corner in a session of its own
+define view_rules
+.PHONY: $(1)-views
+$(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) $(SESSION) flow/common/run_views.tcl
+	$$(call layout,$(1),views,CORNER=slow VIEW_LEF=$$@ VIEW_LIB=$(BUILD)/$(1)/$(1)_slow.lib SDC_VIEWS=1)
+
+$(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(1).lef
+
+$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) $(SESSION) flow/common/run_views.tcl
+	$$(call layout,$(1),views,CORNER=fast VIEW_LIB=$$@ SDC_VIEWS=1)
+endef
+
+$(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))
+
+# Pictures for the documents
+.PHONY: images
+images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png)
+	@mkdir -p doc/images
+	@for l in $(LEVELS); do cp $(BUILD)/$$l/placed.png doc/images/$${l}_placed.png; echo "images: doc/images/$${l}_placed.png"; done
+
+# The floorplan check must fail on a placement that breaks its targets
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(BUILD)/dsc_enc/placed.odb
+	@echo "==> floorplan check on a broken copy of the encoder"
+	@env LEVEL=dsc_enc BUILD_DIR=$(BUILD)/dsc_enc THREADS=$(THREADS) BROKEN=$(BUILD)/dsc_enc/broken.odb \
+	  $(PNR_RUN) scripts/break_floorplan.tcl > $(BUILD)/dsc_enc/broken.log 2>&1 \
+	  || { tail -20 $(BUILD)/dsc_enc/broken.log; exit 1; }
+	@if env LEVEL=dsc_enc BUILD_DIR=$(BUILD)/dsc_enc THREADS=$(THREADS) DATABASE=$(BUILD)/dsc_enc/broken.odb \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/dsc_enc/broken_check.log 2>&1; then \
+	  grep -E '^check:' $(BUILD)/dsc_enc/broken_check.log; echo "==> the check passed a broken floorplan"; exit 1; fi
+	@grep -E '^check:.*FAIL' $(BUILD)/dsc_enc/broken_check.log
+	@echo "==> the check failed the broken copy, as it should"
+
+# Continuous integration: the encoder placed, its constraints in every mode, its floorplan and scan
+# targets, then the placed netlist proved against the RTL
+CI_MODES := func mbist shift capture
+
+.PHONY: ci-flow
+CI_RESULTS := $(BUILD)/dsc_enc/check.txt $(foreach m,$(CI_MODES),$(BUILD)/dsc_enc/constraints_$(m).txt)
+
+ci-flow: $(CI_RESULTS) $(BUILD)/dsc_enc/equivalence.txt check-selftest
+	@passed=$$(cat $(CI_RESULTS) | grep -c ' PASS '); failed=$$(cat $(CI_RESULTS) | grep -c ' FAIL ' || true); \
+	  grep -q 'equivalent$$' $(BUILD)/dsc_enc/equivalence.txt && passed=$$((passed + 1)) || failed=$$((failed + 1)); \
+	  echo "ci-flow: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+$(BUILD)/dsc_enc/constraints_%.txt: $(BUILD)/dsc_enc/placed.odb $(SDC_dsc_enc) flow/common/run_constraints.tcl
+	$(call layout,dsc_enc,constraints,SIGNOFF_MODE=$*)
+	@grep -E '^check:' $(BUILD)/dsc_enc/constraints.log > $@
+
+$(BUILD)/dsc_enc/placed_noscan.v: $(BUILD)/dsc_enc/placed.odb flow/common/run_netlist.tcl
+	$(call layout,dsc_enc,netlist)
+
+$(BUILD)/dsc_enc/equivalence.txt: $(BUILD)/dsc_enc/placed_noscan.v $(RTL_dsc_enc) $(EQUIVALENCE_SCRIPT)
+	@echo "==> dsc_enc equivalence"
+	@$(EQUIVALENCE) dsc_enc $(BUILD)/dsc_enc $< $(RTL_dsc_enc) | tee $@
+
+# Each check must fail on a bad input: a broken floorplan, a constraint that names nothing,
+# an output without a delay and a netlist with one gate changed
+.PHONY: check-selftest
+check-selftest: check-floorplan-selftest $(BUILD)/dsc_enc/placed_noscan.v
+	@mkdir -p $(BUILD)/selftest
+	@sed '$$a set_false_path -from [get_ports no_such_port]' $(SDC_dsc_enc) > $(BUILD)/selftest/unmatched.sdc
+	@grep -v set_output_delay $(SDC_dsc_enc) > $(BUILD)/selftest/unconstrained.sdc
+	@for case in unmatched unconstrained; do \
+	  echo "==> constraint check on $$case constraints"; \
+	  if env LEVEL=dsc_enc BUILD_DIR=$(BUILD)/dsc_enc THREADS=$(THREADS) SDC_FILE=$(BUILD)/selftest/$$case.sdc \
+	    SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=func $(PNR_RUN) flow/common/run_constraints.tcl > $(BUILD)/selftest/$$case.log 2>&1; then \
+	    echo "==> the constraint check passed $$case constraints"; exit 1; fi; \
+	  grep -E '^check:.*FAIL' $(BUILD)/selftest/$$case.log || { tail -5 $(BUILD)/selftest/$$case.log; exit 1; }; \
+	done
+	@echo "==> equivalence on a netlist with one gate changed"
+	@sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(BUILD)/dsc_enc/placed_noscan.v > $(BUILD)/selftest/changed.v
+	@! cmp -s $(BUILD)/selftest/changed.v $(BUILD)/dsc_enc/placed_noscan.v || { echo "==> no gate to change"; exit 1; }
+	@if $(EQUIVALENCE) dsc_enc $(BUILD)/selftest $(BUILD)/selftest/changed.v $(RTL_dsc_enc) > $(BUILD)/selftest/changed.log 2>&1; then \
+	  echo "==> equivalence passed a changed netlist"; exit 1; fi
+	@grep -E '^equivalence:.*FAILED' $(BUILD)/selftest/changed.log
+	@echo "==> every check failed its bad input, as it should"
+
+# Expected data equal to what the reference model writes now
+.PHONY: check-cases
+check-cases:
+	@mkdir -p $(BUILD)/cases
+	@python3 model/dsc_model.py --cases tests/cases/cases.json --out $(BUILD)/cases > $(BUILD)/cases/model.log
+	@for f in $(BUILD)/cases/*.hex; do cmp -s $$f tests/cases/$$(basename $$f) \
+	  || { echo "==> tests/cases/$$(basename $$f) differs from the model's output"; exit 1; }; done
+	@echo "==> every expected-data file equals the model's output"
+
+# Sign-off of the sources: lock, design description, bench and mutants, each run in its own folder
+SIGNOFF_ONLY ?= lock,design,bench,mutants
+
+.PHONY: ci-signoff
+ci-signoff:
+	signoff run signoff/dsc_top.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_top
+	signoff run signoff/dsc_fetch.toml --only lock,design --out $(BUILD)/signoff/ci_fetch
+	signoff run signoff/dsc_enc.toml --only lock,design --out $(BUILD)/signoff/ci_enc
+
+# Early sign-off of every level: the placed encoder, and the other levels' synthesized netlists
+.PHONY: ci-early
+ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_top/synth.v
+	signoff run signoff/dsc_enc.toml --early $(BUILD)/dsc_enc/placed.def --out $(BUILD)/signoff/early_enc
+	signoff run signoff/dsc_fetch.toml --early $(BUILD)/dsc_fetch/synth.v --out $(BUILD)/signoff/early_fetch
+	signoff run signoff/dsc_top.toml --early $(BUILD)/dsc_top/synth.v --out $(BUILD)/signoff/early_top
+
+clean:
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+
+FORCE:

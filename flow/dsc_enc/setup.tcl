@@ -1,0 +1,54 @@
+# Encoder partition settings
+
+set design dsc_enc
+set block_lefs {}
+set block_libs {slow {} fast {}}
+
+# Floorplan
+# Utilization is the area of the cells, scan flops counted, and SRAMs over the outline.
+set utilization 54
+set die_height 97.2
+set core_margin 1.08
+set die_step_x 1.728
+
+# SRAM row from the west edge inwards, pins facing east, flush with the north edge
+# The line buffers stand at the inner end of the row next to the predictor, leaving room south of
+# them for the drain beside the rate buffers.
+set sram_edge left
+set sram_flush top
+set sram_orientations {* MY}
+set sram_channel 4.0
+set sram_halo 1.0
+set sram_columns {
+  {*rate_a*}
+  {*rate_b*}
+  {*line_a*}
+  {*line_b*}
+}
+
+# Pins on the east edge, facing the middle column
+# Each group gives its ports, its edge and a stretch of the edge as shares of its length.
+set pin_groups {
+  {{drain_*} right 0.05 0.40}
+  {{rst_n config_*} right 0.40 0.49}
+  {{clk} right 0.49 0.51}
+  {{scan_* mbist_*} right 0.51 0.60}
+  {{pixel_*} right 0.62 0.95}
+}
+
+# Routing and grid
+set pin_layers {M4 M5}
+set signal_layers M2-M6
+set clock_layers M4-M6
+set grid_pin_layer M6
+set extra_layer_rc {}
+
+# Scan
+set scan_chains 6
+
+# Placement
+# The target density stands this far above the average density of the free core, so that the cells
+# spread evenly instead of packing into a block far from the pins.
+set place_density_margin 0.10
+set scan_band 10.0
+set scan_output_gate ""

@@ -1,0 +1,113 @@
+# Top level settings
+
+set design dsc_top
+
+# Partition views from their placed builds
+set partition_dir [file normalize [file dirname $::env(BUILD_DIR)]]
+set block_lefs {}
+set block_libs {slow {} fast {}}
+foreach partition {dsc_enc dsc_fetch} {
+  lappend block_lefs $partition_dir/$partition/$partition.lef
+  dict lappend block_libs slow $partition_dir/$partition/${partition}_slow.lib
+  dict lappend block_libs fast $partition_dir/$partition/${partition}_fast.lib
+}
+
+proc lef_size {file macro} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp "MACRO $macro\\s.*?SIZE (\[0-9.\]+) BY (\[0-9.\]+) ;" $text -> width height]} {
+    error "setup: no size of $macro in $file"
+  }
+  return [list $width $height]
+}
+
+# Floorplan from the partitions' sizes
+# Three columns: encoders west and east, the fetch above the top's own logic in the middle.
+# Origins sit on a 0.432 um grid in x and 0.192 um in y, where the sites and the M4, M5 and M6 tracks of
+# partition and top coincide, so that partition pins land on the top's tracks.
+set step_x 0.432
+set step_y 0.192
+set margin_x 4.32
+set margin_y 4.05
+set channel_limit 10.0
+lassign [lef_size [lindex $block_lefs 0] dsc_enc] enc_width enc_height
+lassign [lef_size [lindex $block_lefs 1] dsc_fetch] fetch_width fetch_height
+set row_height [expr {max($enc_height, $fetch_height)}]
+set west_x $margin_x
+set middle_x [expr {floor(($west_x + $enc_width + $channel_limit) / $step_x) * $step_x}]
+set east_x [expr {floor(($middle_x + $fetch_width + $channel_limit) / $step_x) * $step_x}]
+set die_width [expr {ceil(($east_x + $enc_width + $margin_x) / $step_x - 1e-9) * $step_x}]
+set south_y [expr {ceil($margin_y / $step_y - 1e-9) * $step_y}]
+set north_y [expr {floor(($south_y + $row_height + $channel_limit) / $step_y) * $step_y}]
+
+# The core takes whole rows of 0.27 um
+set core_rows [expr {int(ceil(($north_y + $row_height - $margin_y) / 0.27 - 1e-9))}]
+set die_height [expr {2 * $margin_y + $core_rows * 0.27}]
+set channel [expr {$middle_x - $west_x - $enc_width}]
+set central_channel [expr {$north_y - $south_y - $row_height}]
+
+# Partition instances: column, row and orientation; the eastern encoders are mirrored so their pins face the middle
+set partitions [list \
+  u_enc0 $west_x $north_y R0 \
+  u_enc2 $west_x $south_y R0 \
+  u_enc1 $east_x $north_y MY \
+  u_enc3 $east_x $south_y MY \
+  u_fetch $middle_x $north_y R0 \
+]
+set partition_halo 1.0
+
+# Packet buffers at the south-west corner of the top's logic, facing east towards the DSI output
+set sram_columns {
+  {*packet_buf0*}
+  {*packet_buf1*}
+}
+set sram_orientations {* MY}
+set sram_channel 4.0
+set sram_halo 1.0
+
+# Utilization of the top's own logic region, below the fetch
+set utilization 31
+set utilization_region [list $middle_x $south_y [expr {$middle_x + $fetch_width}] [expr {$south_y + $row_height}]]
+
+# Root clock mux in the central channel at the die centre, from where the tree fans out to the partitions
+set clock_root_cells {u_clocks.u_root_clock_mux/*}
+set clock_root_box [list [expr {$die_width / 2 - 3.0}] [expr {$south_y + $row_height + 1.5}] \
+  [expr {$die_width / 2 + 3.0}] [expr {$north_y - 1.5}]]
+
+# Pins, as shares of each edge
+# The test port and the DSI stream spread 6 um beyond the central channel, so their pins fit in one layer.
+proc share {position length} {
+  return [expr {double($position) / $length}]
+}
+set middle_start [share $middle_x $die_width]
+set middle_end [share [expr {$middle_x + $fetch_width}] $die_width]
+set channel_low [share [expr {$south_y + $row_height - 6.0}] $die_height]
+set channel_high [share [expr {$north_y + 6.0}] $die_height]
+set middle_split [expr {$middle_start + 0.62 * ($middle_end - $middle_start)}]
+set pin_groups [list \
+  [list {m_axi_*} top $middle_start $middle_split] \
+  [list {s_axil_* irq reg_clk_phase} top $middle_split $middle_end] \
+  [list {dsi_*} right $channel_low $channel_high] \
+  [list {scan_clk scan_mode scan_en test_rst_n scan_in* scan_out* mbist_*} left [expr {$channel_low - 0.06}] [expr {$channel_high + 0.06}]] \
+  [list {clk por_n rst_n reg_rst_n} bottom $middle_start $middle_end] \
+]
+
+# Routing and grid
+set pin_layers {M4 M5}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set grid_pin_layer M9
+
+# The platform gives M8 and M9 no resistance; take the extraction rules' values.
+set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Scan: the top's own chains, gated by scan_mode at the ports
+set scan_chains 4
+set scan_band 10.0
+set scan_output_gate scan_mode
+
+# Placement
+# A fixed density keeps the top's cells together in its logic region; the average over the free core
+# would spread them thinly through every channel.
+set place_density 0.55
