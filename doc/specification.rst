@@ -565,6 +565,27 @@ carries the drain of ``u_enc0`` (67 wires) and the pixel stream of
 ``u_enc2`` (34) down, and the configuration bus, scan and BIST wires of
 ``u_enc0`` up, about 160 wires in all.
 
+Sizes from the first synthesis
+------------------------------
+
+The first synthesis (run 001 in the run records) gave fewer cells than
+planned, with nothing added or cut to move the counts. The outlines were set
+again from the synthesized area at the planned utilizations (run 002).
+
+============ ============== ======= ============ ============= ===========
+Level        Planned cells  Cells   Flops        Outline       Utilization
+============ ============== ======= ============ ============= ===========
+encoder      22,000         15,038  3,711        129.6 x 97.2  54.6%
+fetch        19,000         16,279  3,944        102.0 x 97.2  56.3%
+top logic    12,000         13,221  3,296        own region    32.2%
+die          119,000        89,652  22,084       389.7 x 212.8
+============ ============== ======= ============ ============= ===========
+
+``SLICES`` stays at 2. At 1 an encoder synthesizes to about 9,900 cells,
+further from the 22,000-cell estimate, with half the throughput and two
+SRAMs. The flop counts stay within the chain budgets of 6,000, 4,000 and
+4,000, although the fetch's four chains of 986 flops leave little room.
+
 Clock tree and insertion delay
 ==============================
 

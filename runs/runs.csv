@@ -1,0 +1,7 @@
+run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+001,dsc_enc,synthesis,2026-12-23,,,,,,6370.5,"SLICES 2: 15,038 cells, 3,711 flops"
+001,dsc_fetch,synthesis,2026-12-23,,,,,,5078.4,"16,279 cells, 3,944 flops"
+001,dsc_top,synthesis,2026-12-23,,,,,,3266.1,"own logic: 13,221 cells, 3,296 flops"
+002,dsc_enc,placement,2026-12-23,80.5,0.0,-6.8,,,6370.5,"func SS, ideal clocks, scan stitched, 54.6% utilization"
+002,dsc_fetch,placement,2026-12-23,28.6,0.0,-9.4,,,5078.4,"func SS, ideal clocks, scan stitched, 56.3% utilization"
+002,dsc_top,placement,2026-12-23,-4557.6,-4557.6,-9.0,,,3266.1,"one scan link from scan_in into a reg_clk flop unbounded; +85.5 ps without it"
