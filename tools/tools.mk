@@ -20,3 +20,6 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # Equivalence of a placed netlist against the RTL: level, build folder, netlist, sources
 EQUIVALENCE_SCRIPT = tools/equivalence.sh
 EQUIVALENCE = bash $(EQUIVALENCE_SCRIPT)
+
+# Options of the layout tool's own for the clock tree stage
+PNR_CLOCK_TREE_HOOK = tools/clock_tree.tcl

@@ -1,0 +1,4 @@
+# Tree builder limits
+
+# Bound the tree's skew and the slew at its sinks, since the layout tool spends skew on timing without a bound.
+set clock_tree_options [list -max_skew $clock_max_skew -max_sink_slew $clock_max_sink_slew]
