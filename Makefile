@@ -32,11 +32,25 @@ MODES := func mbist
 SESSION := flow/common/session.tcl flow/common/platform.tcl flow/common/wire_rc.tcl
 FLOORPLAN_SCRIPTS := $(SESSION) flow/common/run_floorplan.tcl flow/common/floorplan.tcl flow/common/grid.tcl flow/common/scan.tcl
 PLACE_SCRIPTS := $(SESSION) flow/common/run_place.tcl flow/common/scan.tcl
+CTS_SCRIPTS := $(SESSION) flow/common/run_cts.tcl flow/common/reports.tcl
+FINAL_TIMING_SCRIPTS := $(SESSION) flow/common/run_final_timing.tcl flow/common/reports.tcl
 PARTITIONS := dsc_enc dsc_fetch
 LEVELS := $(PARTITIONS) dsc_top
 
+# Modes timed on the routed level
+FINAL_MODES := func mbist shift
+
 # Partition views that the top reads
-VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib)
+VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib $(BUILD)/$(p)/$(p)_typical.lib)
+
+# Platform files for the GDS merge
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+GDS_BLACK_BOXES := fakeram_*
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: all rtl partitions clean help FORCE
 all: $(foreach l,$(LEVELS),$(l)-place)
@@ -45,6 +59,7 @@ rtl: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
 
 help:
 	@echo "Targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-timing LEVEL-picture LEVEL-check LEVEL-congestion"
+	@echo "         LEVEL-cts LEVEL-groute LEVEL-route LEVEL-eco LEVEL-final LEVEL-final-timing LEVEL-gds"
 	@echo "         LEVEL-views (partitions), rtl, partitions, all, images, ci-flow, check-selftest"
 	@echo "Levels:  $(LEVELS)"
 
@@ -63,12 +78,13 @@ define layout
 	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(3) \
 	  $(PNR_RUN) flow/common/run_$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(2).log; echo "==> $(1) $(2) failed, log in $(BUILD)/$(1)/$(2).log"; exit 1; }
-	@grep -E '^(floorplan|scan|place|timing|views|check|netlist|congestion):' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(floorplan|scan|place|timing|views|check|netlist|congestion|clock|route|eco|final|hook):' $(BUILD)/$(1)/$(2).log || true
 endef
 
 define level_rules
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-timing $(1)-picture $(1)-check $(1)-congestion
+.PHONY: $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-final-timing $(1)-gds
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
 $(1)-place: $(BUILD)/$(1)/placed.odb $(foreach m,$(MODES),$(BUILD)/$(1)/timing_$(m).txt) $(BUILD)/$(1)/placed.png $(BUILD)/$(1)/check.txt
@@ -76,6 +92,13 @@ $(1)-timing: $(foreach m,$(MODES),$(BUILD)/$(1)/timing_$(m).txt)
 $(1)-picture: $(BUILD)/$(1)/placed.png
 $(1)-check: $(BUILD)/$(1)/check.txt
 $(1)-congestion: $(BUILD)/$(1)/congestion.rpt
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-groute: $(BUILD)/$(1)/groute.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
+$(1)-final: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.gds $(1)-final-timing
+$(1)-final-timing: $(foreach m,$(FINAL_MODES),$(BUILD)/$(1)/final_timing_$(m).txt) $(BUILD)/$(1)/final_typical.txt
+$(1)-gds: $(BUILD)/$(1)/final.gds
 
 # Synthesis
 $(BUILD)/$(1)/synth.stamp: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/common/platform.tcl FORCE
@@ -96,13 +119,62 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call layout,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth.v)
 
 # Placement: first placement, scan stitching, timing-driven placement, repair and legalization
-$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(PLACE_SCRIPTS) FORCE
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) flow/$(1)/setup.tcl $(PLACE_SCRIPTS) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.stamp
 	$$(call layout,$(1),place)
 
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/placed.odb ;
+
+# Clock tree, then setup and hold repair at both corners against the built tree
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/post_cts.tcl) $(CTS_SCRIPTS) $(PNR_CLOCK_TREE_HOOK) FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
+	$$(call layout,$(1),cts,CLOCK_TREE_HOOK=$(PNR_CLOCK_TREE_HOOK))
+
+# Global routing with repair on its wires; a route with overflow stops here
+$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/pre_route.tcl) $(SESSION) flow/common/run_groute.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
+	$$(call layout,$(1),groute)
+
+# Fill, then detailed routing
+$(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.odb $(SDC_$(1)) flow/$(1)/setup.tcl $(SESSION) flow/common/run_route.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
+	$$(call layout,$(1),route)
+
+# The level's ECO rounds on the routed database
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(SESSION) flow/common/run_eco.tcl FORCE
+	$$(call stamp)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
+	$$(call layout,$(1),eco)
+
+# Final database, DEF, netlist and parasitics
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb $(SESSION) flow/common/run_final.tcl
+	$$(call layout,$(1),final)
+
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;
+
+# Timing of each mode on the routed level at the slow and fast corners, and clock slew at the typical one
+$(BUILD)/$(1)/final_timing_%.txt: $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(FINAL_TIMING_SCRIPTS)
+	$$(call layout,$(1),final_timing,SIGNOFF_MODE=$$* REPORT=$$@)
+
+$(BUILD)/$(1)/final_typical.txt: $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(FINAL_TIMING_SCRIPTS)
+	$$(call layout,$(1),final_timing,SIGNOFF_MODE=func CORNERS=typical REPORT=$$@)
+
+# GDS of the routed level, the cells' layouts merged in
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py
+	@echo "==> $(1) GDS"
+	@env DEF=$(BUILD)/$(1)/final.def GDS=$$@ TOP=$(1) LAYER_TECH=$(LAYER_TECH) LEFS="$(GDS_LEFS)" CELL_GDS="$(CELL_GDS)" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
+	  $(GDS_PYTHON) flow/common/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/gds.log; echo "==> $(1) GDS failed, log in $(BUILD)/$(1)/gds.log"; exit 1; }
+	@grep -E '^gds:' $(BUILD)/$(1)/gds.log
 
 # Timing of each mode at the slow corner
 $(BUILD)/$(1)/timing_%.txt: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) $(SESSION) flow/common/run_timing.tcl
@@ -133,18 +205,17 @@ endef
 
 $(foreach l,$(LEVELS),$(eval $(call level_rules,$(l))))
 
-# Partition views: abstract LEF and a timing model for each corner, each corner in a session of its own
+# Partition views from the routed level: abstract LEF and a timing model for each corner, each corner in a
+# session of its own, since a session with several corners gives every view the slow clock-to-output
 define view_rules
 .PHONY: $(1)-views
-$(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib
+$(1)-views: $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_fast.lib $(BUILD)/$(1)/$(1)_typical.lib
 
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) $(SESSION) flow/common/run_views.tcl
-	$$(call layout,$(1),views,CORNER=slow VIEW_LEF=$$@ VIEW_LIB=$(BUILD)/$(1)/$(1)_slow.lib SDC_VIEWS=1)
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(SESSION) flow/common/run_views.tcl
+	$$(call layout,$(1),views,CORNER=slow VIEW_LEF=$$@ SDC_VIEWS=1)
 
-$(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/$(1).lef
-
-$(BUILD)/$(1)/$(1)_fast.lib: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) $(SESSION) flow/common/run_views.tcl
-	$$(call layout,$(1),views,CORNER=fast VIEW_LIB=$$@ SDC_VIEWS=1)
+$(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(SESSION) flow/common/run_views.tcl
+	$$(call layout,$(1),views,CORNER=$$* VIEW_LIB=$$@ SDC_VIEWS=1)
 endef
 
 $(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))

@@ -5,3 +5,7 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 002,dsc_enc,placement,2026-12-23,80.5,0.0,-6.8,,,6370.5,"func SS, ideal clocks, scan stitched, 54.6% utilization"
 002,dsc_fetch,placement,2026-12-23,28.6,0.0,-9.4,,,5078.4,"func SS, ideal clocks, scan stitched, 56.3% utilization"
 002,dsc_top,placement,2026-12-23,-4557.6,-4557.6,-9.0,,,3266.1,"one scan link from scan_in into a reg_clk flop unbounded; +85.5 ps without it"
+003,dsc_enc,route,2026-12-23,77.0,0.0,1.8,0,0,,"SS setup, FF hold, extracted; SRAMs moved onto their pin tracks; sign-off electrical failed on 24 unbuffered ports"
+003,dsc_fetch,route,2026-12-23,22.0,0.0,7.9,0,0,,"SS setup, FF hold, extracted"
+004,dsc_enc,final,2026-12-23,58.9,0.0,8.2,0,0,2704.2,"ports buffered; sign-off slack, electrical and clocks pass at +68.3 / +7.4 ps; 57.7% utilization"
+004,dsc_fetch,final,2026-12-23,8.9,0.0,8.8,0,0,2820.2,"ports buffered; sign-off slack, electrical and clocks pass at +11.9 / +9.1 ps; 59.9% utilization"

@@ -63,6 +63,43 @@ proc find_sram {block pattern masters} {
   return [lindex $found 0]
 }
 
+# Shift a macro's y onto the tracks of its pins on horizontal layers, up or down
+# The router finds no access to a pin between tracks, and place_macro -exact keeps the place it is given.
+proc track_aligned_y {master y orientation direction} {
+  set block [ord::get_db_block]
+  set dbu [ord::microns_to_dbu 1.0]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getDirection] ne "HORIZONTAL"} {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} {
+          continue
+        }
+        lassign [$grid getGridPatternY 0] origin count step
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$orientation in {MX R180}} {
+          set pin_y [expr {[$master getHeight] - $pin_y}]
+        }
+        set y_dbu [expr {round($y * $dbu)}]
+        set offset [expr {($y_dbu + $pin_y - $origin) % $step}]
+        if {$offset == 0} {
+          return $y
+        }
+        set shift [expr {$direction eq "down" ? -$offset : $step - $offset}]
+        return [expr {double($y_dbu + $shift) / $dbu}]
+      }
+    }
+  }
+  return $y
+}
+
 # Place the SRAM columns from one core edge inward, each flush with the south or north core edge
 # Columns are set on the placement grid so that the rows beside them stay whole sites.
 # A start other than the core edge may be given for a row inside the core.
@@ -96,6 +133,7 @@ proc place_sram_row {block columns masters edge flush orientation channel halo {
       if {$flush eq "top"} {
         set y [expr {$y - $height}]
       }
+      set y [track_aligned_y [$inst getMaster] $y $orientation [expr {$flush eq "top" ? "down" : "up"}]]
       place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
       $inst setPlacementStatus FIRM
       lappend placed [list [$inst getName] $x $y $orientation]

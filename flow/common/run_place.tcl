@@ -8,7 +8,6 @@ read_sdc $::env(SDC_FILE)
 source $flow_dir/common/wire_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-source $flow_dir/$level/clock.tcl
 
 # Density from the average over the free core
 set block [ord::get_db_block]
@@ -38,12 +37,14 @@ global_connect
 # Place for timing with the chains in
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
+
+# Buffer the ports, since sign-off wants a buffer between each switching port and its logic
+buffer_ports
 repair_design
 detailed_placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 check_placement
-source $flow_dir/$level/eco.tcl
 
 # Report and save the stage
 report_design_area

@@ -13,9 +13,32 @@ foreach lef [concat $cell_lefs $sram_lefs $block_lefs] {
   read_lef $lef
 }
 
-# Read one corner, the slow one unless asked
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_libs [expr {$corner eq "fast" ? $fast_libs : $slow_libs}]
-foreach lib [concat $corner_libs $sram_libs [dict get $block_libs $corner]] {
-  read_liberty $lib
+# Typical corner from the slow corner's files
+set typical_libs [string map {_SS_ _TT_} $slow_libs]
+set corner_libs [dict create slow $slow_libs fast $fast_libs typical $typical_libs]
+
+# Read the stage's corners, or one corner, the slow one unless asked
+# A stage that repairs both corners sets corners before it sources this file.
+if {![info exists corners]} {
+  set corners [list [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]]
+}
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach scene $corners {
+  set scene_option [expr {[llength $corners] > 1 ? [list -corner $scene] : {}}]
+  set scene_block_libs [expr {[dict exists $block_libs $scene] ? [dict get $block_libs $scene] : {}}]
+  foreach lib [concat [dict get $corner_libs $scene] $sram_libs $scene_block_libs] {
+    read_liberty {*}$scene_option $lib
+  }
+}
+
+# Source a level's own step for a stage point, where the level has one
+proc source_level_hook {name} {
+  set hook $::flow_dir/$::level/$name.tcl
+  if {[file exists $hook]} {
+    puts "hook: $hook"
+    uplevel #0 [list source $hook]
+  }
 }

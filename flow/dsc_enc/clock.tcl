@@ -2,3 +2,17 @@
 
 # Estimate clock wires on M5, whose resistance is a third of the platform's clock default.
 set_wire_rc -clock -layer M5
+
+# Tree cells and bounds
+# The plan gives the partition 300 ps of insertion, so the tree uses strong buffers only.
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_leaf_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_max_sink_slew 55
+
+# Repair after the tree
+# Hold keeps a few ps in hand for timing across the levels, which reads hold 4 to 6 ps worse.
+set setup_margin 10
+set hold_margin 6
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -1,3 +1,3 @@
-# Changes after placement
+# Changes on the routed database
 
-# None yet: hold and timing fixes after the clock tree go here.
+# None needed: the routed level meets its targets without an ECO round.

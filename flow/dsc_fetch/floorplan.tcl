@@ -23,6 +23,7 @@ set middle [expr {$die_width / 2}]
 set y [expr {$core_margin}]
 set x0 [snap_down [expr {$middle - $sram_back_gap / 2 - $bank_width}] 0.054]
 set x1 [snap_up [expr {$middle + $sram_back_gap / 2}] 0.054]
+set y [track_aligned_y [$bank0 getMaster] $y [lindex $sram_orientations 1] up]
 place_macro -macro_name [$bank0 getName] -location [list $x0 $y] -orientation [lindex $sram_orientations 1] -exact
 place_macro -macro_name [$bank1 getName] -location [list $x1 $y] -orientation [lindex $sram_orientations 3] -exact
 foreach bank [list $bank0 $bank1] {

@@ -1,0 +1,161 @@
+# Clock tree stage
+
+set corners {slow fast}
+source [file dirname [info script]]/session.tcl
+source $flow_dir/common/reports.tcl
+
+read_db $build_dir/placed.odb
+read_sdc $::env(SDC_FILE)
+source $flow_dir/common/wire_rc.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $flow_dir/$level/clock.tcl
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the SRAMs on a macro tree of their own, clocked far ahead of the flops.
+set detached {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[$iterm isInputSignal] && $pin ne "" && [sta::is_clock $pin]} {
+      lappend detached [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock: [llength $detached] SRAM clock pins taken off the clock net"
+
+# Build the tree, with the tool's own limits where the flow names a hook for them
+set clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+  source $::env(CLOCK_TREE_HOOK)
+}
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
+
+# Find the nets that drive register clock pins
+proc clock_leaf_nets {} {
+  set leaves {}
+  foreach pin [all_registers -clock_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL"} {
+      dict set leaves [$net getName] $net
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Tell whether a net lies in the tree below a root net, up through single-input tree cells
+proc below_root {net root} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq [$root getName]} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set inputs {}
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [lindex $inputs 0]
+  }
+  return 0
+}
+
+# Hang each SRAM clock pin on the register tree of its own clock net
+# The pin joins the net ahead of the nearest leaf buffer through a buffer of the same kind, so that
+# it sees the flops' latency without loading their leaf.
+set dbu [ord::microns_to_dbu 1.0]
+foreach entry $detached {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach net [clock_leaf_nets] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isCore] || ![below_root $net $root]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $driver]
+    }
+  }
+  set sram_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$best eq ""} {
+    $iterm connect $root
+    puts "clock: $sram_pin has no register tree to join, back on [$root getName]"
+    continue
+  }
+  set leaf_inst [[lindex $best 1] getInst]
+  foreach input [$leaf_inst getITerms] {
+    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+      set input_net [$input getNet]
+    }
+  }
+  $iterm connect $input_net
+  insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] -load_pins [list $sram_pin] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name clock_sram_buffer -net_name clock_sram
+  puts "clock: $sram_pin hung beside [$leaf_inst getName] on [$input_net getName]"
+}
+
+# Give a tree to any clock whose registers hang straight on a port or a logic cell
+# The tree builder may leave a clock of ten registers or fewer without one.
+foreach net [clock_leaf_nets] {
+  set driver [net_driver $net]
+  set master_name ""
+  if {$driver ne ""} {
+    set master_name [[[$driver getInst] getMaster] getName]
+  }
+  if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+    insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -buffer_name clock_leaf_buffer -net_name clock_leaf
+    puts "clock: leaf buffer added on [$net getName]"
+  }
+}
+source_level_hook post_cts
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -scenes slow
+
+# Repair setup, then hold with the delay cells free
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement
+
+# Report the tree
+report_clock_tree_figures $build_dir/clock.txt
+
+# Save the stage
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+write_db $build_dir/cts.odb
+puts "clock: written $build_dir/cts.odb"
