@@ -6,12 +6,10 @@ read_db $build_dir/placed.odb
 source $flow_dir/common/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route a copy globally and list the crowded places, worst first
+# Route globally and list the crowded places
 set report $build_dir/congestion.rpt
 file delete $report
-set clean [check_routability -allow_congestion -report_file $report]
-puts "congestion: $level [expr {$clean ? "routes clean" : "has crowded places, listed in $report"}]"
-
-# Route for real, for the layer use
-global_route -allow_congestion
+global_route -allow_congestion -congestion_report_file $report
+set crowded [expr {[file exists $report] && [file size $report] > 0}]
+puts "congestion: $level [expr {$crowded ? "has crowded places, listed in $report" : "routes clean"}]"
 report_wire_length -global_route -summary
