@@ -45,12 +45,29 @@
   "bench": {
     "top": "dsc_tb",
     "files": [
+      "tb/bench_pkg.sv",
+      "tb/sram_fault_pkg.sv",
+      "tb/axi_read_slave.sv",
+      "tb/dsi_sink.sv",
+      "tb/axil_master.sv",
       "tb/dsc_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=rectangles",
+      "+test=bpp",
+      "+test=fabric",
+      "+test=dsi_throttle",
+      "+test=core_resets",
+      "+test=other_resets",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=crossings",
+      "+test=bist"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,12 +24,30 @@
     "files": [
       "rtl/fetch/*.sv",
       "rtl/top/*.sv",
+      "tb/bench_pkg.sv",
+      "tb/sram_fault_pkg.sv",
+      "tb/axi_read_slave.sv",
+      "tb/dsi_sink.sv",
+      "tb/axil_master.sv",
       "tb/dsc_tb.sv"
     ],
     "inc": [],
     "instance": "dut.u_enc0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=rectangles",
+      "+test=bpp",
+      "+test=fabric",
+      "+test=dsi_throttle",
+      "+test=core_resets",
+      "+test=other_resets",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=crossings",
+      "+test=bist"
+    ],
+    "data": [
+      "tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

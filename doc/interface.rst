@@ -137,7 +137,7 @@ Address    Name             Access Fields
 0x018      ``GEOMETRY``     RW     3:0 slice columns; 15:8 slice rows
 0x01C      ``BPP``          RW     4:0 bits per pixel
 0x020      ``RECT_ENABLE``  RW     15:0 one enable bit for each rectangle
-0x024      ``FRAME_COUNT``  RO     frames done since reset, wrapping
+0x024      ``FRAME_COUNT``  RO     frames done since the last register reset, wrapping
 0x028      ``SLICE_COUNT``  RO     11:0 touched slices of the last started frame
 0x100+8i   ``RECT_X[i]``    RW     11:0 x0; 27:16 x1 (pixels, inclusive)
 0x104+8i   ``RECT_Y[i]``    RW     11:0 y0; 27:16 y1 (lines, inclusive)

@@ -354,22 +354,31 @@ reset. While a domain is in reset none of its ports accepts a transfer.
 ``rst_n`` alone, in mid-traffic:
 
 * The frame is aborted: ``STATUS.BUSY`` clears and ``STATUS.ABORTED`` is set.
+  A frame runs from its accepted START, so a core reset during the settings
+  copy aborts it too.
 * The fetch stops requesting bursts. An address already offered on
   ``m_axi_arvalid`` stays offered until it is accepted. ``m_axi_rready``
   stays high and beats are discarded until every outstanding burst has
   returned its last beat. A frame started meanwhile waits for ``dsi_te``
-  and then for the last outstanding beat.
+  and then for the last outstanding beat. The read master's address stage and
+  its count of outstanding bursts belong to the power-on domain, so they keep
+  the AXI4 rules towards a running fabric while the core is in reset.
 * A packet that was leaving on the DSI stream is completed with zero words up
   to its byte count, with ``dsi_tlast`` on its last word, before the stream
-  goes idle.
+  goes idle. This output stage also belongs to the power-on domain.
+* A BIST run in progress ends without a result, and ``mbist_done`` stays low
+  until the next start. A result already shown holds, because the BIST
+  sequencer's done and fail registers are cleared only by power-on and by the
+  next start.
 
 ``reg_rst_n`` alone returns every register to its reset value and drops an
-AXI4-Lite transfer in progress. A running frame goes on with the settings it
-was started with. ``DONE`` of that frame is lost if it falls in the reset.
+AXI4-Lite transfer in progress. ``FRAME_COUNT`` counts from the last register
+reset. A running frame goes on with the settings it was started with.
+``DONE`` of that frame is lost if it falls in the reset.
 
 ``test_rst_n`` alone clears ``mbist_done``, ``mbist_fail`` and the test
-controller's synchronizers. A BIST run in progress goes on and its result is
-lost.
+controller's synchronizers. A BIST run in progress goes on, and its result
+shows when it ends.
 
 Modes
 -----

@@ -1,0 +1,232 @@
+============================
+Moldavite-DSC test plan
+============================
+
+The top-level testbench checks ``dsc_top`` at its ports against the
+specification and the reference model. It never reaches inside the design.
+Each run starts the design from its resets, drives one sequence of frames,
+resets and BIST runs, and compares every packet on the DSI stream with the
+model bit for bit.
+
+Testbench
+=========
+
+The top module is ``dsc_tb`` in ``tb/dsc_tb.sv``. It instantiates the design
+as ``dut`` and three bus models, and holds the sequences in a class.
+
+=========================== ==========================================================
+File                        Content
+=========================== ==========================================================
+``tb/dsc_tb.sv``            clocks, tearing-effect pulses, BIST and scan monitors,
+                            the sequences of every run
+``tb/axi_read_slave.sv``    AXI4 read slave that computes the memory image, with
+                            latency, ready patterns, stalls and error responses
+``tb/dsi_sink.sv``          DSI stream sink with back-pressure, packet checker
+``tb/axil_master.sv``       AXI4-Lite master that takes its phase from
+                            ``reg_clk_phase``
+``tb/bench_pkg.sv``         error reporting, random numbers, memory image
+``tb/sram_fault_pkg.sv``    fault settings for the SRAM models
+``tb/fakeram_256x64.sv``    single-port SRAM model, 256 x 64
+``tb/fakeram_256x128.sv``   single-port SRAM model, 256 x 128
+=========================== ==========================================================
+
+The bench drives every input between clock edges, on the falling edge of
+``clk`` or ``scan_clk``, and samples on the rising edge. The register master
+samples the port in the middle of each ``clk`` cycle in which
+``reg_clk_phase`` is high and drives it in the cycle after, so that its
+transfers meet the ``reg_clk`` edges without a race against the derived clock.
+
+Running the bench
+=================
+
+You build the bench with the design sources, the files above and a time unit
+of 1 ns, with ``dsc_tb`` as the top. In Verilator this is a build with
+``--binary --timing --timescale 1ns/1ps``. Run it from the repository root,
+because it reads its expected data from ``tests/cases``. Each run takes
+``+test=NAME`` and, optionally, ``+seed=N`` for the bench's own random draws
+and ``+period_ns=P`` for the ``clk`` period (1.176 ns by default).
+``scan_clk`` runs at 10 ns.
+
+A run prints its progress with the simulation time, one ``ERROR`` line for
+each failed check, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A rule that
+a monitor checks in every cycle is reported three times and then counted.
+After 20 failed checks the run stops. A watchdog ends a run that hangs.
+
+Expected data
+=============
+
+The cases are listed in ``tests/cases/cases.json``. The reference model turns
+them into the files that the bench reads::
+
+    python3 model/dsc_model.py --cases tests/cases/cases.json --out tests/cases
+
+For each case it writes ``NAME.cfg.hex`` (the register settings, the image
+seed, the error lines and the expected counts), ``NAME.exp.hex`` (every packet,
+header first) and ``NAME.idx.hex`` (the touched index of each grid position).
+Run the model again whenever you change a case.
+
+The memory image follows the model's rule for every address. Beats of an error
+line answer SLVERR at even places of the case's error list and DECERR at odd
+ones. In some runs the slave also fills bits 31:30 of each pixel word, which
+the design must ignore.
+
+Checks in every run
+===================
+
+=============================== ==========================================================
+Monitor                         Check
+=============================== ==========================================================
+Packets                         header fields, byte count, word count, ``dsi_tlast``,
+                                every word against the model, lines in order, every
+                                touched slice complete, no packet when none is expected
+DSI protocol                    ``dsi_tvalid``, ``dsi_tdata`` and ``dsi_tlast`` hold
+                                until ``dsi_tready``
+AXI4 read protocol              ``m_axi_arvalid`` and its payload hold until
+                                ``m_axi_arready``, ``arlen`` at most 15, 16-byte aligned,
+                                no burst across 4 KB, no beat requested twice, every beat
+                                of every touched line requested, nothing else
+Core reset on the read master   no new burst after ``rst_n`` until the next start and
+                                the last old beat, ``m_axi_rready`` high while old beats
+                                are discarded
+Register port                   ``reg_clk_phase`` alternates, the port outputs move only on
+                                the edges it marks, valid and payload hold until ready,
+                                no response before its request
+Interrupt                       ``irq`` high whenever STATUS and the enables call for it
+BIST                            ``mbist_fail`` right in the first test-clock cycle of
+                                ``mbist_done``, both hold until a start or
+                                ``test_rst_n``
+Scan                            ``scan_out`` at 0 with ``scan_mode`` at 0 while
+                                ``scan_in`` moves
+=============================== ==========================================================
+
+Runs
+====
+
+The runs are listed in the order of the sign-off's plusargs. The findings are
+those of the design review (``doc/design_review.rst``). Times are for one
+Verilator build on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 12 10
+
+   * - Run
+     - Content
+     - Finding
+     - Time
+   * - ``+test=workload``
+     - 32 slices in 4 columns and 8 rows at 8 bits per pixel, with a
+       300-cycle latency and ``dsi_tready`` high. It prints ``FIGURE
+       peak_pixels_per_cycle`` (at least 4.0) and ``FIGURE
+       slice_pair_cycles`` (at most 12,500) and gives the activity for power.
+     - R1
+     - 0.6 s
+   * - ``+test=registers``
+     - ID, reset values, fields, strobes and reserved bits, unmapped
+       addresses with SLVERR, a write and a read on one register, every
+       settings check, W1C bits and ``irq``. START refused while BUSY, the
+       next settings written during a frame and right behind START, and a
+       frame without rectangles done at the tearing-effect edge.
+     - S1, registers
+     - 0.5 s
+   * - ``+test=rectangles``
+     - 16 rectangles overlapping, at the edges, clipped, disabled and empty,
+       in shuffled slots. 8 columns with the minimum stride, 255 rows with a
+       40-bit base, and a frame with no touched slice.
+     - slice selection
+     - 0.6 s
+   * - ``+test=bpp``
+     - Frames at 8, 10 and 12 bits per pixel, and 16 bits refused with
+       CONFIG_ERROR.
+     - R7, S2
+     - 0.4 s
+   * - ``+test=fabric``
+     - 4 KB crossings with ``m_axi_arready`` high, random address ready and
+       data gaps with SLVERR and DECERR lines, and a fabric that stalls both
+       channels for 700 of every 1,500 cycles.
+     - R1, R8
+     - 0.4 s
+   * - ``+test=dsi_throttle``
+     - Identical slices on all four encoders, with the stream ready 45 % of
+       the time and long stalls.
+     - R6
+     - 0.3 s
+   * - ``+test=core_resets``
+     - ``rst_n`` with bursts outstanding and a START in its first register
+       cycle, ``rst_n`` with a packet leaving, ``rst_n`` with an address
+       offered, and ``rst_n`` with ``reg_rst_n``.
+     - R4, S4, S5
+     - 0.5 s
+   * - ``+test=other_resets``
+     - ``reg_rst_n`` at its minimum length with register traffic and a read
+       in the first register cycle after it, ``por_n`` alone, ``test_rst_n``
+       alone with a BIST start right after it, and all four together, each in
+       mid-frame.
+     - R2, resets
+     - 0.7 s
+   * - ``+test=random_start +verilator+rand+reset+2 +verilator+seed+7``
+     - A random start state, ``por_n`` alone at 16 cycles with a register
+       read in its first cycle, then all four resets together at their
+       minimum lengths.
+     - resets
+     - 0.2 s
+   * - ``+test=crossings``
+     - ``rst_n``, ``reg_rst_n`` and all resets in each cycle of the settings
+       copy, and ``test_rst_n`` and ``rst_n`` in each test-clock cycle around
+       the BIST done crossing.
+     - R5, resets
+     - 1.1 s
+   * - ``+test=bist``
+     - BIST passing on all 20 SRAMs, a start in func mode ignored, stuck bits
+       in SRAMs 1, 4, 9 and 14 and then 0, 12 and 18, SRAM 19 failing on its
+       last read, ``test_rst_n`` during a run and a start in the first test-
+       clock cycle after it.
+     - R5, BIST
+     - 0.3 s
+
+R3 is checked in every run by the register master and its monitor. R9 to R11
+are covered by the timing and layout checks, not by the bench.
+
+Special cases
+=============
+
+Core reset
+----------
+
+A burst that the read master offers in the four cycles after ``rst_n`` asserts
+counts as offered before the reset, because the reset reaches the read master
+through the partition's boundary flops. Its beats must still be taken and
+discarded. A packet that was leaving when ``rst_n`` asserted may end in zero
+words, and it must still carry its full word count and ``dsi_tlast``.
+
+SRAM faults
+-----------
+
+The SRAM models find their SRAM number from their instance path, which holds
+the partition instance and the wrapper instance, so a flattened netlist still
+matches. The BIST run checks that each of the 20 numbers has exactly one
+model. A fault sticks one bit of one word at 0 or 1 from a given read of that
+word on, counted from the start of the BIST run. March C- reads each word five
+times, so a fault from read 5 on hits only the last element.
+
+Open misses
+===========
+
+These checks fail on the RTL as it stands. They stay in the runs until the
+design meets them.
+
+=================== ==========================================================
+Run                 Miss
+=================== ==========================================================
+``core_resets``     After ``rst_n``, alone or with ``reg_rst_n``, STATUS reads
+                    BUSY until the last old burst has returned, although the
+                    frame is aborted.
+``random_start``    After ``por_n`` from a random state the register port shows
+                    ``s_axil_rvalid`` high before the first ``reg_clk`` edge
+                    resets it, so the first read takes a false response.
+``crossings``       ``rst_n`` in the first cycles of the settings copy leaves
+                    the frame running, and the fetch then reads memory and sends
+                    packets after the reset.
+``crossings``       ``rst_n`` one or two test-clock cycles before BIST done
+                    raises ``mbist_done`` with the fail bits cleared.
+=================== ==========================================================

@@ -1,0 +1,1438 @@
+// Moldavite-DSC top-level testbench
+
+module dsc_tb;
+
+  import bench_pkg::*;
+
+  // register map
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] BASE_LO = 12'h00C;
+  localparam logic [11:0] BASE_HI = 12'h010;
+  localparam logic [11:0] STRIDE = 12'h014;
+  localparam logic [11:0] GEOMETRY = 12'h018;
+  localparam logic [11:0] BPP = 12'h01C;
+  localparam logic [11:0] RECT_ENABLE = 12'h020;
+  localparam logic [11:0] FRAME_COUNT = 12'h024;
+  localparam logic [11:0] SLICE_COUNT = 12'h028;
+  localparam logic [11:0] RECT_BASE = 12'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4D44_5331;
+
+  localparam logic [31:0] START = 32'h0000_0001;
+  localparam logic [31:0] IRQ_DONE_EN = 32'h0000_0100;
+  localparam logic [31:0] IRQ_ERROR_EN = 32'h0000_0200;
+
+  localparam logic [31:0] BUSY = 32'h01;
+  localparam logic [31:0] DONE = 32'h02;
+  localparam logic [31:0] AXI_ERROR = 32'h04;
+  localparam logic [31:0] START_REFUSED = 32'h08;
+  localparam logic [31:0] CONFIG_ERROR = 32'h10;
+  localparam logic [31:0] ABORTED = 32'h20;
+  localparam logic [31:0] STICKY = 32'h3E;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // configuration words of a case file
+  localparam int CFG_WORDS = 52;
+  localparam int CFG_SEED = 38;
+  localparam int CFG_NOISE = 39;
+  localparam int CFG_ERRORS = 40;
+  localparam int CFG_ERROR_LINE = 41;
+  localparam int CFG_TOUCHED = 49;
+  localparam int CFG_PACKETS = 50;
+  localparam int CFG_REFUSED = 51;
+
+  // clocks
+  real period_ns = 1.176;
+  real scan_period_ns = 10.0;
+  logic clk = 1'b0;
+  logic scan_clk = 1'b0;
+  longint cycle = 0;
+
+  // resets
+  logic por_n = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic test_rst_n = 1'b0;
+  logic checks_on = 1'b0;
+
+  // Sequences write requested pin values and a module process drives the pins, because one simulator
+  // does not re-evaluate port expressions after a write from a class method.
+  logic por_n_drive = 1'b0;
+  logic rst_n_drive = 1'b0;
+  logic reg_rst_n_drive = 1'b0;
+  logic test_rst_n_drive = 1'b0;
+  logic mbist_mode_drive = 1'b0;
+  logic mbist_start_drive = 1'b0;
+  event pins_changed;
+
+  // AXI4 read master
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+
+  // AXI4-Lite register port
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         irq;
+  logic         reg_clk_phase;
+
+  // DSI stream
+  logic         dsi_tvalid;
+  logic         dsi_tready;
+  logic [63:0]  dsi_tdata;
+  logic         dsi_tlast;
+  logic         dsi_te = 1'b0;
+
+  // test port
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
+  logic         mbist_mode = 1'b0;
+  logic         mbist_start = 1'b0;
+  logic         mbist_done;
+  logic [19:0]  mbist_fail;
+
+  dsc_top dut (.*);
+
+  // drive the requested reset and test pins
+  always @(pins_changed) begin
+    por_n = por_n_drive;
+    rst_n = rst_n_drive;
+    reg_rst_n = reg_rst_n_drive;
+    test_rst_n = test_rst_n_drive;
+    mbist_mode = mbist_mode_drive;
+    mbist_start = mbist_start_drive;
+  end
+
+  // fabric, panel link and register master
+  axi_read_slave memory (
+    .clk          (clk),
+    .fabric_rst_n (por_n),
+    .core_rst_n   (rst_n),
+    .checks_on    (checks_on),
+    .arvalid      (m_axi_arvalid),
+    .arready      (m_axi_arready),
+    .araddr       (m_axi_araddr),
+    .arlen        (m_axi_arlen),
+    .rvalid       (m_axi_rvalid),
+    .rready       (m_axi_rready),
+    .rdata        (m_axi_rdata),
+    .rresp        (m_axi_rresp),
+    .rlast        (m_axi_rlast)
+  );
+
+  dsi_sink panel (
+    .clk       (clk),
+    .checks_on (checks_on),
+    .tvalid    (dsi_tvalid),
+    .tready    (dsi_tready),
+    .tdata     (dsi_tdata),
+    .tlast     (dsi_tlast)
+  );
+
+  axil_master regs (
+    .clk       (clk),
+    .phase     (reg_clk_phase),
+    .reg_rst_n (reg_rst_n && por_n),
+    .checks_on (checks_on),
+    .awvalid   (s_axil_awvalid),
+    .awready   (s_axil_awready),
+    .awaddr    (s_axil_awaddr),
+    .wvalid    (s_axil_wvalid),
+    .wready    (s_axil_wready),
+    .wdata     (s_axil_wdata),
+    .wstrb     (s_axil_wstrb),
+    .bvalid    (s_axil_bvalid),
+    .bready    (s_axil_bready),
+    .bresp     (s_axil_bresp),
+    .arvalid   (s_axil_arvalid),
+    .arready   (s_axil_arready),
+    .araddr    (s_axil_araddr),
+    .rvalid    (s_axil_rvalid),
+    .rready    (s_axil_rready),
+    .rdata     (s_axil_rdata),
+    .rresp     (s_axil_rresp),
+    .irq       (irq)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  longint watchdog_cycles = 600000;
+
+  // frame under test
+  logic [31:0] cfg [CFG_WORDS];
+  logic [31:0] frame_cfg [CFG_WORDS];
+  string frame_name = "";
+  int frame_positions [$];
+  bit frame_axi_error = 1'b0;
+  int frames_done = 0;
+  logic [31:0] irq_enables = '0;
+  int power_generation = 0;
+
+  // A forked process may hold copies of its parent's automatic variables, so its stop flag lives here.
+  bit background_reads = 1'b0;
+  bit frame_count_known = 1'b1;
+  longint frame_start_cycle = 0;
+
+  // tearing effect
+  int te_period = 1000;
+  int te_width = 6;
+  int te_count = 0;
+  longint te_rise_cycle = 0;
+  int te_rises = 0;
+  longint irq_rise_cycle = 0;
+  logic irq_seen = 1'b0;
+
+  // BIST monitor
+  bit bist_expect_known = 1'b0;
+  logic [19:0] bist_expect = '0;
+  logic bist_done_seen = 1'b0;
+  logic [19:0] bist_fail_seen = '0;
+  logic bist_start_seen = 1'b0;
+  longint bist_start_cycle = -100;
+  int bist_done_rises = 0;
+  longint scan_cycle = 0;
+  longint bist_done_scan_cycle = 0;
+  longint bist_duration = 0;
+
+  // clocks and cycle count
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      period_ns = text.atoreal();
+    end
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #(scan_period_ns / 4.0);
+    forever #(scan_period_ns / 2.0) scan_clk = ~scan_clk;
+  end
+
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: test %s still running after %0d cycles", test_name, cycle);
+      $finish;
+    end
+  end
+
+  // panel tearing-effect pulses
+  always @(negedge clk) begin
+    if (te_period > 0) begin
+      te_count = (te_count + 1) % te_period;
+      if (te_count == 0) begin
+        te_rise_cycle = cycle;
+        te_rises++;
+      end
+      dsi_te = (te_count < te_width);
+    end else begin
+      dsi_te = 1'b0;
+    end
+  end
+
+  // interrupt rise
+  always @(posedge clk) begin
+    if (irq === 1'b1 && irq_seen !== 1'b1) begin
+      irq_rise_cycle = cycle;
+    end
+    irq_seen = irq;
+  end
+
+  // scan outputs are gated off outside scan mode
+  always @(posedge clk) begin
+    if (checks_on && scan_mode == 1'b0 && scan_out !== 32'h0) begin
+      fail_rule("scan_out gated", $sformatf("scan_out is %h with scan_mode at 0", scan_out));
+    end
+  end
+
+  // scan inputs move, and must not reach scan_out
+  always @(negedge scan_clk) begin
+    scan_in = {random_below(65536), random_below(65536)};
+  end
+
+  // BIST results on the test clock
+  always @(posedge scan_clk) begin
+    bit settled;
+    scan_cycle++;
+    if (mbist_start === 1'b1 && bist_start_seen !== 1'b1) begin
+      bist_start_cycle = scan_cycle;
+    end
+
+    // A start reaches the result registers through a synchronizer, so allow it a few cycles.
+    settled = scan_cycle > bist_start_cycle + 8 && mbist_start !== 1'b1;
+    if (checks_on && test_rst_n === 1'b1) begin
+      if (mbist_done === 1'b1 && bist_done_seen !== 1'b1) begin
+        bist_done_rises++;
+        bist_done_scan_cycle = scan_cycle;
+        if (bist_expect_known && mbist_fail !== bist_expect) begin
+          fail($sformatf("mbist_fail is %h in the first test-clock cycle of mbist_done, expected %h",
+                         mbist_fail, bist_expect));
+        end
+      end
+      if (mbist_done === 1'b1 && bist_done_seen === 1'b1 && mbist_fail !== bist_fail_seen && settled) begin
+        fail_rule("mbist_fail holds", $sformatf("mbist_fail moved from %h to %h while mbist_done was high",
+                                               bist_fail_seen, mbist_fail));
+      end
+      if (mbist_done !== 1'b1 && bist_done_seen === 1'b1 && settled) begin
+        fail_rule("mbist_done holds", "mbist_done fell without a start or test_rst_n");
+      end
+      if ($isunknown({mbist_done, mbist_fail})) begin
+        fail_rule("BIST outputs known", "mbist_done or mbist_fail unknown");
+      end
+    end
+    bist_done_seen = mbist_done;
+    bist_fail_seen = mbist_fail;
+    bist_start_seen = mbist_start;
+  end
+
+  // Bench sequences, kept in a class so that each is compiled once and not copied into every caller
+  class sequences;
+
+    // Register access
+
+    task automatic reg_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobes = 4'hf,
+                             logic [1:0] want = OKAY, bit check_response = 1'b1);
+      logic [1:0] response;
+      bit done;
+      regs.write(address, data, strobes, response, done);
+      if (!done) begin
+        fail($sformatf("write of %h to %h was not completed", data, address));
+      end else if (check_response && response !== want) begin
+        fail($sformatf("write to %h answered %0d, expected %0d", address, response, want));
+      end
+      if (done && address[11:2] == CTRL[11:2] && strobes[1]) begin
+        irq_enables = data & (IRQ_DONE_EN | IRQ_ERROR_EN);
+      end
+    endtask
+
+    task automatic reg_read(logic [11:0] address, output logic [31:0] data, input logic [1:0] want = OKAY);
+      logic [1:0] response;
+      bit done;
+      regs.read(address, data, response, done);
+      if (!done) begin
+        fail($sformatf("read of %h was not completed", address));
+      end else if (response !== want) begin
+        fail($sformatf("read of %h answered %0d, expected %0d", address, response, want));
+      end
+    endtask
+
+    task automatic reg_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask = 32'hffff_ffff,
+                              logic [1:0] want = OKAY);
+      logic [31:0] data;
+      reg_read(address, data, want);
+      if ((data & mask) !== (value & mask)) begin
+        fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, value, mask));
+      end
+    endtask
+
+    // Read STATUS, and check that irq is high when the bits read and the enables call for it.
+    task automatic read_status(output logic [31:0] status);
+      bit implied;
+      reg_read(STATUS, status);
+      implied = ((status & DONE) != 0 && (irq_enables & IRQ_DONE_EN) != 0)
+                || ((status & (AXI_ERROR | START_REFUSED | CONFIG_ERROR | ABORTED)) != 0
+                    && (irq_enables & IRQ_ERROR_EN) != 0);
+      if (implied) begin
+        wait_cycles(4);
+        if (irq !== 1'b1) begin
+          fail_rule("irq follows STATUS", $sformatf("irq low with STATUS %h and enables %h", status, irq_enables));
+        end
+      end
+    endtask
+
+    // Waits
+
+    task automatic wait_cycles(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_scan_cycles(int count);
+      repeat (count) @(negedge scan_clk);
+    endtask
+
+    // Poll STATUS until the masked bits match, and give the last value read.
+    task automatic wait_status(logic [31:0] mask, logic [31:0] value, int timeout, output logic [31:0] status,
+                               input string what);
+      longint limit = cycle + timeout;
+      read_status(status);
+      while ((status & mask) !== value && cycle < limit) begin
+        wait_cycles(64);
+        read_status(status);
+      end
+      if ((status & mask) !== value) begin
+        fail($sformatf("%s: STATUS is %h after %0d cycles", what, status, timeout));
+      end
+    endtask
+
+    // Resets
+
+    task automatic power_on(int length = 40);
+      note($sformatf("power on, all resets for %0d cycles", length));
+      checks_on = 1'b0;
+      por_n_drive = 1'b0;
+      rst_n_drive = 1'b0;
+      reg_rst_n_drive = 1'b0;
+      test_rst_n_drive = 1'b0;
+      mbist_mode_drive = 1'b0;
+      mbist_start_drive = 1'b0;
+      -> pins_changed;
+      panel.flush();
+      wait_cycles(length);
+      por_n_drive = 1'b1;
+      rst_n_drive = 1'b1;
+      reg_rst_n_drive = 1'b1;
+      test_rst_n_drive = 1'b1;
+      -> pins_changed;
+      after_power_on();
+      wait_cycles(16);
+    endtask
+
+    // Return at once after a power-on reset, so that an access can follow in the first cycle.
+    task automatic after_power_on();
+      int generation;
+      irq_enables = '0;
+      frames_done = 0;
+      frame_count_known = 1'b1;
+      bist_expect_known = 1'b0;
+      power_generation++;
+      generation = power_generation;
+      fork
+        begin
+          wait_cycles(16);
+          if (power_generation == generation && por_n === 1'b1) begin
+            checks_on = 1'b1;
+          end
+        end
+      join_none
+    endtask
+
+    task automatic pulse_por(int length = 16);
+      note($sformatf("por_n alone for %0d cycles", length));
+      checks_on = 1'b0;
+      por_n_drive = 1'b0;
+      -> pins_changed;
+      panel.flush();
+      wait_cycles(length);
+      panel.flush();
+      por_n_drive = 1'b1;
+      -> pins_changed;
+      after_power_on();
+    endtask
+
+    task automatic pulse_rst(int length = 16);
+      note($sformatf("rst_n alone for %0d cycles", length));
+      rst_n_drive = 1'b0;
+      -> pins_changed;
+      panel.core_reset();
+      wait_cycles(length);
+      rst_n_drive = 1'b1;
+      -> pins_changed;
+    endtask
+
+    // Assert and release reg_rst_n just before reg_clk edges, so that an access can follow in the first register cycle.
+    task automatic pulse_reg(int register_cycles = 8);
+      note($sformatf("reg_rst_n alone for %0d register cycles", register_cycles));
+      regs.wait_sample();
+      reg_rst_n_drive = 1'b0;
+      -> pins_changed;
+      repeat (register_cycles) regs.wait_sample();
+      reg_rst_n_drive = 1'b1;
+      -> pins_changed;
+      irq_enables = '0;
+      frames_done = 0;
+      frame_count_known = 1'b1;
+    endtask
+
+    task automatic pulse_test(int scan_cycles = 4);
+      note($sformatf("test_rst_n alone for %0d test-clock cycles", scan_cycles));
+      @(negedge scan_clk);
+      test_rst_n_drive = 1'b0;
+      -> pins_changed;
+      wait_scan_cycles(scan_cycles);
+      test_rst_n_drive = 1'b1;
+      -> pins_changed;
+    endtask
+
+    // Assert all four resets at once and release each after its minimum length.
+    task automatic pulse_all();
+      note("all four resets together at their minimum lengths");
+      checks_on = 1'b0;
+      por_n_drive = 1'b0;
+      rst_n_drive = 1'b0;
+      reg_rst_n_drive = 1'b0;
+      test_rst_n_drive = 1'b0;
+      -> pins_changed;
+      panel.flush();
+      fork
+        begin
+          wait_cycles(16);
+          por_n_drive = 1'b1;
+          rst_n_drive = 1'b1;
+          reg_rst_n_drive = 1'b1;
+          -> pins_changed;
+        end
+        begin
+          repeat (4) @(posedge scan_clk);
+          @(negedge scan_clk);
+          test_rst_n_drive = 1'b1;
+          -> pins_changed;
+        end
+      join
+      panel.flush();
+      after_power_on();
+    endtask
+
+    // Frames
+
+    task automatic load_case(string name);
+      for (int i = 0; i < CFG_WORDS; i++) begin
+        cfg[i] = 32'hffff_ffff;
+      end
+      $readmemh({"tests/cases/", name, ".cfg.hex"}, cfg);
+      if (cfg[CFG_REFUSED] === 32'hffff_ffff || $isunknown(cfg[CFG_REFUSED])) begin
+        $display("BENCH FAIL case file tests/cases/%s.cfg.hex is missing or short; run from the repository root", name);
+        $finish;
+      end
+    endtask
+
+    // Write a case's settings. A rotation moves the rectangles to other slots, and their enables with them.
+    task automatic program_case(string name, int rotation = 0);
+      logic [31:0] enables = '0;
+      load_case(name);
+      note($sformatf("program case %s", name));
+      reg_write(BASE_LO, cfg[0]);
+      reg_write(BASE_HI, cfg[1]);
+      reg_write(STRIDE, cfg[2]);
+      reg_write(GEOMETRY, cfg[3]);
+      reg_write(BPP, cfg[4]);
+      for (int i = 0; i < 16; i++) begin
+        int slot = (i + rotation) % 16;
+        reg_write(RECT_BASE + 12'(8 * slot), cfg[6 + 2 * i]);
+        reg_write(RECT_BASE + 12'(8 * slot + 4), cfg[7 + 2 * i]);
+        enables[slot] = cfg[5][i];
+      end
+      reg_write(RECT_ENABLE, enables);
+    endtask
+
+    // Load the checkers with the expected result of the programmed case.
+    task automatic arm_case(string name);
+      int rows;
+      frame_name = name;
+      for (int i = 0; i < CFG_WORDS; i++) begin
+        frame_cfg[i] = cfg[i];
+      end
+      panel.arm(name, int'(cfg[4]), int'(cfg[CFG_TOUCHED]));
+      memory.set_image({cfg[1][7:0], cfg[0]}, longint'(cfg[2]), int'(cfg[CFG_SEED]), int'(cfg[CFG_NOISE]));
+      for (int i = 0; i < int'(cfg[CFG_ERRORS]); i++) begin
+        memory.add_error_line(int'(cfg[CFG_ERROR_LINE + i]));
+      end
+      frame_positions.delete();
+      rows = int'(cfg[3][15:8]);
+      for (int p = 0; p < rows * 8; p++) begin
+        if (panel.slice_index[p] !== 16'hffff) begin
+          frame_positions.push_back(p);
+        end
+      end
+      if (frame_positions.size() != int'(cfg[CFG_TOUCHED])) begin
+        fail($sformatf("case %s lists %0d slices in its index and %0d in its settings", name,
+                       frame_positions.size(), cfg[CFG_TOUCHED]));
+      end
+      frame_axi_error = 1'b0;
+      for (int i = 0; i < int'(cfg[CFG_ERRORS]); i++) begin
+        foreach (frame_positions[k]) begin
+          if (frame_positions[k] / 8 == int'(cfg[CFG_ERROR_LINE + i]) / 16) begin
+            frame_axi_error = 1'b1;
+          end
+        end
+      end
+    endtask
+
+    task automatic start_frame(logic [31:0] enables = IRQ_DONE_EN);
+      memory.start_frame();
+      frame_start_cycle = cycle;
+      reg_write(CTRL, START | enables);
+    endtask
+
+    // Wait for the frame to end and check everything it left behind.
+    task automatic finish_frame(int timeout = 40000, logic [31:0] allowed = 32'h0, bit clear = 1'b1);
+      logic [31:0] status;
+      int touched = int'(frame_cfg[CFG_TOUCHED]);
+      logic [31:0] want = DONE | (frame_axi_error ? AXI_ERROR : 32'h0);
+      wait_status(BUSY | DONE, DONE, timeout, status, $sformatf("frame %s", frame_name));
+      if ((status & ~allowed) !== want) begin
+        fail($sformatf("frame %s ended with STATUS %h, expected %h", frame_name, status, want));
+      end
+      void'(panel.check_complete());
+      if (panel.packets != int'(frame_cfg[CFG_PACKETS])) begin
+        fail($sformatf("frame %s sent %0d packets, the model expects %0d", frame_name, panel.packets,
+                       frame_cfg[CFG_PACKETS]));
+      end
+      if (panel.packet_words != 0) begin
+        fail($sformatf("frame %s left a packet of %0d words open", frame_name, panel.packet_words));
+      end
+      void'(memory.check_beats(frame_positions, 4));
+      if (memory.outstanding != 0) begin
+        fail($sformatf("frame %s ended with %0d bursts outstanding", frame_name, memory.outstanding));
+      end
+      reg_expect(SLICE_COUNT, touched, 32'hfff);
+      frames_done++;
+      if (frame_count_known) begin
+        reg_expect(FRAME_COUNT, frames_done);
+      end
+      note($sformatf("frame %s done: %0d slices, %0d packets, %0d beats, %0d cycles", frame_name, touched,
+                     panel.packets, memory.beats_taken, cycle - frame_start_cycle));
+      if (clear) begin
+        reg_write(STATUS, STICKY);
+      end
+    endtask
+
+    task automatic run_case(string name, int rotation = 0, int timeout = 40000);
+      program_case(name, rotation);
+      arm_case(name);
+      start_frame();
+      finish_frame(timeout);
+    endtask
+
+    // A start that the settings check must refuse.
+    task automatic refused_case(string name);
+      logic [31:0] status;
+      program_case(name);
+      if (cfg[CFG_REFUSED] !== 32'h1) begin
+        fail($sformatf("case %s is not refused by the model", name));
+      end
+      panel.disarm();
+      memory.start_frame();
+      reg_write(CTRL, START);
+      wait_cycles(200);
+      reg_expect(STATUS, CONFIG_ERROR, STICKY | BUSY);
+      if (memory.bursts_taken != 0) begin
+        fail($sformatf("refused case %s read memory", name));
+      end
+      reg_write(STATUS, STICKY);
+      reg_expect(STATUS, 32'h0, STICKY | BUSY);
+    endtask
+
+    // Tests
+
+    // Sustained workload, with the intake and pair figures.
+    task automatic test_workload();
+      real peak;
+      longint pair_cycles = 0;
+      int touched;
+      power_on();
+      memory.latency = 300;
+      run_case("workload", 0, 120000);
+
+      // best 256-cycle window of beats, four pixels each
+      peak = 4.0 * memory.window_peak / 256.0;
+      $display("FIGURE peak_pixels_per_cycle %0.3f", peak);
+
+      // longest pair, first beat to last DSI word
+      touched = int'(frame_cfg[CFG_TOUCHED]);
+      for (int pair = 0; pair < (touched + 1) / 2; pair++) begin
+        longint first = -1;
+        longint last = 0;
+        for (int i = 2 * pair; i < 2 * pair + 2 && i < touched; i++) begin
+          int position = frame_positions[i];
+          if (memory.first_beat.exists(position)) begin
+            if (first < 0 || memory.first_beat[position] < first) begin
+              first = memory.first_beat[position];
+            end
+          end
+          if (panel.last_word[i] > last) begin
+            last = panel.last_word[i];
+          end
+        end
+        if (first >= 0 && last - first + 1 > pair_cycles) begin
+          pair_cycles = last - first + 1;
+        end
+      end
+      $display("FIGURE slice_pair_cycles %0d", pair_cycles);
+      if (peak < 4.0) begin
+        fail($sformatf("peak intake %0.3f pixels a cycle, below 4", peak));
+      end
+      if (pair_cycles > 12500 || pair_cycles == 0) begin
+        fail($sformatf("longest slice pair took %0d cycles, the budget is 12500", pair_cycles));
+      end
+    endtask
+
+    // Registers, settings check, starts and interrupts.
+    task automatic test_registers();
+      logic [31:0] status;
+      logic [31:0] data;
+      int order;
+      logic [11:0] unmapped [6] = '{12'h02C, 12'h030, 12'h0FC, 12'h180, 12'h800, 12'hFFC};
+      power_on();
+      regs.ready_delay_limit = 3;
+
+      // identity and reset values
+      note("identity and reset values");
+      if (irq !== 1'b0) fail("irq high after reset");
+      reg_expect(ID, ID_VALUE);
+      reg_expect(12'h003, ID_VALUE);
+      reg_expect(CTRL, 32'h0);
+      reg_expect(STATUS, 32'h0);
+      reg_expect(BASE_LO, 32'h0);
+      reg_expect(BASE_HI, 32'h0);
+      reg_expect(STRIDE, 32'h0);
+      reg_expect(GEOMETRY, 32'h0);
+      reg_expect(BPP, 32'h0);
+      reg_expect(RECT_ENABLE, 32'h0);
+      reg_expect(FRAME_COUNT, 32'h0);
+      reg_expect(SLICE_COUNT, 32'h0);
+      for (int i = 0; i < 16; i++) begin
+        reg_expect(RECT_BASE + 12'(8 * i), 32'h0);
+        reg_expect(RECT_BASE + 12'(8 * i + 4), 32'h0);
+      end
+
+      // fields, reserved bits and strobes
+      note("register fields and byte strobes");
+      reg_write(CTRL, 32'hffff_fffe);
+      reg_expect(CTRL, 32'h0000_0300);
+      reg_write(CTRL, 32'h0);
+      reg_write(BASE_LO, 32'hffff_ffff);
+      reg_expect(BASE_LO, 32'hffff_ffff);
+      reg_write(BASE_HI, 32'hffff_ffff);
+      reg_expect(BASE_HI, 32'h0000_00ff);
+      reg_write(STRIDE, 32'hffff_ffff);
+      reg_expect(STRIDE, 32'h000f_ffff);
+      reg_write(GEOMETRY, 32'hffff_ffff);
+      reg_expect(GEOMETRY, 32'h0000_ff0f);
+      reg_write(BPP, 32'hffff_ffff);
+      reg_expect(BPP, 32'h0000_001f);
+      reg_write(RECT_ENABLE, 32'hffff_ffff);
+      reg_expect(RECT_ENABLE, 32'h0000_ffff);
+      for (int i = 0; i < 16; i++) begin
+        reg_write(RECT_BASE + 12'(8 * i), 32'hffff_ffff ^ (32'h1 << i));
+        reg_write(RECT_BASE + 12'(8 * i + 4), 32'h5555_aaaa + i);
+      end
+      for (int i = 0; i < 16; i++) begin
+        reg_expect(RECT_BASE + 12'(8 * i), (32'hffff_ffff ^ (32'h1 << i)) & 32'h0fff_0fff);
+        reg_expect(RECT_BASE + 12'(8 * i + 4), (32'h5555_aaaa + i) & 32'h0fff_0fff);
+      end
+      reg_write(BASE_LO, 32'h0);
+      reg_write(BASE_LO, 32'h1122_3344, 4'b0101);
+      reg_expect(BASE_LO, 32'h0022_0044);
+      reg_write(BASE_LO, 32'h5566_7788, 4'b1010);
+      reg_expect(BASE_LO, 32'h5522_7744);
+      reg_write(ID, 32'h0, 4'hf, OKAY, 1'b0);
+      reg_write(FRAME_COUNT, 32'h1234, 4'hf, OKAY, 1'b0);
+      reg_write(SLICE_COUNT, 32'h1234, 4'hf, OKAY, 1'b0);
+      reg_expect(ID, ID_VALUE);
+      reg_expect(FRAME_COUNT, 32'h0);
+      reg_expect(SLICE_COUNT, 32'h0);
+
+      // unmapped addresses
+      note("unmapped addresses");
+      foreach (unmapped[i]) begin
+        reg_write(unmapped[i], 32'hffff_ffff, 4'hf, SLVERR);
+        reg_expect(unmapped[i], 32'h0, 32'hffff_ffff, SLVERR);
+      end
+      reg_expect(BASE_LO, 32'h5522_7744);
+      reg_expect(STATUS, 32'h0);
+
+      // a write and a read meeting on one register
+      note("write and read on one register together");
+      regs.write_and_read(BASE_LO, 32'h0BAD_CAFE, data, order);
+      if (order <= 0 && data !== 32'h0BAD_CAFE) begin
+        fail($sformatf("read taken with or after the write returned %h", data));
+      end
+      if (order > 0 && data !== 32'h5522_7744) begin
+        fail($sformatf("read taken before the write returned %h", data));
+      end
+
+      // settings that the start must refuse
+      note("settings check");
+      refused_case("refuse_bpp5");
+      refused_case("refuse_bpp13");
+      refused_case("refuse_columns0");
+      refused_case("refuse_columns9");
+      refused_case("refuse_rows0");
+      refused_case("refuse_base");
+      refused_case("refuse_stride_align");
+      refused_case("refuse_stride_short");
+
+      // interrupt enables and W1C
+      note("interrupt and sticky bits");
+      program_case("refuse_bpp5");
+      reg_write(CTRL, START | IRQ_ERROR_EN);
+      wait_cycles(200);
+      reg_expect(STATUS, CONFIG_ERROR, STICKY | BUSY);
+      if (irq !== 1'b1) fail("irq low with CONFIG_ERROR and IRQ_ERROR_EN");
+      reg_write(CTRL, 32'h0);
+      wait_cycles(8);
+      if (irq !== 1'b0) fail("irq high with IRQ_ERROR_EN clear");
+      reg_write(CTRL, IRQ_ERROR_EN);
+      wait_cycles(8);
+      if (irq !== 1'b1) fail("irq low after IRQ_ERROR_EN set again");
+      reg_write(STATUS, ~CONFIG_ERROR);
+      reg_expect(STATUS, CONFIG_ERROR, STICKY | BUSY);
+      reg_write(STATUS, CONFIG_ERROR);
+      reg_expect(STATUS, 32'h0);
+      wait_cycles(8);
+      if (irq !== 1'b0) fail("irq high after CONFIG_ERROR cleared");
+      reg_write(CTRL, 32'h0);
+
+      // a first frame, done seen on the interrupt
+      note("frame with the done interrupt");
+      program_case("smoke");
+      arm_case("smoke");
+      irq_rise_cycle = 0;
+      start_frame(IRQ_DONE_EN);
+      finish_frame(40000, 32'h0, 1'b0);
+      if (irq !== 1'b1 || irq_rise_cycle == 0) fail("irq not raised by DONE with IRQ_DONE_EN");
+      reg_write(STATUS, DONE);
+      wait_cycles(8);
+      if (irq !== 1'b0) fail("irq high after DONE cleared");
+      reg_expect(STATUS, 32'h0);
+
+      // start refused while busy, and next settings written during a frame
+      note("start while busy, settings written during a frame");
+      program_case("regs_a");
+      arm_case("regs_a");
+      start_frame(32'h0);
+      wait_cycles(3000);
+      reg_expect(STATUS, BUSY, BUSY | STICKY);
+      reg_write(CTRL, START | IRQ_DONE_EN);
+      reg_expect(STATUS, BUSY | START_REFUSED, BUSY | STICKY);
+      if (irq !== 1'b0) fail("irq high for START_REFUSED without IRQ_ERROR_EN");
+      reg_write(CTRL, IRQ_ERROR_EN);
+      wait_cycles(8);
+      if (irq !== 1'b1) fail("irq low for START_REFUSED with IRQ_ERROR_EN");
+      program_case("regs_b", 5);
+      reg_expect(STATUS, BUSY | START_REFUSED, BUSY | STICKY);
+      finish_frame(40000, START_REFUSED);
+
+      // the next frame takes the settings written during the last one
+      note("frame with the settings written during the last one");
+      load_case("regs_b");
+      arm_case("regs_b");
+      start_frame(IRQ_DONE_EN | IRQ_ERROR_EN);
+
+      // Writes right behind START wait for the settings copy and must not reach this frame.
+      reg_write(RECT_ENABLE, 32'h0);
+      reg_write(BPP, 32'd6);
+      reg_write(BASE_LO, 32'h0);
+      finish_frame(40000, 32'h0, 1'b0);
+
+      // clearing write, then START, then a frame without rectangles
+      note("clearing write and START, frame without rectangles");
+      reg_write(RECT_ENABLE, 32'h0);
+      reg_write(STATUS, DONE);
+      check_empty_frame();
+    endtask
+
+    // A frame with no touched slice is done right after the tearing-effect edge.
+    task automatic check_empty_frame();
+      logic [31:0] status;
+      longint started;
+      int rises;
+      panel.disarm();
+      memory.start_frame();
+      rises = te_rises;
+      irq_rise_cycle = 0;
+      reg_write(CTRL, START | IRQ_DONE_EN);
+      started = cycle;
+      wait_status(BUSY | DONE, DONE, te_period * 3, status, "frame without slices");
+      if (irq_rise_cycle == 0) begin
+        fail("no done interrupt for the frame without slices");
+      end else if (irq_rise_cycle - te_rise_cycle > 64 || te_rises - rises > 2) begin
+        fail($sformatf("frame without slices done %0d cycles after the tearing-effect edge, %0d edges after the start",
+                       irq_rise_cycle - te_rise_cycle, te_rises - rises));
+      end
+      if (memory.bursts_taken != 0) begin
+        fail("frame without slices read memory");
+      end
+      reg_expect(SLICE_COUNT, 32'h0, 32'hfff);
+      frames_done++;
+      if (frame_count_known) begin
+        reg_expect(FRAME_COUNT, frames_done);
+      end
+      reg_write(STATUS, STICKY);
+      note($sformatf("frame without slices done %0d cycles after the start", irq_rise_cycle - started));
+    endtask
+
+    // Rectangles: sixteen, overlapping, at the edges, clipped, disabled and empty.
+    task automatic test_rectangles();
+      power_on();
+      memory.latency = 120;
+      memory.junk_top_bits = 1'b1;
+      run_case("rects16", 3);
+      run_case("rects_edges", 9);
+      run_case("rows_max", 14);
+      program_case("rects_none", 6);
+      check_empty_frame();
+    endtask
+
+    // Bits per pixel 8, 10 and 12, and 16 refused.
+    task automatic test_bpp();
+      power_on();
+      memory.latency = 200;
+      run_case("bpp8");
+      run_case("bpp10");
+      run_case("bpp12");
+      refused_case("bpp16");
+    endtask
+
+    // Fabric: random and held address ready, back-pressure, 4 KB crossings, error responses, stalls.
+    task automatic test_fabric();
+      power_on();
+      memory.latency = 60;
+      memory.junk_top_bits = 1'b1;
+      note("address ready held high");
+      run_case("cross4k");
+      note("random address ready and data gaps");
+      memory.arready_percent = 40;
+      memory.rvalid_percent = 60;
+      program_case("axi_errors");
+      arm_case("axi_errors");
+      start_frame(IRQ_ERROR_EN);
+      finish_frame(60000);
+      note("stalling fabric");
+      memory.arready_percent = 100;
+      memory.rvalid_percent = 100;
+      memory.latency = 300;
+      memory.stall_period = 1500;
+      memory.stall_length = 700;
+      run_case("stalls", 0, 80000);
+    endtask
+
+    // Identical slices on four encoders with the stream throttled.
+    task automatic test_dsi_throttle();
+      power_on();
+      memory.latency = 300;
+      panel.ready_percent = 45;
+      panel.stall_period = 3000;
+      panel.stall_length = 900;
+      run_case("identical", 0, 80000);
+    endtask
+
+    // Core reset with bursts outstanding, a packet leaving, an address offered.
+    task automatic test_core_resets();
+      logic [31:0] status;
+      longint limit;
+      power_on();
+      memory.latency = 300;
+
+      // bursts outstanding, frame started in the first register cycle after the reset
+      note("rst_n with bursts outstanding, then a start at once");
+      program_case("reset_a");
+      arm_case("reset_a");
+      start_frame(IRQ_DONE_EN | IRQ_ERROR_EN);
+      limit = cycle + 20000;
+      while (!(memory.outstanding >= 12 || cycle > limit)) @(negedge clk);
+      if (memory.outstanding < 12) fail("no bursts outstanding before the core reset");
+      note($sformatf("%0d bursts outstanding", memory.outstanding));
+      pulse_rst();
+      arm_case("reset_a");
+      start_frame(IRQ_DONE_EN | IRQ_ERROR_EN);
+      reg_expect(STATUS, BUSY | ABORTED, BUSY | ABORTED);
+      finish_frame(60000, ABORTED);
+
+      // a packet leaving on the stream
+      note("rst_n with a packet leaving on DSI");
+      panel.ready_percent = 30;
+      program_case("reset_b");
+      arm_case("reset_b");
+      start_frame(IRQ_DONE_EN | IRQ_ERROR_EN);
+      limit = cycle + 40000;
+      while (!((panel.packet_words >= 3 && panel.packet_words < 20) || cycle > limit)) @(negedge clk);
+      if (panel.packet_words < 3) fail("no packet in flight before the core reset");
+      note($sformatf("packet in flight at word %0d", panel.packet_words));
+      pulse_rst();
+      limit = cycle + 2000;
+      while (!(panel.packet_words == 0 || cycle > limit)) @(negedge clk);
+      if (panel.packet_words != 0) fail("the packet cut by the core reset was not completed");
+      wait_cycles(200);
+      wait_status(BUSY | ABORTED, ABORTED, 200, status, "after rst_n");
+      panel.ready_percent = 100;
+      wait_cycles(2000);
+      reg_write(STATUS, STICKY);
+
+      // an address offered when the reset asserts
+      note("rst_n with an address offered and not taken");
+      memory.arready_percent = 0;
+      arm_case("reset_b");
+      start_frame();
+      limit = cycle + 5000;
+      while (!(m_axi_arvalid === 1'b1 || cycle > limit)) @(negedge clk);
+      if (m_axi_arvalid !== 1'b1) fail("no address offered");
+      wait_cycles(4);
+      pulse_rst();
+      wait_cycles(40);
+      if (m_axi_arvalid !== 1'b1) fail("the offered address was withdrawn by the core reset");
+      reg_expect(STATUS, ABORTED, BUSY | ABORTED);
+      memory.arready_percent = 100;
+      wait_cycles(600);
+      reg_write(STATUS, STICKY);
+      arm_case("reset_b");
+      start_frame();
+      finish_frame();
+
+      // core and register resets together
+      note("rst_n and reg_rst_n together with bursts outstanding");
+      program_case("reset_a");
+      arm_case("reset_a");
+      start_frame();
+      limit = cycle + 20000;
+      while (!(memory.outstanding >= 12 || cycle > limit)) @(negedge clk);
+      fork
+        pulse_rst();
+        pulse_reg();
+      join
+      reg_expect(RECT_ENABLE, 32'h0);
+      reg_expect(STATUS, 32'h0, STICKY | BUSY);
+      program_case("reset_a");
+      arm_case("reset_a");
+      start_frame();
+      finish_frame();
+    endtask
+
+    // Register reset in mid-traffic, power-on, test and all resets in mid-frame.
+    task automatic test_other_resets();
+      logic [31:0] data;
+      logic [31:0] status;
+      power_on();
+      memory.latency = 200;
+
+      // register reset at its minimum length with register traffic, frame going on
+      note("reg_rst_n during a frame with register traffic");
+      program_case("reset_b");
+      arm_case("reset_b");
+      start_frame();
+      wait_cycles(3000);
+      background_reads = 1'b1;
+      fork
+        begin
+          logic [31:0] value;
+          logic [1:0] response;
+          bit done;
+          while (background_reads) begin
+            regs.read(STATUS, value, response, done);
+          end
+        end
+      join_none
+      wait_cycles(37);
+      background_reads = 1'b0;
+      pulse_reg();
+      reg_expect(ID, ID_VALUE);
+      reg_expect(CTRL, 32'h0);
+      reg_expect(BASE_LO, 32'h0);
+      reg_expect(RECT_ENABLE, 32'h0);
+      reg_expect(RECT_BASE, 32'h0);
+      wait_frame_packets(40000);
+      wait_status(BUSY, 32'h0, 2000, status, "frame after reg_rst_n");
+      void'(panel.check_complete());
+      void'(memory.check_beats(frame_positions, 4));
+      frames_done++;
+      reg_expect(FRAME_COUNT, frames_done);
+      reg_write(STATUS, STICKY);
+      run_case("reset_b");
+
+      // power-on reset alone in mid-frame
+      note("por_n alone during a frame");
+      program_case("reset_a");
+      arm_case("reset_a");
+      start_frame();
+      wait_cycles(5000);
+      pulse_por();
+      reg_expect(STATUS, 32'h0);
+      reg_expect(BASE_LO, 32'h0);
+      reg_expect(FRAME_COUNT, 32'h0);
+      if (mbist_done !== 1'b0 || mbist_fail !== 20'h0) fail("BIST outputs not cleared by por_n");
+      run_case("reset_b");
+
+      // test reset alone in mid-frame, and a BIST start in func mode at once
+      note("test_rst_n alone during a frame");
+      program_case("reset_a");
+      arm_case("reset_a");
+      start_frame();
+      wait_cycles(4000);
+      pulse_test();
+      pulse_start();
+      finish_frame();
+      if (mbist_done !== 1'b0) fail("mbist_done rose after a start in func mode");
+
+      // all four together at the minimum lengths in mid-frame
+      note("all resets together during a frame");
+      program_case("reset_a");
+      arm_case("reset_a");
+      start_frame();
+      wait_cycles(4000);
+      pulse_all();
+      reg_expect(ID, ID_VALUE);
+      reg_expect(STATUS, 32'h0);
+      run_case("reset_b");
+    endtask
+
+    task automatic wait_frame_packets(int timeout);
+      longint limit = cycle + timeout;
+      int want = 16 * int'(frame_cfg[CFG_TOUCHED]);
+      while (!(panel.packets >= want || cycle > limit)) @(negedge clk);
+      if (panel.packets < want) begin
+        fail($sformatf("frame %s sent %0d of %0d packets", frame_name, panel.packets, want));
+      end
+    endtask
+
+    // Start from a random state, power-on reset alone at its minimum length, then all four.
+    task automatic test_random_start();
+      note("random start, por_n alone at its minimum length");
+      rst_n_drive = 1'b1;
+      reg_rst_n_drive = 1'b1;
+      test_rst_n_drive = 1'b1;
+      -> pins_changed;
+      wait_cycles(16);
+      por_n_drive = 1'b1;
+      -> pins_changed;
+      after_power_on();
+      reg_expect(ID, ID_VALUE);
+      reg_expect(STATUS, 32'h0);
+      reg_expect(CTRL, 32'h0);
+      reg_expect(FRAME_COUNT, 32'h0);
+      if (mbist_done !== 1'b0 || mbist_fail !== 20'h0) fail("BIST outputs not cleared by por_n");
+      if (dsi_tvalid !== 1'b0 || m_axi_arvalid !== 1'b0) fail("stream or read master active after por_n");
+      memory.latency = 100;
+      run_case("reset_b");
+      pulse_all();
+      reg_expect(ID, ID_VALUE);
+      run_case("reset_b");
+    endtask
+
+    // Resets in each cycle of the settings copy and of the BIST done crossing.
+    task automatic test_crossings();
+      logic [31:0] status;
+      int misses;
+      power_on();
+      memory.latency = 40;
+      te_period = 200;
+
+      // core reset across the settings copy
+      note("rst_n in each cycle of the settings copy");
+      program_case("reset_b");
+      misses = 0;
+      for (int offset = 0; offset < 48; offset++) begin
+        start_at_offset(offset, 1);
+        wait_cycles(40);
+        read_status(status);
+        if ((status & (BUSY | ABORTED)) !== ABORTED) begin
+          misses++;
+          if (misses <= 3) begin
+            fail($sformatf("rst_n %0d cycles into the settings copy left STATUS at %h", offset, status));
+          end
+          wait_status(BUSY, 32'h0, 40000, status, "frame left running");
+        end
+        reg_write(STATUS, STICKY);
+        wait_cycles(400);
+      end
+      if (misses > 0) begin
+        note($sformatf("rst_n in the settings copy: %0d of 48 offsets did not abort the frame", misses));
+      end
+
+      // register reset across the settings copy
+      note("reg_rst_n in each cycle of the settings copy");
+      for (int offset = 0; offset < 48; offset++) begin
+        reg_write(RECT_ENABLE, 32'h0);
+        start_at_offset(offset, 2);
+        reg_expect(RECT_ENABLE, 32'h0);
+        reg_expect(BPP, 32'h0);
+        wait_status(BUSY, 32'h0, 3 * te_period, status, $sformatf("reg_rst_n %0d cycles into the copy", offset));
+        reg_write(STATUS, STICKY);
+        program_small_frame();
+        check_empty_frame();
+      end
+
+      // all resets across the settings copy
+      note("all resets in each second cycle of the settings copy");
+      for (int offset = 0; offset < 48; offset += 2) begin
+        reg_write(RECT_ENABLE, 32'h0);
+        start_at_offset(offset, 3);
+        reg_expect(STATUS, 32'h0);
+        reg_expect(RECT_ENABLE, 32'h0);
+        program_small_frame();
+        check_empty_frame();
+      end
+      te_period = 1000;
+      run_case("reset_b");
+
+      // test and core resets across the BIST done crossing
+      bist_done_crossing();
+    endtask
+
+    // Write valid settings of one slice, with every rectangle disabled.
+    task automatic program_small_frame();
+      reg_write(BASE_LO, 32'h0);
+      reg_write(STRIDE, 32'd1440);
+      reg_write(GEOMETRY, 32'h0101);
+      reg_write(BPP, 32'd8);
+      reg_write(RECT_ENABLE, 32'h0);
+    endtask
+
+    // Start a frame and assert a reset a given number of cycles after the START write is taken.
+    task automatic start_at_offset(int offset, int which);
+      logic [1:0] response;
+      bit done;
+      fork
+        begin
+          memory.start_frame();
+          regs.write(CTRL, START | IRQ_DONE_EN, 4'hf, response, done);
+        end
+        begin
+          int taken = regs.writes_taken;
+          while (regs.writes_taken == taken) @(negedge clk);
+          wait_cycles(offset);
+          case (which)
+            1: pulse_rst();
+            2: pulse_reg();
+            default: pulse_all();
+          endcase
+
+          // The frame may or may not have reached the core, so its count is unknown.
+          frame_count_known = 1'b0;
+        end
+      join
+    endtask
+
+    // Hold mbist_start high for some test-clock cycles from now.
+    task automatic pulse_start(int length = 4);
+      mbist_start_drive = 1'b1;
+      -> pins_changed;
+      wait_scan_cycles(length);
+      mbist_start_drive = 1'b0;
+      -> pins_changed;
+    endtask
+
+    // Run BIST to its end and check the result in the first test-clock cycle of done.
+    task automatic bist_run(logic [19:0] expected, bit at_once = 1'b0, int timeout_scan = 800);
+      int start_length = at_once ? 8 : 4;
+      int rises = bist_done_rises;
+      longint started;
+      bist_expect = expected;
+      bist_expect_known = 1'b1;
+      sram_fault_pkg::fault_epoch++;
+      if (!at_once) begin
+        @(negedge scan_clk);
+      end
+      started = scan_cycle;
+      pulse_start(start_length);
+      while (bist_done_rises == rises && scan_cycle < started + timeout_scan) begin
+        wait_scan_cycles(1);
+      end
+      if (bist_done_rises == rises) begin
+        fail($sformatf("BIST did not end in %0d test-clock cycles", timeout_scan));
+      end else begin
+        bist_duration = bist_done_scan_cycle - started;
+        note($sformatf("BIST done after %0d test-clock cycles, mbist_fail %h", bist_duration, mbist_fail));
+      end
+    endtask
+
+    task automatic enter_bist();
+      wait_cycles(20);
+      mbist_mode_drive = 1'b1;
+      -> pins_changed;
+      wait_cycles(20);
+    endtask
+
+    // Return to func mode with a core reset, as required after BIST.
+    task automatic leave_bist();
+      wait_cycles(20);
+      mbist_mode_drive = 1'b0;
+      -> pins_changed;
+      wait_cycles(20);
+      pulse_rst();
+      wait_cycles(20);
+    endtask
+
+    // Reset the test controller, then the core, at each test-clock cycle around the done crossing.
+    task automatic bist_done_crossing();
+      longint duration;
+      sram_fault_pkg::clear_faults();
+      sram_fault_pkg::set_fault(7, 100, 3, 1'b1, 1);
+      enter_bist();
+      bist_run(20'h00080);
+      duration = bist_duration;
+      note($sformatf("reference run takes %0d test-clock cycles", duration));
+      for (int offset = -4; offset <= 2; offset++) begin
+        note($sformatf("test_rst_n at %0d test-clock cycles from done", offset));
+        bist_interrupted(duration, offset, 1);
+      end
+      for (int offset = -3; offset <= 1; offset++) begin
+        note($sformatf("rst_n at %0d test-clock cycles from done", offset));
+        bist_interrupted(duration, offset, 0);
+      end
+      bist_run(20'h00080);
+      leave_bist();
+      sram_fault_pkg::clear_faults();
+    endtask
+
+    task automatic bist_interrupted(longint duration, int offset, bit test_reset);
+      longint started;
+      bist_expect = 20'h00080;
+      bist_expect_known = 1'b1;
+      sram_fault_pkg::fault_epoch++;
+      @(negedge scan_clk);
+      started = scan_cycle;
+      pulse_start();
+      while (scan_cycle < started + duration + offset - 1) begin
+        wait_scan_cycles(1);
+      end
+      if (test_reset) begin
+        test_rst_n_drive = 1'b0;
+        -> pins_changed;
+        wait_scan_cycles(4);
+        test_rst_n_drive = 1'b1;
+        -> pins_changed;
+        if (mbist_done !== 1'b0 || mbist_fail !== 20'h0) begin
+          fail("mbist_done or mbist_fail not cleared by test_rst_n");
+        end
+      end else begin
+        pulse_rst();
+      end
+      wait_scan_cycles(40);
+    endtask
+
+    // Memory BIST: passing, failing SRAMs by number, last-read fault, starts in func mode.
+    task automatic test_bist();
+      logic [19:0] several;
+      power_on();
+      sram_fault_pkg::clear_faults();
+      for (int i = 0; i < 20; i++) begin
+        if (sram_fault_pkg::instances[i] != 1) begin
+          fail($sformatf("SRAM %0d has %0d models in the design", i, sram_fault_pkg::instances[i]));
+        end
+      end
+
+      // every SRAM passes
+      note("BIST on all SRAMs, no fault");
+      enter_bist();
+      bist_run(20'h0);
+
+      // a start with mbist_mode at 0 is ignored
+      note("BIST start in func mode");
+      mbist_mode_drive = 1'b0;
+      -> pins_changed;
+      wait_cycles(20);
+      @(negedge scan_clk);
+      pulse_start();
+      wait_scan_cycles(400);
+      if (mbist_done !== 1'b1 || mbist_fail !== 20'h0) fail("a start in func mode changed the BIST result");
+      mbist_mode_drive = 1'b1;
+      -> pins_changed;
+      wait_cycles(20);
+
+      // several SRAMs fail
+      note("BIST with stuck bits in SRAMs 1, 4, 9 and 14");
+      sram_fault_pkg::set_fault(1, 0, 0, 1'b1, 1);
+      sram_fault_pkg::set_fault(4, 77, 63, 1'b1, 1);
+      sram_fault_pkg::set_fault(9, 128, 127, 1'b0, 1);
+      sram_fault_pkg::set_fault(14, 255, 5, 1'b1, 1);
+      several = 20'h0;
+      several[1] = 1'b1;
+      several[4] = 1'b1;
+      several[9] = 1'b1;
+      several[14] = 1'b1;
+      bist_run(several);
+      sram_fault_pkg::clear_faults();
+      note("BIST with stuck bits in SRAMs 0, 12 and 18");
+      sram_fault_pkg::set_fault(0, 31, 100, 1'b0, 1);
+      sram_fault_pkg::set_fault(12, 200, 40, 1'b1, 1);
+      sram_fault_pkg::set_fault(18, 3, 17, 1'b0, 1);
+      several = 20'h0;
+      several[0] = 1'b1;
+      several[12] = 1'b1;
+      several[18] = 1'b1;
+      bist_run(several);
+      sram_fault_pkg::clear_faults();
+
+      // fault on the last read of the last March element
+      note("BIST with SRAM 19 failing on its last read");
+      sram_fault_pkg::set_fault(19, 255, 63, 1'b1, 5);
+      bist_run(20'h80000);
+      sram_fault_pkg::clear_faults();
+
+      // test reset during a run, then a start right after a test reset
+      note("test_rst_n during a BIST run");
+      bist_expect_known = 1'b0;
+      @(negedge scan_clk);
+      pulse_start();
+      wait_scan_cycles(100);
+      pulse_test();
+      if (mbist_done !== 1'b0 || mbist_fail !== 20'h0) fail("BIST outputs not cleared by test_rst_n");
+      wait_scan_cycles(400);
+      note("BIST start in the first test-clock cycle after test_rst_n");
+      sram_fault_pkg::set_fault(6, 9, 9, 1'b1, 1);
+      pulse_test();
+      bist_run(20'h00040, 1'b1);
+      sram_fault_pkg::clear_faults();
+
+      // back to frames
+      note("frame after BIST");
+      leave_bist();
+      run_case("reset_b");
+    endtask
+
+  endclass
+
+  // Run
+
+  initial begin
+    sequences run;
+    run = new;
+    if ($value$plusargs("test=%s", test_name)) begin end
+    if ($value$plusargs("seed=%d", seed)) begin end
+    seed_random(seed);
+    if (test_name == "workload") begin
+      watchdog_cycles = 200000;
+    end
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    case (test_name)
+      "workload": run.test_workload();
+      "registers": run.test_registers();
+      "rectangles": run.test_rectangles();
+      "bpp": run.test_bpp();
+      "fabric": run.test_fabric();
+      "dsi_throttle": run.test_dsi_throttle();
+      "core_resets": run.test_core_resets();
+      "other_resets": run.test_other_resets();
+      "random_start": run.test_random_start();
+      "crossings": run.test_crossings();
+      "bist": run.test_bist();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(negedge clk);
+    report_rules();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed in test %s", errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule

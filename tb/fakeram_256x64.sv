@@ -1,0 +1,50 @@
+// Single-port SRAM model, 256 x 64
+
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  import sram_fault_pkg::*;
+
+  logic [63:0] mem [256];
+  logic [63:0] word;
+  int number = -1;
+  int epoch = -1;
+  int reads = 0;
+
+  // find the SRAM number from the instance path
+  initial begin
+    number = sram_number($sformatf("%m"));
+    if (number >= 0) begin
+      instances[number]++;
+    end else begin
+      $display("SRAM model %m has no SRAM number");
+    end
+  end
+
+  // write, or read with the injected fault
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end else if (ce_in) begin
+      word = mem[addr_in];
+      if (number >= 0 && fault_enable[number] && addr_in == fault_address[number][7:0]) begin
+        if (epoch != fault_epoch) begin
+          epoch = fault_epoch;
+          reads = 0;
+        end
+        reads++;
+        if (reads >= fault_first_read[number]) begin
+          word[fault_bit[number]] = fault_value[number];
+        end
+      end
+      rd_out <= word;
+    end
+  end
+
+endmodule
