@@ -377,8 +377,8 @@ reset. A running frame goes on with the settings it was started with.
 ``DONE`` of that frame is lost if it falls in the reset.
 
 ``test_rst_n`` alone clears ``mbist_done``, ``mbist_fail`` and the test
-controller's synchronizers. A BIST run in progress goes on, and its result
-shows when it ends.
+controller's synchronizers. A BIST run in progress goes on, but its result is
+not shown, and ``mbist_done`` stays low until the next start.
 
 Modes
 -----

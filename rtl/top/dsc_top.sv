@@ -80,13 +80,11 @@ module dsc_top
   logic                 copy_sent;
   logic                 frame_active;
   logic                 frame_busy;
-  logic                 fetch_busy;
   logic [11:0]          frame_slices;
   logic                 done_event;
   logic                 slices_event;
   logic                 axi_error_event;
   logic                 abort_event;
-  logic                 status_busy;
   logic                 status_frame_end;
   logic [11:0]          status_slices;
   logic                 status_axi_error;
@@ -164,7 +162,6 @@ module dsc_top
     .s_axil_rresp    (s_axil_rresp),
     .irq             (irq),
     .frame_busy      (frame_busy),
-    .fetch_busy      (fetch_busy),
     .copy_sending    (copy_sending),
     .copy_sent       (copy_sent),
     .done_event      (done_event),
@@ -199,16 +196,15 @@ module dsc_top
     .por_rst_n        (por_rst_n),
     .core_rst_n       (core_rst_n),
     .reg_edge         (reg_edge),
+    .copy_request     (copy_request),
     .copy_begin       (copy_begin),
     .packet_sent      (packet_sent),
-    .status_busy      (status_busy),
     .status_frame_end (status_frame_end),
     .status_slices    (status_slices),
     .status_axi_error (status_axi_error),
     .frame_active     (frame_active),
     .frame_slices     (frame_slices),
     .frame_busy       (frame_busy),
-    .fetch_busy       (fetch_busy),
     .done_event       (done_event),
     .slices_event     (slices_event),
     .axi_error_event  (axi_error_event),
@@ -222,7 +218,7 @@ module dsc_top
     .config_valid     (config_valid),
     .config_addr      (config_addr),
     .config_data      (config_data),
-    .status_busy      (status_busy),
+    .status_busy      (),
     .status_frame_end (status_frame_end),
     .status_slices    (status_slices),
     .status_axi_error (status_axi_error),
@@ -373,6 +369,7 @@ module dsc_top
 
   top_bist_sequencer u_bist (
     .clk           (root_clk),
+    .por_rst_n     (por_rst_n),
     .rst_n         (core_rst_n),
     .mbist_mode    (mbist_mode),
     .start_request (start_request),

@@ -4,6 +4,7 @@ module top_bist_sequencer
   import dsc_pkg::*;
 (
   input  logic              clk,
+  input  logic              por_rst_n,
   input  logic              rst_n,
 
   input  logic              mbist_mode,
@@ -122,9 +123,11 @@ module top_bist_sequencer
 
   assign all_done = running && (&(done_sample & low_seen));
 
-  // hold the result until the next start
+  // Hold the result until the next start. A core reset ends a run without
+  // a result but keeps one already shown, which the test controller may be
+  // about to capture, so only power-on clears these.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!por_rst_n) begin
       bist_done <= 1'b0;
       bist_fail <= '0;
     end else if (start_pulse) begin

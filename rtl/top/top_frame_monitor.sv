@@ -6,9 +6,9 @@ module top_frame_monitor (
   input  logic        core_rst_n,
   input  logic        reg_edge,
 
+  input  logic        copy_request,
   input  logic        copy_begin,
   input  logic        packet_sent,
-  input  logic        status_busy,
   input  logic        status_frame_end,
   input  logic [11:0] status_slices,
   input  logic        status_axi_error,
@@ -16,7 +16,6 @@ module top_frame_monitor (
   output logic        frame_active,
   output logic [11:0] frame_slices,
   output logic        frame_busy,
-  output logic        fetch_busy,
   output logic        done_event,
   output logic        slices_event,
   output logic        axi_error_event,
@@ -75,9 +74,11 @@ module top_frame_monitor (
     end
   end
 
-  // end the frame when its last packet has left, or abort it
+  // End the frame when its last packet has left, or abort it. A frame runs
+  // from its accepted start, so a core reset while the copy is still
+  // requested aborts it too, and the register block then drops the request.
   assign frame_done = frame_active && count_match && core_rst_n;
-  assign frame_abort = frame_active && !core_rst_n;
+  assign frame_abort = (frame_active || copy_request) && !core_rst_n;
 
   always_comb begin
     frame_active_next = frame_active;
@@ -121,14 +122,12 @@ module top_frame_monitor (
   always_ff @(posedge clk) begin
     if (!por_rst_n) begin
       frame_busy <= 1'b0;
-      fetch_busy <= 1'b0;
       done_event <= 1'b0;
       slices_event <= 1'b0;
       axi_error_event <= 1'b0;
       abort_event <= 1'b0;
     end else if (!reg_edge) begin
       frame_busy <= frame_active_next;
-      fetch_busy <= status_busy;
       done_event <= done_pending || frame_done;
       slices_event <= slices_pending || frame_end;
       axi_error_event <= axi_error_pending || status_axi_error;

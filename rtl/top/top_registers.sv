@@ -26,7 +26,6 @@ module top_registers
   output logic        irq,
 
   input  logic        frame_busy,
-  input  logic        fetch_busy,
   input  logic        copy_sending,
   input  logic        copy_sent,
   input  logic        done_event,
@@ -92,6 +91,11 @@ module top_registers
   logic [11:0] frame_y0 [RECTANGLES];
   logic [11:0] frame_y1 [RECTANGLES];
 
+  logic        write_ready;
+  logic        write_response_valid;
+  logic        read_ready;
+  logic        read_data_valid;
+  logic        interrupt;
   logic        hold;
   logic        write_accept;
   logic        write_fire;
@@ -125,9 +129,16 @@ module top_registers
     return (word <= ADDR_SLICE_COUNT) || (word[9:5] == 5'b00010);
   endfunction
 
-  // Show the request only out of reset. reg_clk stands still in power-on
-  // reset, so these flops take their reset values only once it runs.
+  // Show the request, the port's handshakes and the interrupt only out of
+  // reset. reg_clk stands still in power-on reset, so these flops take their
+  // reset values only once it runs, and until then they may hold anything.
   assign copy_request = copy_requested && reg_rst_n;
+  assign s_axil_awready = write_ready && reg_rst_n;
+  assign s_axil_wready = write_ready && reg_rst_n;
+  assign s_axil_bvalid = write_response_valid && reg_rst_n;
+  assign s_axil_arready = read_ready && reg_rst_n;
+  assign s_axil_rvalid = read_data_valid && reg_rst_n;
+  assign irq = interrupt && reg_rst_n;
 
   // hold the port while the settings copy runs
   assign hold = copy_request || copy_sending;
@@ -135,31 +146,29 @@ module top_registers
   // Take address and data together, writes before reads. Writes and reads
   // are done one cycle after their handshakes, from registered addresses,
   // and never handshake on one edge, so each sees the other in their order.
-  assign write_accept = s_axil_awvalid && s_axil_wvalid && !s_axil_awready && !write_pending
-                     && !s_axil_bvalid && !hold;
-  assign write_fire = s_axil_awready && s_axil_awvalid && s_axil_wvalid;
-  assign read_accept = s_axil_arvalid && !s_axil_arready && !read_pending && !s_axil_rvalid && !hold
-                    && !write_accept && !s_axil_awready;
-  assign read_fire = s_axil_arready && s_axil_arvalid;
-
-  assign s_axil_wready = s_axil_awready;
+  assign write_accept = s_axil_awvalid && s_axil_wvalid && !write_ready && !write_pending
+                     && !write_response_valid && !hold;
+  assign write_fire = write_ready && s_axil_awvalid && s_axil_wvalid;
+  assign read_accept = s_axil_arvalid && !read_ready && !read_pending && !read_data_valid && !hold
+                    && !write_accept && !write_ready;
+  assign read_fire = read_ready && s_axil_arvalid;
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      s_axil_awready <= 1'b0;
+      write_ready <= 1'b0;
       write_pending <= 1'b0;
-      s_axil_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
     end else begin
       write_pending <= write_fire;
       if (write_fire) begin
-        s_axil_awready <= 1'b0;
+        write_ready <= 1'b0;
       end else if (write_accept) begin
-        s_axil_awready <= 1'b1;
+        write_ready <= 1'b1;
       end
       if (write_pending) begin
-        s_axil_bvalid <= 1'b1;
+        write_response_valid <= 1'b1;
       end else if (s_axil_bready) begin
-        s_axil_bvalid <= 1'b0;
+        write_response_valid <= 1'b0;
       end
     end
   end
@@ -180,20 +189,20 @@ module top_registers
 
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n) begin
-      s_axil_arready <= 1'b0;
+      read_ready <= 1'b0;
       read_pending <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      read_data_valid <= 1'b0;
     end else begin
       read_pending <= read_fire;
       if (read_fire) begin
-        s_axil_arready <= 1'b0;
+        read_ready <= 1'b0;
       end else if (read_accept) begin
-        s_axil_arready <= 1'b1;
+        read_ready <= 1'b1;
       end
       if (read_pending) begin
-        s_axil_rvalid <= 1'b1;
+        read_data_valid <= 1'b1;
       end else if (s_axil_rready) begin
-        s_axil_rvalid <= 1'b0;
+        read_data_valid <= 1'b0;
       end
     end
   end
@@ -392,7 +401,7 @@ module top_registers
       copy_requested <= 1'b0;
       frame_count <= 32'd0;
       slice_count <= 12'd0;
-      irq <= 1'b0;
+      interrupt <= 1'b0;
     end else begin
       if (write_commit && (write_word == ADDR_CTRL) && write_strobes[1]) begin
         irq_done_enable <= write_data[8];
@@ -418,7 +427,7 @@ module top_registers
         slice_count <= frame_slices;
       end
 
-      irq <= (status_done && irq_done_enable)
+      interrupt <= (status_done && irq_done_enable)
           || ((status_axi_error || status_start_refused || status_config_error || status_aborted) && irq_error_enable);
     end
   end
@@ -440,7 +449,7 @@ module top_registers
         ADDR_ID: read_value = ID_VALUE;
         ADDR_CTRL: read_value = {22'd0, irq_error_enable, irq_done_enable, 8'd0};
         ADDR_STATUS: read_value = {26'd0, status_aborted, status_config_error, status_start_refused,
-                                   status_axi_error, status_done, busy || fetch_busy};
+                                   status_axi_error, status_done, busy};
         ADDR_BASE_LO: read_value = base_lo;
         ADDR_BASE_HI: read_value = {24'd0, base_hi};
         ADDR_STRIDE: read_value = {12'd0, stride};
