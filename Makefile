@@ -309,7 +309,22 @@ ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_to
 	signoff run signoff/dsc_fetch.toml --early $(BUILD)/dsc_fetch/synth.v --out $(BUILD)/signoff/early_fetch
 	signoff run signoff/dsc_top.toml --early $(BUILD)/dsc_top/synth.v --out $(BUILD)/signoff/early_top
 
+# Sign-off: every level rebuilt to GDS, partitions first, then the sign-off command on each level,
+# one whole run at a time, and the project's own checks on the routed levels
+.PHONY: signoff
+signoff:
+	$(MAKE) $(foreach p,$(PARTITIONS),$(p)-final $(p)-views)
+	$(MAKE) dsc_top-final
+	@status=0; \
+	  for level in $(PARTITIONS); do signoff run signoff/$$level.toml || status=1; done; \
+	  signoff run signoff/dsc_top.toml -D partitions=views || status=1; \
+	  $(MAKE) checks CHECK_STAGE=final || status=1; \
+	  exit $$status
+
 clean:
 	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 
 FORCE:
+
+# Top-level rules
+include flow/dsc_top/top.mk
