@@ -26,43 +26,111 @@ module fetch_lane
 
   localparam int SLICE_WORDS = SLICE_WIDTH * SLICE_HEIGHT / 4;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
     FIRST,
     SECOND,
-    PIXELS,
-    LAST
+    PIXELS
   } state_t;
 
-  state_t        state;
-  logic          present;
-  logic          turn;
-  logic [1:0]    pixel;
-  logic [10:0]   words;
+  state_t          state;
+  state_t          state_next;
+  logic            present;
+  logic            turn;
+  logic [1:0]      pixel;
+  logic [10:0]     words;
 
-  logic [119:0]  entry_data [2][2];
-  logic [1:0]    head;
+  logic [119:0]    entry_data [2][2];
+  logic [1:0]      head;
   logic [1:0][1:0] count;
   logic [1:0][1:0] reserved;
 
-  logic          advance;
-  logic          available;
-  logic [31:0]   next_word;
-  logic          step;
-  logic          word_done;
-  logic          turn_done;
-  logic [1:0]    pop;
-  logic [29:0]   pixel_value;
+  logic            output_parity;
+  logic            position_parity;
+  logic            loaded;
+  logic            pixel_loaded;
+  logic            turn_done;
+  logic            word_done;
+  logic            slice_done;
+  logic [1:0]      pop;
 
-  // Build the next stream word
-  assign pixel_value = entry_data[turn][head[turn]][30*pixel +: 30];
+  logic            offer_turn;
+  logic [1:0]      offer_pixel;
+  logic [1:0]      offer_head;
+  logic [1:0][1:0] offer_count;
+  logic [29:0]     pixel_value;
+  logic            available;
+  logic [31:0]     next_word;
+  logic            advance;
+  logic            load;
+
+  // Follow the output register
+  // The position registers name the oldest word not yet seen in the output register, and a parity
+  // flop loaded with the data tells whether the last offer went in. pixel_ready thus reaches only
+  // the output register's enables, and an offer that did not go in is made again from the buffer.
+  assign position_parity = (state == SECOND) || ((state == PIXELS) && (present ? turn : pixel[0]));
+  assign loaded = pixel_valid && (output_parity == position_parity);
+  assign pixel_loaded = loaded && (state == PIXELS);
+
+  assign turn_done = !present || turn;
+  assign word_done = (pixel == 2'd3);
+  assign slice_done = (words == 11'(SLICE_WORDS - 1));
+  assign pop[0] = pixel_loaded && word_done && !turn;
+  assign pop[1] = pixel_loaded && word_done && turn;
+
+  // Step past a loaded word
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (start) begin
+          state_next = FIRST;
+        end
+      end
+      FIRST: begin
+        if (loaded) begin
+          state_next = SECOND;
+        end
+      end
+      SECOND: begin
+        if (loaded) begin
+          state_next = PIXELS;
+        end
+      end
+      PIXELS: begin
+        if (pixel_loaded && word_done && turn_done && slice_done) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
+
+  always_comb begin
+    offer_turn = turn;
+    offer_pixel = pixel;
+    if (pixel_loaded) begin
+      offer_turn = !turn_done;
+      offer_pixel = pixel + 2'(turn_done);
+    end
+  end
+
+  always_comb begin
+    for (int slice = 0; slice < 2; slice++) begin
+      offer_head[slice] = head[slice] ^ pop[slice];
+      offer_count[slice] = count[slice] - 2'(pop[slice]);
+    end
+  end
+
+  // Build the offered word
+  // The slot registers load on start, so the first descriptor is offered a cycle later.
+  assign pixel_value = entry_data[offer_turn][offer_head[offer_turn]][30*offer_pixel +: 30];
 
   always_comb begin
     available = 1'b0;
     next_word = {TAG_PIXEL, pixel_value};
-    case (state)
+    case (state_next)
       FIRST: begin
-        available = 1'b1;
+        available = (state == FIRST);
         next_word = {TAG_DESCRIPTOR, 1'b1, 1'b0, first_row, 1'b0, first_column, 16'h0000};
       end
       SECOND: begin
@@ -70,7 +138,7 @@ module fetch_lane
         next_word = {TAG_DESCRIPTOR, present, 1'b0, second_row, 1'b0, second_column, 16'h0000};
       end
       PIXELS: begin
-        available = (count[turn] != 2'd0);
+        available = (offer_count[offer_turn] != 2'd0);
       end
       default: ;
     endcase
@@ -78,7 +146,7 @@ module fetch_lane
 
   // Load the output register
   assign advance = !pixel_valid || pixel_ready;
-  assign step = advance && available;
+  assign load = advance && available;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,54 +157,20 @@ module fetch_lane
   end
 
   always_ff @(posedge clk) begin
-    if (step) begin
+    if (load) begin
       pixel_data <= next_word;
+      output_parity <= position_parity ^ loaded;
     end
   end
 
-  // Step through the pair
-  assign turn_done = !present || turn;
-  assign word_done = (pixel == 2'd3);
-  assign pop[0] = step && (state == PIXELS) && word_done && !turn;
-  assign pop[1] = step && (state == PIXELS) && word_done && turn;
-
+  // Advance the position
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       lane_free <= 1'b1;
     end else begin
-      case (state)
-        IDLE: begin
-          if (start) begin
-            state <= FIRST;
-            lane_free <= 1'b0;
-          end
-        end
-        FIRST: begin
-          if (step) begin
-            state <= SECOND;
-          end
-        end
-        SECOND: begin
-          if (step) begin
-            state <= PIXELS;
-          end
-        end
-        PIXELS: begin
-          if (step && word_done && turn_done && (words == 11'(SLICE_WORDS - 1))) begin
-            state <= LAST;
-          end
-        end
-        LAST: begin
-          if (advance) begin
-            state <= IDLE;
-            lane_free <= 1'b1;
-          end
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state <= state_next;
+      lane_free <= (state_next == IDLE);
     end
   end
 
@@ -145,13 +179,11 @@ module fetch_lane
       turn <= 1'b0;
       pixel <= 2'd0;
       words <= 11'd0;
-    end else if (step && (state == PIXELS)) begin
-      turn <= !turn_done;
-      if (turn_done) begin
-        pixel <= pixel + 2'd1;
-        if (word_done) begin
-          words <= words + 11'd1;
-        end
+    end else begin
+      turn <= offer_turn;
+      pixel <= offer_pixel;
+      if (pixel_loaded && word_done && turn_done) begin
+        words <= words + 11'd1;
       end
     end
   end
@@ -170,11 +202,9 @@ module fetch_lane
       reserved <= '0;
     end else begin
       for (int slice = 0; slice < 2; slice++) begin
-        count[slice] <= count[slice] + 2'(ring_return[slice]) - 2'(pop[slice]);
+        head[slice] <= offer_head[slice];
+        count[slice] <= offer_count[slice] + 2'(ring_return[slice]);
         reserved[slice] <= reserved[slice] + 2'(grant[slice]) - 2'(pop[slice]);
-        if (pop[slice]) begin
-          head[slice] <= !head[slice];
-        end
       end
     end
   end
@@ -187,7 +217,10 @@ module fetch_lane
     end
   end
 
-  assign room[0] = (reserved[0] != 2'd2) && (state != IDLE);
-  assign room[1] = (reserved[1] != 2'd2) && (state != IDLE);
+  // Grant a refill in the cycle that frees its slot
+  // A slot frees only when its last word is seen in the output register, a cycle after that word
+  // was loaded. Counting that pop here keeps a lone slice at one word a cycle.
+  assign room[0] = ((reserved[0] != 2'd2) || pop[0]) && (state != IDLE);
+  assign room[1] = ((reserved[1] != 2'd2) || pop[1]) && (state != IDLE);
 
 endmodule
