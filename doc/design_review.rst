@@ -194,3 +194,74 @@ Second review
        progress is completed with zero words and ``dsi_tlast``.
      - A bench run that asserts ``rst_n`` during a packet, and one with
        ``m_axi_arvalid`` high and ``m_axi_arready`` low.
+
+Found in the project's own runs
+===============================
+
+These cases were found by the reference model, the testbench, the four-state
+run and the routed timing, and were fixed at their cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Rate control aimed at exactly the line budget. A line cannot exceed its
+       budget, so the fullness could only fall, settled at its floor of
+       -1,024 with the quantization level at 0, and the budget ran out near
+       group 53 of every line. Half the groups of the workload were skipped.
+     - high
+     - The target is 4 bits a group below the line budget, the fullness
+       floor is 0 and the level is the fullness divided by 32. The workload
+       skips 2 of 61,440 groups.
+     - The model's self-test, which decodes every case back, and the bench
+       runs compared with the model bit for bit.
+   * - P2
+     - ``STATUS.BUSY`` stayed high while the fetch drained the bursts of an
+       aborted frame, against the rule that a core reset clears it.
+     - medium
+     - BUSY covers only the frame that the register block started.
+     - The bench run ``core_resets``.
+   * - P3
+     - During a minimum-length ``por_n`` the divider holds ``reg_clk`` still,
+       so the register block's synchronous reset had no edge. After a random
+       start it raised ``s_axil_rvalid`` for a read never made, or lost the
+       first read.
+     - high
+     - The register port's ready and valid outputs are held low until the
+       register reset has acted on two ``reg_clk`` edges.
+     - The bench run ``random_start`` with several seeds.
+   * - P4
+     - A core reset in the first two cycles of the settings copy did not abort
+       the frame, and the fetch later read memory and sent packets.
+     - medium
+     - A frame counts as running from its accepted START.
+     - The bench run ``crossings``, with a reset in each cycle of the copy.
+   * - P5
+     - A core reset one or two test-clock cycles before BIST done cleared the
+       fail bits while done was already on its way to the test controller, so
+       a faulty SRAM was reported as passing.
+     - high
+     - The BIST sequencer's done and fail registers are cleared only by
+       power-on and by the next start. A run cut by a core reset gives no
+       done.
+     - The bench run ``crossings``, with resets around the done crossing.
+   * - P6
+     - The fetch's ``pixel_ready`` input drove the lane's slice buffers
+       through eight cells, against the rule that a ready passes one gate to
+       the load enable of its output register. It was the fetch's worst path.
+     - medium
+     - The lane's slice buffers act as the skid store, and ``pixel_ready``
+       enables only the output register.
+     - The routed fetch's timing and every bench run.
+   * - P7
+     - ``dsi_tlast`` came from a flop without reset and was unknown after
+       reset while ``dsi_tvalid`` was low.
+     - low
+     - The DSI stage's last flags are reset.
+     - The project's four-state run of the outputs after reset.
