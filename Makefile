@@ -171,7 +171,7 @@ $(BUILD)/$(1)/final_typical.txt: $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(FINAL_TIM
 # GDS of the routed level, the cells' layouts merged in
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/common/gds.py
 	@echo "==> $(1) GDS"
-	@env DEF=$(BUILD)/$(1)/final.def GDS=$$@ TOP=$(1) LAYER_TECH=$(LAYER_TECH) LEFS="$(GDS_LEFS)" CELL_GDS="$(CELL_GDS)" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
+	@env DEF=$(BUILD)/$(1)/final.def GDS=$$@ TOP=$(1) LAYER_TECH=$(LAYER_TECH) LEFS="$$(GDS_LEFS)" CELL_GDS="$$(CELL_GDS)" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
 	  $(GDS_PYTHON) flow/common/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/gds.log; echo "==> $(1) GDS failed, log in $(BUILD)/$(1)/gds.log"; exit 1; }
 	@grep -E '^gds:' $(BUILD)/$(1)/gds.log

@@ -9,3 +9,7 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 003,dsc_fetch,route,2026-12-23,22.0,0.0,7.9,0,0,,"SS setup, FF hold, extracted"
 004,dsc_enc,final,2026-12-23,58.9,0.0,8.2,0,0,2704.2,"ports buffered; sign-off slack, electrical and clocks pass at +68.3 / +7.4 ps; 57.7% utilization"
 004,dsc_fetch,final,2026-12-23,8.9,0.0,8.8,0,0,2820.2,"ports buffered; sign-off slack, electrical and clocks pass at +11.9 / +9.1 ps; 59.9% utilization"
+101,dsc_top,placement,2026-12-23,,,,,,2382.4,"grid on M7, M8 and M9 with bump feed points; early drop 1.01% on VDD and VSS against 2.5%"
+102,dsc_top,clock tree,2026-12-23,64.0,0.0,8.1,,,,"trunk and balancing: groups within 480 to 505 ps at SS, reg_clk 941 to 491 ps; on trees of the placed partitions"
+103,dsc_top,global route,2026-12-23,79.5,0.0,10.4,0,,,"core to 1.08 um of the die edge: overflow 2514 above the fetch to none"
+104,dsc_top,final,2026-12-23,34.2,0.0,6.9,0,0,2632.2,"sign-off slack passes on the partitions' views in every mode and corner; flat insertion 150 to 495 ps; drop 0.59% VDD, 0.68% VSS"

@@ -2,3 +2,40 @@
 
 # Estimate clock wires on M5, whose resistance is a third of the platform's clock default.
 set_wire_rc -clock -layer M5
+
+# Tree cells and bounds
+# The top has 210 ps from the pin to the partitions' clock pins, about 220 um of wire, so its trees use strong
+# buffers only. The tree builder builds the top's own flops' tree; the partitions hang on the trunk below.
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set clock_root_buffer BUFx24_ASAP7_75t_R
+set clock_leaf_buffer BUFx12f_ASAP7_75t_R
+set clock_max_skew 30
+set clock_max_sink_slew 55
+
+# Repair after the tree
+# Hold keeps a few ps in hand for timing across the levels, which reads hold 4 to 6 ps worse.
+set setup_margin 10
+set hold_margin 6
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Trunk from the clk pin through the root mux to the partitions' clock pins, built once ahead of the tree
+# One buffer beside the pin drives the 100 um up to the root mux, where a repeater would cost more than the
+# wire. The scan_clk pin is 190 um away and takes two repeaters. Each partition pin gets a driver 2 um
+# outside its edge.
+set clock_trunk_buffer BUFx24_ASAP7_75t_R
+set clock_pin_buffer BUFx12f_ASAP7_75t_R
+set clock_port_repeaters 0
+set scan_port_repeaters 2
+set core_inset 2.0
+set clock_side_margin 20.0
+set divider_drive 2
+set clock_pin_gap 2.0
+if {![info exists ::clock_tree_built]} {
+  source $flow_dir/dsc_top/clock_trunk.tcl
+}
+
+# Balancing after the tree
+# Delay buffers go ahead of the groups that are early.
+set clock_delay_buffer BUFx4_ASAP7_75t_R
+set clock_delay_step 33.0
+set clock_balance_rounds 8

@@ -5,7 +5,7 @@ set synchronizers [synchronizer_instances $::env(NETLIST)]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um, channels %.3f um, central channel %.3f um" \
   $die_width $die_height $channel $central_channel]
@@ -43,4 +43,4 @@ puts "floorplan: $fenced root clock mux cells fenced at [format "%.1f %.1f" [exp
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
 place_pin_groups $pin_groups $pin_layers
-build_top_grid
+source $flow_dir/dsc_top/grid.tcl

@@ -47,6 +47,12 @@ set die_height [expr {2 * $margin_y + $core_rows * 0.27}]
 set channel [expr {$middle_x - $west_x - $enc_width}]
 set central_channel [expr {$north_y - $south_y - $row_height}]
 
+# Core to within four rows of the die edge
+# The margin round the partitions then has rows for the port buffers and the hold buffers of the partitions'
+# port paths, the AXI inputs above the fetch among them. In the channels instead, their wires crowded the
+# strip above the fetch.
+set core_margin 1.08
+
 # Partition instances: column, row and orientation; the eastern encoders are mirrored so their pins face the middle
 set partitions [list \
   u_enc0 $west_x $north_y R0 \
@@ -101,6 +107,29 @@ set grid_pin_layer M9
 
 # The platform gives M8 and M9 no resistance; take the extraction rules' values.
 set extra_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Bumps: VDD and VSS pads alternate on a square grid over the whole die, outer rows and columns included
+# The grid is centred on the die, so that the outer pads overhang both edges alike.
+set bump_pitch 25.0
+set bump_size 16.0
+set bump_columns [expr {int(floor($die_width / $bump_pitch)) + 1}]
+set bump_rows [expr {int(floor($die_height / $bump_pitch)) + 1}]
+set bump_x0 [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set bump_y0 [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+
+# Die straps
+# M8 and M9 carry power alone. Each net has a strap every half bump pitch, VDD 2 um before each bump
+# centre and VSS 2 um after it, so that every pad covers one strap of its own net, the outer pads too.
+set die_strap_width 2.0
+set die_strap_pitch [expr {$bump_pitch / 2}]
+set die_strap_split 4.0
+
+# Drop analysis
+# Each partition's power is that of its routed netlist with its clock tree at the typical corner and the
+# default activity, with its SRAMs at 3 mW for 256x64 and 5 mW for 256x128 in place of their views' figure.
+set supply_volts 0.7
+set sram_power_mw {fakeram_256x64 3.0 fakeram_256x128 5.0}
+set partition_power_mw {dsc_enc 42.1 dsc_fetch 36.5}
 
 # Scan: the top's own chains, gated by scan_mode at the ports
 set scan_chains 4
