@@ -67,7 +67,8 @@
       "+test=other_resets",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossings",
-      "+test=bist"
+      "+test=bist",
+      "+test=pressure"
     ]
   },
   "spec": "doc/specification.rst",

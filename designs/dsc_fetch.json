@@ -50,7 +50,8 @@
       "+test=other_resets",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossings",
-      "+test=bist"
+      "+test=bist",
+      "+test=pressure"
     ],
     "data": [
       "tests/cases"

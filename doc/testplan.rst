@@ -79,6 +79,8 @@ Monitor                         Check
 Packets                         header fields, byte count, word count, ``dsi_tlast``,
                                 every word against the model, lines in order, every
                                 touched slice complete, no packet when none is expected
+Drain order                     the two slices of a pair are never more than two lines
+                                apart on the stream, because their drain alternates
 DSI protocol                    ``dsi_tvalid``, ``dsi_tdata`` and ``dsi_tlast`` hold
                                 until ``dsi_tready``
 AXI4 read protocol              ``m_axi_arvalid`` and its payload hold until
@@ -180,9 +182,20 @@ Verilator build on the RTL.
      - BIST passing on all 20 SRAMs, a start in func mode ignored, stuck bits
        in SRAMs 1, 4, 9 and 14 and then 0, 12 and 18, SRAM 19 failing on its
        last read, ``test_rst_n`` during a run and a start in the first test-
-       clock cycle after it.
+       clock cycle after it. A start held high for three runs' time must run
+       once, with done as early as after a short start.
      - R5, BIST
-     - 0.3 s
+     - 0.6 s
+   * - ``+test=pressure``
+     - 8 slices on all four lanes with a stride that splits bursts at odd
+       beats, a fabric at full rate and full noise at 6 bits per pixel, so
+       that the staging write queue fills and every line reaches the skip
+       rule. Then a frame with ``dsi_tready`` low until the reads stand still,
+       which fills every line queue. Last, nine frames whose bits per pixel
+       alternate between 12 and 6, with the ``dsi_te`` edge moved one cycle
+       at a time across the end of the settings copy.
+     - R1, R6, skip rule
+     - 1.7 s
 
 R3 is checked in every run by the register master and its monitor. R9 to R11
 are covered by the timing and layout checks, not by the bench.
@@ -199,6 +212,16 @@ through the partition's boundary flops. Its beats must still be taken and
 discarded. A packet that was leaving when ``rst_n`` asserted may end in zero
 words, and it must still carry its full word count and ``dsi_tlast``.
 
+Tearing effect at the end of the copy
+-------------------------------------
+
+When ``dsi_te`` rises in the cycle that follows the last settings word, the
+start command follows that word at once. The sweep in ``pressure`` places the
+edge from 36 to 44 cycles after the START write is taken, which covers that
+cycle with four cycles on each side. An edge before it is missed and the frame
+starts on the next one. Each frame must carry its own bits per pixel in every
+header and word.
+
 SRAM faults
 -----------
 
@@ -212,21 +235,24 @@ times, so a fault from read 5 on hits only the last element.
 Open misses
 ===========
 
-These checks fail on the RTL as it stands. They stay in the runs until the
-design meets them.
+Every run passes on the RTL as it stands. Four faults that the runs found
+earlier (STATUS.BUSY during the post-reset drain, the register port after a
+random start, a core reset in the settings copy and a core reset near BIST
+done) were fixed in the design, and the review table lists them.
 
-=================== ==========================================================
-Run                 Miss
-=================== ==========================================================
-``core_resets``     After ``rst_n``, alone or with ``reg_rst_n``, STATUS reads
-                    BUSY until the last old burst has returned, although the
-                    frame is aborted.
-``random_start``    After ``por_n`` from a random state the register port shows
-                    ``s_axil_rvalid`` high before the first ``reg_clk`` edge
-                    resets it, so the first read takes a false response.
-``crossings``       ``rst_n`` in the first cycles of the settings copy leaves
-                    the frame running, and the fetch then reads memory and sends
-                    packets after the reset.
-``crossings``       ``rst_n`` one or two test-clock cycles before BIST done
-                    raises ``mbist_done`` with the fail bits cleared.
-=================== ==========================================================
+Mutants that no run catches
+===========================
+
+The sign-off command's fixed draw over the whole block leaves four mutants
+alive. None of them changes anything that the specification rules on at the
+ports:
+
+* The line-queue throttle that counts to 8 lines instead of 7 still stops the
+  encoder before its queue overflows. Only how far it reads ahead in a stall
+  changes, which the specification leaves free.
+* The loop's output valid without its reset is cleared anyway, because the
+  stage before it is held by the same reset for at least two cycles.
+* The staging write queue's ring bit, wrong only when the queue holds two
+  beats, can at most lower ``m_axi_rready`` for a cycle with room to spare.
+* The register read address latched on the wrong edge holds the same value,
+  because ``s_axil_arready`` rises only after ``s_axil_arvalid`` is seen.

@@ -201,6 +201,9 @@ module dsc_tb;
   longint frame_start_cycle = 0;
 
   // tearing effect
+  // The settings copy ends 40 cycles after the START write is taken, in the middle of the sweep.
+  localparam int TE_SWEEP_FIRST = 36;
+  localparam int TE_SWEEP_LAST = 44;
   int te_period = 1000;
   int te_width = 6;
   int te_count = 0;
@@ -934,6 +937,80 @@ module dsc_tb;
       run_case("identical", 0, 80000);
     endtask
 
+    // Full-rate fabric into every lane, a long stream stall, and tearing-effect edges at the end of the copy.
+    task automatic test_pressure();
+      power_on();
+
+      // Bursts split at odd beats by 4 KB crossings arrive back to back for all eight rings, and
+      // full noise at 6 bits per pixel drives every line into the skip rule.
+      note("full-rate fabric with odd burst splits, lines at their budget");
+      memory.latency = 60;
+      run_case("skips", 0, 60000);
+
+      // The stream stands still until every encoder has stopped taking pixels.
+      note("stream stalled until the encoders stop taking pixels");
+      memory.latency = 300;
+      stalled_frame("queues");
+
+      te_edge_sweep();
+    endtask
+
+    // Hold dsi_tready low from the start until the reads have stood still for a while, then release it.
+    task automatic stalled_frame(string name);
+      longint beats = -1;
+      longint still = 0;
+      longint limit;
+      program_case(name);
+      arm_case(name);
+      panel.ready_percent = 0;
+      start_frame();
+      limit = cycle + 40000;
+      while (still < 2000 && cycle < limit) begin
+        wait_cycles(100);
+        still = (memory.beats_taken == beats) ? still + 100 : 0;
+        beats = memory.beats_taken;
+      end
+      if (still < 2000) begin
+        fail($sformatf("frame %s kept reading memory with the stream stalled", name));
+      end
+      note($sformatf("reads stopped after %0d beats with %0d packets sent", memory.beats_taken, panel.packets));
+      if (panel.packets != 0) begin
+        fail($sformatf("frame %s sent %0d packets with dsi_tready low", name, panel.packets));
+      end
+      panel.ready_percent = 100;
+      finish_frame(60000);
+    endtask
+
+    // Start frames whose bits per pixel alternate, with the tearing-effect edge moved across the end of the
+    // settings copy one cycle at a time. The start command may follow the last word at once.
+    task automatic te_edge_sweep();
+      te_period = 2000;
+      for (int offset = TE_SWEEP_FIRST; offset <= TE_SWEEP_LAST; offset++) begin
+        string name = (offset % 2 == 0) ? "te_a" : "te_b";
+        note($sformatf("tearing-effect edge %0d cycles after the START write", offset));
+        program_case(name);
+        arm_case(name);
+        start_on_te(offset);
+        finish_frame(60000);
+      end
+      te_period = 1000;
+    endtask
+
+    // Write START and let dsi_te rise a given number of cycles after the write is taken.
+    task automatic start_on_te(int offset);
+      fork
+        start_frame();
+        begin
+          int taken = regs.writes_taken;
+          while (regs.writes_taken == taken) @(negedge clk);
+
+          // The pulse generator counts on falling edges, so move its count between them.
+          @(posedge clk);
+          te_count = te_period - offset;
+        end
+      join
+    endtask
+
     // Core reset with bursts outstanding, a packet leaving, an address offered.
     task automatic test_core_resets();
       logic [31:0] status;
@@ -1317,6 +1394,37 @@ module dsc_tb;
       wait_scan_cycles(40);
     endtask
 
+    // Hold mbist_start high for three runs' time. Only its rising edge starts a run, so done must rise
+    // as early as after a short start, and hold when the start falls.
+    task automatic bist_held_start();
+      longint started;
+      longint duration = bist_duration;
+      int rises = bist_done_rises;
+      note($sformatf("BIST start held high for %0d test-clock cycles", 3 * duration));
+      sram_fault_pkg::set_fault(11, 60, 30, 1'b0, 1);
+      bist_expect = 20'h00800;
+      bist_expect_known = 1'b1;
+      sram_fault_pkg::fault_epoch++;
+      @(negedge scan_clk);
+      started = scan_cycle;
+      mbist_start_drive = 1'b1;
+      -> pins_changed;
+      wait_scan_cycles(3 * duration);
+      if (bist_done_rises == rises) begin
+        fail($sformatf("mbist_done did not rise in %0d test-clock cycles with mbist_start held high", 3 * duration));
+      end else if (bist_done_scan_cycle - started > duration + 8) begin
+        fail($sformatf("mbist_done rose %0d test-clock cycles after a held start, a run takes %0d",
+                       bist_done_scan_cycle - started, duration));
+      end
+      mbist_start_drive = 1'b0;
+      -> pins_changed;
+      wait_scan_cycles(40);
+      if (mbist_done !== 1'b1 || mbist_fail !== 20'h00800) begin
+        fail($sformatf("the fall of mbist_start changed the result to done %b, fail %h", mbist_done, mbist_fail));
+      end
+      sram_fault_pkg::clear_faults();
+    endtask
+
     // Memory BIST: passing, failing SRAMs by number, last-read fault, starts in func mode.
     task automatic test_bist();
       logic [19:0] several;
@@ -1376,6 +1484,9 @@ module dsc_tb;
       bist_run(20'h80000);
       sram_fault_pkg::clear_faults();
 
+      // a start held high runs BIST once
+      bist_held_start();
+
       // test reset during a run, then a start right after a test reset
       note("test_rst_n during a BIST run");
       bist_expect_known = 1'b0;
@@ -1423,6 +1534,7 @@ module dsc_tb;
       "random_start": run.test_random_start();
       "crossings": run.test_crossings();
       "bist": run.test_bist();
+      "pressure": run.test_pressure();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge clk);

@@ -95,6 +95,21 @@ module dsi_sink (
     return (45 * bits + 7) / 8;
   endfunction
 
+  // The two slices of a pair share one drain, which alternates between them when both have a line.
+  // Their lines complete a cycle apart, so neither may run more than two lines ahead of the other.
+  function automatic void check_alternation(int index);
+    int partner = index ^ 1;
+    int lead;
+    if (partner >= touched) begin
+      return;
+    end
+    lead = next_line[index] - next_line[partner];
+    if (lead > 2 || lead < -2) begin
+      fail_rule("drain alternates", $sformatf("slice %0d of %s sent line %0d while its pair partner %0d has sent %0d lines",
+                                              index, frame_name, next_line[index] - 1, partner, next_line[partner]));
+    end
+  endfunction
+
   // Check a whole packet against the model. A packet begun before a core reset may end in zeros.
   function automatic void check_packet();
     logic [63:0] header = packet[0];
@@ -131,6 +146,7 @@ module dsi_sink (
       end
       next_line[index] = line + 1;
       last_word[index] = packet_cycle[packet_words - 1];
+      check_alternation(index);
     end
     if (packet_words != 1 + chunk_words(bpp)) begin
       fail($sformatf("packet of slice row %0d column %0d line %0d has %0d words, expected %0d",
