@@ -44,7 +44,16 @@ if {$routed} {
   estimate_parasitics -placement -spef_file $out_dir/$level.spef
   set origin "estimated from the placement in $stage.odb"
 }
-write_verilog $out_dir/$level.v
+# Leave fill, decap and tap cells out of the netlist, since they have no logic to simulate
+set physical_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[string match -nocase "*FILLER*" [$master getName]] || [string match -nocase "DECAP*" [$master getName]] || [string match -nocase "TAPCELL*" [$master getName]]} {
+      lappend physical_masters [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $out_dir/$level.v
 set file [open $out_dir/$level.source w]
 puts $file $origin
 close $file
