@@ -13,3 +13,5 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 102,dsc_top,clock tree,2026-12-23,64.0,0.0,8.1,,,,"trunk and balancing: groups within 480 to 505 ps at SS, reg_clk 941 to 491 ps; on trees of the placed partitions"
 103,dsc_top,global route,2026-12-23,79.5,0.0,10.4,0,,,"core to 1.08 um of the die edge: overflow 2514 above the fetch to none"
 104,dsc_top,final,2026-12-23,34.2,0.0,6.9,0,0,2632.2,"sign-off slack passes on the partitions' views in every mode and corner; flat insertion 150 to 495 ps; drop 0.59% VDD, 0.68% VSS"
+005,dsc_enc,signoff,2026-12-23,68.3,0.0,7.4,0,0,2704.2,"whole sign-off: 22 passed; bench, coverage, mutants, gatesim failed on the top RTL since fixed; drop 0.24%"
+005,dsc_fetch,signoff,2026-12-23,33.0,0.0,9.0,0,0,2851.9,"whole sign-off: 25 passed; mutants 25 of 30; drop 0.24%"
