@@ -194,6 +194,15 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb flow/common/picture.tcl
 	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 	@echo "picture: $$@"
 
+# Picture of the routed level
+$(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
+	@echo "==> $(1) routed picture"
+	@env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$$$USER DEF=$(BUILD)/$(1)/final.def \
+	  BLOCK_LEFS="$(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS)))" WIDTH=1600 IMAGE=$$@ \
+	  $(PICTURE) -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture_final.log; exit 1; }
+	@echo "picture: $$@"
+
 # Floorplan and scan targets held against the placed level
 $(BUILD)/$(1)/check.txt: $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl flow/$(1)/setup.tcl flow/common/scan.tcl flow/common/floorplan.tcl
 	@echo "==> $(1) floorplan check"
@@ -222,9 +231,10 @@ $(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))
 
 # Pictures for the documents
 .PHONY: images
-images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png)
+images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png)
 	@mkdir -p doc/images
-	@for l in $(LEVELS); do cp $(BUILD)/$$l/placed.png doc/images/$${l}_placed.png; echo "images: doc/images/$${l}_placed.png"; done
+	@for l in $(LEVELS); do for stage in placed final; do \
+	  cp $(BUILD)/$$l/$$stage.png doc/images/$${l}_$$stage.png; echo "images: doc/images/$${l}_$$stage.png"; done; done
 
 # The floorplan check must fail on a placement that breaks its targets
 .PHONY: check-floorplan-selftest

@@ -107,13 +107,46 @@ puts "clock: divider $divider beside the root mux"
 # Move the divider to the end of its scan chain
 # Its clock comes early, straight off the root, so the flop after it in the chain would miss hold by about
 # 300 ps. At the end of the chain it feeds only the scan output gate.
+# The walk passes through buffers and inverters that repair put on chain links.
 proc scan_successor {net} {
   foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
     if {[[$iterm getMTerm] getName] eq "SI"} {
       return $iterm
     }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [scan_successor [$output getNet]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
   }
   return ""
+}
+
+# The net that a chain link leaves on, past its buffers and inverters
+proc scan_link_end {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          return [scan_link_end [$output getNet]]
+        }
+      }
+    }
+  }
+  return $net
 }
 set divider_inst [$block findInst $divider]
 set chain_in [[$divider_inst findITerm SI] getNet]
@@ -126,10 +159,13 @@ if {$successor ne ""} {
   }
   set last_out [[[$last getInst] findITerm QN] getNet]
   set gate_input ""
-  foreach iterm [$last_out getITerms] {
+  foreach iterm [[scan_link_end $last_out] getITerms] {
     if {[string match scan_out_gate_* [[$iterm getInst] getName]]} {
       set gate_input $iterm
     }
+  }
+  if {$gate_input eq ""} {
+    error "clock: the chain after [[$last getInst] getName] does not end on a scan output gate"
   }
   $successor disconnect
   $successor connect $chain_in
