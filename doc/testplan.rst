@@ -93,7 +93,9 @@ Core reset on the read master   no new burst after ``rst_n`` until the next star
 Register port                   ``reg_clk_phase`` alternates, the port outputs move only on
                                 the edges it marks, valid and payload hold until ready,
                                 no response before its request
-Interrupt                       ``irq`` high whenever STATUS and the enables call for it
+Interrupt                       ``irq`` high whenever STATUS and the enables call for it,
+                                and with the done enable alone its rise within 32 cycles
+                                after the frame's last packet, never before
 BIST                            ``mbist_fail`` right in the first test-clock cycle of
                                 ``mbist_done``, both hold until a start or
                                 ``test_rst_n``
@@ -134,7 +136,11 @@ Verilator build on the RTL.
    * - ``+test=rectangles``
      - 16 rectangles overlapping, at the edges, clipped, disabled and empty,
        in shuffled slots. 8 columns with the minimum stride, 255 rows with a
-       40-bit base, and a frame with no touched slice.
+       40-bit base, and a frame with no touched slice. 16 rectangles on seven
+       diagonal slices, where any two slots whose numbers differ in one bit
+       hold other rows and columns, so that a row that took another slot's
+       columns touches a slice off the diagonal. Its four lanes, one of them
+       on a lone slice, must keep within the slice-pair budget.
      - slice selection
      - 0.6 s
    * - ``+test=bpp``
@@ -256,3 +262,23 @@ ports:
   beats, can at most lower ``m_axi_rready`` for a cycle with room to spare.
 * The register read address latched on the wrong edge holds the same value,
   because ``s_axil_arready`` rises only after ``s_axil_arvalid`` is seen.
+
+The draw over the fetch partition, run through the same bench, leaves four
+mutants alive, and none of them shows at the ports of ``dsc_top``:
+
+* The frame end that does not wait for the last pair to be handed out comes
+  early only while that pair waits for its lane. The slice count it carries
+  is already final, and the top still ends the frame on its last packet, so
+  ``STATUS.DONE`` and ``irq`` keep their timing. Only the moment at which
+  ``SLICE_COUNT`` takes the new count moves, and the specification does not
+  say when that happens.
+* The read scheduler's lane pointer without its reset starts from another
+  lane. The specification leaves the order in which the scheduler serves the
+  lanes free, and the pointer is not cleared between frames anyway.
+* The lane pointer with bit 0 stuck at 0 favours lanes 0 and 2. A lane holds
+  at most two words of each slice, so the favoured lanes cannot take more
+  than they use, and no lane starves. With the mutant the longest slice pair
+  takes 11,894 cycles in ``workload`` and 11,840 in ``rects_pairs``, against
+  11,938 and 11,846 on the design.
+* The fetch's ``status_busy`` without its frame term is not read by the top,
+  whose ``STATUS.BUSY`` comes from its own frame monitor.

@@ -211,6 +211,11 @@ module dsc_tb;
   int te_rises = 0;
   longint irq_rise_cycle = 0;
   logic irq_seen = 1'b0;
+  bit done_irq_watched = 1'b0;
+
+  // frame timing limits
+  localparam int DONE_IRQ_LIMIT = 32;
+  localparam int PAIR_CYCLE_BUDGET = 12500;
 
   // BIST monitor
   bit bist_expect_known = 1'b0;
@@ -580,8 +585,58 @@ module dsc_tb;
     task automatic start_frame(logic [31:0] enables = IRQ_DONE_EN);
       memory.start_frame();
       frame_start_cycle = cycle;
+      irq_rise_cycle = 0;
       reg_write(CTRL, START | enables);
+
+      // An interrupt still high from an uncleared bit hides the rise at done, so only a low one is watched.
+      done_irq_watched = (irq !== 1'b1);
     endtask
+
+    // The frame is done when its last packet has left, so the done interrupt rises after that packet and soon.
+    task automatic check_done_irq();
+      longint last = 0;
+      for (int i = 0; i < int'(frame_cfg[CFG_TOUCHED]); i++) begin
+        if (panel.last_word[i] > last) begin
+          last = panel.last_word[i];
+        end
+      end
+      if (irq_rise_cycle == 0) begin
+        fail($sformatf("frame %s raised no done interrupt", frame_name));
+      end else if (irq_rise_cycle <= last) begin
+        fail($sformatf("frame %s raised irq in cycle %0d, its last packet ended in cycle %0d", frame_name,
+                       irq_rise_cycle, last));
+      end else if (irq_rise_cycle - last > DONE_IRQ_LIMIT) begin
+        fail($sformatf("frame %s raised irq %0d cycles after its last packet, the limit is %0d", frame_name,
+                       irq_rise_cycle - last, DONE_IRQ_LIMIT));
+      end else begin
+        note($sformatf("done interrupt %0d cycles after the last packet", irq_rise_cycle - last));
+      end
+    endtask
+
+    // Longest slice pair of the frame, from its first beat to its last DSI word
+    function automatic longint longest_pair();
+      longint longest = 0;
+      int touched = int'(frame_cfg[CFG_TOUCHED]);
+      for (int pair = 0; pair < (touched + 1) / 2; pair++) begin
+        longint first = -1;
+        longint last = 0;
+        for (int i = 2 * pair; i < 2 * pair + 2 && i < touched; i++) begin
+          int position = frame_positions[i];
+          if (memory.first_beat.exists(position)) begin
+            if (first < 0 || memory.first_beat[position] < first) begin
+              first = memory.first_beat[position];
+            end
+          end
+          if (panel.last_word[i] > last) begin
+            last = panel.last_word[i];
+          end
+        end
+        if (first >= 0 && last - first + 1 > longest) begin
+          longest = last - first + 1;
+        end
+      end
+      return longest;
+    endfunction
 
     // Wait for the frame to end and check everything it left behind.
     task automatic finish_frame(int timeout = 40000, logic [31:0] allowed = 32'h0, bit clear = 1'b1);
@@ -591,6 +646,9 @@ module dsc_tb;
       wait_status(BUSY | DONE, DONE, timeout, status, $sformatf("frame %s", frame_name));
       if ((status & ~allowed) !== want) begin
         fail($sformatf("frame %s ended with STATUS %h, expected %h", frame_name, status, want));
+      end
+      if (done_irq_watched && irq_enables == IRQ_DONE_EN && touched > 0) begin
+        check_done_irq();
       end
       void'(panel.check_complete());
       if (panel.packets != int'(frame_cfg[CFG_PACKETS])) begin
@@ -648,7 +706,6 @@ module dsc_tb;
     task automatic test_workload();
       real peak;
       longint pair_cycles = 0;
-      int touched;
       power_on();
       memory.latency = 300;
       run_case("workload", 0, 120000);
@@ -658,31 +715,13 @@ module dsc_tb;
       $display("FIGURE peak_pixels_per_cycle %0.3f", peak);
 
       // longest pair, first beat to last DSI word
-      touched = int'(frame_cfg[CFG_TOUCHED]);
-      for (int pair = 0; pair < (touched + 1) / 2; pair++) begin
-        longint first = -1;
-        longint last = 0;
-        for (int i = 2 * pair; i < 2 * pair + 2 && i < touched; i++) begin
-          int position = frame_positions[i];
-          if (memory.first_beat.exists(position)) begin
-            if (first < 0 || memory.first_beat[position] < first) begin
-              first = memory.first_beat[position];
-            end
-          end
-          if (panel.last_word[i] > last) begin
-            last = panel.last_word[i];
-          end
-        end
-        if (first >= 0 && last - first + 1 > pair_cycles) begin
-          pair_cycles = last - first + 1;
-        end
-      end
+      pair_cycles = longest_pair();
       $display("FIGURE slice_pair_cycles %0d", pair_cycles);
       if (peak < 4.0) begin
         fail($sformatf("peak intake %0.3f pixels a cycle, below 4", peak));
       end
-      if (pair_cycles > 12500 || pair_cycles == 0) begin
-        fail($sformatf("longest slice pair took %0d cycles, the budget is 12500", pair_cycles));
+      if (pair_cycles > PAIR_CYCLE_BUDGET || pair_cycles == 0) begin
+        fail($sformatf("longest slice pair took %0d cycles, the budget is %0d", pair_cycles, PAIR_CYCLE_BUDGET));
       end
     endtask
 
@@ -890,8 +929,23 @@ module dsc_tb;
       run_case("rects16", 3);
       run_case("rects_edges", 9);
       run_case("rows_max", 14);
+      pairs_frame();
       program_case("rects_none", 6);
       check_empty_frame();
+    endtask
+
+    // Sixteen rectangles on seven diagonal slices, so that any two slots whose numbers differ in one bit
+    // hold different rows and columns. A row that took another slot's columns would touch a slice off the
+    // diagonal. Four lanes compete, one of them on a lone slice, within the pair budget.
+    task automatic pairs_frame();
+      longint pair_cycles;
+      run_case("rects_pairs");
+      pair_cycles = longest_pair();
+      note($sformatf("longest slice pair of rects_pairs took %0d cycles", pair_cycles));
+      if (pair_cycles > PAIR_CYCLE_BUDGET || pair_cycles == 0) begin
+        fail($sformatf("longest slice pair of rects_pairs took %0d cycles, the budget is %0d", pair_cycles,
+                       PAIR_CYCLE_BUDGET));
+      end
     endtask
 
     // Bits per pixel 8, 10 and 12, and 16 refused.
