@@ -31,7 +31,8 @@ Port               Dir   Bits  Use
 
 Bursts are INCR of 16-byte beats with one ID; ``ARSIZE``, ``ARBURST`` and
 ``ARID`` are not driven and are tied at the fabric port. No burst crosses a
-4 KB boundary. Data must return in order.
+4 KB boundary. Data must return in order. Bits 3:0 of ``m_axi_araddr`` and
+bits 7:4 of ``m_axi_arlen`` are always 0 and come from tie cells in the top.
 
 AXI4-Lite register port (north edge, ``reg_clk``, 940 ps)
 ---------------------------------------------------------
@@ -219,7 +220,9 @@ Port                        Dir   Bits    Use
 ``status_frame_end``        out   1       one-cycle pulse: every touched slice handed out
 ``status_slices``           out   12      touched slices of the frame, valid with frame_end
 ``status_axi_error``        out   1       one-cycle pulse for each beat with an error response
-``m_axi_*``                 both          as at the top
+``m_axi_araddr``            out   36      address bits 39:4 of the burst
+``m_axi_arlen``             out   4       length bits 3:0 of the burst
+other ``m_axi_*``           both          as at the top
 ``pixel_valid``             out   4       one for each lane
 ``pixel_ready``             in    4
 ``pixel_data``              out   128     lane n in bits 32n+31:32n

@@ -74,12 +74,6 @@ ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "the chains are stitched by location after the first global placement"
 
-# Fixed address and length bits of the AXI4 read master
-[[allow]]
-what = "constant_output"
-names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]"]
-reason = "bursts start on 16-byte beats and hold at most 16 beats, so these address and length bits are always 0"
-
 # Ignored bits of each memory word
 [[allow]]
 what = "unread_input"

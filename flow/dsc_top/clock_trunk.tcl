@@ -131,8 +131,14 @@ proc scan_successor {net} {
   return ""
 }
 
-# The net that a chain link leaves on, past its buffers and inverters
+# The net that a chain link reaches its scan output gate on, past its buffers and inverters
+# The last flop's output also drives its own logic, so every buffer and inverter branch is searched.
 proc scan_link_end {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match scan_out_gate_* [[$iterm getInst] getName]]} {
+      return $net
+    }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -141,12 +147,15 @@ proc scan_link_end {net} {
     if {![$master isSequential] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
       foreach output [[$iterm getInst] getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          return [scan_link_end [$output getNet]]
+          set found [scan_link_end [$output getNet]]
+          if {$found ne ""} {
+            return $found
+          }
         }
       }
     }
   }
-  return $net
+  return ""
 }
 set divider_inst [$block findInst $divider]
 set chain_in [[$divider_inst findITerm SI] getNet]
@@ -159,9 +168,12 @@ if {$successor ne ""} {
   }
   set last_out [[[$last getInst] findITerm QN] getNet]
   set gate_input ""
-  foreach iterm [[scan_link_end $last_out] getITerms] {
-    if {[string match scan_out_gate_* [[$iterm getInst] getName]]} {
-      set gate_input $iterm
+  set link_end [scan_link_end $last_out]
+  if {$link_end ne ""} {
+    foreach iterm [$link_end getITerms] {
+      if {[string match scan_out_gate_* [[$iterm getInst] getName]]} {
+        set gate_input $iterm
+      }
     }
   }
   if {$gate_input eq ""} {

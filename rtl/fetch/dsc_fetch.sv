@@ -18,8 +18,8 @@ module dsc_fetch
 
   output logic         m_axi_arvalid,
   input  logic         m_axi_arready,
-  output logic [39:0]  m_axi_araddr,
-  output logic [7:0]   m_axi_arlen,
+  output logic [39:4]  m_axi_araddr,
+  output logic [3:0]   m_axi_arlen,
   input  logic         m_axi_rvalid,
   output logic         m_axi_rready,
   input  logic [127:0] m_axi_rdata,
@@ -73,6 +73,9 @@ module dsc_fetch
   logic [7:0]        ring_grant;
   logic [7:0]        ring_return;
   logic [119:0]      return_data;
+
+  logic [39:0]       request_address;
+  logic [7:0]        request_length;
 
   logic [1:0]        bank_request;
   logic [1:0]        bank_write;
@@ -163,14 +166,19 @@ module dsc_fetch
     .status_axi_error  (status_axi_error),
     .m_axi_arvalid     (m_axi_arvalid),
     .m_axi_arready     (m_axi_arready),
-    .m_axi_araddr      (m_axi_araddr),
-    .m_axi_arlen       (m_axi_arlen),
+    .m_axi_araddr      (request_address),
+    .m_axi_arlen       (request_length),
     .m_axi_rvalid      (m_axi_rvalid),
     .m_axi_rready      (m_axi_rready),
     .m_axi_rdata       (m_axi_rdata),
     .m_axi_rresp       (m_axi_rresp),
     .m_axi_rlast       (m_axi_rlast)
   );
+
+  // Bursts start on 16-byte beats and hold at most 16 beats, so the low
+  // address bits and the high length bits are always 0. The top ties them.
+  assign m_axi_araddr = request_address[39:4];
+  assign m_axi_arlen = request_length[3:0];
 
   // Staging store
   fetch_staging u_staging (

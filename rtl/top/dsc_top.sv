@@ -224,8 +224,8 @@ module dsc_top
     .status_axi_error (status_axi_error),
     .m_axi_arvalid    (m_axi_arvalid),
     .m_axi_arready    (m_axi_arready),
-    .m_axi_araddr     (m_axi_araddr),
-    .m_axi_arlen      (m_axi_arlen),
+    .m_axi_araddr     (m_axi_araddr[39:4]),
+    .m_axi_arlen      (m_axi_arlen[3:0]),
     .m_axi_rvalid     (m_axi_rvalid),
     .m_axi_rready     (m_axi_rready),
     .m_axi_rdata      (m_axi_rdata),
@@ -242,6 +242,11 @@ module dsc_top
     .mbist_done       (part_done[0]),
     .mbist_fail       (part_fail[1:0])
   );
+
+  // Bursts start on 16-byte beats and hold at most 16 beats. The fetch
+  // leaves these bits out, so they come from tie cells here.
+  assign m_axi_araddr[3:0] = 4'h0;
+  assign m_axi_arlen[7:4] = 4'h0;
 
   // encoders
   dsc_enc u_enc0 (
