@@ -303,8 +303,8 @@ check-cases:
 	  || { echo "==> tests/cases/$$(basename $$f) differs from the model's output"; exit 1; }; done
 	@echo "==> every expected-data file equals the model's output"
 
-# Sign-off of the sources: lock, design description, bench and mutants, each run in its own folder
-SIGNOFF_ONLY ?= lock,design,bench,mutants
+# Sign-off of the sources: lock, design description, bench, mutants and coverage, each run in its own folder
+SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci-signoff
 ci-signoff:

@@ -765,3 +765,10 @@ after the floorplan, and the chains are ordered by location after a first
 global placement. The chains shift at 100 MHz on ``scan_clk`` with
 ``scan_mode`` and ``scan_en`` at 1, and a full chain loads in 10 us.
 ``scan_out`` is gated by ``scan_mode``, so it is constant in func and mbist.
+
+RTL freeze
+==========
+
+The RTL that this specification describes is frozen at commit 521d74d. A
+later change to it carries the reason that a report, a review or a failing
+test gives.
