@@ -13,3 +13,17 @@ dsc_enc,setup_slack_ns,0.06834
 dsc_enc,synth_cells,15034
 dsc_enc,timed_endpoints,31680
 dsc_enc,wire_length_um,135078
+dsc_fetch,bench_peak_pixels_per_cycle,4
+dsc_fetch,bench_slice_pair_cycles,11938
+dsc_fetch,cell_area_um2,2868.98
+dsc_fetch,core_area_um2,9648.46
+dsc_fetch,die_area_um2,10077.7
+dsc_fetch,excepted_endpoints,0
+dsc_fetch,exceptions,2
+dsc_fetch,hold_slack_ns,9.9e-05
+dsc_fetch,period_ns,1.176
+dsc_fetch,power_mw,23.5571
+dsc_fetch,setup_slack_ns,0.037014
+dsc_fetch,synth_cells,16865
+dsc_fetch,timed_endpoints,33436
+dsc_fetch,wire_length_um,145372
