@@ -19,3 +19,4 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 105,dsc_top,final,2026-12-23,-6.4,-35.3,8.6,0,0,,"constant AXI bits from tie cells; held clock mux inputs on nets of their own; flat timing 2 of 8 runs fail at -7.7 ps on the register port outputs"
 106,dsc_enc,signoff,2026-12-23,68.3,0.0,7.4,0,0,2704.2,"whole sign-off OPEN: 26 passed, capture sdc items open"
 106,dsc_fetch,signoff,2026-12-23,37.0,0.0,0.1,0,0,2869.0,"whole sign-off OPEN after a repair round for one slew miss: 26 passed, capture sdc items open"
+107,dsc_top,signoff,2026-12-23,15.8,0.0,8.4,0,0,2650.6,"whole sign-off OPEN: 27 passed; capture port budgets and partition levels open; drop 2.32% against 2.5%"

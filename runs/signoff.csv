@@ -27,3 +27,18 @@ dsc_fetch,setup_slack_ns,0.037014
 dsc_fetch,synth_cells,16865
 dsc_fetch,timed_endpoints,33436
 dsc_fetch,wire_length_um,145372
+dsc_top,bench_peak_pixels_per_cycle,4
+dsc_top,bench_slice_pair_cycles,11938
+dsc_top,cell_area_um2,2650.63
+dsc_top,core_area_um2,81972.3
+dsc_top,die_area_um2,83272.6
+dsc_top,excepted_endpoints,280
+dsc_top,exceptions,16
+dsc_top,hold_slack_ns,0.008419
+dsc_top,max_delays_ns,11.176
+dsc_top,period_ns,1.176
+dsc_top,power_mw,170.601
+dsc_top,setup_slack_ns,0.015839
+dsc_top,synth_cells,12634
+dsc_top,timed_endpoints,29256
+dsc_top,wire_length_um,187039
