@@ -1,10 +1,10 @@
-# Top-level rules: bump feed points, drop analysis, and the top's own inputs to the shared stages
+# Top-level rules: bump feed points, drop analysis, and the top's own inputs to the common stages
 
 TOP_DIR := $(BUILD)/dsc_top
 TOP_PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 TOP_PARTITION_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 
-# Scripts of the top that the shared stages source
+# Scripts of the top that the common stages source
 $(TOP_DIR)/floorplan.stamp: flow/dsc_top/grid.tcl
 $(TOP_DIR)/cts.stamp: flow/dsc_top/clock_trunk.tcl flow/dsc_top/post_cts.tcl
 
