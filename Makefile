@@ -227,7 +227,22 @@ $(BUILD)/$(1)/$(1)_%.lib: $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(SESSION) flow/co
 	$$(call layout,$(1),views,CORNER=$$* VIEW_LIB=$$@ SDC_VIEWS=1)
 endef
 
-$(foreach p,$(PARTITIONS),$(eval $(call view_rules,$(p))))
+$(foreach p,$(LEVELS),$(eval $(call view_rules,$(p))))
+
+# Hand-off views of the block for chip integration: GDS, abstract, timing views, netlist, parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: dsc_top-final dsc_top-views
+	@mkdir -p $(HANDOFF)
+	@cp $(BUILD)/dsc_top/final.gds $(HANDOFF)/dsc_top.gds
+	@cp $(BUILD)/dsc_top/dsc_top.lef $(HANDOFF)/dsc_top.lef
+	@for corner in slow fast typical; do cp $(BUILD)/dsc_top/dsc_top_$$corner.lib $(HANDOFF)/dsc_top_$$corner.lib; done
+	@cp $(BUILD)/dsc_top/final.v $(HANDOFF)/dsc_top.v
+	@cp $(BUILD)/dsc_top/final.spef $(HANDOFF)/dsc_top.spef
+	@cp $(SDC_dsc_top) $(HANDOFF)/dsc_top.sdc
+	@for p in $(PARTITIONS); do for f in final.v final.spef; do cp $(BUILD)/$$p/$$f $(HANDOFF)/$$p.$${f#final.}; done; done
+	@ls $(HANDOFF) | sed 's/^/handoff: /'
+
 
 # Pictures for the documents
 .PHONY: images

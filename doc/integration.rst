@@ -2,7 +2,7 @@
 Moldavite-DSC integration guide
 ===============================
 
-Moldavite-DSC is delivered as one hard block of 420 x 212 um with its ports
+Moldavite-DSC is delivered as one hard block of 391.4 x 212.8 um with its ports
 on all four edges. The chip carries two copies, one for each display pipe.
 Each copy reads pixels over an AXI4 read master, takes its settings over an
 AXI4-Lite port and sends packets to the DSI controller of its pipe. The
@@ -12,7 +12,9 @@ ports, registers and port budgets in the Moldavite-DSC interface.
 Deliverables
 ============
 
-All views are planned and come from the signed-off layout of the block.
+``make handoff`` collects these views in ``build/handoff/`` from the routed
+block. The block is not signed off yet (the project's README lists what is
+open), so treat them as views of the latest layout, not of a released one.
 
 ======================= ==========================================================
 View                    Content
@@ -30,7 +32,9 @@ Test-port description   the 32 scan chains with their lengths and levels, the
 ======================= ==========================================================
 
 Timing arcs that pass through an SRAM rest on the SRAMs' typical-only model
-and are estimates. The block uses all metal layers up to M9, so no chip
+and are estimates. The SDC sets its port budgets from the mean clock arrival
+with the sign-off command's helper (``at_mean_arrival``), so you need that
+helper, or the reference pins it chose, to read the SDC in your own flow. The block uses all metal layers up to M9, so no chip
 wiring may cross it.
 
 Connecting the ports
