@@ -25,9 +25,14 @@ modes = ["func", "mbist"]
 period_ns = 1.176
 uncertainty_ns = [0.010, 0.035]
 
-# Scan shift clock on port clk
+# Scan clock on port clk, in shift and capture
 [[timing.clock]]
 name = "scan_clk"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at the starting utilization of 55%: 103.68 x 97.2 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 10080

@@ -65,10 +65,10 @@ name = ["scan_*", "mbist_*", "test_*"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
-# Every port at the tester's pace in scan shift
+# Every port at the tester's pace in scan shift and capture
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 
@@ -87,3 +87,8 @@ min = 4.0
 [[goal]]
 figure = "bench_slice_pair_cycles"
 max = 12500
+
+# Outline from the partitions' outlines and channels of at most 10 um: 391.39 x 212.76 um, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 83280
