@@ -216,7 +216,6 @@ Port                        Dir   Bits    Use
 ``rst_n``                   in    1       synchronized core reset, active low
 ``por_n``                   in    1       synchronized power-on reset, active low
 ``config_*``                in    1/8/32  configuration bus
-``status_busy``             out   1       a frame runs or bursts are outstanding
 ``status_frame_end``        out   1       one-cycle pulse: every touched slice handed out
 ``status_slices``           out   12      touched slices of the frame, valid with frame_end
 ``status_axi_error``        out   1       one-cycle pulse for each beat with an error response

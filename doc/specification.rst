@@ -772,3 +772,17 @@ RTL freeze
 The RTL that this specification describes is frozen at commit 521d74d. A
 later change to it carries the reason that a report, a review or a failing
 test gives.
+
+========================================= =========================================================
+Change after freeze                       Reason
+========================================= =========================================================
+Register port gate from the register      Flat timing at SS missed by 7.7 ps on six AXI4-Lite
+domain's own synchronizer                 outputs gated by a ``clk`` flop (``reg_clock_started``)
+                                          about 100 ps late against ``reg_clk``'s mean. The
+                                          synchronizer alone gives the register flops two
+                                          ``reg_clk`` edges in reset, so the ``clk`` flops served
+                                          nothing else and are gone.
+Fetch ``status_busy`` output removed      The mutant report: the top takes ``STATUS.BUSY`` from
+                                          its own frame monitor, so no port of the block could
+                                          show this output's logic.
+========================================= =========================================================

@@ -11,7 +11,6 @@ module dsc_fetch
   input  logic [7:0]   config_addr,
   input  logic [31:0]  config_data,
 
-  output logic         status_busy,
   output logic         status_frame_end,
   output logic [11:0]  status_slices,
   output logic         status_axi_error,
@@ -136,7 +135,6 @@ module dsc_fetch
     .second_row       (second_row),
     .second_column    (second_column),
     .second_present   (second_present),
-    .status_busy      (status_busy),
     .status_frame_end (status_frame_end),
     .status_slices    (status_slices)
   );

@@ -22,7 +22,6 @@ module fetch_scheduler
   output logic [2:0]       second_column,
   output logic             second_present,
 
-  output logic             status_busy,
   output logic             status_frame_end,
   output logic [11:0]      status_slices
 );
@@ -182,10 +181,8 @@ module fetch_scheduler
   // Report status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      status_busy <= drain_busy;
       status_frame_end <= 1'b0;
     end else begin
-      status_busy <= ((state != IDLE) && !frame_done) || start || drain_busy;
       status_frame_end <= frame_done;
     end
   end

@@ -218,7 +218,6 @@ module dsc_top
     .config_valid     (config_valid),
     .config_addr      (config_addr),
     .config_data      (config_data),
-    .status_busy      (),
     .status_frame_end (status_frame_end),
     .status_slices    (status_slices),
     .status_axi_error (status_axi_error),
