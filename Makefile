@@ -10,6 +10,7 @@ SHELL := /bin/bash
 BUILD := build
 PICTURE := openroad
 SDC_HELPER_DIR ?= /opt/signoff
+export SDC_HELPER_DIR
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
@@ -39,6 +40,9 @@ LEVELS := $(PARTITIONS) dsc_top
 
 # Modes timed on the routed level
 FINAL_MODES := func mbist shift
+
+# Modes whose hold the ECO stage repairs in sessions of their own, after the layout constraints' rounds
+ECO_MODES_dsc_top := shift capture
 
 # Partition views that the top reads
 VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib $(BUILD)/$(p)/$(p)_typical.lib)
@@ -148,12 +152,20 @@ $(BUILD)/$(1)/route.stamp: $(BUILD)/$(1)/groute.odb $(SDC_$(1)) flow/$(1)/setup.
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call layout,$(1),route)
 
-# The level's ECO rounds on the routed database
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(SESSION) flow/common/run_eco.tcl FORCE
-	$$(call stamp)
+# The level's ECO rounds on the routed database, then a hold round in each of its ECO modes, a session each
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(SESSION) \
+  flow/common/run_eco.tcl flow/common/run_eco_mode.tcl flow/common/eco_round.tcl FORCE
+	$$(call stamp,$(ECO_MODES_$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call layout,$(1),eco)
+	@for mode in $(ECO_MODES_$(1)); do \
+	  echo "==> $(1) eco in $$$$mode"; \
+	  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=$$$$mode \
+	    $(PNR_RUN) flow/common/run_eco_mode.tcl > $(BUILD)/$(1)/eco_$$$$mode.log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/eco_$$$$mode.log; echo "==> $(1) eco in $$$$mode failed"; rm -f $$@; exit 1; }; \
+	  grep -E '^eco:' $(BUILD)/$(1)/eco_$$$$mode.log; \
+	done
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb $(SESSION) flow/common/run_final.tcl

@@ -60,7 +60,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Port budgets from the mean clock arrival
 # A path between levels gives 28% of the period to this partition, the rest outside less the uncertainty.
-source /opt/signoff/sdc.tcl
+# The helper's folder comes from make, which exports SDC_HELPER_DIR to the flow and the sign-off runs.
+if {![info exists ::env(SDC_HELPER_DIR)]} {
+  error "dsc_fetch.sdc: SDC_HELPER_DIR names no folder of the port budget helper"
+}
+source $::env(SDC_HELPER_DIR)/sdc.tcl
 set core [at_mean_arrival $clock_name]
 set inside [expr {round(0.28 * $period)}]
 set outside [expr {$period - $setup_uncertainty - $inside}]

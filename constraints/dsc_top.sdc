@@ -138,7 +138,11 @@ foreach sram {fakeram_256x64 fakeram_256x128} {
 }
 
 # Port budgets from the mean clock arrival
-source /opt/signoff/sdc.tcl
+# The helper's folder comes from make, which exports SDC_HELPER_DIR to the flow and the sign-off runs.
+if {![info exists ::env(SDC_HELPER_DIR)]} {
+  error "dsc_top.sdc: SDC_HELPER_DIR names no folder of the port budget helper"
+}
+source $::env(SDC_HELPER_DIR)/sdc.tcl
 
 if {$test_mode} {
 

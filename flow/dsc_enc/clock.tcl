@@ -12,7 +12,8 @@ set clock_max_skew 30
 set clock_max_sink_slew 55
 
 # Repair after the tree
-# Hold keeps a few ps in hand for timing across the levels, which reads hold 4 to 6 ps worse.
+# Hold keeps 10 ps in hand. Timing across the levels reads hold inside a partition 4 to 6 ps worse than the
+# partition alone, and routing takes a few ps more.
 set setup_margin 10
-set hold_margin 6
+set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}

@@ -5,11 +5,14 @@ set block_lefs {}
 set block_libs {slow {} fast {}}
 
 # Floorplan
-# Utilization is the area of the cells, scan flops counted, and SRAMs over the outline.
-set utilization 54
+# The outline is fixed at RTL freeze, from the frozen netlist at 54% starting utilization (see the
+# specification's Sizes section). Utilization is the area of the cells, scan flops counted, and SRAMs over it.
+set die_width 129.6
 set die_height 97.2
 set core_margin 1.08
-set die_step_x 1.728
+
+# Starting utilization that the outline was sized for, which the floorplan check holds the placed level to
+set utilization 54
 
 # SRAM row from the west edge inwards, pins facing east, flush with the north edge
 # The line buffers stand at the inner end of the row next to the predictor, leaving room south of

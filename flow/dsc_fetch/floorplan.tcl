@@ -3,11 +3,12 @@
 set block [ord::get_db_block]
 set synchronizers [synchronizer_instances $::env(NETLIST)]
 
-# Size the die from the scan netlist and the SRAMs
+# Report the starting utilization of the fixed outline
 set cell_area [standard_cell_area $block $scan_flop_map $synchronizers]
 set sram_area [macro_area $block $sram_masters]
-set die_width [snap_up [expr {($cell_area + $sram_area) / ($utilization / 100.0) / $die_height}] $die_step_x]
-puts "floorplan: cell area [format %.1f $cell_area] um2, die [format %.3f $die_width] x $die_height um"
+set start_utilization [expr {100.0 * ($cell_area + $sram_area) / ($die_width * $die_height)}]
+puts [format "floorplan: cell area %.1f um2, SRAM area %.1f um2, die %.3f x %.3f um, starting utilization %.1f%%" \
+  $cell_area $sram_area $die_width $die_height $start_utilization]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

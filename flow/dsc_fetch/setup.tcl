@@ -5,11 +5,14 @@ set block_lefs {}
 set block_libs {slow {} fast {}}
 
 # Floorplan
-# Utilization is the area of the cells, scan flops counted, and SRAMs over the outline.
-set utilization 55
+# The outline is fixed at RTL freeze, from the frozen netlist at 55% starting utilization (see the
+# specification's Sizes section). Utilization is the area of the cells, scan flops counted, and SRAMs over it.
+set die_width 103.68
 set die_height 97.2
 set core_margin 1.08
-set die_step_x 1.728
+
+# Starting utilization that the outline was sized for, which the floorplan check holds the placed level to
+set utilization 55
 
 # Staging banks back to back in the middle, flush with the south core edge
 # Bank 0 faces the west lanes and bank 1 the east lanes; the read master fills the strip above them.

@@ -24,20 +24,64 @@ foreach {name x y orientation} $partitions {
 # Packet buffers in the top's logic region, below the fetch
 place_sram_row $block $sram_columns $sram_masters left bottom [lindex $sram_orientations 1] $sram_channel $sram_halo $middle_x
 
+# Fence a set of cells into a box
+proc fence_cells {block name box insts} {
+  set fence [odb::dbRegion_create $block $name]
+  set dbu [ord::microns_to_dbu 1.0]
+  lassign $box fx0 fy0 fx1 fy1
+  odb::dbBox_create $fence [expr {round($fx0 * $dbu)}] [expr {round($fy0 * $dbu)}] [expr {round($fx1 * $dbu)}] [expr {round($fy1 * $dbu)}]
+  set group [odb::dbGroup_create $fence $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts "floorplan: [llength $insts] cells fenced as $name at [format "%.1f %.1f" [expr {($fx0 + $fx1) / 2}] [expr {($fy0 + $fy1) / 2}]]"
+}
+
 # Fence the root clock mux into the central channel at the die centre
-set fence [odb::dbRegion_create $block clock_root]
-set dbu [ord::microns_to_dbu 1.0]
-lassign $clock_root_box fx0 fy0 fx1 fy1
-odb::dbBox_create $fence [expr {round($fx0 * $dbu)}] [expr {round($fy0 * $dbu)}] [expr {round($fx1 * $dbu)}] [expr {round($fy1 * $dbu)}]
-set group [odb::dbGroup_create $fence clock_root]
-set fenced 0
+set root_insts {}
 foreach inst [$block getInsts] {
   if {[string match $clock_root_cells [$inst getName]]} {
-    $group addInst $inst
-    incr fenced
+    lappend root_insts $inst
   }
 }
-puts "floorplan: $fenced root clock mux cells fenced at [format "%.1f %.1f" [expr {($fx0 + $fx1) / 2}] [expr {($fy0 + $fy1) / 2}]]"
+fence_cells $block clock_root $clock_root_box $root_insts
+
+# Fence the divider beside it: the divider flop, the register clock mux, and the logic cells between them
+set divider_insts {}
+set divider_flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match $divider_mux_cells $name]} {
+    lappend divider_insts $inst
+  } elseif {[string match $divider_cells $name] && [[$inst getMaster] isSequential]} {
+    lappend divider_insts $inst
+    lappend divider_flops $inst
+  }
+}
+if {[llength $divider_flops] != 1} {
+  error "floorplan: [llength $divider_flops] divider flops match $divider_cells"
+}
+foreach iterm [[lindex $divider_flops 0] getITerms] {
+  if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && ![[$inst getMaster] isSequential] && [lsearch -exact $divider_insts $inst] < 0} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          foreach next [[$out getNet] getITerms] {
+            if {[string match $divider_mux_cells [[$next getInst] getName]]} {
+              lappend divider_insts $inst
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+}
+fence_cells $block clock_divider $divider_box [lsort -unique $divider_insts]
 
 # Taps, then pins and grid
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \

@@ -37,13 +37,17 @@ set row_height [expr {max($enc_height, $fetch_height)}]
 set west_x $margin_x
 set middle_x [expr {floor(($west_x + $enc_width + $channel_limit) / $step_x) * $step_x}]
 set east_x [expr {floor(($middle_x + $fetch_width + $channel_limit) / $step_x) * $step_x}]
-set die_width [expr {ceil(($east_x + $enc_width + $margin_x) / $step_x - 1e-9) * $step_x}]
 set south_y [expr {ceil($margin_y / $step_y - 1e-9) * $step_y}]
 set north_y [expr {floor(($south_y + $row_height + $channel_limit) / $step_y) * $step_y}]
 
-# The core takes whole rows of 0.27 um
-set core_rows [expr {int(ceil(($north_y + $row_height - $margin_y) / 0.27 - 1e-9))}]
-set die_height [expr {2 * $margin_y + $core_rows * 0.27}]
+# Outline, fixed at RTL freeze from the partitions' fixed outlines (see the specification's Sizes section)
+# The width is the three columns, two channels and both margins on the 0.432 um grid; the height is the two
+# rows, the central channel and both margins, the core in whole rows of 0.27 um.
+set die_width 391.392
+set die_height 212.76
+if {$east_x + $enc_width + $margin_x > $die_width + 1e-6 || $north_y + $row_height + $margin_y > $die_height + 1e-6} {
+  error "setup: the partitions do not fit the fixed outline of $die_width x $die_height um"
+}
 set channel [expr {$middle_x - $west_x - $enc_width}]
 set central_channel [expr {$north_y - $south_y - $row_height}]
 
@@ -80,6 +84,13 @@ set utilization_region [list $middle_x $south_y [expr {$middle_x + $fetch_width}
 set clock_root_cells {u_clocks.u_root_clock_mux/*}
 set clock_root_box [list [expr {$die_width / 2 - 3.0}] [expr {$south_y + $row_height + 1.5}] \
   [expr {$die_width / 2 + 3.0}] [expr {$north_y - 1.5}]]
+
+# Divider flop, its output inverter and the register clock mux just east of the root mux
+# Left to the placer they landed apart, so the divided clock's share of insertion varied from run to run.
+set divider_cells {u_clocks.divider*}
+set divider_mux_cells {u_clocks.u_reg_clock_mux/*}
+set divider_box [list [expr {$die_width / 2 + 3.0}] [expr {$south_y + $row_height + 1.5}] \
+  [expr {$die_width / 2 + 9.0}] [expr {$north_y - 1.5}]]
 
 # Pins, as shares of each edge
 # The test port and the DSI stream spread 6 um beyond the central channel, so their pins fit in one layer.
