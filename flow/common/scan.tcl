@@ -59,8 +59,12 @@ proc swap_scan_flops {synchronizers scan_flop_map} {
         lappend connections [[$iterm getMTerm] getName] $net
       }
     }
+    set group [$inst getGroup]
     odb::dbInst_destroy $inst
     set scan_flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+      $group addInst $scan_flop
+    }
     foreach {pin net} $connections {
       [$scan_flop findITerm $pin] connect $net
     }
