@@ -17,3 +17,16 @@ set clock_max_sink_slew 55
 set setup_margin 10
 set hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# Hold the paths into the SRAMs to the specification's 60 ps of setup slack in repair
+# The extra setup uncertainty on the SRAM clock pins is the flow's alone, so that repair works on these paths
+# until they clear the margin by 60 ps more. The constraints keep the 35 ps that sign-off times.
+set sram_clock_pins {}
+foreach sram_master $sram_masters {
+  foreach sram [get_cells -quiet -hierarchical -filter "ref_name == $sram_master" *] {
+    lappend sram_clock_pins [get_pins [get_full_name $sram]/clk]
+  }
+}
+if {[llength $sram_clock_pins]} {
+  set_clock_uncertainty -setup [expr {35 + 60}] $sram_clock_pins
+}

@@ -39,3 +39,16 @@ if {![info exists ::clock_tree_built]} {
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 33.0
 set clock_balance_rounds 8
+
+# Hold the paths into the SRAMs to the specification's 60 ps of setup slack in repair
+# The extra setup uncertainty on the SRAM clock pins is the flow's alone, so that repair works on these paths
+# until they clear the margin by 60 ps more. The constraints keep the 35 ps that sign-off times.
+set sram_clock_pins {}
+foreach sram_master $sram_masters {
+  foreach sram [get_cells -quiet -hierarchical -filter "ref_name == $sram_master" *] {
+    lappend sram_clock_pins [get_pins [get_full_name $sram]/clk]
+  }
+}
+if {[llength $sram_clock_pins]} {
+  set_clock_uncertainty -setup [expr {35 + 60}] $sram_clock_pins
+}
