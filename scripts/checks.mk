@@ -173,3 +173,40 @@ check-scan-chains-selftest:
 	  --work $(CHECKS)/scan_broken --models $(CELL_MODELS) --netlists $(CHECK_CASES)/broken_chain.v \
 	  -- $(call SIM_NETLIST_CHECK,scan_chains_tb,$(CHECKS)/scan_broken/scan_files.f) > $(CHECKS)/scan_broken.out 2>&1; status=$$?; \
 	  $(call expect_failure,scan chains,$(CHECKS)/scan_broken.out,chain 1 broken)
+
+# Memory BIST on the routed netlists of the whole top, apart from CHECK_NAMES since the
+# placed stage has no routed netlist
+BIST_LEVEL = $(if $(CHECK_FOLDER),$(CHECK_FOLDER)/$(1).v,$(BUILD)/$(1)/final.v)
+BIST_NETLISTS = $(foreach level,dsc_top dsc_fetch dsc_enc,$(call BIST_LEVEL,$(level)))
+BIST_WORK = $(CHECKS)/bist_netlist
+
+# One failing SRAM of each kind as SRAM:ADDRESS:BIT:VALUE:FIRST_READ. The packet buffer
+# fails on the last read of the whole run, so its compare must land before done.
+BIST_FAULTS := 13:200:100:1:1 1:3:77:0:1 18:255:42:1:5
+
+.PHONY: check-bist-netlist check-bist-netlist-selftest
+
+check-bist-netlist:
+	@python3 scripts/bist_netlist.py --work $(BIST_WORK) --models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT) \
+	  --faults $(BIST_FAULTS) --netlists $(BIST_NETLISTS) \
+	  -- $(call SIM_NETLIST_CHECK,bist_netlist_tb,$(BIST_WORK)/bist_files.f)
+
+# Both self-tests run on copies of the routed netlists with encoder SRAMs renamed
+check-bist-netlist-selftest:
+	@mkdir -p $(CHECKS)
+	@echo "==> memory BIST on netlists whose encoder line A SRAM has a name outside the numbering"
+	@python3 scripts/bist_netlist_rename.py $(call BIST_LEVEL,dsc_enc) $(BIST_WORK)_unnamed/dsc_enc.v \
+	  u_line_a.u_ram=u_line_c.u_ram > $(CHECKS)/bist_unnamed.out 2>&1 && \
+	python3 scripts/bist_netlist.py --work $(BIST_WORK)_unnamed --models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT) \
+	  --faults $(word 1,$(BIST_FAULTS)) --netlists $(call BIST_LEVEL,dsc_top) $(call BIST_LEVEL,dsc_fetch) \
+	  $(BIST_WORK)_unnamed/dsc_enc.v -- $(call SIM_NETLIST_CHECK,bist_netlist_tb,$(BIST_WORK)_unnamed/bist_files.f) \
+	  >> $(CHECKS)/bist_unnamed.out 2>&1; status=$$?; \
+	  $(call expect_failure,bist netlist,$(CHECKS)/bist_unnamed.out,u_line_c.u_ram \(fakeram_256x64\) has no number)
+	@echo "==> memory BIST on netlists whose encoder rate A and rate B SRAMs trade names"
+	@python3 scripts/bist_netlist_rename.py $(call BIST_LEVEL,dsc_enc) $(BIST_WORK)_swapped/dsc_enc.v \
+	  u_rate_a.u_ram=g_slice_b.u_rate_b.u_ram g_slice_b.u_rate_b.u_ram=u_rate_a.u_ram > $(CHECKS)/bist_swapped.out 2>&1 && \
+	python3 scripts/bist_netlist.py --work $(BIST_WORK)_swapped --models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT) \
+	  --no-clean-pass --faults $(word 1,$(BIST_FAULTS)) --netlists $(call BIST_LEVEL,dsc_top) $(call BIST_LEVEL,dsc_fetch) \
+	  $(BIST_WORK)_swapped/dsc_enc.v -- $(call SIM_NETLIST_CHECK,bist_netlist_tb,$(BIST_WORK)_swapped/bist_files.f) \
+	  >> $(CHECKS)/bist_swapped.out 2>&1; status=$$?; \
+	  $(call expect_failure,bist netlist,$(CHECKS)/bist_swapped.out,mbist_fail 01000.*failing SRAMs 12.*expected 02000)
