@@ -2,10 +2,13 @@
 Moldavite-DSC test-port guide
 ===============================
 
-Moldavite-DSC is tested through its test port on the west edge: 32 scan
-chains for the logic and a March C- memory BIST for its 20 SRAMs. Every port
-of the test port is timed on ``scan_clk`` with 4.5 ns of input and output
-delay, and ``scan_clk`` enters at the west end of the central channel.
+Moldavite-DSC is tested through its test port on the west edge, at the west
+end of the central channel. The port carries 32 scan chains for the logic and
+a March C- memory BIST for the 20 SRAMs. The interface description, section
+"Test port", lists its pins.
+
+The figures below come from the routed levels that run 107 signed off. The
+release build will replace them.
 
 Modes
 =====
@@ -16,22 +19,72 @@ Mode    ``scan_mode`` ``mbist_mode`` ``scan_en`` Use
 func    0             0              0           normal operation
 mbist   0             1              0           memory BIST at 850 MHz on ``clk``
 shift   1             0              1           shift the chains at up to 100 MHz
-capture 1             0              0           one capture pulse of ``scan_clk``
+capture 1             0              0           capture pulses of ``scan_clk``
 ======= ============= ============== =========== ==========================================
 
 In shift and capture ``scan_clk`` clocks every flop through the root clock
-mux, and the divider is bypassed. Hold ``por_n``, ``rst_n``, ``reg_rst_n``
-and ``test_rst_n`` at 1 while the chains run, because the reset
-synchronizers are not in the chains. ``scan_out`` reads 0 unless
-``scan_mode`` is 1.
+mux, and the divider is bypassed, so ``clk`` is not used and should be held
+at 0. The root clock mux is a plain gate mux. To avoid a runt pulse on the
+root clock, change ``scan_mode`` only while ``clk`` and ``scan_clk`` are both
+low. ``scan_out`` reads 0 unless ``scan_mode`` is 1.
 
-Scan chains
+Port timing
 ===========
 
-Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``. The lengths
-are those of the routed block (the project's scan shift run on the routed
-netlists). Scan flops in ASAP7 have only an inverted output, so a chain of
-odd inversion returns the complement of what you shift in.
+Every test-port input has 4.5 ns of input delay and every test-port output
+4.5 ns of output delay against ``scan_clk`` at 100 MHz, with 0 ns as the
+minimum of both. In shift and capture the same budget applies to every other
+port of the block too. The budgets are taken at the block's pins from
+``scan_clk`` at the mean arrival of the block's own clock tree.
+
+For the tester this means:
+
+* Drive each input at most 4.5 ns after a rising edge of ``scan_clk`` and
+  hold it until the next rising edge.
+* Strobe each output between 5.5 ns after a rising edge of ``scan_clk`` and
+  the next rising edge, up to which it holds.
+
+The mode pins and ``mbist_start`` follow the first rule like every other
+input.
+
+Reset state
+===========
+
+Before BIST, and before you return the block to func, apply the four resets
+together with both clocks running. Hold them for at least the lengths that
+the specification's section "Resets" gives. Eight ``scan_clk`` cycles with
+``clk`` at 850 MHz cover all four.
+
+=============== ======================================================
+Pin             Value during the reset
+=============== ======================================================
+``por_n``       0
+``rst_n``       0
+``reg_rst_n``   0
+``test_rst_n``  0
+``scan_mode``   0
+``scan_en``     0
+``mbist_mode``  0
+``mbist_start`` 0
+``scan_in``     any
+other inputs    idle, with the AXI4 and AXI4-Lite valid inputs at 0
+=============== ======================================================
+
+Release all four together. Each reset passes a two-flop synchronizer, so
+allow 16 ``scan_clk`` cycles after the release. The block then shows
+``mbist_done`` at 0, ``mbist_fail`` at 0 and ``scan_out`` at 0. The netlist
+run below holds the resets for 85 ns (8.5 ``scan_clk`` cycles, 72 ``clk``
+cycles) and waits 16 ``scan_clk`` cycles after the release.
+
+Scan test
+=========
+
+Chains
+------
+
+Each chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``. Scan flops in
+ASAP7 have only an inverted output, so a chain of odd inversion returns the
+complement of what you shift in.
 
 ========= ================ ========== =========
 Chains    Level            Length     Inverting
@@ -49,31 +102,137 @@ Chains    Level            Length     Inverting
 31        ``u_enc3``       616        no
 ========= ================ ========== =========
 
+The lengths and inversions are those of the project's scan-chain check on
+the routed netlists of run 107 (``make check-scan-chains CHECK_STAGE=final``),
+which shifts a marker and a pattern through every chain. The placement logs'
+stitching lines give the same lengths. To refresh the table, copy each
+chain's ``length`` and ``inverting`` figures from that check's output.
+
 The chains hold 22,071 scan flops in all. Every flop is a scan flop but the
 two stages of each synchronizer. The longest chain takes 986 shift cycles,
 9.86 us at 100 MHz.
 
+Shift and capture
+-----------------
+
+Hold ``por_n``, ``rst_n``, ``reg_rst_n`` and ``test_rst_n`` at 1 for the
+whole scan test, because the reset synchronizers are not in the chains and an
+asserted reset would clear flops behind them. The first two ``scan_clk``
+edges of the first load set the synchronizers' stages to 1.
+
+1. With ``clk`` and ``scan_clk`` low, set ``scan_mode`` to 1 and ``scan_en``
+   to 1.
+2. Shift as many cycles as the longest chain holds flops. Pad the patterns
+   of shorter chains at their start.
+3. Set ``scan_en`` to 0 and give one ``scan_clk`` pulse per capture. In
+   capture every flop takes its functional input on ``scan_clk``.
+4. Set ``scan_en`` to 1 and shift the response out while you shift the next
+   pattern in.
+
+Capture is timed for setup and hold at both corners with every port at the
+4.5 ns budget, so the functional inputs must be driven like the test-port
+inputs during capture.
+
 Memory BIST
 ===========
 
-To run the BIST, apply ``rst_n`` and ``test_rst_n``, set ``mbist_mode`` to 1
-and raise ``mbist_start``. The run takes about 2,600 ``clk`` cycles, then
-``mbist_done`` rises, and ``mbist_fail[i]`` is 1 for each SRAM that failed.
-Both hold until the next start or ``test_rst_n``. The fail bits are taken
-into the ``scan_clk`` domain on the same edge as ``mbist_done``, so you can
-read them in the first cycle in which ``mbist_done`` is high.
+Each partition holds a March C- controller next to its SRAMs, and the top
+holds one for its two packet buffers. All 20 SRAMs run together at the
+``clk`` rate. Run ``clk`` at 850 MHz, the at-speed rate. A slower ``clk``
+tests the SRAMs' function only.
 
-========== ==============================================
-Bits       SRAM
-========== ==============================================
-0, 1       ``u_fetch`` staging banks 0 and 1 (256x128)
-2 to 5     ``u_enc0`` line A, line B (256x64), rate A, rate B (256x128)
-6 to 9     ``u_enc1``, in the same order
-10 to 13   ``u_enc2``
-14 to 17   ``u_enc3``
-18, 19     packet buffers 0 and 1 (256x64)
-========== ==============================================
+Procedure
+---------
 
-A start with ``mbist_mode`` at 0 is ignored. A core reset during a run ends
-it without a result, and ``mbist_done`` then stays low until the next start.
-Set ``mbist_mode`` back to 0 and apply ``rst_n`` before functional use.
+1. Apply the reset state above and keep ``clk`` and ``scan_clk`` running.
+2. Set ``mbist_mode`` to 1 and wait at least one ``scan_clk`` cycle. The
+   netlist run waits 8.
+3. Raise ``mbist_start`` for at least one ``scan_clk`` cycle, then return it
+   to 0. Only the rising edge starts a run, so a start held high runs once.
+   The netlist run holds it for 4 cycles.
+4. A start clears ``mbist_done`` and ``mbist_fail`` one ``scan_clk`` cycle
+   after the rising edge that first samples ``mbist_start`` at 1.
+5. Poll ``mbist_done``. In the netlist run it rose 306 ``scan_clk`` cycles
+   after ``mbist_start`` had risen (3.06 us), in every pass. Treat a run as hung if
+   ``mbist_done`` has not risen after 1,000 cycles.
+6. Read ``mbist_fail`` in the first cycle in which ``mbist_done`` is 1. Bit
+   n is 1 if SRAM n failed. Both hold until the next start or
+   ``test_rst_n``.
+
+To run again, give ``mbist_start`` a new rising edge. To leave BIST, set
+``mbist_mode`` to 0 and apply ``rst_n`` before the next frame.
+
+A start with ``mbist_mode`` at 0 is ignored. A core reset (``rst_n``) during
+a run ends it without a result, and ``mbist_done`` stays low until the next
+start. ``test_rst_n`` during a run clears ``mbist_done`` and ``mbist_fail``,
+and the run goes on without showing its result.
+
+SRAM numbering
+--------------
+
+The instance names are those of the routed netlists. Within each level the
+hierarchy is flattened into one escaped name, whose dots are the RTL's
+hierarchy levels (``g_slice_b`` is the generate block of the second slice).
+
+==== ========================== ==================== ==========================================
+Bit  SRAM                       Macro                Instance in the routed netlists
+==== ========================== ==================== ==========================================
+0    fetch staging bank 0       ``fakeram_256x128``  ``u_fetch.\u_bank0.u_ram``
+1    fetch staging bank 1       ``fakeram_256x128``  ``u_fetch.\u_bank1.u_ram``
+2    ``u_enc0`` line A          ``fakeram_256x64``   ``u_enc0.\u_line_a.u_ram``
+3    ``u_enc0`` line B          ``fakeram_256x64``   ``u_enc0.\g_slice_b.u_line_b.u_ram``
+4    ``u_enc0`` rate A          ``fakeram_256x128``  ``u_enc0.\u_rate_a.u_ram``
+5    ``u_enc0`` rate B          ``fakeram_256x128``  ``u_enc0.\g_slice_b.u_rate_b.u_ram``
+6    ``u_enc1`` line A          ``fakeram_256x64``   ``u_enc1.\u_line_a.u_ram``
+7    ``u_enc1`` line B          ``fakeram_256x64``   ``u_enc1.\g_slice_b.u_line_b.u_ram``
+8    ``u_enc1`` rate A          ``fakeram_256x128``  ``u_enc1.\u_rate_a.u_ram``
+9    ``u_enc1`` rate B          ``fakeram_256x128``  ``u_enc1.\g_slice_b.u_rate_b.u_ram``
+10   ``u_enc2`` line A          ``fakeram_256x64``   ``u_enc2.\u_line_a.u_ram``
+11   ``u_enc2`` line B          ``fakeram_256x64``   ``u_enc2.\g_slice_b.u_line_b.u_ram``
+12   ``u_enc2`` rate A          ``fakeram_256x128``  ``u_enc2.\u_rate_a.u_ram``
+13   ``u_enc2`` rate B          ``fakeram_256x128``  ``u_enc2.\g_slice_b.u_rate_b.u_ram``
+14   ``u_enc3`` line A          ``fakeram_256x64``   ``u_enc3.\u_line_a.u_ram``
+15   ``u_enc3`` line B          ``fakeram_256x64``   ``u_enc3.\g_slice_b.u_line_b.u_ram``
+16   ``u_enc3`` rate A          ``fakeram_256x128``  ``u_enc3.\u_rate_a.u_ram``
+17   ``u_enc3`` rate B          ``fakeram_256x128``  ``u_enc3.\g_slice_b.u_rate_b.u_ram``
+18   packet buffer 0            ``fakeram_256x64``   ``\u_packetizer.u_packet_buf0.u_ram``
+19   packet buffer 1            ``fakeram_256x64``   ``\u_packetizer.u_packet_buf1.u_ram``
+==== ========================== ==================== ==========================================
+
+The netlist run
+---------------
+
+The project's own check ``make check-bist-netlist`` runs the BIST on the
+routed netlists of the top and both partitions (``final.v`` of each level, as
+handed off), with the kit's cell models and behavioural models of the SRAMs
+that can stick one bit of one word. It drives the test port as this guide
+says and makes four passes, with no fault and then with one failing SRAM in
+an encoder, in the fetch and in the top. The last fault sits on the final
+read of the whole run, so its compare must land before done. Each pass must
+show exactly the expected bit. The check also confirms the outputs' reset
+state, that each of the 20 numbers has exactly one SRAM model and that each
+model's number is that of its instance path above.
+
+On the netlists of run 107 every pass met its expectation, in about 10 s.
+
+====== ================================================ =====================
+Pass   Fault                                            ``mbist_fail`` (hex)
+====== ================================================ =====================
+0      none                                             ``00000``
+1      SRAM 13, bit 100 of word 200 stuck at 1          ``02000``
+2      SRAM 1, bit 77 of word 3 stuck at 0              ``00002``
+3      SRAM 18, bit 42 of word 255 stuck at 1 from its  ``40000``
+       fifth read
+====== ================================================ =====================
+
+Its self-test (``make check-bist-netlist-selftest``) gives it two bad
+netlists, one whose encoder line A SRAM has a name outside the numbering and
+one whose encoder rate A and rate B SRAMs trade names. The check fails both,
+the second because SRAM 12 fails where SRAM 13 was faulted.
+
+The netlist run is a zero-delay simulation. The cells' timing is left out
+and no delays are back-annotated, so it shows the function of the routed
+BIST logic and nothing of its timing. The at-speed timing of the BIST paths
+rests on the sign-off of the mbist mode at the slow and the fast corner. In
+run 107 that mode met setup with at least 15.8 ps of slack at the slow corner
+and hold with at least 8.4 ps at the fast corner.
