@@ -143,7 +143,7 @@ check-flat-timing:
 	    report=$(CHECKS)/flat_timing_$${mode}_$${corner}.txt; \
 	    $(call flat_run,flat_timing,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),$$mode,$$corner,$$report); \
 	    status=$$?; \
-	    grep -E '^flat timing: (PASS|FAIL)' $$report.log || echo "flat timing: FAIL $$mode $$corner, the run stopped, log in $$report.log"; \
+	    grep -E '^flat timing: ((PASS|FAIL) |.* (setup|hold) in )' $$report.log || echo "flat timing: FAIL $$mode $$corner, the run stopped, log in $$report.log"; \
 	    if [ $$status -ne 0 ] || ! grep -q '^flat timing: PASS' $$report.log; then failed=$$((failed + 1)); fi; \
 	  done; \
 	done; \

@@ -16,6 +16,25 @@ set hold_failing [llength [find_timing_paths -path_delay min -slack_max 0 -group
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $report.paths
 report_checks -path_delay min -group_path_count 5 >> $report.paths
 
+# Report the worst endpoint of each partition instance and of the top's own logic
+# Paths with more than 50 ps of slack are not collected, so an instance without one reads "over 50 ps".
+foreach side {max min} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side -slack_max 50 -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [get_property $path endpoint]]
+    set owner top
+    regexp {^(u_enc[0-3]|u_fetch)/} $name -> owner
+    set slack [expr {[get_property $path slack] * 1.0}]
+    if {![dict exists $worst $owner] || $slack < [dict get $worst $owner]} {
+      dict set worst $owner $slack
+    }
+  }
+  foreach owner {top u_fetch u_enc0 u_enc1 u_enc2 u_enc3} {
+    set figure [expr {[dict exists $worst $owner] ? [format "%.1f ps" [dict get $worst $owner]] : "over 50 ps"}]
+    puts "flat timing: $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] in $owner $figure"
+  }
+}
+
 # Judge the mode and corner
 set verdict PASS
 if {$setup_worst < 0 || $hold_worst < 0 || [llength $unannotated]} {

@@ -8,7 +8,13 @@ read_db $build_dir/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
+if {[llength $corners] > 1} {
+  foreach scene $corners {
+    read_spef -corner $scene $build_dir/final.spef
+  }
+} else {
+  read_spef $build_dir/final.spef
+}
 
 # Report each corner of the mode
 set mode $::env(SIGNOFF_MODE)
@@ -20,6 +26,26 @@ foreach scene [lmap s [sta::scenes] {$s name}] name $corners {
   set hold_wns [sta::worst_slack -min -scene $scene]
   set line [format "final: %s %s %s setup wns %.1f ps tns %.1f ps, hold wns %.1f ps" \
     $level $mode $name $setup_wns $setup_tns $hold_wns]
+  puts $line
+  puts $file $line
+}
+
+# Report the worst slack from the inputs and to the outputs, for comparison with sign-off's port figures
+proc port_slack {direction side scene} {
+  if {$direction eq "from"} {
+    set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay $side -scene $scene -group_path_count 1 -sort_by_slack]
+  } else {
+    set paths [find_timing_paths -to [all_outputs] -path_delay $side -scene $scene -group_path_count 1 -sort_by_slack]
+  }
+  set slacks [lmap path $paths {get_property $path slack}]
+  if {![llength $slacks]} {
+    return "none"
+  }
+  return [format %.1f [tcl::mathfunc::min {*}$slacks]]
+}
+foreach scene [lmap s [sta::scenes] {$s name}] name $corners {
+  set line [format "final: %s %s %s ports setup from inputs %s ps, to outputs %s ps, hold from inputs %s ps, to outputs %s ps" \
+    $level $mode $name [port_slack from max $scene] [port_slack to max $scene] [port_slack from min $scene] [port_slack to min $scene]]
   puts $line
   puts $file $line
 }
