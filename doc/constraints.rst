@@ -58,7 +58,10 @@ Top ports
 =========
 
 Port delays count from the mean clock arrival at the registers, as
-``at_mean_arrival`` from the sign-off installation gives it. The minimum
+``at_mean_arrival`` from the sign-off installation gives it. The constraints
+source that helper from the folder in ``SDC_HELPER_DIR``, which make sets
+and exports to the flow and to the sign-off runs. Set it yourself when you
+run ``signoff`` by hand. The minimum
 delay is 0 on every port. Every input is driven by ``BUFx4_ASAP7_75t_R``, and
 every output loads 3 fF. The four resets have no port delay in func and
 mbist, since they are asynchronous (see Exceptions).

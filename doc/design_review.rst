@@ -265,3 +265,29 @@ run and the routed timing, and were fixed at their cause.
      - low
      - The DSI stage's last flags are reset.
      - The project's four-state run of the outputs after reset.
+   * - P8
+     - The register port's ready and valid outputs were gated by a ``clk``
+       flop that sat about 100 ps after ``reg_clk``'s mean, so flat timing at
+       SS missed by 7.7 ps on six AXI4-Lite outputs.
+     - medium
+     - The gate comes from the register domain's own reset synchronizer, a
+       ``reg_clk`` flop, and the ``clk`` flops behind it are removed.
+     - Flat timing in every mode (run 108), bench runs ``other_resets`` and
+       ``random_start``.
+   * - P9
+     - The top's ECO read shift and capture in the session of the layout
+       constraints, where the port delays kept references from the earlier
+       load, so port hold misses of up to 38 ps went unseen and were padded
+       from a fixed list.
+     - medium
+     - Each test mode's hold is repaired in a session of its own that loads
+       the mode as sign-off does.
+     - The top's whole sign-off, hold in shift and capture at FF (run 108).
+   * - P10
+     - Hold buffers at a staging bank's address pins took the fetch's worst
+       SRAM input to 44 ps of setup slack, under the 60 ps that the
+       specification keeps.
+     - medium
+     - Repair works on SRAM inputs with 60 ps of extra setup uncertainty on
+       the SRAM clock pins, which the flow alone applies.
+     - The SRAM slack script on the routed design (run 008).

@@ -579,16 +579,38 @@ Sizes from the first synthesis
 
 The first synthesis (run 001 in the run records) gave fewer cells than
 planned, with nothing added or cut to move the counts. The outlines were set
-again from the synthesized area at the planned utilizations (run 002).
+again from the synthesized area at the planned utilizations and fixed at RTL
+freeze. Each level's layout settings state its outline as a number, so that
+a later change to the netlist cannot move it.
 
-============ ============== ======= ============ ============= ===========
-Level        Planned cells  Cells   Flops        Outline       Utilization
-============ ============== ======= ============ ============= ===========
-encoder      22,000         15,038  3,711        129.6 x 97.2  54.6%
-fetch        19,000         16,279  3,944        102.0 x 97.2  56.3%
-top logic    12,000         13,221  3,296        own region    32.2%
-die          119,000        89,652  22,084       389.7 x 212.8
-============ ============== ======= ============ ============= ===========
+A partition is 97.2 um high (360 rows of 0.27 um). Its width is the area of
+the cells (scan flops counted) and SRAMs at the freeze, divided by the
+starting utilization and the height, rounded up to a multiple of 1.728 um (32
+sites). The encoder's 2,513 um2 of cells and 4,213 um2 of SRAMs at 54% give
+128.2 um, so 129.6 um. The fetch's 2,657 um2 and 2,809 um2 at 55% give
+102.2 um, so 103.68 um.
+
+The die is the three columns with two channels and a margin of 4.32 um on each
+side, on the 0.432 um grid where partition and top tracks coincide: 4.32 +
+129.6 + 9.936 + 103.68 + 9.936 + 129.6 + 4.32 = 391.392 um. Its height is two
+rows of partitions and the central channel of 9.936 um within margins of
+4.05 um, the core in whole rows: 2 x 4.05 + 758 x 0.27 = 212.76 um.
+
+============ ============== ======= ====== ================ ==========
+Level        Planned cells  Cells   Flops  Outline (um)     Starting
+                                                            utilization
+============ ============== ======= ====== ================ ==========
+encoder      22,000         15,038  3,711  129.6 x 97.2     53.4%
+fetch        19,000         16,830  3,943  103.68 x 97.2    54.2%
+top logic    12,000         13,056  3,292  own region       31%
+die          119,000        90,038  22,079 391.392 x 212.76
+============ ============== ======= ====== ================ ==========
+
+The cell and flop counts are those of the current netlists, after the
+changes listed under RTL freeze, and the starting utilizations are measured
+on the fixed outlines by the floorplan stage (run 008). The fetch's
+2,657 um2 at freeze became 2,654 um2 when its unread ``status_busy`` output
+was removed.
 
 ``SLICES`` stays at 2. At 1 an encoder synthesizes to about 9,900 cells,
 further from the 22,000-cell estimate, with half the throughput and two
@@ -655,6 +677,52 @@ setup and hold at both corners.
 
 The insertion-delay script checks the limits on flat timing at the slow
 corner, over all flops and SRAM clock pins.
+
+Measured split
+--------------
+
+The routed design (run 108, flat timing at the slow corner, late-derated)
+divides the ``clk`` path as below. The figures are arrival times of the rising
+edge, so each part is the difference between two of them.
+
+============================================== ======== ==============
+Part of the path                               Budget   Measured
+============================================== ======== ==============
+pin and port buffer (``clock_port``)           40 ps    42 ps
+trunk, through the root mux to the root buffer            106 ps
+top tree, root buffer to an encoder's pin                 122 ps
+top tree, root buffer to the fetch's pin                  142 ps
+top, pin buffer to partition pin (together)    210 ps   228 to 248 ps
+inside an encoder                              300 ps   167 to 208 ps
+inside the fetch                               300 ps   193 to 205 ps
+top's own flops and SRAMs, from the pin                 150 to 507 ps
+latest pin (a packetizer flop)                 550 ps   507 ps
+reserve                                        50 ps    93 ps
+============================================== ======== ==============
+
+The top takes 18 to 38 ps more than its 210 ps, because the partitions'
+trees are 90 to 100 ps shorter than their 300 ps. The top's tree adds delay
+buffers to each partition pin and to its own flops, so that both sides of
+every boundary see about the same total, and the latest pin stays 93 ps
+inside the limit.
+
+``reg_clk`` takes 150 ps from the divider flop's clock pin to the output of
+the register clock mux (72 ps clock to output, 16 ps inverter, 62 ps mux),
+within its 150 ps share with nothing to spare. The divider flop, its inverter
+and the register clock mux are fenced next to the root mux, so that this
+figure repeats from run to run. The register block's flops see 461 to 470 ps,
+against the 700 ps limit.
+
+The divider flop is the one ``clk`` register outside the balanced group. It
+hangs on the root buffer (150 ps) ahead of the delay buffers, because
+``reg_clk``'s own tree follows it, and behind the delay buffers the register
+block would be clocked past its 700 ps. Its only data paths
+are to itself, to ``reg_edge`` and to ``reg_clk_phase`` (both about 500 ps),
+and from the power-on reset synchronizer. The launch 350 ps ahead of the
+capture is a hold hazard for the first two, which the tree's hold repair
+covers. The worst such path, ``divider`` to ``reg_edge``, has 74 ps of hold
+slack at FF and 702 ps of setup slack at SS, and the reset path into the
+divider has 536 ps of setup slack at SS (the top's routed timing, run 108).
 
 Budgets between partitions
 ==========================
