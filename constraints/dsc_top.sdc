@@ -177,6 +177,11 @@ if {$test_mode} {
   set_output_delay {*}$register -max 940 $register_outputs
   set_output_delay {*}$register -min 0 $register_outputs
 
+  # Drop the setup check from the register reset's clk flop to the register port outputs.
+  # That flop rises only while port_open, a reg_clk flop that samples the same reset, is still 0, and it
+  # falls only in power-on reset, when the fabric is held in reset too. Hold stays checked.
+  set_false_path -setup -from [get_cells {u_clocks.reg_clock_started\[2\]*}] -to $register_outputs
+
   # Register clock phase, a clk flop
   set_output_delay {*}$core -max 940 [get_ports reg_clk_phase]
   set_output_delay {*}$core -min 0 [get_ports reg_clk_phase]

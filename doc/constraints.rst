@@ -158,12 +158,29 @@ Maximum delay of one core period from       The BIST done flag enters a two-flop
                                             them. Hold is not checked.
 False path from ``scan_en`` (layout only)   ``scan_en`` is free in the flow only for hold repair of
                                             the shift paths. Its own paths are timed in shift.
+Setup false path from                       No edge of this flop reaches a port in operation (proof
+``u_clocks.reg_clock_started[2]`` to the    below). Hold is checked.
+register port outputs and ``irq`` (func,
+mbist, layout)
 =========================================== ======================================================
 
-Open points
-===========
+The register port's outputs are ``x && reg_rst_n && port_open``, where
+``reg_rst_n`` is the register reset (the register domain's synchronizer and
+``reg_clock_started[2]`` together) and ``port_open`` is a ``reg_clk`` flop
+that takes ``reg_rst_n`` on every ``reg_clk`` edge. ``reg_clock_started[2]``
+is cleared by the power-on reset and rises after ``reg_clk`` has risen twice
+since the release (its shift register advances only between ``reg_clk``
+edges). Each of those ``reg_clk`` edges found ``reg_rst_n`` at 0, so
+``port_open`` is 0 when ``reg_clock_started[2]`` rises, and the outputs open
+only at the next ``reg_clk`` edge, on ``port_open``. The flop falls only in
+power-on reset, when ``rst_n`` and ``reg_rst_n`` are asserted and the fabric
+is held in reset as well. The opening is therefore timed from ``port_open``
+and from the synchronizer, both ``reg_clk`` flops, and the setup check from
+``reg_clock_started[2]`` covers no edge that occurs in operation.
 
-The locked limits do not cover capture mode fully. At the top they give the
-functional ports no budget in capture, and at a partition they list
-``scan_clk`` for shift only. The constraints time capture like shift, and the
-resulting sign-off items stand in ``signoff/pending``.
+Test modes
+==========
+
+The constraints time capture like shift: every port at 4.5 ns on
+``scan_clk`` at the top, and ``scan_clk`` on port ``clk`` at a partition, as
+the specification's limits give for both test modes.

@@ -844,12 +844,13 @@ test gives.
 ========================================= =========================================================
 Change after freeze                       Reason
 ========================================= =========================================================
-Register port gate from the register      Flat timing at SS missed by 7.7 ps on six AXI4-Lite
-domain's own synchronizer                 outputs gated by a ``clk`` flop (``reg_clock_started``)
+Register port opened by a ``reg_clk``    Flat timing at SS missed by 7.7 ps on six AXI4-Lite
+flop (``port_open``)                      outputs gated by a ``clk`` flop (``reg_clock_started``)
                                           about 100 ps late against ``reg_clk``'s mean. The
-                                          synchronizer alone gives the register flops two
-                                          ``reg_clk`` edges in reset, so the ``clk`` flops served
-                                          nothing else and are gone.
+                                          outputs now open one ``reg_clk`` cycle after the
+                                          register reset ends, on a flop of the register
+                                          domain. The reset stays in the gate, because
+                                          ``reg_clk`` stands still in power-on reset.
 Fetch ``status_busy`` output removed      The mutant report: the top takes ``STATUS.BUSY`` from
                                           its own frame monitor, so no port of the block could
                                           show this output's logic.

@@ -27,6 +27,7 @@ module top_clock_reset (
   logic       por_sync_n;
   logic       core_sync_n;
   logic       reg_sync_n;
+  logic [2:0] reg_clock_started;
   logic       divider;
   logic       divided_clk;
 
@@ -91,11 +92,18 @@ module top_clock_reset (
     .rst_n  (reg_sync_n)
   );
 
-  // The register block's reset comes from its own synchronizer alone, a
-  // reg_clk flop, so the port gates behind it are timed against reg_clk.
-  // That synchronizer clears at once and releases on the second reg_clk
-  // edge, so the register flops see two edges in reset after power-on.
-  assign reg_domain_rst_n = reg_sync_n;
+  // reg_clk stands still in power-on reset, so the register block's flops
+  // may see no edge while it is asserted. Hold their reset from the root
+  // clock until reg_clk has risen twice, changing it between reg_clk edges.
+  always_ff @(posedge root_clk) begin
+    if (!por_sync_n) begin
+      reg_clock_started <= 3'b000;
+    end else if (!reg_edge) begin
+      reg_clock_started <= {reg_clock_started[1:0], 1'b1};
+    end
+  end
+
+  assign reg_domain_rst_n = reg_sync_n && reg_clock_started[2];
 
   // test controller reset, also asserted by power-on
   reset_sync u_test_sync (

@@ -124,21 +124,34 @@ module top_registers
   logic        start_invalid;
   logic        start_accepted;
   logic [31:0] read_value;
+  logic        port_open;
+  logic        port_enable;
 
   function automatic logic address_mapped(input logic [9:0] word);
     return (word <= ADDR_SLICE_COUNT) || (word[9:5] == 5'b00010);
   endfunction
 
+  // Open the port one register clock cycle after the reset ends
+  // The reset is released from a clk flop after power-on, and that flop is
+  // clocked well after reg_clk. Taking the release through this reg_clk flop
+  // times the opening in the register domain. The reset itself stays in the
+  // gate, since port_open holds anything until reg_clk first runs.
+  always_ff @(posedge reg_clk) begin
+    port_open <= reg_rst_n;
+  end
+
+  assign port_enable = reg_rst_n && port_open;
+
   // Show the request, the port's handshakes and the interrupt only out of
   // reset. reg_clk stands still in power-on reset, so these flops take their
   // reset values only once it runs, and until then they may hold anything.
   assign copy_request = copy_requested && reg_rst_n;
-  assign s_axil_awready = write_ready && reg_rst_n;
-  assign s_axil_wready = write_ready && reg_rst_n;
-  assign s_axil_bvalid = write_response_valid && reg_rst_n;
-  assign s_axil_arready = read_ready && reg_rst_n;
-  assign s_axil_rvalid = read_data_valid && reg_rst_n;
-  assign irq = interrupt && reg_rst_n;
+  assign s_axil_awready = write_ready && port_enable;
+  assign s_axil_wready = write_ready && port_enable;
+  assign s_axil_bvalid = write_response_valid && port_enable;
+  assign s_axil_arready = read_ready && port_enable;
+  assign s_axil_rvalid = read_data_valid && port_enable;
+  assign irq = interrupt && port_enable;
 
   // hold the port while the settings copy runs
   assign hold = copy_request || copy_sending;
