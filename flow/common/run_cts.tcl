@@ -135,6 +135,10 @@ foreach net [clock_leaf_nets] {
 source_level_hook post_cts
 
 # Time the ports against the built tree
+# Estimate the wires before the constraints, since the port budgets take their reference pin from the clock
+# arrivals at the time the constraints are read. Read without wires, the reference sat 20 to 60 ps off the
+# mean that sign-off measures.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -5,9 +5,9 @@ source [file dirname [info script]]/session.tcl
 source $flow_dir/common/reports.tcl
 
 read_db $build_dir/final.odb
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+
+# Read the extracted wires ahead of the constraints, as sign-off does, since the port budgets take their
+# reference pin from the clock arrivals when the constraints are read
 if {[llength $corners] > 1} {
   foreach scene $corners {
     read_spef -corner $scene $build_dir/final.spef
@@ -15,6 +15,9 @@ if {[llength $corners] > 1} {
 } else {
   read_spef $build_dir/final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Report each corner of the mode
 set mode $::env(SIGNOFF_MODE)

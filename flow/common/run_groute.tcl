@@ -4,10 +4,14 @@ set corners {slow fast}
 source [file dirname [info script]]/session.tcl
 
 read_db $build_dir/cts.odb
+source $flow_dir/common/wire_rc.tcl
+# Estimate the wires before the constraints, since the port budgets take their reference pin from the clock
+# arrivals at the time the constraints are read. Read without wires, the reference sat 20 to 60 ps off the
+# mean that sign-off measures.
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-source $flow_dir/common/wire_rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 source $flow_dir/$level/clock.tcl

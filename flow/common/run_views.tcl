@@ -3,10 +3,10 @@
 source [file dirname [info script]]/session.tcl
 
 read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $build_dir/final.spef
 
 if {[info exists ::env(VIEW_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
