@@ -243,18 +243,133 @@ $(foreach p,$(LEVELS),$(eval $(call view_rules,$(p))))
 
 # Hand-off views of the block for chip integration: GDS, abstract, timing views, netlist, parasitics and constraints
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff: dsc_top-final dsc_top-views
+HANDOFF_MODES := func mbist shift capture
+HANDOFF_CORNERS := slow fast typical
+HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(l)_$(m).sdc))
+HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(BUILD)/$(l)/$(l)_$(c).lib))
+HANDOFF_LAYOUT := $(BUILD)/dsc_top/final.gds $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/final.spef)
+
+.PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-selftest
+handoff-sdc: $(HANDOFF_SDCS)
+
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
+	@rm -f $(HANDOFF)/dsc_top.sdc
+	@for level in $(LEVELS); do \
+	  arcs=$$(for corner in $(HANDOFF_CORNERS); do grep -c 'timing()' $(BUILD)/$$level/$${level}_$$corner.lib; done | tr '\n' ' '); \
+	  echo "handoff: $$level timing arcs at $(HANDOFF_CORNERS): $$arcs"; \
+	  [ $$(echo $$arcs | tr ' ' '\n' | sort -u | wc -l) -eq 1 ] \
+	    || { echo "==> $$level has views with different arcs at different corners"; exit 1; }; \
+	done
 	@cp $(BUILD)/dsc_top/final.gds $(HANDOFF)/dsc_top.gds
-	@cp $(BUILD)/dsc_top/dsc_top.lef $(HANDOFF)/dsc_top.lef
-	@for corner in slow fast typical; do cp $(BUILD)/dsc_top/dsc_top_$$corner.lib $(HANDOFF)/dsc_top_$$corner.lib; done
-	@cp $(BUILD)/dsc_top/final.v $(HANDOFF)/dsc_top.v
-	@cp $(BUILD)/dsc_top/final.spef $(HANDOFF)/dsc_top.spef
-	@cp $(SDC_dsc_top) $(HANDOFF)/dsc_top.sdc
-	@for p in $(PARTITIONS); do for f in final.v final.spef; do cp $(BUILD)/$$p/$$f $(HANDOFF)/$$p.$${f#final.}; done; done
+	@for level in $(LEVELS); do \
+	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
+	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$${level}_$$corner.lib; done; \
+	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
+	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	done
+	@cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@ls $(HANDOFF) | sed 's/^/handoff: /'
 
+# Constraints of each level and mode with the port budgets resolved, so that they read without the helper
+define handoff_sdc_rules
+$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
+  $(if $(filter dsc_top,$(1)),$(VIEWS))
+	@mkdir -p $(HANDOFF)
+	@echo "==> $(1) hand-off constraints in $$*"
+	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  SIGNOFF_MODE=$$* HANDOFF_SDC=$$@ $(PNR_RUN) flow/common/run_handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$$*.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/handoff_$$*.log; echo "==> $(1) hand-off constraints failed, log in $(BUILD)/$(1)/handoff_$$*.log"; exit 1; }
+	@grep -E '^handoff:' $(BUILD)/$(1)/handoff_$$*.log | grep -v ' clock arrival at '
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
+
+# The hand-off constraints against sign-off: worst setup at SS and hold at FF of every mode, on the netlist,
+# the partitions' views and sign-off's own parasitics, in a plain timer that never loads the helper.
+# The layout tool's timer reads an output delay with a reference pin otherwise than sign-off does, so the
+# open timer stands in here.
+HANDOFF_TIMER ?= sta -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top
+HANDOFF_CHECK ?= $(BUILD)/handoff_check
+HANDOFF_TOLERANCE ?= 2.0
+
+# Parasitics of the timing: sign-off's own extraction at the corner, or the hand-off's where HANDOFF_CHECK_PARASITICS is handoff
+HANDOFF_CHECK_PARASITICS ?= signoff
+handoff_spef = $(if $(filter handoff,$(HANDOFF_CHECK_PARASITICS)),$(HANDOFF)/dsc_top.spef,$(HANDOFF_SIGNOFF)/parasitics/$(1).spef)
+
+# Time one mode and corner of the hand-off: $(call handoff_timing,SDC_FOLDER,CHECK_FOLDER,MODE,CORNER,SIGNOFF_CORNER)
+handoff_timing = echo "==> hand-off timing, $(3) at the $(4) corner"; \
+  env -u SDC_HELPER_DIR HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1)/dsc_top_$(3).sdc CORNER=$(4) SIGNOFF_MODE=$(3) \
+    SPEF=$(call handoff_spef,$(5)) REPORT=$(2)/$(3)_$(4).txt THREADS=$(THREADS) \
+    $(HANDOFF_TIMER) scripts/handoff_timing.tcl > $(2)/$(3)_$(4).log 2>&1 \
+  || { grep '^Error' $(2)/$(3)_$(4).log; echo "handoff timing: $(3) $(4) stopped, log in $(2)/$(3)_$(4).log"; }; \
+  grep -E '^handoff timing: $(3) $(4) ' $(2)/$(3)_$(4).log || true
+
+# Time every mode and compare with sign-off: $(call handoff_check,SDC_FOLDER,CHECK_FOLDER,MODES)
+handoff_check = rm -rf $(2) && mkdir -p $(2) && \
+  { $(foreach m,$(3),$(call handoff_timing,$(1),$(2),$(m),slow,SS); $(call handoff_timing,$(1),$(2),$(m),fast,FF);) } && \
+  python3 scripts/handoff_sdc_compare.py --signoff $(HANDOFF_SIGNOFF) --results $(2) --handoff $(1) --build $(BUILD) --constraints $(SDC_dsc_top) \
+    --modes $(3) $(if $(HANDOFF_TOLERANCE),--tolerance $(HANDOFF_TOLERANCE)) --summary $(2)/summary.tsv > $(2)/compare.txt; \
+  status=$$?; cat $(2)/compare.txt; exit $$status
+
+handoff-sdc-check: handoff
+	@$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_MODES))
+
+# The same timing on the hand-off's own parasitics, for the guide; it fails only where a figure is missing
+HANDOFF_SPEF_TIMING ?= $(BUILD)/handoff_spef_timing
+
+.PHONY: handoff-spef-timing
+handoff-spef-timing: HANDOFF_CHECK_PARASITICS = handoff
+handoff-spef-timing: HANDOFF_TOLERANCE =
+handoff-spef-timing: handoff
+	@$(call handoff_check,$(HANDOFF),$(HANDOFF_SPEF_TIMING),$(HANDOFF_MODES))
+
+# The comparison must fail on constraints whose irq output delay is 20 ps longer than sign-off's
+HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
+
+handoff-sdc-check-selftest: handoff
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@echo "==> hand-off comparison on func constraints with the irq output delay 20 ps longer"
+	@awk '/^set_output_delay .* -max .*\[get_ports \{irq\}\]/ { $$2 = sprintf("%.6f", $$2 + 20) } { print }' \
+	  $(HANDOFF)/dsc_top_func.sdc > $(HANDOFF_SELFTEST)/dsc_top_func.sdc
+	@! cmp -s $(HANDOFF)/dsc_top_func.sdc $(HANDOFF_SELFTEST)/dsc_top_func.sdc || { echo "==> no irq output delay to change"; exit 1; }
+	@grep -E '^set_output_delay .* -max .*\{irq\}' $(HANDOFF_SELFTEST)/dsc_top_func.sdc
+	@($(call handoff_check,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/check,func)) > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; \
+	  $(call expect_failure,handoff sdc check,$(HANDOFF_SELFTEST)/check.out,func output_setup SS.*FAIL)
+
+# Flat timing for the integration guide: insertion delay at SS and FF, and the slack at every partition port group
+HANDOFF_FLAT ?= $(BUILD)/handoff_flat
+HANDOFF_FLAT_MODES := func mbist shift
+HANDOFF_FLAT_CORNERS := slow fast
+
+.PHONY: handoff-flat integration-tables
+handoff-flat: CHECK_STAGE = final
+handoff-flat:
+	$(call write_design,port slack)
+	@mkdir -p $(HANDOFF_FLAT)
+	@stopped=0; \
+	for corner in $(HANDOFF_FLAT_CORNERS); do \
+	  report=$(HANDOFF_FLAT)/insertion_delay_$$corner.txt; rm -f $$report; \
+	  $(call flat_run,insertion_delay,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),func,$$corner,$$report); \
+	  grep -E '^insertion delay: (met|MISSED|PASS|FAIL)' $$report.log; \
+	  [ -s $$report ] || { echo "insertion delay: $$corner stopped, log in $$report.log"; stopped=$$((stopped + 1)); }; \
+	  for mode in $(HANDOFF_FLAT_MODES); do \
+	    report=$(HANDOFF_FLAT)/port_slack_$${mode}_$$corner.txt; rm -f $$report; \
+	    $(call flat_run,port_slack,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),$$mode,$$corner,$$report) \
+	      || { echo "port slack: $$mode $$corner stopped, log in $$report.log"; stopped=$$((stopped + 1)); }; \
+	    grep -E '^port slack: written' $$report.log || true; \
+	  done; \
+	done; \
+	if [ $$stopped -gt 0 ]; then echo "==> handoff-flat: $$stopped runs stopped"; exit 1; fi
+
+# Tables of the integration guide, after handoff-sdc-check, handoff-spef-timing and handoff-flat on one layout
+# HANDOFF_RUN names the run whose layout they come from, as the guide then says.
+HANDOFF_RUN ?=
+
+integration-tables:
+	@python3 scripts/integration_tables.py --doc doc/integration.rst --run "$(HANDOFF_RUN)" --handoff $(HANDOFF) \
+	  --flat $(HANDOFF_FLAT) --check $(HANDOFF_CHECK) --spef-timing $(HANDOFF_SPEF_TIMING) --signoff $(HANDOFF_SIGNOFF)
 
 # Pictures for the documents
 .PHONY: images

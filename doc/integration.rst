@@ -12,30 +12,127 @@ ports, registers and port budgets in the Moldavite-DSC interface.
 Deliverables
 ============
 
-``make handoff`` collects these views in ``build/handoff/`` from the routed
-block. The block is not signed off yet (the project's README lists what is
-open), so treat them as views of the latest layout, not of a released one.
+``make handoff`` collects the views below in ``build/handoff/`` from the
+routed levels, with ``SHA256SUMS`` beside them. The block is not signed off
+yet (the project's README lists what is open), so treat them as views of the
+latest layout, not of a released one.
 
-======================= ==========================================================
-View                    Content
-======================= ==========================================================
-GDS                     the whole block, partitions included
-LEF                     outline, pins with their edge and layer, obstructions,
-                        and the supply pins on M9
-Liberty                 timing at the slow and the fast corner, for the func,
-                        mbist, shift and capture modes
-Netlist                 final Verilog of the block, scan chains stitched
-SPEF                    parasitics of each level, for flat timing of the chip
-SDC                     the block's clocks, modes and port budgets
-Test-port description   the 32 scan chains with their lengths and levels, the
-                        scan modes, and the BIST numbering of the SRAMs
-======================= ==========================================================
+=============================== ==========================================================
+File                            Content
+=============================== ==========================================================
+``dsc_top.gds``                 the whole block, partitions included
+``dsc_top.lef``                 outline, signal pins with their layer, obstructions on
+                                M1 to M9, and the supply pins on M9
+``dsc_top_slow.lib``,           timing model at SS, FF and TT
+``_fast.lib``, ``_typical.lib``
+``dsc_top.v``, ``dsc_top.spef`` final netlist with the scan chains stitched, and its
+                                parasitics
+``dsc_top_MODE.sdc``            constraints of the block in each mode (``func``,
+                                ``mbist``, ``shift``, ``capture``)
+``dsc_enc.*``, ``dsc_fetch.*``  each partition as the top used it: LEF, Liberty at the
+                                three corners, netlist, SPEF, and its budgets in each
+                                mode as ``PARTITION_MODE.sdc``
+=============================== ==========================================================
 
-Timing arcs that pass through an SRAM rest on the SRAMs' typical-only model
-and are estimates. The SDC sets its port budgets from the mean clock arrival
-with the sign-off command's helper (``at_mean_arrival``), so you need that
-helper, or the reference pins it chose, to read the SDC in your own flow. The block uses all metal layers up to M9, so no chip
-wiring may cross it.
+The SRAM cells ``fakeram_256x64`` and ``fakeram_256x128`` have no shapes in the
+GDS, because the platform gives them an abstract only. Merge your SRAM
+layouts by cell name. ``make handoff`` stops if the Liberty views of one
+level differ in their number of timing arcs between corners.
+
+The scan chains, test modes and BIST numbering are given in the
+Moldavite-DSC test-port guide.
+
+Use the partition files only to time the chip flat across both levels. For
+the chip's own timing the block's Liberty views or its netlist and SPEF are
+enough.
+
+Constraints
+===========
+
+Each ``dsc_top_MODE.sdc`` is plain SDC and reads in any timer. Times are in ps
+and capacitances in fF, and the file says so with ``set_units``. The port
+budgets of the block count from the mean clock arrival at its registers. The
+sign-off run finds that register at each corner while it reads the
+constraints, but the hand-off files name it instead: every port delay carries
+a ``-reference_pin``, the clock pin of one register. One file serves every
+corner, so its reference pin is the register whose arrival stays nearest the
+mean at SS, FF and TT together. The sign-off run picks the nearest register
+for each corner on its own, which gives a different pin at each corner:
+
+.. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
+
+From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107.
+
+======== ============== ====================== ================================================================
+Clock    Modes          Chosen by              Reference pin
+======== ============== ====================== ================================================================
+clk      func, mbist    hand-off, every corner ``u_packetizer.gen_lane[1].u_lane.entries[1][56]$_DFFE_PP_/CLK``
+clk      func, mbist    sign-off at SS         ``u_packetizer.u_packet_buf1.read_pending$_DFF_P_/CLK``
+clk      func, mbist    sign-off at FF         ``u_packetizer.gen_lane[0].u_lane.entries[0][3]$_DFFE_PP_/CLK``
+clk      func, mbist    sign-off at TT         ``u_packetizer.u_prefetch.entries[1][38]$_DFFE_PP_/CLK``
+reg_clk  func, mbist    hand-off, every corner ``u_registers.rect_x0[10][3]$_SDFFE_PP0P_/CLK``
+reg_clk  func, mbist    sign-off at SS         ``u_registers.frame_x0[5][10]$_DFFE_PP_/CLK``
+reg_clk  func, mbist    sign-off at FF         ``u_registers.base_lo[6]$_SDFFE_PP0P_/CLK``
+reg_clk  func, mbist    sign-off at TT         ``u_registers.frame_base_lo[6]$_DFFE_PP_/CLK``
+scan_clk func, mbist    hand-off, every corner ``u_test.start_request$_SDFF_PP0_/CLK``
+scan_clk func, mbist    sign-off at SS         ``u_test.start_request$_SDFF_PP0_/CLK``
+scan_clk func, mbist    sign-off at FF         ``u_test.start_request$_SDFF_PP0_/CLK``
+scan_clk func, mbist    sign-off at TT         ``u_test.start_request$_SDFF_PP0_/CLK``
+scan_clk shift, capture hand-off, every corner ``u_test.mbist_fail[19]$_SDFFE_PP0P_/CLK``
+scan_clk shift, capture sign-off at SS         ``u_test.mbist_fail[19]$_SDFFE_PP0P_/CLK``
+scan_clk shift, capture sign-off at FF         ``u_test.mbist_fail[1]$_SDFFE_PP0P_/CLK``
+scan_clk shift, capture sign-off at TT         ``u_test.mbist_fail[19]$_SDFFE_PP0P_/CLK``
+======== ============== ====================== ================================================================
+
+.. end of generated reference pins
+
+``make handoff-sdc-check`` compares the worst slacks of the hand-off
+constraints with those of sign-off. It times the hand-off netlist with the
+partitions' Liberty views, in a session that never loads the sign-off
+command's port budget helper, and fails where a figure differs from
+sign-off's by more than 2 ps or is missing. To compare the constraints
+alone it reads the parasitics that the sign-off run extracted. The last
+column times the same constraints on ``dsc_top.spef``, the flow's own
+extraction, which is not the one that sign-off timed:
+
+.. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
+
+From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107, against the sign-off report of that layout.
+
+======= ============ ====== ============= ================= =============== =======================
+Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
+======= ============ ====== ============= ================= =============== =======================
+func    setup        SS     57.6          57.7              +0.1            55.0
+func    output setup SS     15.8          15.4              -0.4            29.5
+func    hold         FF     8.4           8.4               +0.0            8.6
+func    output hold  FF     51.6          51.8              +0.2            45.7
+mbist   setup        SS     57.6          57.7              +0.1            55.0
+mbist   output setup SS     15.8          15.4              -0.4            29.5
+mbist   hold         FF     8.4           8.4               +0.0            8.6
+mbist   output hold  FF     51.6          51.8              +0.2            45.7
+shift   setup        SS     4501.7        4501.7            +0.0            4481.7
+shift   output setup SS     4761.0        4761.0            +0.0            4754.8
+shift   hold         FF     8.4           8.4               +0.0            8.6
+shift   output hold  FF     47.5          47.9              +0.5            46.0
+capture setup        SS     4501.7        4501.7            +0.0            4481.7
+capture output setup SS     4761.0        4761.0            +0.0            4754.8
+capture hold         FF     8.4           8.4               +0.0            8.6
+capture output hold  FF     47.5          47.9              +0.5            46.0
+======= ============ ====== ============= ================= =============== =======================
+
+The largest difference on sign-off's parasitics is 0.5 ps.
+
+.. end of generated slack comparison
+
+Time the block with your own timer on these files and compare with the
+table before you rely on it, because timers read ``-reference_pin`` on an
+output delay in different ways. On the routed top of run 107 the project's
+layout tool counted the output delay of ``irq`` from an earlier arrival at
+the reference pin and gave 38 ps less slack than sign-off from the same
+files.
+
+Each ``PARTITION_MODE.sdc`` holds the budgets to which that partition was
+closed, with its port delays resolved in the same way.
 
 Connecting the ports
 ====================
@@ -43,37 +140,101 @@ Connecting the ports
 Drive each input from a cell at least as strong as ``BUFx4_ASAP7_75t_R``
 placed close to the pin, and load each output with no more than 3 fF. Put a
 buffer next to an output pin where your wire is longer. These are the driver
-and load of the specification's port budgets.
+and load of the port budgets, and the constraints set them.
 
-As the interface states, port budgets count from the mean arrival of the
-clock at the block's registers, not from the ``clk`` pin. The Liberty view
-gives that latency, which stays within the limits of the specification's
-section "Clock tree and insertion delay".
+A port's budget is the external delay on its clock, counted from the rising
+edge at the block's mean register arrival. In shift and capture every port is
+timed at 4,500 ps on ``scan_clk``. Edges and layers are read from the LEF,
+delays from the func constraints:
 
-Clocks and resets
------------------
+.. generated top ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-=============== ============================================== ===============================================
-Port            Connect to                                     Note
-=============== ============================================== ===============================================
-``clk``         the display pipe's 850 MHz clock               must run while any reset is released
-``por_n``       the power-on reset, together with the reset    never asserted while the fabric keeps bursts
-                of the AXI4 fabric that serves the block       in flight
-``rst_n``       the core reset of the display pipe             may be asserted at any time
-``reg_rst_n``   the reset of the register port's master        may be asserted at any time
-``test_rst_n``  the chip's test controller, or tied to 1       see the test port below
-=============== ============================================== ===============================================
+From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107.
 
-All four resets are asynchronous and active low, and each has the minimum
-length given in the specification's section "Resets". ``por_n`` clears the
-block's count of outstanding bursts. If the fabric were still returning
-beats after ``por_n``, the block would store them as new pixels, which is why
-``por_n`` must always come with the fabric's reset. ``por_n`` also restarts
-the ``reg_clk`` divider, so the register port's master takes its phase from
-``reg_clk_phase`` again after it.
+============================================================== ======================= ===== ===== ======== ========== ===========
+Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
+============================================================== ======================= ===== ===== ======== ========== ===========
+``m_axi_*``                                                    AXI4 read master        north M5    clk      640        590
+``s_axil_*``                                                   AXI4-Lite register port north M5    reg_clk  940        940
+``irq``                                                        interrupt               north M5    reg_clk  none       940
+``reg_clk_phase``                                              register clock phase    north M5    clk      none       940
+``dsi_*``                                                      DSI stream              east  M4    clk      420        420
+``scan_mode`` ``scan_en`` ``scan_in`` ``scan_out`` ``mbist_*`` test port               west  M4    scan_clk 4500       4500
+``test_rst_n``                                                 test controller reset   west  M4    none     none       none
+``clk``                                                        core clock              south M5    none     none       none
+``scan_clk``                                                   test clock              west  M4    none     none       none
+``por_n`` ``rst_n`` ``reg_rst_n``                              resets                  south M5    none     none       none
+============================================================== ======================= ===== ===== ======== ========== ===========
 
-A core reset alone is safe in mid-traffic. The block completes a DSI packet
-in progress with zero words, keeps an offered read address until it is
+.. end of generated top ports
+
+The resets have no port delay. They are asynchronous and are bounded by one
+core period to their synchronizers.
+
+Clocks and insertion delay
+--------------------------
+
+``clk`` enters at the middle of the south edge and ``scan_clk`` at the west
+end of the central channel. ``reg_clk`` is made inside the block by dividing
+``clk`` by 2 and has no pin. The specification's limits on insertion delay
+are 600 ps for ``clk`` and 700 ps for ``reg_clk``, from the pin to every flop
+and SRAM clock pin across both levels, late-derated at SS (the Moldavite-DSC
+specification, section "Clock tree and insertion delay"). The table gives the
+arrival at every flop and SRAM clock pin, and the mean arrival at the top's
+registers, from which the port budgets count:
+
+.. generated insertion delay: written by scripts/integration_tables.py; edit the generator, not the table
+
+From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107, and the mean arrival at the top's registers from the sign-off report of that layout.
+
+======= ====== ============== ============== ================= ==========================
+Clock   Corner Flops (ps)     SRAMs (ps)     Divider flop (ps) Mean at top registers (ps)
+======= ====== ============== ============== ================= ==========================
+clk     SS     438.6 to 498.9 472.6 to 502.7 150.8             447.1
+clk     FF     248.4 to 288.5 271.7 to 289.1 87.8              248.9
+clk     TT     not run        not run        not run           321.0
+reg_clk SS     486.1 to 493.6 none           none              438.6
+reg_clk FF     266.9 to 275.6 none           none              244.1
+reg_clk TT     not run        not run        not run           314.7
+======= ====== ============== ============== ================= ==========================
+
+.. end of generated insertion delay
+
+TT was not run, because the flat design of the project's checks reads the SS
+and FF cell libraries only.
+
+Balance the chip's clock tree so that the flops of the display pipe and the
+DSI controller that talk to the block are clocked at the block's mean
+arrival at each corner. The port budgets then hold as they stand. A chip tree that
+clocks them earlier or later moves every budget by the difference.
+
+Resets
+------
+
+======================= ======================================== ====================== ==============
+Reset                   Connect to                               Minimum length         At 850 MHz
+======================= ======================================== ====================== ==============
+``por_n``               the power-on reset, together with the    16 ``clk`` cycles      18.8 ns
+                        reset of the AXI4 fabric that serves the
+                        block
+``rst_n``               the core reset of the display pipe       16 ``clk`` cycles      18.8 ns
+``reg_rst_n``           the reset of the register port's master  8 ``reg_clk`` cycles   18.8 ns
+``test_rst_n``          the chip's test controller, or tied to 1 4 ``scan_clk`` cycles  40 ns at 100 MHz
+======================= ======================================== ====================== ==============
+
+All four resets are asynchronous and active low, and ``clk`` must run while
+any of them is released (the Moldavite-DSC specification, section "Resets").
+At power-on, assert ``por_n`` together with the fabric's reset. ``por_n``
+also asserts the other three domains' resets, so they need not be asserted
+with it. ``por_n`` clears the block's count of outstanding bursts. If the
+fabric were still returning beats after ``por_n``, the block would store them
+as new pixels, which is why ``por_n`` must never come without the fabric's
+reset. ``por_n`` also restarts the ``reg_clk`` divider, so the register
+port's master takes its phase from ``reg_clk_phase`` again after it.
+
+``rst_n``, ``reg_rst_n`` and ``test_rst_n`` may each be asserted alone at any
+time. A core reset alone is safe in mid-traffic: the block completes a DSI
+packet in progress with zero words, keeps an offered read address until it is
 accepted and takes in the outstanding beats before its next frame.
 
 AXI4 read master
@@ -99,14 +260,19 @@ answers within the latency stated in the specification's section "Fetch". A
 beat answered with SLVERR or DECERR is taken as zero pixels and flagged in
 ``STATUS.AXI_ERROR``.
 
-Register port
--------------
+Register port and ``reg_clk_phase``
+-----------------------------------
 
 Map the 4 KB register windows of the two copies at different base
-addresses. The port runs at half the ``clk`` rate, timed against
-``reg_clk``. Drive it from a half-rate clock or from ``clk`` with an enable
-aligned to ``reg_clk_phase``, as the interface describes. Connect ``irq``, an
-active-high level, to the chip's interrupt controller.
+addresses. The port runs at half the ``clk`` rate and is timed against
+``reg_clk``. ``reg_clk_phase`` is a ``clk`` flop that is high in each ``clk``
+cycle that ends on a rising edge of ``reg_clk``. Drive the port from a
+half-rate clock in phase with ``reg_clk``, or from ``clk`` with an enable
+equal to ``reg_clk_phase``. The block samples a transfer on the ``clk`` edge
+that ends a cycle in which ``reg_clk_phase`` is high. ``reg_clk_phase`` itself
+is timed on ``clk`` with 940 ps outside. Take the phase again after every
+``por_n``. Connect ``irq``, an active-high level, to the chip's interrupt
+controller.
 
 DSI stream
 ----------
@@ -138,23 +304,116 @@ numbering of the specification's section "Memory BIST". The March C- run
 takes 2,560 operations on each SRAM, all SRAMs together, about 3 us at
 850 MHz. Assert ``rst_n`` before the next frame.
 
+Partition ports
+===============
+
+A path between levels gives 28% of the period to the launching partition,
+28% to the top's channel and 28% to the receiving partition, as derated
+delays, and keeps 16% for the uncertainty and the variation of the clock
+paths (the Moldavite-DSC specification, section "Budgets between
+partitions"). A partition port therefore sees an external delay of the period
+less the 35 ps uncertainty and less its own 28%, 812 ps at 1,176 ps. The
+fetch's AXI4 ports carry the top's port budget plus half of what the top has
+inside. In shift the same rules on the 10 ns clock give 7,165 ps and 7,232 ps.
+
+The table gives, for every port group, the external delay of the
+partition's constraints, the budget left inside the partition, and the worst
+slack of any path through the group in flat timing across both levels,
+setup at SS and hold at FF. For ``clk`` the budget is the specification's
+300 ps of insertion inside a partition, and the setup column gives its margin
+at SS. ``none`` marks a group through which no path is timed in that mode.
+
+.. generated partition ports: written by scripts/integration_tables.py; edit the generator, not the table
+
+From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107.
+
+========= ============ === ==== ===== ============= =========== ============= ============ ===========
+Partition Ports        Dir Pins Mode  External (ps) Budget (ps) Setup SS (ps) Hold FF (ps) Worst setup
+========= ============ === ==== ===== ============= =========== ============= ============ ===========
+dsc_enc   ``clk``      in  1    func  clock         300         92.4          n/a          u_enc2
+dsc_enc   ``rst_n``    in  1    func  812           329         493.0         77.8         u_enc0
+dsc_enc   ``config_*`` in  41   func  812           329         388.5         91.4         u_enc2
+dsc_enc   ``pixel_*``  in  33   func  812           329         498.4         87.4         u_enc3
+dsc_enc   ``pixel_*``  out 1    func  812           329         598.8         62.7         u_enc3
+dsc_enc   ``drain_*``  in  1    func  812           329         521.0         108.6        u_enc1
+dsc_enc   ``drain_*``  out 66   func  812           329         360.1         43.2         u_enc1
+dsc_enc   ``scan_*``   in  7    shift 7165          2800        4630.4        104.5        u_enc1
+dsc_enc   ``scan_*``   out 6    shift 7165          2800        4717.2        161.1        u_enc3
+dsc_enc   ``mbist_*``  in  2    mbist 812           329         402.8         87.7         u_enc1
+dsc_enc   ``mbist_*``  out 5    mbist 812           329         570.1         52.4         u_enc1
+dsc_fetch ``clk``      in  1    func  clock         300         85.8          n/a          u_fetch
+dsc_fetch ``rst_n``    in  1    func  812           329         746.0         82.5         u_fetch
+dsc_fetch ``por_n``    in  1    func  812           329         774.5         71.3         u_fetch
+dsc_fetch ``config_*`` in  41   func  812           329         424.4         81.3         u_fetch
+dsc_fetch ``status_*`` out 15   func  812           329         624.8         51.6         u_fetch
+dsc_fetch ``pixel_*``  in  4    func  812           329         598.8         62.7         u_fetch
+dsc_fetch ``pixel_*``  out 132  func  812           329         498.4         87.4         u_fetch
+dsc_fetch ``m_axi_*``  in  133  func  890           251         67.0          41.0         u_fetch
+dsc_fetch ``m_axi_*``  out 42   func  865           276         242.0         62.4         u_fetch
+dsc_fetch ``scan_*``   in  5    shift 7165          2800        4925.5        73.4         u_fetch
+dsc_fetch ``scan_*``   out 4    shift 7165          2800        4881.9        163.8        u_fetch
+dsc_fetch ``mbist_*``  in  2    mbist 812           329         657.5         109.0        u_fetch
+dsc_fetch ``mbist_*``  out 3    mbist 812           329         796.5         55.0         u_fetch
+========= ============ === ==== ===== ============= =========== ============= ============ ===========
+
+.. end of generated partition ports
+
+Routing layers
+==============
+
+The top routes its signals on M2 to M7, and over a partition only on M7. M8
+and M9 carry power alone, and the sign-off run measured no signal wire on
+them (run 107). The top's grid lies on M7, M8 and M9, with the supply pins on M9. The
+signal pins stand on M4 and M5 at the edges.
+
+The LEF obstructs M1 to M9 over the whole outline, so no chip wiring may cross
+the block on any metal layer. The chip connects to the block at its edge pins
+and through the bumps above M9, and nothing else is left to it over the
+outline.
+
 Power and bumps
 ===============
 
-The block has one supply, VDD and VSS, at the kit's nominal 0.7 V. Its top
-grid is on M7, M8 and M9, and it takes current only through bump pads placed
-over it. Place the chip's VDD and VSS bumps over each copy as the
-specification's section "Power and IR drop" assumes, on the alternating grid
-given there, over the whole block and including its outer rows and columns.
-The encoders' SRAM rows stand at the block's west and east edges, and they
-depend on the outer columns of pads.
+The block has one supply, VDD and VSS, at the kit's nominal 0.7 V, and takes
+current only through bump pads over it. The static drop of the block rests on
+this bump plan, which the chip's bump plan must therefore meet:
 
-The specification's 3% static drop is counted from the pads inwards. The
-drop in the package and the bumps is the chip's and comes on top of it.
+* 144 square pads of 16 um, 72 for VDD and 72 for VSS, over the whole outline
+  on a 25 um grid, the outer rows and columns included,
+* pad centres at x = 8.196 + 25 i um (i = 0 to 15) and y = 6.380 + 25 j um
+  (j = 0 to 8) from the block's lower-left corner, VDD where i + j is even and
+  VSS where it is odd,
+* each pad on the M9 strap of its net under it (VDD 2 um west of the pad's
+  centre and VSS 2 um east of it), joined over the strap's whole width where
+  the pad covers it.
 
-The 20 SRAMs of a copy take 80 mW (estimated from the typical model). The
-block's total power is planned from the workload run on the final netlist
-and is not measured yet.
+No signal bump may stand over the block. The encoders' SRAM rows stand at the
+block's west and east edges and draw from the outer columns of pads, so none
+of these may be left out.
+
+With these pads the sign-off runs measured a static drop of 2.32% at the top
+(run 107), against its 2.5% share of the specification's 3%, and 0.24% and
+0.39% in the partitions (run 106), against 0.5% each. The drop is counted
+from the pads inwards. The drop in the package and the bumps is the chip's
+and comes on top of it.
+
+The drop analysis takes 3 mW for each ``fakeram_256x64`` and 5 mW for each
+``fakeram_256x128``, 80 mW for the 20 SRAMs of a copy, in place of the
+figure of their model. The sign-off run put the whole block at 170.6 mW at TT
+on the workload test (run 107).
+
+Estimates
+=========
+
+The SRAM Liberty has a typical view only, which the constraints time at every
+corner with a 10% derate. These figures rest on it and are estimates:
+
+* every setup and hold slack on a path into or out of an SRAM, at every
+  corner, including the 60 ps SRAM setup margin in the project's README,
+* the SRAM power of 80 mW a copy, the block's total power and the static drop
+  that follows from them,
+* the arcs of the partitions' and the block's Liberty views wherever a path
+  behind them passes through an SRAM.
 
 Two copies
 ==========
@@ -170,7 +429,7 @@ from one source, while the chains and the BIST results stay apart.
 ================================ ================= =====================
 Item                             One copy          Two copies
 ================================ ================= =====================
-area                             0.089 mm2         0.178 mm2
+area                             0.083 mm2         0.167 mm2
 SRAMs                            20                40
 SRAM power (estimated)           80 mW             160 mW
 peak AXI4 read bandwidth         13.6 GB/s         27.2 GB/s
