@@ -180,7 +180,8 @@ if {$test_mode} {
   # Drop the setup check from the register reset's clk flop to the register port outputs.
   # That flop rises only while port_open, a reg_clk flop that samples the same reset, is still 0, and it
   # falls only in power-on reset, when the fabric is held in reset too. Hold stays checked.
-  set_false_path -setup -from [get_cells {u_clocks.reg_clock_started\[2\]*}] -to $register_outputs
+  # The pattern has no brackets, which the layout tool and sign-off's timer escape differently.
+  set_false_path -setup -from [get_cells {u_clocks.reg_clock_started*2*}] -to $register_outputs
 
   # Register clock phase, a clk flop
   set_output_delay {*}$core -max 940 [get_ports reg_clk_phase]

@@ -5,11 +5,12 @@ set design dsc_top
 # Partition views from their placed builds
 set partition_dir [file normalize [file dirname $::env(BUILD_DIR)]]
 set block_lefs {}
-set block_libs {slow {} fast {}}
+set block_libs {slow {} fast {} typical {}}
 foreach partition {dsc_enc dsc_fetch} {
   lappend block_lefs $partition_dir/$partition/$partition.lef
-  dict lappend block_libs slow $partition_dir/$partition/${partition}_slow.lib
-  dict lappend block_libs fast $partition_dir/$partition/${partition}_fast.lib
+  foreach corner {slow fast typical} {
+    dict lappend block_libs $corner $partition_dir/$partition/${partition}_$corner.lib
+  }
 }
 
 proc lef_size {file macro} {
