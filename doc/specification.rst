@@ -690,39 +690,41 @@ Part of the path                               Budget   Measured
 ============================================== ======== ==============
 pin and port buffer (``clock_port``)           40 ps    42 ps
 trunk, through the root mux to the root buffer            106 ps
-top tree, root buffer to an encoder's pin                 122 ps
-top tree, root buffer to the fetch's pin                  142 ps
-top, pin buffer to partition pin (together)    210 ps   228 to 248 ps
-inside an encoder                              300 ps   167 to 208 ps
-inside the fetch                               300 ps   193 to 205 ps
-top's own flops and SRAMs, from the pin                 150 to 507 ps
-latest pin (a packetizer flop)                 550 ps   507 ps
-reserve                                        50 ps    93 ps
+top tree, root buffer to an encoder's pin                 189 ps
+top tree, root buffer to the fetch's pin                  175 ps
+top, pin buffer to partition pin (together)    210 ps   281 to 295 ps
+inside an encoder                              300 ps   166 to 208 ps
+inside the fetch                               300 ps   194 to 205 ps
+top's own flops and SRAMs, from the pin                 150 to 527 ps
+latest pin (an encoder's rate buffer)          550 ps   548 ps
+reserve                                        50 ps    52 ps
 ============================================== ======== ==============
 
-The top takes 18 to 38 ps more than its 210 ps, because the partitions'
-trees are 90 to 100 ps shorter than their 300 ps. The top's tree adds delay
-buffers to each partition pin and to its own flops, so that both sides of
-every boundary see about the same total, and the latest pin stays 93 ps
-inside the limit.
+The top takes 71 to 85 ps more than its 210 ps, because the partitions'
+trees are about 100 ps shorter than their 300 ps. The top's tree adds delay
+buffers ahead of each partition pin and of its own flops, so that the flops
+on both sides of every boundary see the same mean latency (each partition is
+balanced on the midpoint of its earliest and latest flop, as its timing view
+gives them). The latest pin stays 52 ps inside the limit.
 
-``reg_clk`` takes 150 ps from the divider flop's clock pin to the output of
-the register clock mux (72 ps clock to output, 16 ps inverter, 62 ps mux),
-within its 150 ps share with nothing to spare. The divider flop, its inverter
-and the register clock mux are fenced next to the root mux, so that this
-figure repeats from run to run. The register block's flops see 461 to 470 ps,
-against the 700 ps limit.
+``reg_clk`` takes 152 ps from the divider flop's clock pin to the output of
+the register clock mux (72 ps clock to output, 17 ps inverter, 63 ps mux),
+2 ps over its 150 ps share. The divider flop, its inverter and the register
+clock mux are fenced next to the root mux, so the cells stay in place from run
+to run, but the mux's delay follows the tree's first buffer, which the tree
+builder places. The run before the last placement change read 150 ps. The
+register block's flops see 470 to 476 ps, against the 700 ps limit, so the
+share has no effect on a limit of the specification.
 
 The divider flop is the one ``clk`` register outside the balanced group. It
 hangs on the root buffer (150 ps) ahead of the delay buffers, because
 ``reg_clk``'s own tree follows it, and behind the delay buffers the register
-block would be clocked past its 700 ps. Its only data paths
-are to itself, to ``reg_edge`` and to ``reg_clk_phase`` (both about 500 ps),
-and from the power-on reset synchronizer. The launch 350 ps ahead of the
-capture is a hold hazard for the first two, which the tree's hold repair
-covers. The worst such path, ``divider`` to ``reg_edge``, has 74 ps of hold
+block would be clocked past its 700 ps. Its only data paths are to itself,
+to ``reg_edge`` and to ``reg_clk_phase`` (both about 520 ps), and from the
+power-on reset synchronizer. A launch 370 ps ahead of the capture is a hold
+hazard on the paths out of it, which the hold repair after the tree covers. The worst such path, ``divider`` to ``reg_edge``, has 72 ps of hold
 slack at FF and 702 ps of setup slack at SS, and the reset path into the
-divider has 536 ps of setup slack at SS (the top's routed timing, run 108).
+divider has 503 ps of setup slack at SS (the top's routed timing, run 108).
 
 Budgets between partitions
 ==========================
