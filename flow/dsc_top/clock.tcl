@@ -13,9 +13,11 @@ set clock_max_skew 30
 set clock_max_sink_slew 55
 
 # Repair after the tree
-# Hold keeps a few ps in hand for timing across the levels, which reads hold 4 to 6 ps worse.
+# Hold keeps 12 ps in hand. The flat design measures the port budgets from the mean over every register of
+# both levels, which can sit 10 ps away from the top's own, and it read a register-clock-phase output 3 ps
+# short of hold at FF after repair to 6 ps.
 set setup_margin 10
-set hold_margin 6
+set hold_margin 12
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Trunk from the clk pin through the root mux to the partitions' clock pins, built once ahead of the tree
