@@ -76,3 +76,42 @@ puts [format "eco: %s func after its setup round setup wns %.1f ps, hold wns %.1
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # Hold in shift and capture is repaired next, each mode in a session of its own.
+
+# Pad the port paths with little hold slack
+# Flat timing measures the port budgets from the mean over the registers of both levels, which at FF sat up to
+# 20 ps after the top's own mean, and read the register clock phase output 4 ps short of hold. Each port path
+# with less than 25 ps of hold here takes a hold cell next to its port buffer, in up to two rounds.
+set port_hold_margin 25
+set port_hold_cell HB1xp67_ASAP7_75t_R
+proc short_port_loads {margin} {
+  set groups {}
+  foreach path [find_timing_paths -to [all_outputs] -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set port [get_property $path endpoint]
+    foreach driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+      set loads [lmap pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {get_full_name $pin}]
+      dict set groups [get_full_name $driver] $loads
+    }
+  }
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+    set port [get_property $path startpoint]
+    foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+      foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+        set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {get_full_name $pin}]
+        dict set groups [get_full_name $output] $loads
+      }
+    }
+  }
+  return [dict values $groups]
+}
+for {set round 0} {$round < 2} {incr round} {
+  set groups [short_port_loads $port_hold_margin]
+  if {![llength $groups]} {
+    break
+  }
+  eco_round {
+    foreach loads $groups {
+      insert_buffer -buffer_cell $port_hold_cell -load_pins $loads -buffer_name port_hold -net_name port_hold
+    }
+  }
+  puts [format "eco: %d port nets padded, hold wns %.1f ps, setup wns %.1f ps" [llength $groups] [sta::worst_slack -min] [sta::worst_slack -max]]
+}
