@@ -463,14 +463,17 @@ ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_to
 
 # Sign-off: every level rebuilt to GDS, partitions first, then the sign-off command on each level,
 # one whole run at a time, and the project's own checks on the routed levels
+# SIGNOFF_FLAGS passes options to each run, such as --record or --release.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),$(p)-final $(p)-views)
 	$(MAKE) dsc_top-final
 	@status=0; \
-	  for level in $(PARTITIONS); do signoff run signoff/$$level.toml || status=1; done; \
-	  signoff run signoff/dsc_top.toml -D partitions=views || status=1; \
+	  for level in $(PARTITIONS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	  signoff run signoff/dsc_top.toml -D partitions=views $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) checks CHECK_STAGE=final || status=1; \
+	  $(MAKE) check-bist-netlist || status=1; \
 	  exit $$status
 
 clean:
