@@ -67,7 +67,7 @@
       "+test=other_resets",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossings",
-      "+test=bist",
+      "+test=bist+bist_each",
       "+test=pressure"
     ]
   },

@@ -45,7 +45,9 @@ of 1 ns, with ``dsc_tb`` as the top. In Verilator this is a build with
 because it reads its expected data from ``tests/cases``. Each run takes
 ``+test=NAME`` and, optionally, ``+seed=N`` for the bench's own random draws
 and ``+period_ns=P`` for the ``clk`` period (1.176 ns by default).
-``scan_clk`` runs at 10 ns.
+``scan_clk`` runs at 10 ns. Several tests joined by ``+`` (``+test=bist+bist_each``)
+run one after the other in one run, each from its own power-on. The sign-off
+takes at most twelve runs, so ``bist_each`` shares the entry of ``bist``.
 
 A run prints its progress with the simulation time, one ``ERROR`` line for
 each failed check, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A rule that
@@ -184,14 +186,16 @@ Verilator build on the RTL.
        the BIST done crossing.
      - R5, resets
      - 1.1 s
-   * - ``+test=bist``
-     - BIST passing on all 20 SRAMs, a start in func mode ignored, stuck bits
-       in SRAMs 1, 4, 9 and 14 and then 0, 12 and 18, SRAM 19 failing on its
-       last read, ``test_rst_n`` during a run and a start in the first test-
-       clock cycle after it. A start held high for three runs' time must run
-       once, with done as early as after a short start.
+   * - ``+test=bist+bist_each``
+     - ``bist``: BIST passing on all 20 SRAMs, a start in func mode ignored,
+       stuck bits in SRAMs 1, 4, 9 and 14 and then 0, 12 and 18, SRAM 3
+       failing from its third read, SRAM 19 failing on its last read,
+       ``test_rst_n`` during a run and a start in the first test-clock cycle
+       after it. A start held high for three runs' time must run once, with
+       done as early as after a short start. ``bist_each``: each SRAM failing
+       alone, one BIST run each, with ``mbist_fail`` exactly its own bit.
      - R5, BIST
-     - 0.6 s
+     - 0.9 s
    * - ``+test=pressure``
      - 8 slices on all four lanes with a stride that splits bursts at odd
        beats, a fabric at full rate and full noise at 6 bits per pixel, so
@@ -238,6 +242,18 @@ model. A fault sticks one bit of one word at 0 or 1 from a given read of that
 word on, counted from the start of the BIST run. March C- reads each word five
 times, so a fault from read 5 on hits only the last element.
 
+The five reads expect 0, 1, 0, 1 and 0. A fault from read k that sticks the
+bit at the value read k does not expect is first seen by element k. The run
+``bist_each`` fails SRAM n alone, at word (37n + 11) mod 256 and bit
+(29n + 3) mod the word width, from read 1 + (n mod 5). Each of the 20 BIST
+runs takes 307 test-clock cycles, 3.1 us, and the run prints one line for each
+SRAM with its number, the model's instance path and the ``mbist_fail`` seen in
+the first cycle of ``mbist_done``. The BIST monitor checks that value against
+exactly the SRAM's own bit, and the run checks again eight test-clock cycles
+later that the other 19 bits are still low. In ``bist``, SRAM 3 sticks at 0
+from its third read, which both later r0 reads pass, so only down(r1, w0)
+sees it.
+
 Open misses
 ===========
 
@@ -245,6 +261,17 @@ Every run passes on the RTL as it stands. Four faults that the runs found
 earlier (STATUS.BUSY during the post-reset drain, the register port after a
 random start, a core reset in the settings copy and a core reset near BIST
 done) were fixed in the design, and the review table lists them.
+
+Checks seen to fail
+===================
+
+Each new check was made to fail once on a bad input, and the input was then
+restored:
+
+* With ``bist_each`` expecting the bit of SRAM n + 1 for a fault in SRAM n,
+  the run reported the wrong ``mbist_fail`` in the first cycle of
+  ``mbist_done`` and again eight cycles later for SRAMs 0 to 9, and stopped at
+  20 failed checks with ``BENCH FAIL``.
 
 Mutants that no run catches
 ===========================

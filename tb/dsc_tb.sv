@@ -227,6 +227,7 @@ module dsc_tb;
   int bist_done_rises = 0;
   longint scan_cycle = 0;
   longint bist_done_scan_cycle = 0;
+  logic [19:0] bist_fail_at_done = '0;
   longint bist_duration = 0;
 
   // clocks and cycle count
@@ -299,6 +300,7 @@ module dsc_tb;
       if (mbist_done === 1'b1 && bist_done_seen !== 1'b1) begin
         bist_done_rises++;
         bist_done_scan_cycle = scan_cycle;
+        bist_fail_at_done = mbist_fail;
         if (bist_expect_known && mbist_fail !== bist_expect) begin
           fail($sformatf("mbist_fail is %h in the first test-clock cycle of mbist_done, expected %h",
                          mbist_fail, bist_expect));
@@ -1532,6 +1534,12 @@ module dsc_tb;
       bist_run(several);
       sram_fault_pkg::clear_faults();
 
+      // A word stuck at 0 from its third read on passes both r0 reads and fails only down(r1, w0).
+      note("BIST with SRAM 3 failing from its third read");
+      sram_fault_pkg::set_fault(3, 100, 7, 1'b0, 3);
+      bist_run(20'h00008);
+      sram_fault_pkg::clear_faults();
+
       // fault on the last read of the last March element
       note("BIST with SRAM 19 failing on its last read");
       sram_fault_pkg::set_fault(19, 255, 63, 1'b1, 5);
@@ -1562,6 +1570,46 @@ module dsc_tb;
       run_case("reset_b");
     endtask
 
+    // Fail each SRAM in turn with one stuck bit, at another word and bit each time. The first faulty read
+    // moves through the five reads of a word, with the value that this read does not expect, so that each
+    // March element in turn is the first to see a fault.
+    task automatic test_bist_each();
+      logic [19:0] expected;
+      power_on();
+      sram_fault_pkg::clear_faults();
+      for (int i = 0; i < 20; i++) begin
+        if (sram_fault_pkg::instances[i] != 1) begin
+          fail($sformatf("SRAM %0d has %0d models in the design", i, sram_fault_pkg::instances[i]));
+        end
+        if (sram_fault_pkg::data_bits[i] != 64 && sram_fault_pkg::data_bits[i] != 128) begin
+          fail($sformatf("SRAM %0d has a model of %0d-bit words", i, sram_fault_pkg::data_bits[i]));
+          return;
+        end
+      end
+      enter_bist();
+      for (int n = 0; n < 20; n++) begin
+        int address = (37 * n + 11) % 256;
+        int bit_index = (29 * n + 3) % sram_fault_pkg::data_bits[n];
+        int first_read = 1 + n % 5;
+        bit value = first_read[0];
+        sram_fault_pkg::clear_faults();
+        sram_fault_pkg::set_fault(n, address, bit_index, value, first_read);
+        expected = 20'h1 << n;
+        bist_run(expected, 1'b0, 400);
+        note($sformatf("SRAM %0d %s: word %0d bit %0d stuck at %0d from read %0d, mbist_fail %h in the first cycle of done",
+                       n, sram_fault_pkg::instance_path[n], address, bit_index, value, first_read, bist_fail_at_done));
+
+        // The other 19 bits must stay low while the result holds.
+        wait_scan_cycles(8);
+        if (mbist_done !== 1'b1 || mbist_fail !== expected) begin
+          fail($sformatf("SRAM %0d: mbist_done %b and mbist_fail %h after the result, expected %h", n, mbist_done,
+                         mbist_fail, expected));
+        end
+      end
+      sram_fault_pkg::clear_faults();
+      leave_bist();
+    endtask
+
   endclass
 
   // Run
@@ -1576,21 +1624,37 @@ module dsc_tb;
       watchdog_cycles = 200000;
     end
     note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
-    case (test_name)
-      "workload": run.test_workload();
-      "registers": run.test_registers();
-      "rectangles": run.test_rectangles();
-      "bpp": run.test_bpp();
-      "fabric": run.test_fabric();
-      "dsi_throttle": run.test_dsi_throttle();
-      "core_resets": run.test_core_resets();
-      "other_resets": run.test_other_resets();
-      "random_start": run.test_random_start();
-      "crossings": run.test_crossings();
-      "bist": run.test_bist();
-      "pressure": run.test_pressure();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // Run the tests named in +test, joined by '+', in order.
+    begin
+      string names [$];
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == "+") begin
+          names.push_back(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+      foreach (names[i]) begin
+        note($sformatf("start of test %s", names[i]));
+        case (names[i])
+          "workload": run.test_workload();
+          "registers": run.test_registers();
+          "rectangles": run.test_rectangles();
+          "bpp": run.test_bpp();
+          "fabric": run.test_fabric();
+          "dsi_throttle": run.test_dsi_throttle();
+          "core_resets": run.test_core_resets();
+          "other_resets": run.test_other_resets();
+          "random_start": run.test_random_start();
+          "crossings": run.test_crossings();
+          "bist": run.test_bist();
+          "bist_each": run.test_bist_each();
+          "pressure": run.test_pressure();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
+    end
     repeat (20) @(negedge clk);
     report_rules();
     if (errors == 0) begin

@@ -22,6 +22,8 @@ module fakeram_256x64 (
     number = sram_number($sformatf("%m"));
     if (number >= 0) begin
       instances[number]++;
+      instance_path[number] = $sformatf("%m");
+      data_bits[number] = 64;
     end else begin
       $display("SRAM model %m has no SRAM number");
     end

@@ -14,8 +14,10 @@ package sram_fault_pkg;
   // The models restart their read counts whenever the epoch changes.
   int fault_epoch = 0;
 
-  // instances found per SRAM number
+  // instances found per SRAM number, with the path and word width of the last one
   int instances [SRAMS] = '{default: 0};
+  string instance_path [SRAMS];
+  int data_bits [SRAMS] = '{default: 0};
 
   // clear every fault
   function automatic void clear_faults();
