@@ -109,8 +109,9 @@ Runs
 ====
 
 The runs are listed in the order of the sign-off's plusargs. The findings are
-those of the design review (``doc/design_review.rst``). Times are for one
-Verilator build on the RTL.
+those of the Moldavite-DSC design review. Times are the wall-clock times of
+one sign-off bench run on the RTL (``signoff run signoff/dsc_top.toml --only
+bench -j 2``) on a shared machine, 10.5 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +127,7 @@ Verilator build on the RTL.
        peak_pixels_per_cycle`` (at least 4.0) and ``FIGURE
        slice_pair_cycles`` (at most 12,500) and gives the activity for power.
      - R1
-     - 0.6 s
+     - 0.9 s
    * - ``+test=registers``
      - ID, reset values, fields, strobes and reserved bits, unmapped
        addresses with SLVERR, a write and a read on one register, every
@@ -134,7 +135,7 @@ Verilator build on the RTL.
        next settings written during a frame and right behind START, and a
        frame without rectangles done at the tearing-effect edge.
      - S1, registers
-     - 0.5 s
+     - 0.6 s
    * - ``+test=rectangles``
      - 16 rectangles overlapping, at the edges, clipped, disabled and empty,
        in shuffled slots. 8 columns with the minimum stride, 255 rows with a
@@ -142,50 +143,57 @@ Verilator build on the RTL.
        diagonal slices, where any two slots whose numbers differ in one bit
        hold other rows and columns, so that a row that took another slot's
        columns touches a slice off the diagonal. Its four lanes, one of them
-       on a lone slice, must keep within the slice-pair budget.
+       on a lone slice, must keep within the slice-pair budget. The first
+       17 and the first 31 slices of ``workload``, each ending in a lone
+       slice, with SLICE_COUNT read all through the frame. The slices (0, 1)
+       of ``identical`` and of ``te_a`` alone on lane 0, whose Cg values need
+       11 bits.
      - slice selection
-     - 0.6 s
+     - 2.3 s
    * - ``+test=bpp``
      - Frames at 8, 10 and 12 bits per pixel, and 16 bits refused with
        CONFIG_ERROR.
      - R7, S2
-     - 0.4 s
+     - 0.6 s
    * - ``+test=fabric``
      - 4 KB crossings with ``m_axi_arready`` high, random address ready and
        data gaps with SLVERR and DECERR lines, and a fabric that stalls both
        channels for 700 of every 1,500 cycles.
      - R1, R8
-     - 0.4 s
+     - 0.6 s
    * - ``+test=dsi_throttle``
      - Identical slices on all four encoders, with the stream ready 45 % of
        the time and long stalls.
      - R6
      - 0.3 s
    * - ``+test=core_resets``
-     - ``rst_n`` with bursts outstanding and a START in its first register
-       cycle, ``rst_n`` with a packet leaving, ``rst_n`` with an address
-       offered, and ``rst_n`` with ``reg_rst_n``.
-     - R4, S4, S5
-     - 0.5 s
+     - ``rects_pairs`` right after power-on and again right after ``rst_n``,
+       which must take every burst and send every stream word in the same
+       cycle, counted from the first burst. ``rst_n`` with bursts outstanding
+       and a START in its first register cycle, ``rst_n`` with a packet
+       leaving, ``rst_n`` with an address offered, and ``rst_n`` with
+       ``reg_rst_n``.
+     - R4, S4, S5, resets
+     - 1.0 s
    * - ``+test=other_resets``
      - ``reg_rst_n`` at its minimum length with register traffic and a read
        in the first register cycle after it, ``por_n`` alone, ``test_rst_n``
        alone with a BIST start right after it, and all four together, each in
        mid-frame.
      - R2, resets
-     - 0.7 s
+     - 0.8 s
    * - ``+test=random_start +verilator+rand+reset+2 +verilator+seed+7``
      - A random start state, ``por_n`` alone at 16 cycles with a register
        read in its first cycle, then all four resets together at their
        minimum lengths.
      - resets
-     - 0.2 s
+     - 0.3 s
    * - ``+test=crossings``
      - ``rst_n``, ``reg_rst_n`` and all resets in each cycle of the settings
        copy, and ``test_rst_n`` and ``rst_n`` in each test-clock cycle around
        the BIST done crossing.
      - R5, resets
-     - 1.1 s
+     - 0.9 s
    * - ``+test=bist+bist_each``
      - ``bist``: BIST passing on all 20 SRAMs, a start in func mode ignored,
        stuck bits in SRAMs 1, 4, 9 and 14 and then 0, 12 and 18, SRAM 3
@@ -205,7 +213,7 @@ Verilator build on the RTL.
        alternate between 12 and 6, with the ``dsi_te`` edge moved one cycle
        at a time across the end of the settings copy.
      - R1, R6, skip rule
-     - 1.7 s
+     - 1.2 s
 
 R3 is checked in every run by the register master and its monitor. R9 to R11
 are covered by the timing and layout checks, not by the bench.
@@ -254,6 +262,41 @@ later that the other 19 bits are still low. In ``bist``, SRAM 3 sticks at 0
 from its third read, which both later r0 reads pass, so only down(r1, w0)
 sees it.
 
+Slices picked out of a case
+---------------------------
+
+A slice is coded on its own, so its packets do not depend on the other
+touched slices. The bench can program a case with rectangles of its own, one
+box of whole slices each, and then expects only the slices inside the boxes,
+each with the packets that the case's expected data gives it. The slices are
+renumbered in raster order and paired as the fetch pairs them. ``rectangles``
+uses this for frames that no case has on its own: a lone slice on lane 0, and
+slice counts of 17 and 31, where the lone last slice is taken while the lanes
+are busy.
+
+SLICE_COUNT during a frame
+--------------------------
+
+``SLICE_COUNT`` takes a frame's count when the fetch reports the end of the
+frame, once it has handed out every touched slice. The two odd-count frames
+read it all through the frame and note the cycle in which a read first
+returns the new count. That cycle may come at most 64 cycles before the
+frame's last slice has its first burst requested, which leaves room for the
+register path and the read master's first request. On the RTL the new count
+is read 8 and 4 cycles after that request. With 17 slices the lone
+last slice waits about 11,500 cycles for lane 0.
+
+Timing after a reset
+--------------------
+
+``rst_n`` clears the core, so nothing that a frame leaves behind may change
+the next frame once ``rst_n`` has been applied. ``core_resets`` runs
+``rects_pairs`` right after power-on and again right after a core reset, with
+the fabric at a fixed latency of 300 cycles and both ready signals high. Every
+burst and every stream word of the second frame must come in the same cycle,
+counted from the frame's first burst, as in the first. On the RTL all 706
+bursts and 4,592 words match.
+
 Open misses
 ===========
 
@@ -272,6 +315,9 @@ restored:
   the run reported the wrong ``mbist_fail`` in the first cycle of
   ``mbist_done`` and again eight cycles later for SRAMs 0 to 9, and stopped at
   20 failed checks with ``BENCH FAIL``.
+* With the fabric's latency raised from 300 to 301 cycles for the frame after
+  the core reset, ``core_resets`` found 4,774 bursts and words out of step and
+  ended with ``BENCH FAIL``.
 
 Mutants that no run catches
 ===========================

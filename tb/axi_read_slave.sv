@@ -49,6 +49,8 @@ module axi_read_slave (
   longint cycle = 0;
   int beat_seen [longint];
   longint first_beat [int];
+  longint first_request [int];
+  longint request_cycles [$];
   bit bursts_allowed = 1'b1;
   bit old_offer = 1'b0;
   logic [39:0] old_offer_address = '0;
@@ -104,6 +106,8 @@ module axi_read_slave (
   function automatic void start_frame();
     beat_seen.delete();
     first_beat.delete();
+    first_request.delete();
+    request_cycles.delete();
     beats_taken = 0;
     bursts_taken = 0;
     window_sum = 0;
@@ -185,6 +189,10 @@ module axi_read_slave (
         end
       end
       bursts_taken++;
+      request_cycles.push_back(cycle);
+      if (!first_request.exists(grid_position(longint'(address)))) begin
+        first_request[grid_position(longint'(address))] = cycle;
+      end
     end
     burst_address.push_back(longint'(address));
     burst_length.push_back(int'(length));

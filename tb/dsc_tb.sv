@@ -197,6 +197,9 @@ module dsc_tb;
 
   // A forked process may hold copies of its parent's automatic variables, so its stop flag lives here.
   bit background_reads = 1'b0;
+  bit slice_count_watch = 1'b0;
+  logic [11:0] slice_count_new = '0;
+  longint slice_count_cycle = -1;
   bit frame_count_known = 1'b1;
   longint frame_start_cycle = 0;
 
@@ -216,6 +219,10 @@ module dsc_tb;
   // frame timing limits
   localparam int DONE_IRQ_LIMIT = 32;
   localparam int PAIR_CYCLE_BUDGET = 12500;
+
+  // The register path adds a few cycles to the fetch's count, and the read master takes a few more to
+  // request the first burst of a slice it has just been given.
+  localparam int SLICE_COUNT_LEAD = 64;
 
   // BIST monitor
   bit bist_expect_known = 1'b0;
@@ -574,14 +581,70 @@ module dsc_tb;
         fail($sformatf("case %s lists %0d slices in its index and %0d in its settings", name,
                        frame_positions.size(), cfg[CFG_TOUCHED]));
       end
-      frame_axi_error = 1'b0;
-      for (int i = 0; i < int'(cfg[CFG_ERRORS]); i++) begin
+      frame_axi_error = error_expected();
+    endtask
+
+    // An error line of a touched slice sets AXI_ERROR.
+    function automatic bit error_expected();
+      for (int i = 0; i < int'(frame_cfg[CFG_ERRORS]); i++) begin
         foreach (frame_positions[k]) begin
-          if (frame_positions[k] / 8 == int'(cfg[CFG_ERROR_LINE + i]) / 16) begin
-            frame_axi_error = 1'b1;
+          if (frame_positions[k] / 8 == int'(frame_cfg[CFG_ERROR_LINE + i]) / 16) begin
+            return 1'b1;
           end
         end
       end
+      return 1'b0;
+    endfunction
+
+    // Write a case's settings with rectangles of the bench's own, one box of slices each, given as
+    // first row, last row, first column and last column.
+    task automatic program_slices(string name, int boxes [$]);
+      logic [31:0] enables = '0;
+      load_case(name);
+      note($sformatf("program case %s with %0d boxes of slices", name, boxes.size() / 4));
+      reg_write(BASE_LO, cfg[0]);
+      reg_write(BASE_HI, cfg[1]);
+      reg_write(STRIDE, cfg[2]);
+      reg_write(GEOMETRY, cfg[3]);
+      reg_write(BPP, cfg[4]);
+      for (int i = 0; i < 16; i++) begin
+        logic [31:0] x = '0;
+        logic [31:0] y = '0;
+        if (4 * i + 3 < boxes.size()) begin
+          x = {4'd0, 12'(360 * boxes[4 * i + 3] + 359), 4'd0, 12'(360 * boxes[4 * i + 2])};
+          y = {4'd0, 12'(16 * boxes[4 * i + 1] + 15), 4'd0, 12'(16 * boxes[4 * i])};
+          enables[i] = 1'b1;
+        end
+        reg_write(RECT_BASE + 12'(8 * i), x);
+        reg_write(RECT_BASE + 12'(8 * i + 4), y);
+      end
+      reg_write(RECT_ENABLE, enables);
+    endtask
+
+    // Expect only the case's slices inside the boxes, with the packets that the case gives them.
+    task automatic arm_slices(string name, int boxes [$]);
+      int positions [$];
+      arm_case(name);
+      for (int p = 0; p < 255 * 8; p++) begin
+        for (int b = 0; b + 3 < boxes.size(); b += 4) begin
+          if (p / 8 >= boxes[b] && p / 8 <= boxes[b + 1] && p % 8 >= boxes[b + 2] && p % 8 <= boxes[b + 3]) begin
+            positions.push_back(p);
+            break;
+          end
+        end
+      end
+      panel.keep_slices(positions);
+      frame_positions = positions;
+      frame_cfg[CFG_TOUCHED] = positions.size();
+      frame_cfg[CFG_PACKETS] = 16 * positions.size();
+      frame_axi_error = error_expected();
+    endtask
+
+    task automatic run_slices(string name, int boxes [$], int timeout = 40000);
+      program_slices(name, boxes);
+      arm_slices(name, boxes);
+      start_frame();
+      finish_frame(timeout);
     endtask
 
     task automatic start_frame(logic [31:0] enables = IRQ_DONE_EN);
@@ -932,6 +995,8 @@ module dsc_tb;
       run_case("rects_edges", 9);
       run_case("rows_max", 14);
       pairs_frame();
+      odd_tail_frames();
+      single_slices();
       program_case("rects_none", 6);
       check_empty_frame();
     endtask
@@ -948,6 +1013,65 @@ module dsc_tb;
         fail($sformatf("longest slice pair of rects_pairs took %0d cycles, the budget is %0d", pair_cycles,
                        PAIR_CYCLE_BUDGET));
       end
+    endtask
+
+    // The first 17 and the first 31 slices of the workload, each count odd, so the last slice is a pair
+    // alone. With 17 the lone slice waits a whole pair's time for lane 0. With 31 the pair before it still
+    // waits for lane 2 when the lone slice is taken. SLICE_COUNT is read all through each frame. The
+    // fetch reports the count once it has handed out every slice, so the new count must not show long
+    // before the last slice's first burst is requested.
+    task automatic odd_tail_frames();
+      odd_tail_frame('{0, 3, 0, 3, 4, 4, 0, 0});
+      odd_tail_frame('{0, 6, 0, 3, 7, 7, 0, 2});
+    endtask
+
+    task automatic odd_tail_frame(int boxes [$]);
+      int last;
+      longint requested;
+      program_slices("workload", boxes);
+      arm_slices("workload", boxes);
+      note($sformatf("%0d slices of the workload, the last one alone", frame_positions.size()));
+      slice_count_new = 12'(frame_positions.size());
+      slice_count_cycle = -1;
+      slice_count_watch = 1'b1;
+      fork
+        begin
+          logic [31:0] value;
+          logic [1:0] response;
+          bit done;
+          while (slice_count_watch) begin
+            regs.read(SLICE_COUNT, value, response, done);
+            if (done && value[11:0] == slice_count_new && slice_count_cycle < 0) begin
+              slice_count_cycle = cycle;
+            end
+          end
+        end
+      join_none
+      start_frame();
+      finish_frame(120000);
+      slice_count_watch = 1'b0;
+      last = frame_positions[frame_positions.size() - 1];
+      if (!memory.first_request.exists(last) || slice_count_cycle < 0) begin
+        fail("no first request of the last slice or no new SLICE_COUNT seen");
+      end else begin
+        requested = memory.first_request[last];
+        note($sformatf("SLICE_COUNT read %0d in cycle %0d, the last slice was first requested in cycle %0d",
+                       slice_count_new, slice_count_cycle, requested));
+        if (slice_count_cycle + SLICE_COUNT_LEAD < requested) begin
+          fail($sformatf("SLICE_COUNT read %0d %0d cycles before the last slice was first requested, more than %0d",
+                         slice_count_new, requested - slice_count_cycle, SLICE_COUNT_LEAD));
+        end
+      end
+      wait_cycles(200);
+    endtask
+
+    // Slices picked out of cases by a rectangle each, alone on lane 0. Both have large negative Cg
+    // residuals at quantization levels 0 and 1, whose coded values need 11 bits.
+    task automatic single_slices();
+      int boxes [$] = '{0, 0, 1, 1};
+      note("single slices with 11-bit Cg values");
+      run_slices("identical", boxes);
+      run_slices("te_a", boxes);
     endtask
 
     // Bits per pixel 8, 10 and 12, and 16 refused.
@@ -1073,6 +1197,7 @@ module dsc_tb;
       longint limit;
       power_on();
       memory.latency = 300;
+      reference_frame("rects_pairs");
 
       // bursts outstanding, frame started in the first register cycle after the reset
       note("rst_n with bursts outstanding, then a start at once");
@@ -1129,6 +1254,8 @@ module dsc_tb;
       start_frame();
       finish_frame();
 
+      repeat_frame("rects_pairs");
+
       // core and register resets together
       note("rst_n and reg_rst_n together with bursts outstanding");
       program_case("reset_a");
@@ -1146,6 +1273,71 @@ module dsc_tb;
       arm_case("reset_a");
       start_frame();
       finish_frame();
+    endtask
+
+    // Power-on and core resets clear the core, so a frame started right after either must take its
+    // bursts and send its stream words in the same cycles, counted from its first burst.
+    longint reference_requests [$];
+    longint reference_words [$];
+
+    task automatic timed_frame(string name);
+      program_case(name);
+      arm_case(name);
+      start_frame();
+      finish_frame(60000);
+      if (memory.request_cycles.size() == 0) begin
+        fail($sformatf("frame %s requested no burst", name));
+      end
+    endtask
+
+    task automatic reference_frame(string name);
+      note($sformatf("frame %s right after power-on, for timing", name));
+      timed_frame(name);
+      reference_requests.delete();
+      reference_words.delete();
+      foreach (memory.request_cycles[i]) begin
+        reference_requests.push_back(memory.request_cycles[i] - memory.request_cycles[0]);
+      end
+      foreach (panel.word_cycles[i]) begin
+        reference_words.push_back(panel.word_cycles[i] - memory.request_cycles[0]);
+      end
+    endtask
+
+    task automatic repeat_frame(string name);
+      int mismatches = 0;
+      longint first;
+      note($sformatf("frame %s right after rst_n, timed against the one after power-on", name));
+      pulse_rst();
+      wait_cycles(40);
+      timed_frame(name);
+      if (memory.request_cycles.size() != reference_requests.size()
+          || panel.word_cycles.size() != reference_words.size()) begin
+        fail($sformatf("frame %s took %0d bursts and %0d stream words after power-on, %0d and %0d after rst_n", name,
+                       reference_requests.size(), reference_words.size(), memory.request_cycles.size(),
+                       panel.word_cycles.size()));
+        return;
+      end
+      first = memory.request_cycles[0];
+      foreach (reference_requests[i]) begin
+        if (memory.request_cycles[i] - first != reference_requests[i]) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            fail($sformatf("burst %0d of frame %s came %0d cycles after the first after power-on, %0d after rst_n", i,
+                           name, reference_requests[i], memory.request_cycles[i] - first));
+          end
+        end
+      end
+      foreach (reference_words[i]) begin
+        if (panel.word_cycles[i] - first != reference_words[i]) begin
+          mismatches++;
+          if (mismatches <= 3) begin
+            fail($sformatf("stream word %0d of frame %s came %0d cycles after the first burst after power-on, %0d after rst_n",
+                           i, name, reference_words[i], panel.word_cycles[i] - first));
+          end
+        end
+      end
+      note($sformatf("frame %s repeated with %0d differences in %0d bursts and %0d words", name, mismatches,
+                     reference_requests.size(), reference_words.size()));
     endtask
 
     // Register reset in mid-traffic, power-on, test and all resets in mid-frame.

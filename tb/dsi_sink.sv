@@ -23,6 +23,7 @@ module dsi_sink (
   // expected frame
   logic [63:0] expected [MAX_SLICES * 16 * RECORD_WORDS];
   logic [15:0] slice_index [GRID];
+  int record [MAX_SLICES];
   string frame_name = "";
   int bpp = 8;
   int touched = 0;
@@ -31,6 +32,7 @@ module dsi_sink (
   longint last_word [MAX_SLICES];
   int packets = 0;
   int words_taken = 0;
+  longint word_cycles [$];
 
   // packet being received
   logic [63:0] packet [RECORD_WORDS + 8];
@@ -67,11 +69,32 @@ module dsi_sink (
     for (int i = 0; i < MAX_SLICES; i++) begin
       next_line[i] = 0;
       last_word[i] = 0;
+      record[i] = i;
     end
     packets = 0;
+    word_cycles.delete();
     armed_cycle = cycle;
     armed = 1'b1;
   endtask
+
+  // Keep only some of the armed case's slices, renumbered in raster order. Each keeps its own
+  // expected packets, because a slice is coded alone.
+  function automatic void keep_slices(int positions [$]);
+    logic [15:0] original [GRID];
+    for (int i = 0; i < GRID; i++) begin
+      original[i] = slice_index[i];
+      slice_index[i] = 16'hffff;
+    end
+    foreach (positions[i]) begin
+      if (original[positions[i]] === 16'hffff) begin
+        fail($sformatf("slice row %0d column %0d is not touched in case %s", positions[i] / 8, positions[i] % 8,
+                       frame_name));
+      end
+      slice_index[positions[i]] = 16'(i);
+      record[i] = int'(original[positions[i]]);
+    end
+    touched = positions.size();
+  endfunction
 
   // expect nothing more until the next frame
   function automatic void disarm();
@@ -153,7 +176,7 @@ module dsi_sink (
                      row, column, line, packet_words, 1 + chunk_words(bpp)));
       return;
     end
-    base_word = (index * 16 + line) * RECORD_WORDS;
+    base_word = (record[index] * 16 + line) * RECORD_WORDS;
     for (int w = 1; w < packet_words; w++) begin
       logic [63:0] want = expected[base_word + w];
       bit zero_allowed = cut && packet_cycle[w] >= abort_cycle;
@@ -185,6 +208,7 @@ module dsi_sink (
     cycle++;
     if (checks_on && tvalid === 1'b1 && tready === 1'b1) begin
       words_taken++;
+      word_cycles.push_back(cycle);
       if (packet_words < RECORD_WORDS + 8) begin
         packet[packet_words] = tdata;
         packet_cycle[packet_words] = cycle;
