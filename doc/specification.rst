@@ -690,31 +690,34 @@ Part of the path                               Budget   Measured
 ============================================== ======== ==============
 pin and port buffer (``clock_port``)           40 ps    42 ps
 trunk, through the root mux to the root buffer            106 ps
-top tree, root buffer to an encoder's pin                 189 ps
-top tree, root buffer to the fetch's pin                  175 ps
-top, pin buffer to partition pin (together)    210 ps   281 to 295 ps
+top tree, root buffer to an encoder's pin                 222 ps
+top tree, root buffer to the fetch's pin                  208 ps
+top, pin buffer to partition pin (together)    210 ps   314 to 328 ps
 inside an encoder                              300 ps   166 to 208 ps
 inside the fetch                               300 ps   194 to 205 ps
-top's own flops and SRAMs, from the pin                 150 to 527 ps
-latest pin (an encoder's rate buffer)          550 ps   548 ps
-reserve                                        50 ps    52 ps
+top's own flops and SRAMs, from the pin                 150 to 563 ps
+latest pin (an encoder's rate buffer)          550 ps   580 ps
+reserve                                        50 ps    20 ps
 ============================================== ======== ==============
 
-The top takes 71 to 85 ps more than its 210 ps, because the partitions'
-trees are about 100 ps shorter than their 300 ps. The top's tree adds delay
+The top takes 104 to 118 ps more than its 210 ps. The partitions' trees are
+about 100 ps shorter than their 300 ps, and the register clock's tree (below)
+sets the latency that every group is balanced to. The top's tree adds delay
 buffers ahead of each partition pin and of its own flops, so that the flops
 on both sides of every boundary see the same mean latency (each partition is
 balanced on the midpoint of its earliest and latest flop, as its timing view
-gives them). The latest pin stays 52 ps inside the limit.
+gives them). The latest pin stays 20 ps inside the limit, 30 ps into the
+planned reserve.
 
-``reg_clk`` takes 152 ps from the divider flop's clock pin to the output of
-the register clock mux (72 ps clock to output, 17 ps inverter, 63 ps mux),
-2 ps over its 150 ps share. The divider flop, its inverter and the register
+``reg_clk`` takes 165 ps from the divider flop's clock pin to the output of
+the register clock mux, 15 ps over its 150 ps share. The divider flop, its inverter and the register
 clock mux are fenced next to the root mux, so the cells stay in place from run
 to run, but the mux's delay follows the tree's first buffer, which the tree
-builder places. The run before the last placement change read 150 ps. The
-register block's flops see 470 to 476 ps, against the 700 ps limit, so the
-share has no effect on a limit of the specification.
+builder places. Earlier placements of run 108 read 150 and 152 ps. The
+register block's flops see 541 to 546 ps, against the 700 ps limit, so the
+share does not decide a limit of the specification. Its tree has five levels
+in this placement and three in earlier ones, and it sets the top's balancing
+aim, which is why the ``clk`` groups moved later.
 
 The divider flop is the one ``clk`` register outside the balanced group. It
 hangs on the root buffer (150 ps) ahead of the delay buffers, because
