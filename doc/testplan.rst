@@ -318,40 +318,113 @@ restored:
 * With the fabric's latency raised from 300 to 301 cycles for the frame after
   the core reset, ``core_resets`` found 4,774 bursts and words out of step and
   ended with ``BENCH FAIL``.
+* The SLICE_COUNT check, the odd-count frames, the single slices and the
+  third-read fault failed on the mutants that they were written for, listed
+  below.
 
-Mutants that no run catches
-===========================
+Mutants
+=======
 
-The sign-off command's fixed draw over the whole block leaves four mutants
-alive. None of them changes anything that the specification rules on at the
-ports:
+The sign-off's fixed draw takes 30 mutants over all modules and 20 more in
+control logic on each level, and runs every level's draw through the top-level
+bench (``signoff run signoff/LEVEL.toml --only mutants``). A partition's draw
+runs with the plusargs of its own design file, which do not hold
+``bist_each``, so the tests that catch partition mutants sit in the shared
+runs. The figures below are caught over drawn. Before is the bench of commit
+b699615, after is this bench, both on the RTL of that commit, but for the
+partitions' before figures, which were drawn on the RTL of commit bcb6c64. Its
+partitions are the same, and its top differs only in the register port's
+reset gate.
 
-* The line-queue throttle that counts to 8 lines instead of 7 still stops the
-  encoder before its queue overflows. Only how far it reads ahead in a stall
-  changes, which the specification leaves free.
-* The loop's output valid without its reset is cleared anyway, because the
-  stage before it is held by the same reset for at least two cycles.
-* The staging write queue's ring bit, wrong only when the queue holds two
-  beats, can at most lower ``m_axi_rready`` for a cycle with room to spare.
-* The register read address latched on the wrong edge holds the same value,
-  because ``s_axil_arready`` rises only after ``s_axil_arvalid`` is seen.
+============= =============== =============== =============== ===============
+Level         All, before     All, after      Control, before Control, after
+============= =============== =============== =============== ===============
+``dsc_top``   27 of 30        27 of 30        19 of 20        19 of 20
+``dsc_fetch`` 27 of 30        28 of 30        17 of 20        18 of 20
+``dsc_enc``   29 of 30        30 of 30        16 of 20        17 of 20
+============= =============== =============== =============== ===============
 
-The draw over the fetch partition, run through the same bench, leaves four
-mutants alive, and none of them shows at the ports of ``dsc_top``:
+Caught by the new tests
+-----------------------
 
-* The frame end that does not wait for the last pair to be handed out comes
-  early only while that pair waits for its lane. The slice count it carries
-  is already final, and the top still ends the frame on its last packet, so
-  ``STATUS.DONE`` and ``irq`` keep their timing. Only the moment at which
-  ``SLICE_COUNT`` takes the new count moves, and the specification does not
-  say when that happens.
-* The read scheduler's lane pointer without its reset starts from another
-  lane. The specification leaves the order in which the scheduler serves the
-  lanes free, and the pointer is not cleared between frames anyway.
-* The lane pointer with bit 0 stuck at 0 favours lanes 0 and 2. A lane holds
-  at most two words of each slice, so the favoured lanes cannot take more
-  than they use, and no lane starves. With the mutant the longest slice pair
-  takes 11,894 cycles in ``workload`` and 11,840 in ``rects_pairs``, against
-  11,938 and 11,846 on the design.
-* The fetch's ``status_busy`` without its frame term is not read by the top,
-  whose ``STATUS.BUSY`` comes from its own frame monitor.
+======================================================== ================ ==================================
+Mutant                                                   Run              Failed check
+======================================================== ================ ==================================
+fetch, frame end without the last pair handed out        ``rectangles``   SLICE_COUNT read 17, 11,542
+                                                                          cycles before the last slice's
+                                                                          first request
+fetch, lone last slice dropped while the pair before it  ``rectangles``   the 31-slice frame never ends
+waits for its lane
+encoder, bit 9 of a negative Cg value lost in its width  ``rectangles``   words of slice (0, 1) of
+                                                                          ``identical``
+encoder, down elements of March C- ended after one word  ``bist``         SRAM 3's fault from read 3 not
+                                                                          flagged
+======================================================== ================ ==================================
+
+Survivors that cannot change the ports
+--------------------------------------
+
+* Top, the encoder loop's ``value_valid`` without its reset (``u_enc3``). The
+  flop takes ``code_valid``, which the same reset clears, and every reset
+  lasts at least 16 cycles, so ``value_valid`` is 0 from the second reset
+  cycle on, like every flop behind it.
+* Top, the register read address latched in every register cycle but the
+  handshake (``read_fire`` inverted). ``read_ready`` rises only from
+  ``read_accept``, which needs ``s_axil_arvalid``, so the cycle before
+  ``read_fire`` has ``s_axil_arvalid`` high without ``s_axil_arready``. An
+  AXI4-Lite master holds ``s_axil_araddr`` then, and the read uses the same
+  address.
+* Fetch, the staging read scheduler's ``lane_pointer`` without its reset. A
+  reset empties every ring, and the first word to arrive makes one ring
+  readable. Word 0 of every ring lies in bank 0, which is written only every
+  other cycle, so that ring is read before a second ring can hold a word. The
+  first read has one candidate and sets ``lane_pointer`` to that lane plus one,
+  whatever it held. With the mutant, the timing check after a reset finds no
+  difference in any burst or word.
+* Fetch, ``drain_busy`` high whenever bursts are outstanding. The scheduler
+  reads it only in its drain state, which follows a start command. A start
+  comes after the last frame's last packet, when nothing is outstanding, or
+  after a core reset, when ``discard`` is high for exactly as long as bursts
+  are outstanding.
+* Fetch, the column count loaded from the configuration bus without
+  ``config_valid``. The top holds ``config_addr`` and ``config_data`` at their
+  last word, so address 0x24 stands on the bus with ``config_valid`` low only
+  after a core reset in the cycle that sends it, with the same data. Every
+  start command follows a whole settings copy, which writes the count again.
+* Encoder, bit 0 of slice B's ``phase_count`` set when slice A's descriptor
+  is taken. Slice B's descriptor always follows at once, with ``present`` at 0
+  for a lone slice, and it clears ``phase_count`` before any pixel of the pair
+  is taken.
+* Encoder, the packer's ``line`` latched in every cycle but the line end. The
+  input takes a pixel of a slice at most every other cycle (``slot``), so a
+  slice's next group reaches ``size_line`` at least six cycles after the last
+  one, and ``field_line`` still holds the finished line when ``line_done``
+  rises, at most three cycles after ``field_line_end``.
+* Encoder, ``corner_store`` loaded in every cycle but the odd pixels. The read
+  of word k of the line above is issued with pixel 2k and loads
+  ``line_rdata`` only in the cycle before pixel 2k reaches the predictor, so
+  every extra load stores word k - 1, the value that the odd pixel stored.
+
+Survivors that change only timing the specification leaves free
+---------------------------------------------------------------
+
+These mutants change the ports, but only in timing on which the
+specification sets no rule, so no check of the bench can catch them without
+fixing the design's own timing:
+
+* Top, ``u_enc0``'s line-queue throttle at 8 lines instead of 7 for slice A
+  (``count[2]`` stuck at 0 in ``crowded``). Slice B's queue fills with slice
+  A's in every pair, and its own term stops the encoder at 7. Only a lone
+  slice on lane 0 with the stream stalled reads one line further ahead, and
+  the throttle still rises before a ninth line can finish, so the queue
+  never overflows.
+* Top, bit 2 of the second queued beat's ring lost in the staging queue's room
+  forecast (``next_head_ring``). It is wrong only for lanes 2 and 3 while the
+  queue holds two beats. A head always writes within one cycle, so a wrong
+  forecast either lowers ``m_axi_rready`` for one cycle or lets one beat in
+  that still finds room.
+* Fetch, ``lane_pointer[0]`` stuck at 0, which favours lanes 0 and 2. A lane
+  holds at most two words of each slice, so the favoured lanes cannot take
+  more than they use and no lane starves. The longest slice pair took 11,894
+  cycles in ``workload`` and 11,840 in ``rects_pairs`` against 11,938 and
+  11,846 on the design, in this bench.
