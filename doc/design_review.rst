@@ -291,3 +291,28 @@ run and the routed timing, and were fixed at their cause.
      - Repair works on SRAM inputs with 60 ps of extra setup uncertainty on
        the SRAM clock pins, which the flow alone applies.
      - The SRAM slack script on the routed design (run 008).
+   * - P11
+     - With the register port gated by the register domain's synchronizer
+       alone, gate-level runs from random power-up states left the register
+       flops unreset: ``reg_clk`` stands still in power-on reset, so a
+       synchronizer that starts at 1 never sees its clear.
+     - high
+     - The reset keeps its ``clk`` term, and the outputs open on
+       ``port_open``, a ``reg_clk`` flop one cycle after the reset ends.
+     - Sign-off's gate-level runs on three random seeds; flat timing.
+   * - P12
+     - Partitions were balanced on their latest flop, so their mean sat
+       about 25 ps ahead of the top's flops, and the flat design's port
+       budgets with it. Flat timing read an output 10 ps short of setup.
+     - medium
+     - Each partition is balanced on the midpoint of its earliest and
+       latest flop.
+     - Flat timing in every mode (run 108).
+   * - P13
+     - The flat design measures port budgets from the mean over both levels,
+       up to 20 ps after the top's own at FF, and read the register clock
+       phase output 4.2 ps short of hold.
+     - medium
+     - The top keeps 12 ps of hold in repair, and its ECO pads port paths
+       with less than 25 ps of hold, found by query.
+     - Flat timing at FF in every mode (run 108).

@@ -167,8 +167,9 @@ START and a clearing write to STATUS together    The start is taken after the wr
                                                  of the AXI4-Lite handshakes.
 Burst answered with SLVERR or DECERR             Its pixels are taken as zero, AXI_ERROR is set,
                                                  the frame goes on.
-``dsi_tready`` low                               Packets wait; encoders stop taking pixels when a
-                                                 rate buffer is nearly full. Nothing is lost.
+``dsi_tready`` low                               Packets wait; an encoder stops taking pixels when
+                                                 a rate buffer is nearly full or seven coded lines
+                                                 of a slice wait in its line queue. Nothing is lost.
 Drains of several encoders ready at once         Round-robin, one chunk at a time; the packet
                                                  order between slices is free.
 ``mbist_start`` with ``mbist_mode`` at 0         Ignored; ``mbist_done`` stays as it was.

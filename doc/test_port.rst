@@ -89,9 +89,9 @@ complement of what you shift in.
 ========= ================ ========== =========
 Chains    Level            Length     Inverting
 ========= ================ ========== =========
-0 to 2    top logic        821        yes
-3         top logic        820        no
-4 to 7    ``u_fetch``      986        no
+0 to 3    top logic        821        yes
+4 to 6    ``u_fetch``      986        no
+7         ``u_fetch``      985        yes
 8 to 12   ``u_enc0``       619        yes
 13        ``u_enc0``       616        no
 14 to 18  ``u_enc1``       619        yes
@@ -103,7 +103,7 @@ Chains    Level            Length     Inverting
 ========= ================ ========== =========
 
 The lengths and inversions are those of the project's scan-chain check on
-the routed netlists of run 107 (``make check-scan-chains CHECK_STAGE=final``),
+the routed netlists of run 109 (``make check-scan-chains CHECK_STAGE=final``),
 which shifts a marker and a pattern through every chain. The placement logs'
 stitching lines give the same lengths. To refresh the table, copy each
 chain's ``length`` and ``inverting`` figures from that check's output.

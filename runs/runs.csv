@@ -20,3 +20,6 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 106,dsc_enc,signoff,2026-12-23,68.3,0.0,7.4,0,0,2704.2,"whole sign-off OPEN: 26 passed, capture sdc items open"
 106,dsc_fetch,signoff,2026-12-23,37.0,0.0,0.1,0,0,2869.0,"whole sign-off OPEN after a repair round for one slew miss: 26 passed, capture sdc items open"
 107,dsc_top,signoff,2026-12-23,15.8,0.0,8.4,0,0,2650.6,"whole sign-off OPEN: 27 passed; capture port budgets and partition levels open; drop 2.32% against 2.5%"
+008,dsc_enc,signoff,2026-12-23,81.0,0.0,15.2,0,0,2727.6,"whole sign-off PASS, 28 passed; outline fixed at 129.6 x 97.2 um, 53.4% at start; drop 0.25%"
+008,dsc_fetch,signoff,2026-12-23,24.8,0.0,12.3,0,0,2877.2,"whole sign-off PASS, 28 passed; hold round on extracted wires; worst SRAM input 104.7 ps; drop 0.35%"
+108,dsc_top,final,2026-12-23,38.8,0.0,14.6,0,0,,"flat timing met in every mode: func SS setup +25.1 ps, FF hold +8.0 ps; insertion clk 150 to 580 ps, reg_clk 541 to 546 ps"
