@@ -7,8 +7,8 @@ end of the central channel. The port carries 32 scan chains for the logic and
 a March C- memory BIST for the 20 SRAMs. The interface description, section
 "Test port", lists its pins.
 
-The figures below come from the routed levels that run 107 signed off. The
-release build will replace them.
+The figures below come from the routed levels of run 109, the release
+sign-off run.
 
 Modes
 =====
@@ -213,7 +213,7 @@ show exactly the expected bit. The check also confirms the outputs' reset
 state, that each of the 20 numbers has exactly one SRAM model and that each
 model's number is that of its instance path above.
 
-On the netlists of run 107 every pass met its expectation, in about 10 s.
+On the netlists of run 109 every pass met its expectation, in about 14 s.
 
 ====== ================================================ =====================
 Pass   Fault                                            ``mbist_fail`` (hex)
@@ -234,5 +234,5 @@ The netlist run is a zero-delay simulation. The cells' timing is left out
 and no delays are back-annotated, so it shows the function of the routed
 BIST logic and nothing of its timing. The at-speed timing of the BIST paths
 rests on the sign-off of the mbist mode at the slow and the fast corner. In
-run 107 that mode met setup with at least 15.8 ps of slack at the slow corner
-and hold with at least 8.4 ps at the fast corner.
+run 109 that mode met setup with at least 24.8 ps of slack at the slow corner
+and hold with at least 12.3 ps at the fast corner, at every level.
