@@ -245,7 +245,7 @@ $(foreach p,$(LEVELS),$(eval $(call view_rules,$(p))))
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func mbist shift capture
 HANDOFF_CORNERS := slow fast typical
-HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(l)_$(m).sdc))
+HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(l)_$(m)_$(c).sdc)))
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(BUILD)/$(l)/$(l)_$(c).lib))
 HANDOFF_LAYOUT := $(BUILD)/dsc_top/final.gds $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/final.spef)
 
@@ -254,7 +254,7 @@ handoff-sdc: $(HANDOFF_SDCS)
 
 handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
-	@rm -f $(HANDOFF)/dsc_top.sdc
+	@rm -f $(HANDOFF)/dsc_top.sdc $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(l)_$(m).sdc))
 	@for level in $(LEVELS); do \
 	  arcs=$$(for corner in $(HANDOFF_CORNERS); do grep -c 'timing()' $(BUILD)/$$level/$${level}_$$corner.lib; done | tr '\n' ' '); \
 	  echo "handoff: $$level timing arcs at $(HANDOFF_CORNERS): $$arcs"; \
@@ -271,21 +271,23 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 	@cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@ls $(HANDOFF) | sed 's/^/handoff: /'
 
-# Constraints of each level and mode with the port budgets resolved, so that they read without the helper
+# Constraints of each level, mode and corner with the port budgets resolved, so that they read without the helper.
+# Each corner has a file of its own, since the register nearest the mean clock arrival differs by corner.
+# The open timer writes them, as the layout tool's session chose other reference registers than sign-off.
 define handoff_sdc_rules
-$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
+$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(SDC_$(1)) flow/common/platform.tcl flow/common/run_handoff_sdc.tcl \
   $(if $(filter dsc_top,$(1)),$(VIEWS))
 	@mkdir -p $(HANDOFF)
-	@echo "==> $(1) hand-off constraints in $$*"
+	@echo "==> $(1) hand-off constraints in $$(word 1,$$(subst _, ,$$*)) mode at the $$(word 2,$$(subst _, ,$$*)) corner"
 	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_MODE=$$* HANDOFF_SDC=$$@ $(PNR_RUN) flow/common/run_handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$$*.log 2>&1 \
+	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $$(HANDOFF_TIMER) flow/common/run_handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/handoff_$$*.log; echo "==> $(1) hand-off constraints failed, log in $(BUILD)/$(1)/handoff_$$*.log"; exit 1; }
 	@grep -E '^handoff:' $(BUILD)/$(1)/handoff_$$*.log | grep -v ' clock arrival at '
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
 
-# The hand-off constraints against sign-off: worst setup at SS and hold at FF of every mode, on the netlist,
+# The hand-off constraints against sign-off: worst setup and hold of every mode at SS, FF and TT, on the netlist,
 # the partitions' views and sign-off's own parasitics, in a plain timer that never loads the helper.
 # The layout tool's timer reads an output delay with a reference pin otherwise than sign-off does, so the
 # open timer stands in here.
@@ -300,7 +302,7 @@ handoff_spef = $(if $(filter handoff,$(HANDOFF_CHECK_PARASITICS)),$(HANDOFF)/dsc
 
 # Time one mode and corner of the hand-off: $(call handoff_timing,SDC_FOLDER,CHECK_FOLDER,MODE,CORNER,SIGNOFF_CORNER)
 handoff_timing = echo "==> hand-off timing, $(3) at the $(4) corner"; \
-  env -u SDC_HELPER_DIR HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1)/dsc_top_$(3).sdc CORNER=$(4) SIGNOFF_MODE=$(3) \
+  env -u SDC_HELPER_DIR HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1)/dsc_top_$(3)_$(4).sdc CORNER=$(4) SIGNOFF_MODE=$(3) \
     SPEF=$(call handoff_spef,$(5)) REPORT=$(2)/$(3)_$(4).txt THREADS=$(THREADS) \
     $(HANDOFF_TIMER) scripts/handoff_timing.tcl > $(2)/$(3)_$(4).log 2>&1 \
   || { grep '^Error' $(2)/$(3)_$(4).log; echo "handoff timing: $(3) $(4) stopped, log in $(2)/$(3)_$(4).log"; }; \
@@ -308,7 +310,8 @@ handoff_timing = echo "==> hand-off timing, $(3) at the $(4) corner"; \
 
 # Time every mode and compare with sign-off: $(call handoff_check,SDC_FOLDER,CHECK_FOLDER,MODES)
 handoff_check = rm -rf $(2) && mkdir -p $(2) && \
-  { $(foreach m,$(3),$(call handoff_timing,$(1),$(2),$(m),slow,SS); $(call handoff_timing,$(1),$(2),$(m),fast,FF);) } && \
+  { $(foreach m,$(3),$(call handoff_timing,$(1),$(2),$(m),slow,SS); $(call handoff_timing,$(1),$(2),$(m),fast,FF); \
+      $(call handoff_timing,$(1),$(2),$(m),typical,TT);) } && \
   python3 scripts/handoff_sdc_compare.py --signoff $(HANDOFF_SIGNOFF) --results $(2) --handoff $(1) --build $(BUILD) --constraints $(SDC_dsc_top) \
     --modes $(3) $(if $(HANDOFF_TOLERANCE),--tolerance $(HANDOFF_TOLERANCE)) --summary $(2)/summary.tsv > $(2)/compare.txt; \
   status=$$?; cat $(2)/compare.txt; exit $$status
@@ -331,10 +334,11 @@ HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
 handoff-sdc-check-selftest: handoff
 	@mkdir -p $(HANDOFF_SELFTEST)
 	@echo "==> hand-off comparison on func constraints with the irq output delay 20 ps longer"
+	@cp $(HANDOFF)/dsc_top_func_fast.sdc $(HANDOFF)/dsc_top_func_typical.sdc $(HANDOFF_SELFTEST)/
 	@awk '/^set_output_delay .* -max .*\[get_ports \{irq\}\]/ { $$2 = sprintf("%.6f", $$2 + 20) } { print }' \
-	  $(HANDOFF)/dsc_top_func.sdc > $(HANDOFF_SELFTEST)/dsc_top_func.sdc
-	@! cmp -s $(HANDOFF)/dsc_top_func.sdc $(HANDOFF_SELFTEST)/dsc_top_func.sdc || { echo "==> no irq output delay to change"; exit 1; }
-	@grep -E '^set_output_delay .* -max .*\{irq\}' $(HANDOFF_SELFTEST)/dsc_top_func.sdc
+	  $(HANDOFF)/dsc_top_func_slow.sdc > $(HANDOFF_SELFTEST)/dsc_top_func_slow.sdc
+	@! cmp -s $(HANDOFF)/dsc_top_func_slow.sdc $(HANDOFF_SELFTEST)/dsc_top_func_slow.sdc || { echo "==> no irq output delay to change"; exit 1; }
+	@grep -E '^set_output_delay .* -max .*\{irq\}' $(HANDOFF_SELFTEST)/dsc_top_func_slow.sdc
 	@($(call handoff_check,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/check,func)) > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; \
 	  $(call expect_failure,handoff sdc check,$(HANDOFF_SELFTEST)/check.out,func output_setup SS.*FAIL)
 

@@ -8,13 +8,13 @@ import re
 import sys
 from pathlib import Path
 
+# Sign-off corners and the hand-off corner that gives the same figures
+CORNERS = [("SS", "slow"), ("FF", "fast"), ("TT", "typical")]
+
 # Sign-off item, its corner, and the hand-off run that gives the same figure
-CHECKS = [
-    ("setup", "SS", "slow"),
-    ("output_setup", "SS", "slow"),
-    ("hold", "FF", "fast"),
-    ("output_hold", "FF", "fast"),
-]
+CHECKS = [(kind, signoff_corner, corner)
+          for signoff_corner, corner in CORNERS
+          for kind in ("setup", "output_setup", "hold", "output_hold")]
 
 REFERENCE = re.compile(r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]")
 
@@ -127,25 +127,26 @@ def main():
                   f"difference {difference:+.1f} ps, {verdict}")
             rows.append((mode, kind, signoff_corner, expected, measured, difference))
 
-    # Show the reference pins beside those that sign-off chose at each corner
+    # Show the reference pins of each corner beside those that sign-off chose there
     pins = []
     for mode in args.modes:
-        handoff = references(args.handoff / f"dsc_top_{mode}.sdc")
-        for clock in sorted(handoff):
-            chosen = []
-            for corner in ("SS", "FF", "TT"):
-                names = references(args.signoff / "timing" / mode / corner / "effective.sdc").get(clock, {"none"})
-                chosen.append(f"{corner} {', '.join(sorted(names))}")
-            print(f"handoff sdc check: {mode} {clock} reference {', '.join(sorted(handoff[clock]))}; "
-                  f"sign-off {'; '.join(chosen)}")
-            pins.append((mode, clock, sorted(handoff[clock]), chosen))
+        for signoff_corner, corner in CORNERS:
+            handoff = references(args.handoff / f"dsc_top_{mode}_{corner}.sdc")
+            chosen = references(args.signoff / "timing" / mode / signoff_corner / "effective.sdc")
+            for clock in sorted(set(handoff) | set(chosen)):
+                ours = sorted(handoff.get(clock, {"none"}))
+                theirs = sorted(chosen.get(clock, {"none"}))
+                same = "same" if ours == theirs else "other"
+                print(f"handoff sdc check: {mode} {clock} {signoff_corner} reference {', '.join(ours)}; "
+                      f"sign-off {', '.join(theirs)}, {same}")
+                pins.append((mode, clock, signoff_corner, ",".join(ours), ",".join(theirs), same))
 
     if args.summary:
         with open(args.summary, "w") as handle:
             for row in rows:
                 handle.write("slack\t%s\t%s\t%s\t%.1f\t%.1f\t%+.1f\n" % row)
-            for mode, clock, handoff, chosen in pins:
-                handle.write("reference\t%s\t%s\t%s\t%s\n" % (mode, clock, ",".join(handoff), "\t".join(chosen)))
+            for row in pins:
+                handle.write("reference\t%s\t%s\t%s\t%s\t%s\t%s\n" % row)
 
     compared = len(args.modes) * len(CHECKS)
     if args.tolerance is None:

@@ -19,7 +19,7 @@ if {[info exists ::env(SDC_HELPER_DIR)]} {
 # Read the cells, SRAMs and partition views of the corner
 set repo [file normalize [file dirname [info script]]/..]
 source $repo/flow/common/platform.tcl
-set corner_libs [dict create slow $slow_libs fast $fast_libs]
+set corner_libs [dict create slow $slow_libs fast $fast_libs typical [string map {_SS_ _TT_} $slow_libs]]
 if {![dict exists $corner_libs $corner]} {
   error "handoff timing: no cell libraries for corner $corner"
 }

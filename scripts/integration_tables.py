@@ -146,7 +146,7 @@ def insertion_table(flat, report):
 
 def top_ports_table(handoff):
     pins = lef_pins(handoff / "dsc_top.lef")
-    delays, _, _ = sdc_delays(handoff / "dsc_top_func.sdc")
+    delays, _, _ = sdc_delays(handoff / "dsc_top_func_slow.sdc")
     rows = []
     for patterns, use in TOP_GROUPS:
         members = [pin for pin in pins if matches(pin, patterns)]
@@ -166,7 +166,7 @@ def top_ports_table(handoff):
 def partition_table(handoff, flat):
     rows = []
     for partition, groups in PARTITION_GROUPS.items():
-        budgets = {mode: sdc_delays(handoff / f"{partition}_{mode}.sdc") for mode in ("func", "mbist", "shift")}
+        budgets = {mode: sdc_delays(handoff / f"{partition}_{mode}_slow.sdc") for mode in ("func", "mbist", "shift")}
         slacks = {}
         clocks = {}
         for mode in ("func", "mbist", "shift"):
@@ -229,7 +229,8 @@ def comparison_table(check, own):
     own_slacks, _ = summary(own / "summary.tsv")
     rows = []
     for mode in MODES:
-        for kind, corner in (("setup", "SS"), ("output_setup", "SS"), ("hold", "FF"), ("output_hold", "FF")):
+        for corner, kind in [(corner, kind) for corner in ("SS", "FF", "TT")
+                             for kind in ("setup", "output_setup", "hold", "output_hold")]:
             key = (mode, kind, corner)
             if key not in slacks:
                 fail(f"no compared figure for {mode} {kind} {corner} in {check}")
@@ -246,17 +247,14 @@ def reference_table(check):
     _, pins = summary(check / "summary.tsv")
     rows = []
     seen = []
-    for mode, clock, handoff, *chosen in pins:
-        key = (clock, handoff, tuple(chosen))
+    for mode, clock, corner, handoff, signoff, same in pins:
+        key = (clock, corner, handoff, signoff)
         if key in seen:
             continue
         seen.append(key)
-        modes = ", ".join(entry[0] for entry in pins if (entry[1], entry[2], tuple(entry[3:])) == key)
-        named = dict(entry.split(" ", 1) for entry in chosen)
-        rows.append((clock, modes, "hand-off, every corner", f"``{handoff}``"))
-        for corner in ("SS", "FF", "TT"):
-            rows.append((clock, modes, f"sign-off at {corner}", f"``{named.get(corner, 'none')}``"))
-    return table(("Clock", "Modes", "Chosen by", "Reference pin"), rows)
+        modes = ", ".join(entry[0] for entry in pins if (entry[1], entry[2], entry[3], entry[4]) == key)
+        rows.append((clock, corner, modes, f"``{handoff}``", "same" if same == "same" else f"``{signoff}``"))
+    return table(("Clock", "Corner", "Modes", "Hand-off reference pin", "Sign-off's"), rows)
 
 
 def replace(text, name, body, run, note=""):
