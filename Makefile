@@ -273,14 +273,13 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 
 # Constraints of each level, mode and corner with the port budgets resolved, so that they read without the helper.
 # Each corner has a file of its own, since the register nearest the mean clock arrival differs by corner.
-# The open timer writes them, as the layout tool's session chose other reference registers than sign-off.
 define handoff_sdc_rules
-$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(SDC_$(1)) flow/common/platform.tcl flow/common/run_handoff_sdc.tcl \
+$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
   $(if $(filter dsc_top,$(1)),$(VIEWS))
 	@mkdir -p $(HANDOFF)
 	@echo "==> $(1) hand-off constraints in $$(word 1,$$(subst _, ,$$*)) mode at the $$(word 2,$$(subst _, ,$$*)) corner"
 	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $$(HANDOFF_TIMER) flow/common/run_handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$$*.log 2>&1 \
+	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $(PNR_RUN) flow/common/run_handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$$*.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/handoff_$$*.log; echo "==> $(1) hand-off constraints failed, log in $(BUILD)/$(1)/handoff_$$*.log"; exit 1; }
 	@grep -E '^handoff:' $(BUILD)/$(1)/handoff_$$*.log | grep -v ' clock arrival at '
 endef
