@@ -37,7 +37,6 @@ foreach net [[ord::get_db_block] getNets] {
 file mkdir $out_dir
 source $repo/flow/common/wire_rc.tcl
 if {$routed} {
-  set_cut_resistances
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/$level.spef
   set origin "extracted from the routes in $stage.odb"

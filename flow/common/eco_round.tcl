@@ -14,7 +14,6 @@ proc read_eco_spef {} {
 
 # Time on extracted wires, which reach the timer through a SPEF
 proc time_extracted {} {
-  set_cut_resistances
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   write_spef $::build_dir/eco.spef
   read_eco_spef

@@ -14,7 +14,6 @@ write_verilog $build_dir/final.v
 puts "final: written $build_dir/final.odb, final.def and final.v"
 
 # Extract for the timing runs and views
-set_cut_resistances
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 puts "final: written $build_dir/final.spef"
