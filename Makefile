@@ -247,7 +247,11 @@ HANDOFF_MODES := func mbist shift capture
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(l)_$(m)_$(c).sdc)))
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(BUILD)/$(l)/$(l)_$(c).lib))
-HANDOFF_LAYOUT := $(BUILD)/dsc_top/final.gds $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/final.spef)
+HANDOFF_LAYOUT := $(BUILD)/dsc_top/final.gds $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/handoff.spef)
+
+# The hand-off's parasitics come from the open flow's extractor, the one that sign-off uses, on the level's DEF:
+# the layout tool's own extraction differs from it by about 9% of wire capacitance.
+EXTRACTOR ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-selftest
 handoff-sdc: $(HANDOFF_SDCS)
@@ -266,15 +270,28 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
 	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$${level}_$$corner.lib; done; \
 	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/final.spef $(HANDOFF)/$$level.spef; \
+	  cp $(BUILD)/$$level/handoff.spef $(HANDOFF)/$$level.spef; \
 	done
 	@cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@ls $(HANDOFF) | sed 's/^/handoff: /'
 
+# Parasitics of each level for the hand-off
+define handoff_spef_rules
+$(BUILD)/$(1)/handoff.spef: $(BUILD)/$(1)/final.odb flow/common/platform.tcl flow/common/handoff_spef.tcl \
+  $(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS)))
+	@echo "==> $(1) hand-off parasitics"
+	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SPEF=$$@ THREADS=$(THREADS) $$(EXTRACTOR) flow/common/handoff_spef.tcl \
+	  > $(BUILD)/$(1)/handoff_spef.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/handoff_spef.log; rm -f $$@; echo "==> $(1) hand-off parasitics failed"; exit 1; }
+	@grep -E '^handoff spef:' $(BUILD)/$(1)/handoff_spef.log
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call handoff_spef_rules,$(l))))
+
 # Constraints of each level, mode and corner with the port budgets resolved, so that they read without the helper.
 # Each corner has a file of its own, since the register nearest the mean clock arrival differs by corner.
 define handoff_sdc_rules
-$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
+$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/handoff.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
   $(if $(filter dsc_top,$(1)),$(VIEWS))
 	@mkdir -p $(HANDOFF)
 	@echo "==> $(1) hand-off constraints in $$(word 1,$$(subst _, ,$$*)) mode at the $$(word 2,$$(subst _, ,$$*)) corner"
