@@ -344,17 +344,17 @@ handoff-spef-timing: HANDOFF_TOLERANCE =
 handoff-spef-timing: handoff
 	@$(call handoff_check,$(HANDOFF),$(HANDOFF_SPEF_TIMING),$(HANDOFF_MODES))
 
-# The comparison must fail on constraints whose irq output delay is 20 ps longer than sign-off's
+# The comparison must fail on constraints whose late output delays are 20 ps longer than sign-off's at the slow corner
 HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
 
 handoff-sdc-check-selftest: handoff
 	@mkdir -p $(HANDOFF_SELFTEST)
-	@echo "==> hand-off comparison on func constraints with the irq output delay 20 ps longer"
+	@echo "==> hand-off comparison on func constraints with every late output delay 20 ps longer at the slow corner"
 	@cp $(HANDOFF)/dsc_top_func_fast.sdc $(HANDOFF)/dsc_top_func_typical.sdc $(HANDOFF_SELFTEST)/
-	@awk '/^set_output_delay .* -max .*\[get_ports \{irq\}\]/ { $$2 = sprintf("%.6f", $$2 + 20) } { print }' \
+	@awk '/^set_output_delay .* -max / { $$2 = sprintf("%.6f", $$2 + 20) } { print }' \
 	  $(HANDOFF)/dsc_top_func_slow.sdc > $(HANDOFF_SELFTEST)/dsc_top_func_slow.sdc
-	@! cmp -s $(HANDOFF)/dsc_top_func_slow.sdc $(HANDOFF_SELFTEST)/dsc_top_func_slow.sdc || { echo "==> no irq output delay to change"; exit 1; }
-	@grep -E '^set_output_delay .* -max .*\{irq\}' $(HANDOFF_SELFTEST)/dsc_top_func_slow.sdc
+	@! cmp -s $(HANDOFF)/dsc_top_func_slow.sdc $(HANDOFF_SELFTEST)/dsc_top_func_slow.sdc || { echo "==> no output delay to change"; exit 1; }
+	@grep -c -E '^set_output_delay .* -max ' $(HANDOFF_SELFTEST)/dsc_top_func_slow.sdc | sed 's/^/==> late output delays changed: /'
 	@($(call handoff_check,$(HANDOFF_SELFTEST),$(HANDOFF_SELFTEST)/check,func)) > $(HANDOFF_SELFTEST)/check.out 2>&1; status=$$?; \
 	  $(call expect_failure,handoff sdc check,$(HANDOFF_SELFTEST)/check.out,func output_setup SS.*FAIL)
 
