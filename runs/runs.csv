@@ -23,3 +23,6 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 008,dsc_enc,signoff,2026-12-23,81.0,0.0,15.2,0,0,2727.6,"whole sign-off PASS, 28 passed; outline fixed at 129.6 x 97.2 um, 53.4% at start; drop 0.25%"
 008,dsc_fetch,signoff,2026-12-23,24.8,0.0,12.3,0,0,2877.2,"whole sign-off PASS, 28 passed; hold round on extracted wires; worst SRAM input 104.7 ps; drop 0.35%"
 108,dsc_top,final,2026-12-23,38.8,0.0,14.6,0,0,,"flat timing met in every mode: func SS setup +25.1 ps, FF hold +8.0 ps; insertion clk 150 to 580 ps, reg_clk 541 to 546 ps"
+111,dsc_enc,signoff,2026-12-23,81.0,0.0,15.2,0,0,2727.6,"release run, whole sign-off PASS with the release bars, 28 passed; layout equal to runs 008 and 109"
+111,dsc_fetch,signoff,2026-12-23,24.8,0.0,12.3,0,0,2877.2,"release run, whole sign-off PASS with the release bars, 28 passed; layout equal to runs 008 and 109"
+111,dsc_top,signoff,2026-12-23,53.7,0.0,13.9,0,0,2692.4,"release run, whole sign-off PASS with the release bars, 29 passed; drop 2.32%; hand-off constraints within 2 ps of sign-off in 48 figures"
