@@ -13,9 +13,9 @@ Deliverables
 ============
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
-routed levels, with ``SHA256SUMS`` beside them. The block is not signed off
-yet (the project's README lists what is open), so treat them as views of the
-latest layout, not of a released one.
+routed levels, with ``SHA256SUMS`` beside them. Built from the release
+commit that the project's README names, they are the views of release 1.0,
+whose layout run 111 signed off at every level.
 
 =============================== ==========================================================
 File                            Content
@@ -26,12 +26,14 @@ File                            Content
 ``dsc_top_slow.lib``,           timing model at SS, FF and TT
 ``_fast.lib``, ``_typical.lib``
 ``dsc_top.v``, ``dsc_top.spef`` final netlist with the scan chains stitched, and its
-                                parasitics
-``dsc_top_MODE.sdc``            constraints of the block in each mode (``func``,
-                                ``mbist``, ``shift``, ``capture``)
+                                parasitics from the extractor and rules that sign-off
+                                uses
+``dsc_top_MODE_CORNER.sdc``     constraints of the block in each mode (``func``,
+                                ``mbist``, ``shift``, ``capture``) at each corner
+                                (``slow``, ``fast``, ``typical``)
 ``dsc_enc.*``, ``dsc_fetch.*``  each partition as the top used it: LEF, Liberty at the
                                 three corners, netlist, SPEF, and its budgets in each
-                                mode as ``PARTITION_MODE.sdc``
+                                mode and corner as ``PARTITION_MODE_CORNER.sdc``
 =============================== ==========================================================
 
 The SRAM cells ``fakeram_256x64`` and ``fakeram_256x128`` have no shapes in the
@@ -49,40 +51,40 @@ enough.
 Constraints
 ===========
 
-Each ``dsc_top_MODE.sdc`` is plain SDC and reads in any timer. Times are in ps
-and capacitances in fF, and the file says so with ``set_units``. The port
-budgets of the block count from the mean clock arrival at its registers. The
-sign-off run finds that register at each corner while it reads the
-constraints, but the hand-off files name it instead: every port delay carries
-a ``-reference_pin``, the clock pin of one register. One file serves every
-corner, so its reference pin is the register whose arrival stays nearest the
-mean at SS, FF and TT together. The sign-off run picks the nearest register
-for each corner on its own, which gives a different pin at each corner:
+Each ``dsc_top_MODE_CORNER.sdc`` is plain SDC and reads in any timer. Times
+are in ps and capacitances in fF, and the file says so with ``set_units``.
+The port budgets of the block count from the mean clock arrival at its
+registers. The sign-off run finds the register nearest that mean at each
+corner while it reads the constraints; the hand-off files name it instead:
+every port delay carries a ``-reference_pin``, the clock pin of one register.
+That register differs by corner, so each corner has its own file: use the
+file of the corner that you time. A single file for all corners, with the
+register that stays nearest the mean at SS, FF and TT together, was up to
+6.6 ps of slack away from sign-off in the shift and capture modes of run 109,
+which is why there is none. The files are written from the routed database
+and the hand-off's parasitics, one corner a session, as sign-off times them. The
+reference pins beside those that sign-off chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
 
-From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107.
+From run 111.
 
-======== ============== ====================== ================================================================
-Clock    Modes          Chosen by              Reference pin
-======== ============== ====================== ================================================================
-clk      func, mbist    hand-off, every corner ``u_packetizer.gen_lane[1].u_lane.entries[1][56]$_DFFE_PP_/CLK``
-clk      func, mbist    sign-off at SS         ``u_packetizer.u_packet_buf1.read_pending$_DFF_P_/CLK``
-clk      func, mbist    sign-off at FF         ``u_packetizer.gen_lane[0].u_lane.entries[0][3]$_DFFE_PP_/CLK``
-clk      func, mbist    sign-off at TT         ``u_packetizer.u_prefetch.entries[1][38]$_DFFE_PP_/CLK``
-reg_clk  func, mbist    hand-off, every corner ``u_registers.rect_x0[10][3]$_SDFFE_PP0P_/CLK``
-reg_clk  func, mbist    sign-off at SS         ``u_registers.frame_x0[5][10]$_DFFE_PP_/CLK``
-reg_clk  func, mbist    sign-off at FF         ``u_registers.base_lo[6]$_SDFFE_PP0P_/CLK``
-reg_clk  func, mbist    sign-off at TT         ``u_registers.frame_base_lo[6]$_DFFE_PP_/CLK``
-scan_clk func, mbist    hand-off, every corner ``u_test.start_request$_SDFF_PP0_/CLK``
-scan_clk func, mbist    sign-off at SS         ``u_test.start_request$_SDFF_PP0_/CLK``
-scan_clk func, mbist    sign-off at FF         ``u_test.start_request$_SDFF_PP0_/CLK``
-scan_clk func, mbist    sign-off at TT         ``u_test.start_request$_SDFF_PP0_/CLK``
-scan_clk shift, capture hand-off, every corner ``u_test.mbist_fail[19]$_SDFFE_PP0P_/CLK``
-scan_clk shift, capture sign-off at SS         ``u_test.mbist_fail[19]$_SDFFE_PP0P_/CLK``
-scan_clk shift, capture sign-off at FF         ``u_test.mbist_fail[1]$_SDFFE_PP0P_/CLK``
-scan_clk shift, capture sign-off at TT         ``u_test.mbist_fail[19]$_SDFFE_PP0P_/CLK``
-======== ============== ====================== ================================================================
+======== ====== ============== ================================================================ ================================================
+Clock    Corner Modes          Hand-off reference pin                                           Sign-off's
+======== ====== ============== ================================================================ ================================================
+clk      SS     func, mbist    ``u_packetizer.u_prefetch.entries[2][1]$_DFFE_PP_/CLK``          ``u_clocks.por_rst_n$_DFF_P_/CLK``
+reg_clk  SS     func, mbist    ``u_registers.frame_y1[2][10]$_DFFE_PP_/CLK``                    ``u_registers.frame_x0[11][4]$_DFFE_PP_/CLK``
+scan_clk SS     func, mbist    ``u_test.mbist_fail[10]$_SDFFE_PP0P_/CLK``                       same
+clk      FF     func, mbist    ``u_packetizer.read_addr[7]$_DFFE_PP_/CLK``                      same
+reg_clk  FF     func, mbist    ``u_registers.rect_y1[15][10]$_SDFFE_PP0P_/CLK``                 ``u_registers.frame_count[29]$_SDFFE_PP0P_/CLK``
+scan_clk FF     func, mbist    ``u_test.u_done_sync/stage1$_DFF_P_/CLK``                        same
+clk      TT     func, mbist    ``u_packetizer.gen_lane[3].u_lane.entries[1][64]$_DFFE_PP_/CLK`` ``u_packetizer.fill_addr[2]$_DFFE_PP_/CLK``
+reg_clk  TT     func, mbist    ``u_registers.rect_y0[4][10]$_SDFFE_PP0P_/CLK``                  same
+scan_clk TT     func, mbist    ``u_test.mbist_fail[12]$_SDFFE_PP0P_/CLK``                       same
+scan_clk SS     shift, capture ``u_clocks.u_test_sync/stage2$_DFF_PN0_/CLK``                    same
+scan_clk FF     shift, capture ``u_clocks.u_test_sync/stage1$_DFF_PN0_/CLK``                    ``u_test.mbist_fail[7]$_SDFFE_PP0P_/CLK``
+scan_clk TT     shift, capture ``u_settings_copy.config_addr[6]$_DFFE_PP_/CLK``                 same
+======== ====== ============== ================================================================ ================================================
 
 .. end of generated reference pins
 
@@ -90,34 +92,70 @@ scan_clk shift, capture sign-off at TT         ``u_test.mbist_fail[19]$_SDFFE_PP
 constraints with those of sign-off. It times the hand-off netlist with the
 partitions' Liberty views, in a session that never loads the sign-off
 command's port budget helper, and fails where a figure differs from
-sign-off's by more than 2 ps or is missing. To compare the constraints
-alone it reads the parasitics that the sign-off run extracted. The last
-column times the same constraints on ``dsc_top.spef``, the flow's own
-extraction, which is not the one that sign-off timed:
+sign-off's by more than 2 ps or is missing, at SS, FF and TT in every mode.
+To compare the constraints alone it reads the parasitics that the sign-off
+run extracted. The last column times the same constraints on
+``dsc_top.spef``, the hand-off's own extraction, made from the block's DEF
+with the extractor, rules and via resistances that sign-off uses. The
+layout flow's own extraction is not handed off: on the same routes it gave
+about 9% more wire capacitance than sign-off's, and reference registers and
+port slacks up to 6.6 ps away (run 109).
 
 .. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
 
-From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107, against the sign-off report of that layout.
+From run 111, against the sign-off report of that layout.
 
 ======= ============ ====== ============= ================= =============== =======================
 Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
 ======= ============ ====== ============= ================= =============== =======================
-func    setup        SS     57.6          57.7              +0.1            55.0
-func    output setup SS     15.8          15.4              -0.4            29.5
-func    hold         FF     8.4           8.4               +0.0            8.6
-func    output hold  FF     51.6          51.8              +0.2            45.7
-mbist   setup        SS     57.6          57.7              +0.1            55.0
-mbist   output setup SS     15.8          15.4              -0.4            29.5
-mbist   hold         FF     8.4           8.4               +0.0            8.6
-mbist   output hold  FF     51.6          51.8              +0.2            45.7
-shift   setup        SS     4501.7        4501.7            +0.0            4481.7
-shift   output setup SS     4761.0        4761.0            +0.0            4754.8
-shift   hold         FF     8.4           8.4               +0.0            8.6
-shift   output hold  FF     47.5          47.9              +0.5            46.0
-capture setup        SS     4501.7        4501.7            +0.0            4481.7
-capture output setup SS     4761.0        4761.0            +0.0            4754.8
-capture hold         FF     8.4           8.4               +0.0            8.6
-capture output hold  FF     47.5          47.9              +0.5            46.0
+func    setup        SS     53.7          53.5              -0.2            53.5
+func    output setup SS     89.3          89.5              +0.2            89.5
+func    hold         SS     41.0          41.0              +0.0            41.0
+func    output hold  SS     88.4          88.6              +0.1            88.6
+func    setup        FF     293.8         293.8             -0.0            293.8
+func    output setup FF     146.8         146.8             +0.0            146.8
+func    hold         FF     13.9          13.9              +0.0            13.9
+func    output hold  FF     38.0          38.0              +0.0            38.0
+func    setup        TT     210.8         210.8             -0.0            210.8
+func    output setup TT     126.0         126.0             +0.0            126.0
+func    hold         TT     24.0          24.0              +0.0            24.0
+func    output hold  TT     56.5          56.4              -0.1            56.4
+mbist   setup        SS     53.7          53.5              -0.2            53.5
+mbist   output setup SS     89.3          89.5              +0.2            89.5
+mbist   hold         SS     41.0          41.0              +0.0            41.0
+mbist   output hold  SS     88.4          88.6              +0.1            88.6
+mbist   setup        FF     293.8         293.8             -0.0            293.8
+mbist   output setup FF     146.8         146.8             +0.0            146.8
+mbist   hold         FF     13.9          13.9              +0.0            13.9
+mbist   output hold  FF     38.0          38.0              +0.0            38.0
+mbist   setup        TT     210.8         210.8             -0.0            210.8
+mbist   output setup TT     126.0         126.0             +0.0            126.0
+mbist   hold         TT     24.0          24.0              +0.0            24.0
+mbist   output hold  TT     56.5          56.4              -0.1            56.4
+shift   setup        SS     4547.7        4547.7            +0.0            4547.7
+shift   output setup SS     4684.0        4684.0            -0.0            4684.0
+shift   hold         SS     41.0          41.0              +0.0            41.0
+shift   output hold  SS     108.6         108.6             +0.0            108.6
+shift   setup        FF     5023.4        5023.9            +0.5            5023.9
+shift   output setup FF     5048.7        5048.2            -0.5            5048.2
+shift   hold         FF     13.9          13.9              +0.0            13.9
+shift   output hold  FF     54.4          54.6              +0.3            54.6
+shift   setup        TT     4847.2        4847.2            +0.0            4847.2
+shift   output setup TT     4919.4        4919.4            +0.0            4919.4
+shift   hold         TT     24.0          24.0              +0.0            24.0
+shift   output hold  TT     78.8          78.8              +0.0            78.8
+capture setup        SS     4547.7        4547.7            +0.0            4547.7
+capture output setup SS     4684.0        4684.0            -0.0            4684.0
+capture hold         SS     41.0          41.0              +0.0            41.0
+capture output hold  SS     108.6         108.6             +0.0            108.6
+capture setup        FF     5023.4        5023.9            +0.5            5023.9
+capture output setup FF     5048.7        5048.2            -0.5            5048.2
+capture hold         FF     13.9          13.9              +0.0            13.9
+capture output hold  FF     54.4          54.6              +0.3            54.6
+capture setup        TT     4847.2        4847.2            +0.0            4847.2
+capture output setup TT     4919.4        4919.4            +0.0            4919.4
+capture hold         TT     24.0          24.0              +0.0            24.0
+capture output hold  TT     78.8          78.8              +0.0            78.8
 ======= ============ ====== ============= ================= =============== =======================
 
 The largest difference on sign-off's parasitics is 0.5 ps.
@@ -131,8 +169,8 @@ layout tool counted the output delay of ``irq`` from an earlier arrival at
 the reference pin and gave 38 ps less slack than sign-off from the same
 files.
 
-Each ``PARTITION_MODE.sdc`` holds the budgets to which that partition was
-closed, with its port delays resolved in the same way.
+Each ``PARTITION_MODE_CORNER.sdc`` holds the budgets to which that partition
+was closed, with its port delays resolved in the same way.
 
 Connecting the ports
 ====================
@@ -149,7 +187,7 @@ delays from the func constraints:
 
 .. generated top ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107.
+From run 111.
 
 ============================================================== ======================= ===== ===== ======== ========== ===========
 Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
@@ -185,17 +223,17 @@ registers, from which the port budgets count:
 
 .. generated insertion delay: written by scripts/integration_tables.py; edit the generator, not the table
 
-From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107, and the mean arrival at the top's registers from the sign-off report of that layout.
+From run 111, and the mean arrival at the top's registers from the sign-off report of that layout.
 
 ======= ====== ============== ============== ================= ==========================
 Clock   Corner Flops (ps)     SRAMs (ps)     Divider flop (ps) Mean at top registers (ps)
 ======= ====== ============== ============== ================= ==========================
-clk     SS     438.6 to 498.9 472.6 to 502.7 150.8             447.1
-clk     FF     248.4 to 288.5 271.7 to 289.1 87.8              248.9
-clk     TT     not run        not run        not run           321.0
-reg_clk SS     486.1 to 493.6 none           none              438.6
-reg_clk FF     266.9 to 275.6 none           none              244.1
-reg_clk TT     not run        not run        not run           314.7
+clk     SS     522.1 to 565.7 559.8 to 580.2 150.2             511.0
+clk     FF     281.0 to 327.5 311.2 to 339.6 87.5              282.5
+clk     TT     not run        not run        not run           365.8
+reg_clk SS     540.8 to 546.0 none           none              489.5
+reg_clk FF     300.1 to 307.2 none           none              273.5
+reg_clk TT     not run        not run        not run           352.0
 ======= ====== ============== ============== ================= ==========================
 
 .. end of generated insertion delay
@@ -325,35 +363,35 @@ at SS. ``none`` marks a group through which no path is timed in that mode.
 
 .. generated partition ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From the hand-off runs (make handoff-sdc-check, handoff-spef-timing and handoff-flat) on the routed levels of run 107.
+From run 111.
 
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 Partition Ports        Dir Pins Mode  External (ps) Budget (ps) Setup SS (ps) Hold FF (ps) Worst setup
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
-dsc_enc   ``clk``      in  1    func  clock         300         92.4          n/a          u_enc2
-dsc_enc   ``rst_n``    in  1    func  812           329         493.0         77.8         u_enc0
-dsc_enc   ``config_*`` in  41   func  812           329         388.5         91.4         u_enc2
-dsc_enc   ``pixel_*``  in  33   func  812           329         498.4         87.4         u_enc3
-dsc_enc   ``pixel_*``  out 1    func  812           329         598.8         62.7         u_enc3
-dsc_enc   ``drain_*``  in  1    func  812           329         521.0         108.6        u_enc1
-dsc_enc   ``drain_*``  out 66   func  812           329         360.1         43.2         u_enc1
-dsc_enc   ``scan_*``   in  7    shift 7165          2800        4630.4        104.5        u_enc1
-dsc_enc   ``scan_*``   out 6    shift 7165          2800        4717.2        161.1        u_enc3
-dsc_enc   ``mbist_*``  in  2    mbist 812           329         402.8         87.7         u_enc1
-dsc_enc   ``mbist_*``  out 5    mbist 812           329         570.1         52.4         u_enc1
-dsc_fetch ``clk``      in  1    func  clock         300         85.8          n/a          u_fetch
-dsc_fetch ``rst_n``    in  1    func  812           329         746.0         82.5         u_fetch
-dsc_fetch ``por_n``    in  1    func  812           329         774.5         71.3         u_fetch
-dsc_fetch ``config_*`` in  41   func  812           329         424.4         81.3         u_fetch
-dsc_fetch ``status_*`` out 15   func  812           329         624.8         51.6         u_fetch
-dsc_fetch ``pixel_*``  in  4    func  812           329         598.8         62.7         u_fetch
-dsc_fetch ``pixel_*``  out 132  func  812           329         498.4         87.4         u_fetch
-dsc_fetch ``m_axi_*``  in  133  func  890           251         67.0          41.0         u_fetch
-dsc_fetch ``m_axi_*``  out 42   func  865           276         242.0         62.4         u_fetch
-dsc_fetch ``scan_*``   in  5    shift 7165          2800        4925.5        73.4         u_fetch
-dsc_fetch ``scan_*``   out 4    shift 7165          2800        4881.9        163.8        u_fetch
-dsc_fetch ``mbist_*``  in  2    mbist 812           329         657.5         109.0        u_fetch
-dsc_fetch ``mbist_*``  out 3    mbist 812           329         796.5         55.0         u_fetch
+dsc_enc   ``clk``      in  1    func  clock         300         91.5          n/a          u_enc2
+dsc_enc   ``rst_n``    in  1    func  812           329         553.9         86.9         u_enc0
+dsc_enc   ``config_*`` in  41   func  812           329         269.7         88.1         u_enc2
+dsc_enc   ``pixel_*``  in  33   func  812           329         477.9         79.1         u_enc2
+dsc_enc   ``pixel_*``  out 1    func  812           329         537.7         71.6         u_enc3
+dsc_enc   ``drain_*``  in  1    func  812           329         573.7         89.3         u_enc1
+dsc_enc   ``drain_*``  out 66   func  812           329         215.0         44.2         u_enc1
+dsc_enc   ``scan_*``   in  7    shift 7165          2800        4627.7        82.2         u_enc1
+dsc_enc   ``scan_*``   out 6    shift 7165          2800        4656.4        150.7        u_enc1
+dsc_enc   ``mbist_*``  in  2    mbist 812           329         456.1         94.2         u_enc1
+dsc_enc   ``mbist_*``  out 5    mbist 812           329         553.8         46.0         u_enc1
+dsc_fetch ``clk``      in  1    func  clock         300         94.8          n/a          u_fetch
+dsc_fetch ``rst_n``    in  1    func  812           329         698.4         90.1         u_fetch
+dsc_fetch ``por_n``    in  1    func  812           329         780.8         65.9         u_fetch
+dsc_fetch ``config_*`` in  41   func  812           329         523.9         63.9         u_fetch
+dsc_fetch ``status_*`` out 14   func  812           329         592.1         54.8         u_fetch
+dsc_fetch ``pixel_*``  in  4    func  812           329         537.7         71.6         u_fetch
+dsc_fetch ``pixel_*``  out 132  func  812           329         477.9         79.1         u_fetch
+dsc_fetch ``m_axi_*``  in  133  func  890           251         43.9          47.1         u_fetch
+dsc_fetch ``m_axi_*``  out 42   func  865           276         239.5         65.5         u_fetch
+dsc_fetch ``scan_*``   in  5    shift 7165          2800        4858.9        94.5         u_fetch
+dsc_fetch ``scan_*``   out 4    shift 7165          2800        4880.8        158.7        u_fetch
+dsc_fetch ``mbist_*``  in  2    mbist 812           329         651.0         95.7         u_fetch
+dsc_fetch ``mbist_*``  out 3    mbist 812           329         784.1         49.3         u_fetch
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 
 .. end of generated partition ports
@@ -363,7 +401,7 @@ Routing layers
 
 The top routes its signals on M2 to M7, and over a partition only on M7. M8
 and M9 carry power alone, and the sign-off run measured no signal wire on
-them (run 107). The top's grid lies on M7, M8 and M9, with the supply pins on M9. The
+them (run 111). The top's grid lies on M7, M8 and M9, with the supply pins on M9. The
 signal pins stand on M4 and M5 at the edges.
 
 The LEF obstructs M1 to M9 over the whole outline, so no chip wiring may cross
@@ -392,15 +430,15 @@ block's west and east edges and draw from the outer columns of pads, so none
 of these may be left out.
 
 With these pads the sign-off runs measured a static drop of 2.32% at the top
-(run 107), against its 2.5% share of the specification's 3%, and 0.24% and
-0.39% in the partitions (run 106), against 0.5% each. The drop is counted
+(run 111), against its 2.5% share of the specification's 3%, and 0.25% and
+0.35% in the partitions (run 111), against 0.5% each. The drop is counted
 from the pads inwards. The drop in the package and the bumps is the chip's
 and comes on top of it.
 
 The drop analysis takes 3 mW for each ``fakeram_256x64`` and 5 mW for each
 ``fakeram_256x128``, 80 mW for the 20 SRAMs of a copy, in place of the
-figure of their model. The sign-off run put the whole block at 170.6 mW at TT
-on the workload test (run 107).
+figure of their model. The sign-off run put the whole block at 170.7 mW at TT
+on the workload test (run 111).
 
 Estimates
 =========

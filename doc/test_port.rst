@@ -7,8 +7,8 @@ end of the central channel. The port carries 32 scan chains for the logic and
 a March C- memory BIST for the 20 SRAMs. The interface description, section
 "Test port", lists its pins.
 
-The figures below come from the routed levels of run 109, the release
-sign-off run.
+The figures below come from the routed levels of run 111, the release
+sign-off run of release 1.0.
 
 Modes
 =====
@@ -103,7 +103,7 @@ Chains    Level            Length     Inverting
 ========= ================ ========== =========
 
 The lengths and inversions are those of the project's scan-chain check on
-the routed netlists of run 109 (``make check-scan-chains CHECK_STAGE=final``),
+the routed netlists of run 111 (``make check-scan-chains CHECK_STAGE=final``),
 which shifts a marker and a pattern through every chain. The placement logs'
 stitching lines give the same lengths. To refresh the table, copy each
 chain's ``length`` and ``inverting`` figures from that check's output.
@@ -213,7 +213,7 @@ show exactly the expected bit. The check also confirms the outputs' reset
 state, that each of the 20 numbers has exactly one SRAM model and that each
 model's number is that of its instance path above.
 
-On the netlists of run 109 every pass met its expectation, in about 14 s.
+On the netlists of run 111 every pass met its expectation, in about 6 s.
 
 ====== ================================================ =====================
 Pass   Fault                                            ``mbist_fail`` (hex)
@@ -234,5 +234,5 @@ The netlist run is a zero-delay simulation. The cells' timing is left out
 and no delays are back-annotated, so it shows the function of the routed
 BIST logic and nothing of its timing. The at-speed timing of the BIST paths
 rests on the sign-off of the mbist mode at the slow and the fast corner. In
-run 109 that mode met setup with at least 24.8 ps of slack at the slow corner
+run 111 that mode met setup with at least 24.8 ps of slack at the slow corner
 and hold with at least 12.3 ps at the fast corner, at every level.
