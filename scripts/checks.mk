@@ -22,6 +22,25 @@ CHAINS_dsc_enc := 6
 # Layout stage, placed until the levels are routed and final after
 CHECK_STAGE ?= placed
 
+# Sources of the four-state run
+CHECK_DESIGN_JSON ?= design.json
+
+# Build folder of each level, for its database, netlist and parasitics
+CHECK_BUILD_dsc_top ?= $(BUILD)/dsc_top
+CHECK_BUILD_dsc_fetch ?= $(BUILD)/dsc_fetch
+CHECK_BUILD_dsc_enc ?= $(BUILD)/dsc_enc
+
+# Routed levels are timed on sign-off's extraction, which the Makefile's hand-off rule writes.
+# The layout tool's own gives about 9% more wire capacitance, pessimistic for setup and possibly optimistic for hold.
+CHECK_SIGNOFF_SPEFS = $(if $(filter final,$(CHECK_STAGE)),$(if $(CHECK_FOLDER),,$(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD_$(level))/handoff.spef)))
+
+# The Makefile sets BUILD after it reads this file, so the checks' prerequisites expand again when make needs them
+.SECONDEXPANSION:
+
+# A build folder outside the Makefile's hand-off rule must bring sign-off's extraction with it
+%/handoff.spef:
+	@echo "checks: FAIL, $@ is missing and no rule makes it"; exit 1
+
 # Netlists and parasitics, written from each level's database unless CHECK_FOLDER holds LEVEL.v and LEVEL.spef
 CHECK_FOLDER ?=
 CHECK_DESIGN = $(if $(CHECK_FOLDER),$(CHECK_FOLDER),$(CHECKS)/$(CHECK_STAGE))
@@ -49,13 +68,15 @@ checks checks-selftest:
 	if [ -n "$$failed" ]; then echo "==> $@ failed:$$failed"; exit 1; fi; \
 	echo "==> $@ passed"
 
-# Write each level's netlist and parasitics from its database: $(call write_design,CHECK)
+# Write each level's netlist, and its parasitics or sign-off's at the final stage: $(call write_design,CHECK)
 define write_design
 	@mkdir -p $(CHECK_DESIGN)
 	@if [ -n "$(CHECK_FOLDER)" ]; then echo "$(1): netlists and parasitics as given in $(CHECK_FOLDER)"; exit 0; fi; \
-	for level in $(CHECK_LEVELS); do \
+	for entry in $(foreach level,$(CHECK_LEVELS),$(level):$(CHECK_BUILD_$(level))); do \
+	  level=$${entry%%:*}; build_dir=$${entry#*:}; \
 	  rm -f $(CHECK_DESIGN)/$$level.v $(CHECK_DESIGN)/$$level.spef $(CHECK_DESIGN)/$$level.source; \
-	  timeout $(CHECK_TIMEOUT) env LEVEL=$$level BUILD_DIR=$(BUILD)/$$level OUT_DIR=$(CHECK_DESIGN) STAGE=$(CHECK_STAGE) \
+	  timeout $(CHECK_TIMEOUT) env LEVEL=$$level BUILD_DIR=$$build_dir OUT_DIR=$(CHECK_DESIGN) STAGE=$(CHECK_STAGE) \
+	    $(if $(filter final,$(CHECK_STAGE)),SIGNOFF_SPEF=$$build_dir/handoff.spef) \
 	    THREADS=$(THREADS) $(PNR_RUN) scripts/level_parasitics.tcl > $(CHECK_DESIGN)/$$level.log 2>&1 \
 	    || { grep -h 'parasitics:' $(CHECK_DESIGN)/$$level.log; \
 	         echo "$(1): FAIL, no netlist or parasitics of $$level, log in $(CHECK_DESIGN)/$$level.log"; exit 1; }; \
@@ -84,7 +105,7 @@ expect_failure = cat $(2); \
 # Known outputs after reset
 check-unknown-outputs:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/unknown_outputs.py --list $(CHECKS)/unknown_outputs.f --log $(CHECKS)/unknown_outputs.log \
+	@python3 scripts/unknown_outputs.py --design $(CHECK_DESIGN_JSON) --list $(CHECKS)/unknown_outputs.f --log $(CHECKS)/unknown_outputs.log \
 	  -- $(call SIM_CHECK,unknown_outputs_tb,$(CHECKS)/unknown_outputs.f)
 
 check-unknown-outputs-selftest:
@@ -96,7 +117,7 @@ check-unknown-outputs-selftest:
 	  $(call expect_failure,unknown outputs,$(CHECKS)/unknown_irq.out,unknown outputs: irq unknown)
 
 # SLVT share of the cells
-SLVT_INPUTS ?= $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$(CHECK_STAGE).def)
+SLVT_INPUTS ?= $(foreach level,$(CHECK_LEVELS),$(CHECK_BUILD_$(level))/$(CHECK_STAGE).def)
 
 check-slvt-share:
 	@python3 scripts/slvt_share.py --top $(CHECK_TOP) --limit $(SLVT_LIMIT) $(SLVT_INPUTS)
@@ -108,7 +129,7 @@ check-slvt-share-selftest:
 	  $(call expect_failure,slvt share,$(CHECKS)/slvt_heavy.out,slvt share: FAIL.*50.00%)
 
 # Insertion delay to every register and SRAM clock pin at the slow corner
-check-insertion-delay:
+check-insertion-delay: $$(CHECK_SIGNOFF_SPEFS)
 	$(call write_design,insertion delay)
 	@$(call flat_run,insertion_delay,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),func,slow,$(CHECKS)/insertion_delay.txt); \
 	  $(call verdict,insertion delay,$(CHECKS)/insertion_delay.txt)
@@ -122,7 +143,7 @@ check-insertion-delay-selftest:
 	  $(call expect_failure,insertion delay,$(CHECKS)/late_clock_insertion.out,MISSED clk on 3 pins)
 
 # Setup slack of the SRAM paths at the slow corner
-check-sram-slack:
+check-sram-slack: $$(CHECK_SIGNOFF_SPEFS)
 	$(call write_design,sram slack)
 	@$(call flat_run,sram_slack,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),func,slow,$(CHECKS)/sram_slack.txt); \
 	  $(call verdict,sram slack,$(CHECKS)/sram_slack.txt)
@@ -135,7 +156,7 @@ check-sram-slack-selftest:
 	  $(call expect_failure,sram slack,$(CHECKS)/sram_slack_59ps.out,MISSED.*worst 59.0 ps)
 
 # Flat timing in every mode at both corners
-check-flat-timing:
+check-flat-timing: $$(CHECK_SIGNOFF_SPEFS)
 	$(call write_design,flat timing)
 	@failed=0; \
 	for mode in $(CHECK_MODES); do \
@@ -159,7 +180,7 @@ check-flat-timing-selftest:
 	  $(call expect_failure,flat timing,$(CHECKS)/late_clock_timing.out,flat timing: FAIL func fast .* hold -)
 
 # Scan shift through every chain
-check-scan-chains:
+check-scan-chains: $$(CHECK_SIGNOFF_SPEFS)
 	$(call write_design,scan chains)
 	@python3 scripts/scan_chains.py --top $(CHECK_TOP) --chains $(CHAINS_$(CHECK_TOP)) --limit $(CHAIN_LIMIT) \
 	  --work $(CHECKS)/scan_$(CHECK_TOP) --models $(CELL_MODELS) \
@@ -176,7 +197,7 @@ check-scan-chains-selftest:
 
 # Memory BIST on the routed netlists of the whole top, apart from CHECK_NAMES since the
 # placed stage has no routed netlist
-BIST_LEVEL = $(if $(CHECK_FOLDER),$(CHECK_FOLDER)/$(1).v,$(BUILD)/$(1)/final.v)
+BIST_LEVEL = $(if $(CHECK_FOLDER),$(CHECK_FOLDER)/$(1).v,$(CHECK_BUILD_$(1))/final.v)
 BIST_NETLISTS = $(foreach level,dsc_top dsc_fetch dsc_enc,$(call BIST_LEVEL,$(level)))
 BIST_WORK = $(CHECKS)/bist_netlist
 

@@ -33,10 +33,30 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Extract from the routes, or estimate from the placement before routing
+# Take sign-off's extraction where it is given, else extract from the routes or estimate from the placement
 file mkdir $out_dir
 source $repo/flow/common/wire_rc.tcl
-if {$routed} {
+set signoff_spef [expr {[info exists ::env(SIGNOFF_SPEF)] ? $::env(SIGNOFF_SPEF) : ""}]
+if {$signoff_spef ne ""} {
+  if {![file exists $signoff_spef]} {
+    error "parasitics: $signoff_spef is missing"
+  }
+  if {!$routed} {
+    error "parasitics: $database has no routes for $signoff_spef to belong to"
+  }
+  # A build without the Makefile's rule for it can keep an extraction older than its database
+  if {[file mtime $signoff_spef] < [file mtime $database]} {
+    error "parasitics: $signoff_spef is older than $database"
+  }
+  set file [open $signoff_spef]
+  set header [read $file 4096]
+  close $file
+  if {![regexp -line {^\*DESIGN\s+"([^"]*)"} $header -> spef_design] || $spef_design ne $level} {
+    error "parasitics: $signoff_spef is not an extraction of $level"
+  }
+  file copy -force $signoff_spef $out_dir/$level.spef
+  set origin "sign-off's extraction in $signoff_spef"
+} elseif {$routed} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out_dir/$level.spef
   set origin "extracted from the routes in $stage.odb"
