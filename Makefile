@@ -65,6 +65,7 @@ help:
 	@echo "Targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-timing LEVEL-picture LEVEL-check LEVEL-congestion"
 	@echo "         LEVEL-cts LEVEL-groute LEVEL-route LEVEL-eco LEVEL-final LEVEL-final-timing LEVEL-gds"
 	@echo "         LEVEL-views (partitions), rtl, partitions, all, images, ci-flow, check-selftest"
+	@echo "         eco-sources eco-synth eco (release $(ECO_RELEASE) on the released top)"
 	@echo "Levels:  $(LEVELS)"
 
 # Stage stamps hold the checksums of a stage's inputs and change only when the inputs' content does,
@@ -242,12 +243,16 @@ endef
 $(foreach p,$(LEVELS),$(eval $(call view_rules,$(p))))
 
 # Hand-off views of the block for chip integration: GDS, abstract, timing views, netlist, parasitics and constraints
+# The top of the hand-off is the present release's: the ECO'd top of release 1.1, with the partitions as released.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func mbist shift capture
 HANDOFF_CORNERS := slow fast typical
+HANDOFF_BUILD_dsc_enc := $(BUILD)/dsc_enc
+HANDOFF_BUILD_dsc_fetch := $(BUILD)/dsc_fetch
+HANDOFF_BUILD_dsc_top := $(BUILD)/dsc_top_eco
 HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(l)_$(m)_$(c).sdc)))
-HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(BUILD)/$(l)/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(BUILD)/$(l)/$(l)_$(c).lib))
-HANDOFF_LAYOUT := $(BUILD)/dsc_top/final.gds $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.v $(BUILD)/$(l)/handoff.spef)
+HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(l))/$(l)_$(c).lib))
+HANDOFF_LAYOUT := $(HANDOFF_BUILD_dsc_top)/final.gds $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/final.v $(HANDOFF_BUILD_$(l))/handoff.spef)
 
 # The hand-off's parasitics come from the open flow's extractor, the one that sign-off uses, on the level's DEF:
 # the layout tool's own extraction differs from it by about 9% of wire capacitance.
@@ -259,19 +264,18 @@ handoff-sdc: $(HANDOFF_SDCS)
 handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/dsc_top.sdc $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(l)_$(m).sdc))
-	@for level in $(LEVELS); do \
-	  arcs=$$(for corner in $(HANDOFF_CORNERS); do grep -c 'timing()' $(BUILD)/$$level/$${level}_$$corner.lib; done | tr '\n' ' '); \
-	  echo "handoff: $$level timing arcs at $(HANDOFF_CORNERS): $$arcs"; \
+	@$(foreach l,$(LEVELS),\
+	  arcs=$$(for corner in $(HANDOFF_CORNERS); do grep -c 'timing()' $(HANDOFF_BUILD_$(l))/$(l)_$$corner.lib; done | tr '\n' ' '); \
+	  echo "handoff: $(l) timing arcs at $(HANDOFF_CORNERS): $$arcs"; \
 	  [ $$(echo $$arcs | tr ' ' '\n' | sort -u | wc -l) -eq 1 ] \
-	    || { echo "==> $$level has views with different arcs at different corners"; exit 1; }; \
-	done
-	@cp $(BUILD)/dsc_top/final.gds $(HANDOFF)/dsc_top.gds
-	@for level in $(LEVELS); do \
-	  cp $(BUILD)/$$level/$$level.lef $(HANDOFF)/$$level.lef; \
-	  for corner in $(HANDOFF_CORNERS); do cp $(BUILD)/$$level/$${level}_$$corner.lib $(HANDOFF)/$${level}_$$corner.lib; done; \
-	  cp $(BUILD)/$$level/final.v $(HANDOFF)/$$level.v; \
-	  cp $(BUILD)/$$level/handoff.spef $(HANDOFF)/$$level.spef; \
-	done
+	    || { echo "==> $(l) has views with different arcs at different corners"; exit 1; };)
+	@cp $(HANDOFF_BUILD_dsc_top)/final.gds $(HANDOFF)/dsc_top.gds
+	@$(foreach l,$(LEVELS),\
+	  cp $(HANDOFF_BUILD_$(l))/$(l).lef $(HANDOFF)/$(l).lef && \
+	  $(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_BUILD_$(l))/$(l)_$(c).lib $(HANDOFF)/$(l)_$(c).lib && ) \
+	  cp $(HANDOFF_BUILD_$(l))/final.v $(HANDOFF)/$(l).v && \
+	  cp $(HANDOFF_BUILD_$(l))/handoff.spef $(HANDOFF)/$(l).spef && ) true
+	@echo "handoff: top from $(HANDOFF_BUILD_dsc_top), partitions from $(HANDOFF_BUILD_dsc_fetch) and $(HANDOFF_BUILD_dsc_enc)"
 	@cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@ls $(HANDOFF) | sed 's/^/handoff: /'
 
@@ -291,14 +295,14 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_spef_rules,$(l))))
 # Constraints of each level, mode and corner with the port budgets resolved, so that they read without the helper.
 # Each corner has a file of its own, since the register nearest the mean clock arrival differs by corner.
 define handoff_sdc_rules
-$(HANDOFF)/$(1)_%.sdc: $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/handoff.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
+$(HANDOFF)/$(1)_%.sdc: $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/handoff.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
   $(if $(filter dsc_top,$(1)),$(VIEWS))
 	@mkdir -p $(HANDOFF)
 	@echo "==> $(1) hand-off constraints in $$(word 1,$$(subst _, ,$$*)) mode at the $$(word 2,$$(subst _, ,$$*)) corner"
-	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $(PNR_RUN) flow/common/run_handoff_sdc.tcl > $(BUILD)/$(1)/handoff_$$*.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/handoff_$$*.log; echo "==> $(1) hand-off constraints failed, log in $(BUILD)/$(1)/handoff_$$*.log"; exit 1; }
-	@grep -E '^handoff:' $(BUILD)/$(1)/handoff_$$*.log | grep -v ' clock arrival at '
+	@env LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $(PNR_RUN) flow/common/run_handoff_sdc.tcl > $(HANDOFF_BUILD_$(1))/handoff_$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BUILD_$(1))/handoff_$$*.log; echo "==> $(1) hand-off constraints failed, log in $(HANDOFF_BUILD_$(1))/handoff_$$*.log"; exit 1; }
+	@grep -E '^handoff:' $(HANDOFF_BUILD_$(1))/handoff_$$*.log | grep -v ' clock arrival at '
 endef
 
 $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
@@ -308,7 +312,7 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
 # The layout tool's timer reads an output delay with a reference pin otherwise than sign-off does, so the
 # open timer stands in here.
 HANDOFF_TIMER ?= sta -no_init -no_splash -threads $(THREADS) -exit
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top_eco
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_TOLERANCE ?= 2.0
 
@@ -393,10 +397,11 @@ integration-tables:
 
 # Pictures for the documents
 .PHONY: images
-images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png)
+images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png) $(ECO_DIR)/final.png
 	@mkdir -p doc/images
 	@for l in $(LEVELS); do for stage in placed final; do \
 	  cp $(BUILD)/$$l/$$stage.png doc/images/$${l}_$$stage.png; echo "images: doc/images/$${l}_$$stage.png"; done; done
+	@cp $(ECO_DIR)/final.png doc/images/dsc_top_eco_final.png; echo "images: doc/images/dsc_top_eco_final.png"
 
 # The floorplan check must fail on a placement that breaks its targets
 .PHONY: check-floorplan-selftest
@@ -474,6 +479,11 @@ ci-signoff:
 	signoff run signoff/dsc_fetch.toml --only lock,design --out $(BUILD)/signoff/ci_fetch
 	signoff run signoff/dsc_enc.toml --only lock,design --out $(BUILD)/signoff/ci_enc
 
+# Sign-off of the present release's patched sources: lock, design description and bench
+.PHONY: ci-eco
+ci-eco: eco-sources
+	signoff run signoff/dsc_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco
+
 # Early sign-off of every level: the placed encoder, and the other levels' synthesized netlists
 .PHONY: ci-early
 ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_top/synth.v
@@ -486,18 +496,136 @@ ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_to
 # SIGNOFF_FLAGS passes options to each run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
+# The released levels come first, then the ECO of the present release on the released top. The project's own
+# checks run on the ECO'd top with the released partitions.
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),$(p)-final $(p)-views)
 	$(MAKE) dsc_top-final
+	$(MAKE) eco
 	@status=0; \
 	  for level in $(PARTITIONS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	  signoff run signoff/dsc_top.toml -D partitions=views $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks CHECK_STAGE=final || status=1; \
-	  $(MAKE) check-bist-netlist || status=1; \
+	  signoff run signoff/dsc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) checks CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
+	  $(MAKE) check-bist-netlist $(ECO_CHECKS) || status=1; \
 	  exit $$status
 
+# Release 1.1: an ECO on the released top
+# The released levels stay as they are and are built above. The RTL and bench change is a patch that is
+# applied to a copy of the sources, whose synthesis is the ECO's reference netlist. The layout change is
+# a script on the released top's routed database, and the ECO'd top lands in its own build folder beside
+# the released one, so that it reads the partitions' released views.
+ECO_RELEASE := 1.1
+ECO_PATCH := eco/$(ECO_RELEASE)/design.patch
+ECO_LAYOUT := eco/$(ECO_RELEASE)/dsc_top.tcl
+ECO_SOURCES := $(BUILD)/eco/src
+ECO_DIR := $(BUILD)/dsc_top_eco
+ECO_PATCHED := rtl/top/dsc_top.sv rtl/top/top_registers.sv tb/dsc_tb.sv
+RTL_dsc_top_eco := $(addprefix $(ECO_SOURCES)/,$(RTL_dsc_top))
+
+# The own checks on the ECO'd top, its patched sources and the released partitions
+ECO_CHECKS := CHECK_BUILD_dsc_top=$(ECO_DIR) CHECK_DESIGN_JSON=designs/dsc_top_eco.json
+
+.PHONY: eco-sources eco-synth eco eco-final eco-final-timing
+
+eco-sources: $(ECO_SOURCES)/applied
+eco-synth: $(ECO_DIR)/synth.v
+eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds eco-final-timing
+eco-final-timing: $(foreach m,$(FINAL_MODES) capture,$(ECO_DIR)/final_timing_$(m).txt) $(ECO_DIR)/final_typical.txt
+
+# Copy the sources and apply the patch
+$(ECO_SOURCES).stamp: $(ECO_PATCH) $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) FORCE
+	$(call stamp)
+
+$(ECO_SOURCES)/applied: $(ECO_SOURCES).stamp
+	@echo "==> release $(ECO_RELEASE) sources: $(ECO_PATCH) applied to a copy in $(ECO_SOURCES)"
+	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
+	@patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
+	@cd $(ECO_SOURCES) && for file in $(ECO_PATCHED); do cmp -s $$file $(CURDIR)/$$file && { echo "==> $$file unchanged by the patch"; exit 1; }; done; true
+	@touch $@
+
+$(RTL_dsc_top_eco): $(ECO_SOURCES)/applied ;
+
+# Reference netlist: the patched top synthesized as the release was
+$(ECO_DIR)/synth.stamp: $(ECO_SOURCES)/applied $(RTL_dsc_top_eco) $(SDC_dsc_top) tools/synth.tcl flow/common/platform.tcl FORCE
+	$(call stamp,$(BLACKBOXES_dsc_top))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
+	@echo "==> release $(ECO_RELEASE) reference synthesis"
+	@env DESIGN=dsc_top OUT_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  RTL_FILES="$(RTL_dsc_top_eco)" BLACKBOXES="$(BLACKBOXES_dsc_top)" $(SYNTH_RUN) > $(ECO_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/synth.log; echo "==> release $(ECO_RELEASE) synthesis failed"; exit 1; }
+	@$(SYNTH_COUNTS) $(ECO_DIR) | tee $(ECO_DIR)/synth_counts.txt
+
+# The layout change on the released routed top
+$(ECO_DIR)/eco.stamp: $(BUILD)/dsc_top/final.odb $(ECO_LAYOUT) $(SDC_dsc_top) flow/dsc_top/setup.tcl $(SESSION) \
+  flow/common/eco_round.tcl $(VIEWS) FORCE
+	$(call stamp)
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
+	@echo "==> release $(ECO_RELEASE) layout ECO on $(BUILD)/dsc_top/final.odb"
+	@env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	  SIGNOFF_MODE=func START_DB=$(BUILD)/dsc_top/final.odb $(PNR_RUN) $(ECO_LAYOUT) > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -40 $(ECO_DIR)/eco.log; echo "==> release $(ECO_RELEASE) layout ECO failed, log in $(ECO_DIR)/eco.log"; rm -f $@; exit 1; }
+	@grep -E '^eco:' $(ECO_DIR)/eco.log
+
+# Final database, DEF, netlist, parasitics and GDS of the ECO'd top, as for a level
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.odb $(SESSION) flow/common/run_final.tcl
+	$(call eco_layout,final)
+
+$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
+
+$(ECO_DIR)/final_timing_%.txt: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(FINAL_TIMING_SCRIPTS)
+	$(call eco_layout,final_timing,SIGNOFF_MODE=$* REPORT=$@)
+
+$(ECO_DIR)/final_typical.txt: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(FINAL_TIMING_SCRIPTS)
+	$(call eco_layout,final_timing,SIGNOFF_MODE=func CORNERS=typical REPORT=$@)
+
+# The partitions' released layouts merge into the GDS, as for the released top
+$(ECO_DIR)/final.gds: private CELL_GDS += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+$(ECO_DIR)/final.gds: private GDS_LEFS += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/common/gds.py $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
+	@echo "==> release $(ECO_RELEASE) GDS"
+	@env DEF=$(ECO_DIR)/final.def GDS=$@ TOP=dsc_top LAYER_TECH=$(LAYER_TECH) LEFS="$(GDS_LEFS)" CELL_GDS="$(CELL_GDS)" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
+	  $(GDS_PYTHON) flow/common/gds.py > $(ECO_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/gds.log; echo "==> release $(ECO_RELEASE) GDS failed, log in $(ECO_DIR)/gds.log"; exit 1; }
+	@grep -E '^gds:' $(ECO_DIR)/gds.log
+
+# Abstract and timing views of the ECO'd top, one corner a session
+$(ECO_DIR)/dsc_top.lef: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(SESSION) flow/common/run_views.tcl
+	$(call eco_layout,views,CORNER=slow VIEW_LEF=$@ SDC_VIEWS=1)
+
+$(ECO_DIR)/dsc_top_%.lib: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(SESSION) flow/common/run_views.tcl
+	$(call eco_layout,views,CORNER=$* VIEW_LIB=$@ SDC_VIEWS=1)
+
+$(ECO_DIR)/handoff.spef: $(ECO_DIR)/final.odb flow/common/platform.tcl flow/common/handoff_spef.tcl $(filter %.lef,$(VIEWS))
+	@echo "==> release $(ECO_RELEASE) hand-off parasitics"
+	@env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) SPEF=$@ THREADS=$(THREADS) $(EXTRACTOR) flow/common/handoff_spef.tcl \
+	  > $(ECO_DIR)/handoff_spef.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/handoff_spef.log; rm -f $@; echo "==> release $(ECO_RELEASE) hand-off parasitics failed"; exit 1; }
+	@grep -E '^handoff spef:' $(ECO_DIR)/handoff_spef.log
+
+# Picture of the ECO'd top
+$(ECO_DIR)/final.png: $(ECO_DIR)/final.odb flow/common/picture.tcl
+	@echo "==> release $(ECO_RELEASE) routed picture"
+	@env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER DEF=$(ECO_DIR)/final.def \
+	  BLOCK_LEFS="$(filter %.lef,$(VIEWS))" WIDTH=1600 IMAGE=$@ \
+	  $(PICTURE) -no_init -exit flow/common/picture.tcl > $(ECO_DIR)/picture_final.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/picture_final.log; exit 1; }
+	@echo "picture: $@"
+
+# Run a layout script on the ECO'd top with its log
+define eco_layout
+	@echo "==> release $(ECO_RELEASE) $(1) $(notdir $@)"
+	@log=$(ECO_DIR)/$(if $(2),$(if $(filter $(1)%,$(notdir $(basename $@))),,$(1)_)$(notdir $(basename $@)),$(1)).log; \
+	  env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(2) \
+	  $(PNR_RUN) flow/common/run_$(1).tcl > $$log 2>&1 \
+	  || { tail -40 $$log; echo "==> release $(ECO_RELEASE) $(1) failed, log in $$log"; exit 1; }; \
+	  grep -E '^(final|eco|views):' $$log || true
+endef
+
 clean:
-	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(ECO_DIR) $(ECO_SOURCES) $(ECO_SOURCES).stamp
 
 FORCE:
 
