@@ -316,3 +316,34 @@ run and the routed timing, and were fixed at their cause.
      - The top keeps 12 ps of hold in repair, and its ECO pads port paths
        with less than 25 ps of hold, found by query.
      - Flat timing at FF in every mode (run 108).
+
+Release 1.1
+===========
+
+This case was found in the interface after release 1.0, and release 1.1
+fixes it as an ECO on the released top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A frame and the memory BIST share the 20 SRAMs, and the interface
+       gave a START with ``mbist_mode`` at 1 an undefined outcome. Software
+       that starts a frame while the tester holds the block in mbist mode
+       got a frame whose SRAM reads returned the BIST's words. Its packets
+       left on the DSI stream corrupted, and no status bit told of it.
+     - medium
+     - A START is refused while ``mbist_mode`` is 1, with START_REFUSED set
+       and nothing sent on the configuration bus, the AXI4 read master or
+       the DSI stream. The interface gives the exact cycles around each edge
+       of ``mbist_mode``. Two gates in the register block's start decision,
+       added by an ECO on the released top.
+     - Bench test ``start_in_bist`` (fails on the release 1.0 RTL).
+       Equivalence of the ECO'd top with the patched RTL's synthesis, and
+       the ECO's whole sign-off with the released layout frozen (run 112).

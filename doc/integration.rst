@@ -13,9 +13,10 @@ Deliverables
 ============
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
-routed levels, with ``SHA256SUMS`` beside them. Built from the release
-commit that the project's README names, they are the views of release 1.0,
-whose layout run 111 signed off at every level.
+routed levels, with ``SHA256SUMS`` beside them. They are the views of
+release 1.1: the top is the released top with the release 1.1 ECO, and the
+partitions are those of release 1.0, unchanged. The release 1.0 views come
+from commit 8f39cb0 with the same command.
 
 =============================== ==========================================================
 File                            Content
@@ -340,7 +341,9 @@ For memory BIST, set ``mbist_mode`` to 1 while the block is idle, keep
 ``mbist_done`` rises, bit n of ``mbist_fail`` is 1 if SRAM n failed, with the
 numbering of the specification's section "Memory BIST". The March C- run
 takes 2,560 operations on each SRAM, all SRAMs together, about 3 us at
-850 MHz. Assert ``rst_n`` before the next frame.
+850 MHz. While ``mbist_mode`` is 1, a frame's START is refused with
+``STATUS.START_REFUSED`` (release 1.1), so the next frame after BIST needs no
+core reset.
 
 Partition ports
 ===============

@@ -173,8 +173,35 @@ Burst answered with SLVERR or DECERR             Its pixels are taken as zero, A
 Drains of several encoders ready at once         Round-robin, one chunk at a time; the packet
                                                  order between slices is free.
 ``mbist_start`` with ``mbist_mode`` at 0         Ignored; ``mbist_done`` stays as it was.
-Frame started with ``mbist_mode`` at 1           Output undefined; assert ``rst_n`` afterwards.
+START while the SRAMs belong to the BIST         Refused, START_REFUSED set and ``BUSY`` left at 0.
+(``mbist_mode`` at 1)                            Nothing leaves on the configuration bus, the AXI4
+                                                 read master or the DSI stream. The refusal comes
+                                                 before the settings check, so CONFIG_ERROR stays
+                                                 clear. See the cycles below.
+``mbist_mode`` changed while a frame runs        Not allowed. Change ``mbist_mode`` only while
+                                                 ``BUSY`` is 0. A frame that runs while
+                                                 ``mbist_mode`` is 1 has undefined output, and
+                                                 ``rst_n`` must be asserted afterwards.
 ================================================ ==================================================
+
+A START is decided on the ``reg_clk`` rising edge that follows its write
+handshake, from the value of ``mbist_mode`` on that edge. Count ``reg_clk``
+rising edges, and let the write handshake of CTRL.START be at edge H. The
+START is refused if ``mbist_mode`` is 1 at edge H + 1.
+
+* When ``mbist_mode`` rises and is first 1 at edge R, every START whose
+  handshake is at R - 1 or later is refused.
+* When ``mbist_mode`` falls and is first 0 at edge F, a START whose handshake
+  is at F - 1 or later is accepted, unless ``BUSY`` or the settings refuse it
+  as above. One whose handshake is at F - 2 or earlier is refused.
+
+``mbist_mode`` is a static test input and is not synchronized to ``reg_clk``.
+It must therefore not change within the setup and hold window of the edge
+that decides a START, or the outcome can be either.
+
+A frame that starts after ``mbist_mode`` has fallen runs normally and needs no
+core reset, provided that no frame ran while ``mbist_mode`` was 1. In release
+1.0 a START with ``mbist_mode`` at 1 was taken, and its output was undefined.
 
 Partition ports
 ===============

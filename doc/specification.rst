@@ -44,8 +44,9 @@ Start
 -----
 
 You write the frame registers and rectangles, then write ``CTRL.START``. The
-register block checks the settings. If a frame is running, the start is
-refused and ``STATUS.START_REFUSED`` is set. If a setting is out of range,
+register block checks the settings. If a frame is running, or the SRAMs
+belong to the memory BIST (``mbist_mode`` at 1), the start is refused and
+``STATUS.START_REFUSED`` is set. If a setting is out of range,
 the start is refused and ``STATUS.CONFIG_ERROR`` is set. Otherwise
 ``STATUS.BUSY`` is set and the register block copies the whole set of
 settings to the core over the configuration bus, followed by a start command.
@@ -426,9 +427,16 @@ SRAM       Function
 18, 19     packet buffers 0 and 1
 ========== ===================================
 
-While ``mbist_mode`` is 1 the collars give every SRAM to BIST, and a frame
-that runs meanwhile has undefined output. Change ``mbist_mode`` only while the
-block is idle, and assert ``rst_n`` before the next frame.
+While ``mbist_mode`` is 1 the collars give every SRAM to BIST, and the
+register block refuses a START with ``STATUS.START_REFUSED``. It reads
+``mbist_mode`` straight from its port on the ``reg_clk`` edge that decides the
+START. The Moldavite-DSC interface gives the cycles around each edge of
+``mbist_mode``. Change ``mbist_mode`` only while the block is idle. A frame
+that was already running when it rose has undefined output, and ``rst_n``
+must then be asserted before the next frame. A frame started after
+``mbist_mode`` falls needs no reset. BIST changes no functional register, only
+the SRAMs' contents, and the bench runs such a frame straight after a BIST run
+and compares it with the model bit for bit.
 
 Floorplan
 =========
@@ -859,4 +867,27 @@ flop (``port_open``)                      outputs gated by a ``clk`` flop (``reg
 Fetch ``status_busy`` output removed      The mutant report: the top takes ``STATUS.BUSY`` from
                                           its own frame monitor, so no port of the block could
                                           show this output's logic.
+START refused while ``mbist_mode`` is 1   Release 1.1. The interface left a START in mbist mode
+                                          undefined, so software that started a frame while the
+                                          tester held the block in BIST got corrupted packets and
+                                          no status.
 ========================================= =========================================================
+
+Releases
+========
+
+Release 1.0 is commit 8f39cb0, and its RTL, testbench, constraints and layout
+scripts stay as they are. A later release changes the frozen design by an ECO.
+Its RTL and testbench change is a patch in ``eco/`` that the build applies to a
+copy of the sources, and its layout change is a script on the released routed
+database. Each ECO has its own sign-off configuration with the locked limits
+and a frozen check against the released layout.
+
+Release 1.1 refuses a START while the SRAMs belong to the BIST. The patch
+passes ``mbist_mode`` to the register block and adds it to the busy term of the
+start decision. On the released top, the ECO adds two gates beside the
+START_REFUSED flop's input gate (a NOR2 that frees the start when neither busy
+nor in BIST, and an OR2 that blocks it when either is true), takes
+``mbist_mode`` from the nearest buffer of its port's chain, and routes five
+nets again. No flop is added, so the scan chains and the test-port guide stay
+as in release 1.0, and the partitions are the released ones.

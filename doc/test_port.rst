@@ -160,7 +160,10 @@ Procedure
    ``test_rst_n``.
 
 To run again, give ``mbist_start`` a new rising edge. To leave BIST, set
-``mbist_mode`` to 0 and apply ``rst_n`` before the next frame.
+``mbist_mode`` to 0. From release 1.1 the register block refuses a frame's
+START while ``mbist_mode`` is 1, so no frame can run during BIST, and the next
+frame needs no ``rst_n``. Enter BIST only while the block is idle.
+Release 1.1 adds no flop, and the chains below are those of release 1.0.
 
 A start with ``mbist_mode`` at 0 is ignored. A core reset (``rst_n``) during
 a run ends it without a result, and ``mbist_done`` stays low until the next

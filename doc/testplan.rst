@@ -204,6 +204,20 @@ bench -j 2``) on a shared machine, 10.5 s in all.
        alone, one BIST run each, with ``mbist_fail`` exactly its own bit.
      - R5, BIST
      - 0.9 s
+   * - ``+test=bist+bist_each+start_in_bist``
+     - The same entry in release 1.1, where ``start_in_bist`` follows.
+       STARTs with ``mbist_mode`` held at 1 after a BIST run, with valid
+       settings and without the error enable, then with invalid settings and
+       with it, and one in the middle of a BIST run that must still pass.
+       Each must set START_REFUSED alone, raise ``irq`` only with the error
+       enable, read BUSY 0 throughout, and send no burst and no stream word
+       for two tearing-effect periods and twice the measured start lead. At
+       the edges of ``mbist_mode``: the first refused handshake as it rises,
+       and the first accepted and the last refused handshake after it falls.
+       The accepted START runs its frame with no core reset between BIST
+       and the frame, compared with the model, and a plain frame follows.
+     - E1
+     - 1.5 s
    * - ``+test=pressure``
      - 8 slices on all four lanes with a stride that splits bursts at odd
        beats, a fabric at full rate and full noise at 6 bits per pixel, so
@@ -261,6 +275,27 @@ exactly the SRAM's own bit, and the run checks again eight test-clock cycles
 later that the other 19 bits are still low. In ``bist``, SRAM 3 sticks at 0
 from its third read, which both later r0 reads pass, so only down(r1, w0)
 sees it.
+
+START in BIST mode
+------------------
+
+``start_in_bist`` first times a frame in func mode from the rise of
+``dsi_te`` to its first ``m_axi_arvalid``, and watches every refused START for
+two tearing-effect periods and twice that lead, which is longer than any
+accepted START takes to request its first burst. In that window ``BUSY`` must
+read 0 in every poll of STATUS, and neither ``m_axi_arvalid`` nor
+``dsi_tvalid`` may rise. STATUS must then hold START_REFUSED without
+CONFIG_ERROR, even with invalid settings, and ``irq`` must rise with
+IRQ_ERROR_EN and stay low without it. The bench finds the ``clk`` edge H on
+which the START write handshakes by reading the register port in the middle
+of the ``reg_clk_phase``-high cycle that H closes. It then changes
+``mbist_mode`` on a later falling edge, so that ``clk`` edge H + n is the first
+to see the new level. The START is decided on the ``reg_clk`` edge H + 2. A
+rise first seen at H + 2 must refuse the START. A fall first seen at H + 2
+must accept it, and the ``reset_a`` frame that follows must match the model
+although BIST has used the SRAMs and no ``rst_n`` came between. A fall first
+seen at H + 3 must still refuse it. On the release 1.0 RTL the run fails at
+its first refused START, with BUSY read 1 and a frame sent.
 
 Slices picked out of a case
 ---------------------------
