@@ -530,7 +530,7 @@ ECO_CHECKS := CHECK_BUILD_dsc_top=$(ECO_DIR) CHECK_DESIGN_JSON=designs/dsc_top_e
 
 eco-sources: $(ECO_SOURCES)/applied
 eco-synth: $(ECO_DIR)/synth.v
-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds eco-final-timing
+eco: $(ECO_SOURCES)/applied $(ECO_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds eco-final-timing
 eco-final-timing: $(foreach m,$(FINAL_MODES) capture,$(ECO_DIR)/final_timing_$(m).txt) $(ECO_DIR)/final_typical.txt
 
 # Copy the sources and apply the patch
