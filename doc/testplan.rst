@@ -297,6 +297,12 @@ although BIST has used the SRAMs and no ``rst_n`` came between. A fall first
 seen at H + 3 must still refuse it. On the release 1.0 RTL the run fails at
 its first refused START, with BUSY read 1 and a frame sent.
 
+The sign-off's simulator was seen to drop a count that a loop pass writes
+when a wait follows the write in the same pass, so the polling loop of
+``start_in_bist`` waits before each read. The count of misses in
+``crossings`` follows the other pattern, so its closing note may not print
+there. Its error lines do not depend on the count, and that was not rerun.
+
 Slices picked out of a case
 ---------------------------
 

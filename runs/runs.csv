@@ -27,3 +27,8 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 111,dsc_fetch,signoff,2026-12-23,24.8,0.0,12.3,0,0,2877.2,"release run, whole sign-off PASS with the release bars, 28 passed; layout equal to runs 008 and 109"
 111,dsc_top,signoff,2026-12-23,53.7,0.0,13.9,0,0,2692.4,"release run, whole sign-off PASS with the release bars, 29 passed; drop 2.32%; hand-off constraints within 2 ps of sign-off in 48 figures"
 112,dsc_top_eco,signoff,2026-12-23,53.7,0.0,13.9,0,0,2692.6,"release 1.1 ECO on the released top: 2 cells added, 5 nets routed again, frozen check passes; whole sign-off PASS with --record, 30 passed"
+113,dsc_top_eco,signoff,2026-12-23,53.7,0.0,13.9,0,0,2692.6,"first release run of 1.1: released levels PASS and equal to run 111; the ECO's sign-off FAIL, its patched sources and reference netlist never built"
+114,dsc_enc,signoff,2026-12-23,81.0,0.0,15.2,0,0,2727.6,"release 1.1 run, whole sign-off PASS with the release bars, 28 passed; layout equal to run 111"
+114,dsc_fetch,signoff,2026-12-23,24.8,0.0,12.3,0,0,2877.2,"release 1.1 run, whole sign-off PASS with the release bars, 28 passed; layout equal to run 111"
+114,dsc_top,signoff,2026-12-23,53.7,0.0,13.9,0,0,2692.4,"release 1.1 run, released top, whole sign-off PASS with the release bars, 29 passed; layout equal to run 111"
+114,dsc_top_eco,signoff,2026-12-23,53.7,0.0,13.9,0,0,2692.6,"release 1.1 run, ECO'd top, whole sign-off PASS with the release bars, 30 passed; frozen 2 cells added, 5 nets; layout equal to run 112"
