@@ -67,7 +67,7 @@
       "+test=other_resets",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossings",
-      "+test=bist+bist_each",
+      "+test=bist+bist_each+start_in_bist",
       "+test=pressure"
     ]
   },

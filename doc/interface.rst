@@ -180,28 +180,56 @@ START while the SRAMs belong to the BIST         Refused, START_REFUSED set and 
                                                  clear. See the cycles below.
 ``mbist_mode`` changed while a frame runs        Not allowed. Change ``mbist_mode`` only while
                                                  ``BUSY`` is 0. A frame that runs while
-                                                 ``mbist_mode`` is 1 has undefined output, and
-                                                 ``rst_n`` must be asserted afterwards.
+                                                 ``mbist_mode`` rises is marked ``ABORTED``, has
+                                                 undefined output, and ``rst_n`` must be asserted
+                                                 afterwards.
 ================================================ ==================================================
 
-A START is decided on the ``reg_clk`` rising edge that follows its write
-handshake, from the value of ``mbist_mode`` on that edge. Count ``reg_clk``
-rising edges, and let the write handshake of CTRL.START be at edge H. The
-START is refused if ``mbist_mode`` is 1 at edge H + 1.
+``mbist_mode`` reaches the block through one two-flop synchronizer on
+``reg_clk``. Its output alone decides whether a START is refused for the BIST
+and switches every collar: the top's packet buffers follow it one ``clk``
+cycle after it changes, and the partitions' SRAMs one ``clk`` cycle after
+that, on the next ``reg_clk`` rising edge.
 
-* When ``mbist_mode`` rises and is first 1 at edge R, every START whose
-  handshake is at R - 1 or later is refused.
-* When ``mbist_mode`` falls and is first 0 at edge F, a START whose handshake
-  is at F - 1 or later is accepted, unless ``BUSY`` or the settings refuse it
-  as above. One whose handshake is at F - 2 or earlier is refused.
+Count ``reg_clk`` rising edges. A START is decided on the edge that follows
+its write handshake, so a handshake at edge H is decided at edge H + 1. Let
+S be the first edge at which the synchronizer's first stage samples the new
+level of ``mbist_mode``. A pin that changes outside the setup and hold window
+of every edge gives one S. A change inside the window of edge E gives S = E
+or S = E + 1, and either can occur.
 
-``mbist_mode`` is a static test input and is not synchronized to ``reg_clk``.
-It must therefore not change within the setup and hold window of the edge
-that decides a START, or the outcome can be either.
+=================  ======================================  ============================================
+Change             START refused for the BIST               SRAMs belong to the BIST
+=================  ======================================  ============================================
+``mbist_mode``     handshake at S + 1 or later (decided    top's from the ``clk`` edge after S + 1,
+rises              at S + 2 or later)                      partitions' from edge S + 2
+``mbist_mode``     handshake at S + 1 or earlier           top's up to the ``clk`` edge after S + 1,
+falls              (decided at S + 2 or earlier)           partitions' up to edge S + 2
+=================  ======================================  ============================================
+
+So a rise is refused from the edge at which the partitions' SRAMs go to the
+BIST, and the top's go half a ``reg_clk`` cycle before it, where no START is
+decided. A fall is refused through the edge at which the partitions' SRAMs
+come back, so the first START that can be accepted is decided at S + 3,
+with every SRAM back in the functions for a whole ``reg_clk`` cycle. No
+START is accepted on an edge at which any SRAM belongs to the BIST.
+
+A START whose handshake is at S or earlier on a rise is decided before the
+change takes effect and is accepted, unless ``BUSY`` or the settings refuse
+it. Its frame then runs while the SRAMs belong to the BIST, and its output is
+undefined. The register block marks it: when the synchronized mode rises
+while ``BUSY`` is 1, which includes a START decided at S + 1, ``ABORTED`` is
+set on edge S + 2 and ``irq`` rises if IRQ_ERROR_EN is set. The frame still
+runs to its end, and ``BUSY`` falls then, but its packets and pixels are
+undefined, and ``rst_n`` must be asserted before the next frame. A rise while
+``BUSY`` is 0 sets nothing. Change ``mbist_mode`` only while ``BUSY`` is 0 and
+no START is being written.
 
 A frame that starts after ``mbist_mode`` has fallen runs normally and needs no
 core reset, provided that no frame ran while ``mbist_mode`` was 1. In release
 1.0 a START with ``mbist_mode`` at 1 was taken, and its output was undefined.
+In release 1.1 the pin reached the start decision without a synchronizer, and
+a START was refused from handshake S - 1 on a rise and up to S - 2 on a fall.
 
 Partition ports
 ===============

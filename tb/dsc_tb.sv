@@ -58,6 +58,12 @@ module dsc_tb;
   logic test_rst_n = 1'b0;
   logic checks_on = 1'b0;
 
+  // The stream of a frame that runs while mbist_mode rises is undefined, so the sink can be told to skip
+  // it. The sink gets a plain variable written together with checks_on, because Verilator did not follow
+  // the expression checks_on && !stream_waived on its port after writes from class methods.
+  bit stream_waived = 1'b0;
+  logic sink_checks_on = 1'b0;
+
   // Sequences write requested pin values and a module process drives the pins, because one simulator
   // does not re-evaluate port expressions after a write from a class method.
   logic por_n_drive = 1'b0;
@@ -148,7 +154,7 @@ module dsc_tb;
 
   dsi_sink panel (
     .clk       (clk),
-    .checks_on (checks_on),
+    .checks_on (sink_checks_on),
     .tvalid    (dsi_tvalid),
     .tready    (dsi_tready),
     .tdata     (dsi_tdata),
@@ -281,6 +287,25 @@ module dsc_tb;
     irq_seen = irq;
   end
 
+  // note first burst, word and interrupt
+  longint first_arvalid_cycle = -1;
+  longint first_arvalid_te_cycle = -1;
+  longint first_tvalid_cycle = -1;
+  longint first_irq_cycle = -1;
+
+  always @(negedge clk) begin
+    if (irq === 1'b1 && first_irq_cycle < 0) begin
+      first_irq_cycle = cycle;
+    end
+    if (m_axi_arvalid !== 1'b0 && first_arvalid_cycle < 0) begin
+      first_arvalid_cycle = cycle;
+      first_arvalid_te_cycle = te_rise_cycle;
+    end
+    if (dsi_tvalid !== 1'b0 && first_tvalid_cycle < 0) begin
+      first_tvalid_cycle = cycle;
+    end
+  end
+
   // scan outputs are gated off outside scan mode
   always @(posedge clk) begin
     if (checks_on && scan_mode == 1'b0 && scan_out !== 32'h0) begin
@@ -384,6 +409,18 @@ module dsc_tb;
       end
     endtask
 
+    // Checkers
+
+    function automatic void set_checks(bit on);
+      checks_on = on;
+      sink_checks_on = on && !stream_waived;
+    endfunction
+
+    function automatic void waive_stream(bit waived);
+      stream_waived = waived;
+      sink_checks_on = checks_on && !waived;
+    endfunction
+
     // Waits
 
     task automatic wait_cycles(int count);
@@ -412,7 +449,7 @@ module dsc_tb;
 
     task automatic power_on(int length = 40);
       note($sformatf("power on, all resets for %0d cycles", length));
-      checks_on = 1'b0;
+      set_checks(1'b0);
       por_n_drive = 1'b0;
       rst_n_drive = 1'b0;
       reg_rst_n_drive = 1'b0;
@@ -444,7 +481,7 @@ module dsc_tb;
         begin
           wait_cycles(16);
           if (power_generation == generation && por_n === 1'b1) begin
-            checks_on = 1'b1;
+            set_checks(1'b1);
           end
         end
       join_none
@@ -452,7 +489,7 @@ module dsc_tb;
 
     task automatic pulse_por(int length = 16);
       note($sformatf("por_n alone for %0d cycles", length));
-      checks_on = 1'b0;
+      set_checks(1'b0);
       por_n_drive = 1'b0;
       -> pins_changed;
       panel.flush();
@@ -500,7 +537,7 @@ module dsc_tb;
     // Assert all four resets at once and release each after its minimum length.
     task automatic pulse_all();
       note("all four resets together at their minimum lengths");
-      checks_on = 1'b0;
+      set_checks(1'b0);
       por_n_drive = 1'b0;
       rst_n_drive = 1'b0;
       reg_rst_n_drive = 1'b0;
@@ -1582,6 +1619,16 @@ module dsc_tb;
       mbist_mode_drive = 1'b1;
       -> pins_changed;
       wait_cycles(20);
+      expect_not_aborted("mbist_mode rose with no frame running");
+    endtask
+
+    // A rise of mbist_mode while BUSY is 0 must leave ABORTED clear.
+    task automatic expect_not_aborted(string what);
+      logic [31:0] status;
+      reg_read(STATUS, status);
+      if ((status & (BUSY | ABORTED)) != 0) begin
+        fail($sformatf("%s: STATUS %h, expected BUSY and ABORTED clear", what, status));
+      end
     endtask
 
     // Return to func mode with a core reset, as required after BIST.
@@ -1701,6 +1748,7 @@ module dsc_tb;
       mbist_mode_drive = 1'b1;
       -> pins_changed;
       wait_cycles(20);
+      expect_not_aborted("mbist_mode rose again with no frame running");
 
       // several SRAMs fail
       note("BIST with stuck bits in SRAMs 1, 4, 9 and 14");
@@ -1802,6 +1850,429 @@ module dsc_tb;
       leave_bist();
     endtask
 
+    // placement edges
+    longint start_posted = 0;
+    longint start_handshake = 0;
+    longint mode_edge = 0;
+    int register_latency = 1;
+    int refusal_window = 3000;
+
+    // Follow the register port until the START write has handshaken on both channels, and keep the clk
+    // edge that took it. The port is read in the middle of a reg_clk_phase-high cycle, where it already
+    // holds the values that the closing edge samples.
+    task automatic wait_start_handshake();
+      bit address_taken = 1'b0;
+      bit data_taken = 1'b0;
+      longint limit = cycle + 4000;
+      while (!(address_taken && data_taken) && cycle < limit) begin
+        @(negedge clk);
+        if (reg_clk_phase === 1'b1) begin
+          if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1 && s_axil_awaddr[11:2] == CTRL[11:2]) begin
+            address_taken = 1'b1;
+          end
+          if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1 && s_axil_wdata[0] === 1'b1
+              && s_axil_wstrb[0] === 1'b1) begin
+            data_taken = 1'b1;
+          end
+        end
+      end
+      start_handshake = cycle + 1;
+      if (!(address_taken && data_taken)) begin
+        fail("no START handshake seen on the register port in 4000 cycles");
+      end
+    endtask
+
+    // Wait for the middle of the reg_clk_phase-high cycle that ends on clk edge `target`.
+    task automatic wait_before_edge(longint target);
+      do begin
+        @(negedge clk);
+      end while (!(reg_clk_phase === 1'b1 && cycle + 1 >= target));
+      if (cycle + 1 != target) begin
+        fail($sformatf("clk edge %0d is not a reg_clk edge, the bench reached clk edge %0d", target, cycle + 1));
+      end
+    endtask
+
+    // Write CTRL with START so that its handshake falls on a planned reg_clk edge, as a frame's start or
+    // alone. With a move, mbist_mode goes to the new level in the middle of the reg_clk cycle that ends on
+    // edge S, and the handshake falls on S + offset. Two clk edges make one reg_clk cycle.
+    task automatic start_placed(logic [31:0] control, bit frame, bit move = 1'b0, logic mode = 1'b0,
+                                int offset = 0);
+      longint planned;
+      first_arvalid_cycle = -1;
+      first_tvalid_cycle = -1;
+      first_irq_cycle = -1;
+      irq_rise_cycle = 0;
+      if (move && mbist_mode_drive === mode) begin
+        fail($sformatf("mbist_mode is at %b already, no edge to place the START against", mode));
+      end
+
+      // choose the edges
+      regs.wait_sample();
+      planned = cycle + 1 + 2 * (register_latency + 2);
+      start_posted = planned - 2 * register_latency;
+      mode_edge = planned - 2 * offset;
+
+      // post the write, move the pin and watch the port
+      fork
+        begin
+          wait_before_edge(start_posted);
+          if (frame) begin
+            start_frame(control & ~START);
+          end else begin
+            reg_write(CTRL, control);
+          end
+        end
+        begin
+          if (move) begin
+            wait_before_edge(mode_edge);
+            mbist_mode_drive = mode;
+            -> pins_changed;
+          end
+        end
+        wait_start_handshake();
+      join
+
+      // check the placement
+      if (move) begin
+        if (start_handshake != planned) begin
+          fail($sformatf("START handshake on clk edge %0d, planned on %0d with mbist_mode first sampled at %0d",
+                         start_handshake, planned, mode_edge));
+        end else begin
+          note($sformatf("mbist_mode to %b before reg_clk edge S (clk edge %0d), START handshake at %s (clk edge %0d)",
+                         mode, mode_edge, (offset == 0) ? "S" : $sformatf("S + %0d", offset), start_handshake));
+        end
+      end
+    endtask
+
+    // Write a START that the BIST must refuse and check the refusal at the ports.
+    task automatic refused_start(string what, logic [31:0] control, bit move = 1'b0, logic mode = 1'b0,
+                                 int offset = 0);
+      note(what);
+      panel.disarm();
+      memory.start_frame();
+      if (irq !== 1'b0) begin
+        fail($sformatf("%s: irq high before the START", what));
+      end
+      start_placed(control, 1'b0, move, mode, offset);
+      expect_refused(what, control & IRQ_ERROR_EN);
+    endtask
+
+    // Poll STATUS through the refusal window and watch the read master and the stream, then check the
+    // sticky bits and irq against the error enable, and clear STATUS.
+    task automatic expect_refused(string what, logic [31:0] enables);
+      logic [31:0] status;
+      longint limit = start_handshake + refusal_window;
+      longint busy_cycle = -1;
+      int reads = 0;
+      int busy_reads = 0;
+
+      // expect irq with the enable
+      if (enables != 0) begin
+        wait_cycles(8);
+        if (irq !== 1'b1) begin
+          fail($sformatf("%s: irq low 8 cycles after the START that must be refused, with IRQ_ERROR_EN", what));
+        end
+      end
+
+      // Wait before each read, not after it. One simulator drops what a loop pass writes when a wait
+      // follows the write in the same pass.
+      while (cycle < limit) begin
+        wait_cycles(64);
+        reg_read(STATUS, status);
+        reads++;
+        if (status[0] !== 1'b0) begin
+          busy_reads++;
+          if (busy_cycle < 0) begin
+            busy_cycle = cycle - start_handshake;
+          end
+        end
+      end
+      if (busy_reads > 0) begin
+        fail($sformatf("%s: BUSY read 1 in %0d of %0d reads, first %0d cycles after the handshake, expected refused",
+                       what, busy_reads, reads, busy_cycle));
+      end
+
+      // check for no traffic
+      if (first_arvalid_cycle >= 0) begin
+        fail($sformatf("%s: m_axi_arvalid rose %0d cycles after the START handshake, expected refused", what,
+                       first_arvalid_cycle - start_handshake));
+      end
+      if (first_tvalid_cycle >= 0) begin
+        fail($sformatf("%s: dsi_tvalid rose %0d cycles after the START handshake, expected refused", what,
+                       first_tvalid_cycle - start_handshake));
+      end
+
+      // check the sticky bits
+      read_status(status);
+      if ((status & START_REFUSED) == 0) begin
+        fail($sformatf("%s: STATUS.START_REFUSED not set, STATUS %h", what, status));
+      end
+      if ((status & CONFIG_ERROR) != 0) begin
+        fail($sformatf("%s: STATUS.CONFIG_ERROR set, the BIST refusal must come first", what));
+      end
+      if ((status & (DONE | AXI_ERROR)) != 0) begin
+        fail($sformatf("%s: STATUS %h holds DONE or AXI_ERROR", what, status));
+      end
+      if ((status & ABORTED) != 0) begin
+        fail($sformatf("%s: STATUS.ABORTED set, STATUS %h, expected clear with no frame running", what, status));
+      end
+
+      // Let a frame that the START ran come to its end, so that the next step is judged on its own. Its
+      // count is left unknown, because a frame run with the memories given to the BIST may not end well.
+      if (busy_reads > 0 || (status & BUSY) != 0) begin
+        wait_status(BUSY, 32'h0, 60000, status, $sformatf("%s: frame run by the START", what));
+        frame_count_known = 1'b0;
+      end
+
+      // check irq without the enable
+      if (enables == 0 && (status & START_REFUSED) != 0) begin
+        if (irq_rise_cycle != 0 || irq !== 1'b0) begin
+          fail($sformatf("%s: irq rose for START_REFUSED with IRQ_ERROR_EN clear", what));
+        end
+        reg_write(CTRL, IRQ_ERROR_EN);
+        wait_cycles(8);
+        if (irq !== 1'b1) begin
+          fail($sformatf("%s: irq low with START_REFUSED once IRQ_ERROR_EN was set", what));
+        end
+      end
+
+      // clear the refusal
+      reg_write(CTRL, 32'h0);
+      reg_write(STATUS, STICKY);
+      wait_cycles(8);
+      if (irq !== 1'b0) begin
+        fail($sformatf("%s: irq high after START_REFUSED was cleared", what));
+      end
+      if (busy_reads == 0 && first_arvalid_cycle < 0 && first_tvalid_cycle < 0) begin
+        note($sformatf("refused, no traffic for %0d cycles after the START handshake", cycle - start_handshake));
+      end
+    endtask
+
+    // Read STATUS right after a placed START that must be taken.
+    task automatic expect_taken(string what, output bit taken);
+      logic [31:0] status;
+      reg_read(STATUS, status);
+      taken = (status & (BUSY | START_REFUSED)) === BUSY;
+      if (!taken) begin
+        fail($sformatf("%s: STATUS %h after the START, expected BUSY without START_REFUSED", what, status));
+      end
+    endtask
+
+    // Read STATUS after reg_clk edge S + 2 of a rise over a running frame, where S is clk edge `sync_edge`.
+    // ABORTED must be set. With the error enable irq must rise on S + 2 or within two reg_clk cycles after
+    // it, and without the enable it must stay low.
+    task automatic expect_aborted(string what, longint sync_edge, logic [31:0] enables,
+                                  output logic [31:0] status);
+      longint aborted_edge = sync_edge + 4;
+      while (cycle < aborted_edge + 2) begin
+        @(negedge clk);
+      end
+      reg_read(STATUS, status);
+      if ((status & ABORTED) == 0) begin
+        fail($sformatf("%s: STATUS.ABORTED not set after reg_clk edge S + 2, STATUS %h", what, status));
+      end
+
+      // irq on edge S + 2 with the enable
+      if ((enables & IRQ_ERROR_EN) == 0) begin
+        if (first_irq_cycle >= 0) begin
+          fail($sformatf("%s: irq rose after clk edge %0d with IRQ_ERROR_EN clear", what, first_irq_cycle));
+        end else begin
+          note($sformatf("STATUS %h after reg_clk edge S + 2, irq low without IRQ_ERROR_EN", status));
+        end
+      end else if (first_irq_cycle < 0) begin
+        fail($sformatf("%s: irq low after reg_clk edge S + 2 (clk edge %0d) with IRQ_ERROR_EN", what, aborted_edge));
+      end else if (first_irq_cycle < aborted_edge || first_irq_cycle > aborted_edge + 4) begin
+        fail($sformatf("%s: irq rose after clk edge %0d, expected on reg_clk edge S + 2 (clk edge %0d)", what,
+                       first_irq_cycle, aborted_edge));
+      end else begin
+        note($sformatf("STATUS %h after reg_clk edge S + 2, irq high %0d clk cycles after that edge", status,
+                       first_irq_cycle - aborted_edge));
+      end
+    endtask
+
+    // Clear STATUS and the enables after an aborted frame and its core reset.
+    task automatic clear_aborted(string what);
+      reg_write(CTRL, 32'h0);
+      reg_write(STATUS, STICKY);
+      wait_cycles(8);
+      if (irq !== 1'b0) begin
+        fail($sformatf("%s: irq high after STATUS was cleared", what));
+      end
+      reg_expect(STATUS, 32'h0, STICKY | BUSY);
+    endtask
+
+    // Wait until the sink has taken a number of whole packets.
+    task automatic wait_packets(int count, int timeout);
+      longint limit = cycle + timeout;
+      while (panel.packets < count && cycle < limit) begin
+        wait_cycles(16);
+      end
+      if (panel.packets < count) begin
+        fail($sformatf("frame %s sent %0d packets in %0d cycles, expected %0d", frame_name, panel.packets, timeout,
+                       count));
+      end
+    endtask
+
+    // A START while the memories belong to the BIST is refused, with mbist_mode held at 1 and during a BIST
+    // run. Each edge of mbist_mode is then met by a START at both ends of its refusal window, and the first
+    // frame after a fall runs without a core reset. The START taken at S on a rise and a frame already
+    // running at a rise are both marked ABORTED.
+    task automatic test_start_in_bist();
+      logic [31:0] status;
+      longint lead;
+      bit taken;
+      power_on();
+      memory.latency = 200;
+      sram_fault_pkg::clear_faults();
+
+      // Time an accepted start. The register master's delay from a posted write to its handshake is
+      // measured here, and every placed START is planned with it.
+      note("frame in func mode, cycles from the register write to the handshake and to the first burst");
+      program_case("reset_b");
+      arm_case("reset_b");
+      start_placed(START | IRQ_DONE_EN, 1'b1);
+      register_latency = int'(start_handshake - start_posted) / 2;
+      note($sformatf("START posted before clk edge %0d handshakes on clk edge %0d, %0d reg_clk cycles later",
+                     start_posted, start_handshake, register_latency));
+      if (register_latency < 1 || register_latency > 4 || start_handshake % 2 != start_posted % 2) begin
+        fail($sformatf("START posted before clk edge %0d handshakes on clk edge %0d, no placement can be planned",
+                       start_posted, start_handshake));
+        register_latency = 1;
+      end
+      finish_frame();
+      if (first_arvalid_cycle < 0 || first_arvalid_te_cycle < start_handshake) begin
+        fail("the frame in func mode showed no m_axi_arvalid after a tearing-effect edge that followed its START");
+        refusal_window = 3 * te_period;
+      end else begin
+        // An accepted START waits for the settings copy and then for the next tearing-effect edge, at most
+        // one period, before its first burst. Two periods and twice the measured lead leave a margin.
+        lead = first_arvalid_cycle - first_arvalid_te_cycle;
+        refusal_window = 2 * te_period + 2 * int'(lead);
+        note($sformatf("m_axi_arvalid %0d cycles after dsi_te rose and %0d after the START handshake", lead,
+                       first_arvalid_cycle - start_handshake));
+        note($sformatf("refused starts are watched for %0d cycles", refusal_window));
+      end
+
+      // refuse with mbist_mode held
+      note("BIST run, then starts with mbist_mode held at 1");
+      enter_bist();
+      bist_run(20'h0);
+      program_case("reset_a");
+      refused_start("START with valid settings and IRQ_ERROR_EN clear, mbist_mode at 1", START);
+      program_case("refuse_bpp5");
+      if (cfg[CFG_REFUSED] !== 32'h1) begin
+        fail("case refuse_bpp5 is not refused by the model");
+      end
+      refused_start("START with invalid settings and IRQ_ERROR_EN set, mbist_mode at 1", START | IRQ_ERROR_EN);
+
+      // refuse during a BIST run
+      program_case("reset_a");
+      fork
+        bist_run(20'h0);
+        begin
+          wait_scan_cycles(40);
+          if (mbist_done !== 1'b0) begin
+            fail("BIST run not under way when the START was written");
+          end
+          refused_start("START during a BIST run", START | IRQ_ERROR_EN);
+        end
+      join
+
+      // refuse at S + 1 on both edges
+      refused_start("mbist_mode falls, START handshake at S + 1", START | IRQ_ERROR_EN, 1'b1, 1'b0, 1);
+      refused_start("mbist_mode rises, START handshake at S + 1", START | IRQ_ERROR_EN, 1'b1, 1'b1, 1);
+
+      // Run BIST again right before the fall, so that the SRAMs come back to the frame from a BIST run
+      // with no core reset between them.
+      note("BIST run, then the first START that a fall of mbist_mode lets through");
+      bist_run(20'h0);
+      program_case("reset_a");
+      arm_case("reset_a");
+      start_placed(START | IRQ_DONE_EN, 1'b1, 1'b1, 1'b0, 2);
+      expect_taken("mbist_mode falls, START handshake at S + 2", taken);
+      finish_frame();
+
+      // Take the last START before a rise with no slice enabled, because the frame's output is undefined
+      // and only its start, its mark and its end are checked. It needs a core reset afterwards.
+      note("mbist_mode rises, START handshake at S with IRQ_ERROR_EN, frame without slices");
+      program_small_frame();
+      panel.disarm();
+      memory.start_frame();
+      start_placed(START | IRQ_ERROR_EN, 1'b0, 1'b1, 1'b1, 0);
+      expect_taken("mbist_mode rises, START handshake at S", taken);
+      expect_aborted("mbist_mode rises, START handshake at S", mode_edge, IRQ_ERROR_EN, status);
+      if (taken) begin
+        wait_status(BUSY, 32'h0, 3 * te_period, status,
+                    "mbist_mode rises, START handshake at S, frame without slices not ended");
+        note($sformatf("frame without slices ended %0d cycles after the START handshake", cycle - start_handshake));
+      end
+      frame_count_known = 1'b0;
+      pulse_rst();
+      clear_aborted("mbist_mode rises, START handshake at S");
+
+      // leave BIST mode
+      note("mbist_mode to 0 after the core reset");
+      wait_cycles(20);
+      mbist_mode_drive = 1'b0;
+      -> pins_changed;
+      wait_cycles(20);
+
+      // The first packets of the frame are compared with the model, and the rest of its stream is
+      // skipped from the rise on.
+      note("frame in func mode without interrupt enables, mbist_mode rises after its second packet");
+      program_case("reset_b");
+      arm_case("reset_b");
+      first_irq_cycle = -1;
+      start_frame(32'h0);
+      wait_packets(2, 20000);
+      reg_read(STATUS, status);
+      if ((status & BUSY) == 0) begin
+        fail($sformatf("frame reset_b ended before mbist_mode rose, STATUS %h", status));
+      end
+
+      // rise in the middle of a reg_clk cycle
+      regs.wait_sample();
+      mode_edge = cycle + 3;
+      wait_before_edge(mode_edge);
+      waive_stream(1'b1);
+      mbist_mode_drive = 1'b1;
+      -> pins_changed;
+      note($sformatf("mbist_mode to 1 before reg_clk edge S (clk edge %0d), %0d packets sent, BUSY at 1", mode_edge,
+                     panel.packets));
+      expect_aborted("mbist_mode rises while a frame runs", mode_edge, 32'h0, status);
+      if ((status & BUSY) == 0) begin
+        fail($sformatf("mbist_mode rises while a frame runs: STATUS %h, the frame ended before reg_clk edge S + 2",
+                       status));
+      end
+
+      // end of the frame, then the error enable
+      wait_status(BUSY, 32'h0, 40000, status, "mbist_mode rises while a frame runs, frame not ended");
+      note($sformatf("frame ended %0d cycles after the rise, STATUS %h", cycle - mode_edge, status));
+      if (first_irq_cycle >= 0) begin
+        fail($sformatf("mbist_mode rises while a frame runs: irq rose after clk edge %0d with no enable set",
+                       first_irq_cycle));
+      end
+      reg_write(CTRL, IRQ_ERROR_EN);
+      wait_cycles(8);
+      if (irq !== 1'b1) begin
+        fail("mbist_mode rises while a frame runs: irq low with ABORTED once IRQ_ERROR_EN was set");
+      end
+
+      // core reset, then back to func mode
+      frame_count_known = 1'b0;
+      pulse_rst();
+      wait_cycles(20);
+      mbist_mode_drive = 1'b0;
+      -> pins_changed;
+      wait_cycles(20);
+      panel.flush();
+      waive_stream(1'b0);
+      clear_aborted("mbist_mode rises while a frame runs");
+
+      note("frame after the core reset in func mode");
+      run_case("smoke");
+    endtask
+
   endclass
 
   // Run
@@ -1842,6 +2313,7 @@ module dsc_tb;
           "crossings": run.test_crossings();
           "bist": run.test_bist();
           "bist_each": run.test_bist_each();
+          "start_in_bist": run.test_start_in_bist();
           "pressure": run.test_pressure();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase

@@ -104,6 +104,7 @@ module dsc_top
   logic                 packet_sent;
 
   // test
+  logic                 mode_sync;
   logic                 bist_mode;
   logic                 bist_start;
   logic                 start_request;
@@ -169,6 +170,7 @@ module dsc_top
     .frame_slices    (frame_slices),
     .axi_error_event (axi_error_event),
     .abort_event     (abort_event),
+    .bist_mode       (mode_sync),
     .copy_request    (copy_request),
     .copy_index      (copy_index),
     .copy_word       (copy_word)
@@ -371,11 +373,20 @@ module dsc_top
     .packet_sent (packet_sent)
   );
 
+  // One synchronizer takes mbist_mode for the start decision and for every
+  // collar. It runs on reg_clk, so the register block reads it in its own
+  // domain and the collars follow it on clk.
+  sync_2ff u_mode_sync (
+    .clk (reg_clk),
+    .d   (mbist_mode),
+    .q   (mode_sync)
+  );
+
   top_bist_sequencer u_bist (
     .clk           (root_clk),
     .por_rst_n     (por_rst_n),
     .rst_n         (core_rst_n),
-    .mbist_mode    (mbist_mode),
+    .mbist_mode    (mode_sync),
     .start_request (start_request),
     .mode          (bist_mode),
     .start_pulse   (bist_start),

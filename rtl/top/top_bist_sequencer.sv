@@ -38,7 +38,7 @@ module top_bist_sequencer
   logic             running;
   logic             all_done;
 
-  // mode is static within a mode, one flop for every collar
+  // follow the synchronized mode, one flop for every collar
   always_ff @(posedge clk) begin
     mode <= mbist_mode;
   end

@@ -33,6 +33,7 @@ module top_registers
   input  logic [11:0] frame_slices,
   input  logic        axi_error_event,
   input  logic        abort_event,
+  input  logic        bist_mode,
 
   output logic        copy_request,
   input  logic [5:0]  copy_index,
@@ -117,6 +118,9 @@ module top_registers
   logic        start_write;
   logic [5:1]  status_clear;
   logic        busy;
+  logic        start_blocked;
+  logic        bist_mode_last;
+  logic        bist_overlap;
   logic        copy_requested;
   logic        settings_valid;
   logic [15:0] stride_minimum;
@@ -251,11 +255,25 @@ module top_registers
                         && (base_lo[3:0] == 4'd0) && (stride[3:0] == 4'd0)
                         && ({4'd0, stride_minimum} <= stride);
 
+  // Keep refusing for one more reg_clk cycle after the synchronized mode
+  // falls. The partitions' collars return to the functions one clk cycle
+  // after the top's, on the next reg_clk edge, so no start is taken on an
+  // edge at which any SRAM still belongs to the BIST.
+  always_ff @(posedge reg_clk) begin
+    bist_mode_last <= bist_mode;
+  end
+
   // decide on a start
   assign busy = copy_request || frame_busy;
-  assign start_refused = start_write && busy;
-  assign start_invalid = start_write && !busy && !settings_valid;
-  assign start_accepted = start_write && !busy && settings_valid;
+  assign start_blocked = busy || bist_mode || bist_mode_last;
+
+  // A frame that the BIST takes the SRAMs from has undefined output, so flag
+  // it as aborted when the synchronized mode rises while busy. This covers the
+  // START decided on the edge at which the mode rises, too.
+  assign bist_overlap = bist_mode && !bist_mode_last && busy;
+  assign start_refused = start_write && start_blocked;
+  assign start_invalid = start_write && !start_blocked && !settings_valid;
+  assign start_accepted = start_write && !start_blocked && settings_valid;
 
   // frame settings, byte by byte
   always_ff @(posedge reg_clk) begin
@@ -425,7 +443,7 @@ module top_registers
       status_axi_error <= (status_axi_error && !status_clear[2]) || axi_error_event;
       status_start_refused <= (status_start_refused && !status_clear[3]) || start_refused;
       status_config_error <= (status_config_error && !status_clear[4]) || start_invalid;
-      status_aborted <= (status_aborted && !status_clear[5]) || abort_event;
+      status_aborted <= (status_aborted && !status_clear[5]) || abort_event || bist_overlap;
 
       if (start_accepted) begin
         copy_requested <= 1'b1;
