@@ -14,8 +14,10 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 # Cell and flop counts from the synthesis reports
 SYNTH_COUNTS = bash tools/synth_counts.sh
 
-# A layout session running one script
-PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+# A layout session running one script, with the timer settings that its sessions source
+PNR_TIMER_HOOK = $(CURDIR)/tools/timer.tcl
+PNR_SESSION_FILES = tools/timer.tcl
+PNR_RUN = env TIMER_HOOK=$(PNR_TIMER_HOOK) $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence of a placed netlist against the RTL: level, build folder, netlist, sources
 EQUIVALENCE_SCRIPT = tools/equivalence.sh
