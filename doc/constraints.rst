@@ -77,6 +77,28 @@ Ports                           Clock      Input       Output
 every port in shift and capture scan_clk   4500 ps     4500 ps
 =============================== ========== =========== ============
 
+Each port budget counts from the clock pin of one register, the reference.
+When the constraints are read on a built tree, the helper averages the clock
+arrival, taken midway between early and late, over the rising-edge registers
+of the clock at that corner, and takes the register nearest that mean. On the
+routed top the partitions are blocks, so the mean covers the top's own
+registers, the divider flop among them. Many registers lie within a few
+thousandths of a picosecond of the mean, so a small change in the top's
+parasitics can hand the reference to another register. Its arrival hardly
+differs, but its clock path shares a different length with the launching
+flop, and a port's slack can then move by 30 ps. This is why the
+``reg_clk_phase`` output read 35 ps less on release 1.1's ECO'd top than on
+the released top, although the ECO touched neither that path nor any clock.
+
+Never source the helper on a flat netlist of the whole block, because the
+partitions' registers then enter the mean as well and a partition's flop can
+become the reference. Read the hand-off constraints of the corner that you
+time, which name each reference pin. They are resolved on the routed top in
+sign-off's own timer, and the flat timing check reads the same files from the
+final stage on and prints the reference of each clock. Sign-off's timer gives
+a port path no credit for the clock path that it shares with the reference,
+so its port slacks read higher than a timer's that does.
+
 Partition budgets
 =================
 

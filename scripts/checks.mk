@@ -155,6 +155,20 @@ check-sram-slack-selftest:
 	  tclsh scripts/sram_slack.tcl > $(CHECKS)/sram_slack_59ps.out 2>&1; status=$$?; \
 	  $(call expect_failure,sram slack,$(CHECKS)/sram_slack_59ps.out,MISSED.*worst 59.0 ps)
 
+# Port budgets of the routed top as chip integration receives them
+# On the flat design the helper would also average over the partitions' registers and SRAMs. Many registers lie
+# within 0.01 ps of that mean, and a near tie can pick one whose clock path shares 30 ps less with the top's
+# flops. At the final stage the top's constraints are therefore resolved on the top level alone by the hand-off
+# script, and the flat run reads them without the helper. Before routing there is no hand-off to match.
+FLAT_SDC_DIR = $(CHECKS)/flat_constraints
+FLAT_RESOLVED = $(if $(filter final,$(CHECK_STAGE)),$(if $(CHECK_FOLDER),,yes))
+
+# Resolve the top's constraints of one mode and corner: $(call resolve_sdc,MODE,CORNER,SDC)
+resolve_sdc = { rm -f $(3); mkdir -p $(FLAT_SDC_DIR); \
+  timeout $(CHECK_TIMEOUT) env LEVEL=$(CHECK_TOP) BUILD_DIR=$(CHECK_BUILD_$(CHECK_TOP)) THREADS=$(THREADS) SDC_FILE=$(CHECK_SDC) \
+  SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=$(1) CORNER=$(2) HANDOFF_SDC=$(3) \
+  $(OPEN_TIMER) flow/common/run_handoff_sdc.tcl > $(3).log 2>&1 && test -s $(3); }
+
 # Flat timing in every mode at both corners
 check-flat-timing: $$(CHECK_SIGNOFF_SPEFS)
 	$(call write_design,flat timing)
@@ -162,9 +176,17 @@ check-flat-timing: $$(CHECK_SIGNOFF_SPEFS)
 	for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
 	    report=$(CHECKS)/flat_timing_$${mode}_$${corner}.txt; \
-	    $(call flat_run,flat_timing,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),$$mode,$$corner,$$report); \
+	    sdc=$(CHECK_SDC); \
+	    if [ -n "$(FLAT_RESOLVED)" ]; then \
+	      sdc=$(FLAT_SDC_DIR)/$(CHECK_TOP)_$${mode}_$${corner}.sdc; \
+	      if ! $(call resolve_sdc,$$mode,$$corner,$$sdc); then \
+	        echo "flat timing: FAIL $$mode $$corner, no constraints resolved on $(CHECK_BUILD_$(CHECK_TOP)), log in $$sdc.log"; \
+	        failed=$$((failed + 1)); continue; \
+	      fi; \
+	    fi; \
+	    $(call flat_run,flat_timing,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$$sdc,$$mode,$$corner,$$report); \
 	    status=$$?; \
-	    grep -E '^flat timing: ((PASS|FAIL) |.* (setup|hold) in )' $$report.log || echo "flat timing: FAIL $$mode $$corner, the run stopped, log in $$report.log"; \
+	    grep -E '^flat timing: ((PASS|FAIL) |.* (setup|hold) in |.* budgets from )' $$report.log || echo "flat timing: FAIL $$mode $$corner, the run stopped, log in $$report.log"; \
 	    if [ $$status -ne 0 ] || ! grep -q '^flat timing: PASS' $$report.log; then failed=$$((failed + 1)); fi; \
 	  done; \
 	done; \

@@ -6,6 +6,7 @@ set design_dir $::env(DESIGN_DIR)
 set corner $::env(CORNER)
 set mode $::env(SIGNOFF_MODE)
 set_thread_count $::env(THREADS)
+source [file normalize [file dirname [info script]]/../flow/common/spef.tcl]
 
 # Read the cells of the corner in every threshold flavour, RVT first since it sets the units
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -23,6 +24,11 @@ foreach vt {RVT LVT SLVT} {
 # Read the SRAMs' typical view, the only one there is
 foreach sram {fakeram_256x64 fakeram_256x128} {
   read_liberty $lib_dir/$sram.lib
+}
+
+# Take the timer settings of the tool that runs the session, where the tools name them
+if {[info exists ::env(TIMER_HOOK)] && $::env(TIMER_HOOK) ne ""} {
+  source $::env(TIMER_HOOK)
 }
 
 # Read the netlists and keep the hierarchy, so that each partition instance takes its own parasitics
@@ -58,7 +64,7 @@ foreach level $levels {
   }
   lappend origins $origin
   if {$level eq $top} {
-    read_spef $spef
+    read_parasitics $spef
     puts "flat design: $top parasitics $origin"
     continue
   }
@@ -67,7 +73,7 @@ foreach level $levels {
     error "flat design: $top has no instance of $level"
   }
   foreach instance $instances {
-    read_spef -path [get_full_name $instance] $spef
+    read_parasitics $spef -path [get_full_name $instance]
   }
   puts "flat design: [join [lmap instance $instances {get_full_name $instance}] {, }] parasitics $origin"
 }

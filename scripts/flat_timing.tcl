@@ -4,6 +4,22 @@ source [file dirname [info script]]/flat_design.tcl
 
 set report $::env(REPORT)
 
+# Name the reference register of each clock's port budgets where the constraints give one
+set file [open $::env(SDC_FILE)]
+set constraints [read $file]
+close $file
+set references {}
+foreach {- clock pin} [regexp -all -inline -line {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $constraints] {
+  dict set references $clock $pin 1
+}
+dict for {clock pins} $references {
+  foreach pin [dict keys $pins] {
+    set early [get_property [get_pins $pin] arrival_min_rise]
+    set late [get_property [get_pins $pin] arrival_max_rise]
+    puts [format "flat timing: %s %s %s budgets from %s, clock arrival %.1f to %.1f ps" $mode $corner $clock $pin $early $late]
+  }
+}
+
 # Measure setup and hold over every endpoint
 set setup_worst [expr {[sta::worst_slack -max] * 1.0}]
 set hold_worst [expr {[sta::worst_slack -min] * 1.0}]

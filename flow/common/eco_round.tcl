@@ -5,17 +5,20 @@
 proc read_eco_spef {} {
   if {[llength $::corners] > 1} {
     foreach corner $::corners {
-      read_spef -corner $corner $::build_dir/eco.spef
+      read_parasitics $::build_dir/eco.spef -corner $corner
     }
   } else {
-    read_spef $::build_dir/eco.spef
+    read_parasitics $::build_dir/eco.spef
   }
 }
 
-# Time on extracted wires, which reach the timer through a SPEF
+# Time on wires extracted as sign-off extracts them, from a DEF in a folder beside the level's
 proc time_extracted {} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/eco.spef
+  set folder $::build_dir.extract
+  file mkdir $folder
+  write_def $folder/final.def
+  extract_from_def $folder $::build_dir/eco.spef $::build_dir/eco_extract.log
+  file delete -force $folder
   read_eco_spef
 }
 

@@ -13,6 +13,7 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 source [file normalize [file dirname [info script]]]/platform.tcl
+source [file normalize [file dirname [info script]]]/spef.tcl
 
 # Read the technology, cells, SRAMs and, at the top, the partitions' abstracts, then the routed level
 set block_lefs {}
@@ -51,4 +52,5 @@ if {!$cuts} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(SPEF)
+set_spef_divider $::env(SPEF)
 puts "handoff spef: $level extracted from $build_dir/final.def with $cuts cut resistances, written to $::env(SPEF)"

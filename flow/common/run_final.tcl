@@ -7,13 +7,12 @@ source $flow_dir/common/wire_rc.tcl
 check_placement
 report_design_area
 
-# Write the layout before extraction, which drops the router's patches
+# Write the layout, which the extraction reads as DEF
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 puts "final: written $build_dir/final.odb, final.def and final.v"
 
-# Extract for the timing runs and views
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+# Extract for the timing runs and views as sign-off extracts
+extract_from_def $build_dir $build_dir/final.spef $build_dir/final_extract.log
 puts "final: written $build_dir/final.spef"

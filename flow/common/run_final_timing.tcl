@@ -10,10 +10,10 @@ read_db $build_dir/final.odb
 # reference pin from the clock arrivals when the constraints are read
 if {[llength $corners] > 1} {
   foreach scene $corners {
-    read_spef -corner $scene $build_dir/final.spef
+    read_parasitics $build_dir/final.spef -corner $scene
   }
 } else {
-  read_spef $build_dir/final.spef
+  read_parasitics $build_dir/final.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)

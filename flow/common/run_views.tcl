@@ -3,7 +3,7 @@
 source [file dirname [info script]]/session.tcl
 
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+read_parasitics $build_dir/final.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

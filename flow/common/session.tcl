@@ -4,6 +4,7 @@ set level $::env(LEVEL)
 set build_dir $::env(BUILD_DIR)
 set flow_dir [file normalize [file dirname [info script]]/..]
 source $flow_dir/common/platform.tcl
+source $flow_dir/common/spef.tcl
 source $flow_dir/$level/setup.tcl
 set_thread_count $::env(THREADS)
 
@@ -41,4 +42,9 @@ proc source_level_hook {name} {
     puts "hook: $hook"
     uplevel #0 [list source $hook]
   }
+}
+
+# Timer settings of the tool that runs the session, where the tools name them
+if {[info exists ::env(TIMER_HOOK)] && $::env(TIMER_HOOK) ne ""} {
+  source $::env(TIMER_HOOK)
 }
