@@ -14,6 +14,11 @@ export SDC_HELPER_DIR
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Every extraction of a routed level, in the flow's ECO and final stages and for the hand-off, is the open
+# flow's extractor on the level's DEF, the one that sign-off uses (run 117)
+EXTRACTOR ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+export EXTRACTOR
+
 # Sources of each level
 COMMON_RTL := rtl/dsc_pkg.sv $(sort $(wildcard rtl/common/*.sv))
 RTL_dsc_enc := $(COMMON_RTL) $(sort $(wildcard rtl/enc/*.sv))
@@ -30,9 +35,10 @@ SDC_dsc_top ?= constraints/dsc_top.sdc
 MODES := func mbist
 
 # Flow scripts that each stage reads
-SESSION := flow/common/session.tcl flow/common/platform.tcl flow/common/wire_rc.tcl
+SESSION := flow/common/session.tcl flow/common/platform.tcl flow/common/wire_rc.tcl flow/common/spef.tcl flow/common/handoff_spef.tcl \
+  $(PNR_SESSION_FILES)
 FLOORPLAN_SCRIPTS := $(SESSION) flow/common/run_floorplan.tcl flow/common/floorplan.tcl flow/common/grid.tcl flow/common/scan.tcl
-PLACE_SCRIPTS := $(SESSION) flow/common/run_place.tcl flow/common/scan.tcl
+PLACE_SCRIPTS := $(SESSION) flow/common/run_place.tcl flow/common/scan.tcl flow/common/spares.tcl
 CTS_SCRIPTS := $(SESSION) flow/common/run_cts.tcl flow/common/reports.tcl
 FINAL_TIMING_SCRIPTS := $(SESSION) flow/common/run_final_timing.tcl flow/common/reports.tcl
 PARTITIONS := dsc_enc dsc_fetch
@@ -65,7 +71,6 @@ help:
 	@echo "Targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-timing LEVEL-picture LEVEL-check LEVEL-congestion"
 	@echo "         LEVEL-cts LEVEL-groute LEVEL-route LEVEL-eco LEVEL-final LEVEL-final-timing LEVEL-gds"
 	@echo "         LEVEL-views (partitions), rtl, partitions, all, images, ci-flow, check-selftest"
-	@echo "         eco-sources eco-synth eco (release $(ECO_RELEASE) on the released top)"
 	@echo "Levels:  $(LEVELS)"
 
 # Stage stamps hold the checksums of a stage's inputs and change only when the inputs' content does,
@@ -155,7 +160,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 
 # The level's ECO rounds on the routed database, then a hold round in each of its ECO modes, a session each
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(SESSION) \
-  flow/common/run_eco.tcl flow/common/run_eco_mode.tcl flow/common/eco_round.tcl FORCE
+  flow/common/run_eco.tcl flow/common/run_eco_mode.tcl flow/common/eco_round.tcl $(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS))) FORCE
 	$$(call stamp,$(ECO_MODES_$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
@@ -169,7 +174,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	done
 
 # Final database, DEF, netlist and parasitics
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb $(SESSION) flow/common/run_final.tcl
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb $(SESSION) flow/common/run_final.tcl $(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS)))
 	$$(call layout,$(1),final)
 
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb ;
@@ -207,6 +212,15 @@ $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/placed.odb flow/common/picture.tcl
 	  || { tail -20 $(BUILD)/$(1)/picture.log; exit 1; }
 	@echo "picture: $$@"
 
+# Picture of the routed level's spare clusters, with the other standard cells left out
+$(BUILD)/$(1)/spares.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
+	@echo "==> $(1) spares picture"
+	@env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$$$USER DEF=$(BUILD)/$(1)/final.def SPARES_ONLY=1 \
+	  BLOCK_LEFS="$(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS)))" WIDTH=1600 IMAGE=$$@ \
+	  $(PICTURE) -no_init -exit flow/common/picture.tcl > $(BUILD)/$(1)/picture_spares.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/picture_spares.log; exit 1; }
+	@echo "picture: $$@"
+
 # Picture of the routed level
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
 	@echo "==> $(1) routed picture"
@@ -217,7 +231,7 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb flow/common/picture.tcl
 	@echo "picture: $$@"
 
 # Floorplan and scan targets held against the placed level
-$(BUILD)/$(1)/check.txt: $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl flow/$(1)/setup.tcl flow/common/scan.tcl flow/common/floorplan.tcl
+$(BUILD)/$(1)/check.txt: $(BUILD)/$(1)/placed.odb scripts/check_floorplan.tcl flow/$(1)/setup.tcl flow/common/scan.tcl flow/common/floorplan.tcl flow/common/spares.tcl
 	@echo "==> $(1) floorplan check"
 	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) DATABASE=$(BUILD)/$(1)/placed.odb \
 	  $(PNR_RUN) scripts/check_floorplan.tcl > $$@.log 2>&1 \
@@ -243,25 +257,25 @@ endef
 $(foreach p,$(LEVELS),$(eval $(call view_rules,$(p))))
 
 # Hand-off views of the block for chip integration: GDS, abstract, timing views, netlist, parasitics and constraints
-# The top of the hand-off is the present release's: the ECO'd top of release 1.1, with the partitions as released.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func mbist shift capture
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_BUILD_dsc_enc := $(BUILD)/dsc_enc
 HANDOFF_BUILD_dsc_fetch := $(BUILD)/dsc_fetch
-HANDOFF_BUILD_dsc_top := $(BUILD)/dsc_top_eco
+HANDOFF_BUILD_dsc_top := $(BUILD)/dsc_top
 HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(l)_$(m)_$(c).sdc)))
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(l))/$(l)_$(c).lib))
+HANDOFF_SPARES := $(foreach l,$(LEVELS),$(HANDOFF)/$(l)_spares.txt)
 HANDOFF_LAYOUT := $(HANDOFF_BUILD_dsc_top)/final.gds $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/final.v $(HANDOFF_BUILD_$(l))/handoff.spef)
 
-# The hand-off's parasitics come from the open flow's extractor, the one that sign-off uses, on the level's DEF:
-# the layout tool's own extraction differs from it by about 9% of wire capacitance.
-EXTRACTOR ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# The hand-off constraints resolve their reference registers in sign-off's own timer, on the level's DEF
+OPEN_TIMER ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
 .PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-selftest
 handoff-sdc: $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES)
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/dsc_top.sdc $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(l)_$(m).sdc))
 	@$(foreach l,$(LEVELS),\
@@ -279,6 +293,19 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS)
 	@cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
 	@ls $(HANDOFF) | sed 's/^/handoff: /'
 
+# Spare cells of each level, from its routed database
+define handoff_spare_rules
+$(HANDOFF)/$(1)_spares.txt: $(HANDOFF_BUILD_$(1))/final.odb $(SESSION) flow/common/spares.tcl flow/common/spare_report.tcl
+	@mkdir -p $(HANDOFF)
+	@echo "==> $(1) spare cells"
+	@env LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) THREADS=$(THREADS) REPORT=$$@ $(PNR_RUN) flow/common/spare_report.tcl \
+	  > $(HANDOFF_BUILD_$(1))/spare_report.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BUILD_$(1))/spare_report.log; rm -f $$@; echo "==> $(1) spare report failed"; exit 1; }
+	@grep -E '^spares:' $(HANDOFF_BUILD_$(1))/spare_report.log
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call handoff_spare_rules,$(l))))
+
 # Parasitics of each level for the hand-off
 define handoff_spef_rules
 $(BUILD)/$(1)/handoff.spef: $(BUILD)/$(1)/final.odb flow/common/platform.tcl flow/common/handoff_spef.tcl \
@@ -295,12 +322,12 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_spef_rules,$(l))))
 # Constraints of each level, mode and corner with the port budgets resolved, so that they read without the helper.
 # Each corner has a file of its own, since the register nearest the mean clock arrival differs by corner.
 define handoff_sdc_rules
-$(HANDOFF)/$(1)_%.sdc: $(HANDOFF_BUILD_$(1))/final.odb $(HANDOFF_BUILD_$(1))/handoff.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
+$(HANDOFF)/$(1)_%.sdc: $(HANDOFF_BUILD_$(1))/final.def $(HANDOFF_BUILD_$(1))/handoff.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
   $(if $(filter dsc_top,$(1)),$(VIEWS))
 	@mkdir -p $(HANDOFF)
 	@echo "==> $(1) hand-off constraints in $$(word 1,$$(subst _, ,$$*)) mode at the $$(word 2,$$(subst _, ,$$*)) corner"
 	@env LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $(PNR_RUN) flow/common/run_handoff_sdc.tcl > $(HANDOFF_BUILD_$(1))/handoff_$$*.log 2>&1 \
+	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $$(OPEN_TIMER) flow/common/run_handoff_sdc.tcl > $(HANDOFF_BUILD_$(1))/handoff_$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_BUILD_$(1))/handoff_$$*.log; echo "==> $(1) hand-off constraints failed, log in $(HANDOFF_BUILD_$(1))/handoff_$$*.log"; exit 1; }
 	@grep -E '^handoff:' $(HANDOFF_BUILD_$(1))/handoff_$$*.log | grep -v ' clock arrival at '
 endef
@@ -312,7 +339,7 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
 # The layout tool's timer reads an output delay with a reference pin otherwise than sign-off does, so the
 # open timer stands in here.
 HANDOFF_TIMER ?= sta -no_init -no_splash -threads $(THREADS) -exit
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top_eco
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_TOLERANCE ?= 2.0
 
@@ -397,11 +424,10 @@ integration-tables:
 
 # Pictures for the documents
 .PHONY: images
-images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png) $(ECO_DIR)/final.png
+images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png $(BUILD)/$(l)/spares.png)
 	@mkdir -p doc/images
-	@for l in $(LEVELS); do for stage in placed final; do \
+	@for l in $(LEVELS); do for stage in placed final spares; do \
 	  cp $(BUILD)/$$l/$$stage.png doc/images/$${l}_$$stage.png; echo "images: doc/images/$${l}_$$stage.png"; done; done
-	@cp $(ECO_DIR)/final.png doc/images/dsc_top_eco_final.png; echo "images: doc/images/dsc_top_eco_final.png"
 
 # The floorplan check must fail on a placement that breaks its targets
 .PHONY: check-floorplan-selftest
@@ -415,6 +441,22 @@ check-floorplan-selftest: $(BUILD)/dsc_enc/placed.odb
 	  grep -E '^check:' $(BUILD)/dsc_enc/broken_check.log; echo "==> the check passed a broken floorplan"; exit 1; fi
 	@grep -E '^check:.*FAIL' $(BUILD)/dsc_enc/broken_check.log
 	@echo "==> the check failed the broken copy, as it should"
+
+# The floorplan check must fail on a placement with one spare cluster removed
+.PHONY: check-spares-selftest
+check-spares-selftest: $(BUILD)/dsc_enc/placed.odb
+	@echo "==> floorplan check on a copy of the encoder without one spare cluster"
+	@env LEVEL=dsc_enc BUILD_DIR=$(BUILD)/dsc_enc THREADS=$(THREADS) BROKEN=$(BUILD)/dsc_enc/no_cluster.odb BREAK=spare_cluster \
+	  $(PNR_RUN) scripts/break_floorplan.tcl > $(BUILD)/dsc_enc/no_cluster.log 2>&1 \
+	  || { tail -20 $(BUILD)/dsc_enc/no_cluster.log; exit 1; }
+	@grep '^broken:' $(BUILD)/dsc_enc/no_cluster.log
+	@if env LEVEL=dsc_enc BUILD_DIR=$(BUILD)/dsc_enc THREADS=$(THREADS) DATABASE=$(BUILD)/dsc_enc/no_cluster.odb \
+	  $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/dsc_enc/no_cluster_check.log 2>&1; then \
+	  grep -E '^check:' $(BUILD)/dsc_enc/no_cluster_check.log; echo "==> the check passed a placement without a spare cluster"; exit 1; fi
+	@grep -E '^check:.*FAIL' $(BUILD)/dsc_enc/no_cluster_check.log
+	@grep -q '^check: spare_reach FAIL' $(BUILD)/dsc_enc/no_cluster_check.log \
+	  || { echo "==> the check failed, but not on the spares' reach"; exit 1; }
+	@echo "==> the check failed the copy without a spare cluster, as it should"
 
 # Continuous integration: the encoder placed, its constraints in every mode, its floorplan and scan
 # targets, then the placed netlist proved against the RTL
@@ -442,7 +484,7 @@ $(BUILD)/dsc_enc/equivalence.txt: $(BUILD)/dsc_enc/placed_noscan.v $(RTL_dsc_enc
 # Each check must fail on a bad input: a broken floorplan, a constraint that names nothing,
 # an output without a delay and a netlist with one gate changed
 .PHONY: check-selftest
-check-selftest: check-floorplan-selftest $(BUILD)/dsc_enc/placed_noscan.v
+check-selftest: check-floorplan-selftest check-spares-selftest $(BUILD)/dsc_enc/placed_noscan.v
 	@mkdir -p $(BUILD)/selftest
 	@sed '$$a set_false_path -from [get_ports no_such_port]' $(SDC_dsc_enc) > $(BUILD)/selftest/unmatched.sdc
 	@grep -v set_output_delay $(SDC_dsc_enc) > $(BUILD)/selftest/unconstrained.sdc
@@ -453,8 +495,9 @@ check-selftest: check-floorplan-selftest $(BUILD)/dsc_enc/placed_noscan.v
 	    echo "==> the constraint check passed $$case constraints"; exit 1; fi; \
 	  grep -E '^check:.*FAIL' $(BUILD)/selftest/$$case.log || { tail -5 $(BUILD)/selftest/$$case.log; exit 1; }; \
 	done
-	@echo "==> equivalence on a netlist with one gate changed"
-	@sed '0,/AND2x2_ASAP7_75t_R /s//OR2x2_ASAP7_75t_R /' $(BUILD)/dsc_enc/placed_noscan.v > $(BUILD)/selftest/changed.v
+	@echo "==> equivalence on a netlist with one functional gate changed, a spare never"
+	@awk '!done && $$1 == "AND2x2_ASAP7_75t_R" && $$2 !~ /^spare_/ { sub(/AND2x2_ASAP7_75t_R/, "OR2x2_ASAP7_75t_R"); done = 1; print "changed:", $$2 > "/dev/stderr" } { print }' \
+	  $(BUILD)/dsc_enc/placed_noscan.v > $(BUILD)/selftest/changed.v
 	@! cmp -s $(BUILD)/selftest/changed.v $(BUILD)/dsc_enc/placed_noscan.v || { echo "==> no gate to change"; exit 1; }
 	@if $(EQUIVALENCE) dsc_enc $(BUILD)/selftest $(BUILD)/selftest/changed.v $(RTL_dsc_enc) > $(BUILD)/selftest/changed.log 2>&1; then \
 	  echo "==> equivalence passed a changed netlist"; exit 1; fi
@@ -479,11 +522,6 @@ ci-signoff:
 	signoff run signoff/dsc_fetch.toml --only lock,design --out $(BUILD)/signoff/ci_fetch
 	signoff run signoff/dsc_enc.toml --only lock,design --out $(BUILD)/signoff/ci_enc
 
-# Sign-off of the present release's patched sources: lock, design description and bench
-.PHONY: ci-eco
-ci-eco: eco-sources
-	signoff run signoff/dsc_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco
-
 # Early sign-off of every level: the placed encoder, and the other levels' synthesized netlists
 .PHONY: ci-early
 ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_top/synth.v
@@ -496,136 +534,18 @@ ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_to
 # SIGNOFF_FLAGS passes options to each run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-# The released levels come first, then the ECO of the present release on the released top. The project's own
-# checks run on the ECO'd top with the released partitions.
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),$(p)-final $(p)-views)
 	$(MAKE) dsc_top-final
-	$(MAKE) eco
 	@status=0; \
 	  for level in $(PARTITIONS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	  signoff run signoff/dsc_top.toml -D partitions=views $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/dsc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
-	  $(MAKE) check-bist-netlist $(ECO_CHECKS) || status=1; \
+	  $(MAKE) checks CHECK_STAGE=final || status=1; \
+	  $(MAKE) check-bist-netlist || status=1; \
 	  exit $$status
 
-# Release 1.1: an ECO on the released top
-# The released levels stay as they are and are built above. The RTL and bench change is a patch that is
-# applied to a copy of the sources, whose synthesis is the ECO's reference netlist. The layout change is
-# a script on the released top's routed database, and the ECO'd top lands in its own build folder beside
-# the released one, so that it reads the partitions' released views.
-ECO_RELEASE := 1.1
-ECO_PATCH := eco/$(ECO_RELEASE)/design.patch
-ECO_LAYOUT := eco/$(ECO_RELEASE)/dsc_top.tcl
-ECO_SOURCES := $(BUILD)/eco/src
-ECO_DIR := $(BUILD)/dsc_top_eco
-ECO_PATCHED := rtl/top/dsc_top.sv rtl/top/top_registers.sv tb/dsc_tb.sv
-RTL_dsc_top_eco := $(addprefix $(ECO_SOURCES)/,$(RTL_dsc_top))
-
-# The own checks on the ECO'd top, its patched sources and the released partitions
-ECO_CHECKS := CHECK_BUILD_dsc_top=$(ECO_DIR) CHECK_DESIGN_JSON=designs/dsc_top_eco.json
-
-.PHONY: eco-sources eco-synth eco eco-final eco-final-timing
-
-eco-sources: $(ECO_SOURCES)/applied
-eco-synth: $(ECO_DIR)/synth.v
-eco: $(ECO_SOURCES)/applied $(ECO_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds eco-final-timing
-eco-final-timing: $(foreach m,$(FINAL_MODES) capture,$(ECO_DIR)/final_timing_$(m).txt) $(ECO_DIR)/final_typical.txt
-
-# Copy the sources and apply the patch
-$(ECO_SOURCES).stamp: $(ECO_PATCH) $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) FORCE
-	$(call stamp)
-
-$(ECO_SOURCES)/applied: $(ECO_SOURCES).stamp
-	@echo "==> release $(ECO_RELEASE) sources: $(ECO_PATCH) applied to a copy in $(ECO_SOURCES)"
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
-	@patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
-	@cd $(ECO_SOURCES) && for file in $(ECO_PATCHED); do cmp -s $$file $(CURDIR)/$$file && { echo "==> $$file unchanged by the patch"; exit 1; }; done; true
-	@touch $@
-
-$(RTL_dsc_top_eco): $(ECO_SOURCES)/applied ;
-
-# Reference netlist: the patched top synthesized as the release was
-$(ECO_DIR)/synth.stamp: $(ECO_SOURCES)/applied $(RTL_dsc_top_eco) $(SDC_dsc_top) tools/synth.tcl flow/common/platform.tcl FORCE
-	$(call stamp,$(BLACKBOXES_dsc_top))
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
-	@echo "==> release $(ECO_RELEASE) reference synthesis"
-	@env DESIGN=dsc_top OUT_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  RTL_FILES="$(RTL_dsc_top_eco)" BLACKBOXES="$(BLACKBOXES_dsc_top)" $(SYNTH_RUN) > $(ECO_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/synth.log; echo "==> release $(ECO_RELEASE) synthesis failed"; exit 1; }
-	@$(SYNTH_COUNTS) $(ECO_DIR) | tee $(ECO_DIR)/synth_counts.txt
-
-# The layout change on the released routed top
-$(ECO_DIR)/eco.stamp: $(BUILD)/dsc_top/final.odb $(ECO_LAYOUT) $(SDC_dsc_top) flow/dsc_top/setup.tcl $(SESSION) \
-  flow/common/eco_round.tcl $(VIEWS) FORCE
-	$(call stamp)
-
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
-	@echo "==> release $(ECO_RELEASE) layout ECO on $(BUILD)/dsc_top/final.odb"
-	@env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_MODE=func START_DB=$(BUILD)/dsc_top/final.odb $(PNR_RUN) $(ECO_LAYOUT) > $(ECO_DIR)/eco.log 2>&1 \
-	  || { tail -40 $(ECO_DIR)/eco.log; echo "==> release $(ECO_RELEASE) layout ECO failed, log in $(ECO_DIR)/eco.log"; rm -f $@; exit 1; }
-	@grep -E '^eco:' $(ECO_DIR)/eco.log
-
-# Final database, DEF, netlist, parasitics and GDS of the ECO'd top, as for a level
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.odb $(SESSION) flow/common/run_final.tcl
-	$(call eco_layout,final)
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
-
-$(ECO_DIR)/final_timing_%.txt: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(FINAL_TIMING_SCRIPTS)
-	$(call eco_layout,final_timing,SIGNOFF_MODE=$* REPORT=$@)
-
-$(ECO_DIR)/final_typical.txt: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(FINAL_TIMING_SCRIPTS)
-	$(call eco_layout,final_timing,SIGNOFF_MODE=func CORNERS=typical REPORT=$@)
-
-# The partitions' released layouts merge into the GDS, as for the released top
-$(ECO_DIR)/final.gds: private CELL_GDS += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
-$(ECO_DIR)/final.gds: private GDS_LEFS += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/common/gds.py $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
-	@echo "==> release $(ECO_RELEASE) GDS"
-	@env DEF=$(ECO_DIR)/final.def GDS=$@ TOP=dsc_top LAYER_TECH=$(LAYER_TECH) LEFS="$(GDS_LEFS)" CELL_GDS="$(CELL_GDS)" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
-	  $(GDS_PYTHON) flow/common/gds.py > $(ECO_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/gds.log; echo "==> release $(ECO_RELEASE) GDS failed, log in $(ECO_DIR)/gds.log"; exit 1; }
-	@grep -E '^gds:' $(ECO_DIR)/gds.log
-
-# Abstract and timing views of the ECO'd top, one corner a session
-$(ECO_DIR)/dsc_top.lef: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(SESSION) flow/common/run_views.tcl
-	$(call eco_layout,views,CORNER=slow VIEW_LEF=$@ SDC_VIEWS=1)
-
-$(ECO_DIR)/dsc_top_%.lib: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(SESSION) flow/common/run_views.tcl
-	$(call eco_layout,views,CORNER=$* VIEW_LIB=$@ SDC_VIEWS=1)
-
-$(ECO_DIR)/handoff.spef: $(ECO_DIR)/final.odb flow/common/platform.tcl flow/common/handoff_spef.tcl $(filter %.lef,$(VIEWS))
-	@echo "==> release $(ECO_RELEASE) hand-off parasitics"
-	@env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) SPEF=$@ THREADS=$(THREADS) $(EXTRACTOR) flow/common/handoff_spef.tcl \
-	  > $(ECO_DIR)/handoff_spef.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/handoff_spef.log; rm -f $@; echo "==> release $(ECO_RELEASE) hand-off parasitics failed"; exit 1; }
-	@grep -E '^handoff spef:' $(ECO_DIR)/handoff_spef.log
-
-# Picture of the ECO'd top
-$(ECO_DIR)/final.png: $(ECO_DIR)/final.odb flow/common/picture.tcl
-	@echo "==> release $(ECO_RELEASE) routed picture"
-	@env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER DEF=$(ECO_DIR)/final.def \
-	  BLOCK_LEFS="$(filter %.lef,$(VIEWS))" WIDTH=1600 IMAGE=$@ \
-	  $(PICTURE) -no_init -exit flow/common/picture.tcl > $(ECO_DIR)/picture_final.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/picture_final.log; exit 1; }
-	@echo "picture: $@"
-
-# Run a layout script on the ECO'd top with its log
-define eco_layout
-	@echo "==> release $(ECO_RELEASE) $(1) $(notdir $@)"
-	@log=$(ECO_DIR)/$(if $(2),$(if $(filter $(1)%,$(notdir $(basename $@))),,$(1)_)$(notdir $(basename $@)),$(1)).log; \
-	  env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(2) \
-	  $(PNR_RUN) flow/common/run_$(1).tcl > $$log 2>&1 \
-	  || { tail -40 $$log; echo "==> release $(ECO_RELEASE) $(1) failed, log in $$log"; exit 1; }; \
-	  grep -E '^(final|eco|views):' $$log || true
-endef
-
 clean:
-	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(ECO_DIR) $(ECO_SOURCES) $(ECO_SOURCES).stamp
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 
 FORCE:
 

@@ -220,6 +220,11 @@ if {$test_mode} {
   # Only the stitched chains join these domains, and their scan inputs are deselected while scan_en is 0.
   set_max_delay $scan_period -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks reg_clk]
   set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks reg_clk]
+
+  # Bound the scan links from reg_clk flops into scan_clk flops to one register clock period, and drop their hold check.
+  # A spare cluster near the test controller holds a spare flop on each clock, and the chain joins them there.
+  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks scan_clk]
 }
 
 # Leave scan_en untimed in the flow, where it is free only so that shift paths get hold repair.

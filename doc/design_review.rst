@@ -347,3 +347,160 @@ fixes it as an ECO on the released top.
      - Bench test ``start_in_bist`` (fails on the release 1.0 RTL).
        Equivalence of the ECO'd top with the patched RTL's synthesis, and
        the ECO's whole sign-off with the released layout frozen (run 112).
+
+Release 1.2
+===========
+
+Release 1.2 is a new implementation of all three levels with spare cells and
+the ``mbist_mode`` synchronizer. Its plan was reviewed before the work began,
+and these cases were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``mbist_mode`` rises just before ``reg_clk`` edge R. The top's
+       collars switch at R through the BIST sequencer's mode flop and the
+       partitions' one ``clk`` cycle later, but a two-flop synchronizer in
+       front of the register block alone first refuses at R + 2. A START
+       decided at R or R + 1 is then taken, and its frame runs on SRAMs that
+       the BIST owns.
+     - high
+     - One synchronizer whose output alone decides the START and switches
+       every collar, ordered so that no START is accepted on an edge at
+       which any SRAM belongs to the BIST. The interface states the window
+       of edges and the order.
+     - Bench test ``start_in_bist`` at both ends of the window, for a rise
+       and a fall.
+   * - S2
+     - Spare flops left out of the chains fail the floorplan check's scan
+       flops in no chain and its scan enable test, and a spare flop that a
+       metal-only fix takes would be an unscanned functional flop.
+     - medium
+     - Spare flops are scan flops stitched by location, with data tied. The
+       fetch's four chains have about 57 flops of room under 1,000.
+     - The floorplan check's scan chain and spare tests; scan shift through
+       every chain on the routed netlists; the test-port guide's chain
+       table.
+   * - S3
+     - The plan held release 1.1's hand-off to 0.5 ps while the check's own
+       bar is 2.0 ps, and a release 1.1 failure could not be fixed once the
+       main line no longer builds 1.1.
+     - low
+     - The check's bar decides. A larger difference than 0.5 ps is
+       explained, its cause fixed in release 1.2 and listed for 1.1.
+     - The release 1.1 hand-off check's record (run 115).
+   * - S4
+     - A 5 ps bar between the flow's slack and sign-off's rested on port
+       paths whose reference register moved 35 ps with no change to the
+       path (run 112), so a correlated extraction could still miss it.
+     - medium
+     - The reference is explained first. The 5 ps bar applies to
+       register-to-register paths, and port paths are compared separately.
+     - The extraction correlation record (run 117).
+
+The new parts of the plan, the spare cells and the synchronizer, were then
+reviewed against the requirements and the plan alone, which gave these
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S5
+     - A spare ``reg_clk`` flop in a cluster outside the register block
+       stretches ``reg_clk``'s tree, whose latency is the aim that every
+       ``clk`` group is balanced to. At 0.6 to 1.0 ps a micron the latest
+       ``clk`` pin moves from 580 ps to 604 to 620 ps, over the 600 ps
+       limit. The first placement with spares gave ``reg_clk`` a mean of
+       795 ps against 559 ps in release 1.1, with eight of its spare flops
+       beside fewer than 60 registers of the clock.
+     - high
+     - A cluster takes a flop on a clock only where at least 100 of the
+       clock's registers, or a quarter of a clock's registers for a clock
+       with fewer than 400, lie within its reach.
+     - The insertion delay check on the routed design (run 119).
+   * - S6
+     - The specification's Memory BIST section still read ``mbist_mode``
+       straight from its port on the deciding edge, as release 1.1 did,
+       against the interface's synchronizer. A START at S - 1 or S on a
+       rise, and at S - 1 to S + 1 on a fall, had two different outcomes.
+     - medium
+     - The section describes the synchronizer, its delayed copy, and the
+       collars' order, as the interface does.
+     - The bench test ``start_in_bist``, written from the interface.
+   * - S7
+     - A START whose handshake is at S on a rise is decided at S + 1,
+       before the change takes effect, and is taken. The top's SRAMs go to
+       the BIST one ``clk`` cycle later, during the settings copy, and the
+       frame sends corrupted packets with no status bit, as in E1. The
+       tester sees neither ``BUSY`` nor the START.
+     - medium
+     - ``STATUS.ABORTED`` is set, with ``irq`` under IRQ_ERROR_EN, when the
+       synchronized mode rises while ``BUSY`` is 1, which covers that START
+       and any running frame.
+     - The bench test ``start_in_bist`` at the rise with the handshake at S
+       and with a frame running.
+   * - S8
+     - The plan gave no wait between ``mbist_mode`` and ``mbist_start``.
+       The mode reaches every collar up to 9.4 ns after the pin changes, and
+       a start that reaches the sequencer first is ignored, so
+       ``mbist_done`` never rises. A fall of the mode during a run had no
+       stated outcome.
+     - medium
+     - ``mbist_start`` rises at least one ``scan_clk`` cycle after
+       ``mbist_mode``, which registers the start at least 15.5 ns after the
+       pin changed. The mode stays at 1 until ``mbist_done``, and a fall
+       during a run leaves its result undefined.
+     - The BIST runs of the bench and on the routed netlists, which keep
+       that order.
+   * - S9
+     - Spares keep out of the SRAM pin gaps, so cells in a gap, the hold
+       buffers and collar inputs of about 110 to 155 of the 424 SRAM inputs,
+       stand farther than 25 um from any cluster. The gap was given as 4 um
+       in one place and 5 um in another.
+     - medium
+     - None for the reach: spares in a gap would take the room of the hold
+       buffers that every SRAM input needs, a known risk of the
+       requirements. A fix there takes gates from the cluster at the gap's
+       mouth, up to 42 um away. The gap is 4 um, and the keep-out of 5 um is
+       the 1 um halo and the gap.
+     - The floorplan check counts the reach over the cells outside the
+       keep-outs.
+   * - S10
+     - The specification's Releases section said that every later release
+       is an ECO on the released routed database, which release 1.2, a new
+       implementation with spares placed in every level, is not.
+     - medium
+     - The section states release 1.2 as a new implementation, its RTL
+       changes listed under RTL freeze with their reasons, and releases
+       1.0 and 1.1 built from their commits.
+     - The README's release section.
+   * - S11
+     - Spare flops on ``scan_clk`` and ``reg_clk`` are stitched by location
+       between ``clk`` flops. In shift they clock 120 to 400 ps ahead of
+       their neighbours, and each such link is a hold hazard.
+     - low
+     - None in the stitching. The flow repairs shift hold in a session of
+       its own after routing, as it does for the chains' other crossings,
+       and sign-off times shift hold at both corners.
+     - Shift-mode hold in sign-off and in flat timing (run 119).
+   * - S12
+     - The plan put the top's thin cells along 400 um, which six to nine
+       clusters would cover, against the 28 small clusters that it counted.
+     - low
+     - The text gives the channels' and strips' lengths, and the top's
+       floorplan keeps its cells out of the margins on the encoders' outer
+       sides, where stray cells had each taken a cluster.
+     - The floorplan check's spare count at placement.

@@ -14,9 +14,8 @@ Deliverables
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
 routed levels, with ``SHA256SUMS`` beside them. They are the views of
-release 1.1: the top is the released top with the release 1.1 ECO, and the
-partitions are those of release 1.0, unchanged. The release 1.0 views come
-from commit 8f39cb0 with the same command.
+release 1.2. The views of releases 1.0 and 1.1 come from commits 8f39cb0 and
+d77cebb with the same command.
 
 =============================== ==========================================================
 File                            Content
@@ -35,7 +34,16 @@ File                            Content
 ``dsc_enc.*``, ``dsc_fetch.*``  each partition as the top used it: LEF, Liberty at the
                                 three corners, netlist, SPEF, and its budgets in each
                                 mode and corner as ``PARTITION_MODE_CORNER.sdc``
+``LEVEL_spares.txt``            every spare cell of the level: instance, type, cell,
+                                location, clock and tie cell
 =============================== ==========================================================
+
+Every SPEF names the bar (``|``) as its hierarchy divider, because the flat
+netlists keep names with a slash inside them, such as
+``u_test.u_done_sync/_01_``. Read it with a timer that takes the divider from
+the header. In OpenSTA, run ``sta::set_path_divider |`` before ``read_spef``
+and ``sta::set_path_divider /`` after it, or those nets are left without
+parasitics.
 
 The SRAM cells ``fakeram_256x64`` and ``fakeram_256x128`` have no shapes in the
 GDS, because the platform gives them an abstract only. Merge your SRAM
@@ -455,6 +463,35 @@ corner with a 10% derate. These figures rest on it and are estimates:
   that follows from them,
 * the arcs of the partitions' and the block's Liberty views wherever a path
   behind them passes through an SRAM.
+
+Spare cells
+===========
+
+Every level carries spare cells for a fix in the metal layers alone. They
+stand in clusters of inverters, buffers, NAND, NOR, AND, OR, AOI, OAI, XOR
+and AO22 gates, with a scan flop on each clock whose registers are near, so
+that a cluster lies within 25 um of every cell of a partition and within
+40 um of every cell of the top's own logic. The specification's Spare cells
+section gives the contents and counts. ``LEVEL_spares.txt`` lists them,
+named ``spare_cNN_TYPE_K``, with the tie cell that holds each spare's inputs.
+
+To make a fix, you take gates from the cluster nearest the logic to change:
+
+1. Cut the spare's inputs from its tie cell, and connect them to the nets
+   that the fix needs. Leave the tie cell in place for the spares that it
+   still holds.
+2. Connect the spare's output, which is open, to the loads that the fix
+   gives it.
+3. A spare flop already has its clock, on the ungated net of its clock, and
+   its place in the scan chain. Cut its data input from the tie cell and
+   connect it. The chain and the clock tree stay as they are.
+4. Route the changed nets in the metal layers, extract, and time the level
+   in every mode, then the block flat, as the sign-off does.
+
+The spares are kept from the repair steps of the flow, so the netlist and
+SPEF carry them unchanged. A spare in a partition is used inside that
+partition only, because the partition's layout is shared by its instances
+(an encoder fix reaches all four encoders).
 
 Two copies
 ==========

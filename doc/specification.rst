@@ -428,12 +428,27 @@ SRAM       Function
 ========== ===================================
 
 While ``mbist_mode`` is 1 the collars give every SRAM to BIST, and the
-register block refuses a START with ``STATUS.START_REFUSED``. It reads
-``mbist_mode`` straight from its port on the ``reg_clk`` edge that decides the
-START. The Moldavite-DSC interface gives the cycles around each edge of
-``mbist_mode``. Change ``mbist_mode`` only while the block is idle. A frame
-that was already running when it rose has undefined output, and ``rst_n``
-must then be asserted before the next frame. A frame started after
+register block refuses a START with ``STATUS.START_REFUSED``. The pin passes
+one two-flop synchronizer on ``reg_clk``. Only its output, and a copy of that
+output one ``reg_clk`` cycle later, act on the mode: the start decision reads
+both, and the collars follow the output through the BIST sequencer's mode
+flop on ``clk`` (the top's packet buffers) and each partition's input flop one
+``clk`` cycle later. A change of the pin is first sampled at most one ``reg_clk`` cycle
+after it, or two when it falls inside an edge's window, and reaches the
+partitions' collars two ``reg_clk`` cycles after that: within 7.1 ns, or
+9.4 ns. The Moldavite-DSC
+interface gives the edges of the start decision. Change ``mbist_mode`` only
+while the block is idle. A frame that is running when it rises is marked with
+``STATUS.ABORTED`` and has undefined output, and ``rst_n`` must then be
+asserted before the next frame.
+
+``mbist_start`` must rise at least one ``scan_clk`` cycle after
+``mbist_mode``. The start is then registered on ``scan_clk`` at least 15.5 ns
+after the mode's pin changed and passes two ``clk`` flops before it reaches
+the BIST controllers, by which time every collar and the sequencer's mode
+flop hold the new mode. A start that arrives earlier is ignored, and ``mbist_done`` then does not
+rise. ``mbist_mode`` must stay at 1 until ``mbist_done``. A fall during a run
+leaves that run's result undefined. A frame started after
 ``mbist_mode`` falls needs no reset. BIST changes no functional register, only
 the SRAMs' contents, and the bench runs such a frame straight after a BIST run
 and compares it with the model bit for bit.
@@ -624,6 +639,129 @@ was removed.
 further from the 22,000-cell estimate, with half the throughput and two
 SRAMs. The flop counts stay within the chain budgets of 6,000, 4,000 and
 4,000, although the fetch's four chains of 986 flops leave little room.
+
+Spare cells
+===========
+
+Every level carries spare cells, so that a late fix can be made in the
+metal layers alone. The spares stand in clusters spread over the level's
+logic. A fix takes the gates it needs from the nearest cluster, cuts their
+inputs from the tie cells and wires them into the logic.
+
+Contents
+--------
+
+A cluster holds the functions that a fix needs most: inverters and buffers,
+NAND, NOR, AND and OR gates, AOI and OAI gates, an XOR and a mux function.
+The platform has no mux cell, so an AO22 with one of the cluster's inverters
+serves as a 2:1 mux. The drives are those of the level's own logic, most of
+whose gates are x1 or x2. An x4 buffer is added to drive a fix's wire across
+the cluster's reach. Each level's layout settings list the set.
+
+================ ======================== ======= ======= ============
+Type             Cell                     Encoder Fetch   Top (full)
+================ ======================== ======= ======= ============
+``inv``          ``INVx2_ASAP7_75t_R``    3       4       2
+``buf``          ``BUFx2_ASAP7_75t_R``    2       2       1
+``bufx4``        ``BUFx4_ASAP7_75t_R``    1       1       1
+``nand2``        ``NAND2x1_ASAP7_75t_R``  3       4       2
+``nor2``         ``NOR2x1_ASAP7_75t_R``   3       4       2
+``and2``         ``AND2x2_ASAP7_75t_R``   1       2       1
+``or2``          ``OR2x2_ASAP7_75t_R``    1       2       1
+``aoi21``        ``AOI21x1_ASAP7_75t_R``  1       1       1
+``oai21``        ``OAI21x1_ASAP7_75t_R``  1       1       1
+``aoi22``        ``AOI22x1_ASAP7_75t_R``  1       1
+``oai22``        ``OAI22x1_ASAP7_75t_R``  1       1
+``xor2``         ``XOR2x1_ASAP7_75t_R``   1       1       1
+``mux``          ``AO22x1_ASAP7_75t_R``   1       2       1
+gates                                     20      26      14
+================ ======================== ======= ======= ============
+
+A cluster also holds one scan flop (``SDFHx1_ASAP7_75t_R``, the type of
+almost every register of each level) on each clock that has registers in
+its area: ``clk`` in a partition, and ``clk``, ``reg_clk`` or ``scan_clk`` in
+the top. A clock has registers in the area when at least 100 of them, or a
+quarter of all its registers for a clock with fewer than 400 (``scan_clk``
+has 31), lie within the cluster's reach. A spare flop beside a few stray
+registers of a clock would stretch that clock's tree to reach it. The registers take their reset through logic,
+since the platform's scan flops have no reset pin, so the spare flops have
+none either. A spare flop's data input is tied, its scan enable is on
+``scan_en``, and it is stitched into the level's chains by location like any
+other flop, so a flop that a fix takes stays scanned. It hangs on the
+ungated net of its clock, ahead of every clock gate, so that a fix can use it
+without changing the tree. Its clock pin counts against the insertion-delay
+limit like every flop's.
+
+In the top, a cluster where fewer than 300 of the top's cells are within
+reach (in the channels and along the die edge, where the cells are port
+buffers and repeaters) holds a small set: one each of ``inv``, ``buf``,
+``nand2`` and ``nor2``, and the flops as above.
+
+Every spare input is tied low by a ``TIELOx1_ASAP7_75t_R`` in the cluster,
+eight inputs to a tie cell at most, so that the tie nets stay inside the
+cluster and a fix that frees an input cuts a short net. Outputs are left
+open. The spare gates and their tie cells are kept from the repair steps,
+which would otherwise size or remove them. The spare flops are not, because
+the tree builder stops on a flop that it may not touch.
+
+Spread and count
+----------------
+
+A cluster must stand within 25 um of every standard cell of a partition and
+within 40 um of every standard cell of the top. The clusters are placed in
+two passes during placement. After the first global placement, one full
+cluster goes to each square tile of the core that holds the level's cells,
+at the cell nearest the tile's centre. A tile is 30 um across in a partition,
+so that its corners lie 21.2 um from its centre and a cluster a few microns
+off the centre still reaches them, and 48 um in the top (33.9 um to the
+corners). In the top, a tile whose centre has fewer than 300 cells in reach
+gets no full cluster. After timing-driven placement and port buffering,
+further clusters cover the cells that are still out of reach, each placed at
+the cell that reaches the most of them. Their flops are stitched with the
+rest. A last pass after the placement's timing repair covers its buffers
+with gate-only clusters.
+
+Cells in the pin gaps of the SRAMs are not counted in the reach. The gaps
+are left to the hold buffers of the SRAM inputs, about five on each, and
+spares there would take their room. A fix to a cell in a gap takes its gates
+from the cluster at the gap's mouth, up to half the SRAM's height away (42 um
+for a rate buffer).
+
+The count is about 2% of each level's own standard cells (fill, tap and tie
+cells not counted), as placed in the build of release 1.2 (run 116):
+
+========= ========= ======== ======= ======= ========== =========
+Level     Clusters  Of them  Spare   Spare   Own cells  Spares
+                    small    gates   flops              share
+========= ========= ======== ======= ======= ========== =========
+encoder   15        0        300     15      16,093     1.96%
+fetch     14        0        364     14      18,506     2.04%
+top       44        28       336     38      15,495     2.41%
+========= ========= ======== ======= ======= ========== =========
+
+The number of clusters follows from the reach and the spread of each
+level's cells. The encoder's logic and the fetch's lie in one region each,
+which 15 and 14 tiles cover. The top's cells lie in its logic region below
+the fetch, where the full clusters stand, and thinly along the central
+channel (391 um), the two vertical channels (212 um each) and the strip above
+the fetch, which the small clusters cover. The top's share is above the
+others' because of those. The margins on the encoders' outer sides hold no
+pin, and the top's floorplan keeps its cells out of them.
+
+Placement
+---------
+
+A cluster's cells are placed on free row sites round its point, the largest
+first, with two free sites between spares so that their pins can be reached
+on M1 and M2. They keep 5 um from every SRAM (its 1 um halo and the 4 um
+pin gap), 1 um from the partitions in the top, and clear of the fences and
+the tap cells, and are fixed in place, so that later placement works round
+them.
+
+Spares are named ``spare_cNN_TYPE_K``: the cluster number, the type from the
+table above (``flop_CLOCK`` for a flop, ``tie`` for a tie cell) and an index.
+An ECO script finds them by that pattern. The hand-off lists every spare of
+each level with its cell, location, clock and tie cell (``make handoff``).
 
 Clock tree and insertion delay
 ==============================
@@ -867,23 +1005,44 @@ flop (``port_open``)                      outputs gated by a ``clk`` flop (``reg
 Fetch ``status_busy`` output removed      The mutant report: the top takes ``STATUS.BUSY`` from
                                           its own frame monitor, so no port of the block could
                                           show this output's logic.
-START refused while ``mbist_mode`` is 1   Release 1.1. The interface left a START in mbist mode
-                                          undefined, so software that started a frame while the
-                                          tester held the block in BIST got corrupted packets and
-                                          no status.
+START refused while ``mbist_mode`` is 1   Design review E1, for release 1.1. The interface left a
+                                          START in mbist mode undefined, so software that started a
+                                          frame while the tester held the block in BIST got
+                                          corrupted packets and no status. Release 1.1 made the
+                                          change by an ECO, and release 1.2 takes it into the RTL.
+``mbist_mode`` through one synchronizer   Release 1.1 sampled the pin in several flops that act on
+on ``reg_clk`` for the start decision     it: the BIST sequencer's mode flop, which switches the
+and every collar                          collars, and the register block's start decision. A
+                                          change inside an edge's window could leave a START both
+                                          refused and accepted, or accepted on the edge at which the
+                                          top's SRAMs already belonged to the BIST. One synchronizer
+                                          now decides both, and the refusal holds one ``reg_clk``
+                                          cycle past the fall, so that no START is accepted while
+                                          any SRAM belongs to the BIST (interface, Requests that
+                                          meet).
+``STATUS.ABORTED`` set when               Design review S7. A START decided on the edge at which
+``mbist_mode`` rises during a frame       the synchronized mode rises is still taken, and its frame
+                                          runs on SRAMs that the BIST owns, with no status bit to
+                                          tell of it, as in design review E1. ABORTED now marks it,
+                                          and any frame running when the mode rises.
 ========================================= =========================================================
 
 Releases
 ========
 
-Release 1.0 is commit 8f39cb0, and its RTL, testbench, constraints and layout
-scripts stay as they are. A later release changes the frozen design by an ECO.
-Its RTL and testbench change is a patch in ``eco/`` that the build applies to a
-copy of the sources, and its layout change is a script on the released routed
-database. Each ECO has its own sign-off configuration with the locked limits
-and a frozen check against the released layout.
+Release 1.0 is commit 8f39cb0. Release 1.1 (commit d77cebb) changed it by an
+ECO: a patch in ``eco/`` that the build applied to a copy of the sources, a
+script on the released routed top, and a sign-off configuration of its own
+with the locked limits and a frozen check against the released layout.
 
-Release 1.1 refuses a START while the SRAMs belong to the BIST. The patch
+Release 1.2 is a new implementation of all three levels on the same outlines
+and pins. Its RTL takes release 1.1's change and the ``mbist_mode``
+synchronizer, each listed under RTL freeze with its reason, and every level
+carries spare cells. The ``eco/`` folder and the ECO's configuration leave the
+main line, since their change is in the RTL. Releases 1.0 and 1.1 build from
+their own commits.
+
+Release 1.1 refused a START while the SRAMs belong to the BIST. The patch
 passes ``mbist_mode`` to the register block and adds it to the busy term of the
 start decision. On the released top, the ECO adds two gates beside the
 START_REFUSED flop's input gate (a NOR2 that frees the start when neither busy

@@ -205,19 +205,20 @@ bench -j 2``) on a shared machine, 10.5 s in all.
      - R5, BIST
      - 0.9 s
    * - ``+test=bist+bist_each+start_in_bist``
-     - The same entry in release 1.1, where ``start_in_bist`` follows.
+     - ``bist`` and ``bist_each`` as above, then ``start_in_bist``.
        STARTs with ``mbist_mode`` held at 1 after a BIST run, with valid
        settings and without the error enable, then with invalid settings and
-       with it, and one in the middle of a BIST run that must still pass.
-       Each must set START_REFUSED alone, raise ``irq`` only with the error
-       enable, read BUSY 0 throughout, and send no burst and no stream word
-       for two tearing-effect periods and twice the measured start lead. At
-       the edges of ``mbist_mode``: the first refused handshake as it rises,
-       and the first accepted and the last refused handshake after it falls.
-       The accepted START runs its frame with no core reset between BIST
-       and the frame, compared with the model, and a plain frame follows.
-     - E1
-     - 1.5 s
+       with it, and one in the middle of a BIST run. Each must set
+       START_REFUSED alone, raise ``irq`` only with the error enable, read
+       BUSY 0 throughout, and send no burst and no stream word. Then a START
+       at each end of the refusal window of both edges of ``mbist_mode``,
+       placed in ``reg_clk`` edges from S. The first START accepted after a
+       fall runs its frame with no core reset after BIST, compared with the
+       model. The START taken at S on a rise, and a frame already running
+       when ``mbist_mode`` rises, must both set ABORTED. Every rise with
+       BUSY at 0 must leave ABORTED clear.
+     - E1, S1, S7
+     - (to be timed)
    * - ``+test=pressure``
      - 8 slices on all four lanes with a stride that splits bursts at odd
        beats, a fabric at full rate and full noise at 6 bits per pixel, so
@@ -279,23 +280,76 @@ sees it.
 START in BIST mode
 ------------------
 
-``start_in_bist`` first times a frame in func mode from the rise of
-``dsi_te`` to its first ``m_axi_arvalid``, and watches every refused START for
-two tearing-effect periods and twice that lead, which is longer than any
-accepted START takes to request its first burst. In that window ``BUSY`` must
-read 0 in every poll of STATUS, and neither ``m_axi_arvalid`` nor
-``dsi_tvalid`` may rise. STATUS must then hold START_REFUSED without
-CONFIG_ERROR, even with invalid settings, and ``irq`` must rise with
-IRQ_ERROR_EN and stay low without it. The bench finds the ``clk`` edge H on
-which the START write handshakes by reading the register port in the middle
-of the ``reg_clk_phase``-high cycle that H closes. It then changes
-``mbist_mode`` on a later falling edge, so that ``clk`` edge H + n is the first
-to see the new level. The START is decided on the ``reg_clk`` edge H + 2. A
-rise first seen at H + 2 must refuse the START. A fall first seen at H + 2
-must accept it, and the ``reset_a`` frame that follows must match the model
-although BIST has used the SRAMs and no ``rst_n`` came between. A fall first
-seen at H + 3 must still refuse it. On the release 1.0 RTL the run fails at
-its first refused START, with BUSY read 1 and a frame sent.
+``start_in_bist`` first runs a frame in func mode. From it the bench takes
+the delay of the register master from a posted write to its handshake, and
+the lead from the rise of ``dsi_te`` to the first ``m_axi_arvalid``. Every
+START that must be refused is then watched for two tearing-effect periods
+and twice that lead, which is longer than any accepted START takes to request
+its first burst. In that window ``BUSY`` must read 0 in every poll of STATUS,
+and neither ``m_axi_arvalid`` nor ``dsi_tvalid`` may rise. STATUS must then
+hold START_REFUSED without CONFIG_ERROR or ABORTED, even with invalid
+settings, and ``irq`` must rise with IRQ_ERROR_EN and stay low without it.
+
+The bench counts ``reg_clk`` edges as the ``clk`` edges that close a
+``reg_clk_phase``-high cycle. It changes ``mbist_mode`` on the falling ``clk``
+edge in the middle of such a cycle, so the ``reg_clk`` edge that closes the
+cycle is S. The pin then changes half a ``clk`` cycle before S and one and a
+half after the edge before it, far from the window of either. The bench posts
+the START write so that its handshake falls a given number of ``reg_clk`` edges
+after S, reads the handshake edge from the register port, and fails the run if
+the handshake lands on any other edge. On the RTL the master takes two ``reg_clk`` cycles
+from the post to the handshake.
+
+================ ============== ==========================================
+``mbist_mode``   Handshake      Expected
+================ ============== ==========================================
+falls            S + 1          refused, with no burst and no stream word
+rises            S + 1          refused, with no burst and no stream word
+falls            S + 2          taken, and the ``reset_a`` frame matches
+                                the model bit for bit
+rises            S              taken, ABORTED set by edge S + 2, and the
+                                frame ends
+================ ============== ==========================================
+
+A BIST run comes right before the fall at S + 2, and no ``rst_n`` comes
+between it and the frame, so the frame shows that every SRAM is back in the
+functions before the first START that can be taken. The START at S on a rise
+is taken while the SRAMs go to the BIST, and its frame has undefined output.
+The bench therefore gives it valid settings with no rectangle enabled, and
+sets IRQ_ERROR_EN in the same CTRL write. BUSY must read 1 after the write,
+``irq`` must rise no earlier than edge S + 2 and at most four ``clk`` cycles
+after it, STATUS must then hold ABORTED, and BUSY must fall within three
+tearing-effect periods. The bench then asserts ``rst_n``, clears STATUS and
+checks that ``irq`` falls.
+
+Next, with ``mbist_mode`` back at 0, the bench starts the ``reset_b`` frame
+with no interrupt enable and raises ``mbist_mode`` after its second packet,
+with BUSY read as 1 just before. The packets up to the rise are compared with
+the model. From the rise on, the sink ignores the stream, because its packets
+are undefined. STATUS read after edge S + 2 must hold ABORTED with BUSY still
+1, ``irq`` must stay low until the frame ends, and BUSY must fall within
+40,000 cycles. Setting IRQ_ERROR_EN must then raise ``irq``. The bench asserts
+``rst_n``, returns ``mbist_mode`` to 0 and clears STATUS. The run ends with a
+``smoke`` frame compared with the model.
+
+Every rise of ``mbist_mode`` with BUSY at 0, on entering BIST in ``bist``,
+``bist_each`` and ``start_in_bist`` and at the refused START at S + 1, must
+leave ABORTED clear. The same check runs where ``crossings`` enters BIST.
+
+You can see each end of the window fail on a design that refuses one edge
+early or late. With the refusal's extra ``reg_clk`` cycle after a fall
+removed, with the decision taken from the synchronizer's first stage, and
+with the pin read straight from its port as in release 1.1, the START at
+S + 1 after a fall is taken and runs a frame. The last two also refuse the
+START at S on a rise. With the refusal one edge late, the START at S + 1 on a
+rise is taken and the one at S + 2 after a fall is refused. On the release
+1.0 RTL the run fails at its first refused START, with BUSY read 1 and a
+frame sent.
+
+Without the mark for a rise over a running frame, the START at S and the
+running frame both leave ABORTED clear, and ``irq`` stays low with
+IRQ_ERROR_EN. If every rise sets ABORTED whatever BUSY is, the run fails at
+the first rise with no frame running, and ``crossings`` fails too.
 
 The sign-off's simulator was seen to drop a count that a loop pass writes
 when a wait follows the write in the same pass, so the polling loop of

@@ -11,6 +11,52 @@ foreach lef [concat $cell_lefs $sram_lefs $block_lefs] {
 read_db $::env(BUILD_DIR)/placed.odb
 set block [ord::get_db_block]
 
+# Remove the spare cluster nearest the core's centre alone, its flop taken out of its chain
+if {[info exists ::env(BREAK)] && $::env(BREAK) eq "spare_cluster"} {
+  set core [$block getCoreArea]
+  set cx [expr {([$core xMin] + [$core xMax]) / 2}]
+  set cy [expr {([$core yMin] + [$core yMax]) / 2}]
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_c(\d+)_} [$inst getName] -> cluster]} {
+      dict lappend clusters $cluster $inst
+    }
+  }
+  set chosen ""
+  set nearest ""
+  foreach cluster [dict keys $clusters] {
+    set inst [lindex [dict get $clusters $cluster] 0]
+    lassign [$inst getLocation] x y
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set chosen $cluster
+    }
+  }
+  foreach inst [dict get $clusters $chosen] {
+    set si [$inst findITerm SI]
+    if {$si ne "NULL"} {
+      set previous [$si getNet]
+      set next [[$inst findITerm QN] getNet]
+      foreach iterm [$next getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $previous
+        }
+      }
+      foreach bterm [$next getBTerms] {
+        $bterm disconnect
+        $bterm connect $previous
+      }
+    }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+  }
+  puts "broken: spare cluster $chosen removed, [llength [dict get $clusters $chosen]] cells"
+  write_db $::env(BROKEN)
+  exit
+}
+
 # Turn one SRAM so that its pins face away from the logic, and slide another onto it
 set srams {}
 foreach inst [$block getInsts] {

@@ -7,6 +7,7 @@ source $flow_dir/common/platform.tcl
 source $flow_dir/$level/setup.tcl
 source $flow_dir/common/scan.tcl
 source $flow_dir/common/floorplan.tcl
+source $flow_dir/common/spares.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $sram_lefs $block_lefs] {
@@ -501,6 +502,145 @@ while {[llength $queue]} {
 }
 result scan_enable [expr {$enabled == [llength $scan_flops] && $inverted == 0}] \
   "$enabled of [llength $scan_flops] scan enables on scan_en, $inverted inverted"
+
+# Spares: each cluster holds its set, about 2% of the level's own cells in all
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp "^${spare_prefix}c(\\d+)_(\[a-z0-9\]+)_" [$inst getName]] && ![string match "*_tie_*" [$inst getName]]} {
+    regexp "^${spare_prefix}c(\\d+)_(\[a-z0-9\]+)_" [$inst getName] -> cluster type
+    dict lappend clusters [scan $cluster %d] $inst
+  }
+}
+set sets [list $spare_cells]
+if {[info exists spare_cells_sparse]} {
+  lappend sets $spare_cells_sparse
+}
+set faults {}
+set total 0
+set full 0
+set flop_count 0
+foreach cluster [lsort -integer [dict keys $clusters]] {
+  set counts {}
+  foreach inst [dict get $clusters $cluster] {
+    incr total
+    set master [[$inst getMaster] getName]
+    if {[string match "*_flop_*" [$inst getName]]} {
+      incr flop_count
+      if {$master ne $spare_flop_master} {
+        lappend faults "[$inst getName] is $master"
+      }
+    } else {
+      dict incr counts $master
+    }
+  }
+  set matched 0
+  foreach set $sets {
+    set want {}
+    foreach {type master count} $set {
+      dict incr want $master $count
+    }
+    if {[lsort -stride 2 -index 0 $want] eq [lsort -stride 2 -index 0 $counts]} {
+      set matched 1
+      if {$set eq $spare_cells} {
+        incr full
+      }
+    }
+  }
+  if {!$matched} {
+    lappend faults "cluster $cluster holds [lsort -stride 2 -index 0 $counts]"
+  }
+}
+set own [llength [own_cells $block]]
+set share [expr {$own ? 100.0 * $total / $own : 0.0}]
+if {$share < 1.5 || $share > 2.5} {
+  lappend faults [format "%.2f%% of the own cells, outside 1.5%% to 2.5%%" $share]
+}
+result spare_count [expr {[dict size $clusters] > 0 && [llength $faults] == 0}] \
+  [format "%d clusters (%d full), %d spares with %d flops, %.2f%% of %d own cells%s" [dict size $clusters] $full $total \
+    $flop_count $share $own [expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]]
+
+# Spares within reach of every own cell outside the SRAM keep-outs, with room for legalization
+set tolerance 2.0
+set centres {}
+foreach cluster [lsort -integer [dict keys $clusters]] {
+  lappend centres $cluster [cluster_centre [dict get $clusters $cluster]]
+}
+set reach_um $spare_reach
+set spare_reach [expr {$reach_um + $tolerance}]
+set far [cells_out_of_reach $block $centres]
+set spare_reach $reach_um
+set worst 0.0
+foreach inst $far {
+  lassign [inst_centre $inst] x y
+  set nearest ""
+  foreach {cluster centre} $centres {
+    set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) / $dbu}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set worst [expr {max($worst, $nearest eq "" ? 1e9 : $nearest)}]
+}
+result spare_reach [expr {[dict size $clusters] > 0 && [llength $far] == 0}] \
+  [format "%d cells farther than %.0f um (and %.0f for legalization) from a cluster%s" [llength $far] $reach_um $tolerance \
+    [expr {[llength $far] ? [format ", worst %.1f um" $worst] : ""}]]
+
+# Spare inputs tied, gates and ties kept from repair, flops on an ungated clock
+set faults {}
+foreach cluster [dict keys $clusters] {
+  foreach inst [dict get $clusters $cluster] {
+    set name [$inst getName]
+    set is_flop [string match "*_flop_*" $name]
+    if {!$is_flop && ![$inst isDoNotTouch]} {
+      lappend faults "$name not kept from repair"
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {!$is_flop && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend faults "$name/$pin drives a load"
+        }
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {$is_flop && $pin eq "CLK"} {
+        set driver ""
+        if {$net ne "NULL"} {
+          foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+              set driver [[[$other getInst] getMaster] getName]
+            }
+          }
+        }
+        if {$net eq "NULL" || [string match ICG* $driver]} {
+          lappend faults "$name/CLK not on an ungated clock"
+        }
+        continue
+      }
+      if {$is_flop && $pin in {SE SI}} {
+        continue
+      }
+      set tie ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+            set tie [$other getInst]
+          }
+        }
+      }
+      if {$tie eq ""} {
+        lappend faults "$name/$pin not tied"
+      } elseif {[llength [$net getITerms]] - 1 > $spare_tie_fanout} {
+        lappend faults "[$tie getName] ties [expr {[llength [$net getITerms]] - 1}] inputs"
+      }
+    }
+  }
+}
+result spare_ties [expr {[llength $faults] == 0}] \
+  "[llength $faults] faults in ties, repair keep-outs and clocks[expr {[llength $faults] ? ": [join [lrange $faults 0 4] {, }]" : ""}]"
 
 puts "check: $level [expr {$failures ? "FAILED with $failures faults" : "passed"}]"
 exit [expr {$failures ? 1 : 0}]

@@ -16,5 +16,21 @@ foreach control {Layers/* Nets/Power Nets/Ground} {
 foreach control {Instances/* Misc/Instances/*} {
   lappend options -display_option [list $control true]
 }
+# For the spares' picture, take out every standard cell but the spares, so that their clusters show
+if {[info exists ::env(SPARES_ONLY)]} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[string match spare_c* [$inst getName]]} {
+      incr kept
+    } else {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "picture: $kept spare cells kept, other standard cells left out"
+}
+
 save_image -width $::env(WIDTH) {*}$options $::env(IMAGE)
 puts "picture: written $::env(IMAGE)"

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/session.tcl
 source $flow_dir/common/scan.tcl
+source $flow_dir/common/spares.tcl
 
 read_db $build_dir/floorplan.odb
 read_sdc $::env(SDC_FILE)
@@ -29,20 +30,31 @@ if {![info exists place_density]} {
 }
 puts "place: cells take [format %.1f [expr {100 * $cell_area / $free_area}]]% of the free core, density $place_density"
 
-# Place once to learn where the scan flops stand
+# Place once, then put full spare clusters where the level's logic stands
 global_placement -density $place_density -skip_io
-stitch_scan_chains $scan_chains 1000 $scan_band $scan_output_gate
-global_connect
+insert_spare_clusters dense
 
-# Place for timing with the chains in
+# Place for timing, buffer the ports, since sign-off wants a buffer between each switching port and its logic
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
-
-# Buffer the ports, since sign-off wants a buffer between each switching port and its logic
 buffer_ports
+repair_design
+
+# Cover the cells still out of a cluster's reach, then stitch the chains by location, spare flops included
+# Legalize first, since global placement leaves some of the top's cells over the partitions.
+detailed_placement
+insert_spare_clusters cover
+stitch_scan_chains $scan_chains 1000 $scan_band $scan_output_gate
+global_connect
+estimate_parasitics -placement
 repair_design
 detailed_placement
 repair_timing -setup -skip_pin_swap
+
+# Cover the buffers of the repair, with gates alone now that the chains are stitched
+insert_spare_clusters gates
+global_connect
+report_spares $block
 detailed_placement
 check_placement
 

@@ -125,6 +125,14 @@ proc free_output_port {block bterm} {
 proc gated_output_net {block chain_end gate_port} {
   set db [ord::get_db]
   set gate [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] "scan_out_gate_[$chain_end getName]"]
+
+  # Put the gate on the chain's last flop, for the legalizer to move beside it
+  foreach iterm [$chain_end getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $gate setLocation {*}[[$iterm getInst] getLocation]
+      $gate setPlacementStatus PLACED
+    }
+  }
   [$gate findITerm A] connect $chain_end
   [$gate findITerm B] connect [[$block findBTerm $gate_port] getNet]
   set gated [odb::dbNet_create $block "[$chain_end getName]_gated"]

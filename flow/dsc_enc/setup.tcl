@@ -55,3 +55,32 @@ set scan_chains 6
 set place_density_margin 0.10
 set scan_band 10.0
 set scan_output_gate ""
+
+# Spare cells
+# A cluster stands within 25 um of every cell of the level. Its gates are the functions that a metal fix
+# needs most, at the drives that the level's own logic uses, with a stronger buffer for a longer wire.
+set spare_reach 25.0
+set spare_pitch 30.0
+set spare_cells {
+  inv   INVx2_ASAP7_75t_R   3
+  buf   BUFx2_ASAP7_75t_R   2
+  bufx4 BUFx4_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 3
+  nor2  NOR2x1_ASAP7_75t_R  3
+  and2  AND2x2_ASAP7_75t_R  1
+  or2   OR2x2_ASAP7_75t_R   1
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2  XOR2x1_ASAP7_75t_R  1
+  mux   AO22x1_ASAP7_75t_R  1
+}
+set spare_flop_master SDFHx1_ASAP7_75t_R
+set spare_flop_registers 100
+set spare_tie_fanout 8
+
+# Clusters keep out of the SRAM pin gaps, and leave two sites free beside each spare for its pins
+set spare_sram_keepout [expr {$sram_halo + $sram_channel}]
+set spare_block_keepout 1.0
+set spare_gap 2

@@ -186,6 +186,11 @@ if {$successor ne ""} {
   if {$gate_input ne ""} {
     $gate_input disconnect
     $gate_input connect $divider_out
+
+    # Bring the gate to the divider, whose output would otherwise run to the old chain end
+    set gate [$gate_input getInst]
+    $gate setLocation {*}[$divider_inst getLocation]
+    $gate setPlacementStatus PLACED
   }
   puts "clock: divider moved to the end of its scan chain, after [[$last getInst] getName]"
 }

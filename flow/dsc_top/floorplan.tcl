@@ -24,6 +24,31 @@ foreach {name x y orientation} $partitions {
 # Packet buffers in the top's logic region, below the fetch
 place_sram_row $block $sram_columns $sram_masters left bottom [lindex $sram_orientations 1] $sram_channel $sram_halo $middle_x
 
+# Keep the top's cells out of the margins on the encoders' outer sides, where no pin stands
+# Placement left stray cells there, each far from the rest of the top's logic and from any spare cluster.
+# The blockages are soft, since the rows' end caps stand under them, so repair buffers and spares may still stand there.
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "dsc_enc"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] - [$core xMin] < [$core xMax] - [$box xMax]} {
+    set strips [list [list [$core xMin] [$box yMin] [$box xMin] [$box yMax]]]
+  } else {
+    set strips [list [list [$box xMax] [$box yMin] [$core xMax] [$box yMax]]]
+  }
+  if {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax]} {
+    lappend strips [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]]
+  } else {
+    lappend strips [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]]
+  }
+  foreach strip $strips {
+    [odb::dbBlockage_create $block {*}$strip] setSoft
+  }
+  puts "floorplan: margins of [$inst getName] on its outer sides kept free of cells"
+}
+
 # Fence a set of cells into a box
 proc fence_cells {block name box insts} {
   set fence [odb::dbRegion_create $block $name]

@@ -152,3 +152,43 @@ set scan_output_gate scan_mode
 # A fixed density keeps the top's cells together in its logic region; the average over the free core
 # would spread them thinly through every channel.
 set place_density 0.55
+
+# Spare cells
+# A cluster stands within 40 um of every cell of the top's own logic, with a scan flop on each clock that
+# has registers within that reach.
+set spare_reach 40.0
+set spare_pitch 48.0
+set spare_cells {
+  inv   INVx2_ASAP7_75t_R   3
+  buf   BUFx2_ASAP7_75t_R   2
+  bufx4 BUFx4_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 3
+  nor2  NOR2x1_ASAP7_75t_R  3
+  and2  AND2x2_ASAP7_75t_R  1
+  or2   OR2x2_ASAP7_75t_R   1
+  aoi21 AOI21x1_ASAP7_75t_R 1
+  oai21 OAI21x1_ASAP7_75t_R 1
+  aoi22 AOI22x1_ASAP7_75t_R 1
+  oai22 OAI22x1_ASAP7_75t_R 1
+  xor2  XOR2x1_ASAP7_75t_R  1
+  mux   AO22x1_ASAP7_75t_R  2
+}
+
+# Where fewer than 300 of the top's cells are in reach, in the channels and along the die edge, the cells are
+# port buffers and repeaters, and a cluster holds the gates that a fix on a port path needs.
+set spare_sparse_limit 300
+set spare_cells_sparse {
+  inv   INVx2_ASAP7_75t_R   2
+  buf   BUFx2_ASAP7_75t_R   1
+  bufx4 BUFx4_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 1
+  nor2  NOR2x1_ASAP7_75t_R  1
+}
+set spare_flop_master SDFHx1_ASAP7_75t_R
+set spare_flop_registers 100
+set spare_tie_fanout 8
+
+# Clusters keep out of the SRAM pin gaps and the partitions' halos, and leave two sites beside each spare
+set spare_sram_keepout [expr {$sram_halo + $sram_channel}]
+set spare_block_keepout $partition_halo
+set spare_gap 2
