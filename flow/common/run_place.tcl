@@ -34,19 +34,18 @@ puts "place: cells take [format %.1f [expr {100 * $cell_area / $free_area}]]% of
 global_placement -density $place_density -skip_io
 insert_spare_clusters dense
 
-# Place for timing, buffer the ports, since sign-off wants a buffer between each switching port and its logic
+# Place for timing, then cover the cells still out of a cluster's reach and stitch the chains by location,
+# spare flops included. Legalize first, since global placement leaves some of the top's cells over the partitions.
 global_placement -density $place_density -timing_driven -incremental
 estimate_parasitics -placement
-buffer_ports
-repair_design
-
-# Cover the cells still out of a cluster's reach, then stitch the chains by location, spare flops included
-# Legalize first, since global placement leaves some of the top's cells over the partitions.
 detailed_placement
 insert_spare_clusters cover
 stitch_scan_chains $scan_chains 1000 $scan_band $scan_output_gate
 global_connect
-estimate_parasitics -placement
+
+# Buffer the ports after the chains, since sign-off wants a buffer between each switching port and its logic,
+# the scan outputs' too
+buffer_ports
 repair_design
 detailed_placement
 repair_timing -setup -skip_pin_swap
