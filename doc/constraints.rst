@@ -178,6 +178,11 @@ from ``scan_clk`` to ``clk`` (func, mbist)  port inputs that count their 4.5 ns 
 Maximum delay of one core period from       The BIST done flag enters a two-flop synchronizer, and
 ``clk`` to ``scan_clk`` (func, mbist)       the fail bits hold until the synchronized done samples
                                             them. Hold is not checked.
+Maximum delay of one ``scan_clk`` period    Only the stitched chains join these domains, and a
+from ``scan_clk`` to ``reg_clk``, and of    chain link's scan input is deselected while
+one ``reg_clk`` period from ``reg_clk`` to  ``scan_en`` is 0. The second joins the spare flops on
+``scan_clk`` (func, mbist)                  both clocks that a cluster near the test controller
+                                            holds. Hold is not checked.
 False path from ``scan_en`` (layout only)   ``scan_en`` is free in the flow only for hold repair of
                                             the shift paths. Its own paths are timed in shift.
 Setup false path from                       No edge of this flop reaches a port in operation (proof

@@ -473,9 +473,9 @@ cases.
      - medium
      - None for the reach: spares in a gap would take the room of the hold
        buffers that every SRAM input needs, a known risk of the
-       requirements. A fix there takes gates from the cluster at the gap's
-       mouth, up to 42 um away. The gap is 4 um, and the keep-out of 5 um is
-       the 1 um halo and the gap.
+       requirements. A fix there takes gates from the nearest cluster, up to
+       55.8 um away in the routed encoder (run 118). The gap is 4 um, and
+       the keep-out of 5 um is the 1 um halo and the gap.
      - The floorplan check counts the reach over the cells outside the
        keep-outs.
    * - S10

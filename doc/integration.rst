@@ -350,8 +350,11 @@ For memory BIST, set ``mbist_mode`` to 1 while the block is idle, keep
 numbering of the specification's section "Memory BIST". The March C- run
 takes 2,560 operations on each SRAM, all SRAMs together, about 3 us at
 850 MHz. While ``mbist_mode`` is 1, a frame's START is refused with
-``STATUS.START_REFUSED`` (release 1.1), so the next frame after BIST needs no
-core reset.
+``STATUS.START_REFUSED``, so the next frame after BIST needs no core reset.
+From release 1.2 the pin passes one synchronizer on ``reg_clk``, so it may
+change at any time, and the interface gives the ``reg_clk`` edges at which
+a change takes effect. Give ``mbist_start`` its rising edge at least one
+``scan_clk`` cycle after ``mbist_mode`` rises.
 
 Partition ports
 ===============

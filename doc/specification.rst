@@ -658,24 +658,24 @@ serves as a 2:1 mux. The drives are those of the level's own logic, most of
 whose gates are x1 or x2. An x4 buffer is added to drive a fix's wire across
 the cluster's reach. Each level's layout settings list the set.
 
-================ ======================== ======= ======= ============
-Type             Cell                     Encoder Fetch   Top (full)
-================ ======================== ======= ======= ============
-``inv``          ``INVx2_ASAP7_75t_R``    3       4       2
-``buf``          ``BUFx2_ASAP7_75t_R``    2       2       1
-``bufx4``        ``BUFx4_ASAP7_75t_R``    1       1       1
-``nand2``        ``NAND2x1_ASAP7_75t_R``  3       4       2
-``nor2``         ``NOR2x1_ASAP7_75t_R``   3       4       2
+================ ======================== ======= ======= ========== ===========
+Type             Cell                     Encoder Fetch   Top, full  Top, small
+================ ======================== ======= ======= ========== ===========
+``inv``          ``INVx2_ASAP7_75t_R``    3       4       3          2
+``buf``          ``BUFx2_ASAP7_75t_R``    2       2       2          1
+``bufx4``        ``BUFx4_ASAP7_75t_R``    1       1       1          1
+``nand2``        ``NAND2x1_ASAP7_75t_R``  3       4       3          1
+``nor2``         ``NOR2x1_ASAP7_75t_R``   3       4       3          1
 ``and2``         ``AND2x2_ASAP7_75t_R``   1       2       1
 ``or2``          ``OR2x2_ASAP7_75t_R``    1       2       1
 ``aoi21``        ``AOI21x1_ASAP7_75t_R``  1       1       1
 ``oai21``        ``OAI21x1_ASAP7_75t_R``  1       1       1
-``aoi22``        ``AOI22x1_ASAP7_75t_R``  1       1
-``oai22``        ``OAI22x1_ASAP7_75t_R``  1       1
+``aoi22``        ``AOI22x1_ASAP7_75t_R``  1       1       1
+``oai22``        ``OAI22x1_ASAP7_75t_R``  1       1       1
 ``xor2``         ``XOR2x1_ASAP7_75t_R``   1       1       1
-``mux``          ``AO22x1_ASAP7_75t_R``   1       2       1
-gates                                     20      26      14
-================ ======================== ======= ======= ============
+``mux``          ``AO22x1_ASAP7_75t_R``   1       2       2
+gates                                     20      26      21         6
+================ ======================== ======= ======= ========== ===========
 
 A cluster also holds one scan flop (``SDFHx1_ASAP7_75t_R``, the type of
 almost every register of each level) on each clock that has registers in
@@ -683,9 +683,11 @@ its area: ``clk`` in a partition, and ``clk``, ``reg_clk`` or ``scan_clk`` in
 the top. A clock has registers in the area when at least 100 of them, or a
 quarter of all its registers for a clock with fewer than 400 (``scan_clk``
 has 31), lie within the cluster's reach. A spare flop beside a few stray
-registers of a clock would stretch that clock's tree to reach it. The registers take their reset through logic,
-since the platform's scan flops have no reset pin, so the spare flops have
-none either. A spare flop's data input is tied, its scan enable is on
+registers of a clock would stretch that clock's tree to reach it. The top's
+clusters hold 7 spare flops on ``clk``, 5 on ``reg_clk`` and 2 on
+``scan_clk``. The registers take their reset through logic, since the
+platform's scan flops have no reset pin, so the spare flops have none
+either. A spare flop's data input is tied, its scan enable is on
 ``scan_en``, and it is stitched into the level's chains by location like any
 other flop, so a flop that a fix takes stays scanned. It hangs on the
 ungated net of its clock, ahead of every clock gate, so that a fix can use it
@@ -694,8 +696,8 @@ limit like every flop's.
 
 In the top, a cluster where fewer than 300 of the top's cells are within
 reach (in the channels and along the die edge, where the cells are port
-buffers and repeaters) holds a small set: one each of ``inv``, ``buf``,
-``nand2`` and ``nor2``, and the flops as above.
+buffers and repeaters) holds the small set of the table, and the flops as
+above.
 
 Every spare input is tied low by a ``TIELOx1_ASAP7_75t_R`` in the cluster,
 eight inputs to a tie cell at most, so that the tie nets stay inside the
@@ -709,34 +711,38 @@ Spread and count
 
 A cluster must stand within 25 um of every standard cell of a partition and
 within 40 um of every standard cell of the top. The clusters are placed in
-two passes during placement. After the first global placement, one full
+three passes during placement. After the first global placement, one full
 cluster goes to each square tile of the core that holds the level's cells,
 at the cell nearest the tile's centre. A tile is 30 um across in a partition,
 so that its corners lie 21.2 um from its centre and a cluster a few microns
 off the centre still reaches them, and 48 um in the top (33.9 um to the
 corners). In the top, a tile whose centre has fewer than 300 cells in reach
-gets no full cluster. After timing-driven placement and port buffering,
-further clusters cover the cells that are still out of reach, each placed at
-the cell that reaches the most of them. Their flops are stitched with the
-rest. A last pass after the placement's timing repair covers its buffers
-with gate-only clusters.
+gets no full cluster. After timing-driven placement, further clusters cover
+the cells that are still out of reach, each placed at the cell that reaches
+the most of them. Their flops are stitched with the rest. A last pass after
+port buffering and the placement's timing repair covers those buffers with
+gate-only clusters.
 
-Cells in the pin gaps of the SRAMs are not counted in the reach. The gaps
+The placement is legalized before the second pass, since global placement
+leaves some of the top's cells over the partitions. Cells in the pin gaps of
+the SRAMs are not counted in the reach. The gaps
 are left to the hold buffers of the SRAM inputs, about five on each, and
 spares there would take their room. A fix to a cell in a gap takes its gates
-from the cluster at the gap's mouth, up to half the SRAM's height away (42 um
-for a rate buffer).
+from the nearest cluster outside it. On the routed encoder (run 118) its 1,950
+cells in the keep-outs lie up to 55.8 um from a cluster, and every other cell
+within 21.4 um. In the fetch every cell lies within 22.6 um. In the top the
+cells that the clock tree and the routing stages add stand within 40.6 um.
 
 The count is about 2% of each level's own standard cells (fill, tap and tie
-cells not counted), as placed in the build of release 1.2 (run 116):
+cells not counted), as placed in the build of release 1.2 (run 118):
 
 ========= ========= ======== ======= ======= ========== =========
 Level     Clusters  Of them  Spare   Spare   Own cells  Spares
                     small    gates   flops              share
 ========= ========= ======== ======= ======= ========== =========
-encoder   15        0        300     15      16,093     1.96%
-fetch     14        0        364     14      18,506     2.04%
-top       44        28       336     38      15,495     2.41%
+encoder   15        0        300     15      16,104     1.96%
+fetch     14        0        364     14      18,468     2.05%
+top       20        9        285     14      15,299     1.95%
 ========= ========= ======== ======= ======= ========== =========
 
 The number of clusters follows from the reach and the spread of each
@@ -744,9 +750,9 @@ level's cells. The encoder's logic and the fetch's lie in one region each,
 which 15 and 14 tiles cover. The top's cells lie in its logic region below
 the fetch, where the full clusters stand, and thinly along the central
 channel (391 um), the two vertical channels (212 um each) and the strip above
-the fetch, which the small clusters cover. The top's share is above the
-others' because of those. The margins on the encoders' outer sides hold no
-pin, and the top's floorplan keeps its cells out of them.
+the fetch, which the small clusters cover. The margins on the encoders'
+outer sides hold no pin, and the top's floorplan keeps its cells out of them
+with soft blockages, so that no stray cell there needs a cluster of its own.
 
 Placement
 ---------

@@ -89,28 +89,29 @@ complement of what you shift in.
 ========= ================ ========== =========
 Chains    Level            Length     Inverting
 ========= ================ ========== =========
-0 to 3    top logic        821        yes
-4 to 6    ``u_fetch``      986        no
-7         ``u_fetch``      985        yes
-8 to 12   ``u_enc0``       619        yes
-13        ``u_enc0``       616        no
-14 to 18  ``u_enc1``       619        yes
-19        ``u_enc1``       616        no
-20 to 24  ``u_enc2``       619        yes
-25        ``u_enc2``       616        no
-26 to 30  ``u_enc3``       619        yes
-31        ``u_enc3``       616        no
+0 to 2    top logic        825        yes
+3         top logic        824        no
+4 to 6    ``u_fetch``      990        no
+7         ``u_fetch``      987        yes
+8 to 13   ``u_enc0``       621        yes
+14 to 19  ``u_enc1``       621        yes
+20 to 25  ``u_enc2``       621        yes
+26 to 31  ``u_enc3``       621        yes
 ========= ================ ========== =========
 
 The lengths and inversions are those of the project's scan-chain check on
-the routed netlists of run 111 (``make check-scan-chains CHECK_STAGE=final``),
+the routed netlists of run 118 (``make check-scan-chains CHECK_STAGE=final``),
 which shifts a marker and a pattern through every chain. The placement logs'
 stitching lines give the same lengths. To refresh the table, copy each
 chain's ``length`` and ``inverting`` figures from that check's output.
 
-The chains hold 22,071 scan flops in all. Every flop is a scan flop but the
-two stages of each synchronizer. The longest chain takes 986 shift cycles,
-9.86 us at 100 MHz.
+The chains hold 22,160 scan flops in all. Every flop is a scan flop but the
+two stages of each synchronizer. The longest chain takes 990 shift cycles,
+9.90 us at 100 MHz. From release 1.2 the chains also hold the spare flops of
+every level (14 in the top, 14 in the fetch and 15 in each encoder), which
+hold the value that you shift in like any other flop, so a flop that a
+metal fix takes stays scanned. Each chain is ordered by location, so the
+spares stand among the flops around them.
 
 Shift and capture
 -----------------
@@ -160,10 +161,17 @@ Procedure
    ``test_rst_n``.
 
 To run again, give ``mbist_start`` a new rising edge. To leave BIST, set
-``mbist_mode`` to 0. From release 1.1 the register block refuses a frame's
-START while ``mbist_mode`` is 1, so no frame can run during BIST, and the next
-frame needs no ``rst_n``. Enter BIST only while the block is idle.
-Release 1.1 adds no flop, and the chains below are those of release 1.0.
+``mbist_mode`` to 0 after ``mbist_done``. The register block refuses a
+frame's START while ``mbist_mode`` is 1, so no frame can run during BIST, and
+the next frame needs no ``rst_n``. Enter BIST only while the block is idle.
+
+From release 1.2 ``mbist_mode`` passes one two-flop synchronizer on
+``reg_clk``, which hands the SRAMs to the BIST and back and decides the
+refusal of a START. A change of the pin reaches every collar within 9.4 ns,
+so the wait of step 2, one ``scan_clk`` cycle, covers it. A start that
+comes earlier is ignored, and ``mbist_done`` then does not rise. If a frame
+is running when ``mbist_mode`` rises, the register block sets
+``STATUS.ABORTED``, and the core needs ``rst_n`` before its next frame.
 
 A start with ``mbist_mode`` at 0 is ignored. A core reset (``rst_n``) during
 a run ends it without a result, and ``mbist_done`` stays low until the next
