@@ -253,3 +253,51 @@ check-bist-netlist-selftest:
 	  $(BIST_WORK)_swapped/dsc_enc.v -- $(call SIM_NETLIST_CHECK,bist_netlist_tb,$(BIST_WORK)_swapped/bist_files.f) \
 	  >> $(CHECKS)/bist_swapped.out 2>&1; status=$$?; \
 	  $(call expect_failure,bist netlist,$(CHECKS)/bist_swapped.out,mbist_fail 01000.*failing SRAMs 12.*expected 02000)
+
+# Register-to-register slack of each routed level against sign-off's own run of it
+# The top is timed on the partitions' views, as sign-off runs it with partitions=views.
+REG_SLACK = $(BUILD)/reg_slack
+REG_SLACK_LEVELS := dsc_enc dsc_fetch dsc_top
+REG_SLACK_CORNERS := slow fast typical
+REG_SLACK_SIGNOFF ?= $(BUILD)/signoff
+REG_SLACK_LIMIT ?= 5
+REG_SLACK_REPORTS = $(foreach level,$(REG_SLACK_LEVELS),$(foreach mode,$(CHECK_MODES),$(REG_SLACK)/$(level)_$(mode).tsv))
+
+# Only routed levels have sign-off's slacks, so the comparison joins the checks at the final stage
+CHECK_NAMES += $(if $(filter final,$(CHECK_STAGE)),reg-slack-compare)
+
+.PHONY: reg-slack-compare check-reg-slack-compare check-reg-slack-compare-selftest
+
+# Time the corners together in one session, as the flow's final timing does
+reg-slack-compare:
+	@mkdir -p $(REG_SLACK)
+	@for entry in $(foreach level,$(REG_SLACK_LEVELS),$(level):$(CHECK_BUILD_$(level)):$(SDC_$(level))); do \
+	  IFS=: read level build_dir sdc <<< "$$entry"; \
+	  for mode in $(CHECK_MODES); do \
+	    report=$(REG_SLACK)/$${level}_$$mode.tsv; \
+	    rm -f $$report $$report.paths; \
+	    timeout $(CHECK_TIMEOUT) env LEVEL=$$level BUILD_DIR=$$build_dir THREADS=$(THREADS) SDC_FILE=$$sdc \
+	      SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=$$mode CORNERS="$(REG_SLACK_CORNERS)" REPORT=$$report \
+	      $(PNR_RUN) scripts/reg_slack_compare.tcl > $$report.log 2>&1 \
+	      || { grep -h '^reg slack:' $$report.log; echo "reg slack compare: FAIL, the run of $$level in $$mode stopped, log in $$report.log"; exit 1; }; \
+	    grep -h '^reg slack:' $$report.log; \
+	  done; \
+	done
+	@python3 scripts/reg_slack_compare.py --signoff $(REG_SLACK_SIGNOFF) --limit $(REG_SLACK_LIMIT) $(REG_SLACK_REPORTS)
+
+check-reg-slack-compare: reg-slack-compare
+
+check-reg-slack-compare-selftest: REG_SLACK_CASE = $(REG_SLACK)/selftest
+check-reg-slack-compare-selftest:
+	@rm -rf $(REG_SLACK_CASE)
+	@mkdir -p $(REG_SLACK_CASE)/case/timing/func/SS
+	@echo "==> register slack of a level whose sign-off setup slack is 10 ps below the flow's"
+	@printf '%b\n' 'level\tmode\tcorner\tcheck\tslack_ps\tstartpoint\tendpoint' \
+	  'case\tfunc\tslow\tsetup\t100.000\tfirst/QN\tsecond/D' 'case\tfunc\tslow\thold\t20.000\tfirst/QN\tsecond/D' \
+	  > $(REG_SLACK_CASE)/case_func.tsv
+	@printf '%b\n' 'slack\tmax\tsetup\t0\t0.090\tsecond/D\tfirst/QN' 'worst\tmax\t0.090' \
+	  'slack\tmin\thold\t0\t0.020\tsecond/D\tfirst/QN' 'worst\tmin\t0.020' 'register\tfirst/CLK' 'register\tsecond/CLK' \
+	  > $(REG_SLACK_CASE)/case/timing/func/SS/sta.tsv
+	@python3 scripts/reg_slack_compare.py --signoff $(REG_SLACK_CASE) --limit 5 \
+	  $(REG_SLACK_CASE)/case_func.tsv > $(REG_SLACK_CASE)/case.out 2>&1; status=$$?; \
+	  $(call expect_failure,reg slack compare,$(REG_SLACK_CASE)/case.out,1 of 2 figures differ by more than 5 ps.*case func SS setup)
