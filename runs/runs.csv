@@ -32,3 +32,11 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 114,dsc_fetch,signoff,2026-12-23,24.8,0.0,12.3,0,0,2877.2,"release 1.1 run, whole sign-off PASS with the release bars, 28 passed; layout equal to run 111"
 114,dsc_top,signoff,2026-12-23,53.7,0.0,13.9,0,0,2692.4,"release 1.1 run, released top, whole sign-off PASS with the release bars, 29 passed; layout equal to run 111"
 114,dsc_top_eco,signoff,2026-12-23,53.7,0.0,13.9,0,0,2692.6,"release 1.1 run, ECO'd top, whole sign-off PASS with the release bars, 30 passed; frozen 2 cells added, 5 nets; layout equal to run 112"
+115,dsc_top_eco,handoff,2026-12-24,53.7,0.0,13.9,0,0,2692.6,"release 1.1 rebuilt from d77cebb; hand-off check FAIL, 6 of 48 figures 2.5 to 2.9 ps off sign-off in shift and capture at FF, the SPEF's slash divider losing 92 drivers' parasitics in the open timer"
+116,dsc_enc,place,2026-12-24,92.7,0.0,18.3,,,,"15 spare clusters, 315 spares (1.96%), every cell outside the SRAM keep-outs within 25 um; longest chain 621"
+116,dsc_fetch,place,2026-12-24,91.1,0.0,15.6,,,,"14 spare clusters, 378 spares (2.05%), every cell outside the SRAM keep-outs within 25 um; longest chain 990"
+116,dsc_top,place,2026-12-24,95.4,0.0,43.1,,,,"20 spare clusters (9 small), 299 spares (1.95%), every cell within 40 um; reg_clk aim 539 ps after the scan output gate moved to the divider"
+117,dsc_top_eco,extraction,2026-12-24,,,,,,,"layout tool's extraction 8 to 9% more C than sign-off's, no setting within 2% per layer; the flow now extracts as sign-off does, reg-to-reg within 0.2 ps on release 1.1's routes"
+118,dsc_enc,signoff,2026-12-24,89.8,0.0,14.7,0,0,2763.8,"release 1.2 --record run, whole sign-off PASS, 28 passed; drop 0.34%"
+118,dsc_fetch,signoff,2026-12-24,24.8,0.0,13.2,0,0,2943.7,"release 1.2 --record run, whole sign-off PASS, 28 passed; drop 0.45%"
+118,dsc_top,signoff,2026-12-24,68.1,0.0,16.8,0,0,2689.4,"release 1.2 --record run, whole sign-off PASS, 29 passed; drop 2.32%; latest clk pin 573 ps flat"
