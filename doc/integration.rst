@@ -40,9 +40,10 @@ File                            Content
 
 Every SPEF names the bar (``|``) as its hierarchy divider, because the flat
 netlists keep names with a slash inside them, such as
-``u_test.u_done_sync/_01_``. Read it with a timer that takes the divider from
-the header. In OpenSTA, run ``sta::set_path_divider |`` before ``read_spef``
-and ``sta::set_path_divider /`` after it, or those nets are left without
+``u_test.u_done_sync/_01_``. A timer that reads the netlist from Verilog keeps
+that slash escaped and reads the SPEF as it is. In OpenROAD, with the block
+read from its DEF, run ``sta::set_path_divider |`` before ``read_spef`` and
+``sta::set_path_divider /`` after it, or those nets are left without
 parasitics.
 
 The SRAM cells ``fakeram_256x64`` and ``fakeram_256x128`` have no shapes in the

@@ -19,7 +19,6 @@ if {[info exists ::env(SDC_HELPER_DIR)]} {
 # Read the cells, SRAMs and partition views of the corner
 set repo [file normalize [file dirname [info script]]/..]
 source $repo/flow/common/platform.tcl
-source $repo/flow/common/spef.tcl
 set corner_libs [dict create slow $slow_libs fast $fast_libs typical [string map {_SS_ _TT_} $slow_libs]]
 if {![dict exists $corner_libs $corner]} {
   error "handoff timing: no cell libraries for corner $corner"
@@ -39,7 +38,9 @@ foreach lib [concat [dict get $corner_libs $corner] $sram_libs $partition_libs] 
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$handoff_dir/dsc_top.spef"}]
 read_verilog $handoff_dir/dsc_top.v
 link_design dsc_top
-read_parasitics $spef
+# Read the parasitics as they are. A netlist read from Verilog keeps a slash inside a name escaped, so the
+# bar that the file names as divider needs no setting here, unlike a design read from DEF.
+read_spef $spef
 puts "handoff timing: dsc_top from $handoff_dir/dsc_top.v, parasitics from $spef"
 
 # Read the hand-off constraints alone, which propagate the clocks themselves

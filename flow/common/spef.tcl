@@ -3,8 +3,9 @@
 # Read a SPEF with the divider that its header names
 # The flat netlists keep names such as u_test.u_done_sync/_01_, with a slash inside one name. A file that names
 # the slash as its divider splits them in OpenSTA, and those nets stay without parasitics, so every SPEF of the
-# project names the bar. OpenSTA takes the file's divider while it reads. The layout tool reads names whole and
-# takes the slash alone as its separator, so it reads the file as it is.
+# project names the bar. OpenSTA on a design read from DEF takes the file's divider while it reads. The layout
+# tool reads names whole and takes the slash alone as its separator, so it reads the file as it is, and so
+# does OpenSTA on a netlist read from Verilog, which keeps the slash escaped.
 proc read_parasitics {file args} {
   set channel [open $file]
   set divider /
