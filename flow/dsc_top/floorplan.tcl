@@ -111,5 +111,8 @@ fence_cells $block clock_divider $divider_box [lsort -unique $divider_insts]
 # Taps, then pins and grid
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance 25 \
   -halo_width_x $partition_halo -halo_width_y $partition_halo
-place_pin_groups $pin_groups $pin_layers
+
+# Put the pins where release 1.1 put them, since chip integration routes to them
+# The pin placer places by the netlist's connections, and the new RTL moved 201 of the top's pins.
+source $flow_dir/dsc_top/pins.tcl
 source $flow_dir/dsc_top/grid.tcl

@@ -5,7 +5,7 @@ TOP_PARTITION_GDS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
 TOP_PARTITION_LEFS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
 
 # Scripts of the top that the common stages source
-$(TOP_DIR)/floorplan.stamp: flow/dsc_top/grid.tcl
+$(TOP_DIR)/floorplan.stamp: flow/dsc_top/grid.tcl flow/dsc_top/pins.tcl
 $(TOP_DIR)/cts.stamp: flow/dsc_top/clock_trunk.tcl flow/dsc_top/post_cts.tcl
 
 # Capture is timed on the routed top too
