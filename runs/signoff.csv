@@ -29,19 +29,19 @@ dsc_fetch,timed_endpoints,33480
 dsc_fetch,wire_length_um,146035
 dsc_top,bench_peak_pixels_per_cycle,4
 dsc_top,bench_slice_pair_cycles,11938
-dsc_top,cell_area_um2,2689.4
+dsc_top,cell_area_um2,2712.61
 dsc_top,core_area_um2,81972.3
 dsc_top,die_area_um2,83272.6
-dsc_top,excepted_endpoints,348
+dsc_top,excepted_endpoints,324
 dsc_top,exceptions,19
-dsc_top,hold_slack_ns,0.016839
+dsc_top,hold_slack_ns,0.016581
 dsc_top,max_delays_ns,13.528
 dsc_top,period_ns,1.176
-dsc_top,power_mw,170.719
-dsc_top,setup_slack_ns,0.068093
+dsc_top,power_mw,170.686
+dsc_top,setup_slack_ns,0.049106
 dsc_top,synth_cells,12461
-dsc_top,timed_endpoints,29336
-dsc_top,wire_length_um,193622
+dsc_top,timed_endpoints,29344
+dsc_top,wire_length_um,196046
 dsc_top_eco,bench_peak_pixels_per_cycle,4
 dsc_top_eco,bench_slice_pair_cycles,11938
 dsc_top_eco,cell_area_um2,2692.56
