@@ -684,7 +684,7 @@ the top. A clock has registers in the area when at least 100 of them, or a
 quarter of all its registers for a clock with fewer than 400 (``scan_clk``
 has 31), lie within the cluster's reach. A spare flop beside a few stray
 registers of a clock would stretch that clock's tree to reach it. The top's
-clusters hold 7 spare flops on ``clk``, 5 on ``reg_clk`` and 2 on
+clusters hold 7 spare flops on ``clk``, 6 on ``reg_clk`` and 3 on
 ``scan_clk``. The registers take their reset through logic, since the
 platform's scan flops have no reset pin, so the spare flops have none
 either. A spare flop's data input is tied, its scan enable is on
@@ -730,11 +730,11 @@ are left to the hold buffers of the SRAM inputs, about five on each, and
 spares there would take their room. A fix to a cell in a gap takes its gates
 from the nearest cluster outside it. On the routed encoder (run 118) its 1,950
 cells in the keep-outs lie up to 55.8 um from a cluster, and every other cell
-within 21.4 um. In the fetch every cell lies within 22.6 um. In the top the
-cells that the clock tree and the routing stages add stand within 40.6 um.
+within 21.4 um. In the fetch every cell lies within 22.6 um, and in the routed
+top (run 120) every cell within 39.4 um.
 
 The count is about 2% of each level's own standard cells (fill, tap and tie
-cells not counted), as placed in the build of release 1.2 (run 118):
+cells not counted), as placed in the build of release 1.2 (run 120):
 
 ========= ========= ======== ======= ======= ========== =========
 Level     Clusters  Of them  Spare   Spare   Own cells  Spares
@@ -742,7 +742,7 @@ Level     Clusters  Of them  Spare   Spare   Own cells  Spares
 ========= ========= ======== ======= ======= ========== =========
 encoder   15        0        300     15      16,104     1.96%
 fetch     14        0        364     14      18,468     2.05%
-top       20        9        285     14      15,299     1.95%
+top       20        9        285     16      15,358     1.96%
 ========= ========= ======== ======= ======= ========== =========
 
 The number of clusters follows from the reach and the spread of each

@@ -53,28 +53,29 @@ Result at placement
 Figure                     ``dsc_enc``       ``dsc_fetch``     ``dsc_top``
 ========================== ================= ================= =================
 Clusters (small)           15                14                20 (9)
-Spare gates, spare flops   300, 15           364, 14           285, 14
-Share of own cells         1.96% of 16,104   2.05% of 18,468   1.95% of 15,299
+Spare gates, spare flops   300, 15           364, 14           285, 16
+Share of own cells         1.96% of 16,104   2.05% of 18,468   1.96% of 15,358
 Cells out of reach         0 (25 um)         0 (25 um)         0 (40 um)
 Spare area, with ties      38.7 um2          44.3 um2          35.5 um2
 Start utilization, before  53.4%             54.2%             31% (aim)
 and after spares           53.7%             54.6%
-Utilization at placement   54.7% to 55.0%    56.1% to 56.6%    30.3% to 30.0%
-Setup at placement, func   +69.1 to +92.7    +49.8 to +91.1    +98.9 to +95.4
+Utilization at placement   54.7% to 55.0%    56.1% to 56.6%    30.3% to 29.8%
+Setup at placement, func   +69.1 to +92.7    +49.8 to +91.1    +98.9 to +100.0
 SS (ps)
-Hold at placement, ideal   +18.2 to +18.3    +15.6 to +15.6    +37.8 to +43.1
+Hold at placement, ideal   +18.2 to +18.3    +15.6 to +15.6    +37.8 to +41.8
 clocks, func SS (ps)
-Longest chain (flops)      619 to 621        986 to 990        821 to 825
+Longest chain (flops)      619 to 621        986 to 990        821 to 826
 ========================== ================= ================= =================
 
 Count by type, every level together: 152 ``INVx2``, 89 ``BUFx2``, 49
 ``BUFx4``, 143 ``NAND2x1``, 143 ``NOR2x1``, 54 ``AND2x2``, 54 ``OR2x2``, 40
 each of ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` and ``XOR2x1``, 65
-``AO22x1`` and 43 ``SDFHx1``. The encoder's are counted once, although four
+``AO22x1`` and 45 ``SDFHx1``. The encoder's are counted once, although four
 instances carry them.
 
-The placement figures before come from release 1.1's placement. Those after
-also include the new timer setting (``tools/README.rst``, run 117) and the
+The placement figures before come from release 1.1's placement, those after
+from the partitions of run 118 and the top of run 120, whose pins are release
+1.1's (run 119). Those after also include the new timer setting (``tools/README.rst``, run 117) and the
 stitching after timing-driven placement, so the setup gain is not the
 spares' own.
 
@@ -92,9 +93,9 @@ farther than 25 um, the worst 30.0 um.
 Clock power of the spare flops
 ==============================
 
-The 88 spare flops of the block (15 in each of four encoders, 14 in the
-fetch and 14 in the top) add one clock pin each. At the typical corner a
+The 90 spare flops of the block (15 in each of four encoders, 14 in the
+fetch and 16 in the top) add one clock pin each. At the typical corner a
 ``SDFHx1`` clock pin takes 0.48 fF, so with the wire to it about 1 fF,
-which at 0.7 V and 850 MHz is 0.4 uW a flop and about 35 uW in all, under
+which at 0.7 V and 850 MHz is 0.4 uW a flop and about 38 uW in all, under
 0.1% of the block's power. This is an estimate from the cell's pin
 capacitance, not a power run.

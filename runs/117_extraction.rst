@@ -99,8 +99,35 @@ Two more differences then showed, neither in the extraction:
 
 On release 1.1's routes, with sign-off's extraction in the flow, the flow's
 register-to-register figures of the ECO'd top came within 0.2 ps of
-sign-off's in every mode at SS and FF. The figures of release 1.2's layouts
-are in run 119.
+sign-off's in every mode at SS and FF.
+
+Release 1.2's layouts
+=====================
+
+``make reg-slack-compare`` times each routed level of run 118 in the flow's
+session, its corners together, and compares the worst register-to-register
+setup and hold with sign-off's run of that level, in func, mbist, shift and
+capture at SS, FF and TT. All 72 figures agree within 1.8 ps, against the
+5 ps bar, and 64 within 0.1 ps:
+
+========= ================= ================= ==================
+Level     Setup, largest    Hold, largest     Worst setup at SS,
+          difference        difference        flow and sign-off
+========= ================= ================= ==================
+dsc_enc   -0.1 ps           0.0 ps            108.1, 108.2 ps
+dsc_fetch +1.8 ps (FF)      0.0 ps            see below
+dsc_top   within 0.1 ps     within 0.05 ps    within 0.1 ps
+========= ================= ================= ==================
+
+The fetch's FF setup reads 574.1 ps in the flow and 572.3 ps in sign-off, in
+every mode. The platform's fast RVT library gives XOR2 and XNOR2 cells an arc
+that the slow and typical ones lack, and a session that times several
+corners together takes each cell's arcs from the slow corner, so the flow
+drops that arc at FF. Timed alone, the fast corner reads 572.2 ps. On one
+path the cell is 4.1 ps faster than sign-off has it. The flow's final timing
+and its ECO rounds time both corners in one session, so their FF setup is
+optimistic by that much where such a cell is on a path near the limit. No FF
+setup path comes within 500 ps of its limit in this release.
 
 Port paths are left out of this comparison. Their budgets count from a
 reference register that is chosen among near ties, and the constraints
