@@ -430,7 +430,8 @@ cases.
      - A cluster takes a flop on a clock only where at least 100 of the
        clock's registers, or a quarter of a clock's registers for a clock
        with fewer than 400, lie within its reach.
-     - The insertion delay check on the routed design (run 119).
+     - The insertion delay check on the routed design: the latest ``clk``
+       pin at 540.4 ps (run 121).
    * - S6
      - The specification's Memory BIST section still read ``mbist_mode``
        straight from its port on the deciding edge, as release 1.1 did,
@@ -495,7 +496,7 @@ cases.
      - None in the stitching. The flow repairs shift hold in a session of
        its own after routing, as it does for the chains' other crossings,
        and sign-off times shift hold at both corners.
-     - Shift-mode hold in sign-off and in flat timing (run 119).
+     - Shift-mode hold in sign-off and in flat timing (run 121).
    * - S12
      - The plan put the top's thin cells along 400 um, which six to nine
        clusters would cover, against the 28 small clusters that it counted.

@@ -71,30 +71,30 @@ That register differs by corner, so each corner has its own file: use the
 file of the corner that you time. A single file for all corners, with the
 register that stays nearest the mean at SS, FF and TT together, was up to
 6.6 ps of slack away from sign-off in the shift and capture modes of run 109,
-which is why there is none. The files are written from the routed database
-and the hand-off's parasitics, one corner a session, as sign-off times them. The
+which is why there is none. The files are written from the level's DEF and
+the hand-off's parasitics, one corner a session, in sign-off's own timer. The
 reference pins beside those that sign-off chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 111.
+From run 121.
 
-======== ====== ============== ================================================================ ================================================
+======== ====== ============== ================================================================ ==========
 Clock    Corner Modes          Hand-off reference pin                                           Sign-off's
-======== ====== ============== ================================================================ ================================================
-clk      SS     func, mbist    ``u_packetizer.u_prefetch.entries[2][1]$_DFFE_PP_/CLK``          ``u_clocks.por_rst_n$_DFF_P_/CLK``
-reg_clk  SS     func, mbist    ``u_registers.frame_y1[2][10]$_DFFE_PP_/CLK``                    ``u_registers.frame_x0[11][4]$_DFFE_PP_/CLK``
-scan_clk SS     func, mbist    ``u_test.mbist_fail[10]$_SDFFE_PP0P_/CLK``                       same
-clk      FF     func, mbist    ``u_packetizer.read_addr[7]$_DFFE_PP_/CLK``                      same
-reg_clk  FF     func, mbist    ``u_registers.rect_y1[15][10]$_SDFFE_PP0P_/CLK``                 ``u_registers.frame_count[29]$_SDFFE_PP0P_/CLK``
-scan_clk FF     func, mbist    ``u_test.u_done_sync/stage1$_DFF_P_/CLK``                        same
-clk      TT     func, mbist    ``u_packetizer.gen_lane[3].u_lane.entries[1][64]$_DFFE_PP_/CLK`` ``u_packetizer.fill_addr[2]$_DFFE_PP_/CLK``
-reg_clk  TT     func, mbist    ``u_registers.rect_y0[4][10]$_SDFFE_PP0P_/CLK``                  same
-scan_clk TT     func, mbist    ``u_test.mbist_fail[12]$_SDFFE_PP0P_/CLK``                       same
-scan_clk SS     shift, capture ``u_clocks.u_test_sync/stage2$_DFF_PN0_/CLK``                    same
-scan_clk FF     shift, capture ``u_clocks.u_test_sync/stage1$_DFF_PN0_/CLK``                    ``u_test.mbist_fail[7]$_SDFFE_PP0P_/CLK``
-scan_clk TT     shift, capture ``u_settings_copy.config_addr[6]$_DFFE_PP_/CLK``                 same
-======== ====== ============== ================================================================ ================================================
+======== ====== ============== ================================================================ ==========
+clk      SS     func, mbist    ``u_packetizer.u_packet_buf0.rdata[43]$_DFFE_PP_/CLK``           same
+reg_clk  SS     func, mbist    ``u_registers.rect_y0[13][2]$_SDFFE_PP0P_/CLK``                  same
+scan_clk SS     func, mbist    ``u_test.start_request$_SDFF_PP0_/CLK``                          same
+clk      FF     func, mbist    ``u_packetizer.u_packet_buf1.rdata[51]$_DFFE_PP_/CLK``           same
+reg_clk  FF     func, mbist    ``u_registers.rect_x1[8][11]$_SDFFE_PP0P_/CLK``                  same
+scan_clk FF     func, mbist    ``u_test.start_last$_SDFF_PP0_/CLK``                             same
+clk      TT     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[0][23]$_DFFE_PP_/CLK`` same
+reg_clk  TT     func, mbist    ``u_registers.frame_x1[4][5]$_DFFE_PP_/CLK``                     same
+scan_clk TT     func, mbist    ``u_test.start_request$_SDFF_PP0_/CLK``                          same
+scan_clk SS     shift, capture ``u_test.mbist_fail[18]$_SDFFE_PP0P_/CLK``                       same
+scan_clk FF     shift, capture ``u_test.mbist_fail[18]$_SDFFE_PP0P_/CLK``                       same
+scan_clk TT     shift, capture ``u_test.mbist_fail[18]$_SDFFE_PP0P_/CLK``                       same
+======== ====== ============== ================================================================ ==========
 
 .. end of generated reference pins
 
@@ -106,69 +106,70 @@ sign-off's by more than 2 ps or is missing, at SS, FF and TT in every mode.
 To compare the constraints alone it reads the parasitics that the sign-off
 run extracted. The last column times the same constraints on
 ``dsc_top.spef``, the hand-off's own extraction, made from the block's DEF
-with the extractor, rules and via resistances that sign-off uses. The
-layout flow's own extraction is not handed off: on the same routes it gave
-about 9% more wire capacitance than sign-off's, and reference registers and
-port slacks up to 6.6 ps away (run 109).
+with the extractor, rules and via resistances that sign-off uses, which the
+layout flow also uses from release 1.2 on (run 117). Release 1.1's hand-off
+missed this check by up to 2.9 ps, because its SPEF named the slash as
+divider and its session lost the parasitics of the nets whose names hold
+one (run 115).
 
 .. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 111, against the sign-off report of that layout.
+From run 121, against the sign-off report of that layout.
 
 ======= ============ ====== ============= ================= =============== =======================
 Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
 ======= ============ ====== ============= ================= =============== =======================
-func    setup        SS     53.7          53.5              -0.2            53.5
-func    output setup SS     89.3          89.5              +0.2            89.5
-func    hold         SS     41.0          41.0              +0.0            41.0
-func    output hold  SS     88.4          88.6              +0.1            88.6
-func    setup        FF     293.8         293.8             -0.0            293.8
-func    output setup FF     146.8         146.8             +0.0            146.8
-func    hold         FF     13.9          13.9              +0.0            13.9
-func    output hold  FF     38.0          38.0              +0.0            38.0
-func    setup        TT     210.8         210.8             -0.0            210.8
-func    output setup TT     126.0         126.0             +0.0            126.0
-func    hold         TT     24.0          24.0              +0.0            24.0
-func    output hold  TT     56.5          56.4              -0.1            56.4
-mbist   setup        SS     53.7          53.5              -0.2            53.5
-mbist   output setup SS     89.3          89.5              +0.2            89.5
-mbist   hold         SS     41.0          41.0              +0.0            41.0
-mbist   output hold  SS     88.4          88.6              +0.1            88.6
-mbist   setup        FF     293.8         293.8             -0.0            293.8
-mbist   output setup FF     146.8         146.8             +0.0            146.8
-mbist   hold         FF     13.9          13.9              +0.0            13.9
-mbist   output hold  FF     38.0          38.0              +0.0            38.0
-mbist   setup        TT     210.8         210.8             -0.0            210.8
-mbist   output setup TT     126.0         126.0             +0.0            126.0
-mbist   hold         TT     24.0          24.0              +0.0            24.0
-mbist   output hold  TT     56.5          56.4              -0.1            56.4
-shift   setup        SS     4547.7        4547.7            +0.0            4547.7
-shift   output setup SS     4684.0        4684.0            -0.0            4684.0
-shift   hold         SS     41.0          41.0              +0.0            41.0
-shift   output hold  SS     108.6         108.6             +0.0            108.6
-shift   setup        FF     5023.4        5023.9            +0.5            5023.9
-shift   output setup FF     5048.7        5048.2            -0.5            5048.2
-shift   hold         FF     13.9          13.9              +0.0            13.9
-shift   output hold  FF     54.4          54.6              +0.3            54.6
-shift   setup        TT     4847.2        4847.2            +0.0            4847.2
-shift   output setup TT     4919.4        4919.4            +0.0            4919.4
-shift   hold         TT     24.0          24.0              +0.0            24.0
-shift   output hold  TT     78.8          78.8              +0.0            78.8
-capture setup        SS     4547.7        4547.7            +0.0            4547.7
-capture output setup SS     4684.0        4684.0            -0.0            4684.0
-capture hold         SS     41.0          41.0              +0.0            41.0
-capture output hold  SS     108.6         108.6             +0.0            108.6
-capture setup        FF     5023.4        5023.9            +0.5            5023.9
-capture output setup FF     5048.7        5048.2            -0.5            5048.2
-capture hold         FF     13.9          13.9              +0.0            13.9
-capture output hold  FF     54.4          54.6              +0.3            54.6
-capture setup        TT     4847.2        4847.2            +0.0            4847.2
-capture output setup TT     4919.4        4919.4            +0.0            4919.4
-capture hold         TT     24.0          24.0              +0.0            24.0
-capture output hold  TT     78.8          78.8              +0.0            78.8
+func    setup        SS     49.1          49.1              +0.0            49.1
+func    output setup SS     54.3          54.3              +0.0            54.3
+func    hold         SS     49.2          49.2              +0.0            49.2
+func    output hold  SS     122.0         122.0             +0.0            122.0
+func    setup        FF     296.4         296.4             -0.0            296.4
+func    output setup FF     120.6         120.6             +0.0            120.6
+func    hold         FF     16.6          16.6              +0.0            16.6
+func    output hold  FF     61.4          61.4              +0.0            61.4
+func    setup        TT     211.5         211.5             +0.0            211.5
+func    output setup TT     95.9          95.9              +0.0            95.9
+func    hold         TT     29.8          29.8              +0.0            29.8
+func    output hold  TT     84.4          84.4              +0.0            84.4
+mbist   setup        SS     49.1          49.1              +0.0            49.1
+mbist   output setup SS     54.3          54.3              +0.0            54.3
+mbist   hold         SS     49.2          49.2              +0.0            49.2
+mbist   output hold  SS     122.0         122.0             +0.0            122.0
+mbist   setup        FF     296.4         296.4             -0.0            296.4
+mbist   output setup FF     120.6         120.6             +0.0            120.6
+mbist   hold         FF     16.6          16.6              +0.0            16.6
+mbist   output hold  FF     61.4          61.4              +0.0            61.4
+mbist   setup        TT     211.5         211.5             +0.0            211.5
+mbist   output setup TT     95.9          95.9              +0.0            95.9
+mbist   hold         TT     29.8          29.8              +0.0            29.8
+mbist   output hold  TT     84.4          84.4              +0.0            84.4
+shift   setup        SS     4424.8        4424.8            +0.0            4424.8
+shift   output setup SS     4555.8        4555.8            -0.0            4555.8
+shift   hold         SS     49.2          49.2              +0.0            49.2
+shift   output hold  SS     89.9          89.9              +0.0            89.9
+shift   setup        FF     4977.1        4977.1            -0.0            4977.1
+shift   output setup FF     5014.9        5014.9            +0.1            5014.9
+shift   hold         FF     16.6          16.6              +0.0            16.6
+shift   output hold  FF     40.7          40.7              +0.0            40.7
+shift   setup        TT     4780.6        4780.6            -0.0            4780.6
+shift   output setup TT     4850.2        4850.2            -0.0            4850.2
+shift   hold         TT     29.8          29.8              +0.0            29.8
+shift   output hold  TT     57.8          57.8              +0.0            57.8
+capture setup        SS     4424.8        4424.8            +0.0            4424.8
+capture output setup SS     4555.8        4555.8            -0.0            4555.8
+capture hold         SS     49.2          49.2              +0.0            49.2
+capture output hold  SS     89.9          89.9              +0.0            89.9
+capture setup        FF     4977.1        4977.1            -0.0            4977.1
+capture output setup FF     5014.9        5014.9            +0.1            5014.9
+capture hold         FF     16.6          16.6              +0.0            16.6
+capture output hold  FF     40.7          40.7              +0.0            40.7
+capture setup        TT     4780.6        4780.6            -0.0            4780.6
+capture output setup TT     4850.2        4850.2            -0.0            4850.2
+capture hold         TT     29.8          29.8              +0.0            29.8
+capture output hold  TT     57.8          57.8              +0.0            57.8
 ======= ============ ====== ============= ================= =============== =======================
 
-The largest difference on sign-off's parasitics is 0.5 ps.
+The largest difference on sign-off's parasitics is 0.1 ps.
 
 .. end of generated slack comparison
 
@@ -197,7 +198,7 @@ delays from the func constraints:
 
 .. generated top ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 111.
+From run 121.
 
 ============================================================== ======================= ===== ===== ======== ========== ===========
 Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
@@ -233,17 +234,17 @@ registers, from which the port budgets count:
 
 .. generated insertion delay: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 111, and the mean arrival at the top's registers from the sign-off report of that layout.
+From run 121, and the mean arrival at the top's registers from the sign-off report of that layout.
 
 ======= ====== ============== ============== ================= ==========================
 Clock   Corner Flops (ps)     SRAMs (ps)     Divider flop (ps) Mean at top registers (ps)
 ======= ====== ============== ============== ================= ==========================
-clk     SS     522.1 to 565.7 559.8 to 580.2 150.2             511.0
-clk     FF     281.0 to 327.5 311.2 to 339.6 87.5              282.5
-clk     TT     not run        not run        not run           365.8
-reg_clk SS     540.8 to 546.0 none           none              489.5
-reg_clk FF     300.1 to 307.2 none           none              273.5
-reg_clk TT     not run        not run        not run           352.0
+clk     SS     497.0 to 540.4 524.6 to 537.1 144.2             489.0
+clk     FF     271.8 to 301.9 284.7 to 314.3 83.6              267.9
+clk     TT     not run        not run        not run           348.3
+reg_clk SS     507.0 to 519.0 none           none              471.8
+reg_clk FF     278.6 to 287.5 none           none              259.8
+reg_clk TT     not run        not run        not run           336.3
 ======= ====== ============== ============== ================= ==========================
 
 .. end of generated insertion delay
@@ -378,35 +379,35 @@ at SS. ``none`` marks a group through which no path is timed in that mode.
 
 .. generated partition ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 111.
+From run 121.
 
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 Partition Ports        Dir Pins Mode  External (ps) Budget (ps) Setup SS (ps) Hold FF (ps) Worst setup
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
-dsc_enc   ``clk``      in  1    func  clock         300         91.5          n/a          u_enc2
-dsc_enc   ``rst_n``    in  1    func  812           329         553.9         86.9         u_enc0
-dsc_enc   ``config_*`` in  41   func  812           329         269.7         88.1         u_enc2
-dsc_enc   ``pixel_*``  in  33   func  812           329         477.9         79.1         u_enc2
-dsc_enc   ``pixel_*``  out 1    func  812           329         537.7         71.6         u_enc3
-dsc_enc   ``drain_*``  in  1    func  812           329         573.7         89.3         u_enc1
-dsc_enc   ``drain_*``  out 66   func  812           329         215.0         44.2         u_enc1
-dsc_enc   ``scan_*``   in  7    shift 7165          2800        4627.7        82.2         u_enc1
-dsc_enc   ``scan_*``   out 6    shift 7165          2800        4656.4        150.7        u_enc1
-dsc_enc   ``mbist_*``  in  2    mbist 812           329         456.1         94.2         u_enc1
-dsc_enc   ``mbist_*``  out 5    mbist 812           329         553.8         46.0         u_enc1
-dsc_fetch ``clk``      in  1    func  clock         300         94.8          n/a          u_fetch
-dsc_fetch ``rst_n``    in  1    func  812           329         698.4         90.1         u_fetch
-dsc_fetch ``por_n``    in  1    func  812           329         780.8         65.9         u_fetch
-dsc_fetch ``config_*`` in  41   func  812           329         523.9         63.9         u_fetch
-dsc_fetch ``status_*`` out 14   func  812           329         592.1         54.8         u_fetch
-dsc_fetch ``pixel_*``  in  4    func  812           329         537.7         71.6         u_fetch
-dsc_fetch ``pixel_*``  out 132  func  812           329         477.9         79.1         u_fetch
-dsc_fetch ``m_axi_*``  in  133  func  890           251         43.9          47.1         u_fetch
-dsc_fetch ``m_axi_*``  out 42   func  865           276         239.5         65.5         u_fetch
-dsc_fetch ``scan_*``   in  5    shift 7165          2800        4858.9        94.5         u_fetch
-dsc_fetch ``scan_*``   out 4    shift 7165          2800        4880.8        158.7        u_fetch
-dsc_fetch ``mbist_*``  in  2    mbist 812           329         651.0         95.7         u_fetch
-dsc_fetch ``mbist_*``  out 3    mbist 812           329         784.1         49.3         u_fetch
+dsc_enc   ``clk``      in  1    func  clock         300         99.6          n/a          u_enc0
+dsc_enc   ``rst_n``    in  1    func  812           329         748.4         55.6         u_enc2
+dsc_enc   ``config_*`` in  41   func  812           329         477.5         116.8        u_enc2
+dsc_enc   ``pixel_*``  in  33   func  812           329         503.4         83.6         u_enc3
+dsc_enc   ``pixel_*``  out 1    func  812           329         570.8         67.8         u_enc3
+dsc_enc   ``drain_*``  in  1    func  812           329         598.2         87.8         u_enc1
+dsc_enc   ``drain_*``  out 66   func  812           329         345.7         47.3         u_enc2
+dsc_enc   ``scan_*``   in  7    shift 7165          2800        4404.5        103.0        u_enc1
+dsc_enc   ``scan_*``   out 6    shift 7165          2800        4532.4        149.9        u_enc1
+dsc_enc   ``mbist_*``  in  2    mbist 812           329         356.2         88.1         u_enc1
+dsc_enc   ``mbist_*``  out 5    mbist 812           329         544.4         44.7         u_enc1
+dsc_fetch ``clk``      in  1    func  clock         300         87.4          n/a          u_fetch
+dsc_fetch ``rst_n``    in  1    func  812           329         796.0         52.8         u_fetch
+dsc_fetch ``por_n``    in  1    func  812           329         762.1         66.1         u_fetch
+dsc_fetch ``config_*`` in  41   func  812           329         510.5         72.7         u_fetch
+dsc_fetch ``status_*`` out 14   func  812           329         671.2         58.2         u_fetch
+dsc_fetch ``pixel_*``  in  4    func  812           329         570.8         67.8         u_fetch
+dsc_fetch ``pixel_*``  out 132  func  812           329         503.4         83.6         u_fetch
+dsc_fetch ``m_axi_*``  in  133  func  890           251         64.3          40.2         u_fetch
+dsc_fetch ``m_axi_*``  out 42   func  865           276         277.0         44.1         u_fetch
+dsc_fetch ``scan_*``   in  5    shift 7165          2800        4882.5        104.8        u_fetch
+dsc_fetch ``scan_*``   out 4    shift 7165          2800        4879.2        168.6        u_fetch
+dsc_fetch ``mbist_*``  in  2    mbist 812           329         590.6         102.7        u_fetch
+dsc_fetch ``mbist_*``  out 3    mbist 812           329         808.0         44.0         u_fetch
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 
 .. end of generated partition ports
@@ -416,7 +417,7 @@ Routing layers
 
 The top routes its signals on M2 to M7, and over a partition only on M7. M8
 and M9 carry power alone, and the sign-off run measured no signal wire on
-them (run 111). The top's grid lies on M7, M8 and M9, with the supply pins on M9. The
+them (run 121). The top's grid lies on M7, M8 and M9, with the supply pins on M9. The
 signal pins stand on M4 and M5 at the edges.
 
 The LEF obstructs M1 to M9 over the whole outline, so no chip wiring may cross
@@ -445,15 +446,15 @@ block's west and east edges and draw from the outer columns of pads, so none
 of these may be left out.
 
 With these pads the sign-off runs measured a static drop of 2.32% at the top
-(run 111), against its 2.5% share of the specification's 3%, and 0.25% and
-0.35% in the partitions (run 111), against 0.5% each. The drop is counted
+(run 121), against its 2.5% share of the specification's 3%, and 0.34% and
+0.45% in the encoder and the fetch (run 121), against 0.5% each. The drop is counted
 from the pads inwards. The drop in the package and the bumps is the chip's
 and comes on top of it.
 
 The drop analysis takes 3 mW for each ``fakeram_256x64`` and 5 mW for each
 ``fakeram_256x128``, 80 mW for the 20 SRAMs of a copy, in place of the
 figure of their model. The sign-off run put the whole block at 170.7 mW at TT
-on the workload test (run 111).
+on the workload test (run 121).
 
 Estimates
 =========

@@ -861,6 +861,12 @@ balanced on the midpoint of its earliest and latest flop, as its timing view
 gives them). The latest pin stays 20 ps inside the limit, 30 ps into the
 planned reserve.
 
+In release 1.2 (run 121) the latest pin is at 540.4 ps and the register
+block's flops see 507.0 to 519.0 ps. The divider, which ends its scan chain,
+drives the chain's output gate beside it, where a gate left at the chain's
+former end had taken 27 ps more of the divider's share (run 116). The spare
+flops count in these figures like every flop.
+
 ``reg_clk`` takes 165 ps from the divider flop's clock pin to the output of
 the register clock mux, 15 ps over its 150 ps share. The divider flop, its inverter and the register
 clock mux are fenced next to the root mux, so the cells stay in place from run
@@ -1001,7 +1007,7 @@ test gives.
 ========================================= =========================================================
 Change after freeze                       Reason
 ========================================= =========================================================
-Register port opened by a ``reg_clk``    Flat timing at SS missed by 7.7 ps on six AXI4-Lite
+Register port opened by a ``reg_clk``     Flat timing at SS missed by 7.7 ps on six AXI4-Lite
 flop (``port_open``)                      outputs gated by a ``clk`` flop (``reg_clock_started``)
                                           about 100 ps late against ``reg_clk``'s mean. The
                                           outputs now open one ``reg_clk`` cycle after the

@@ -89,8 +89,8 @@ complement of what you shift in.
 ========= ================ ========== =========
 Chains    Level            Length     Inverting
 ========= ================ ========== =========
-0 to 2    top logic        825        yes
-3         top logic        824        no
+0 to 2    top logic        826        no
+3         top logic        823        yes
 4 to 6    ``u_fetch``      990        no
 7         ``u_fetch``      987        yes
 8 to 13   ``u_enc0``       621        yes
@@ -100,15 +100,15 @@ Chains    Level            Length     Inverting
 ========= ================ ========== =========
 
 The lengths and inversions are those of the project's scan-chain check on
-the routed netlists of run 118 (``make check-scan-chains CHECK_STAGE=final``),
+the routed netlists of run 121 (``make check-scan-chains CHECK_STAGE=final``),
 which shifts a marker and a pattern through every chain. The placement logs'
 stitching lines give the same lengths. To refresh the table, copy each
 chain's ``length`` and ``inverting`` figures from that check's output.
 
-The chains hold 22,160 scan flops in all. Every flop is a scan flop but the
+The chains hold 22,162 scan flops in all. Every flop is a scan flop but the
 two stages of each synchronizer. The longest chain takes 990 shift cycles,
 9.90 us at 100 MHz. From release 1.2 the chains also hold the spare flops of
-every level (14 in the top, 14 in the fetch and 15 in each encoder), which
+every level (16 in the top, 14 in the fetch and 15 in each encoder), which
 hold the value that you shift in like any other flop, so a flop that a
 metal fix takes stays scanned. Each chain is ordered by location, so the
 spares stand among the flops around them.

@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 118: first whole sign-off of release 1.2, with --record
-==========================================================
+===========================================================
 
 The working build of commit ed33f9f, every level built with ``THREADS=7``,
 was signed off and checked with::

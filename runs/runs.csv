@@ -40,3 +40,8 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 118,dsc_enc,signoff,2026-12-24,89.8,0.0,14.7,0,0,2763.8,"release 1.2 --record run, whole sign-off PASS, 28 passed; drop 0.34%"
 118,dsc_fetch,signoff,2026-12-24,24.8,0.0,13.2,0,0,2943.7,"release 1.2 --record run, whole sign-off PASS, 28 passed; drop 0.45%"
 118,dsc_top,signoff,2026-12-24,68.1,0.0,16.8,0,0,2689.4,"release 1.2 --record run, whole sign-off PASS, 29 passed; drop 2.32%; latest clk pin 573 ps flat"
+119,dsc_top,signoff,2026-12-24,68.1,0.0,16.8,0,0,2689.4,"release run of 035eb47 from a clean checkout, SIGNOFF PASS at every level with the release bars, layouts equal to run 118; 201 top pins moved from release 1.1, so not the release"
+120,dsc_top,signoff,2026-12-24,49.1,0.0,16.6,0,0,2712.6,"--record run from a clean checkout of 408c14d, top with release 1.1's pins, SIGNOFF PASS at every level, 29 passed; 301 spares"
+121,dsc_enc,signoff,2026-12-24,89.8,0.0,14.7,0,0,2763.8,"release 1.2 run, whole sign-off PASS with the release bars, 29 passed; layout equal to run 120"
+121,dsc_fetch,signoff,2026-12-24,24.8,0.0,13.2,0,0,2943.7,"release 1.2 run, whole sign-off PASS with the release bars, 29 passed; drop 0.45%; layout equal to run 120"
+121,dsc_top,signoff,2026-12-24,49.1,0.0,16.6,0,0,2712.6,"release 1.2 run, whole sign-off PASS with the release bars, 30 passed; drop 2.32%; latest clk pin 540.4 ps flat; layout equal to run 120"
