@@ -439,6 +439,14 @@ Level         All, before     All, after      Control, before Control, after
 ``dsc_enc``   29 of 30        30 of 30        16 of 20        17 of 20
 ============= =============== =============== =============== ===============
 
+On the RTL and bench of release 1.2 the draws give the same figures (the
+release run, run 121): 27 of 30 and 19 of 20 at the top, 28 of 30 and 18 of
+20 in the fetch, 30 of 30 and 17 of 20 in the encoder. The top's survivors
+are those listed below, so the new lines of release 1.2 leave none. The
+draw holds no mutant of the new lines, whose bench checks were seen to fail
+on designs that refuse one edge early or late and on a flag that is lost or
+raised while idle (START in BIST mode).
+
 Caught by the new tests
 -----------------------
 

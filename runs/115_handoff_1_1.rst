@@ -77,3 +77,34 @@ failure, and its README section lists it.
 
 Not run: ``make handoff-sdc-check`` on release 1.0, whose build was not
 repeated in this session.
+
+Port budget reference of the flat check
+=======================================
+
+On the same build the flat timing check was run on the released top and on
+the ECO'd top, each with the released partitions and the hand-off SPEFs, to
+find why the ``reg_clk_phase`` output's setup read 35 ps less on the ECO'd
+top (run 112). Setup of that output at SS and hold at FF, in func:
+
+============ =================== ===================
+Top          Check as released   Check reading the
+                                 hand-off's references
+============ =================== ===================
+released     +64.4, +5.0 ps      +68.3, +25.6 ps
+ECO'd        +29.1, +5.0 ps      +68.3, +25.6 ps
+============ =================== ===================
+
+The check sourced the port budget helper on the flat design, so the mean
+arrival took in all 20,198 rising-edge ``clk`` registers of both levels, 15
+of them within 0.01 ps of the mean. The ECO's new extraction moved every
+arrival by up to 0.049 ps and the mean by 0.003 ps, enough to hand the
+reference from ``u_frame_monitor.frame_slices[9]`` in the top to
+``u_fetch/g_lane[2].u_lane.pixel_data[12]`` in the fetch. The two arrive within
+2.4 ps of each other, but the fetch flop shares 32.8 ps less of its clock path
+with the launching flop, and that credit makes the 35 ps. The hand-off
+constraints are resolved on the top alone, where the partitions are blocks,
+and name ``u_packetizer.u_prefetch.entries[2][1]`` on both tops, which is what
+chip integration sees. The flat check now resolves the top's constraints in
+that way and reads them (``scripts/checks.mk``), and both tops then read
+alike in func and mbist. The constraints guide says how the reference is
+chosen (Top ports).
