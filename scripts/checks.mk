@@ -261,6 +261,7 @@ REG_SLACK_LEVELS := dsc_enc dsc_fetch dsc_top
 REG_SLACK_CORNERS := slow fast typical
 REG_SLACK_SIGNOFF ?= $(BUILD)/signoff
 REG_SLACK_LIMIT ?= 5
+REG_SLACK_RUNS ?=
 REG_SLACK_REPORTS = $(foreach level,$(REG_SLACK_LEVELS),$(foreach mode,$(CHECK_MODES),$(REG_SLACK)/$(level)_$(mode).tsv))
 
 # Only routed levels have sign-off's slacks, so the comparison joins the checks at the final stage
@@ -283,7 +284,8 @@ reg-slack-compare:
 	    grep -h '^reg slack:' $$report.log; \
 	  done; \
 	done
-	@python3 scripts/reg_slack_compare.py --signoff $(REG_SLACK_SIGNOFF) --limit $(REG_SLACK_LIMIT) $(REG_SLACK_REPORTS)
+	@python3 scripts/reg_slack_compare.py --signoff $(REG_SLACK_SIGNOFF) --limit $(REG_SLACK_LIMIT) \
+	  $(foreach run,$(REG_SLACK_RUNS),--run $(run)) $(REG_SLACK_REPORTS)
 
 check-reg-slack-compare: reg-slack-compare
 

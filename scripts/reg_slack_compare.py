@@ -88,6 +88,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, help="sign-off's build folder, with LEVEL/timing/MODE/CORNER/sta.tsv")
     parser.add_argument("--limit", type=float, default=5.0, help="largest difference allowed, in ps")
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="sign-off's folder of a level whose run has another name, such as an ECO's")
     parser.add_argument("reports", nargs="+", help="the flow's reports from reg_slack_compare.tcl")
     arguments = parser.parse_args()
 
@@ -101,9 +103,10 @@ def main():
         flow.update(rows)
 
     # Read sign-off's figures for the same runs
+    runs = dict(entry.split("=", 1) for entry in arguments.run)
     signoff = {}
     for level, mode, corner in sorted({key[:3] for key in flow}):
-        path = os.path.join(arguments.signoff, level, "timing", mode, SIGNOFF_CORNERS[corner], "sta.tsv")
+        path = os.path.join(arguments.signoff, runs.get(level, level), "timing", mode, SIGNOFF_CORNERS[corner], "sta.tsv")
         worst = read_signoff(path)
         print(f"reg slack compare: sign-off figures from {path}")
         for check in CHECKS:
