@@ -279,7 +279,7 @@ OPEN_TIMER ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 .PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-selftest
 handoff-sdc: $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES)
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES) $(ECO_DIR)/masks.txt
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/dsc_top.sdc $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(l)_$(m).sdc))
 	@$(foreach l,$(LEVELS),\
@@ -288,6 +288,7 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES)
 	  [ $$(echo $$arcs | tr ' ' '\n' | sort -u | wc -l) -eq 1 ] \
 	    || { echo "==> $(l) has views with different arcs at different corners"; exit 1; };)
 	@cp $(HANDOFF_BUILD_dsc_top)/final.gds $(HANDOFF)/dsc_top.gds
+	@cp $(ECO_DIR)/masks.txt $(HANDOFF)/dsc_top_masks.txt
 	@$(foreach l,$(LEVELS),\
 	  cp $(HANDOFF_BUILD_$(l))/$(l).lef $(HANDOFF)/$(l).lef && \
 	  $(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_BUILD_$(l))/$(l)_$(c).lib $(HANDOFF)/$(l)_$(c).lib && ) \
@@ -429,10 +430,13 @@ integration-tables:
 
 # Pictures for the documents
 .PHONY: images
-images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png $(BUILD)/$(l)/spares.png)
+images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png $(BUILD)/$(l)/spares.png) \
+  $(ECO_DIR)/final.png $(ECO_DIR)/spares.png
 	@mkdir -p doc/images
 	@for l in $(LEVELS); do for stage in placed final spares; do \
 	  cp $(BUILD)/$$l/$$stage.png doc/images/$${l}_$$stage.png; echo "images: doc/images/$${l}_$$stage.png"; done; done
+	@for stage in final spares; do \
+	  cp $(ECO_DIR)/$$stage.png doc/images/dsc_top_eco_$$stage.png; echo "images: doc/images/dsc_top_eco_$$stage.png"; done
 
 # The floorplan check must fail on a placement that breaks its targets
 .PHONY: check-floorplan-selftest

@@ -44,16 +44,16 @@ dsc_top,timed_endpoints,29344
 dsc_top,wire_length_um,196046
 dsc_top_eco,bench_peak_pixels_per_cycle,4
 dsc_top_eco,bench_slice_pair_cycles,11938
-dsc_top_eco,cell_area_um2,2692.56
+dsc_top_eco,cell_area_um2,2712.61
 dsc_top_eco,core_area_um2,81972.3
 dsc_top_eco,die_area_um2,83272.6
-dsc_top_eco,excepted_endpoints,276
-dsc_top_eco,exceptions,17
-dsc_top_eco,hold_slack_ns,0.013896
-dsc_top_eco,max_delays_ns,11.176
+dsc_top_eco,excepted_endpoints,324
+dsc_top_eco,exceptions,19
+dsc_top_eco,hold_slack_ns,0.016581
+dsc_top_eco,max_delays_ns,13.528
 dsc_top_eco,period_ns,1.176
-dsc_top_eco,power_mw,170.722
-dsc_top_eco,setup_slack_ns,0.053728
-dsc_top_eco,synth_cells,12652
-dsc_top_eco,timed_endpoints,29264
-dsc_top_eco,wire_length_um,190604
+dsc_top_eco,power_mw,170.686
+dsc_top_eco,setup_slack_ns,0.02801
+dsc_top_eco,synth_cells,12625
+dsc_top_eco,timed_endpoints,29344
+dsc_top_eco,wire_length_um,196253
