@@ -505,3 +505,55 @@ cases.
        floorplan keeps its cells out of the margins on the encoders' outer
        sides, where stray cells had each taken a cluster.
      - The floorplan check's spare count at placement.
+
+Release 1.3
+===========
+
+These cases were found by reading the interface and the specification of
+release 1.2 against the top's RTL, cycle by cycle, and were confirmed in
+simulation. The release 1.2 testbench caught neither, because its STATUS
+polls read again after a zero and its core resets came with ``dsi_tready``
+high. Release 1.3 fixes both as a metal-only ECO on the released top, with
+four of its spare gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2
+     - A STATUS read handshaken at ``reg_clk`` edge H while the frame ends on
+       the ``clk`` edge between H and H + 1. ``frame_busy`` falls on that
+       edge as ``done_event`` rises, BUSY is read straight from the busy
+       term while DONE and ABORTED are flops set at H + 1, and
+       ``s_axil_rdata`` is captured at H + 1. The read returns 0x00000000,
+       BUSY clear with no outcome, and 0x0 in place of 0x20 across an
+       ``rst_n`` abort. The specification (Packets; Resets) sets the outcome
+       as BUSY clears.
+     - medium
+     - STATUS bit 0 reads the busy term or a pending ``done_event`` or
+       ``abort_event``. In the layout, an OR2 spare takes the read mux's
+       busy input and a NAND2 spare joins the two events' inverted flop
+       outputs.
+     - The bench run ``status_poll``, which polls STATUS back to back across
+       frame ends and ``rst_n`` aborts. It fails on release 1.2's RTL.
+   * - E3
+     - Frame A runs with ``dsi_tready`` low, and the output stage holds the
+       last words of a packet P of A, its ``dsi_tlast`` among them. The
+       stage is on the power-on reset, so an ``rst_n`` pulse leaves P's
+       words in it, not marked as flush words. START for a one-slice frame
+       B clears the packet counts, and when ``dsi_tready`` rises P is
+       counted for B. DONE, FRAME_COUNT and ``irq`` then come after B's 15th
+       packet, and a START taken on that DONE overlaps B's last packet.
+     - medium
+     - Both entries of the output stage load their flush flag with 1 while
+       the core reset is asserted, so a packet queued before the reset is
+       not counted. Its words still leave whole. In the layout, an OR2 spare
+       on each flag's next-state input takes the core reset.
+     - The bench run ``reset_stalled``, with ``dsi_tready`` low across an
+       ``rst_n`` pulse at its minimum length and a one-slice frame after. It
+       fails on release 1.2's RTL.

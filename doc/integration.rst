@@ -14,8 +14,9 @@ Deliverables
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
 routed levels, with ``SHA256SUMS`` beside them. They are the views of
-release 1.2. The views of releases 1.0 and 1.1 come from commits 8f39cb0 and
-d77cebb with the same command.
+release 1.3: its ECO'd top and release 1.2's partitions. The views of
+releases 1.0, 1.1 and 1.2 come from commits 8f39cb0, d77cebb and 485d793 with
+the same command.
 
 =============================== ==========================================================
 File                            Content
@@ -35,7 +36,10 @@ File                            Content
                                 three corners, netlist, SPEF, and its budgets in each
                                 mode and corner as ``PARTITION_MODE_CORNER.sdc``
 ``LEVEL_spares.txt``            every spare cell of the level: instance, type, cell,
-                                location, clock and tie cell
+                                location, clock, use and tie cell, and the count of
+                                each type used and free
+``dsc_top_masks.txt``           each layer of the GDS against release 1.2's, changed or
+                                unchanged, base layers apart from metal and vias
 =============================== ==========================================================
 
 Every SPEF names the bar (``|``) as its hierarchy divider, because the flat
@@ -497,6 +501,28 @@ The spares are kept from the repair steps of the flow, so the netlist and
 SPEF carry them unchanged. A spare in a partition is used inside that
 partition only, because the partition's layout is shared by its instances
 (an encoder fix reaches all four encoders).
+
+Release 1.3
+===========
+
+Release 1.3 changes the top level alone, by a fix in the metal layers on
+release 1.2's layout. Four spare gates of the top, an OR2 and a NAND2 in
+cluster 6 and one OR2 in each of clusters 3 and 4, now carry the STATUS and
+output-stage fixes of design review E2 and E3. No cell was added, removed,
+resized or moved, the fill is unchanged, and 14 nets were routed again on M2
+and M3. The top's outline, pins and pin order equal release 1.2's, as its
+abstract shows, so the chip floorplan needs no change.
+
+Take these files of release 1.3 in place of release 1.2's: ``dsc_top.gds``,
+``dsc_top.v``, ``dsc_top.spef``, the top's Liberty views and constraints, and
+``dsc_top.lef``, which keeps release 1.2's pins. The partitions' files are
+release 1.2's. Your mask shop needs new masks for the layers that
+``dsc_top_masks.txt`` lists as changed, and none for the base layers, which
+the list shows unchanged. ``dsc_top_spares.txt`` marks the four spares as
+used, with the nets they drive, and gives the spares of each type that are
+left. The top's worst setup slack in sign-off went from +49.1 ps to
++28.0 ps, on the new OR2 ahead of the head entry's flush flag, whose path
+starts at ``dsi_tready`` (run 122).
 
 Two copies
 ==========

@@ -149,6 +149,12 @@ Every RW register resets to 0. ``irq`` is
 The W1C bits are sticky: writing 1 clears them, and an event in the same
 cycle as the clearing write wins.
 
+BUSY reads 1 from the accepted START until DONE or ABORTED of that frame is
+set, so every STATUS read shows either BUSY or the frame's outcome. A read
+whose data is taken on the ``reg_clk`` edge that sets the outcome still shows
+BUSY. Releases 1.0 to 1.2 returned BUSY at 0 without the outcome on that edge
+(design review E2).
+
 Requests that meet
 ------------------
 
@@ -173,6 +179,12 @@ Burst answered with SLVERR or DECERR             Its pixels are taken as zero, A
 Drains of several encoders ready at once         Round-robin, one chunk at a time; the packet
                                                  order between slices is free.
 ``mbist_start`` with ``mbist_mode`` at 0         Ignored; ``mbist_done`` stays as it was.
+``mbist_start`` held at 1 across ``test_rst_n``  Taken as a new rising edge after the release.
+                                                 With ``mbist_mode`` at 1 and no run in
+                                                 progress, a March run starts, ``mbist_done``
+                                                 and ``mbist_fail`` clear, and its result is
+                                                 shown as for any start. Hold ``mbist_start``
+                                                 at 0 during ``test_rst_n`` to avoid it.
 START while the SRAMs belong to the BIST         Refused, START_REFUSED set and ``BUSY`` left at 0.
 (``mbist_mode`` at 1)                            Nothing leaves on the configuration bus, the AXI4
                                                  read master or the DSI stream. The refusal comes

@@ -366,7 +366,11 @@ reset. While a domain is in reset none of its ports accepts a transfer.
   the AXI4 rules towards a running fabric while the core is in reset.
 * A packet that was leaving on the DSI stream is completed with zero words up
   to its byte count, with ``dsi_tlast`` on its last word, before the stream
-  goes idle. This output stage also belongs to the power-on domain.
+  goes idle. This output stage also belongs to the power-on domain. Words
+  that sit in the stage while ``rst_n`` is asserted, whole packets among
+  them, still leave as they are but count for no frame, so the next frame's
+  DONE waits for its own 16 packets of each slice. Releases 1.0 to 1.2
+  counted a packet held there for the next frame (design review E3).
 * A BIST run in progress ends without a result, and ``mbist_done`` stays low
   until the next start. A result already shown holds, because the BIST
   sequencer's done and fail registers are cleared only by power-on and by the
@@ -1062,3 +1066,16 @@ nor in BIST, and an OR2 that blocks it when either is true), takes
 ``mbist_mode`` from the nearest buffer of its port's chain, and routes five
 nets again. No flop is added, so the scan chains and the test-port guide stay
 as in release 1.0, and the partitions are the released ones.
+
+Release 1.3 is a metal-only ECO on release 1.2's routed top, made with the
+top's spare gates. The RTL and bench change is a patch in ``eco/1.3/``, which
+the build applies to a copy of the sources and whose synthesis is the ECO's
+reference netlist. Release 1.2's RTL and scripts stay as they are, so the
+build still makes its three databases unchanged, and the partitions are the
+released ones. The patch makes STATUS bit 0 read the busy term or a pending
+done or abort event (design review E2), and sets both output-stage entries'
+flush flags while the core reset is asserted (design review E3). The layout
+script picks the nearest free spare of each needed type, moves its inputs
+from their tie cells to the function's nets and routes the touched nets again
+on M2 and M3 (README, Releases). No cell is added, removed, resized or moved,
+so the scan chains and the test-port guide keep release 1.2's figures.

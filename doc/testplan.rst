@@ -136,6 +136,14 @@ bench -j 2``) on a shared machine, 10.5 s in all.
        frame without rectangles done at the tearing-effect edge.
      - S1, registers
      - 0.6 s
+   * - ``+test=registers+status_poll``
+     - Release 1.3. ``registers`` as above, then ``status_poll``. STATUS is
+       read back to back across ten frame ends and ten ``rst_n`` aborts of
+       frames with one or two slices. Every read must hold BUSY alone or the
+       outcome alone, DONE at an end and ABORTED after the reset, and each
+       round moves the reads one cycle against the end or the reset.
+     - E2, registers
+     - 0.9 s
    * - ``+test=rectangles``
      - 16 rectangles overlapping, at the edges, clipped, disabled and empty,
        in shuffled slots. 8 columns with the minimum stride, 255 rows with a
@@ -175,6 +183,15 @@ bench -j 2``) on a shared machine, 10.5 s in all.
        ``reg_rst_n``.
      - R4, S4, S5, resets
      - 1.0 s
+   * - ``+test=core_resets+reset_stalled``
+     - Release 1.3. ``core_resets`` as above, then ``reset_stalled``.
+       ``rst_n`` at its minimum length while ``dsi_tready`` holds the last
+       1, 2, 3 or 12 words of a packet, then a one-slice frame started
+       before the stream moves again. The cut packet must leave whole, and
+       DONE, FRAME_COUNT and ``irq`` must wait for the new frame's 16th
+       packet.
+     - E3, resets
+     - 0.8 s
    * - ``+test=other_resets``
      - ``reg_rst_n`` at its minimum length with register traffic and a read
        in the first register cycle after it, ``por_n`` alone, ``test_rst_n``
@@ -216,9 +233,11 @@ bench -j 2``) on a shared machine, 10.5 s in all.
        fall runs its frame with no core reset after BIST, compared with the
        model. The START taken at S on a rise, and a frame already running
        when ``mbist_mode`` rises, must both set ABORTED. Every rise with
-       BUSY at 0 must leave ABORTED clear.
+       BUSY at 0 must leave ABORTED clear. From release 1.3, ``bist`` also
+       holds the start high after its run and pulses ``test_rst_n``, which
+       must run BIST once more with fresh fail bits.
      - E1, S1, S7
-     - (to be timed)
+     - 0.8 s
    * - ``+test=pressure``
      - 8 slices on all four lanes with a stride that splits bursts at odd
        beats, a fabric at full rate and full noise at 6 bits per pixel, so
@@ -232,6 +251,19 @@ bench -j 2``) on a shared machine, 10.5 s in all.
 
 R3 is checked in every run by the register master and its monitor. R9 to R11
 are covered by the timing and layout checks, not by the bench.
+
+Release 1.3's bench is release 1.2's with the patch in ``eco/1.3/``, which
+``make eco-sources`` applies to a copy of the sources. Its plusargs, in
+``designs/dsc_top_eco.json``, join ``status_poll`` and ``reset_stalled`` to
+the entries of ``registers`` and ``core_resets``, since the sign-off takes at
+most twelve runs. On release 1.2's RTL both runs fail (run 122)::
+
+    ERROR 71465.520 ns: frame reset_b, round 0: STATUS read 00000000, BUSY clear without DONE
+    ERROR 102368.448 ns: rst_n with 1 words of a packet held: irq high after 15 of 16 packets
+
+With STATUS bit 0 of the patch changed back to the busy term alone,
+``status_poll`` fails with the same four reads and ``reset_stalled`` passes,
+so each run catches its own fault.
 
 Special cases
 =============
@@ -357,6 +389,51 @@ when a wait follows the write in the same pass, so the polling loop of
 ``crossings`` follows the other pattern, so its closing note may not print
 there. Its error lines do not depend on the count, and that was not rerun.
 
+STATUS at the end of a frame
+----------------------------
+
+The Moldavite-DSC specification sets DONE and clears BUSY together when a
+frame ends (section Packets), and clears BUSY and sets ABORTED together when
+``rst_n`` aborts it (section Resets). ``status_poll`` therefore reads STATUS
+back to back, each read issued as soon as the last one completes, and fails on
+any read that shows neither BUSY nor the outcome, both, or any other bit. A
+read takes five ``reg_clk`` cycles. When the last packet of a frame has begun,
+the reads pause until 12 cycles plus the round number after its header, so
+the even and the odd rounds of ``reset_b`` and of one slice of ``bpp10`` each
+meet the end at all five phases. The resets come 300 to 2,407 cycles after
+the START, one cycle later in each round, on one slice of ``reset_b``,
+``bpp10`` and ``te_a`` and on both slices of ``smoke``. The run fails if the
+frame ends or the resets meet the reads at fewer than five delays. STATUS is
+cleared after every frame and every reset.
+
+Core reset with the stream stalled
+----------------------------------
+
+``reset_stalled`` runs one slice of ``reset_b`` four times. The sink lowers
+``dsi_tready`` when the stream offers the word that leaves 1, 2, 3 or 12 words
+of a packet to go, after 2, 5, 8 or 11 whole packets, and ``rst_n`` is then
+asserted for exactly 16 ``clk`` cycles. With the stream still held, the bench
+clears ABORTED, starts the same slice again and raises ``dsi_tready`` once the
+new frame has requested its first burst. As the section "``rst_n`` alone" of
+the specification requires, the cut packet must leave with the word count that
+its header's byte count gives, and the stream protocol check stays on through
+the reset. STATUS and FRAME_COUNT are read in turn until DONE shows. Neither
+DONE, nor a new FRAME_COUNT, nor ``irq`` with IRQ_DONE_EN may show before the
+16th packet of the new frame has left, and FRAME_COUNT may not move before
+DONE. Exactly 16 packets must leave, each equal to the model's.
+
+Test reset with the start held high
+-----------------------------------
+
+The Moldavite-DSC interface, section Requests that meet, takes a
+``test_rst_n`` pulse while ``mbist_start`` is held at 1 in BIST mode, with no
+run in progress, as a new rising edge of the start. In ``bist`` the start is raised and held with a
+fault in SRAM 5, and its run must end with ``mbist_fail`` at 0x00020. The fault
+is then moved to SRAM 16 and ``test_rst_n`` is pulsed for four ``scan_clk``
+cycles. ``mbist_done`` and ``mbist_fail`` must read 0 after the release, a run
+must end within a run's time plus 8 cycles with 0x10000 alone, and the result
+must hold when the start falls.
+
 Slices picked out of a case
 ---------------------------
 
@@ -416,6 +493,20 @@ restored:
 * The SLICE_COUNT check, the odd-count frames, the single slices and the
   third-read fault failed on the mutants that they were written for, listed
   below.
+
+The release 1.3 runs were run by hand on three mutants of the patched RTL,
+since the sign-off's draw did not fall on the new lines (run 122):
+
+=================================================== ================== ========================================
+Mutant                                              Run                First failing check
+=================================================== ================== ========================================
+flush flag set in core reset in the head entry only ``reset_stalled``  ``irq`` high after 15 of 16 packets,
+                                                                       with 2 words of a packet held
+flush flag set in core reset in the tail entry only ``reset_stalled``  ``irq`` high after 15 of 16 packets,
+                                                                       with 1 word of a packet held
+STATUS bit 0 without the abort event                ``status_poll``    STATUS read 00000000, BUSY clear
+                                                                       without ABORTED
+=================================================== ================== ========================================
 
 Mutants
 =======
