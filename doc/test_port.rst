@@ -247,3 +247,21 @@ BIST logic and nothing of its timing. The at-speed timing of the BIST paths
 rests on the sign-off of the mbist mode at the slow and the fast corner. In
 run 111 that mode met setup with at least 24.8 ps of slack at the slow corner
 and hold with at least 12.3 ps at the fast corner, at every level.
+
+Release 1.3
+===========
+
+Release 1.3 changes the top level in its metal layers alone and uses four
+spare logic gates, none of its spare flops, so the chains, their lengths and
+order, the test modes and the BIST numbering are those of release 1.2. The
+netlist BIST check passes on the ECO'd top with the released partitions, four
+passes with exactly the expected bits as above (run 123).
+
+Release 1.3 also states what a held start does across a test reset. If
+``mbist_start`` is held at 1 while ``test_rst_n`` is asserted, with
+``mbist_mode`` at 1 and no run in progress, the release of the reset is taken
+as a new rising edge of ``mbist_start``. A March run starts, ``mbist_done``
+and ``mbist_fail`` clear, and the run's result is shown as for any start.
+Hold ``mbist_start`` at 0 during ``test_rst_n`` if you do not want that run.
+The bench run ``bist`` checks it with a fault moved from SRAM 5 to SRAM 16
+across the reset, which passes on release 1.2's RTL too (run 122).

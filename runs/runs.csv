@@ -45,3 +45,8 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 121,dsc_enc,signoff,2026-12-24,89.8,0.0,14.7,0,0,2763.8,"release 1.2 run, whole sign-off PASS with the release bars, 29 passed; layout equal to run 120"
 121,dsc_fetch,signoff,2026-12-24,24.8,0.0,13.2,0,0,2943.7,"release 1.2 run, whole sign-off PASS with the release bars, 29 passed; drop 0.45%; layout equal to run 120"
 121,dsc_top,signoff,2026-12-24,49.1,0.0,16.6,0,0,2712.6,"release 1.2 run, whole sign-off PASS with the release bars, 30 passed; drop 2.32%; latest clk pin 540.4 ps flat; layout equal to run 120"
+122,dsc_top_eco,signoff,2026-12-24,28.0,0.0,16.6,0,0,2712.6,"release 1.3 ECO on run 121's databases, --record, SIGNOFF PASS 30 passed; 4 spares, 0 cells added/removed/resized/moved, 14 nets rerouted on M2-M3"
+123,dsc_enc,signoff,2026-12-24,89.8,0.0,14.7,0,0,2763.8,"release 1.3 run from a clean checkout of 2bda80d, SIGNOFF PASS with the release bars, 29 passed; layout equal to run 121"
+123,dsc_fetch,signoff,2026-12-24,24.8,0.0,13.2,0,0,2943.7,"release 1.3 run, SIGNOFF PASS with the release bars, 29 passed; layout equal to run 121"
+123,dsc_top,signoff,2026-12-24,49.1,0.0,16.6,0,0,2712.6,"release 1.3 run, released top rebuilt, SIGNOFF PASS with the release bars, 30 passed; layout equal to run 121"
+123,dsc_top_eco,signoff,2026-12-24,28.0,0.0,16.6,0,0,2712.6,"release 1.3 run, ECO'd top SIGNOFF PASS with the release bars, 31 passed; layout equal to run 122; every own check PASS"

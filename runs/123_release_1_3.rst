@@ -1,0 +1,59 @@
+==========================================================
+Run 123: release 1.3, SIGNOFF PASS with the release bars
+==========================================================
+
+Commit 2bda80d was cloned into an empty folder beside the locked limits, with
+an empty build folder, and one command rebuilt release 1.2's three levels,
+made the release 1.3 ECO on its top, ran the sign-off command with the release
+bars on all four configurations, and then the project's own checks on the
+ECO'd top with the released partitions::
+
+    make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--release
+
+It took 42 minutes and exited 0::
+
+    SIGNOFF PASS dsc_enc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dsc_fetch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dsc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS dsc_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``lock`` and ``record`` were compared at every level. The ECO'd top's
+figures equal run 122's: setup +28.0 ps at SS, hold +16.6 ps at FF, drop
+2.32%, 0 cells added, removed, resized or moved, 14 nets routed again, and
+the mutants' survivors of release 1.2.
+
+Release 1.2 rebuilt unchanged
+=============================
+
+Each level's ``synth.v``, ``final.odb``, ``final.def`` and ``final.v``, and
+each partition's LEF and Liberty views, are byte for byte those of run 121.
+The SPEFs differ only in their date line. The GDS files differ in their time
+stamps, and ``scripts/mask_compare.py`` finds no layer changed in any of the
+three against run 121's. The ECO'd top's ``final.odb``, ``final.def`` and
+``final.v`` are byte for byte run 122's, so the spare pick and the routing
+repeat exactly.
+
+Own checks
+==========
+
+All passed: 18 outputs known after reset; no SLVT among 113,154 cells;
+insertion delay ``clk`` 144.2 to 540.4 ps and ``reg_clk`` 507.0 to 519.0 ps;
+every SRAM path keeps 60 ps (worst 112.4 ps); flat timing in all 8 mode and
+corner runs, func setup +29.5 ps at SS and hold +13.4 ps at FF; 32 chains of
+22,162 flops; BIST on the routed netlists, four passes with exactly the
+expected bits; register-to-register slack within 1.78 ps of sign-off's in all
+72 figures.
+
+Not run on this build when the record was written
+==================================================
+
+The hand-off steps (``handoff``, ``handoff-sdc-check`` and its self-test,
+``handoff-spef-timing``, ``handoff-flat``, ``eco-abstract-check``,
+``eco-masks-selftest`` and ``images``) were started on this build after the
+sign-off and had not ended when this record was committed. The same steps on
+run 122's build passed: the abstract equals release 1.2's, the hand-off
+constraints agree with sign-off within 0.1 ps in all 48 figures, and the
+mask list's self-test fails as it should. The integration guide's tables
+still come from run 121, whose partitions and released top are these.
+The picture of the ECO'd top in ``doc/images/`` was drawn from this build's
+DEF.
