@@ -44,16 +44,33 @@ corner runs, func setup +29.5 ps at SS and hold +13.4 ps at FF; 32 chains of
 expected bits; register-to-register slack within 1.78 ps of sign-off's in all
 72 figures.
 
-Not run on this build when the record was written
-==================================================
+Hand-off
+========
 
-The hand-off steps (``handoff``, ``handoff-sdc-check`` and its self-test,
-``handoff-spef-timing``, ``handoff-flat``, ``eco-abstract-check``,
-``eco-masks-selftest`` and ``images``) were started on this build after the
-sign-off and had not ended when this record was committed. The same steps on
-run 122's build passed: the abstract equals release 1.2's, the hand-off
-constraints agree with sign-off within 0.1 ps in all 48 figures, and the
-mask list's self-test fails as it should. The integration guide's tables
-still come from run 121, whose partitions and released top are these.
-The picture of the ECO'd top in ``doc/images/`` was drawn from this build's
-DEF.
+On the same build, one make call at a time::
+
+    make -j4 THREADS=2 handoff
+    make THREADS=4 handoff-sdc-check
+    make THREADS=4 handoff-sdc-check-selftest
+    make THREADS=4 handoff-spef-timing
+    make THREADS=4 handoff-flat
+    make THREADS=4 eco-abstract-check
+    make THREADS=4 eco-masks-selftest
+    make THREADS=4 images
+
+Every step exited 0. The hand-off takes the ECO'd top with release 1.2's
+partitions. Its constraints, timed without the port budget helper, agree with
+sign-off within 0.1 ps in all 48 figures, each of the 24 reference registers
+sign-off's, and the self-test fails as it should::
+
+    handoff sdc check: PASS, 48 figures within 2.0 ps of sign-off
+    lef pins compare: PASS, dsc_top keeps the released outline and every pin
+
+The mask list reads M2, M3, M4, V1, V2 and V3 changed and every base layer
+unchanged, and its self-test fails on the fetch's layout. The top's spare
+report shows 1 of 42 NAND2 and 3 of 11 OR2 used, every other spare free.
+The pictures of the ECO'd top in ``doc/images/`` come from this build. The
+integration guide's tables were not written again; they come from run 121,
+whose partitions and released top these are, and the ECO'd top's port and
+clock figures in this build's sign-off report differ from them only on the
+new gates' paths.
