@@ -70,7 +70,5 @@ The mask list reads M2, M3, M4, V1, V2 and V3 changed and every base layer
 unchanged, and its self-test fails on the fetch's layout. The top's spare
 report shows 1 of 42 NAND2 and 3 of 11 OR2 used, every other spare free.
 The pictures of the ECO'd top in ``doc/images/`` come from this build. The
-integration guide's tables were not written again; they come from run 121,
-whose partitions and released top these are, and the ECO'd top's port and
-clock figures in this build's sign-off report differ from them only on the
-new gates' paths.
+integration guide's tables were not written again. They come from run 121,
+the released top, and were not compared with the ECO'd top's figures.
