@@ -8,9 +8,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 BUILD := build
-
-# The present release's top, an ECO on the released one, in its own build folder
-ECO_DIR := $(BUILD)/dsc_top_eco
 PICTURE := openroad
 SDC_HELPER_DIR ?= /opt/signoff
 export SDC_HELPER_DIR
@@ -260,13 +257,12 @@ endef
 $(foreach p,$(LEVELS),$(eval $(call view_rules,$(p))))
 
 # Hand-off views of the block for chip integration: GDS, abstract, timing views, netlist, parasitics and constraints
-# The top of the hand-off is the present release's: the ECO'd top of release 1.3, with the partitions as released.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func mbist shift capture
 HANDOFF_CORNERS := slow fast typical
 HANDOFF_BUILD_dsc_enc := $(BUILD)/dsc_enc
 HANDOFF_BUILD_dsc_fetch := $(BUILD)/dsc_fetch
-HANDOFF_BUILD_dsc_top := $(ECO_DIR)
+HANDOFF_BUILD_dsc_top := $(BUILD)/dsc_top
 HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(l)_$(m)_$(c).sdc)))
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(l))/$(l)_$(c).lib))
 HANDOFF_SPARES := $(foreach l,$(LEVELS),$(HANDOFF)/$(l)_spares.txt)
@@ -279,7 +275,7 @@ OPEN_TIMER ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 .PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-selftest
 handoff-sdc: $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES) $(ECO_DIR)/masks.txt
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES)
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/dsc_top.sdc $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(l)_$(m).sdc))
 	@$(foreach l,$(LEVELS),\
@@ -288,7 +284,6 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES) $(
 	  [ $$(echo $$arcs | tr ' ' '\n' | sort -u | wc -l) -eq 1 ] \
 	    || { echo "==> $(l) has views with different arcs at different corners"; exit 1; };)
 	@cp $(HANDOFF_BUILD_dsc_top)/final.gds $(HANDOFF)/dsc_top.gds
-	@cp $(ECO_DIR)/masks.txt $(HANDOFF)/dsc_top_masks.txt
 	@$(foreach l,$(LEVELS),\
 	  cp $(HANDOFF_BUILD_$(l))/$(l).lef $(HANDOFF)/$(l).lef && \
 	  $(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_BUILD_$(l))/$(l)_$(c).lib $(HANDOFF)/$(l)_$(c).lib && ) \
@@ -344,7 +339,7 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
 # The layout tool's timer reads an output delay with a reference pin otherwise than sign-off does, so the
 # open timer stands in here.
 HANDOFF_TIMER ?= sta -no_init -no_splash -threads $(THREADS) -exit
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top_eco
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top
 HANDOFF_CHECK ?= $(BUILD)/handoff_check
 HANDOFF_TOLERANCE ?= 2.0
 
@@ -401,7 +396,6 @@ HANDOFF_FLAT_CORNERS := slow fast
 
 .PHONY: handoff-flat integration-tables
 handoff-flat: CHECK_STAGE = final
-handoff-flat: CHECK_BUILD_dsc_top = $(ECO_DIR)
 handoff-flat:
 	$(call write_design,port slack)
 	@mkdir -p $(HANDOFF_FLAT)
@@ -430,13 +424,10 @@ integration-tables:
 
 # Pictures for the documents
 .PHONY: images
-images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png $(BUILD)/$(l)/spares.png) \
-  $(ECO_DIR)/final.png $(ECO_DIR)/spares.png
+images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png $(BUILD)/$(l)/spares.png)
 	@mkdir -p doc/images
 	@for l in $(LEVELS); do for stage in placed final spares; do \
 	  cp $(BUILD)/$$l/$$stage.png doc/images/$${l}_$$stage.png; echo "images: doc/images/$${l}_$$stage.png"; done; done
-	@for stage in final spares; do \
-	  cp $(ECO_DIR)/$$stage.png doc/images/dsc_top_eco_$$stage.png; echo "images: doc/images/dsc_top_eco_$$stage.png"; done
 
 # The floorplan check must fail on a placement that breaks its targets
 .PHONY: check-floorplan-selftest
@@ -525,11 +516,6 @@ check-cases:
 # Sign-off of the sources: lock, design description, bench, mutants and coverage, each run in its own folder
 SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
-# Sign-off of the present release's patched sources: lock, design description and bench
-.PHONY: ci-eco
-ci-eco: eco-sources
-	signoff run signoff/dsc_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top_eco
-
 .PHONY: ci-signoff
 ci-signoff:
 	signoff run signoff/dsc_top.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_top
@@ -548,170 +534,18 @@ ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_to
 # SIGNOFF_FLAGS passes options to each run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-# The released levels come first, then the ECO of the present release on the released top. The project's own
-# checks run on the ECO'd top with the released partitions.
 signoff:
 	$(MAKE) $(foreach p,$(PARTITIONS),$(p)-final $(p)-views)
 	$(MAKE) dsc_top-final
-	$(MAKE) eco eco-masks
 	@status=0; \
 	  for level in $(PARTITIONS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	  signoff run signoff/dsc_top.toml -D partitions=views $(SIGNOFF_FLAGS) || status=1; \
-	  signoff run signoff/dsc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) checks CHECK_STAGE=final $(ECO_CHECKS) || status=1; \
-	  $(MAKE) check-bist-netlist $(ECO_CHECKS) || status=1; \
+	  $(MAKE) checks CHECK_STAGE=final || status=1; \
+	  $(MAKE) check-bist-netlist || status=1; \
 	  exit $$status
 
-# Release 1.3: an ECO on the released top
-# Release 1.2's levels stay as they are and are built above. The RTL and bench change is a patch that is
-# applied to a copy of the sources, whose synthesis is the ECO's reference netlist. The layout change is
-# a script on the released top's routed database that wires spare gates in the metal layers alone, and
-# the ECO'd top lands in its own build folder beside the released one, so that it reads the partitions'
-# released views.
-ECO_RELEASE := 1.3
-ECO_PATCH := eco/$(ECO_RELEASE)/design.patch
-ECO_LAYOUT := eco/$(ECO_RELEASE)/dsc_top.tcl
-ECO_SOURCES := $(BUILD)/eco/src
-ECO_PATCHED := rtl/top/top_registers.sv rtl/top/top_dsi_output.sv rtl/top/top_skid_buffer.sv tb/dsc_tb.sv tb/dsi_sink.sv
-RTL_dsc_top_eco := $(addprefix $(ECO_SOURCES)/,$(RTL_dsc_top))
-
-# The own checks on the ECO'd top, its patched sources and the released partitions
-ECO_CHECKS := CHECK_BUILD_dsc_top=$(ECO_DIR) CHECK_DESIGN_JSON=designs/dsc_top_eco.json REG_SLACK_RUNS=dsc_top=dsc_top_eco
-
-.PHONY: eco-sources eco-synth eco eco-final eco-final-timing eco-masks eco-masks-selftest
-
-eco-sources: $(ECO_SOURCES)/applied
-eco-synth: $(ECO_DIR)/synth.v
-eco: $(ECO_SOURCES)/applied $(ECO_DIR)/synth.v $(ECO_DIR)/final.odb $(ECO_DIR)/final.gds eco-final-timing
-eco-final-timing: $(foreach m,$(FINAL_MODES) capture,$(ECO_DIR)/final_timing_$(m).txt) $(ECO_DIR)/final_typical.txt
-
-# Copy the sources and apply the patch
-$(ECO_SOURCES).stamp: $(ECO_PATCH) $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv)) FORCE
-	$(call stamp)
-
-$(ECO_SOURCES)/applied: $(ECO_SOURCES).stamp
-	@echo "==> release $(ECO_RELEASE) sources: $(ECO_PATCH) applied to a copy in $(ECO_SOURCES)"
-	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES) && cp -r rtl tb $(ECO_SOURCES)/
-	@patch -p1 -s -d $(ECO_SOURCES) < $(ECO_PATCH)
-	@cd $(ECO_SOURCES) && for file in $(ECO_PATCHED); do cmp -s $$file $(CURDIR)/$$file && { echo "==> $$file unchanged by the patch"; exit 1; }; done; true
-	@touch $@
-
-$(RTL_dsc_top_eco): $(ECO_SOURCES)/applied ;
-
-# Reference netlist: the patched top synthesized as the release was
-$(ECO_DIR)/synth.stamp: $(ECO_SOURCES)/applied $(RTL_dsc_top_eco) $(SDC_dsc_top) tools/synth.tcl flow/common/platform.tcl FORCE
-	$(call stamp,$(BLACKBOXES_dsc_top))
-
-$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
-	@echo "==> release $(ECO_RELEASE) reference synthesis"
-	@env DESIGN=dsc_top OUT_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  RTL_FILES="$(RTL_dsc_top_eco)" BLACKBOXES="$(BLACKBOXES_dsc_top)" $(SYNTH_RUN) > $(ECO_DIR)/synth.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/synth.log; echo "==> release $(ECO_RELEASE) synthesis failed"; exit 1; }
-	@$(SYNTH_COUNTS) $(ECO_DIR) | tee $(ECO_DIR)/synth_counts.txt
-
-# The layout change on the released routed top
-$(ECO_DIR)/eco.stamp: $(BUILD)/dsc_top/final.odb $(ECO_LAYOUT) $(SDC_dsc_top) flow/dsc_top/setup.tcl flow/dsc_top/clock.tcl \
-  $(SESSION) flow/common/eco_round.tcl flow/common/spares.tcl $(PNR_ECO_ROUTE_HOOK) $(VIEWS) FORCE
-	$(call stamp)
-
-$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
-	@echo "==> release $(ECO_RELEASE) layout ECO on $(BUILD)/dsc_top/final.odb"
-	@env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_MODE=func START_DB=$(BUILD)/dsc_top/final.odb ROUTE_HOOK=$(CURDIR)/$(PNR_ECO_ROUTE_HOOK) \
-	  $(PNR_RUN) $(ECO_LAYOUT) > $(ECO_DIR)/eco.log 2>&1 \
-	  || { tail -40 $(ECO_DIR)/eco.log; echo "==> release $(ECO_RELEASE) layout ECO failed, log in $(ECO_DIR)/eco.log"; rm -f $@; exit 1; }
-	@grep -E '^eco:' $(ECO_DIR)/eco.log
-
-# Final database, DEF, netlist, parasitics and GDS of the ECO'd top, as for a level
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco.odb $(SESSION) flow/common/run_final.tcl
-	$(call eco_layout,final)
-
-$(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb ;
-
-$(ECO_DIR)/final_timing_%.txt: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(FINAL_TIMING_SCRIPTS)
-	$(call eco_layout,final_timing,SIGNOFF_MODE=$* REPORT=$@)
-
-$(ECO_DIR)/final_typical.txt: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(FINAL_TIMING_SCRIPTS)
-	$(call eco_layout,final_timing,SIGNOFF_MODE=func CORNERS=typical REPORT=$@)
-
-# The partitions' released layouts merge into the GDS, as for the released top
-$(ECO_DIR)/final.gds: private CELL_GDS += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
-$(ECO_DIR)/final.gds: private GDS_LEFS += $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef)
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/common/gds.py $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/final.gds)
-	@echo "==> release $(ECO_RELEASE) GDS"
-	@env DEF=$(ECO_DIR)/final.def GDS=$@ TOP=dsc_top LAYER_TECH=$(LAYER_TECH) LEFS="$(GDS_LEFS)" CELL_GDS="$(CELL_GDS)" BLACK_BOXES="$(GDS_BLACK_BOXES)" \
-	  $(GDS_PYTHON) flow/common/gds.py > $(ECO_DIR)/gds.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/gds.log; echo "==> release $(ECO_RELEASE) GDS failed, log in $(ECO_DIR)/gds.log"; exit 1; }
-	@grep -E '^gds:' $(ECO_DIR)/gds.log
-
-# Abstract and timing views of the ECO'd top, one corner a session
-$(ECO_DIR)/dsc_top.lef: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(SESSION) flow/common/run_views.tcl
-	$(call eco_layout,views,CORNER=slow VIEW_LEF=$@ SDC_VIEWS=1)
-
-$(ECO_DIR)/dsc_top_%.lib: $(ECO_DIR)/final.odb $(SDC_dsc_top) $(SESSION) flow/common/run_views.tcl
-	$(call eco_layout,views,CORNER=$* VIEW_LIB=$@ SDC_VIEWS=1)
-
-$(ECO_DIR)/handoff.spef: $(ECO_DIR)/final.odb flow/common/platform.tcl flow/common/handoff_spef.tcl $(filter %.lef,$(VIEWS))
-	@echo "==> release $(ECO_RELEASE) hand-off parasitics"
-	@env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) SPEF=$@ THREADS=$(THREADS) $(EXTRACTOR) flow/common/handoff_spef.tcl \
-	  > $(ECO_DIR)/handoff_spef.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/handoff_spef.log; rm -f $@; echo "==> release $(ECO_RELEASE) hand-off parasitics failed"; exit 1; }
-	@grep -E '^handoff spef:' $(ECO_DIR)/handoff_spef.log
-
-# Mask list: the ECO'd top's GDS against the released top's, layer by layer
-ECO_MASKS := $(ECO_DIR)/masks.txt
-eco-masks: $(ECO_MASKS)
-
-$(ECO_MASKS): $(ECO_DIR)/final.gds $(BUILD)/dsc_top/final.gds scripts/mask_compare.py
-	@echo "==> release $(ECO_RELEASE) mask list"
-	@$(GDS_PYTHON) scripts/mask_compare.py --before $(BUILD)/dsc_top/final.gds --after $(ECO_DIR)/final.gds \
-	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --report $@.new > $(ECO_DIR)/masks.log 2>&1; status=$$?; \
-	  cat $(ECO_DIR)/masks.log; [ $$status -eq 0 ] && mv $@.new $@
-
-# The mask list must fail on a GDS whose base layers differ: the released top against a partition's layout
-eco-masks-selftest: $(BUILD)/dsc_top/final.gds $(BUILD)/dsc_fetch/final.gds
-	@echo "==> mask list of the fetch's layout against the released top"
-	@if $(GDS_PYTHON) scripts/mask_compare.py --before $(BUILD)/dsc_top/final.gds --after $(BUILD)/dsc_fetch/final.gds \
-	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --report $(ECO_DIR)/masks_selftest.txt > $(ECO_DIR)/masks_selftest.log 2>&1; then \
-	  cat $(ECO_DIR)/masks_selftest.log; echo "==> the mask list passed a changed base layer"; exit 1; fi
-	@grep -E '^mask compare: FAIL' $(ECO_DIR)/masks_selftest.log
-	@echo "==> the mask list failed the changed layout, as it should"
-
-# The ECO'd top's abstract against the released top's: outline, pins, pin order and each pin's shapes
-.PHONY: eco-abstract-check
-eco-abstract-check: $(BUILD)/dsc_top/dsc_top.lef $(ECO_DIR)/dsc_top.lef scripts/lef_pins_compare.py
-	@echo "==> release $(ECO_RELEASE) abstract against the released top's"
-	@python3 scripts/lef_pins_compare.py --released $(BUILD)/dsc_top/dsc_top.lef --new $(ECO_DIR)/dsc_top.lef --macro dsc_top
-
-# Pictures of the ECO'd top: the whole level, and the spares alone with the ones that the ECO took
-$(ECO_DIR)/final.png: $(ECO_DIR)/final.odb flow/common/picture.tcl
-	@echo "==> release $(ECO_RELEASE) routed picture"
-	@env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER DEF=$(ECO_DIR)/final.def \
-	  BLOCK_LEFS="$(filter %.lef,$(VIEWS))" WIDTH=1600 IMAGE=$@ \
-	  $(PICTURE) -no_init -exit flow/common/picture.tcl > $(ECO_DIR)/picture_final.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/picture_final.log; exit 1; }
-	@echo "picture: $@"
-
-$(ECO_DIR)/spares.png: $(ECO_DIR)/final.odb flow/common/picture.tcl
-	@echo "==> release $(ECO_RELEASE) spares picture"
-	@env QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER DEF=$(ECO_DIR)/final.def SPARES_ONLY=1 \
-	  BLOCK_LEFS="$(filter %.lef,$(VIEWS))" WIDTH=1600 IMAGE=$@ \
-	  $(PICTURE) -no_init -exit flow/common/picture.tcl > $(ECO_DIR)/picture_spares.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/picture_spares.log; exit 1; }
-	@echo "picture: $@"
-
-# Run a layout script on the ECO'd top with its log
-define eco_layout
-	@echo "==> release $(ECO_RELEASE) $(1) $(notdir $@)"
-	@log=$(ECO_DIR)/$(if $(2),$(if $(filter $(1)%,$(notdir $(basename $@))),,$(1)_)$(notdir $(basename $@)),$(1)).log; \
-	  env LEVEL=dsc_top BUILD_DIR=$(ECO_DIR) THREADS=$(THREADS) SDC_FILE=$(SDC_dsc_top) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(2) \
-	  $(PNR_RUN) flow/common/run_$(1).tcl > $$log 2>&1 \
-	  || { tail -40 $$log; echo "==> release $(ECO_RELEASE) $(1) failed, log in $$log"; exit 1; }; \
-	  grep -E '^(final|eco|views):' $$log || true
-endef
-
 clean:
-	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l)) $(ECO_DIR) $(ECO_SOURCES) $(ECO_SOURCES).stamp
+	rm -rf $(foreach l,$(LEVELS),$(BUILD)/$(l))
 
 FORCE:
 

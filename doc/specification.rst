@@ -1041,6 +1041,17 @@ and every collar                          collars, and the register block's star
                                           runs on SRAMs that the BIST owns, with no status bit to
                                           tell of it, as in design review E1. ABORTED now marks it,
                                           and any frame running when the mode rises.
+STATUS bit 0 reads ``busy`` or a pending  Design review E2, for release 1.3. A STATUS read whose
+``done_event`` or ``abort_event``         data was taken on the ``reg_clk`` edge after the frame's
+                                          end returned BUSY clear with neither DONE nor ABORTED
+                                          set (run ``status_poll``). Release 1.3 made the change by
+                                          an ECO, and release 1.4 takes it into the RTL.
+Output stage marks its words as flush     Design review E3, for release 1.3. With ``dsi_tready``
+words while ``rst_n`` is asserted         low across an ``rst_n`` pulse, a packet's last words held
+(``mark`` input of the skid buffer)       in the output stage were counted for the next frame, so
+                                          its DONE came one packet early (run ``reset_stalled``).
+                                          Release 1.3 made the change by an ECO, and release 1.4
+                                          takes it into the RTL.
 ========================================= =========================================================
 
 Releases
@@ -1079,3 +1090,8 @@ script picks the nearest free spare of each needed type, moves its inputs
 from their tie cells to the function's nets and routes the touched nets again
 on M2 and M3 (README, Releases). No cell is added, removed, resized or moved,
 so the scan chains and the test-port guide keep release 1.2's figures.
+
+Release 1.4 is a new implementation of all three levels, with release 1.3's
+top outline, pins and testbench. Its RTL takes release 1.3's two changes,
+listed under RTL freeze, so the ``eco/1.3/`` folder and the ECO's
+configuration leave the main line. Release 1.3 builds from its own commit.

@@ -44,6 +44,15 @@ module dsi_sink (
   bit aborting = 1'b0;
   longint abort_cycle = 0;
   longint armed_cycle = 0;
+  int cut_packets = 0;
+  int cut_words = 0;
+  logic [63:0] cut_header = '0;
+
+  // Hold dsi_tready low once the port offers a chosen word, given as the words of its packet still to
+  // leave. A negative hold_after turns the hold off.
+  int hold_after = -1;
+  int hold_left = 1;
+  bit holding = 1'b0;
 
   logic ready_next = 1'b1;
 
@@ -106,6 +115,19 @@ module dsi_sink (
     armed = 1'b0;
     aborting = 1'b0;
     packet_words = 0;
+    release_hold();
+  endfunction
+
+  // stall after some whole packets, on the word that leaves a given count of its packet to go
+  function automatic void hold_at(int after, int left);
+    hold_after = after;
+    hold_left = left;
+    holding = 1'b0;
+  endfunction
+
+  function automatic void release_hold();
+    hold_after = -1;
+    holding = 1'b0;
   endfunction
 
   // allow the packet in flight to end in zeros
@@ -147,6 +169,10 @@ module dsi_sink (
     late = aborting && packet_cycle[0] > abort_cycle + 4 && armed_cycle <= abort_cycle;
     if (!cut) begin
       packets++;
+    end else begin
+      cut_packets++;
+      cut_words = packet_words;
+      cut_header = header;
     end
     if ((!armed && !cut) || late) begin
       fail_rule("no packet unless expected", $sformatf("packet %h arrived when none was expected", header));
@@ -227,7 +253,11 @@ module dsi_sink (
   end
 
   always @(negedge clk) begin
-    tready = ready_next;
+    if (hold_after >= 0 && !holding && tvalid === 1'b1 && packets >= hold_after
+        && packet_words == 1 + chunk_words(bpp) - hold_left) begin
+      holding = 1'b1;
+    end
+    tready = ready_next && !holding;
   end
 
   // stream protocol

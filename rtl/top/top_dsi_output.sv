@@ -68,7 +68,9 @@ module top_dsi_output (
     end
   end
 
-  // complete a cut packet with zero words
+  // Complete a cut packet with zero words. Words that sit in the stage while
+  // the core reset is asserted are marked as flush words too, so that a
+  // packet queued before the reset is not counted for the next frame.
   top_skid_buffer #(
     .WIDTH (65)
   ) u_stage (
@@ -78,6 +80,7 @@ module top_dsi_output (
     .in_ready  (stage_ready),
     .in_data   (push_data),
     .in_last   (push_last),
+    .mark      (!core_rst_n),
     .out_valid (dsi_tvalid),
     .out_ready (dsi_tready),
     .out_data  ({output_flush, dsi_tdata}),

@@ -463,7 +463,8 @@ module top_registers
     end
   end
 
-  // read back
+  // Read back. BUSY stays set while a frame's outcome is on its way to
+  // DONE or ABORTED, so that no STATUS read shows neither.
   assign read_word = read_address;
   assign read_mapped = address_mapped(read_word);
 
@@ -480,7 +481,7 @@ module top_registers
         ADDR_ID: read_value = ID_VALUE;
         ADDR_CTRL: read_value = {22'd0, irq_error_enable, irq_done_enable, 8'd0};
         ADDR_STATUS: read_value = {26'd0, status_aborted, status_config_error, status_start_refused,
-                                   status_axi_error, status_done, busy};
+                                   status_axi_error, status_done, busy || done_event || abort_event};
         ADDR_BASE_LO: read_value = base_lo;
         ADDR_BASE_HI: read_value = {24'd0, base_hi};
         ADDR_STRIDE: read_value = {12'd0, stride};

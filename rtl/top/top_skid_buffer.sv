@@ -10,6 +10,7 @@ module top_skid_buffer #(
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
   input  logic             in_last,
+  input  logic             mark,
 
   output logic             out_valid,
   input  logic             out_ready,
@@ -43,7 +44,7 @@ module top_skid_buffer #(
     end
   end
 
-  // move the entries
+  // Move the entries. Mark sets the top data bit of both.
   assign head_load = (push && ((count == 2'd0) || ((count == 2'd1) && pop))) || (pop && (count == 2'd2));
   assign tail_load = push && (((count == 2'd1) && !pop) || ((count == 2'd2) && pop));
 
@@ -53,6 +54,10 @@ module top_skid_buffer #(
     end
     if (tail_load) begin
       tail_data <= in_data;
+    end
+    if (mark) begin
+      out_data[WIDTH-1] <= 1'b1;
+      tail_data[WIDTH-1] <= 1'b1;
     end
   end
 
