@@ -25,6 +25,3 @@ EQUIVALENCE = bash $(EQUIVALENCE_SCRIPT)
 
 # Options of the layout tool's own for the clock tree stage
 PNR_CLOCK_TREE_HOOK = tools/clock_tree.tcl
-
-# Layer range of the nets that an ECO routes again
-PNR_ECO_ROUTE_HOOK = tools/eco_routing.tcl
