@@ -557,3 +557,89 @@ four of its spare gates.
      - The bench run ``reset_stalled``, with ``dsi_tready`` low across an
        ``rst_n`` pulse at its minimum length and a one-slice frame after. It
        fails on release 1.2's RTL.
+
+Release 1.4
+===========
+
+Release 1.4 gates the clocks to save power while a frame runs and while the
+block waits for the next one. The plan was reviewed before the work began,
+against the requirements and the released project, and these four faults
+were fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The goal was set on ``power_mw``, which is the run's energy over its
+       length, with the SRAMs' 80 mW added as a fixed figure. The workload
+       ends at DONE, and a design up to 562 cycles a pair slower still meets
+       the 12,500-cycle goal, so the run could be about 4.6% longer and read
+       about 4 mW lower in logic power with the same energy. Some 40% of a
+       10% saving could be gained by being slower. The power run and its
+       window sit in the project's own configuration and could be moved.
+     - high
+     - The busy figure is the logic energy of the whole workload run,
+       (``power_mw`` less the SRAMs' fixed mW) times ``workload_ns``, and
+       ``workload_ns`` is held within 0.5% of release 1.3's. Each level
+       keeps the sign-off command's default power run.
+     - The busy goals of each level's configuration in the release run, and
+       the before-and-after table of its record.
+   * - G2
+     - The workload is at least 97% busy (the tearing-effect wait is at most
+       1,000 of about 49,000 cycles), so register gates chosen by their load
+       share on it save little, and registers without an enable, such as the
+       loop's prediction and quantization registers, never earn a gate.
+       Between frames, which is most of a partial-update pipe's time, the
+       trunk, those registers and every tree keep toggling.
+     - high
+     - A partition gate at each encoder's and the fetch's clock root,
+       enabled by the partition's work, its reset or ``mbist_mode``, and a
+       second figure with its own goal on an idle window, measured on
+       releases 1.3 and 1.4 alike.
+     - The idle figure of each level in the release run.
+   * - G3
+     - A gate enabled by the functional load and the domain's reset alone
+       keeps the output stage's E3 fix broken. With ``dsi_tready`` low and
+       two words of a finished packet in the stage, ``rst_n`` alone is
+       asserted for 16 cycles. The loads stay 0 and the stage's power-on
+       reset stays released, so the gate stays shut, the flush flags are
+       never set and the stale words are counted for the next frame. Folding
+       the mark into a shared gate instead loads bits 63:0 during the reset
+       and corrupts words that must leave as they are.
+     - high
+     - A gate's enable is the OR of every condition that writes any bit of
+       its group: loads, each reset, marks and flushes, and BIST accesses. A
+       bit written under a condition of its own gets its own gate or keeps
+       its hold mux. Every gated group carries an assertion that its ungated
+       next state equals its value while its gate is closed.
+     - ``reset_stalled`` and every locked bench run on the gated RTL and
+       netlists, with the assertions in, and the gate-hold check on the
+       netlists.
+   * - G4
+     - The plan charged a gate to the top's 210 ps or a partition's 300 ps
+       of the insertion split, but the top already takes 314 to 328 ps and
+       the cap's real margin is the latest ``clk`` pin, 540.4 ps in release
+       1.3. An ICGx4 in place of a leaf BUFx4 costs 10 ps at 11.5 fF and 28
+       ps at 23 fF at SS, an ICGx2 39 ps, so leaf gates on a tree like run
+       108's would read 591 to 621 ps with the 5% late derate against 600
+       ps.
+     - high
+     - Every gate on a path spends from the measured margin of about 59 ps.
+       The trees are built again where the gates need more, ``reg_clk``
+       gates keep that tree balanced with ``clk``, and insertion is checked
+       at the first clock tree.
+     - The insertion check at the first clock tree and on the routed levels.
+
+The review also read these points and found them to hold. An enable launched
+from a flop keeps about 800 ps for its logic after the uncertainty, the OCV,
+the clock-to-output delay, the gate's setup and a leaf stage. The worst SRAM
+path (112.4 ps) keeps more than 60 ps with a gated launch register up to 41
+ps later. No flop is added, so the fetch's chains stay at 990. No gate adds a
+stage to either fixed latency, and the SRAM read-data register's enable is a
+flop that also covers BIST reads.
