@@ -5,3 +5,7 @@ SIM_CHECK = $(SIM) sim --top $(1) --seed 1 -f $(2)
 
 # The same for a gate netlist, with the cells' timing left out
 SIM_NETLIST_CHECK = $(SIM) sim --top $(1) --seed 1 -nospecify -f $(2)
+
+# A bench run that dumps every signal and array: $(call SIM_DUMP,TOP,LIST,VCD,PLUSARGS)
+# The bench sets no time unit. Give it ns with ps precision, or its half periods round to whole units.
+SIM_DUMP = $(SIM) sim --top $(1) --seed 1 --threads $(THREADS) --timescale 1ns/1ps +vcd_arrays -vcd $(3) -f $(2) $(4)
