@@ -442,6 +442,17 @@ integration-tables:
 	@python3 scripts/integration_tables.py --doc doc/integration.rst --run "$(HANDOFF_RUN)" --handoff $(HANDOFF) \
 	  --flat $(HANDOFF_FLAT) --check $(HANDOFF_CHECK) --spef-timing $(HANDOFF_SPEF_TIMING) --signoff $(HANDOFF_SIGNOFF)
 
+# Register load shares of the workload, for the placement of clock gates
+LOADS = $(BUILD)/register_loads
+LOADS_TEST := workload
+
+.PHONY: register-loads
+register-loads:
+	@mkdir -p $(LOADS)
+	@python3 scripts/register_loads.py --design design.json --list $(LOADS)/files.f --vcd $(LOADS)/$(LOADS_TEST).vcd \
+	  --log $(LOADS)/$(LOADS_TEST).log --table $(BUILD)/register_loads.tsv --summary $(BUILD)/register_loads.md \
+	  -- $(call SIM_DUMP,dsc_tb,$(LOADS)/files.f,$(LOADS)/$(LOADS_TEST).vcd,+test=$(LOADS_TEST))
+
 # Pictures for the documents
 .PHONY: images
 images: $(foreach l,$(LEVELS),$(BUILD)/$(l)/placed.png $(BUILD)/$(l)/final.png $(BUILD)/$(l)/spares.png)
