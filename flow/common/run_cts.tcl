@@ -3,6 +3,7 @@
 set corners {slow fast}
 source [file dirname [info script]]/session.tcl
 source $flow_dir/common/reports.tcl
+source $flow_dir/common/spares.tcl
 
 read_db $build_dir/placed.odb
 read_sdc $::env(SDC_FILE)
@@ -48,16 +49,9 @@ proc clock_leaf_nets {} {
   return [dict values $leaves]
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # Tell whether a net lies in the tree below a root net, up through single-input tree cells
+# A clock gate has three inputs, so the walk stops there: with a partition gate at the root, the SRAMs were taken
+# off its gated net, and leaves behind a register gate never reach that root.
 proc below_root {net root} {
   while {$net ne "NULL"} {
     if {[$net getName] eq [$root getName]} {
@@ -91,7 +85,8 @@ foreach entry $detached {
   set best ""
   foreach net [clock_leaf_nets] {
     set driver [net_driver $net]
-    if {$driver eq "" || ![[[$driver getInst] getMaster] isCore] || ![below_root $net $root]} {
+    if {$driver eq "" || ![[[$driver getInst] getMaster] isCore] || [is_clock_gate [$driver getInst]]
+        || ![below_root $net $root]} {
       continue
     }
     lassign [$driver getAvgXY] found x y
@@ -120,14 +115,15 @@ foreach entry $detached {
 }
 
 # Give a tree to any clock whose registers hang straight on a port or a logic cell
-# The tree builder may leave a clock of ten registers or fewer without one.
+# The tree builder may leave a clock of ten registers or fewer without one. A clock gate may drive its
+# registers as a leaf.
 foreach net [clock_leaf_nets] {
   set driver [net_driver $net]
   set master_name ""
   if {$driver ne ""} {
     set master_name [[[$driver getInst] getMaster] getName]
   }
-  if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+  if {![string match BUF* $master_name] && ![string match INV* $master_name] && ![string match ICG* $master_name]} {
     insert_buffer -buffer_cell $clock_leaf_buffer -net [$net getName] -buffer_name clock_leaf_buffer -net_name clock_leaf
     puts "clock: leaf buffer added on [$net getName]"
   }
@@ -145,6 +141,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -scenes slow
 
+# Check the insertion against the level's share before repair
+# CLOCK_INSERTION_CHECK=report lets a run go on past an overrun, to look at the layout further.
+set insertion_faults [check_clock_insertion $clock_insertion_limits $build_dir/clock_gates.txt]
+set insertion_report_only [expr {[info exists ::env(CLOCK_INSERTION_CHECK)] && $::env(CLOCK_INSERTION_CHECK) eq "report"}]
+if {$insertion_faults && !$insertion_report_only} {
+  write_db $build_dir/cts_overrun.odb
+  error "clock: $insertion_faults faults in the tree, written to $build_dir/cts_overrun.odb; mend the tree before routing"
+}
+
 # Repair setup, then hold with the delay cells free
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -154,8 +159,13 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 
-# Report the tree
+# Report the tree, and check its insertion again after repair
 report_clock_tree_figures $build_dir/clock.txt
+set insertion_faults [check_clock_insertion $clock_insertion_limits $build_dir/clock_gates.txt]
+if {$insertion_faults && !$insertion_report_only} {
+  write_db $build_dir/cts_overrun.odb
+  error "clock: $insertion_faults faults in the tree after repair, written to $build_dir/cts_overrun.odb"
+}
 
 # Save the stage
 report_design_area

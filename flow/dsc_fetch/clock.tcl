@@ -11,6 +11,10 @@ set clock_leaf_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_sink_slew 55
 
+# Insertion share of the level
+# A partition has 300 ps of the 600 ps on clk, from its clock pin to every flop and SRAM clock pin, gates included.
+set clock_insertion_limits {clk 300}
+
 # Repair after the tree
 # Hold keeps 10 ps in hand. Timing across the levels reads hold inside a partition 4 to 6 ps worse than the
 # partition alone, and routing takes a few ps more.

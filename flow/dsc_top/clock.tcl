@@ -12,6 +12,9 @@ set clock_leaf_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_sink_slew 55
 
+# Insertion limits from the clock pin, a partition's pin counted with the latest flop of its view
+set clock_insertion_limits {clk 600 reg_clk 700}
+
 # Repair after the tree
 # Hold keeps 12 ps in hand. The flat design measures the port budgets from the mean over every register of
 # both levels, which can sit 10 ps away from the top's own, and it read a register-clock-phase output 3 ps

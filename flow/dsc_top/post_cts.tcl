@@ -25,31 +25,8 @@ proc late_arrivals {pin} {
 # Partition tree delay from its view, midway between its earliest and latest flop
 # The view's slow tables are read at the slew on the partition's clock pin. Balanced on the latest flop alone,
 # the partitions' flops sat about 25 ps ahead of the top's on average, and the flat design's mean with them.
-proc clock_tree_table {text kind slew} {
-  if {![regexp "${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\)\\s*.\\s*values\\(\"(\[^\"\]*)\"\\)" $text -> template values]} {
-    error "clock: no $kind clock tree delay in the view"
-  }
-  set template_text [string range $text [string first "lu_table_template($template)" $text] end]
-  regexp {index_1\("([^"]*)"\)} $template_text -> slews
-  set slews [split $slews ,]
-  set values [split $values ,]
-  for {set i 1} {$i < [llength $slews]} {incr i} {
-    if {$slew <= [lindex $slews $i] || $i == [llength $slews] - 1} {
-      set s0 [lindex $slews [expr {$i - 1}]]
-      set v0 [lindex $values [expr {$i - 1}]]
-      set share [expr {max(0.0, ($slew - $s0) / ([lindex $slews $i] - $s0))}]
-      return [expr {$v0 + $share * ([lindex $values $i] - $v0)}]
-    }
-  }
-  return [lindex $values 0]
-}
-
 proc partition_latency {master_name slew} {
-  set view [lsearch -inline [dict get $::block_libs slow] */${master_name}_slow.lib]
-  set file [open $view]
-  set text [read $file]
-  close $file
-  return [expr {([clock_tree_table $text min $slew] + [clock_tree_table $text max $slew]) / 2}]
+  return [expr {([view_tree_delay $master_name min $slew] + [view_tree_delay $master_name max $slew]) / 2}]
 }
 
 # Measure the clock groups
