@@ -469,6 +469,7 @@ result scan_chains [expr {[llength $faults] == 0}] \
 set enable_net [[$block findBTerm scan_en] getNet]
 set enabled 0
 set inverted 0
+set gate_enables 0
 set queue [list [list $enable_net 0]]
 set seen {}
 while {[llength $queue]} {
@@ -484,7 +485,12 @@ while {[llength $queue]} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SE"} {
+    if {[[$iterm getMTerm] getName] eq "SE" && [string match ICG* $master]} {
+      incr gate_enables
+      if {$parity} {
+        incr inverted
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "SE"} {
       if {$parity} {
         incr inverted
       } else {
@@ -501,7 +507,7 @@ while {[llength $queue]} {
   }
 }
 result scan_enable [expr {$enabled == [llength $scan_flops] && $inverted == 0}] \
-  "$enabled of [llength $scan_flops] scan enables on scan_en, $inverted inverted"
+  "$enabled of [llength $scan_flops] scan enables and $gate_enables clock gate test enables on scan_en, $inverted inverted"
 
 # Spares: each cluster holds its set, about 2% of the level's own cells in all
 set clusters {}

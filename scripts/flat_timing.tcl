@@ -20,6 +20,19 @@ dict for {clock pins} $references {
   }
 }
 
+# Count the register and SRAM clock pins that no clock reaches
+# A timer that stops the clock at a gate whose enable or test enable the mode holds at 1 would leave every
+# register behind that gate untimed, so such pins fail the run.
+set clock_pins [all_registers -clock_pins]
+set unclocked {}
+foreach pin $clock_pins {
+  if {![llength [get_property $pin clocks]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts [format "flat timing: %s %s %d of %d register and SRAM clock pins without a clock%s" $mode $corner \
+  [llength $unclocked] [llength $clock_pins] [expr {[llength $unclocked] ? ", such as [join [lrange $unclocked 0 2] {, }]" : ""}]]
+
 # Measure setup and hold over every endpoint
 set setup_worst [expr {[sta::worst_slack -max] * 1.0}]
 set hold_worst [expr {[sta::worst_slack -min] * 1.0}]
@@ -53,13 +66,16 @@ foreach side {max min} {
 
 # Judge the mode and corner
 set verdict PASS
-if {$setup_worst < 0 || $hold_worst < 0 || [llength $unannotated]} {
+if {$setup_worst < 0 || $hold_worst < 0 || [llength $unannotated] || [llength $unclocked]} {
   set verdict FAIL
 }
 set summary [format "flat timing: %s %s %s setup %.1f ps (%d endpoints, %.1f ps total), hold %.1f ps (%d endpoints, %.1f ps total), parasitics %s" \
   $verdict $mode $corner $setup_worst $setup_failing $setup_total $hold_worst $hold_failing $hold_total $parasitics]
 if {[llength $unannotated]} {
   append summary ", none for [join $unannotated {, }]"
+}
+if {[llength $unclocked]} {
+  append summary ", [llength $unclocked] clock pins without a clock"
 }
 puts $summary
 puts "flat timing: worst paths in $report.paths"
