@@ -186,7 +186,7 @@ check-flat-timing: $$(CHECK_SIGNOFF_SPEFS)
 	    fi; \
 	    $(call flat_run,flat_timing,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$$sdc,$$mode,$$corner,$$report); \
 	    status=$$?; \
-	    grep -E '^flat timing: ((PASS|FAIL) |.* (setup|hold) in |.* budgets from |.* without a clock)' $$report.log || echo "flat timing: FAIL $$mode $$corner, the run stopped, log in $$report.log"; \
+	    grep -E '^flat timing: ((PASS|FAIL) |.* (setup|hold) in |.* budgets from |.* without a rising clock edge)' $$report.log || echo "flat timing: FAIL $$mode $$corner, the run stopped, log in $$report.log"; \
 	    if [ $$status -ne 0 ] || ! grep -q '^flat timing: PASS' $$report.log; then failed=$$((failed + 1)); fi; \
 	  done; \
 	done; \

@@ -20,17 +20,18 @@ dict for {clock pins} $references {
   }
 }
 
-# Count the register and SRAM clock pins that no clock reaches
-# A timer that stops the clock at a gate whose enable or test enable the mode holds at 1 would leave every
-# register behind that gate untimed, so such pins fail the run.
+# Count the register and SRAM clock pins that no rising clock edge reaches
+# OpenSTA passes no rising edge through a clock gate whose enable or test enable the mode holds at 1, and
+# still names the clock on the pins behind it, so the arrival is what tells. Such pins fail the run.
 set clock_pins [all_registers -clock_pins]
 set unclocked {}
 foreach pin $clock_pins {
-  if {![llength [get_property $pin clocks]]} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![llength [get_property $pin clocks]] || $arrival eq "" || abs($arrival) > 1e20} {
     lappend unclocked [get_full_name $pin]
   }
 }
-puts [format "flat timing: %s %s %d of %d register and SRAM clock pins without a clock%s" $mode $corner \
+puts [format "flat timing: %s %s %d of %d register and SRAM clock pins without a rising clock edge%s" $mode $corner \
   [llength $unclocked] [llength $clock_pins] [expr {[llength $unclocked] ? ", such as [join [lrange $unclocked 0 2] {, }]" : ""}]]
 
 # Measure setup and hold over every endpoint
@@ -75,7 +76,7 @@ if {[llength $unannotated]} {
   append summary ", none for [join $unannotated {, }]"
 }
 if {[llength $unclocked]} {
-  append summary ", [llength $unclocked] clock pins without a clock"
+  append summary ", [llength $unclocked] clock pins without a rising clock edge"
 }
 puts $summary
 puts "flat timing: worst paths in $report.paths"
