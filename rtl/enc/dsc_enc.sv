@@ -38,6 +38,22 @@ module dsc_enc
   // line's padded tail take at most seven words once the input stops.
   localparam int RATE_RESERVE = 8;
 
+  // Keep the partition clock running four cycles after the last activity. This covers the
+  // stages whose valid flags are not brought out and the BIST's done delay of three cycles.
+  localparam logic [2:0] LINGER = 3'd4;
+
+  // partition clock
+  logic                     core_clk;
+  logic                     core_active;
+  logic                     core_enable;
+  logic [2:0]               linger;
+  logic                     settings_busy;
+  logic                     word_waiting;
+  logic                     line_open;
+  logic [SLICES-1:0]        size_busy;
+  logic [SLICES-1:0]        field_busy;
+  logic                     drain_active;
+
   // reset and modes
   logic                     reset_input_n;
   logic [RESETS-1:0]        reset_n;
@@ -135,12 +151,39 @@ module dsc_enc
     bist_start <= mbist_start;
   end
 
+  // Wake the partition for a reset, BIST mode, a word or setting taken, or work in flight
+  // The enable comes from flops alone, since the inputs arrive too late for the gate's early clock pin.
+  assign core_active = !reset_input_n | !(&reset_n) | bist_mode | bist_req | settings_busy | word_waiting | line_open
+                     | issue_valid | pixel_stage_valid | value_valid | (|size_busy) | (|field_busy)
+                     | (|rate_write) | (|line_done) | (|line_ready) | drain_active;
+
+  always_ff @(posedge clk) begin
+    if (core_active) begin
+      linger <= LINGER;
+    end else if (linger != 3'd0) begin
+      linger <= linger - 3'd1;
+    end
+  end
+
+  assign core_enable = core_active | (linger != 3'd0);
+
+  clock_gate u_core_gate (
+    .clk         (clk),
+    .enable      (core_enable),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
+
   // Settings
   enc_config u_config (
     .clk            (clk),
+    .core_clk       (core_clk),
+    .rst_n          (reset_n[1]),
+    .scan_en        (scan_en),
     .config_valid   (config_valid),
     .config_addr    (config_addr),
     .config_data    (config_data),
+    .settings_busy  (settings_busy),
     .bits_per_pixel (bits_per_pixel),
     .group_budget   (group_budget),
     .skip_limit     (skip_limit),
@@ -151,7 +194,9 @@ module dsc_enc
   // Input and issue
   enc_input u_input (
     .clk               (clk),
+    .core_clk          (core_clk),
     .rst_n             (reset_n[0]),
+    .scan_en           (scan_en),
     .pixel_valid       (pixel_valid),
     .pixel_ready       (pixel_ready),
     .pixel_data        (pixel_data),
@@ -165,11 +210,13 @@ module dsc_enc
     .issue_line        (issue_line),
     .issue_rgb         (issue_rgb),
     .slice_row         (slice_row),
-    .slice_column      (slice_column)
+    .slice_column      (slice_column),
+    .word_waiting      (word_waiting),
+    .line_open         (line_open)
   );
 
   enc_color u_color (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (reset_n[0]),
     .issue_valid (issue_valid),
     .issue_slice (issue_slice),
@@ -187,7 +234,7 @@ module dsc_enc
 
   // Prediction and reconstruction
   enc_loop u_loop (
-    .clk                (clk),
+    .clk                (core_clk),
     .rst_n              (reset_n[0]),
     .pixel_valid        (pixel_stage_valid),
     .pixel_slice        (pixel_slice),
@@ -245,7 +292,7 @@ module dsc_enc
     logic [3:0]            field_line;
 
     enc_group u_group (
-      .clk             (clk),
+      .clk             (core_clk),
       .rst_n           (reset_n[1]),
       .pixel_valid     (value_valid & (value_slice == SLICE)),
       .pixel_x         (value_x),
@@ -270,7 +317,7 @@ module dsc_enc
     );
 
     enc_rate u_control (
-      .clk             (clk),
+      .clk             (core_clk),
       .rst_n           (reset_n[1]),
       .group_budget    (group_budget),
       .skip_limit      (skip_limit),
@@ -286,7 +333,7 @@ module dsc_enc
     );
 
     enc_field u_field (
-      .clk            (clk),
+      .clk            (core_clk),
       .rst_n          (reset_n[1]),
       .group_value    (group_value),
       .size_valid     (size_valid),
@@ -306,7 +353,7 @@ module dsc_enc
     );
 
     enc_packer u_packer (
-      .clk            (clk),
+      .clk            (core_clk),
       .rst_n          (reset_n[1]),
       .field_valid    (field_valid),
       .field_data     (field_data),
@@ -328,7 +375,7 @@ module dsc_enc
       .INDEX_BITS (LINE_QUEUE_BITS),
       .WIDTH      (22)
     ) u_line_queue (
-      .clk        (clk),
+      .clk        (core_clk),
       .rst_n      (reset_n[2]),
       .push       (line_done[s]),
       .push_entry (line_done_entry[s]),
@@ -337,6 +384,9 @@ module dsc_enc
       .head       (line_entry[s]),
       .count      (line_count[s])
     );
+
+    assign size_busy[s] = size_valid;
+    assign field_busy[s] = field_valid;
   end
 
   // Give each rate buffer port to the packer's write first
@@ -355,7 +405,7 @@ module dsc_enc
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!reset_n[2]) begin
       throttle <= 1'b0;
     end else begin
@@ -365,7 +415,7 @@ module dsc_enc
 
   // Drain
   enc_drain u_drain (
-    .clk            (clk),
+    .clk            (core_clk),
     .rst_n          (reset_n[2]),
     .bits_per_pixel (bits_per_pixel),
     .chunk_bytes    (chunk_bytes),
@@ -380,12 +430,13 @@ module dsc_enc
     .drain_valid    (drain_valid),
     .drain_ready    (drain_ready),
     .drain_data     (drain_data),
-    .drain_last     (drain_last)
+    .drain_last     (drain_last),
+    .active         (drain_active)
   );
 
   // SRAMs of slice A
   sram_256x64 u_line_a (
-    .clk        (clk),
+    .clk        (core_clk),
     .req        (line_request[0]),
     .write      (line_write[0]),
     .addr       (line_address[0]),
@@ -399,7 +450,7 @@ module dsc_enc
   );
 
   sram_256x128 u_rate_a (
-    .clk        (clk),
+    .clk        (core_clk),
     .req        (rate_request[0]),
     .write      (rate_write[0]),
     .addr       (rate_address[0]),
@@ -414,7 +465,7 @@ module dsc_enc
 
   // Memory BIST
   mbist_march u_march (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (reset_n[3]),
     .mbist_mode  (bist_mode),
     .start       (bist_start),
@@ -431,7 +482,7 @@ module dsc_enc
   mbist_check #(
     .WIDTH (64)
   ) u_check_line_a (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (reset_n[3]),
     .clear       (bist_clear),
     .compare     (bist_compare),
@@ -443,7 +494,7 @@ module dsc_enc
   mbist_check #(
     .WIDTH (128)
   ) u_check_rate_a (
-    .clk         (clk),
+    .clk         (core_clk),
     .rst_n       (reset_n[3]),
     .clear       (bist_clear),
     .compare     (bist_compare),
@@ -455,7 +506,7 @@ module dsc_enc
   // SRAMs of slice B
   if (SLICES > 1) begin : g_slice_b
     sram_256x64 u_line_b (
-      .clk        (clk),
+      .clk        (core_clk),
       .req        (line_request[1]),
       .write      (line_write[1]),
       .addr       (line_address[1]),
@@ -469,7 +520,7 @@ module dsc_enc
     );
 
     sram_256x128 u_rate_b (
-      .clk        (clk),
+      .clk        (core_clk),
       .req        (rate_request[1]),
       .write      (rate_write[1]),
       .addr       (rate_address[1]),
@@ -485,7 +536,7 @@ module dsc_enc
     mbist_check #(
       .WIDTH (64)
     ) u_check_line_b (
-      .clk         (clk),
+      .clk         (core_clk),
       .rst_n       (reset_n[3]),
       .clear       (bist_clear),
       .compare     (bist_compare),
@@ -497,7 +548,7 @@ module dsc_enc
     mbist_check #(
       .WIDTH (128)
     ) u_check_rate_b (
-      .clk         (clk),
+      .clk         (core_clk),
       .rst_n       (reset_n[3]),
       .clear       (bist_clear),
       .compare     (bist_compare),
@@ -514,5 +565,28 @@ module dsc_enc
 
   // Scan chains are stitched in the layout
   assign scan_out = '0;
+
+  // Check that the partition sleeps only at rest
+  // A word or a setting may arrive at a closed edge. It lands in its input register ahead of the
+  // gate, and the gate must then open at the next edge. The first four edges see the power-up state.
+  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !(drain_valid && drain_ready));
+  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable && pixel_valid && pixel_ready |=> core_enable);
+  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable && config_valid && (config_addr == CFG_BPP) |=> core_enable);
+  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !drain_valid && !throttle && !issue_valid && !pixel_stage_valid && !value_valid);
+  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !u_loop.predict_valid && !u_loop.quantize_valid && !u_loop.code_valid);
+  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !u_march.running && (u_march.read_delay == 2'b00) && (u_march.finish_delay == 3'b000));
+  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !u_line_a.read_pending && !u_rate_a.read_pending);
+  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !u_drain.busy && (u_drain.count == 4'd0) && (u_drain.committed == 4'd0));
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_rest
+    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice[s].u_group.group_valid && !g_slice[s].u_group.request_valid && !g_slice[s].size_valid);
+    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice[s].u_control.delta_valid && !g_slice[s].u_control.level_valid);
+    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice[s].u_field.second_step && !g_slice[s].u_field.third_step && !g_slice[s].u_field.body_valid && !g_slice[s].field_valid);
+    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice[s].u_packer.pending && !g_slice[s].u_packer.fill[7] && (line_count[s] == '0));
+  end
+
+  if (SLICES > 1) begin : g_rest_b
+    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice_b.u_line_b.read_pending && !g_slice_b.u_rate_b.read_pending);
+  end
 
 endmodule

@@ -22,7 +22,9 @@ module enc_drain
   output logic                     drain_valid,
   input  logic                     drain_ready,
   output logic [63:0]              drain_data,
-  output logic                     drain_last
+  output logic                     drain_last,
+
+  output logic                     active
 );
 
   localparam int DEPTH = 6;
@@ -237,5 +239,8 @@ module enc_drain
       drain_last <= out_slot[64];
     end
   end
+
+  // Report a chunk or a word in flight
+  assign active = busy | read_sent | read_landed | moved | drain_valid | (count != 4'd0) | (committed != 4'd0);
 
 endmodule

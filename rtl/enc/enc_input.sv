@@ -4,7 +4,9 @@ module enc_input
   import dsc_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   core_clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   pixel_valid,
   output logic                   pixel_ready,
@@ -23,7 +25,10 @@ module enc_input
   output logic [29:0]            issue_rgb,
 
   output logic [SLICES-1:0][7:0] slice_row,
-  output logic [SLICES-1:0][3:0] slice_column
+  output logic [SLICES-1:0][3:0] slice_column,
+
+  output logic                   word_waiting,
+  output logic                   line_open
 );
 
   localparam logic [8:0] LAST_COLUMN = 9'(SLICE_WIDTH - 1);
@@ -49,9 +54,15 @@ module enc_input
   logic [8:0]             current_x;
   logic [1:0]             current_phase;
   logic [3:0]             current_line;
+  logic                   position_enable;
+  logic                   position_clk;
+  logic [SLICES-1:0][7:0] slice_row_next;
+  logic [SLICES-1:0][3:0] slice_column_next;
 
   // Hold a word in the head register, and one more in a spare after ready falls
   // The data flops load on enables from flops only, so pixel_valid reaches just the two valid flops.
+  // These registers and the slot flop run on the free-running clock, so that a word offered while
+  // the partition gate is closed is taken as before and wakes the partition a cycle later.
   assign accept = pixel_valid & pixel_ready;
   assign take = take_descriptor | take_pixel;
   assign head_free = !head_valid | take;
@@ -111,6 +122,13 @@ module enc_input
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot <= 1'b0;
+    end else begin
+      slot <= !slot;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
       next_slice <= 1'b0;
       second_descriptor <= 1'b0;
       second_present <= 1'b0;
@@ -118,7 +136,6 @@ module enc_input
       phase_count <= '0;
       line_count <= '0;
     end else begin
-      slot <= !slot;
       if (take_descriptor) begin
         second_descriptor <= !second_descriptor;
         next_slice <= 1'b0;
@@ -147,17 +164,37 @@ module enc_input
   end
 
   // Keep each slice's row and column for its packet headers
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int s = 0; s < SLICES; s++) begin
+      slice_row_next[s] = slice_row[s];
+      slice_column_next[s] = slice_column[s];
       if (take_descriptor && (second_descriptor == s[0])) begin
-        slice_row[s] <= head[27:20];
-        slice_column[s] <= head[19:16];
+        slice_row_next[s] = head[27:20];
+        slice_column_next[s] = head[19:16];
       end
     end
   end
 
+  assign position_enable = take_descriptor;
+
+  clock_gate u_position_gate (
+    .clk         (core_clk),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    slice_row <= slice_row_next;
+    slice_column <= slice_column_next;
+  end
+
+  // Check that a closed gate never stops a write
+  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge core_clk) $past(1'b1, 4) && !position_enable |-> {slice_row_next, slice_column_next} === {slice_row, slice_column});
+
   // Issued pixel
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
     end else begin
@@ -165,12 +202,24 @@ module enc_input
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     issue_slice <= next_slice;
     issue_x <= current_x;
     issue_phase <= current_phase;
     issue_line <= current_line;
     issue_rgb <= head[29:0];
+  end
+
+  // Report a word held, and a slice in mid-line
+  // The loop passes each slice's last value round on a bubble, and a closed gate would stop it
+  // for an odd number of cycles, so the partition stays awake until every slice ends its line.
+  assign word_waiting = head_valid | spare_valid;
+
+  always_comb begin
+    line_open = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      line_open = line_open | (column_count[s] != 9'd0);
+    end
   end
 
 endmodule
