@@ -355,6 +355,7 @@ module dsc_enc
     enc_packer u_packer (
       .clk            (core_clk),
       .rst_n          (reset_n[1]),
+      .scan_en        (scan_en),
       .field_valid    (field_valid),
       .field_data     (field_data),
       .field_length   (field_length),
@@ -377,6 +378,7 @@ module dsc_enc
     ) u_line_queue (
       .clk        (core_clk),
       .rst_n      (reset_n[2]),
+      .scan_en    (scan_en),
       .push       (line_done[s]),
       .push_entry (line_done_entry[s]),
       .pop        (line_pop[s]),
@@ -417,6 +419,7 @@ module dsc_enc
   enc_drain u_drain (
     .clk            (core_clk),
     .rst_n          (reset_n[2]),
+    .scan_en        (scan_en),
     .bits_per_pixel (bits_per_pixel),
     .chunk_bytes    (chunk_bytes),
     .chunk_words    (chunk_words),

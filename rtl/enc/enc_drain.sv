@@ -5,6 +5,7 @@ module enc_drain
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic [4:0]               bits_per_pixel,
   input  logic [9:0]               chunk_bytes,
@@ -56,6 +57,8 @@ module enc_drain
   logic [6:0]             queued_next;
 
   logic [DEPTH-1:0][64:0] slot;
+  logic [DEPTH-1:0][64:0] slot_next;
+  logic                   slot_clk;
   logic [2:0]             head;
   logic [2:0]             tail;
   logic [2:0]             tail_next;
@@ -182,14 +185,32 @@ module enc_drain
   assign tail_next = push_second ? advance(advance(tail)) : (push_first ? advance(tail) : tail);
   assign head_next = moved ? advance(head) : head;
 
-  always_ff @(posedge clk) begin
+  // Write the slots on a clock of their own, which runs only for a push
+  // A second push comes only with a first, so the first alone opens the gate.
+  always_comb begin
+    slot_next = slot;
     if (push_first) begin
-      slot[tail] <= {first_last, first_word};
+      slot_next[tail] = {first_last, first_word};
     end
     if (push_second) begin
-      slot[advance(tail)] <= {second_last, landed[63:0]};
+      slot_next[advance(tail)] = {second_last, landed[63:0]};
     end
   end
+
+  clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (push_first),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk) begin
+    slot <= slot_next;
+  end
+
+  // Check that a closed gate never stops a write
+  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge clk) $past(1'b1, 4) && !push_first |-> slot_next === slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,6 +6,7 @@ module enc_line_queue #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
 
   input  logic               push,
   input  logic [WIDTH-1:0]   push_entry,
@@ -21,14 +22,29 @@ module enc_line_queue #(
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [INDEX_BITS-1:0]       write_index;
   logic [INDEX_BITS-1:0]       read_index;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_next;
+  logic                        entry_clk;
 
   assign ready = (count != '0);
   assign head = entry[read_index];
 
-  always_ff @(posedge clk) begin
+  // Write the entries on a clock of their own, which runs only for a push
+  always_comb begin
+    entry_next = entry;
     if (push) begin
-      entry[write_index] <= push_entry;
+      entry_next[write_index] = push_entry;
     end
+  end
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (push),
+    .test_enable (scan_en),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry <= entry_next;
   end
 
   always_ff @(posedge clk) begin
@@ -42,5 +58,9 @@ module enc_line_queue #(
       count <= count + (INDEX_BITS+1)'(push) - (INDEX_BITS+1)'(pop);
     end
   end
+
+  // Check that a closed gate never stops a write
+  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge clk) $past(1'b1, 4) && !push |-> entry_next === entry);
 
 endmodule

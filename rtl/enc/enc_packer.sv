@@ -3,6 +3,7 @@
 module enc_packer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         field_valid,
   input  logic [48:0]  field_data,
@@ -36,6 +37,9 @@ module enc_packer (
   logic [7:0]   base_fill;
   logic [175:0] base_store;
   logic [175:0] placed;
+  logic [175:0] store_next;
+  logic         store_enable;
+  logic         store_clk;
 
   // Write a full word, or the padded tail at the end of a line
   assign flush_full = fill[7];
@@ -63,9 +67,25 @@ module enc_packer (
   assign base_fill = flush_tail ? 8'd0 : {1'b0, fill[6:0]};
   assign placed = {field_data, 127'd0} >> fill[6:0];
 
-  always_ff @(posedge clk) begin
-    store <= field_valid ? (base_store | placed) : base_store;
+  // Load the store only for a field, a flush or a reset
+  // The store is all zeros whenever fill is zero, so the clear at fill zero needs no clock.
+  assign store_next = field_valid ? (base_store | placed) : base_store;
+  assign store_enable = field_valid | write | !rst_n;
+
+  clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_enable),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
+    store <= store_next;
   end
+
+  // Check that a closed gate never stops a write
+  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge clk) $past(1'b1, 4) && !store_enable |-> store_next === store);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
