@@ -103,10 +103,13 @@ expect_failure = cat $(2); \
   echo "==> $(1) failed the bad input, as it should"
 
 # Known outputs after reset
+# The RTL instantiates the kit's clock gate, whose model comes with the kit's sequential cells.
+RTL_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 check-unknown-outputs:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/unknown_outputs.py --design $(CHECK_DESIGN_JSON) --list $(CHECKS)/unknown_outputs.f --log $(CHECKS)/unknown_outputs.log \
-	  -- $(call SIM_CHECK,unknown_outputs_tb,$(CHECKS)/unknown_outputs.f)
+	@python3 scripts/unknown_outputs.py --design $(CHECK_DESIGN_JSON) --cells $(RTL_CELL_MODELS) --list $(CHECKS)/unknown_outputs.f \
+	  --log $(CHECKS)/unknown_outputs.log -- $(call SIM_CHECK,unknown_outputs_tb,$(CHECKS)/unknown_outputs.f)
 
 check-unknown-outputs-selftest:
 	@mkdir -p $(CHECKS)

@@ -37,6 +37,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--rtl", nargs="+", help="sources in place of the design's")
+    parser.add_argument("--cells", nargs="*", default=[], help="the kit's models of cells that the RTL instantiates")
     parser.add_argument("--list", required=True, help="file list that the simulator reads")
     parser.add_argument("--log", required=True)
     parser.add_argument("--timeout", type=int, default=900)
@@ -49,7 +50,7 @@ def main():
 
     # Write the file list
     sources = args.rtl if args.rtl else design_sources(args.design)
-    sources = sources + SRAM_MODELS + [HARNESS]
+    sources = args.cells + sources + SRAM_MODELS + [HARNESS]
     missing = [source for source in sources if not Path(source).is_file()]
     if missing:
         fail(f"missing sources: {' '.join(missing)}")
