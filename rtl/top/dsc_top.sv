@@ -362,6 +362,7 @@ module dsc_top
     .clk         (root_clk),
     .por_rst_n   (por_rst_n),
     .core_rst_n  (core_rst_n),
+    .scan_en     (scan_en),
     .word_valid  (word_valid),
     .word_pop    (word_pop),
     .word_data   (word_data),

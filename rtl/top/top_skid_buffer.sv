@@ -5,6 +5,7 @@ module top_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             in_valid,
   output logic             in_ready,
@@ -26,6 +27,16 @@ module top_skid_buffer #(
   logic             tail_load;
   logic [WIDTH-1:0] tail_data;
   logic             tail_last;
+  logic [WIDTH-2:0] head_next;
+  logic             head_enable;
+  logic             head_clk;
+  logic [WIDTH-2:0] tail_next;
+  logic             tail_enable;
+  logic             tail_clk;
+  logic [3:0]       flag;
+  logic [3:0]       flag_next;
+  logic             flag_enable;
+  logic             flag_clk;
 
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
@@ -44,36 +55,89 @@ module top_skid_buffer #(
     end
   end
 
-  // Move the entries. Mark sets the top data bit of both.
+  // Move the entries
   assign head_load = (push && ((count == 2'd0) || ((count == 2'd1) && pop))) || (pop && (count == 2'd2));
   assign tail_load = push && (((count == 2'd1) && !pop) || ((count == 2'd2) && pop));
 
-  always_ff @(posedge clk) begin
+  // gate the head entry's data bits
+  assign head_enable = head_load;
+  assign head_next = !head_load ? out_data[WIDTH-2:0]
+                   : (count == 2'd2) ? tail_data[WIDTH-2:0]
+                   : in_data[WIDTH-2:0];
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    out_data[WIDTH-2:0] <= head_next;
+  end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge clk) !head_enable |-> head_next === out_data[WIDTH-2:0]);
+
+  // gate the tail entry's data bits
+  assign tail_enable = tail_load;
+  assign tail_next = tail_load ? in_data[WIDTH-2:0] : tail_data[WIDTH-2:0];
+
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    tail_data[WIDTH-2:0] <= tail_next;
+  end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge clk) !tail_enable |-> tail_next === tail_data[WIDTH-2:0]);
+
+  // Keep the flush bit and the last flag of both entries behind a gate of
+  // their own. The mark sets the flush bits in core reset without a load, so
+  // it opens this gate and never the data gates.
+  assign flag = {out_data[WIDTH-1], tail_data[WIDTH-1], out_last, tail_last};
+
+  always_comb begin
+    flag_next = flag;
     if (head_load) begin
-      out_data <= (count == 2'd2) ? tail_data : in_data;
+      flag_next[3] = (count == 2'd2) ? tail_data[WIDTH-1] : in_data[WIDTH-1];
+      flag_next[1] = (count == 2'd2) ? tail_last : in_last;
     end
     if (tail_load) begin
-      tail_data <= in_data;
+      flag_next[2] = in_data[WIDTH-1];
+      flag_next[0] = in_last;
     end
     if (mark) begin
-      out_data[WIDTH-1] <= 1'b1;
-      tail_data[WIDTH-1] <= 1'b1;
+      flag_next[3] = 1'b1;
+      flag_next[2] = 1'b1;
+    end
+
+    // reset the last flags, since out_last is a control output of the block
+    if (!rst_n) begin
+      flag_next[1] = 1'b0;
+      flag_next[0] = 1'b0;
     end
   end
 
-  // reset the last flags, since out_last is a control output of the block
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_last <= 1'b0;
-      tail_last <= 1'b0;
-    end else begin
-      if (head_load) begin
-        out_last <= (count == 2'd2) ? tail_last : in_last;
-      end
-      if (tail_load) begin
-        tail_last <= in_last;
-      end
-    end
+  assign flag_enable = head_load || tail_load || mark || !rst_n;
+
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk) begin
+    {out_data[WIDTH-1], tail_data[WIDTH-1], out_last, tail_last} <= flag_next;
   end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge clk) !flag_enable |-> flag_next === flag);
 
 endmodule
