@@ -341,6 +341,7 @@ module dsc_top
   top_packetizer u_packetizer (
     .clk           (root_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .drain_valid   (drain_valid),
     .drain_ready   (drain_ready),
     .drain_data    (drain_data),

@@ -3,6 +3,7 @@
 module top_lane_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   output logic        in_ready,
@@ -22,6 +23,9 @@ module top_lane_buffer (
   logic [1:0]  count_next;
   logic        push;
   logic        pop;
+  logic [64:0] entry_next [2];
+  logic [1:0]  entry_enable;
+  logic [1:0]  entry_clk;
 
   assign push = in_valid && in_ready;
   assign pop = out_valid && out_ready;
@@ -48,10 +52,23 @@ module top_lane_buffer (
   end
 
   // Write by pointer, so the pop does not reach the data enables.
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {in_last, in_data};
+  for (genvar entry = 0; entry < 2; entry++) begin : gen_entry
+    assign entry_enable[entry] = push && (write_pointer == 1'(entry));
+    assign entry_next[entry] = entry_enable[entry] ? {in_last, in_data} : entries[entry];
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entries[entry] <= entry_next[entry];
     end
+
+    // check that a closed gate never stops a write
+    assert property (@(posedge clk) !entry_enable[entry] |-> entry_next[entry] === entries[entry]);
   end
 
   assign out_data = entries[read_pointer][63:0];

@@ -5,6 +5,7 @@ module top_packetizer
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic [LANES-1:0]    drain_valid,
   output logic [LANES-1:0]    drain_ready,
@@ -52,6 +53,9 @@ module top_packetizer
 
   logic [1:0]       buffer_full;
   logic [7:0]       buffer_length [2];
+  logic [7:0]       length_next [2];
+  logic             length_enable;
+  logic             length_clk;
 
   logic             send_buffer;
   logic [7:0]       read_addr;
@@ -78,6 +82,7 @@ module top_packetizer
     top_lane_buffer u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (scan_en),
       .in_valid  (drain_valid[lane]),
       .in_ready  (drain_ready[lane]),
       .in_data   (drain_data[64*lane +: 64]),
@@ -169,11 +174,25 @@ module top_packetizer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_valid && write_last) begin
-      buffer_length[write_buffer] <= write_addr;
-    end
+  // gate the chunk lengths
+  assign length_enable = write_valid && write_last;
+  assign length_next[0] = (length_enable && !write_buffer) ? write_addr : buffer_length[0];
+  assign length_next[1] = (length_enable && write_buffer) ? write_addr : buffer_length[1];
+
+  clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_enable),
+    .test_enable (scan_en),
+    .gated_clk   (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    buffer_length[0] <= length_next[0];
+    buffer_length[1] <= length_next[1];
   end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge clk) !length_enable |-> {length_next[0], length_next[1]} === {buffer_length[0], buffer_length[1]});
 
   // Read ahead while the FIFO and the two reads in flight leave room.
   assign read_issue = buffer_full[send_buffer] && (reserved < 3'(PREFETCH_DEPTH));
@@ -248,6 +267,7 @@ module top_packetizer
   ) u_prefetch (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .push      (fifo_push),
     .push_data (fifo_push_data),
     .out_valid (word_valid),

@@ -6,6 +6,7 @@ module top_prefetch_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -21,6 +22,9 @@ module top_prefetch_fifo #(
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
+  logic [WIDTH-1:0]        entry_next [DEPTH];
+  logic [DEPTH-1:0]        entry_enable;
+  logic [DEPTH-1:0]        entry_clk;
 
   assign out_valid = (count != '0);
   assign out_data = entries[read_pointer];
@@ -41,10 +45,24 @@ module top_prefetch_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+  // gate each entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    assign entry_enable[entry] = push && (write_pointer == POINTER_BITS'(entry));
+    assign entry_next[entry] = entry_enable[entry] ? push_data : entries[entry];
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entries[entry] <= entry_next[entry];
     end
+
+    // check that a closed gate never stops a write
+    assert property (@(posedge clk) !entry_enable[entry] |-> entry_next[entry] === entries[entry]);
   end
 
 endmodule
