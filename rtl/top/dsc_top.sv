@@ -179,6 +179,7 @@ module dsc_top
   top_settings_copy u_settings_copy (
     .clk          (root_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .reg_edge     (reg_edge),
     .copy_request (copy_request),
     .frame_active (frame_active),
@@ -198,6 +199,7 @@ module dsc_top
     .por_rst_n        (por_rst_n),
     .core_rst_n       (core_rst_n),
     .reg_edge         (reg_edge),
+    .scan_en          (scan_en),
     .copy_request     (copy_request),
     .copy_begin       (copy_begin),
     .packet_sent      (packet_sent),
@@ -388,6 +390,7 @@ module dsc_top
     .clk           (root_clk),
     .por_rst_n     (por_rst_n),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .mbist_mode    (mode_sync),
     .start_request (start_request),
     .mode          (bist_mode),

@@ -6,6 +6,7 @@ module top_bist_sequencer
   input  logic              clk,
   input  logic              por_rst_n,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              mbist_mode,
   input  logic              start_request,
@@ -37,6 +38,10 @@ module top_bist_sequencer
   logic [LANES+1:0] low_seen;
   logic             running;
   logic             all_done;
+  logic             result_next_done;
+  logic [SRAMS-1:0] result_next_fail;
+  logic             result_enable;
+  logic             result_clk;
 
   // follow the synchronized mode, one flop for every collar
   always_ff @(posedge clk) begin
@@ -126,17 +131,34 @@ module top_bist_sequencer
   // Hold the result until the next start. A core reset ends a run without
   // a result but keeps one already shown, which the test controller may be
   // about to capture, so only power-on clears these.
-  always_ff @(posedge clk) begin
-    if (!por_rst_n) begin
-      bist_done <= 1'b0;
-      bist_fail <= '0;
-    end else if (start_pulse) begin
-      bist_done <= 1'b0;
-      bist_fail <= '0;
+  always_comb begin
+    result_next_done = bist_done;
+    result_next_fail = bist_fail;
+    if (!por_rst_n || start_pulse) begin
+      result_next_done = 1'b0;
+      result_next_fail = '0;
     end else if (all_done) begin
-      bist_done <= 1'b1;
-      bist_fail <= {buffer_fail, part_fail};
+      result_next_done = 1'b1;
+      result_next_fail = {buffer_fail, part_fail};
     end
   end
+
+  // gate the result
+  assign result_enable = !por_rst_n || start_pulse || all_done;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    bist_done <= result_next_done;
+    bist_fail <= result_next_fail;
+  end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge clk) !result_enable |-> {result_next_done, result_next_fail} === {bist_done, bist_fail});
 
 endmodule

@@ -5,6 +5,7 @@ module top_frame_monitor (
   input  logic        por_rst_n,
   input  logic        core_rst_n,
   input  logic        reg_edge,
+  input  logic        scan_en,
 
   input  logic        copy_request,
   input  logic        copy_begin,
@@ -35,6 +36,12 @@ module top_frame_monitor (
   logic        slices_pending;
   logic        axi_error_pending;
   logic        abort_pending;
+  logic [11:0] slice_count_next;
+  logic        slice_count_enable;
+  logic        slice_count_clk;
+  logic [11:0] frame_slices_next;
+  logic        frame_slices_enable;
+  logic        frame_slices_clk;
 
   assign frame_end = status_frame_end && frame_active && core_rst_n;
 
@@ -44,13 +51,11 @@ module top_frame_monitor (
     if (!core_rst_n) begin
       line_count <= 4'd0;
       slice_carry <= 1'b0;
-      slice_count <= 12'd0;
       frame_end_seen <= 1'b0;
       count_match <= 1'b0;
     end else if (copy_begin) begin
       line_count <= 4'd0;
       slice_carry <= 1'b0;
-      slice_count <= 12'd0;
       frame_end_seen <= 1'b0;
       count_match <= 1'b0;
     end else begin
@@ -58,9 +63,6 @@ module top_frame_monitor (
         line_count <= line_count + 4'd1;
       end
       slice_carry <= packet_sent && (line_count == 4'd15);
-      if (slice_carry) begin
-        slice_count <= slice_count + 12'd1;
-      end
       if (frame_end) begin
         frame_end_seen <= 1'b1;
       end
@@ -68,11 +70,49 @@ module top_frame_monitor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (frame_end) begin
-      frame_slices <= status_slices;
+  // gate the slice count
+  always_comb begin
+    slice_count_next = slice_count;
+    if (!core_rst_n || copy_begin) begin
+      slice_count_next = 12'd0;
+    end else if (slice_carry) begin
+      slice_count_next = slice_count + 12'd1;
     end
   end
+
+  assign slice_count_enable = !core_rst_n || copy_begin || slice_carry;
+
+  clock_gate u_slice_count_gate (
+    .clk         (clk),
+    .enable      (slice_count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slice_count_clk)
+  );
+
+  always_ff @(posedge slice_count_clk) begin
+    slice_count <= slice_count_next;
+  end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge clk) !slice_count_enable |-> slice_count_next === slice_count);
+
+  // gate the slice total
+  assign frame_slices_enable = frame_end;
+  assign frame_slices_next = frame_end ? status_slices : frame_slices;
+
+  clock_gate u_frame_slices_gate (
+    .clk         (clk),
+    .enable      (frame_slices_enable),
+    .test_enable (scan_en),
+    .gated_clk   (frame_slices_clk)
+  );
+
+  always_ff @(posedge frame_slices_clk) begin
+    frame_slices <= frame_slices_next;
+  end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge clk) !frame_slices_enable |-> frame_slices_next === frame_slices);
 
   // End the frame when its last packet has left, or abort it. A frame runs
   // from its accepted start, so a core reset while the copy is still

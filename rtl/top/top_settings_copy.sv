@@ -5,6 +5,7 @@ module top_settings_copy
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reg_edge,
 
   input  logic        copy_request,
@@ -30,13 +31,17 @@ module top_settings_copy
     WAIT_TE
   } state_t;
 
-  state_t state;
-  logic   te_sample;
-  logic   te_last;
-  logic   te_rise;
-  logic   send_word;
-  logic   send_start;
-  logic   send_done;
+  state_t      state;
+  logic        te_sample;
+  logic        te_last;
+  logic        te_rise;
+  logic        send_word;
+  logic        send_start;
+  logic        send_done;
+  logic [7:0]  bus_next_addr;
+  logic [31:0] bus_next_data;
+  logic        bus_enable;
+  logic        bus_clk;
 
   // sample the tearing effect input
   always_ff @(posedge clk) begin
@@ -117,14 +122,34 @@ module top_settings_copy
     end
   end
 
-  always_ff @(posedge clk) begin
+  // gate the bus word
+  always_comb begin
+    bus_next_addr = config_addr;
+    bus_next_data = config_data;
     if (send_word) begin
-      config_addr <= {2'b00, copy_index};
-      config_data <= copy_word;
+      bus_next_addr = {2'b00, copy_index};
+      bus_next_data = copy_word;
     end else if (send_start) begin
-      config_addr <= CFG_START;
-      config_data <= 32'd0;
+      bus_next_addr = CFG_START;
+      bus_next_data = 32'd0;
     end
   end
+
+  assign bus_enable = send_word || send_start;
+
+  clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (bus_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    config_addr <= bus_next_addr;
+    config_data <= bus_next_data;
+  end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge clk) !bus_enable |-> {bus_next_addr, bus_next_data} === {config_addr, config_data});
 
 endmodule
