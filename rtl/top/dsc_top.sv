@@ -144,6 +144,7 @@ module dsc_top
   top_registers u_registers (
     .reg_clk         (reg_clk),
     .reg_rst_n       (reg_domain_rst_n),
+    .scan_en         (scan_en),
     .s_axil_awvalid  (s_axil_awvalid),
     .s_axil_awready  (s_axil_awready),
     .s_axil_awaddr   (s_axil_awaddr),

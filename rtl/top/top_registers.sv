@@ -5,6 +5,7 @@ module top_registers
 (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
 
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -57,6 +58,9 @@ module top_registers
   localparam logic [9:0] ADDR_FRAME_COUNT = 10'h009;
   localparam logic [9:0] ADDR_SLICE_COUNT = 10'h00a;
 
+  // width of the settings and of their copy
+  localparam int SETTINGS_BITS = 32 + 8 + 20 + 4 + 8 + 5 + 16 + 4 * 12 * RECTANGLES;
+
   // software view
   logic        irq_done_enable;
   logic        irq_error_enable;
@@ -74,10 +78,10 @@ module top_registers
   logic [15:0] rect_enable;
   logic [31:0] frame_count;
   logic [11:0] slice_count;
-  logic [11:0] rect_x0 [RECTANGLES];
-  logic [11:0] rect_x1 [RECTANGLES];
-  logic [11:0] rect_y0 [RECTANGLES];
-  logic [11:0] rect_y1 [RECTANGLES];
+  logic [RECTANGLES-1:0][11:0] rect_x0;
+  logic [RECTANGLES-1:0][11:0] rect_x1;
+  logic [RECTANGLES-1:0][11:0] rect_y0;
+  logic [RECTANGLES-1:0][11:0] rect_y1;
 
   // settings of the started frame
   logic [31:0] frame_base_lo;
@@ -87,10 +91,10 @@ module top_registers
   logic [7:0]  frame_rows;
   logic [4:0]  frame_bpp;
   logic [15:0] frame_rect_enable;
-  logic [11:0] frame_x0 [RECTANGLES];
-  logic [11:0] frame_x1 [RECTANGLES];
-  logic [11:0] frame_y0 [RECTANGLES];
-  logic [11:0] frame_y1 [RECTANGLES];
+  logic [RECTANGLES-1:0][11:0] frame_x0;
+  logic [RECTANGLES-1:0][11:0] frame_x1;
+  logic [RECTANGLES-1:0][11:0] frame_y0;
+  logic [RECTANGLES-1:0][11:0] frame_y1;
 
   logic        write_ready;
   logic        write_response_valid;
@@ -130,6 +134,34 @@ module top_registers
   logic [31:0] read_value;
   logic        port_open;
   logic        port_enable;
+
+  // clock gates
+  logic [9:0]  write_address_next;
+  logic [31:0] write_data_next;
+  logic [3:0]  write_strobes_next;
+  logic        capture_enable;
+  logic        capture_clk;
+  logic [9:0]  read_address_next;
+  logic        read_address_enable;
+  logic        read_address_clk;
+  logic [31:0] read_data_next;
+  logic [1:0]  read_response_next;
+  logic        read_data_enable;
+  logic        read_data_clk;
+  logic [31:0] base_lo_next;
+  logic [7:0]  base_hi_next;
+  logic [19:0] stride_next;
+  logic [3:0]  slice_columns_next;
+  logic [7:0]  slice_rows_next;
+  logic [4:0]  bits_per_pixel_next;
+  logic [15:0] rect_enable_next;
+  logic        settings_enable;
+  logic        settings_clk;
+  logic [SETTINGS_BITS-1:0] settings_word;
+  logic [SETTINGS_BITS-1:0] frame_word;
+  logic [SETTINGS_BITS-1:0] frame_next;
+  logic        frame_enable;
+  logic        frame_clk;
 
   function automatic logic address_mapped(input logic [9:0] word);
     return (word <= ADDR_SLICE_COUNT) || (word[9:5] == 5'b00010);
@@ -190,13 +222,29 @@ module top_registers
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (write_fire) begin
-      write_address <= s_axil_awaddr[11:2];
-      write_data <= s_axil_wdata;
-      write_strobes <= s_axil_wstrb;
-    end
+  // Open the capture gate on write_ready alone. The port's valids then
+  // reach only the data muxes, not the gate's enable.
+  assign capture_enable = write_ready;
+  assign write_address_next = write_fire ? s_axil_awaddr[11:2] : write_address;
+  assign write_data_next = write_fire ? s_axil_wdata : write_data;
+  assign write_strobes_next = write_fire ? s_axil_wstrb : write_strobes;
+
+  clock_gate u_capture_gate (
+    .clk         (reg_clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    write_address <= write_address_next;
+    write_data <= write_data_next;
+    write_strobes <= write_strobes_next;
   end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge reg_clk) !capture_enable
+                   |-> {write_address_next, write_data_next, write_strobes_next} === {write_address, write_data, write_strobes});
 
   always_ff @(posedge reg_clk) begin
     if (write_pending) begin
@@ -224,18 +272,46 @@ module top_registers
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (read_fire) begin
-      read_address <= s_axil_araddr[11:2];
-    end
+  // gate the read address on read_ready
+  assign read_address_enable = read_ready;
+  assign read_address_next = read_fire ? s_axil_araddr[11:2] : read_address;
+
+  clock_gate u_read_address_gate (
+    .clk         (reg_clk),
+    .enable      (read_address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clk)
+  );
+
+  always_ff @(posedge read_address_clk) begin
+    read_address <= read_address_next;
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (read_pending) begin
-      s_axil_rdata <= read_value;
-      s_axil_rresp <= read_mapped ? RESP_OKAY : RESP_SLVERR;
-    end
+  // check that a closed gate never stops a write
+  assert property (@(posedge reg_clk) !read_address_enable |-> read_address_next === read_address);
+
+  // gate the read data
+  assign read_data_enable = read_pending;
+  assign read_data_next = read_pending ? read_value : s_axil_rdata;
+  assign read_response_next = !read_pending ? s_axil_rresp
+                            : read_mapped ? RESP_OKAY
+                            : RESP_SLVERR;
+
+  clock_gate u_read_data_gate (
+    .clk         (reg_clk),
+    .enable      (read_data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    s_axil_rdata <= read_data_next;
+    s_axil_rresp <= read_response_next;
   end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge reg_clk) !read_data_enable
+                   |-> {read_data_next, read_response_next} === {s_axil_rdata, s_axil_rresp});
 
   // decode the write
   assign write_word = write_address;
@@ -276,59 +352,66 @@ module top_registers
   assign start_accepted = start_write && !start_blocked && settings_valid;
 
   // frame settings, byte by byte
-  always_ff @(posedge reg_clk) begin
+  always_comb begin
+    base_lo_next = base_lo;
+    base_hi_next = base_hi;
+    stride_next = stride;
+    slice_columns_next = slice_columns;
+    slice_rows_next = slice_rows;
+    bits_per_pixel_next = bits_per_pixel;
+    rect_enable_next = rect_enable;
     if (!reg_rst_n) begin
-      base_lo <= 32'd0;
-      base_hi <= 8'd0;
-      stride <= 20'd0;
-      slice_columns <= 4'd0;
-      slice_rows <= 8'd0;
-      bits_per_pixel <= 5'd0;
-      rect_enable <= 16'd0;
+      base_lo_next = 32'd0;
+      base_hi_next = 8'd0;
+      stride_next = 20'd0;
+      slice_columns_next = 4'd0;
+      slice_rows_next = 8'd0;
+      bits_per_pixel_next = 5'd0;
+      rect_enable_next = 16'd0;
     end else if (write_commit) begin
       case (write_word)
         ADDR_BASE_LO: begin
           for (int i = 0; i < 4; i++) begin
             if (write_strobes[i]) begin
-              base_lo[8*i +: 8] <= write_data[8*i +: 8];
+              base_lo_next[8*i +: 8] = write_data[8*i +: 8];
             end
           end
         end
         ADDR_BASE_HI: begin
           if (write_strobes[0]) begin
-            base_hi <= write_data[7:0];
+            base_hi_next = write_data[7:0];
           end
         end
         ADDR_STRIDE: begin
           if (write_strobes[0]) begin
-            stride[7:0] <= write_data[7:0];
+            stride_next[7:0] = write_data[7:0];
           end
           if (write_strobes[1]) begin
-            stride[15:8] <= write_data[15:8];
+            stride_next[15:8] = write_data[15:8];
           end
           if (write_strobes[2]) begin
-            stride[19:16] <= write_data[19:16];
+            stride_next[19:16] = write_data[19:16];
           end
         end
         ADDR_GEOMETRY: begin
           if (write_strobes[0]) begin
-            slice_columns <= write_data[3:0];
+            slice_columns_next = write_data[3:0];
           end
           if (write_strobes[1]) begin
-            slice_rows <= write_data[15:8];
+            slice_rows_next = write_data[15:8];
           end
         end
         ADDR_BPP: begin
           if (write_strobes[0]) begin
-            bits_per_pixel <= write_data[4:0];
+            bits_per_pixel_next = write_data[4:0];
           end
         end
         ADDR_RECT_ENABLE: begin
           if (write_strobes[0]) begin
-            rect_enable[7:0] <= write_data[7:0];
+            rect_enable_next[7:0] = write_data[7:0];
           end
           if (write_strobes[1]) begin
-            rect_enable[15:8] <= write_data[15:8];
+            rect_enable_next[15:8] = write_data[15:8];
           end
         end
         default: begin
@@ -337,65 +420,130 @@ module top_registers
     end
   end
 
-  // rectangles, x0 or y0 in the low half and x1 or y1 in the high half
-  always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
-      for (int i = 0; i < RECTANGLES; i++) begin
-        rect_x0[i] <= 12'd0;
-        rect_x1[i] <= 12'd0;
-        rect_y0[i] <= 12'd0;
-        rect_y1[i] <= 12'd0;
-      end
-    end else if (write_commit && write_rect) begin
-      if (write_word[0]) begin
-        if (write_strobes[0]) begin
-          rect_y0[write_rect_index][7:0] <= write_data[7:0];
-        end
-        if (write_strobes[1]) begin
-          rect_y0[write_rect_index][11:8] <= write_data[11:8];
-        end
-        if (write_strobes[2]) begin
-          rect_y1[write_rect_index][7:0] <= write_data[23:16];
-        end
-        if (write_strobes[3]) begin
-          rect_y1[write_rect_index][11:8] <= write_data[27:24];
-        end
-      end else begin
-        if (write_strobes[0]) begin
-          rect_x0[write_rect_index][7:0] <= write_data[7:0];
-        end
-        if (write_strobes[1]) begin
-          rect_x0[write_rect_index][11:8] <= write_data[11:8];
-        end
-        if (write_strobes[2]) begin
-          rect_x1[write_rect_index][7:0] <= write_data[23:16];
-        end
-        if (write_strobes[3]) begin
-          rect_x1[write_rect_index][11:8] <= write_data[27:24];
+  // gate the settings
+  assign settings_enable = !reg_rst_n || (write_commit && !write_rect);
+
+  clock_gate u_settings_gate (
+    .clk         (reg_clk),
+    .enable      (settings_enable),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    base_lo <= base_lo_next;
+    base_hi <= base_hi_next;
+    stride <= stride_next;
+    slice_columns <= slice_columns_next;
+    slice_rows <= slice_rows_next;
+    bits_per_pixel <= bits_per_pixel_next;
+    rect_enable <= rect_enable_next;
+  end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge reg_clk) !settings_enable
+                   |-> {base_lo_next, base_hi_next, stride_next, slice_columns_next, slice_rows_next, bits_per_pixel_next, rect_enable_next}
+                       === {base_lo, base_hi, stride, slice_columns, slice_rows, bits_per_pixel, rect_enable});
+
+  // rectangles, one gate each, x0 or y0 in the low half and x1 or y1 in the high half
+  for (genvar index = 0; index < RECTANGLES; index++) begin : gen_rectangle
+    logic        rectangle_write;
+    logic        rectangle_enable;
+    logic        rectangle_clk;
+    logic [11:0] x0_next;
+    logic [11:0] x1_next;
+    logic [11:0] y0_next;
+    logic [11:0] y1_next;
+
+    assign rectangle_write = write_commit && write_rect && (write_rect_index == 4'(index));
+
+    always_comb begin
+      x0_next = rect_x0[index];
+      x1_next = rect_x1[index];
+      y0_next = rect_y0[index];
+      y1_next = rect_y1[index];
+      if (!reg_rst_n) begin
+        x0_next = 12'd0;
+        x1_next = 12'd0;
+        y0_next = 12'd0;
+        y1_next = 12'd0;
+      end else if (rectangle_write) begin
+        if (write_word[0]) begin
+          if (write_strobes[0]) begin
+            y0_next[7:0] = write_data[7:0];
+          end
+          if (write_strobes[1]) begin
+            y0_next[11:8] = write_data[11:8];
+          end
+          if (write_strobes[2]) begin
+            y1_next[7:0] = write_data[23:16];
+          end
+          if (write_strobes[3]) begin
+            y1_next[11:8] = write_data[27:24];
+          end
+        end else begin
+          if (write_strobes[0]) begin
+            x0_next[7:0] = write_data[7:0];
+          end
+          if (write_strobes[1]) begin
+            x0_next[11:8] = write_data[11:8];
+          end
+          if (write_strobes[2]) begin
+            x1_next[7:0] = write_data[23:16];
+          end
+          if (write_strobes[3]) begin
+            x1_next[11:8] = write_data[27:24];
+          end
         end
       end
     end
+
+    assign rectangle_enable = !reg_rst_n || rectangle_write;
+
+    clock_gate u_rectangle_gate (
+      .clk         (reg_clk),
+      .enable      (rectangle_enable),
+      .test_enable (scan_en),
+      .gated_clk   (rectangle_clk)
+    );
+
+    always_ff @(posedge rectangle_clk) begin
+      rect_x0[index] <= x0_next;
+      rect_x1[index] <= x1_next;
+      rect_y0[index] <= y0_next;
+      rect_y1[index] <= y1_next;
+    end
+
+    // check that a closed gate never stops a write
+    assert property (@(posedge reg_clk) !rectangle_enable
+                     |-> {x0_next, x1_next, y0_next, y1_next} === {rect_x0[index], rect_x1[index], rect_y0[index], rect_y1[index]});
   end
 
   // Copy the settings at an accepted start. The core reads this copy, so a
-  // register reset during the settings copy leaves the frame intact.
-  always_ff @(posedge reg_clk) begin
-    if (start_accepted) begin
-      frame_base_lo <= base_lo;
-      frame_base_hi <= base_hi;
-      frame_stride <= stride;
-      frame_columns <= slice_columns;
-      frame_rows <= slice_rows;
-      frame_bpp <= bits_per_pixel;
-      frame_rect_enable <= rect_enable;
-      for (int i = 0; i < RECTANGLES; i++) begin
-        frame_x0[i] <= rect_x0[i];
-        frame_x1[i] <= rect_x1[i];
-        frame_y0[i] <= rect_y0[i];
-        frame_y1[i] <= rect_y1[i];
-      end
-    end
+  // register reset during the settings copy leaves the frame intact. The
+  // gate opens on every START write, because the accept decision also reads
+  // the frame monitor's busy flag, a clk flop that stays out of the enable.
+  assign settings_word = {base_lo, base_hi, stride, slice_columns, slice_rows, bits_per_pixel, rect_enable,
+                          rect_x0, rect_x1, rect_y0, rect_y1};
+  assign frame_word = {frame_base_lo, frame_base_hi, frame_stride, frame_columns, frame_rows, frame_bpp, frame_rect_enable,
+                       frame_x0, frame_x1, frame_y0, frame_y1};
+  assign frame_next = start_accepted ? settings_word : frame_word;
+  assign frame_enable = start_write;
+
+  clock_gate u_frame_gate (
+    .clk         (reg_clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gated_clk   (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    {frame_base_lo, frame_base_hi, frame_stride, frame_columns, frame_rows, frame_bpp, frame_rect_enable,
+     frame_x0, frame_x1, frame_y0, frame_y1} <= frame_next;
   end
+
+  // check that a closed gate never stops a write
+  assert property (@(posedge reg_clk) !frame_enable |-> frame_next === frame_word);
 
   // select the word to copy
   always_comb begin
