@@ -41,12 +41,12 @@
     "instance": "dut.u_fetch",
     "plusargs": [
       "+test=workload",
-      "+test=registers",
+      "+test=registers+status_poll",
       "+test=rectangles",
       "+test=bpp",
       "+test=fabric",
       "+test=dsi_throttle",
-      "+test=core_resets",
+      "+test=core_resets+reset_stalled",
       "+test=other_resets",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossings",
