@@ -1,5 +1,9 @@
-include = "signoff/dsc_enc.limits.toml"
+include = ["signoff/dsc_enc.limits.toml", "signoff/power_$window.toml", "signoff/dsc_enc.$window.toml"]
 design = "designs/dsc_enc.json"
+
+# Power over the whole workload run, or over its idle window with -D window=idle
+[vars]
+window = "workload"
 
 [files]
 synth = "build/dsc_enc/synth.v"

@@ -1,5 +1,9 @@
-include = "signoff/dsc_fetch.limits.toml"
+include = ["signoff/dsc_fetch.limits.toml", "signoff/power_$window.toml"]
 design = "designs/dsc_fetch.json"
+
+# Power over the whole workload run, or over its idle window with -D window=idle
+[vars]
+window = "workload"
 
 [files]
 synth = "build/dsc_fetch/synth.v"
