@@ -108,6 +108,7 @@ module dsc_fetch
   fetch_config u_config (
     .clk          (clk),
     .rst_n        (core_reset_n[0]),
+    .scan_en      (scan_en),
     .config_valid (config_valid),
     .config_addr  (config_addr),
     .config_data  (config_data),

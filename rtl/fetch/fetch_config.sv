@@ -5,6 +5,7 @@ module fetch_config
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        config_valid,
   input  logic [7:0]  config_addr,
@@ -36,8 +37,23 @@ module fetch_config
   logic [7:0]  rectangle_columns [RECTANGLES];
   logic [7:0]  rectangle_first_row [RECTANGLES];
   logic [7:0]  rectangle_last_row [RECTANGLES];
+  logic [7:0]  rectangle_columns_next [RECTANGLES];
+  logic [7:0]  rectangle_first_row_next [RECTANGLES];
+  logic [7:0]  rectangle_last_row_next [RECTANGLES];
+  logic        table_enable;
+  logic        table_clk;
+
   logic [RECTANGLES-1:0] rectangle_enable;
   logic [3:0]  columns;
+  logic [RECTANGLES-1:0] rectangle_enable_next;
+  logic [35:0] base_next;
+  logic [15:0] stride_next;
+  logic [3:0]  columns_next;
+  logic [7:0]  rows_next;
+  logic        settings_write;
+  logic        settings_enable;
+  logic        settings_clk;
+
   logic [7:0]  frame_columns;
   logic [7:0]  touched_columns;
 
@@ -87,32 +103,91 @@ module fetch_config
   end
 
   // Store rectangles
-  always_ff @(posedge clk) begin
+  always_comb begin
+    for (int index = 0; index < RECTANGLES; index++) begin
+      rectangle_columns_next[index] = rectangle_columns[index];
+      rectangle_first_row_next[index] = rectangle_first_row[index];
+      rectangle_last_row_next[index] = rectangle_last_row[index];
+    end
     if (rectangle_write && !write_addr[0]) begin
-      rectangle_columns[rectangle] <= span_columns;
+      rectangle_columns_next[rectangle] = span_columns;
     end
     if (rectangle_write && write_addr[0]) begin
-      rectangle_first_row[rectangle] <= first_row;
-      rectangle_last_row[rectangle] <= last_row;
+      rectangle_first_row_next[rectangle] = first_row;
+      rectangle_last_row_next[rectangle] = last_row;
     end
   end
 
+  // The table sits on the ungated clock, so that the settings copy lands while the rest of the
+  // partition sleeps. Its own gate opens only for a rectangle write.
+  assign table_enable = rectangle_write;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_enable),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    rectangle_columns <= rectangle_columns_next;
+    rectangle_first_row <= rectangle_first_row_next;
+    rectangle_last_row <= rectangle_last_row_next;
+  end
+
   // Store frame settings
-  always_ff @(posedge clk) begin
+  always_comb begin
+    rectangle_enable_next = rectangle_enable;
+    base_next = base;
+    stride_next = stride;
+    columns_next = columns;
+    rows_next = rows;
     if (write_valid) begin
       case (write_addr)
-        CFG_RECT_ENABLE: rectangle_enable <= write_data[15:0];
-        CFG_BASE_LO: base[27:0] <= write_data[31:4];
-        CFG_BASE_HI: base[35:28] <= write_data[7:0];
-        CFG_STRIDE: stride <= write_data[19:4];
+        CFG_RECT_ENABLE: rectangle_enable_next = write_data[15:0];
+        CFG_BASE_LO: base_next[27:0] = write_data[31:4];
+        CFG_BASE_HI: base_next[35:28] = write_data[7:0];
+        CFG_STRIDE: stride_next = write_data[19:4];
         CFG_GEOMETRY: begin
-          columns <= write_data[3:0];
-          rows <= write_data[15:8];
+          columns_next = write_data[3:0];
+          rows_next = write_data[15:8];
         end
         default: ;
       endcase
     end
   end
+
+  assign settings_write = (write_addr == CFG_RECT_ENABLE)
+                          || (write_addr == CFG_BASE_LO)
+                          || (write_addr == CFG_BASE_HI)
+                          || (write_addr == CFG_STRIDE)
+                          || (write_addr == CFG_GEOMETRY);
+  assign settings_enable = write_valid && settings_write;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_enable),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
+    rectangle_enable <= rectangle_enable_next;
+    base <= base_next;
+    stride <= stride_next;
+    columns <= columns_next;
+    rows <= rows_next;
+  end
+
+  // Check that a closed gate never stops a write
+  for (genvar index = 0; index < RECTANGLES; index++) begin : g_table_check
+    assert property (@(posedge clk) !table_enable |-> (rectangle_columns_next[index] === rectangle_columns[index])
+                                                      && (rectangle_first_row_next[index] === rectangle_first_row[index])
+                                                      && (rectangle_last_row_next[index] === rectangle_last_row[index]));
+  end
+
+  assert property (@(posedge clk) !settings_enable |-> {rectangle_enable_next, base_next, stride_next, columns_next, rows_next}
+                                                       === {rectangle_enable, base, stride, columns, rows});
 
   // Select the columns of one row
   always_comb begin
