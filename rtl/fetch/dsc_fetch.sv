@@ -44,6 +44,17 @@ module dsc_fetch
   logic [3:0]        core_reset_n;
   logic              power_reset_n;
 
+  logic              partition_enable;
+  logic              partition_clk;
+  logic              reset_active;
+  logic              scheduler_idle;
+  logic              scheduler_busy;
+  logic              master_idle;
+  logic              master_busy;
+  logic              staging_busy;
+  logic [LANES-1:0]  lane_busy;
+  logic              bist_busy;
+
   logic              start;
   logic [35:0]       base;
   logic [15:0]       stride;
@@ -104,6 +115,38 @@ module dsc_fetch
     power_reset_n <= power_reset_sample;
   end
 
+  // Gate the partition clock
+  // The front stays on clk: the reset pipeline, the mbist_mode and mbist_start flops, the
+  // configuration store, the read data capture, the burst scan and the bank phase. Every other
+  // flop and both staging banks sit behind the gate.
+  assign reset_active = (core_reset_n != 4'hf) || !power_reset_n;
+  assign lane_busy = ~lane_free | pixel_valid;
+
+  // The BIST controller raises done three cycles after its last access, with its address resting
+  // at 255. Keep the gate open until then, even where mbist_mode fell during the run.
+  assign bist_busy = bist_mode || bist_req || (!mbist_done && (bist_addr == 8'hff));
+
+  assign partition_enable = reset_active
+                            || start
+                            || scheduler_busy
+                            || master_busy
+                            || staging_busy
+                            || (lane_busy != '0)
+                            || bist_busy;
+
+  clock_gate u_partition_gate (
+    .clk         (clk),
+    .enable      (partition_enable),
+    .test_enable (scan_en),
+    .gated_clk   (partition_clk)
+  );
+
+  // Check that the partition sleeps only at rest
+  assert property (@(posedge clk) !partition_enable |-> !(m_axi_arvalid && m_axi_arready));
+  assert property (@(posedge clk) !partition_enable |-> !(m_axi_rvalid && m_axi_rready));
+  assert property (@(posedge clk) !partition_enable |-> ((pixel_valid & pixel_ready) == '0));
+  assert property (@(posedge clk) !partition_enable |-> scheduler_idle && master_idle && (lane_free == '1) && !bist_req);
+
   // Configuration and scheduling
   fetch_config u_config (
     .clk          (clk),
@@ -121,7 +164,7 @@ module dsc_fetch
   );
 
   fetch_scheduler u_scheduler (
-    .clk              (clk),
+    .clk              (partition_clk),
     .rst_n            (core_reset_n[0]),
     .start            (start),
     .rows             (rows),
@@ -137,14 +180,18 @@ module dsc_fetch
     .second_column    (second_column),
     .second_present   (second_present),
     .status_frame_end (status_frame_end),
-    .status_slices    (status_slices)
+    .status_slices    (status_slices),
+    .idle             (scheduler_idle),
+    .busy             (scheduler_busy)
   );
 
   // Read master
   fetch_read_master u_read_master (
-    .clk               (clk),
+    .clk               (partition_clk),
+    .free_clk          (clk),
     .rst_n             (core_reset_n[1]),
     .por_n             (power_reset_n),
+    .scan_en           (scan_en),
     .base              (base),
     .stride            (stride),
     .handout           (handout),
@@ -163,6 +210,8 @@ module dsc_fetch
     .beat_data         (beat_data),
     .drain_busy        (drain_busy),
     .status_axi_error  (status_axi_error),
+    .idle              (master_idle),
+    .busy              (master_busy),
     .m_axi_arvalid     (m_axi_arvalid),
     .m_axi_arready     (m_axi_arready),
     .m_axi_araddr      (request_address),
@@ -181,8 +230,10 @@ module dsc_fetch
 
   // Staging store
   fetch_staging u_staging (
-    .clk               (clk),
+    .clk               (partition_clk),
+    .free_clk          (clk),
     .rst_n             (core_reset_n[2]),
+    .scan_en           (scan_en),
     .handout           (handout),
     .handout_lane      (handout_lane),
     .beat_valid        (beat_valid),
@@ -199,11 +250,12 @@ module dsc_fetch
     .bank_write        (bank_write),
     .bank_address      (bank_address),
     .bank_write_data   (bank_write_data),
-    .bank_read_data    (bank_read_data)
+    .bank_read_data    (bank_read_data),
+    .busy              (staging_busy)
   );
 
   sram_256x128 u_bank0 (
-    .clk        (clk),
+    .clk        (partition_clk),
     .req        (bank_request[0]),
     .write      (bank_write[0]),
     .addr       (bank_address[0]),
@@ -217,7 +269,7 @@ module dsc_fetch
   );
 
   sram_256x128 u_bank1 (
-    .clk        (clk),
+    .clk        (partition_clk),
     .req        (bank_request[1]),
     .write      (bank_write[1]),
     .addr       (bank_address[1]),
@@ -233,7 +285,7 @@ module dsc_fetch
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     fetch_lane u_lane (
-      .clk            (clk),
+      .clk            (partition_clk),
       .rst_n          (core_reset_n[3]),
       .start          (handout && (handout_lane == 2'(lane))),
       .second_present (second_present),
@@ -266,7 +318,7 @@ module dsc_fetch
   end
 
   mbist_march u_bist (
-    .clk         (clk),
+    .clk         (partition_clk),
     .rst_n       (core_reset_n[2]),
     .mbist_mode  (bist_mode),
     .start       (bist_start),
@@ -283,7 +335,7 @@ module dsc_fetch
   mbist_check #(
     .WIDTH (AXI_DATA_WIDTH)
   ) u_check0 (
-    .clk         (clk),
+    .clk         (partition_clk),
     .rst_n       (core_reset_n[2]),
     .clear       (bist_clear),
     .compare     (bist_compare),
@@ -295,7 +347,7 @@ module dsc_fetch
   mbist_check #(
     .WIDTH (AXI_DATA_WIDTH)
   ) u_check1 (
-    .clk         (clk),
+    .clk         (partition_clk),
     .rst_n       (core_reset_n[2]),
     .clear       (bist_clear),
     .compare     (bist_compare),

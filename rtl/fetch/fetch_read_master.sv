@@ -4,8 +4,10 @@ module fetch_read_master
   import dsc_pkg::*;
 (
   input  logic               clk,
+  input  logic               free_clk,
   input  logic               rst_n,
   input  logic               por_n,
+  input  logic               scan_en,
 
   input  logic [35:0]        base,
   input  logic [15:0]        stride,
@@ -27,6 +29,8 @@ module fetch_read_master
   output logic [119:0]       beat_data,
   output logic               drain_busy,
   output logic               status_axi_error,
+  output logic               idle,
+  output logic               busy,
 
   output logic               m_axi_arvalid,
   input  logic               m_axi_arready,
@@ -92,6 +96,8 @@ module fetch_read_master
   logic             read_last;
   logic             beat;
   logic             beat_error;
+  logic             capture_enable;
+  logic             capture_clk;
 
   // Load slots at handout
   always_ff @(posedge clk) begin
@@ -160,14 +166,11 @@ module fetch_read_master
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= SCAN;
-      scan_slot <= 3'd0;
     end else begin
       case (state)
         SCAN: begin
           if (eligible) begin
             state <= MULTIPLY;
-          end else begin
-            scan_slot <= scan_slot + 3'd1;
           end
         end
         MULTIPLY: begin
@@ -180,7 +183,6 @@ module fetch_read_master
         end
         UPDATE: begin
           state <= SCAN;
-          scan_slot <= selected + 3'd1;
         end
         default: begin
           state <= SCAN;
@@ -189,7 +191,21 @@ module fetch_read_master
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The scan keeps stepping while no slot is active, so it runs on the ungated clock. A frame then
+  // finds the scan where release 1.3 had it, and its first burst leaves in the same cycle.
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      scan_slot <= 3'd0;
+    end else if (state == SCAN) begin
+      if (!eligible) begin
+        scan_slot <= scan_slot + 3'd1;
+      end
+    end else if (state == UPDATE) begin
+      scan_slot <= selected + 3'd1;
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
     if (state == SCAN) begin
       selected <= scan_slot;
       selected_row <= slot_row[scan_slot];
@@ -197,6 +213,9 @@ module fetch_read_master
       selected_line <= slot_line[scan_slot];
       selected_offset <= slot_offset[scan_slot];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (state == MULTIPLY) begin
       product <= {selected_row, selected_line} * stride;
     end
@@ -252,7 +271,18 @@ module fetch_read_master
   assign outstanding_next = outstanding + 6'(issue) - 6'(beat && read_last);
 
   // Take read data
-  always_ff @(posedge clk) begin
+  // Beats arrive only while bursts are outstanding, so the capture sleeps otherwise. Power-on
+  // opens it too, which clears the unknown start values.
+  assign capture_enable = !por_n || (outstanding != 6'd0);
+
+  clock_gate u_capture_gate (
+    .clk         (free_clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_valid <= m_axi_rvalid;
     read_last <= m_axi_rlast;
     read_response <= m_axi_rresp;
@@ -299,6 +329,24 @@ module fetch_read_master
     end else begin
       status_axi_error <= beat_valid && beat_error;
     end
+  end
+
+  // Report activity to the partition gate
+  assign idle = (state == SCAN);
+  assign busy = (state != SCAN)
+                || (slot_active != 8'h00)
+                || m_axi_arvalid
+                || (outstanding != 6'd0)
+                || status_axi_error
+                || !m_axi_rready
+                || !read_accepted;
+
+  // Check that a closed gate never stops a write
+  assert property (@(posedge free_clk) !capture_enable |-> (m_axi_rvalid === read_valid)
+                                                           && (m_axi_rlast === read_last)
+                                                           && (m_axi_rresp === read_response));
+  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_capture_check
+    assert property (@(posedge free_clk) !capture_enable |-> m_axi_rdata[32*pixel +: 30] === read_data[30*pixel +: 30]);
   end
 
 endmodule

@@ -23,7 +23,10 @@ module fetch_scheduler
   output logic             second_present,
 
   output logic             status_frame_end,
-  output logic [11:0]      status_slices
+  output logic [11:0]      status_slices,
+
+  output logic             idle,
+  output logic             busy
 );
 
   typedef enum logic [2:0] {
@@ -188,5 +191,9 @@ module fetch_scheduler
   end
 
   assign status_slices = slices;
+
+  // Report activity to the partition gate
+  assign idle = (state == IDLE);
+  assign busy = (state != IDLE) || status_frame_end;
 
 endmodule

@@ -4,7 +4,9 @@ module fetch_staging
   import dsc_pkg::*;
 (
   input  logic              clk,
+  input  logic              free_clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              handout,
   input  logic [1:0]        handout_lane,
@@ -25,7 +27,9 @@ module fetch_staging
   output logic [1:0]        bank_write,
   output logic [1:0][7:0]   bank_address,
   output logic [127:0]      bank_write_data,
-  input  logic [1:0][127:0] bank_read_data
+  input  logic [1:0][127:0] bank_read_data,
+
+  output logic              busy
 );
 
   logic              write_bank;
@@ -69,9 +73,12 @@ module fetch_staging
   logic [2:0]        return_ring_2;
   logic              return_bank_2;
 
+  logic [7:0]        ring_held;
+
   // Alternate the banks
-  // Bank 0 is written in even cycles and read in odd ones, bank 1 the reverse.
-  always_ff @(posedge clk) begin
+  // Bank 0 is written in even cycles and read in odd ones, bank 1 the reverse. The phase runs on
+  // the ungated clock, so that it stays release 1.3's across a sleep of the partition.
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
     end else begin
@@ -248,8 +255,12 @@ module fetch_staging
 
   always_ff @(posedge clk) begin
     return_ring_1 <= request_ring;
-    return_bank_1 <= !write_bank;
     return_ring_2 <= return_ring_1;
+  end
+
+  // Follow the bank phase on the ungated clock
+  always_ff @(posedge free_clk) begin
+    return_bank_1 <= !write_bank;
     return_bank_2 <= return_bank_1;
   end
 
@@ -260,5 +271,18 @@ module fetch_staging
       return_data[30*pixel +: 30] = bank_read_data[return_bank_2][32*pixel +: 30];
     end
   end
+
+  // Report activity to the partition gate
+  always_comb begin
+    for (int ring = 0; ring < 8; ring++) begin
+      ring_held[ring] = (written_pointer[ring] != read_pointer[ring]);
+    end
+  end
+
+  assign busy = (ring_held != 8'h00)
+                || (queue_count != 2'd0)
+                || request_valid
+                || return_valid_1
+                || return_valid_2;
 
 endmodule
