@@ -287,6 +287,7 @@ module dsc_fetch
     fetch_lane u_lane (
       .clk            (partition_clk),
       .rst_n          (core_reset_n[3]),
+      .scan_en        (scan_en),
       .start          (handout && (handout_lane == 2'(lane))),
       .second_present (second_present),
       .first_row      (slot_row[2*lane]),

@@ -5,6 +5,7 @@ module fetch_lane
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         start,
   input  logic         second_present,
@@ -209,11 +210,32 @@ module fetch_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int slice = 0; slice < 2; slice++) begin
-      if (ring_return[slice]) begin
-        entry_data[slice][head[slice] ^ count[slice][0]] <= return_data;
+  // Hold each entry behind a gate of its own
+  for (genvar slice = 0; slice < 2; slice++) begin : g_slice
+    for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+      logic         word_enable;
+      logic         word_clk;
+      logic [119:0] word;
+      logic [119:0] word_next;
+
+      assign word_enable = ring_return[slice] && ((head[slice] ^ count[slice][0]) == 1'(entry));
+      assign word_next = word_enable ? return_data : word;
+
+      clock_gate u_word_gate (
+        .clk         (clk),
+        .enable      (word_enable),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= word_next;
       end
+
+      assign entry_data[slice][entry] = word;
+
+      // Check that a closed gate never stops a write
+      assert property (@(posedge clk) !word_enable |-> word_next === word);
     end
   end
 
