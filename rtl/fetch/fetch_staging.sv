@@ -112,11 +112,35 @@ module fetch_staging
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      entry_data[tail] <= beat_data;
-      entry_ring[tail] <= beat_ring;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic         slot_enable;
+    logic         slot_clk;
+    logic [119:0] slot_data;
+    logic [2:0]   slot_ring;
+    logic [119:0] slot_data_next;
+    logic [2:0]   slot_ring_next;
+
+    assign slot_enable = enqueue && (tail == 1'(entry));
+    assign slot_data_next = slot_enable ? beat_data : slot_data;
+    assign slot_ring_next = slot_enable ? beat_ring : slot_ring;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_data <= slot_data_next;
+      slot_ring <= slot_ring_next;
     end
+
+    assign entry_data[entry] = slot_data;
+    assign entry_ring[entry] = slot_ring;
+
+    // Check that a closed gate never stops a write
+    assert property (@(posedge clk) !slot_enable |-> {slot_data_next, slot_ring_next} === {slot_data, slot_ring});
   end
 
   // Predict room for the beat after next
