@@ -99,6 +99,25 @@ module fetch_read_master
   logic             capture_enable;
   logic             capture_clk;
 
+  logic [7:0][7:0]  slot_row_next;
+  logic [7:0][2:0]  slot_column_next;
+  logic             position_enable;
+  logic             position_clk;
+  logic [7:0][3:0]  slot_line_next;
+  logic [7:0][6:0]  slot_offset_next;
+  logic             progress_enable;
+  logic             progress_clk;
+  logic [27:0]      product_value;
+  logic [27:0]      product_next;
+  logic             product_enable;
+  logic             product_clk;
+  logic [35:0]      request_address_next;
+  logic [3:0]       request_length_next;
+  logic [4:0]       burst_length_next;
+  logic [2:0]       burst_slot_next [BURSTS];
+  logic             issue_enable;
+  logic             issue_clk;
+
   // Load slots at handout
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -114,36 +133,68 @@ module fetch_read_master
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    slot_row_next = slot_row;
+    slot_column_next = slot_column;
     if (handout) begin
-      slot_row[{handout_lane, 1'b0}] <= first_row;
-      slot_column[{handout_lane, 1'b0}] <= first_column;
-      slot_row[{handout_lane, 1'b1}] <= second_row;
-      slot_column[{handout_lane, 1'b1}] <= second_column;
+      slot_row_next[{handout_lane, 1'b0}] = first_row;
+      slot_column_next[{handout_lane, 1'b0}] = first_column;
+      slot_row_next[{handout_lane, 1'b1}] = second_row;
+      slot_column_next[{handout_lane, 1'b1}] = second_column;
     end
   end
 
+  assign position_enable = handout;
+
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clk)
+  );
+
+  always_ff @(posedge position_clk) begin
+    slot_row <= slot_row_next;
+    slot_column <= slot_column_next;
+  end
+
   // Step through the lines of each slice
-  always_ff @(posedge clk) begin
+  always_comb begin
+    slot_line_next = slot_line;
+    slot_offset_next = slot_offset;
     if (!rst_n) begin
-      slot_line <= '0;
-      slot_offset <= '0;
+      slot_line_next = '0;
+      slot_offset_next = '0;
     end else begin
       if (state == UPDATE) begin
         if (next_offset == 7'(BEATS_PER_LINE)) begin
-          slot_line[selected] <= selected_line + 4'd1;
-          slot_offset[selected] <= 7'd0;
+          slot_line_next[selected] = selected_line + 4'd1;
+          slot_offset_next[selected] = 7'd0;
         end else begin
-          slot_offset[selected] <= next_offset;
+          slot_offset_next[selected] = next_offset;
         end
       end
       if (handout) begin
-        slot_line[{handout_lane, 1'b0}] <= 4'd0;
-        slot_offset[{handout_lane, 1'b0}] <= 7'd0;
-        slot_line[{handout_lane, 1'b1}] <= 4'd0;
-        slot_offset[{handout_lane, 1'b1}] <= 7'd0;
+        slot_line_next[{handout_lane, 1'b0}] = 4'd0;
+        slot_offset_next[{handout_lane, 1'b0}] = 7'd0;
+        slot_line_next[{handout_lane, 1'b1}] = 4'd0;
+        slot_offset_next[{handout_lane, 1'b1}] = 7'd0;
       end
     end
+  end
+
+  assign progress_enable = !rst_n || (state == UPDATE) || handout;
+
+  clock_gate u_progress_gate (
+    .clk         (clk),
+    .enable      (progress_enable),
+    .test_enable (scan_en),
+    .gated_clk   (progress_clk)
+  );
+
+  always_ff @(posedge progress_clk) begin
+    slot_line <= slot_line_next;
+    slot_offset <= slot_offset_next;
   end
 
   // Check ring space of the scanned slot
@@ -215,13 +266,19 @@ module fetch_read_master
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == MULTIPLY) begin
-      product <= {selected_row, selected_line} * stride;
-    end
-    if (issue) begin
-      burst_length <= length;
-    end
+  assign product_value = {selected_row, selected_line} * stride;
+  assign product_next = (state == MULTIPLY) ? product_value : product;
+  assign product_enable = (state == MULTIPLY);
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
+    product <= product_next;
   end
 
   // Offer the address
@@ -236,21 +293,38 @@ module fetch_read_master
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      request_address <= address;
-      request_length <= 4'(length - 5'd1);
-    end
-  end
-
   assign m_axi_araddr = {request_address, 4'h0};
   assign m_axi_arlen = {4'h0, request_length};
 
   // Keep the issued bursts
-  always_ff @(posedge clk) begin
+  // The request, its length and its slot load together at issue, behind one gate.
+  always_comb begin
+    request_address_next = request_address;
+    request_length_next = request_length;
+    burst_length_next = burst_length;
+    burst_slot_next = burst_slot;
     if (issue) begin
-      burst_slot[write_pointer[4:0]] <= selected;
+      request_address_next = address;
+      request_length_next = 4'(length - 5'd1);
+      burst_length_next = length;
+      burst_slot_next[write_pointer[4:0]] = selected;
     end
+  end
+
+  assign issue_enable = issue;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue_enable),
+    .test_enable (scan_en),
+    .gated_clk   (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    request_address <= request_address_next;
+    request_length <= request_length_next;
+    burst_length <= burst_length_next;
+    burst_slot <= burst_slot_next;
   end
 
   always_ff @(posedge clk) begin
@@ -342,6 +416,15 @@ module fetch_read_master
                 || !read_accepted;
 
   // Check that a closed gate never stops a write
+  assert property (@(posedge clk) !position_enable |-> {slot_row_next, slot_column_next} === {slot_row, slot_column});
+  assert property (@(posedge clk) !progress_enable |-> {slot_line_next, slot_offset_next} === {slot_line, slot_offset});
+  assert property (@(posedge clk) !product_enable |-> product_next === product);
+  assert property (@(posedge clk) !issue_enable |-> {request_address_next, request_length_next, burst_length_next}
+                                                    === {request_address, request_length, burst_length});
+  for (genvar burst = 0; burst < BURSTS; burst++) begin : g_issue_check
+    assert property (@(posedge clk) !issue_enable |-> burst_slot_next[burst] === burst_slot[burst]);
+  end
+
   assert property (@(posedge free_clk) !capture_enable |-> (m_axi_rvalid === read_valid)
                                                            && (m_axi_rlast === read_last)
                                                            && (m_axi_rresp === read_response));
