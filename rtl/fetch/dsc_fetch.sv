@@ -166,6 +166,7 @@ module dsc_fetch
   fetch_scheduler u_scheduler (
     .clk              (partition_clk),
     .rst_n            (core_reset_n[0]),
+    .scan_en          (scan_en),
     .start            (start),
     .rows             (rows),
     .walk_row         (walk_row),

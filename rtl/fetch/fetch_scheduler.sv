@@ -5,6 +5,7 @@ module fetch_scheduler
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             start,
   input  logic [7:0]       rows,
@@ -52,6 +53,21 @@ module fetch_scheduler
   logic [1:0]  lane;
   logic [11:0] slices;
 
+  logic        flush_pair;
+  logic [7:0]  half_row_next;
+  logic [2:0]  half_column_next;
+  logic [7:0]  first_row_next;
+  logic [2:0]  first_column_next;
+  logic [7:0]  second_row_next;
+  logic [2:0]  second_column_next;
+  logic        second_present_next;
+  logic        pair_enable;
+  logic        pair_clk;
+  logic [1:0]  lane_next;
+  logic [11:0] slices_next;
+  logic        count_enable;
+  logic        count_clk;
+
   // Find the lowest touched column
   always_comb begin
     column = 3'd0;
@@ -66,6 +82,7 @@ module fetch_scheduler
   assign last_row = (walk_row == rows - 8'd1);
   assign take = (state == COLUMNS) && !row_done && !(half_valid && pair_valid);
   assign frame_done = (state == FLUSH) && !half_valid && !pair_valid;
+  assign flush_pair = (state == FLUSH) && half_valid && !pair_valid;
 
   // Hand a pair to its lane
   assign handout = pair_valid && lane_free[lane];
@@ -132,10 +149,10 @@ module fetch_scheduler
     end else begin
       if (take) begin
         half_valid <= !half_valid;
-      end else if ((state == FLUSH) && half_valid && !pair_valid) begin
+      end else if (flush_pair) begin
         half_valid <= 1'b0;
       end
-      if ((take && half_valid) || ((state == FLUSH) && half_valid && !pair_valid)) begin
+      if ((take && half_valid) || flush_pair) begin
         pair_valid <= 1'b1;
       end else if (handout) begin
         pair_valid <= 1'b0;
@@ -143,43 +160,89 @@ module fetch_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    half_row_next = half_row;
+    half_column_next = half_column;
+    first_row_next = first_row;
+    first_column_next = first_column;
+    second_row_next = second_row;
+    second_column_next = second_column;
+    second_present_next = second_present;
     if (take && !half_valid) begin
-      half_row <= walk_row;
-      half_column <= column;
+      half_row_next = walk_row;
+      half_column_next = column;
+    end
+    if (take && half_valid) begin
+      first_row_next = half_row;
+      first_column_next = half_column;
+      second_row_next = walk_row;
+      second_column_next = column;
+      second_present_next = 1'b1;
+    end else if (flush_pair) begin
+      first_row_next = half_row;
+      first_column_next = half_column;
+      second_row_next = 8'd0;
+      second_column_next = 3'd0;
+      second_present_next = 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && half_valid) begin
-      first_row <= half_row;
-      first_column <= half_column;
-      second_row <= walk_row;
-      second_column <= column;
-      second_present <= 1'b1;
-    end else if ((state == FLUSH) && half_valid && !pair_valid) begin
-      first_row <= half_row;
-      first_column <= half_column;
-      second_row <= 8'd0;
-      second_column <= 3'd0;
-      second_present <= 1'b0;
-    end
+  assign pair_enable = take || flush_pair;
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    half_row <= half_row_next;
+    half_column <= half_column_next;
+    first_row <= first_row_next;
+    first_column <= first_column_next;
+    second_row <= second_row_next;
+    second_column <= second_column_next;
+    second_present <= second_present_next;
   end
 
   // Count slices and lanes
-  always_ff @(posedge clk) begin
+  always_comb begin
+    lane_next = lane;
+    slices_next = slices;
     if (!rst_n || (state == DRAIN)) begin
-      lane <= 2'd0;
-      slices <= 12'd0;
+      lane_next = 2'd0;
+      slices_next = 12'd0;
     end else begin
       if (handout) begin
-        lane <= lane + 2'd1;
+        lane_next = lane + 2'd1;
       end
       if (take) begin
-        slices <= slices + 12'd1;
+        slices_next = slices + 12'd1;
       end
     end
   end
+
+  assign count_enable = !rst_n || (state == DRAIN) || handout || take;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    lane <= lane_next;
+    slices <= slices_next;
+  end
+
+  // Check that a closed gate never stops a write
+  assert property (@(posedge clk) !pair_enable |-> {half_row_next, half_column_next, first_row_next, first_column_next,
+                                                    second_row_next, second_column_next, second_present_next}
+                                                   === {half_row, half_column, first_row, first_column,
+                                                        second_row, second_column, second_present});
+  assert property (@(posedge clk) !count_enable |-> {lane_next, slices_next} === {lane, slices});
 
   // Report status
   always_ff @(posedge clk) begin
