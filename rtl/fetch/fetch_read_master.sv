@@ -243,7 +243,7 @@ module fetch_read_master
   end
 
   // The scan keeps stepping while no slot is active, so it runs on the ungated clock. A frame then
-  // finds the scan where release 1.3 had it, and its first burst leaves in the same cycle.
+  // finds the scan where an ungated fetch would have it, and its first burst leaves in the same cycle.
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       scan_slot <= 3'd0;

@@ -77,7 +77,7 @@ module fetch_staging
 
   // Alternate the banks
   // Bank 0 is written in even cycles and read in odd ones, bank 1 the reverse. The phase runs on
-  // the ungated clock, so that it stays release 1.3's across a sleep of the partition.
+  // the ungated clock, so that a sleep of the partition never shifts it.
   always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
