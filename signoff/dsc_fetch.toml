@@ -1,4 +1,4 @@
-include = ["signoff/dsc_fetch.limits.toml", "signoff/power_$window.toml"]
+include = ["signoff/dsc_fetch.limits.toml", "signoff/power_$window.toml", "signoff/dsc_fetch.$window.toml"]
 design = "designs/dsc_fetch.json"
 
 # Power over the whole workload run, or over its idle window with -D window=idle
