@@ -977,6 +977,163 @@ rows and columns feed these rows from the die edge too.
 The ir check judges each level against its own part of the limit. An early
 drop run on the first placed top is planned.
 
+Clock gating
+============
+
+Release 1.4 gates the clocks, so that a partition whose work is done stops
+its whole clock tree and a register group that holds stops its flops. Every
+gate is the wrapper ``clock_gate`` in ``rtl/common``, which instantiates the
+kit's latch-based ``ICGx2_ASAP7_75t_R``. Its enable is latched while the
+clock is low, and its test enable is the level's ``scan_en``, so that every
+gate is open in shift. In capture ``scan_en`` is 0 and each gate follows its
+functional enable, which comes from scanned flops. No flop was added for
+gating in the fetch, whose chains hold 990 flops, and the encoder gained four.
+
+Gating changes no cycle at any port. Every bench run gives the figures and
+outputs of release 1.3, and a run of the gated RTL beside release 1.3's on the
+same stimulus showed every top and partition port equal in every cycle of
+eleven of the twelve runs. The twelfth starts from random register values,
+and only registers that no reset clears differ there.
+
+Power on fixed activity
+-----------------------
+
+Power is read as energy on the same activity, since ``power_mw`` is the
+energy of a run over its length and a slower design would read lower. The
+busy figure of a level is the logic energy of the whole workload run:
+``power_mw`` less the SRAMs' fixed power (16 mW in an encoder, 10 mW in the
+fetch, 80 mW in the block) times ``workload_ns``, which must stay within
+0.5% of release 1.3's 57,732 ns. The idle figure is the logic power over the
+window of the workload run from 110 to 500 ns. The window starts 52.5 ns
+after the last reset synchronizer releases and ends 19.2 ns before the START
+write is taken, so no frame runs and every clock runs. Software writes
+settings 5 to 37 inside it. Each level's configuration selects the window
+with ``-D window=idle``, and the top then counts each partition copy with its
+idle run.
+
+Logic power still holds the SRAMs' clock pins, 2.287 mW each at every
+``clk`` edge from their Liberty view, 45.7 mW of the block's 90.7 mW. A
+partition gate stops the SRAMs of its partition with the rest of its tree.
+The SRAM clock pins never sit behind a register gate, and neither do the
+spare flops.
+
+The expected savings below come from the register load shares of release
+1.3's RTL on the workload (``make register-loads``) and the power of each
+cell class in release 1.3's sign-off (run 124). A gated flop saves its clock
+pin's power in each cycle in which its gate is closed, and the tree below a
+gate saves in the same share. The goals are set from these expectations with
+some room, since the savings of the trees are estimates.
+
+============= ========= ================ ========= ========= ================ ========= =========
+Level         Busy, 1.3 Busy, expected   Busy goal Idle, 1.3 Idle, expected   Idle goal Figures
+============= ========= ================ ========= ========= ================ ========= =========
+encoder       976.5 nJ  89%              91%       15.26 mW  5%               10%       one copy
+fetch         783.6 nJ  74%              85%       10.98 mW  4%               10%
+block         5235.5 nJ 85%              90%       80.79 mW  12%              50%       four
+                                                                                                  encoders,
+                                                                                                  fetch, top
+============= ========= ================ ========= ========= ================ ========= =========
+
+Partition gates
+---------------
+
+Each encoder and the fetch has one gate at the root of its clock tree. Every
+flop and SRAM of the partition sits behind it except a small front on the
+ungated clock: the reset flops, the ``mbist_mode`` and ``mbist_start`` flops,
+the configuration capture and, in the encoder, the pixel input registers with
+``pixel_ready``. A word or setting that arrives while the gate is closed lands
+in the front, and the gate opens at the next edge, when the ungated design
+would first act on it. The enable is an OR of flops, or of short cones after
+them, because the gate's clock pin sits early in the tree and an input port
+arrives 812 ps after the clock at the flops.
+
+================ ========================================================== =================
+Partition        Enable terms                                               Closes
+================ ========================================================== =================
+encoder          reset, BIST mode or a BIST run, a bits-per-pixel write     after four idle
+                 and its budget update, a word in the input registers, a    cycles
+                 slice in mid-line, each stage's valid flag, packer
+                 flushes, completed lines, queued lines, the drain (a
+                 chunk in progress, reads in flight, words queued,
+                 ``drain_valid``)
+fetch            reset (core or power-on), BIST mode, a run or its last     in the first
+                 three cycles, the START word in the configuration          cycle with every
+                 capture, the scheduler out of IDLE or its frame-end        term low
+                 pulse, the read master's work (a slot active, an address
+                 offered, a burst outstanding, which covers the discard of
+                 beats after ``rst_n`` alone), words in the staging rings
+                 or the write queue, the bank read pipeline, a lane busy
+                 or ``pixel_valid`` high
+================ ========================================================== =================
+
+The encoder's gate stays open while a slice is in mid-line, because the loop
+passes each slice's last value round on its idle slot. On the workload an
+encoder's gate is open in 95.4% of the cycles and the fetch's in 97.6%. In
+the idle window both are closed.
+
+Register gates
+--------------
+
+A register group gets its own gate where its flops load in a minority of
+cycles. The enable is the OR of every condition that writes any bit of the
+group: its loads, each reset that clears it, marks and flushes, and BIST
+accesses. A bit written under a condition of its own has its own gate. The
+output stage's flush flags are an example: they are set while ``rst_n`` is
+asserted, so they have a gate whose enable holds that mark, and the data
+words beside them keep theirs (design review G3). Each gated group is written
+as its full next state, with an assertion that its next state equals its
+value whenever its gate is closed, so a missed write condition fails a bench
+run.
+
+The share is the share of the workload's cycles in which the enable is high.
+The saving is the flops times the closed share, in flop clocks per cycle.
+
+========= ============================================ ======= =============================== ======= ========
+Level     Group                                        Flops   Enable                          Share   Saving
+========= ============================================ ======= =============================== ======= ========
+encoder   settings, derived budgets                    41      write to 0x25, its update,       0.1%    41
+                                                               reset
+encoder   slice rows and columns                       24      descriptor taken                 0.0%    24
+encoder   packer word stores (two)                     352     field, word or tail flush,       48.0%   183
+                                                               reset
+encoder   line queues (two)                            352     push                             0.1%    352
+encoder   drain word slots                             390     push                             7.0%    363
+fetch     rectangle table                              384     rectangle write                  0.1%    384
+fetch     frame settings                               80      settings write                   0.0%    80
+fetch     read data capture                            124     power-on reset, burst            97.2%   3
+                                                               outstanding
+fetch     slot rows and columns                        88      handout                          0.0%    88
+fetch     slot line and offset                         88      reset, UPDATE, handout           6.6%    82
+fetch     burst product                                28      MULTIPLY                         6.6%    26
+fetch     issue group                                  141     issue                            6.6%    132
+fetch     write queue entries (two)                    246     beat queued into the entry       15.6%   208
+fetch     lane entry words (16)                        1,920   word returned into the entry     5.9%    1,807
+fetch     pair registers                               34      slice taken or flushed           0.1%    34
+fetch     slice and lane counts                        14      reset, DRAIN, handout, taken     0.1%    14
+top       output stage head data                       64      head load                        48%     33
+top       output stage tail data                       64      tail load                        0%      64
+top       output stage flush and last flags            4       loads, mark, power-on reset      48%     2
+top       output stage packet state                    18      power-on reset, pop, flush,      48%     9
+                                                               core reset in a packet
+top       lane buffer entries (eight)                  520     push to the entry                5.5%    491
+top       prefetch FIFO entries (four)                 260     push to the entry                12%     229
+top       chunk lengths                                16      last write of a chunk            1%      16
+top       settings copy bus word                       40      send                             0.1%    40
+top       frame monitor counts                         24      reset, copy, carry, frame end    0.1%    24
+top       BIST result                                  21      power-on reset, start, done      0%      21
+top       register settings (``reg_clk``)              93      register reset, write            0.0%    93
+top       rectangles (16, ``reg_clk``)                 768     reset, write to the rectangle    0.0%    768
+top       frame copy (``reg_clk``)                     861     START write                      0.0%    861
+top       write capture (``reg_clk``)                  46      write accepted                   0.2%    46
+top       read address and data (``reg_clk``)          44      read accepted, read pending      2.7%    43
+========= ============================================ ======= =============================== ======= ========
+
+The shares of the ``reg_clk`` groups count ``clk`` cycles, so a ``reg_clk``
+flop saves half as many edges as a ``clk`` flop. Registers that load in most
+cycles keep the clock, among them the loop's prediction and quantization
+registers, the ring pointers of the staging banks and the SRAM read-data
+registers.
+
 Scan chains
 ===========
 

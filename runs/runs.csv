@@ -50,3 +50,6 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 123,dsc_fetch,signoff,2026-12-24,24.8,0.0,13.2,0,0,2943.7,"release 1.3 run, SIGNOFF PASS with the release bars, 29 passed; layout equal to run 121"
 123,dsc_top,signoff,2026-12-24,49.1,0.0,16.6,0,0,2712.6,"release 1.3 run, released top rebuilt, SIGNOFF PASS with the release bars, 30 passed; layout equal to run 121"
 123,dsc_top_eco,signoff,2026-12-24,28.0,0.0,16.6,0,0,2712.6,"release 1.3 run, ECO'd top SIGNOFF PASS with the release bars, 31 passed; layout equal to run 122; every own check PASS"
+124,dsc_enc,power,2026-12-24,,,,,,,"release 1.3 baseline: logic 16.914 mW busy (976.5 nJ), 15.258 mW idle (110 to 500 ns)"
+124,dsc_fetch,power,2026-12-24,,,,,,,"release 1.3 baseline: logic 13.572 mW busy (783.6 nJ), 10.983 mW idle"
+124,dsc_top,power,2026-12-24,,,,,,,"release 1.3 baseline, ECO'd top: block logic 90.686 mW busy (5235.5 nJ), 80.787 mW idle; SRAM clock pins 45.7 mW"
