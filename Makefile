@@ -571,8 +571,26 @@ signoff:
 	@status=0; \
 	  for level in $(PARTITIONS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	  signoff run signoff/dsc_top.toml -D partitions=views $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) power-idle || status=1; \
 	  $(MAKE) checks CHECK_STAGE=final || status=1; \
 	  $(MAKE) check-bist-netlist || status=1; \
+	  $(MAKE) abstract-check || status=1; \
+	  exit $$status
+
+# Idle power of every level: the sign-off power check over the workload run's window before its START, in each
+# configuration's idle variant, with the goals of that window. A partition's run takes lvs too, since only then
+# does its report name the GDS by which the top counts it, and placement for the outline's goal. The top counts
+# each partition with its idle run.
+IDLE_SIGNOFF := $(BUILD)/signoff/idle
+
+.PHONY: power-idle
+power-idle:
+	@status=0; \
+	  for level in $(PARTITIONS); do \
+	    signoff run signoff/$$level.toml -D window=idle --only power,lvs,placement,goals --out $(IDLE_SIGNOFF)/$$level || status=1; \
+	  done; \
+	  signoff run signoff/dsc_top.toml -D partitions=views -D window=idle -D reports=$(IDLE_SIGNOFF) \
+	    --only power,placement,bench,goals --out $(IDLE_SIGNOFF)/dsc_top || status=1; \
 	  exit $$status
 
 clean:
