@@ -257,6 +257,44 @@ check-bist-netlist-selftest:
 	  >> $(CHECKS)/bist_swapped.out 2>&1; status=$$?; \
 	  $(call expect_failure,bist netlist,$(CHECKS)/bist_swapped.out,mbist_fail 01000.*failing SRAMs 12.*expected 02000)
 
+# Clock gates that hold every flop and SRAM behind them, on the synthesized levels in the locked bench's runs
+# Levels in GATE_HOLD_PLAIN_LEVELS run as netlists without gates to check, and the others as RTL. Apart from
+# CHECK_NAMES, since it reads the synthesized netlists at every stage.
+GATE_HOLD_LEVELS ?= dsc_top dsc_fetch dsc_enc
+GATE_HOLD_PLAIN_LEVELS ?=
+GATE_HOLD_NETLIST = $(if $(CHECK_FOLDER),$(CHECK_FOLDER)/$(1).v,$(CHECK_BUILD_$(1))/synth.v)
+GATE_HOLD_RUNS := +test=workload +test=core_resets+reset_stalled +test=bist+bist_each+start_in_bist \
+  +test=registers+status_poll
+GATE_HOLD_TIMEOUT ?= 900
+GATE_HOLD_WORK = $(CHECKS)/gate_hold
+
+# Flop of the self-test, one that toggles in every cycle out of reset
+GATE_HOLD_PLANT_LEVEL := dsc_enc
+GATE_HOLD_PLANT_FLOP := u_input.slot
+GATE_HOLD_PLANTED = $(GATE_HOLD_WORK)_planted
+
+.PHONY: check-gate-hold check-gate-hold-selftest
+
+check-gate-hold:
+	@python3 scripts/gate_hold.py --design $(CHECK_DESIGN_JSON) --work $(GATE_HOLD_WORK) --models $(CELL_MODELS) \
+	  --timeout $(GATE_HOLD_TIMEOUT) --runs $(GATE_HOLD_RUNS) \
+	  --netlists $(foreach level,$(GATE_HOLD_LEVELS),$(call GATE_HOLD_NETLIST,$(level))) \
+	  --plain $(foreach level,$(GATE_HOLD_PLAIN_LEVELS),$(call GATE_HOLD_NETLIST,$(level))) \
+	  -- $(call SIM_NETLIST_BENCH,dsc_tb,$(GATE_HOLD_WORK)/gate_hold_files.f)
+
+check-gate-hold-selftest:
+	@mkdir -p $(CHECKS)
+	@echo "==> gate hold on netlists whose $(GATE_HOLD_PLANT_LEVEL) has $(GATE_HOLD_PLANT_FLOP) moved behind its largest clock gate"
+	@python3 scripts/gate_hold_plant.py --flop $(GATE_HOLD_PLANT_FLOP) $(call GATE_HOLD_NETLIST,$(GATE_HOLD_PLANT_LEVEL)) \
+	  $(GATE_HOLD_PLANTED)/$(GATE_HOLD_PLANT_LEVEL).v > $(CHECKS)/gate_hold_planted.out 2>&1 && \
+	python3 scripts/gate_hold.py --design $(CHECK_DESIGN_JSON) --work $(GATE_HOLD_PLANTED) --models $(CELL_MODELS) \
+	  --timeout $(GATE_HOLD_TIMEOUT) --runs +test=workload \
+	  --netlists $(foreach level,$(filter-out $(GATE_HOLD_PLANT_LEVEL),$(GATE_HOLD_LEVELS)),$(call GATE_HOLD_NETLIST,$(level))) \
+	  $(GATE_HOLD_PLANTED)/$(GATE_HOLD_PLANT_LEVEL).v \
+	  --plain $(foreach level,$(GATE_HOLD_PLAIN_LEVELS),$(call GATE_HOLD_NETLIST,$(level))) \
+	  -- $(call SIM_NETLIST_BENCH,dsc_tb,$(GATE_HOLD_PLANTED)/gate_hold_files.f) >> $(CHECKS)/gate_hold_planted.out 2>&1; status=$$?; \
+	  $(call expect_failure,gate hold,$(CHECKS)/gate_hold_planted.out,lost .* most: .*flop $(GATE_HOLD_PLANT_FLOP)\b)
+
 # Register-to-register slack of each routed level against sign-off's own run of it
 # The top is timed on the partitions' views, as sign-off runs it with partitions=views.
 REG_SLACK = $(BUILD)/reg_slack
