@@ -37,9 +37,10 @@ MODES := func mbist
 # Flow scripts that each stage reads
 SESSION := flow/common/session.tcl flow/common/platform.tcl flow/common/wire_rc.tcl flow/common/spef.tcl flow/common/handoff_spef.tcl \
   $(PNR_SESSION_FILES)
-FLOORPLAN_SCRIPTS := $(SESSION) flow/common/run_floorplan.tcl flow/common/floorplan.tcl flow/common/grid.tcl flow/common/scan.tcl
+FLOORPLAN_SCRIPTS := $(SESSION) flow/common/run_floorplan.tcl flow/common/floorplan.tcl flow/common/grid.tcl flow/common/scan.tcl \
+  flow/common/reports.tcl flow/common/clock_gates.tcl
 PLACE_SCRIPTS := $(SESSION) flow/common/run_place.tcl flow/common/scan.tcl flow/common/spares.tcl
-CTS_SCRIPTS := $(SESSION) flow/common/run_cts.tcl flow/common/reports.tcl flow/common/spares.tcl
+CTS_SCRIPTS := $(SESSION) flow/common/run_cts.tcl flow/common/reports.tcl flow/common/spares.tcl flow/common/clock_gates.tcl
 FINAL_TIMING_SCRIPTS := $(SESSION) flow/common/run_final_timing.tcl flow/common/reports.tcl
 PARTITIONS := dsc_enc dsc_fetch
 LEVELS := $(PARTITIONS) dsc_top

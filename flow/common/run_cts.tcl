@@ -4,6 +4,7 @@ set corners {slow fast}
 source [file dirname [info script]]/session.tcl
 source $flow_dir/common/reports.tcl
 source $flow_dir/common/spares.tcl
+source $flow_dir/common/clock_gates.tcl
 
 read_db $build_dir/placed.odb
 read_sdc $::env(SDC_FILE)
@@ -35,7 +36,20 @@ set clock_tree_options {}
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
   source $::env(CLOCK_TREE_HOOK)
 }
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$clock_tree_options
+set clock_tree_options [concat -buf_list [list $clock_buffers] -root_buf $clock_root_buffer $clock_tree_options]
+if {[llength [concat {*}[dict values [clock_gates_by_kind]]]]} {
+  place_clock_gates
+
+  # Bar every other buffer and inverter while the trees are built, since the tree builder, given -clk_nets,
+  # picks its cells from the libraries and passes over -buf_list.
+  set_dont_use {BUF* INV*}
+  unset_dont_use $clock_buffers
+  build_gated_clock_trees $clock_tree_options
+  unset_dont_use {BUF* INV*}
+  set_dont_use $dont_use_cells
+} else {
+  clock_tree_synthesis {*}$clock_tree_options
+}
 
 # Find the nets that drive register clock pins
 proc clock_leaf_nets {} {

@@ -11,6 +11,10 @@ set clock_leaf_buffer BUFx12f_ASAP7_75t_R
 set clock_max_skew 30
 set clock_max_sink_slew 55
 
+# Aim the leaves at the slew that the tree builder takes from the whole library. Kept to the buffers above
+# while the gated trees are built, it aims at 16.7 ps, and the encoder's latest flop came out 23 ps later.
+set clock_leaf_slew 37.5
+
 # Insertion share of the level
 # A partition has 300 ps of the 600 ps on clk, from its clock pin to every flop and SRAM clock pin, gates included.
 set clock_insertion_limits {clk 300}
