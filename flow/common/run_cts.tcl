@@ -90,14 +90,17 @@ proc below_root {net root} {
 }
 
 # Hang each SRAM clock pin on the register tree of its own clock net
-# The pin joins the net ahead of the nearest leaf buffer through a buffer of the same kind, so that
-# it sees the flops' latency without loading their leaf.
+# The pin gets a branch as deep as the flops' next to it: a buffer beside the driver of their leaf buffer
+# drives the long wire to the SRAM, and a buffer of the leaf's kind at the pin drives the pin. Hung on
+# the leaf's own net, the SRAM at the row's far end came 16 ps after the latest flop, most of it in that
+# wire. Only the flops' leaves are candidates, so that no SRAM hangs behind another SRAM's buffer.
 set dbu [ord::microns_to_dbu 1.0]
+set flop_leaf_nets [clock_leaf_nets]
 foreach entry $detached {
   lassign $entry iterm root
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
-  foreach net [clock_leaf_nets] {
+  foreach net $flop_leaf_nets {
     set driver [net_driver $net]
     if {$driver eq "" || ![[[$driver getInst] getMaster] isCore] || [is_clock_gate [$driver getInst]]
         || ![below_root $net $root]} {
@@ -116,16 +119,24 @@ foreach entry $detached {
     continue
   }
   set leaf_inst [[lindex $best 1] getInst]
-  foreach input [$leaf_inst getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set input_net [$input getNet]
-    }
+  set input_net [[$leaf_inst findITerm A] getNet]
+  set branch [net_driver $input_net]
+  set branch_inst ""
+  if {$branch ne "" && [string match BUF* [[[$branch getInst] getMaster] getName]]} {
+    set branch_inst [$branch getInst]
+    set input_net [[$branch_inst findITerm A] getNet]
   }
   $iterm connect $input_net
-  insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] -load_pins [list $sram_pin] \
+  set pin_buffer [insert_buffer -buffer_cell [[$leaf_inst getMaster] getName] -load_pins [list $sram_pin] \
     -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name clock_sram_buffer -net_name clock_sram
-  puts "clock: $sram_pin hung beside [$leaf_inst getName] on [$input_net getName]"
+    -buffer_name clock_sram_buffer -net_name clock_sram]
+  if {$branch_inst ne ""} {
+    lassign [$branch getAvgXY] found branch_x branch_y
+    insert_buffer -buffer_cell [[$branch_inst getMaster] getName] -load_pins [list [$pin_buffer getName]/A] \
+      -location [list [expr {double($branch_x) / $dbu}] [expr {double($branch_y) / $dbu}]] \
+      -buffer_name clock_sram_branch -net_name clock_sram_branch
+  }
+  puts "clock: $sram_pin hung on [$input_net getName], level with [$leaf_inst getName]"
 }
 
 # Give a tree to any clock whose registers hang straight on a port or a logic cell
