@@ -54,6 +54,23 @@ each pin, so the constraints hold at every stage of the flow.
 Every cell and net has a derate of 5% early and late. The SRAMs have only a
 typical timing view, so their cells get 10%.
 
+Clock gates
+===========
+
+Every clock gate is the kit's latch-based ICG cell. Its enable is timed by
+the cell's own clock-gating setup and hold arcs against the gate's clock pin,
+at SS and FF, with the same uncertainty and 5% derates as every other path,
+and the file holds no exception for it. The gate's clock pin sits early in
+the tree, so an enable has less than a period: a partition gate's clock pin
+is about 250 ps ahead of the flops behind it. Each enable comes from flops or
+a short cone after them, and no partition input reaches one.
+
+The test enable of every gate is ``scan_en``. In shift, case analysis holds
+``scan_en`` at 1, and each gate passes every edge. The flow leaves
+``scan_en`` free (mode ``layout``), so that its timer reaches the flops behind
+the gates in shift too and repairs their hold. In capture ``scan_en`` is 0
+and the gates follow their functional enables.
+
 Top ports
 =========
 

@@ -6,6 +6,10 @@ This is what you see at the ports and registers of ``dsc_top`` and of its
 partitions. The behaviour behind them is in the Moldavite-DSC
 specification.
 
+Release 1.4 gates the clocks inside the block and changes nothing that you
+see here: every port keeps its name, pin, timing and cycle-by-cycle
+behaviour, and every register its fields, as in release 1.3.
+
 Top ports
 =========
 
