@@ -441,7 +441,8 @@ HANDOFF_RUN ?=
 
 integration-tables:
 	@python3 scripts/integration_tables.py --doc doc/integration.rst --run "$(HANDOFF_RUN)" --handoff $(HANDOFF) \
-	  --flat $(HANDOFF_FLAT) --check $(HANDOFF_CHECK) --spef-timing $(HANDOFF_SPEF_TIMING) --signoff $(HANDOFF_SIGNOFF)
+	  --flat $(HANDOFF_FLAT) --check $(HANDOFF_CHECK) --spef-timing $(HANDOFF_SPEF_TIMING) --signoff $(HANDOFF_SIGNOFF) \
+	  --power $(BUILD)/signoff --idle $(IDLE_SIGNOFF)
 
 # Register load shares of the workload, for the placement of clock gates
 LOADS = $(BUILD)/register_loads

@@ -224,6 +224,26 @@ Ports                                                          Use              
 The resets have no port delay. They are asynchronous and are bounded by one
 core period to their synchronizers.
 
+Power
+=====
+
+The block gates its clocks. A partition whose work is done stops its whole
+clock tree, SRAMs included, and register groups that hold stop their flops,
+so the block draws far less while it waits for a frame than while it codes
+one. The figures are the sign-off power check's at the typical corner, on the
+testbench's workload run (busy) and on its window from 110 to 500 ns, after
+reset and before the first START (idle). Logic power leaves out the SRAMs'
+fixed power of the limits (3 mW per 256x64 and 5 mW per 256x128, 80 mW for
+the block), and the busy energy is the logic power over the whole run. Each
+SRAM's Liberty view adds 2.3 mW at its clock pin while its clock runs. All
+figures through the SRAMs are estimates, since their model is typical only.
+
+.. generated power: written by scripts/integration_tables.py; edit the generator, not the table
+
+Not yet generated.
+
+.. end of generated power
+
 Clocks and insertion delay
 --------------------------
 

@@ -16,6 +16,10 @@ PARTITION_GROUPS = {
     "dsc_fetch": ["clk", "rst_n", "por_n", "config_*", "status_*", "pixel_*", "m_axi_*", "scan_*", "mbist_*"],
 }
 GROUP_MODES = {"scan_*": "shift", "mbist_*": "mbist"}
+
+# SRAMs' fixed power in the limits, which the logic power leaves out
+SRAM_FIXED_MW = {"dsc_enc": 16.0, "dsc_fetch": 10.0, "dsc_top": 80.0}
+POWER_LEVELS = [("dsc_enc", "encoder, one copy"), ("dsc_fetch", "fetch"), ("dsc_top", "block, all levels")]
 INSTANCES = {"dsc_enc": "u_enc", "dsc_fetch": "u_fetch"}
 
 # The specification's insertion budget inside a partition, to its flops and SRAMs, at SS
@@ -257,6 +261,23 @@ def reference_table(check):
     return table(("Clock", "Corner", "Modes", "Hand-off reference pin", "Sign-off's"), rows)
 
 
+def power_table(busy_dir, idle_dir):
+    """Busy and idle power of each level from the sign-off reports of the whole workload run and its idle window."""
+    rows = []
+    for level, label in POWER_LEVELS:
+        busy = json.loads(read(busy_dir / level / "report.json")).get("figures", {})
+        idle = json.loads(read(idle_dir / level / "report.json")).get("figures", {})
+        for name, figures in (("busy", busy), ("idle", idle)):
+            for key in ("power_mw", "workload_ns"):
+                if key not in figures:
+                    fail(f"the {name} report of {level} has no {key}")
+        fixed = SRAM_FIXED_MW[level]
+        busy_logic = busy["power_mw"] - fixed
+        rows.append((label, f"{busy['power_mw']:.2f}", f"{busy_logic:.2f}", f"{busy_logic * busy['workload_ns'] / 1000:.1f}",
+                     f"{idle['power_mw']:.2f}", f"{idle['power_mw'] - fixed:.2f}"))
+    return table(("Level", "Busy (mW)", "Busy logic (mW)", "Busy logic energy (nJ)", "Idle (mW)", "Idle logic (mW)"), rows)
+
+
 def replace(text, name, body, run, note=""):
     """Put a table between its markers, with the run that it comes from."""
     begin = f".. generated {name}: "
@@ -278,6 +299,8 @@ def main():
     parser.add_argument("--check", type=Path, required=True)
     parser.add_argument("--spef-timing", type=Path, required=True)
     parser.add_argument("--signoff", type=Path, required=True)
+    parser.add_argument("--power", type=Path, required=True, help="sign-off's folder with each level's whole run")
+    parser.add_argument("--idle", type=Path, required=True, help="sign-off's folder with each level's idle run")
     args = parser.parse_args()
     if not args.run.strip():
         fail("no run named for the figures")
@@ -291,6 +314,7 @@ def main():
     text = replace(text, "reference pins", reference_table(args.check), args.run)
     text = replace(text, "slack comparison", comparison_table(args.check, args.spef_timing), args.run,
                    ", against the sign-off report of that layout")
+    text = replace(text, "power", power_table(args.power, args.idle), args.run)
     args.doc.write_text(text)
     print(f"integration tables: written into {args.doc} from {args.run}")
     return 0
