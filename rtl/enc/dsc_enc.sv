@@ -40,13 +40,13 @@ module dsc_enc
 
   // Keep the partition clock running four cycles after the last activity. This covers the
   // stages whose valid flags are not brought out and the BIST's done delay of three cycles.
-  localparam logic [2:0] LINGER = 3'd4;
+  localparam int LINGER = 4;
 
   // partition clock
   logic                     core_clk;
   logic                     core_active;
   logic                     core_enable;
-  logic [2:0]               linger;
+  logic [LINGER-1:0]        linger;
   logic                     settings_busy;
   logic                     word_waiting;
   logic                     line_open;
@@ -157,15 +157,15 @@ module dsc_enc
                      | issue_valid | pixel_stage_valid | value_valid | (|size_busy) | (|field_busy)
                      | (|rate_write) | (|line_done) | (|line_ready) | drain_active;
 
+  // Hold the enable for the last four cycles of activity
+  // A shift register rather than a counter, so that an unknown activity in simulation clears after
+  // four cycles. bist_mode samples the top's mode synchronizer, which is unknown in the first cycle
+  // after the reset, and a counter held that value until the first setting arrived.
   always_ff @(posedge clk) begin
-    if (core_active) begin
-      linger <= LINGER;
-    end else if (linger != 3'd0) begin
-      linger <= linger - 3'd1;
-    end
+    linger <= {linger[LINGER-2:0], core_active};
   end
 
-  assign core_enable = core_active | (linger != 3'd0);
+  assign core_enable = core_active | (|linger);
 
   clock_gate u_core_gate (
     .clk         (clk),
@@ -234,7 +234,8 @@ module dsc_enc
 
   // Prediction and reconstruction
   enc_loop u_loop (
-    .clk                (core_clk),
+    .clk                (clk),
+    .core_clk           (core_clk),
     .rst_n              (reset_n[0]),
     .pixel_valid        (pixel_stage_valid),
     .pixel_slice        (pixel_slice),

@@ -211,8 +211,6 @@ module enc_input
   end
 
   // Report a word held, and a slice in mid-line
-  // The loop passes each slice's last value round on a bubble, and a closed gate would stop it
-  // for an odd number of cycles, so the partition stays awake until every slice ends its line.
   assign word_waiting = head_valid | spare_valid;
 
   always_comb begin

@@ -4,6 +4,7 @@ module enc_loop
   import dsc_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    core_clk,
   input  logic                    rst_n,
 
   input  logic                    pixel_valid,
@@ -109,7 +110,7 @@ module enc_loop
   assign above_left = pixel_x[0] ? word[31:0] : corner;
 
   // Keep the word's odd pixel as the next pixel's c
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (pixel_valid && (pixel_slice == s[0]) && pixel_x[0]) begin
         corner_store[s] <= line_rdata[s][63:32];
@@ -127,7 +128,7 @@ module enc_loop
   end
 
   // Pass the left value through on a bubble
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       predict_valid <= 1'b0;
     end else begin
@@ -135,7 +136,7 @@ module enc_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     predict_slice <= pixel_slice;
     predict_x <= pixel_x;
     predict_phase <= pixel_phase;
@@ -149,7 +150,7 @@ module enc_loop
   assign predict_zero = !predict_valid | predict_skip;
 
   // Decode the step for stage R
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       quantize_valid <= 1'b0;
     end else begin
@@ -157,7 +158,7 @@ module enc_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     quantize_slice <= predict_slice;
     quantize_x <= predict_x;
     quantize_phase <= predict_phase;
@@ -173,6 +174,7 @@ module enc_loop
     .WIDTH (10)
   ) u_luma (
     .clk           (clk),
+    .core_clk      (core_clk),
     .sample        (pixel_color[31:22]),
     .above         (above[31:22]),
     .above_left    (above_left[31:22]),
@@ -190,6 +192,7 @@ module enc_loop
     .WIDTH (11)
   ) u_orange (
     .clk           (clk),
+    .core_clk      (core_clk),
     .sample        (pixel_color[21:11]),
     .above         (above[21:11]),
     .above_left    (above_left[21:11]),
@@ -207,6 +210,7 @@ module enc_loop
     .WIDTH (11)
   ) u_green (
     .clk           (clk),
+    .core_clk      (core_clk),
     .sample        (pixel_color[10:0]),
     .above         (above[10:0]),
     .above_left    (above_left[10:0]),
@@ -221,7 +225,7 @@ module enc_loop
   );
 
   // Stage E control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
     end else begin
@@ -229,7 +233,7 @@ module enc_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     code_slice <= quantize_slice;
     code_x <= quantize_x;
     code_phase <= quantize_phase;
@@ -239,7 +243,7 @@ module enc_loop
   end
 
   // Write the reconstructed pair after the odd pixel
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (code_valid && (code_slice == s[0]) && !code_x[0]) begin
         held_store[s] <= recon;
@@ -269,7 +273,7 @@ module enc_loop
   enc_value #(
     .WIDTH (10)
   ) u_luma_value (
-    .clk             (clk),
+    .clk             (core_clk),
     .magnitude       (luma_magnitude),
     .negative        (negative[0]),
     .level           (code_level),
@@ -280,7 +284,7 @@ module enc_loop
   enc_value #(
     .WIDTH (11)
   ) u_orange_value (
-    .clk             (clk),
+    .clk             (core_clk),
     .magnitude       (orange_magnitude),
     .negative        (negative[1]),
     .level           (code_level),
@@ -291,7 +295,7 @@ module enc_loop
   enc_value #(
     .WIDTH (11)
   ) u_green_value (
-    .clk             (clk),
+    .clk             (core_clk),
     .magnitude       (green_magnitude),
     .negative        (negative[2]),
     .level           (code_level),
@@ -299,7 +303,7 @@ module enc_loop
     .scaled_negative (value_negative[2])
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       value_valid <= 1'b0;
     end else begin
@@ -307,7 +311,7 @@ module enc_loop
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     value_slice <= code_slice;
     value_x <= code_x;
     value_phase <= code_phase;

@@ -4,6 +4,7 @@ module enc_recon #(
   parameter int WIDTH = 10
 ) (
   input  logic             clk,
+  input  logic             core_clk,
 
   input  logic [WIDTH-1:0] sample,
   input  logic [WIDTH-1:0] above,
@@ -70,7 +71,7 @@ module enc_recon #(
   assign above_error_negated = above - sample;
   assign plane_sample = {2'b00, sample} - {gradient[WIDTH], gradient};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     predict_sample <= sample;
     predict_above <= above;
     predict_above_left <= above_left;
@@ -117,8 +118,14 @@ module enc_recon #(
     end
   end
 
+  // Keep the loop pair on the free-running clock
+  // On an idle slot the pair swaps the two slices' last values every cycle, so it never holds
+  // behind the partition gate, and a hold mux would add logic to the two-cycle loop.
   always_ff @(posedge clk) begin
     quantize_prediction <= prediction;
+  end
+
+  always_ff @(posedge core_clk) begin
     quantize_magnitude <= zero_residual ? '0 : error_magnitude;
     quantize_negative <= !zero_residual & error_negative;
   end
@@ -144,6 +151,9 @@ module enc_recon #(
 
   always_ff @(posedge clk) begin
     recon <= clamped;
+  end
+
+  always_ff @(posedge core_clk) begin
     magnitude <= step;
     negative <= quantize_negative;
   end
