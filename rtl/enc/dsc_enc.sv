@@ -295,6 +295,7 @@ module dsc_enc
     enc_group u_group (
       .clk             (core_clk),
       .rst_n           (reset_n[1]),
+      .scan_en         (scan_en),
       .pixel_valid     (value_valid & (value_slice == SLICE)),
       .pixel_x         (value_x),
       .pixel_phase     (value_phase),
@@ -320,6 +321,7 @@ module dsc_enc
     enc_rate u_control (
       .clk             (core_clk),
       .rst_n           (reset_n[1]),
+      .scan_en         (scan_en),
       .group_budget    (group_budget),
       .skip_limit      (skip_limit),
       .size_valid      (size_valid),

@@ -5,6 +5,7 @@ module enc_group
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  pixel_valid,
   input  logic [8:0]            pixel_x,
@@ -41,6 +42,20 @@ module enc_group
   logic [2:0][11:0] second_value;
   logic [2:0][10:0] folded_any;
   logic [2:0]       nonzero_any;
+
+  logic             first_load;
+  logic             first_clk;
+  logic [2:0][11:0] first_value_next;
+  logic             second_load;
+  logic             second_clk;
+  logic [2:0][11:0] second_value_next;
+  logic             any_load;
+  logic             any_clk;
+  logic [2:0][10:0] folded_any_next;
+  logic [2:0]       nonzero_any_next;
+  logic             group_load;
+  logic             group_clk;
+  logic [153:0]     group_next;
 
   logic             group_valid;
   logic [2:0][10:0] group_folded;
@@ -90,34 +105,84 @@ module enc_group
   end
 
   // Collect the three pixels of a group
-  always_ff @(posedge clk) begin
-    if (pixel_valid) begin
-      case (pixel_phase)
-        2'd0: begin
-          first_value <= pixel_value;
-          folded_any <= folded;
-          nonzero_any <= nonzero;
-        end
-        2'd1: begin
-          second_value <= pixel_value;
-          folded_any <= folded_any | folded;
-          nonzero_any <= nonzero_any | nonzero;
-        end
-        default: begin
-          group_value <= {pixel_value, second_value, first_value};
-          group_folded <= folded_any | folded;
-          group_nonzero <= nonzero_any | nonzero;
-          group_first <= (pixel_line == 4'd0) & (pixel_x == 9'd2);
-          group_line_start <= (pixel_x == 9'd2);
-          group_line_end <= (pixel_x == LAST_COLUMN);
-          group_schedule <= !((pixel_line == LAST_LINE) & (pixel_x > LAST_SCHEDULED));
-          group_same_line <= (pixel_x <= LAST_SCHEDULED);
-          group_skip <= pixel_skip;
-          group_line <= pixel_line;
-        end
-      endcase
-    end
+  // Each phase's registers have a gate of their own. The group registers take phases 2 and 3.
+  assign first_load = pixel_valid & (pixel_phase == 2'd0);
+  assign second_load = pixel_valid & (pixel_phase == 2'd1);
+  assign any_load = pixel_valid & !pixel_phase[1];
+  assign group_load = pixel_valid & pixel_phase[1];
+
+  assign first_value_next = first_load ? pixel_value : first_value;
+  assign second_value_next = second_load ? pixel_value : second_value;
+  assign folded_any_next = first_load ? folded : (second_load ? (folded_any | folded) : folded_any);
+  assign nonzero_any_next = first_load ? nonzero : (second_load ? (nonzero_any | nonzero) : nonzero_any);
+
+  assign group_next = group_load
+                    ? {{pixel_value, second_value, first_value},
+                       folded_any | folded,
+                       nonzero_any | nonzero,
+                       (pixel_line == 4'd0) & (pixel_x == 9'd2),
+                       (pixel_x == 9'd2),
+                       (pixel_x == LAST_COLUMN),
+                       !((pixel_line == LAST_LINE) & (pixel_x > LAST_SCHEDULED)),
+                       (pixel_x <= LAST_SCHEDULED),
+                       pixel_skip,
+                       pixel_line}
+                    : {group_value, group_folded, group_nonzero, group_first, group_line_start, group_line_end,
+                       group_schedule, group_same_line, group_skip, group_line};
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  clock_gate u_any_gate (
+    .clk         (clk),
+    .enable      (any_load),
+    .test_enable (scan_en),
+    .gated_clk   (any_clk)
+  );
+
+  clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_load),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_value <= first_value_next;
   end
+
+  always_ff @(posedge second_clk) begin
+    second_value <= second_value_next;
+  end
+
+  always_ff @(posedge any_clk) begin
+    folded_any <= folded_any_next;
+    nonzero_any <= nonzero_any_next;
+  end
+
+  always_ff @(posedge group_clk) begin
+    {group_value, group_folded, group_nonzero, group_first, group_line_start, group_line_end,
+     group_schedule, group_same_line, group_skip, group_line} <= group_next;
+  end
+
+  // Check that a closed gate never stops a write
+  assert property (@(posedge clk) $past(1'b1, 4) && !first_load |-> first_value_next === first_value);
+  assert property (@(posedge clk) $past(1'b1, 4) && !second_load |-> second_value_next === second_value);
+  assert property (@(posedge clk) $past(1'b1, 4) && !any_load |-> {folded_any_next, nonzero_any_next} === {folded_any, nonzero_any});
+  assert property (@(posedge clk) $past(1'b1, 4) && !group_load
+                   |-> group_next === {group_value, group_folded, group_nonzero, group_first, group_line_start, group_line_end,
+                                       group_schedule, group_same_line, group_skip, group_line});
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
