@@ -987,7 +987,7 @@ kit's latch-based ``ICGx2_ASAP7_75t_R``. Its enable is latched while the
 clock is low, and its test enable is the level's ``scan_en``, so that every
 gate is open in shift. In capture ``scan_en`` is 0 and each gate follows its
 functional enable, which comes from scanned flops. No flop was added for
-gating in the fetch, whose chains hold 990 flops, and the encoder gained four.
+gating in the fetch, whose chains hold 990 flops, and the encoder gained five.
 
 Gating changes no cycle at any port. Every bench run gives the figures and
 outputs of release 1.3, and a run of the gated RTL beside release 1.3's on the
@@ -1041,8 +1041,9 @@ Each encoder and the fetch has one gate at the root of its clock tree. Every
 flop and SRAM of the partition sits behind it except a small front on the
 ungated clock: the reset flops, the ``mbist_mode`` and ``mbist_start`` flops,
 the configuration capture and, in the encoder, the pixel input registers with
-``pixel_ready``. A word or setting that arrives while the gate is closed lands
-in the front, and the gate opens at the next edge, when the ungated design
+``pixel_ready``, the slot flop and the loop's reconstruction pair
+(``quantize_prediction`` and ``recon`` of each component, 64 flops). A word
+or setting that arrives while the gate is closed lands in the front, and the gate opens at the next edge, when the ungated design
 would first act on it. The enable is an OR of flops, or of short cones after
 them, because the gate's clock pin sits early in the tree and an input port
 arrives 812 ps after the clock at the flops.
@@ -1066,8 +1067,17 @@ fetch            reset (core or power-on), BIST mode, a run or its last     in t
                  or ``pixel_valid`` high
 ================ ========================================================== =================
 
-The encoder's gate stays open while a slice is in mid-line, because the loop
-passes each slice's last value round on its idle slot. On the workload an
+The loop passes each slice's last value round on its idle slot, so the
+reconstruction pair swaps the two slices' last values in every cycle, also
+between frames. It cannot hold behind a gate that closes, and a hold mux would
+add logic to the two-cycle loop, so the pair runs on the ungated clock. This
+costs its 64 clock pins at every edge, about 0.1 mW of an encoder's idle power
+at release 1.3's figures per flop and its share of the tree. After a frame,
+the bits in which the two slices' last values differ also toggle at every edge,
+in both registers and in the loop's comparators and adders. The rest of the
+loop holds while the gate is closed.
+
+The encoder's gate stays open while a slice is in mid-line. On the workload an
 encoder's gate is open in 95.4% of the cycles and the fetch's in 97.6%. In
 the idle window both are closed.
 
@@ -1098,6 +1108,12 @@ encoder   packer word stores (two)                     352     field, word or ta
                                                                reset
 encoder   line queues (two)                            352     push                             0.1%    352
 encoder   drain word slots                             390     push                             7.0%    363
+encoder   group first and second values (two each)     144     pixel of phase 0 or 1           16.4%   120
+encoder   group running OR (two)                       72      pixel of phase 0 or 1           32.8%   48
+encoder   group registers (two)                        308     pixel of phase 2                16.4%   257
+encoder   rate control difference and line bits (two)  50      group sized                     16.4%   42
+encoder   rate control fullness (two)                  34      difference valid                16.4%   28
+encoder   rate control level queue (two)               30      level pushed or popped          32.7%   20
 fetch     rectangle table                              384     rectangle write                  0.1%    384
 fetch     frame settings                               80      settings write                   0.0%    80
 fetch     read data capture                            124     power-on reset, burst            97.2%   3
