@@ -53,7 +53,7 @@ CHECK_TIMEOUT ?= 1800
 # Run-time copies of the kit's cell models stay outside the project
 CELL_MODELS ?= /tmp/moldavite_cell_models
 
-CHECK_NAMES := unknown-outputs slvt-share insertion-delay sram-slack flat-timing scan-chains
+CHECK_NAMES := unknown-outputs slvt-share insertion-delay sram-slack flat-timing scan-chains gate-hold
 
 .PHONY: checks checks-selftest $(foreach c,$(CHECK_NAMES),check-$(c) check-$(c)-selftest)
 
