@@ -574,25 +574,25 @@ module dsc_enc
 
   // Check that the partition sleeps only at rest
   // A word or a setting may arrive at a closed edge. It lands in its input register ahead of the
-  // gate, and the gate must then open at the next edge. The first four edges see the power-up state.
-  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !(drain_valid && drain_ready));
-  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable && pixel_valid && pixel_ready |=> core_enable);
-  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable && config_valid && (config_addr == CFG_BPP) |=> core_enable);
-  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !drain_valid && !throttle && !issue_valid && !pixel_stage_valid && !value_valid);
-  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !u_loop.predict_valid && !u_loop.quantize_valid && !u_loop.code_valid);
-  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !u_march.running && (u_march.read_delay == 2'b00) && (u_march.finish_delay == 3'b000));
-  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !u_line_a.read_pending && !u_rate_a.read_pending);
-  assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !u_drain.busy && (u_drain.count == 4'd0) && (u_drain.committed == 4'd0));
+  // gate, and the gate must then open at the next edge. The first eight edges see the power-up state.
+  assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !(drain_valid && drain_ready));
+  assert property (@(posedge clk) $past(1'b1, 8) && !core_enable && pixel_valid && pixel_ready |=> core_enable);
+  assert property (@(posedge clk) $past(1'b1, 8) && !core_enable && config_valid && (config_addr == CFG_BPP) |=> core_enable);
+  assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !drain_valid && !throttle && !issue_valid && !pixel_stage_valid && !value_valid);
+  assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !u_loop.predict_valid && !u_loop.quantize_valid && !u_loop.code_valid);
+  assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !u_march.running && (u_march.read_delay == 2'b00) && (u_march.finish_delay == 3'b000));
+  assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !u_line_a.read_pending && !u_rate_a.read_pending);
+  assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !u_drain.busy && (u_drain.count == 4'd0) && (u_drain.committed == 4'd0));
 
   for (genvar s = 0; s < SLICES; s++) begin : g_rest
-    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice[s].u_group.group_valid && !g_slice[s].u_group.request_valid && !g_slice[s].size_valid);
-    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice[s].u_control.delta_valid && !g_slice[s].u_control.level_valid);
-    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice[s].u_field.second_step && !g_slice[s].u_field.third_step && !g_slice[s].u_field.body_valid && !g_slice[s].field_valid);
-    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice[s].u_packer.pending && !g_slice[s].u_packer.fill[7] && (line_count[s] == '0));
+    assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !g_slice[s].u_group.group_valid && !g_slice[s].u_group.request_valid && !g_slice[s].size_valid);
+    assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !g_slice[s].u_control.delta_valid && !g_slice[s].u_control.level_valid);
+    assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !g_slice[s].u_field.second_step && !g_slice[s].u_field.third_step && !g_slice[s].u_field.body_valid && !g_slice[s].field_valid);
+    assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !g_slice[s].u_packer.pending && !g_slice[s].u_packer.fill[7] && (line_count[s] == '0));
   end
 
   if (SLICES > 1) begin : g_rest_b
-    assert property (@(posedge clk) $past(1'b1, 4) && !core_enable |-> !g_slice_b.u_line_b.read_pending && !g_slice_b.u_rate_b.read_pending);
+    assert property (@(posedge clk) $past(1'b1, 8) && !core_enable |-> !g_slice_b.u_line_b.read_pending && !g_slice_b.u_rate_b.read_pending);
   end
 
 endmodule

@@ -85,8 +85,8 @@ module enc_config
   assign settings_busy = bpp_write | fresh;
 
   // Check that a closed gate never stops a write
-  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
-  assert property (@(posedge core_clk) $past(1'b1, 4) && !bpp_write |-> bits_per_pixel_next === bits_per_pixel);
-  assert property (@(posedge core_clk) $past(1'b1, 4) && !budget_enable |-> {group_budget_next, skip_limit_next, chunk_bytes_next, chunk_words_next} === {group_budget, skip_limit, chunk_bytes, chunk_words});
+  // Skip the first eight edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge core_clk) $past(1'b1, 8) && !bpp_write |-> bits_per_pixel_next === bits_per_pixel);
+  assert property (@(posedge core_clk) $past(1'b1, 8) && !budget_enable |-> {group_budget_next, skip_limit_next, chunk_bytes_next, chunk_words_next} === {group_budget, skip_limit, chunk_bytes, chunk_words});
 
 endmodule

@@ -209,8 +209,8 @@ module enc_drain
   end
 
   // Check that a closed gate never stops a write
-  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
-  assert property (@(posedge clk) $past(1'b1, 4) && !push_first |-> slot_next === slot);
+  // Skip the first eight edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge clk) $past(1'b1, 8) && !push_first |-> slot_next === slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

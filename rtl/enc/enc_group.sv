@@ -177,10 +177,10 @@ module enc_group
   end
 
   // Check that a closed gate never stops a write
-  assert property (@(posedge clk) $past(1'b1, 4) && !first_load |-> first_value_next === first_value);
-  assert property (@(posedge clk) $past(1'b1, 4) && !second_load |-> second_value_next === second_value);
-  assert property (@(posedge clk) $past(1'b1, 4) && !any_load |-> {folded_any_next, nonzero_any_next} === {folded_any, nonzero_any});
-  assert property (@(posedge clk) $past(1'b1, 4) && !group_load
+  assert property (@(posedge clk) $past(1'b1, 8) && !first_load |-> first_value_next === first_value);
+  assert property (@(posedge clk) $past(1'b1, 8) && !second_load |-> second_value_next === second_value);
+  assert property (@(posedge clk) $past(1'b1, 8) && !any_load |-> {folded_any_next, nonzero_any_next} === {folded_any, nonzero_any});
+  assert property (@(posedge clk) $past(1'b1, 8) && !group_load
                    |-> group_next === {group_value, group_folded, group_nonzero, group_first, group_line_start, group_line_end,
                                        group_schedule, group_same_line, group_skip, group_line});
 

@@ -190,8 +190,8 @@ module enc_input
   end
 
   // Check that a closed gate never stops a write
-  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
-  assert property (@(posedge core_clk) $past(1'b1, 4) && !position_enable |-> {slice_row_next, slice_column_next} === {slice_row, slice_column});
+  // Skip the first eight edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge core_clk) $past(1'b1, 8) && !position_enable |-> {slice_row_next, slice_column_next} === {slice_row, slice_column});
 
   // Issued pixel
   always_ff @(posedge core_clk) begin

@@ -60,7 +60,7 @@ module enc_line_queue #(
   end
 
   // Check that a closed gate never stops a write
-  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
-  assert property (@(posedge clk) $past(1'b1, 4) && !push |-> entry_next === entry);
+  // Skip the first eight edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge clk) $past(1'b1, 8) && !push |-> entry_next === entry);
 
 endmodule

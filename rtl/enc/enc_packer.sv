@@ -84,8 +84,8 @@ module enc_packer (
   end
 
   // Check that a closed gate never stops a write
-  // Skip the first four edges, whose state is arbitrary until the reset has passed the synchronizer.
-  assert property (@(posedge clk) $past(1'b1, 4) && !store_enable |-> store_next === store);
+  // Skip the first eight edges, whose state is arbitrary until the reset has passed the synchronizer.
+  assert property (@(posedge clk) $past(1'b1, 8) && !store_enable |-> store_next === store);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

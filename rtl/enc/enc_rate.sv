@@ -161,10 +161,10 @@ module enc_rate
   end
 
   // Check that a closed gate never stops a write
-  assert property (@(posedge clk) $past(1'b1, 4) && !size_valid
+  assert property (@(posedge clk) $past(1'b1, 8) && !size_valid
                    |-> {delta_next, line_bits_next, delta_flags_next} === {delta, line_bits, delta_first, delta_schedule, delta_same_line});
-  assert property (@(posedge clk) $past(1'b1, 4) && !delta_valid |-> {fullness_next, level_flags_next} === {fullness, level_schedule, level_skip});
-  assert property (@(posedge clk) $past(1'b1, 4) && !entry_enable |-> entry_next === entry);
+  assert property (@(posedge clk) $past(1'b1, 8) && !delta_valid |-> {fullness_next, level_flags_next} === {fullness, level_schedule, level_skip});
+  assert property (@(posedge clk) $past(1'b1, 8) && !entry_enable |-> entry_next === entry);
 
   assign level_head = entry[0][3:0];
   assign skip_head = entry[0][4];

@@ -141,11 +141,12 @@ module dsc_fetch
     .gated_clk   (partition_clk)
   );
 
+  // Skip the first eight edges: a random start state is unreachable until the reset arrives.
   // Check that the partition sleeps only at rest
-  assert property (@(posedge clk) !partition_enable |-> !(m_axi_arvalid && m_axi_arready));
-  assert property (@(posedge clk) !partition_enable |-> !(m_axi_rvalid && m_axi_rready));
-  assert property (@(posedge clk) !partition_enable |-> ((pixel_valid & pixel_ready) == '0));
-  assert property (@(posedge clk) !partition_enable |-> scheduler_idle && master_idle && (lane_free == '1) && !bist_req);
+  assert property (@(posedge clk) $past(1'b1, 8) && !partition_enable |-> !(m_axi_arvalid && m_axi_arready));
+  assert property (@(posedge clk) $past(1'b1, 8) && !partition_enable |-> !(m_axi_rvalid && m_axi_rready));
+  assert property (@(posedge clk) $past(1'b1, 8) && !partition_enable |-> ((pixel_valid & pixel_ready) == '0));
+  assert property (@(posedge clk) $past(1'b1, 8) && !partition_enable |-> scheduler_idle && master_idle && (lane_free == '1) && !bist_req);
 
   // Configuration and scheduling
   fetch_config u_config (

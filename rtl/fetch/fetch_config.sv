@@ -181,12 +181,13 @@ module fetch_config
 
   // Check that a closed gate never stops a write
   for (genvar index = 0; index < RECTANGLES; index++) begin : g_table_check
-    assert property (@(posedge clk) !table_enable |-> (rectangle_columns_next[index] === rectangle_columns[index])
+    // Skip the first eight edges: a random start state is unreachable until the reset arrives.
+    assert property (@(posedge clk) $past(1'b1, 8) && !table_enable |-> (rectangle_columns_next[index] === rectangle_columns[index])
                                                       && (rectangle_first_row_next[index] === rectangle_first_row[index])
                                                       && (rectangle_last_row_next[index] === rectangle_last_row[index]));
   end
 
-  assert property (@(posedge clk) !settings_enable |-> {rectangle_enable_next, base_next, stride_next, columns_next, rows_next}
+  assert property (@(posedge clk) $past(1'b1, 8) && !settings_enable |-> {rectangle_enable_next, base_next, stride_next, columns_next, rows_next}
                                                        === {rectangle_enable, base, stride, columns, rows});
 
   // Select the columns of one row

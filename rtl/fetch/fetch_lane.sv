@@ -234,8 +234,9 @@ module fetch_lane
 
       assign entry_data[slice][entry] = word;
 
+      // Skip the first eight edges: a random start state is unreachable until the reset arrives.
       // Check that a closed gate never stops a write
-      assert property (@(posedge clk) !word_enable |-> word_next === word);
+      assert property (@(posedge clk) $past(1'b1, 8) && !word_enable |-> word_next === word);
     end
   end
 

@@ -415,21 +415,22 @@ module fetch_read_master
                 || !m_axi_rready
                 || !read_accepted;
 
+  // Skip the first eight edges: a random start state is unreachable until the reset arrives.
   // Check that a closed gate never stops a write
-  assert property (@(posedge clk) !position_enable |-> {slot_row_next, slot_column_next} === {slot_row, slot_column});
-  assert property (@(posedge clk) !progress_enable |-> {slot_line_next, slot_offset_next} === {slot_line, slot_offset});
-  assert property (@(posedge clk) !product_enable |-> product_next === product);
-  assert property (@(posedge clk) !issue_enable |-> {request_address_next, request_length_next, burst_length_next}
+  assert property (@(posedge clk) $past(1'b1, 8) && !position_enable |-> {slot_row_next, slot_column_next} === {slot_row, slot_column});
+  assert property (@(posedge clk) $past(1'b1, 8) && !progress_enable |-> {slot_line_next, slot_offset_next} === {slot_line, slot_offset});
+  assert property (@(posedge clk) $past(1'b1, 8) && !product_enable |-> product_next === product);
+  assert property (@(posedge clk) $past(1'b1, 8) && !issue_enable |-> {request_address_next, request_length_next, burst_length_next}
                                                     === {request_address, request_length, burst_length});
   for (genvar burst = 0; burst < BURSTS; burst++) begin : g_issue_check
-    assert property (@(posedge clk) !issue_enable |-> burst_slot_next[burst] === burst_slot[burst]);
+    assert property (@(posedge clk) $past(1'b1, 8) && !issue_enable |-> burst_slot_next[burst] === burst_slot[burst]);
   end
 
-  assert property (@(posedge free_clk) !capture_enable |-> (m_axi_rvalid === read_valid)
+  assert property (@(posedge free_clk) $past(1'b1, 8) && !capture_enable |-> (m_axi_rvalid === read_valid)
                                                            && (m_axi_rlast === read_last)
                                                            && (m_axi_rresp === read_response));
   for (genvar pixel = 0; pixel < 4; pixel++) begin : g_capture_check
-    assert property (@(posedge free_clk) !capture_enable |-> m_axi_rdata[32*pixel +: 30] === read_data[30*pixel +: 30]);
+    assert property (@(posedge free_clk) $past(1'b1, 8) && !capture_enable |-> m_axi_rdata[32*pixel +: 30] === read_data[30*pixel +: 30]);
   end
 
 endmodule

@@ -237,12 +237,13 @@ module fetch_scheduler
     slices <= slices_next;
   end
 
+  // Skip the first eight edges: a random start state is unreachable until the reset arrives.
   // Check that a closed gate never stops a write
-  assert property (@(posedge clk) !pair_enable |-> {half_row_next, half_column_next, first_row_next, first_column_next,
+  assert property (@(posedge clk) $past(1'b1, 8) && !pair_enable |-> {half_row_next, half_column_next, first_row_next, first_column_next,
                                                     second_row_next, second_column_next, second_present_next}
                                                    === {half_row, half_column, first_row, first_column,
                                                         second_row, second_column, second_present});
-  assert property (@(posedge clk) !count_enable |-> {lane_next, slices_next} === {lane, slices});
+  assert property (@(posedge clk) $past(1'b1, 8) && !count_enable |-> {lane_next, slices_next} === {lane, slices});
 
   // Report status
   always_ff @(posedge clk) begin

@@ -139,8 +139,9 @@ module fetch_staging
     assign entry_data[entry] = slot_data;
     assign entry_ring[entry] = slot_ring;
 
+    // Skip the first eight edges: a random start state is unreachable until the reset arrives.
     // Check that a closed gate never stops a write
-    assert property (@(posedge clk) !slot_enable |-> {slot_data_next, slot_ring_next} === {slot_data, slot_ring});
+    assert property (@(posedge clk) $past(1'b1, 8) && !slot_enable |-> {slot_data_next, slot_ring_next} === {slot_data, slot_ring});
   end
 
   // Predict room for the beat after next

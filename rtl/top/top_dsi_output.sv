@@ -93,8 +93,9 @@ module top_dsi_output (
     bytes_left <= count_next_bytes;
   end
 
+  // Skip the first eight edges: a random start state is unreachable until the reset arrives.
   // check that a closed gate never stops a write
-  assert property (@(posedge clk) !count_enable
+  assert property (@(posedge clk) $past(1'b1, 8) && !count_enable
                    |-> {count_next_in_packet, count_next_flushing, count_next_bytes} === {in_packet, flushing, bytes_left});
 
   // Complete a cut packet with zero words. Words that sit in the stage while

@@ -93,8 +93,9 @@ module top_frame_monitor (
     slice_count <= slice_count_next;
   end
 
+  // Skip the first eight edges: a random start state is unreachable until the reset arrives.
   // check that a closed gate never stops a write
-  assert property (@(posedge clk) !slice_count_enable |-> slice_count_next === slice_count);
+  assert property (@(posedge clk) $past(1'b1, 8) && !slice_count_enable |-> slice_count_next === slice_count);
 
   // gate the slice total
   assign frame_slices_enable = frame_end;
@@ -112,7 +113,7 @@ module top_frame_monitor (
   end
 
   // check that a closed gate never stops a write
-  assert property (@(posedge clk) !frame_slices_enable |-> frame_slices_next === frame_slices);
+  assert property (@(posedge clk) $past(1'b1, 8) && !frame_slices_enable |-> frame_slices_next === frame_slices);
 
   // End the frame when its last packet has left, or abort it. A frame runs
   // from its accepted start, so a core reset while the copy is still

@@ -191,8 +191,9 @@ module top_packetizer
     buffer_length[1] <= length_next[1];
   end
 
+  // Skip the first eight edges: a random start state is unreachable until the reset arrives.
   // check that a closed gate never stops a write
-  assert property (@(posedge clk) !length_enable |-> {length_next[0], length_next[1]} === {buffer_length[0], buffer_length[1]});
+  assert property (@(posedge clk) $past(1'b1, 8) && !length_enable |-> {length_next[0], length_next[1]} === {buffer_length[0], buffer_length[1]});
 
   // Read ahead while the FIFO and the two reads in flight leave room.
   assign read_issue = buffer_full[send_buffer] && (reserved < 3'(PREFETCH_DEPTH));

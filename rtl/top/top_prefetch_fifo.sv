@@ -61,8 +61,9 @@ module top_prefetch_fifo #(
       entries[entry] <= entry_next[entry];
     end
 
+    // Skip the first eight edges: a random start state is unreachable until the reset arrives.
     // check that a closed gate never stops a write
-    assert property (@(posedge clk) !entry_enable[entry] |-> entry_next[entry] === entries[entry]);
+    assert property (@(posedge clk) $past(1'b1, 8) && !entry_enable[entry] |-> entry_next[entry] === entries[entry]);
   end
 
 endmodule

@@ -242,8 +242,9 @@ module top_registers
     write_strobes <= write_strobes_next;
   end
 
+  // Skip the first eight edges: a random start state is unreachable until the reset arrives.
   // check that a closed gate never stops a write
-  assert property (@(posedge reg_clk) !capture_enable
+  assert property (@(posedge reg_clk) $past(1'b1, 8) && !capture_enable
                    |-> {write_address_next, write_data_next, write_strobes_next} === {write_address, write_data, write_strobes});
 
   always_ff @(posedge reg_clk) begin
@@ -288,7 +289,7 @@ module top_registers
   end
 
   // check that a closed gate never stops a write
-  assert property (@(posedge reg_clk) !read_address_enable |-> read_address_next === read_address);
+  assert property (@(posedge reg_clk) $past(1'b1, 8) && !read_address_enable |-> read_address_next === read_address);
 
   // gate the read data
   assign read_data_enable = read_pending;
@@ -310,7 +311,7 @@ module top_registers
   end
 
   // check that a closed gate never stops a write
-  assert property (@(posedge reg_clk) !read_data_enable
+  assert property (@(posedge reg_clk) $past(1'b1, 8) && !read_data_enable
                    |-> {read_data_next, read_response_next} === {s_axil_rdata, s_axil_rresp});
 
   // decode the write
@@ -441,7 +442,7 @@ module top_registers
   end
 
   // check that a closed gate never stops a write
-  assert property (@(posedge reg_clk) !settings_enable
+  assert property (@(posedge reg_clk) $past(1'b1, 8) && !settings_enable
                    |-> {base_lo_next, base_hi_next, stride_next, slice_columns_next, slice_rows_next, bits_per_pixel_next, rect_enable_next}
                        === {base_lo, base_hi, stride, slice_columns, slice_rows, bits_per_pixel, rect_enable});
 
@@ -515,7 +516,7 @@ module top_registers
     end
 
     // check that a closed gate never stops a write
-    assert property (@(posedge reg_clk) !rectangle_enable
+    assert property (@(posedge reg_clk) $past(1'b1, 8) && !rectangle_enable
                      |-> {x0_next, x1_next, y0_next, y1_next} === {rect_x0[index], rect_x1[index], rect_y0[index], rect_y1[index]});
   end
 
@@ -543,7 +544,7 @@ module top_registers
   end
 
   // check that a closed gate never stops a write
-  assert property (@(posedge reg_clk) !frame_enable |-> frame_next === frame_word);
+  assert property (@(posedge reg_clk) $past(1'b1, 8) && !frame_enable |-> frame_next === frame_word);
 
   // select the word to copy
   always_comb begin

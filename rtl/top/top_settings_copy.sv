@@ -149,7 +149,8 @@ module top_settings_copy
     config_data <= bus_next_data;
   end
 
+  // Skip the first eight edges: a random start state is unreachable until the reset arrives.
   // check that a closed gate never stops a write
-  assert property (@(posedge clk) !bus_enable |-> {bus_next_addr, bus_next_data} === {config_addr, config_data});
+  assert property (@(posedge clk) $past(1'b1, 8) && !bus_enable |-> {bus_next_addr, bus_next_data} === {config_addr, config_data});
 
 endmodule
