@@ -72,10 +72,12 @@ proc clock_mux_divided_inputs {instance} {
 if {!$test_mode} {
   create_clock -name clk -period $core_period [get_ports clk]
 
-  # Hold the root mux's scan_clk inputs and the register mux's bypass inputs at 0.
+  # Hold the root mux's scan_clk inputs at 0, and disable the register mux's bypass inputs.
   # Each mux is an and-or gate with a consensus term, so case analysis on scan_mode alone lets the other clock through.
+  # The bypass inputs are disabled rather than held at 0, because synthesis sees them as the root clock net itself,
+  # and a constant there stops clk at every clock gate on that net (1,031 flops left untimed, SDC-003).
   set_case_analysis 0 [clock_mux_inputs u_root_clock_mux scan_clk]
-  set_case_analysis 0 [clock_mux_inputs u_reg_clock_mux clk]
+  set_disable_timing [clock_mux_inputs u_reg_clock_mux clk]
 
   # Define reg_clk on the mux after the divider flop, since the tree builder crashes on a clock defined on a flop's output.
   create_generated_clock -name reg_clk -source [get_ports clk] -master_clock clk -divide_by 2 \
