@@ -100,15 +100,21 @@ proc remove_gate_root_buffer {gate} {
 
 # Build the trees behind the gates, innermost first, then the tree of each ungated clock net
 # The builder counts the latency behind a gate once the gate's tree stands, so the ungated branches come out
-# balanced against the gated ones.
+# balanced against the gated ones. A level keeps the root buffer behind the gates of the kinds in
+# clock_gate_root_buffers, and names in clock_tree_root_nets the roots of any other trees to build.
 proc build_gated_clock_trees {options} {
   set kinds [clock_gates_by_kind]
-  set ungated_nets {}
-  foreach gate [concat [dict get $kinds register] [dict get $kinds partition]] {
-    clock_tree_synthesis {*}$options -clk_nets [[[$gate findITerm GCLK] getNet] getName]
-    remove_gate_root_buffer $gate
-    if {![llength [gates_ahead [$gate findITerm CLK]]]} {
-      lappend ungated_nets [[[$gate findITerm CLK] getNet] getName]
+  set kept_kinds [expr {[info exists ::clock_gate_root_buffers] ? $::clock_gate_root_buffers : {}}]
+  set ungated_nets [expr {[info exists ::clock_tree_root_nets] ? $::clock_tree_root_nets : {}}]
+  foreach kind {register partition} {
+    foreach gate [dict get $kinds $kind] {
+      clock_tree_synthesis {*}$options -clk_nets [[[$gate findITerm GCLK] getNet] getName]
+      if {$kind ni $kept_kinds} {
+        remove_gate_root_buffer $gate
+      }
+      if {![llength [gates_ahead [$gate findITerm CLK]]]} {
+        lappend ungated_nets [[[$gate findITerm CLK] getNet] getName]
+      }
     }
   }
   clock_tree_synthesis {*}$options -clk_nets [lsort -unique $ungated_nets]

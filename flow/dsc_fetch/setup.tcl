@@ -43,6 +43,11 @@ set pin_groups [list \
   [list {scan_* mbist_*} bottom 0.05 0.25] \
 ]
 
+# Clock gates
+# The partition gate drives the first level of its tree from beside the clock pin, and each register gate
+# drives up to 123 flops as its leaves, so every gate is the kit's strongest.
+set clock_gate_cells {partition ICGx8DC_ASAP7_75t_R register ICGx8DC_ASAP7_75t_R}
+
 # Routing and grid
 set pin_layers {M4 M5}
 set signal_layers M2-M6
