@@ -332,3 +332,7 @@ foreach net_name [list $top_net_name $scan_tree_net_name] {
   set_dont_touch [get_cells [[[net_driver [$block findNet $net_name]] getInst] getName]]
 }
 puts "clock: trunk of [llength $trunk_nets] nets and [llength $trunk_cells] cells kept from the tree builder"
+
+# Name the tree roots for the gated build, which builds the nets behind the clock gates and the gates' own
+# clock nets alone
+set clock_tree_root_nets [list $top_net_name $scan_tree_net_name]

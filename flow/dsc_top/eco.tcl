@@ -1,11 +1,13 @@
 # Changes on the routed top
 
-# Give the held clock mux inputs nets of their own
-# The constraints hold the root mux's scan_clk inputs and the register mux's bypass inputs at 0 in func and
-# mbist. Those pins sat on the nets of the scan_clk tree and the root tree, and the crossing search holds
-# a constant on the whole net, so it took both trees for constant and found no domain behind them. A buffer
-# ahead of each pair leaves the constant on the mux alone. In shift and capture it adds one buffer to the
-# test clock's path, which the hold rounds below take in.
+# Give the root mux's held inputs and the register mux's bypass inputs nets of their own
+# The constraints hold the root mux's scan_clk inputs at 0 in func and mbist. Those pins sat on the net of the
+# scan_clk tree, and the crossing search holds a constant on the whole net, so it took that tree for constant
+# and found no domain behind it. A buffer ahead of the pair leaves the constant on the mux alone. The register
+# mux's bypass inputs, which the constraints disable, take a buffer too: it puts the register tree about 20 ps
+# later in shift, where the register flops set the tester's reference. Without it the shift hold round padded
+# the AXI read data into the fetch, and func setup there fell to -91.5 ps at SS. In shift and capture each
+# buffer adds to the test clock's path, which the hold rounds below take in.
 set mux_input_buffer BUFx4_ASAP7_75t_R
 proc mux_inputs_from {instance port} {
   set found {}
@@ -19,12 +21,15 @@ proc mux_inputs_from {instance port} {
   return $found
 }
 
-# The trace stops at the constants, so they come off while it runs and go back on the same pins.
-unset_case_analysis [get_pins -hierarchical {u_clocks.u_root_clock_mux/* u_clocks.u_reg_clock_mux/*}]
-set held_mux_inputs [list [mux_inputs_from u_root_clock_mux scan_clk] [mux_inputs_from u_reg_clock_mux clk]]
-foreach pins $held_mux_inputs {
-  set_case_analysis 0 [get_pins $pins]
-}
+# The trace stops at the constants and disabled pins, so they come off while it runs and go back on the same pins.
+set mux_pins [get_pins -hierarchical {u_clocks.u_root_clock_mux/* u_clocks.u_reg_clock_mux/*}]
+unset_case_analysis $mux_pins
+unset_disable_timing $mux_pins
+set root_inputs [mux_inputs_from u_root_clock_mux scan_clk]
+set bypass_inputs [mux_inputs_from u_reg_clock_mux clk]
+set_case_analysis 0 [get_pins $root_inputs]
+set_disable_timing [get_pins $bypass_inputs]
+set held_mux_inputs [list $root_inputs $bypass_inputs]
 eco_round {
   foreach pins $held_mux_inputs {
     set mux [[ord::get_db_block] findInst [string range [lindex $pins 0] 0 [expr {[string last / [lindex $pins 0]] - 1}]]]

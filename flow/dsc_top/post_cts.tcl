@@ -1,9 +1,11 @@
 # After the tree
 
-# Clear the mux constants
+# Clear the mux constants and disabled inputs
 # The constraints, read again after this, find the mux inputs by tracing from the clock ports, which the
-# constants of the first reading block.
-unset_case_analysis [get_pins -hierarchical {u_clocks.u_root_clock_mux/* u_clocks.u_reg_clock_mux/*}]
+# constants and disabled pins of the first reading block.
+set mux_pins [get_pins -hierarchical {u_clocks.u_root_clock_mux/* u_clocks.u_reg_clock_mux/*}]
+unset_case_analysis $mux_pins
+unset_disable_timing $mux_pins
 
 set block [ord::get_db_block]
 

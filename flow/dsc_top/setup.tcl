@@ -111,6 +111,11 @@ set pin_groups [list \
   [list {clk por_n rst_n reg_rst_n} bottom $middle_start $middle_end] \
 ]
 
+# Clock gates
+# Each register gate drives the first level of its tree, up to 861 flops on reg_clk, so every gate is the
+# kit's strongest. The top has no partition gate.
+set clock_gate_cells {register ICGx8DC_ASAP7_75t_R}
+
 # Routing and grid
 set pin_layers {M4 M5}
 set signal_layers M2-M7
