@@ -85,12 +85,15 @@ puts [format "eco: %s func after its setup round setup wns %.1f ps, hold wns %.1
 # Pad the port paths with little hold slack
 # Flat timing measures the port budgets from the mean over the registers of both levels, which at FF sat up to
 # 20 ps after the top's own mean, and read the register clock phase output 4 ps short of hold. Each port path
-# with less than 25 ps of hold here takes a hold cell next to its port buffer, in up to two rounds.
+# with less than 25 ps of hold here takes a hold cell next to its port buffer, in up to two rounds. Outputs
+# take it below 40 ps. In shift the register tree runs through the bypass and comes 80 ps ahead of the flat
+# mean at FF, and flat timing read the register port's outputs up to 11 ps short of hold with 25 ps.
 set port_hold_margin 25
+set output_hold_margin 40
 set port_hold_cell HB1xp67_ASAP7_75t_R
-proc short_port_loads {margin} {
+proc short_port_loads {margin output_margin} {
   set groups {}
-  foreach path [find_timing_paths -to [all_outputs] -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -to [all_outputs] -path_delay min -slack_max $output_margin -group_path_count 1000 -endpoint_path_count 1] {
     set port [get_property $path endpoint]
     foreach driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
       set loads [lmap pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {get_full_name $pin}]
@@ -109,7 +112,7 @@ proc short_port_loads {margin} {
   return [dict values $groups]
 }
 for {set round 0} {$round < 2} {incr round} {
-  set groups [short_port_loads $port_hold_margin]
+  set groups [short_port_loads $port_hold_margin $output_hold_margin]
   if {![llength $groups]} {
     break
   }
