@@ -469,6 +469,66 @@ burst and every stream word of the second frame must come in the same cycle,
 counted from the frame's first burst, as in the first. On the RTL all 706
 bursts and 4,592 words match.
 
+Clock gating
+============
+
+Release 1.4 gates the clocks, and the bench is release 1.3's, unchanged. Its
+runs must give release 1.3's figures and outputs, so a gate that loses a
+write or moves a cycle fails them. Three kinds of check cover the gates.
+
+* Every gated register group carries an assertion, clocked by the group's
+  ungated clock, that its next state equals its value whenever its gate is
+  closed (``!enable |-> next === value``). The assertions skip the first
+  eight edges after power-up, whose state is unreachable from a random start
+  until the reset arrives. A failed assertion fails the run.
+* Each partition gate carries assertions that no handshake completes at a
+  port of the partition while the gate is closed, unless a front register on
+  the ungated clock takes it, and that the partition's pipeline, state
+  machines, drain and BIST are at rest.
+* The gate-hold check (``make check-gate-hold``) runs four bench runs
+  (``workload``, ``core_resets+reset_stalled``, ``bist+bist_each+start_in_bist``
+  and ``registers+status_poll``) on the synthesized netlists of all three
+  levels. At every edge at which a gate is closed it checks that each flop
+  behind it has D equal to Q and each SRAM behind it its enable low, so it
+  states the rule for the partition gates too, where no RTL assertion can. It
+  fails on a gate that never closes, on a gated clock that reaches a pin it
+  does not follow and on a run that stops.
+
+The gate-hold check found two faults of the first gated encoder, which the
+bench had passed: the loop's reconstruction pair still swapped the slices'
+last values at closed edges (978 of u_enc0's 1,807 closed edges in
+``workload``), and an unknown BIST mode sample left the partition's enable
+unknown for 440 edges after reset. The pair now runs on the ungated clock,
+and the enable's hold counter became a shift register that clears an
+unknown value. The check then passed with 162 gate instances of 93 gates at
+55.4 million closed edges.
+
+Checks seen to fail on gating
+-----------------------------
+
+=================================================== ================================ ======================================
+Fault                                               Check                            First failure
+=================================================== ================================ ======================================
+``mark`` left out of the output stage's flag gate   ``reset_stalled`` and the flag   assertion at 16,545 ns; without
+                                                    group's assertion                assertions, ``irq`` high after 15 of
+                                                                                     16 packets
+flush left out of the packer store's gate           the store's assertion            0 of 12 runs pass
+``!rst_n`` left out of the fetch's slot line and    the group's assertion            2 bench items fail
+offset gate
+burst outstanding left out of the fetch's           no R handshake while closed      ``core_resets``
+partition enable
+mid-line left out of the encoder's partition        the model compare                6 of 16 items pass, chunk data wrong
+enable
+the encoder's slot flop moved behind its largest    gate hold, self-test             7,014 lost writes to ``u_input.slot``
+gate in a copy of the netlist
+a counter gate's reset term left out (trial gate)   gate hold                        540 lost writes in ``core_resets`` and
+                                                                                     ``registers``, with the bench passing
+=================================================== ================================ ======================================
+
+A gate whose enable term only widens it (an enable stuck at 1) changes no
+port, so the bench cannot catch it. The gate-hold check reports each gate's
+open share, and it fails on a gate that never closes in its four runs.
+
 Open misses
 ===========
 
