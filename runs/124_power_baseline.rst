@@ -67,6 +67,11 @@ equal value is not seen. A perfect gate on every block would save 15,487 of
 the 22,086 flop clocks per cycle busy and 21,867 idle, and gates at the
 partitions alone would take 18,580 of the idle ones.
 
+The table of every register and group, with its clock, width and both
+shares, is ``runs/124_register_loads.tsv``, written by that target on the
+RTL of commit 868022d (release 1.3's RTL with the unused clock gate wrapper;
+the checkout differed only in the script's header line).
+
 =========== ======== ================= ================
 Level       Flops    Saved, busy       Saved, idle
 =========== ======== ================= ================

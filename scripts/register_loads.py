@@ -439,8 +439,8 @@ def main():
                          register["width"], register["busy"], register["idle"], "register"])
     Path(args.table).parent.mkdir(parents=True, exist_ok=True)
     with open(args.table, "w") as table:
-        table.write(f"# made by scripts/register_loads.py at commit {commit} from the bench run "
-                    f"'{' '.join(command)}'; {busy_cycles} busy and {idle_cycles} idle clk cycles\n")
+        table.write(f"# made by scripts/register_loads.py (make register-loads) on the RTL of commit {commit}, from the "
+                    f"bench's workload run; {busy_cycles} busy and {idle_cycles} idle clk cycles\n")
         table.write("\t".join(COLUMNS) + "\n")
         for row in rows:
             table.write("\t".join(str(item) if not isinstance(item, float) else f"{item:.6f}" for item in row[:7]) + "\n")
@@ -475,8 +475,8 @@ def write_summary(path, groups, registers, busy_cycles, idle_cycles, commit, com
         f"Without the {synchronizers} synchronizer flops, which are not scanned, that is the scan chains' "
         f"count less their spare flops.",
         "",
-        f"The figures come from scripts/register_loads.py at commit {commit}, on the bench's workload "
-        f"(`{' '.join(command)}`). The busy window holds the {busy_cycles} clk cycles from the release of "
+        f"The figures come from scripts/register_loads.py (make register-loads) on the RTL of commit {commit}, "
+        f"from the bench's workload run. The busy window holds the {busy_cycles} clk cycles from the release of "
         f"por_n to the end of the run, and the idle window the {idle_cycles} cycles from that release to the "
         "START write, in which the settings are programmed and no frame runs.",
         "",
