@@ -1150,6 +1150,38 @@ cycles keep the clock, among them the loop's prediction and quantization
 registers, the ring pointers of the staging banks and the SRAM read-data
 registers.
 
+Insertion with gates
+--------------------
+
+The insertion cap is the budget that the gates spend. Release 1.3's latest
+``clk`` pin was 540.4 ps flat against 600 ps, so every gate on a path had
+about 59 ps. A partition gate sits at the root of its partition's tree and a
+register gate at a leaf level, so each pin behind a register gate sees two
+gates. Every gate is sized to ``ICGx8DC`` by the flow, the partition gate is
+placed beside the clock pin and a register gate at the centre of its flops,
+and each gate drives the first level of its own tree, with no root buffer
+behind it. The trees are built net by net, the register gates first and the
+clock's own net last, so that the front's branch and the ungated flops are
+balanced against the gated ones. The clock tree stage checks each level's
+latest arrival against its share (300 ps in a partition, 600 and 700 ps at
+the top with each partition pin counted with its view's latest flop) and
+stops before repair on a miss.
+
+==================================== ================ ================ ================
+Latest arrival at SS (run 126)       Share            Clock tree stage Routed
+==================================== ================ ================ ================
+encoder, flops and SRAMs             300 ps           266.3 ps         245.4 ps
+fetch, flops and SRAMs               300 ps           261.7 ps         243.1 ps
+top, partition pin with its view     600 ps           566.8 ps
+flat ``clk``, every flop and SRAM    600 ps                            535.3 ps
+flat ``reg_clk``                     700 ps                            499.9 ps
+==================================== ================ ================ ================
+
+The gates left the flat latest pin 5 ps below release 1.3's, because the
+strong gates drive their first level directly where a root buffer stood
+before. Release 1.3's partitions took 205 to 220 ps inside, so the top now
+delivers the partition pins earlier to balance them.
+
 Scan chains
 ===========
 
