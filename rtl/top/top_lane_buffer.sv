@@ -16,14 +16,14 @@ module top_lane_buffer (
   output logic        out_last
 );
 
-  logic [64:0] entries [2];
+  logic [1:0][64:0] entries;
   logic        write_pointer;
   logic        read_pointer;
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic        push;
   logic        pop;
-  logic [64:0] entry_next [2];
+  logic [1:0][64:0] entry_next;
   logic [1:0]  entry_enable;
   logic [1:0]  entry_clk;
 

@@ -52,8 +52,8 @@ module top_packetizer
   logic             write_last;
 
   logic [1:0]       buffer_full;
-  logic [7:0]       buffer_length [2];
-  logic [7:0]       length_next [2];
+  logic [1:0][7:0]  buffer_length;
+  logic [1:0][7:0]  length_next;
   logic             length_enable;
   logic             length_clk;
 

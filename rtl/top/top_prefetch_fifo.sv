@@ -18,13 +18,13 @@ module top_prefetch_fifo #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0]        entries [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
-  logic [WIDTH-1:0]        entry_next [DEPTH];
-  logic [DEPTH-1:0]        entry_enable;
-  logic [DEPTH-1:0]        entry_clk;
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
+  logic [POINTER_BITS-1:0]      write_pointer;
+  logic [POINTER_BITS-1:0]      read_pointer;
+  logic [POINTER_BITS:0]        count;
+  logic [DEPTH-1:0][WIDTH-1:0] entry_next;
+  logic [DEPTH-1:0]             entry_enable;
+  logic [DEPTH-1:0]             entry_clk;
 
   assign out_valid = (count != '0);
   assign out_data = entries[read_pointer];
