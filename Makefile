@@ -161,7 +161,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 
 # The level's ECO rounds on the routed database, then a hold round in each of its ECO modes, a session each
 $(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(SESSION) \
-  flow/common/run_eco.tcl flow/common/run_eco_mode.tcl flow/common/eco_round.tcl $(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS))) FORCE
+  flow/common/run_eco.tcl flow/common/run_eco_mode.tcl flow/common/run_eco_trim.tcl flow/common/eco_round.tcl $(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS))) FORCE
 	$$(call stamp,$(ECO_MODES_$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
@@ -173,6 +173,11 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	    || { tail -40 $(BUILD)/$(1)/eco_$$$$mode.log; echo "==> $(1) eco in $$$$mode failed"; rm -f $$@; exit 1; }; \
 	  grep -E '^eco:' $(BUILD)/$(1)/eco_$$$$mode.log; \
 	done
+	$(if $(ECO_MODES_$(1)),@echo "==> $(1) eco trim"; \
+	  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=func \
+	    $(PNR_RUN) flow/common/run_eco_trim.tcl > $(BUILD)/$(1)/eco_trim.log 2>&1 \
+	    || { tail -40 $(BUILD)/$(1)/eco_trim.log; echo "==> $(1) eco trim failed"; rm -f $$@; exit 1; }; \
+	  grep -E '^eco:' $(BUILD)/$(1)/eco_trim.log)
 
 # Final database, DEF, netlist and parasitics
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb $(SESSION) flow/common/run_final.tcl $(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS)))

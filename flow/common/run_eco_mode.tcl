@@ -36,4 +36,13 @@ if {[sta::worst_slack -min] < $hold_margin} {
   }
   report_mode "after its hold round"
 }
+# Record each input port's worst hold slack in this mode, for the trim round that follows the modes
+set hold_file [open $build_dir/eco_${mode}_input_hold.txt w]
+foreach port [all_inputs -no_clocks] {
+  set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+  if {[llength $paths]} {
+    puts $hold_file [format "%s %.2f" [get_full_name $port] [get_property [lindex $paths 0] slack]]
+  }
+}
+close $hold_file
 puts "eco: written $build_dir/eco.odb"

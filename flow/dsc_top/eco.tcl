@@ -123,3 +123,4 @@ for {set round 0} {$round < 2} {incr round} {
   }
   puts [format "eco: %d port nets padded, hold wns %.1f ps, setup wns %.1f ps" [llength $groups] [sta::worst_slack -min] [sta::worst_slack -max]]
 }
+

@@ -1,0 +1,73 @@
+# Trim round on the routed level, after the ECO rounds of every mode
+
+set corners {slow fast}
+source [file dirname [info script]]/session.tcl
+source $flow_dir/common/eco_round.tcl
+
+read_db $build_dir/eco.odb
+read_eco_spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+source $flow_dir/common/wire_rc.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+source $flow_dir/$level/clock.tcl
+puts [format "eco: %s trim round as routed setup wns %.1f ps, hold wns %.1f ps" $level [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Read each input port's least hold slack over the modes that the rounds before repaired
+set port_hold {}
+foreach file [glob -nocomplain $build_dir/eco_*_input_hold.txt] {
+  set channel [open $file]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] != 2} {
+      continue
+    }
+    lassign $line port slack
+    if {![dict exists $port_hold $port] || $slack < [dict get $port_hold $port]} {
+      dict set port_hold $port $slack
+    }
+  }
+  close $channel
+}
+
+# Trim the hold cells of input paths short of setup
+# Each mode's hold round pads the port paths against its own clock reference, so an input path into a
+# partition can carry cells for shift that func setup then pays for. A cell of three or four stages on an input
+# path short of setup gives way to a one-stage cell, about 40 ps shorter at SS and 19 ps at FF, where the
+# port's least hold slack over func and the repaired modes keeps trim_hold_reserve after the change.
+set trim_setup_margin 10
+set trim_hold_reserve 35
+set trim_cell HB1xp67_ASAP7_75t_R
+set trims {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max $trim_setup_margin \
+  -group_path_count 1000 -endpoint_path_count 1] {
+  set port [get_full_name [get_property $path startpoint]]
+  set func_hold [get_property [lindex [find_timing_paths -from [get_ports $port] -path_delay min -group_path_count 1] 0] slack]
+  set hold $func_hold
+  if {[dict exists $port_hold $port] && [dict get $port_hold $port] < $hold} {
+    set hold [dict get $port_hold $port]
+  }
+  if {$hold < $trim_hold_reserve} {
+    puts [format "eco: %s short of setup, hold %.1f ps too little to trim" $port $hold]
+    continue
+  }
+  foreach point [get_property $path points] {
+    set cell [get_cells -of_objects [get_property $point pin]]
+    set master [get_property $cell ref_name]
+    if {[string match HB3xp67* $master] || [string match HB4xp67* $master]} {
+      dict set trims [get_full_name $cell] $port
+      break
+    }
+  }
+}
+if {[dict size $trims]} {
+  eco_round {
+    foreach name [dict keys $trims] {
+      replace_cell $name $trim_cell
+    }
+  }
+}
+puts [format "eco: %d hold cells trimmed on input paths short of setup, setup wns %.1f ps, hold wns %.1f ps" \
+  [dict size $trims] [sta::worst_slack -max] [sta::worst_slack -min]]
+puts "eco: written $build_dir/eco.odb"
