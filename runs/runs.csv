@@ -53,3 +53,10 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 124,dsc_enc,power,2026-12-24,,,,,,,"release 1.3 baseline: logic 16.914 mW busy (976.5 nJ), 15.258 mW idle (110 to 500 ns)"
 124,dsc_fetch,power,2026-12-24,,,,,,,"release 1.3 baseline: logic 13.572 mW busy (783.6 nJ), 10.983 mW idle"
 124,dsc_top,power,2026-12-24,,,,,,,"release 1.3 baseline, ECO'd top: block logic 90.686 mW busy (5235.5 nJ), 80.787 mW idle; SRAM clock pins 45.7 mW"
+125,all,bench,2026-12-24,,,,,,,"gated RTL: bench 16 of 16, figures unchanged; gate hold FAIL on the encoder (loop pair, unknown enable), then PASS at 55.4 M closed edges"
+126,dsc_enc,cts,2026-12-24,,,,,,,"gated tree: insertion 385.5 -> 266.3 ps at the tree, 245.4 ps routed"
+126,dsc_fetch,cts,2026-12-24,,,,,,,"gated tree: insertion 320.2 -> 261.7 ps at the tree, 243.1 ps routed"
+126,dsc_top,cts,2026-12-24,,,,,,,"42 register gates: partition pin with view 650.2 -> 566.8 ps; flat clk 535.3 ps routed"
+127,dsc_enc,signoff,2026-12-24,17.4,0.0,12.7,0,0,2808.4,"release 1.4 recorded, SIGNOFF PASS, busy 842.8 nJ, idle 0.90 mW"
+127,dsc_fetch,signoff,2026-12-24,16.2,0.0,12.4,0,0,2941.1,"release 1.4 recorded, SIGNOFF PASS, busy 534.1 nJ, idle 0.69 mW"
+127,dsc_top,signoff,2026-12-24,11.5,0.0,16.7,0,0,2963.3,"release 1.4 recorded, SIGNOFF PASS after the packed arrays and the trim round; block busy 4322.4 nJ"
