@@ -1257,6 +1257,19 @@ words while ``rst_n`` is asserted         low across an ``rst_n`` pulse, a packe
                                           its DONE came one packet early (run ``reset_stalled``).
                                           Release 1.3 made the change by an ECO, and release 1.4
                                           takes it into the RTL.
+Clock gates at every level (release 1.4)  Run 124: the block's logic drew 80.8 mW while idle,
+                                          89% of its busy figure, since no clock stopped. The
+                                          plan's review (design review G1 to G4) set the partition
+                                          gates, the enables and the insertion budget (Clock
+                                          gating).
+Encoder loop pair on the ungated clock    Run 125: the gate-hold check found the reconstruction
+                                          pair changing at closed edges of the partition gate.
+Encoder enable hold as a shift register   Run 125: an unknown BIST mode sample kept the partition
+                                          enable unknown until the first settings write.
+Gating assertions from the eighth edge    Run 125: the gate simulation from all ones failed every
+                                          run on a start state that the reset had not reached.
+Top buffers and FIFO as packed arrays     Run 127: the sign-off's RTL reader took the gated
+                                          entries for a memory on several clocks.
 ========================================= =========================================================
 
 Releases
