@@ -1168,19 +1168,19 @@ the top with each partition pin counted with its view's latest flop) and
 stops before repair on a miss.
 
 ==================================== ================ ================ ================
-Latest arrival at SS (run 126)       Share            Clock tree stage Routed
+Latest arrival at SS                 Share            Clock tree stage Routed
 ==================================== ================ ================ ================
-encoder, flops and SRAMs             300 ps           266.3 ps         245.4 ps
-fetch, flops and SRAMs               300 ps           261.7 ps         243.1 ps
+encoder, flops and SRAMs (run 126)   300 ps           266.3 ps         245.4 ps
+fetch, flops and SRAMs (run 126)     300 ps           261.7 ps         243.1 ps
 top, partition pin with its view     600 ps           566.8 ps
-flat ``clk``, every flop and SRAM    600 ps                            535.3 ps
-flat ``reg_clk``                     700 ps                            499.9 ps
+(run 126)
+flat ``clk``, every flop and SRAM    600 ps                            570.0 ps
+(run 128)
+flat ``reg_clk`` (run 128)           700 ps                            518.2 ps
 ==================================== ================ ================ ================
 
-The gates left the flat latest pin 5 ps below release 1.3's, because the
-strong gates drive their first level directly where a root buffer stood
-before. Release 1.3's partitions took 205 to 220 ps inside, so the top now
-delivers the partition pins earlier to balance them.
+The gates took 29.6 ps of the 59.6 ps margin of release 1.3 at the latest
+pin (a flop of the fetch's read master), and 30 ps remain against the cap.
 
 Scan chains
 ===========

@@ -60,3 +60,4 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 127,dsc_enc,signoff,2026-12-24,17.4,0.0,12.7,0,0,2808.4,"release 1.4 recorded, SIGNOFF PASS, busy 842.8 nJ, idle 0.90 mW"
 127,dsc_fetch,signoff,2026-12-24,16.2,0.0,12.4,0,0,2941.1,"release 1.4 recorded, SIGNOFF PASS, busy 534.1 nJ, idle 0.69 mW"
 127,dsc_top,signoff,2026-12-24,11.5,0.0,16.7,0,0,2963.3,"release 1.4 recorded, SIGNOFF PASS after the packed arrays and the trim round; block busy 4322.4 nJ"
+128,all,signoff,2026-12-24,11.5,0.0,12.4,0,0,,"release 1.4 run from a clean checkout: SIGNOFF PASS with the release bars at every level, every own check PASS; block busy 82.6%, idle 13.1% of release 1.3"
