@@ -503,6 +503,37 @@ and the enable's hold counter became a shift register that clears an
 unknown value. The check then passed with 162 gate instances of 93 gates at
 55.4 million closed edges.
 
+Mutants of the gated RTL
+------------------------
+
+The release run's draw (run 128) caught 26 of 30 and 19 of 20 at the top, 26
+of 30 and 15 of 20 in the fetch, and 30 of 30 and 15 of 20 in the encoder,
+each over its bar. Most new survivors widen a clock gate's enable, which
+changes no port, since a gate open in one more cycle only loads the value
+that its group would hold:
+
+* Fetch, the scheduler's ``state != IDLE``, ``lane_busy != 0``,
+  ``ring_held != 0`` and ring 6's held flag stuck at 1, and the lane reset
+  stuck asserted in ``drain_busy``: each term keeps the fetch's partition gate
+  open longer.
+* Encoder, the reset term of the budget gate's enable stuck at 1, which keeps
+  that gate open.
+* Encoder, ``column_count != 0`` lost from ``line_open``: the partition
+  enable holds other terms in every cycle in which a slice is in mid-line, so
+  the gate never closed early in these runs.
+
+A gate-hold run on each such mutant was not made. A widened enable cannot
+fail that check either, because the check fails only a write that a closed
+gate stops or a gate that never closes in its four runs. The other survivors
+(the encoder's line-queue throttle, the loop's ``value_valid`` reset, the
+staging queue's ring forecast, the fetch's ``lane_pointer``, the column count
+of the configuration bus, ``phase_count``, the packer's ``line`` and
+``corner_store``) are those of earlier releases, with the reasons below. Two
+are new in the draw without gating: the fetch's ``walk_row`` bit 5 in the
+touched-column compare and ``rectangle_first_row`` bit 3 of rectangle 7
+inverted, which the runs' rectangles do not reach; they are listed here
+without a new test.
+
 Checks seen to fail on gating
 -----------------------------
 
