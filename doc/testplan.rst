@@ -531,8 +531,8 @@ of the configuration bus, ``phase_count``, the packer's ``line`` and
 ``corner_store``) are those of earlier releases, with the reasons below. Two
 are new in the draw without gating: the fetch's ``walk_row`` bit 5 in the
 touched-column compare and ``rectangle_first_row`` bit 3 of rectangle 7
-inverted, which the runs' rectangles do not reach; they are listed here
-without a new test.
+inverted. Why no run catches them was not worked out, and no test was added
+for them; they stand as open misses of the draw.
 
 Checks seen to fail on gating
 -----------------------------
