@@ -588,8 +588,9 @@ were fixed in it.
        (``power_mw`` less the SRAMs' fixed mW) times ``workload_ns``, and
        ``workload_ns`` is held within 0.5% of release 1.3's. Each level
        keeps the sign-off command's default power run.
-     - The busy goals of each level's configuration in the release run, and
-       the before-and-after table of its record.
+     - The busy goals of each level's configuration, met in the release run
+       (run 128: block 82.6%, workload_ns unchanged), and the tables of runs
+       124 and 128.
    * - G2
      - The workload is at least 97% busy (the tearing-effect wait is at most
        1,000 of about 49,000 cycles), so register gates chosen by their load
@@ -602,7 +603,8 @@ were fixed in it.
        enabled by the partition's work, its reset or ``mbist_mode``, and a
        second figure with its own goal on an idle window, measured on
        releases 1.3 and 1.4 alike.
-     - The idle figure of each level in the release run.
+     - The idle figure of each level in the release run (run 128: block
+       13.1%, encoder 5.9%, fetch 6.3% of release 1.3's).
    * - G3
      - A gate enabled by the functional load and the domain's reset alone
        keeps the output stage's E3 fix broken. With ``dsi_tready`` low and
@@ -620,7 +622,7 @@ were fixed in it.
        next state equals its value while its gate is closed.
      - ``reset_stalled`` and every locked bench run on the gated RTL and
        netlists, with the assertions in, and the gate-hold check on the
-       netlists.
+       netlists (run 125, which found two encoder faults, and run 128).
    * - G4
      - The plan charged a gate to the top's 210 ps or a partition's 300 ps
        of the insertion split, but the top already takes 314 to 328 ps and
@@ -634,7 +636,8 @@ were fixed in it.
        The trees are built again where the gates need more, ``reg_clk``
        gates keep that tree balanced with ``clk``, and insertion is checked
        at the first clock tree.
-     - The insertion check at the first clock tree and on the routed levels.
+     - The insertion check at the first clock tree and on the routed levels
+       (run 126; run 128: 570.0 ps flat on ``clk``).
 
 The review also read these points and found them to hold. An enable launched
 from a flop keeps about 800 ps for its logic after the uncertainty, the OCV,
