@@ -81,24 +81,27 @@ reference pins beside those that sign-off chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 121.
+From run 128.
 
-======== ====== ============== ================================================================ ==========
-Clock    Corner Modes          Hand-off reference pin                                           Sign-off's
-======== ====== ============== ================================================================ ==========
-clk      SS     func, mbist    ``u_packetizer.u_packet_buf0.rdata[43]$_DFFE_PP_/CLK``           same
-reg_clk  SS     func, mbist    ``u_registers.rect_y0[13][2]$_SDFFE_PP0P_/CLK``                  same
-scan_clk SS     func, mbist    ``u_test.start_request$_SDFF_PP0_/CLK``                          same
-clk      FF     func, mbist    ``u_packetizer.u_packet_buf1.rdata[51]$_DFFE_PP_/CLK``           same
-reg_clk  FF     func, mbist    ``u_registers.rect_x1[8][11]$_SDFFE_PP0P_/CLK``                  same
-scan_clk FF     func, mbist    ``u_test.start_last$_SDFF_PP0_/CLK``                             same
-clk      TT     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[0][23]$_DFFE_PP_/CLK`` same
-reg_clk  TT     func, mbist    ``u_registers.frame_x1[4][5]$_DFFE_PP_/CLK``                     same
-scan_clk TT     func, mbist    ``u_test.start_request$_SDFF_PP0_/CLK``                          same
-scan_clk SS     shift, capture ``u_test.mbist_fail[18]$_SDFFE_PP0P_/CLK``                       same
-scan_clk FF     shift, capture ``u_test.mbist_fail[18]$_SDFFE_PP0P_/CLK``                       same
-scan_clk TT     shift, capture ``u_test.mbist_fail[18]$_SDFFE_PP0P_/CLK``                       same
-======== ====== ============== ================================================================ ==========
+======== ====== =========== ============================================================= =========================================
+Clock    Corner Modes       Hand-off reference pin                                        Sign-off's
+======== ====== =========== ============================================================= =========================================
+clk      SS     func, mbist ``u_frame_monitor.slice_count[0]$_DFFE_PP_/CLK``              same
+reg_clk  SS     func, mbist ``u_registers.rect_x1[112]$_SDFFE_PP0P_/CLK``                 same
+scan_clk SS     func, mbist ``u_test.u_done_sync/stage2$_DFF_P_/CLK``                     same
+clk      FF     func, mbist ``u_packetizer.gen_lane[1].u_lane.entries[44]$_DFFE_PP_/CLK`` same
+reg_clk  FF     func, mbist ``u_registers.frame_y1[88]$_DFFE_PP_/CLK``                    same
+scan_clk FF     func, mbist ``u_test.mbist_fail[11]$_SDFFE_PP0P_/CLK``                    same
+clk      TT     func, mbist ``u_packetizer.u_prefetch.entries[97]$_DFFE_PP_/CLK``         same
+reg_clk  TT     func, mbist ``u_registers.slice_columns[3]$_SDFFE_PP0P_/CLK``             same
+scan_clk TT     func, mbist ``u_test.u_done_sync/stage1$_DFF_P_/CLK``                     same
+scan_clk SS     shift       ``u_clocks.reg_clk_phase$_DFF_P_/CLK``                        ``u_test.mbist_fail[6]$_SDFFE_PP0P_/CLK``
+scan_clk FF     shift       ``u_frame_monitor.done_event$_DFFE_PP_/CLK``                  ``spare_c13_flop_scanclk_0/CLK``
+scan_clk TT     shift       ``spare_c04_flop_clk_0/CLK``                                  ``spare_c02_flop_scanclk_0/CLK``
+scan_clk SS     capture     ``u_test.mbist_fail[6]$_SDFFE_PP0P_/CLK``                     same
+scan_clk FF     capture     ``spare_c13_flop_scanclk_0/CLK``                              same
+scan_clk TT     capture     ``spare_c02_flop_scanclk_0/CLK``                              same
+======== ====== =========== ============================================================= =========================================
 
 .. end of generated reference pins
 
@@ -118,62 +121,62 @@ one (run 115).
 
 .. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 121, against the sign-off report of that layout.
+From run 128, against the sign-off report of that layout.
 
 ======= ============ ====== ============= ================= =============== =======================
 Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
 ======= ============ ====== ============= ================= =============== =======================
-func    setup        SS     49.1          49.1              +0.0            49.1
-func    output setup SS     54.3          54.3              +0.0            54.3
-func    hold         SS     49.2          49.2              +0.0            49.2
-func    output hold  SS     122.0         122.0             +0.0            122.0
-func    setup        FF     296.4         296.4             -0.0            296.4
-func    output setup FF     120.6         120.6             +0.0            120.6
-func    hold         FF     16.6          16.6              +0.0            16.6
-func    output hold  FF     61.4          61.4              +0.0            61.4
-func    setup        TT     211.5         211.5             +0.0            211.5
-func    output setup TT     95.9          95.9              +0.0            95.9
-func    hold         TT     29.8          29.8              +0.0            29.8
-func    output hold  TT     84.4          84.4              +0.0            84.4
-mbist   setup        SS     49.1          49.1              +0.0            49.1
-mbist   output setup SS     54.3          54.3              +0.0            54.3
-mbist   hold         SS     49.2          49.2              +0.0            49.2
-mbist   output hold  SS     122.0         122.0             +0.0            122.0
-mbist   setup        FF     296.4         296.4             -0.0            296.4
-mbist   output setup FF     120.6         120.6             +0.0            120.6
-mbist   hold         FF     16.6          16.6              +0.0            16.6
-mbist   output hold  FF     61.4          61.4              +0.0            61.4
-mbist   setup        TT     211.5         211.5             +0.0            211.5
-mbist   output setup TT     95.9          95.9              +0.0            95.9
-mbist   hold         TT     29.8          29.8              +0.0            29.8
-mbist   output hold  TT     84.4          84.4              +0.0            84.4
-shift   setup        SS     4424.8        4424.8            +0.0            4424.8
-shift   output setup SS     4555.8        4555.8            -0.0            4555.8
-shift   hold         SS     49.2          49.2              +0.0            49.2
-shift   output hold  SS     89.9          89.9              +0.0            89.9
-shift   setup        FF     4977.1        4977.1            -0.0            4977.1
-shift   output setup FF     5014.9        5014.9            +0.1            5014.9
-shift   hold         FF     16.6          16.6              +0.0            16.6
-shift   output hold  FF     40.7          40.7              +0.0            40.7
-shift   setup        TT     4780.6        4780.6            -0.0            4780.6
-shift   output setup TT     4850.2        4850.2            -0.0            4850.2
-shift   hold         TT     29.8          29.8              +0.0            29.8
-shift   output hold  TT     57.8          57.8              +0.0            57.8
-capture setup        SS     4424.8        4424.8            +0.0            4424.8
-capture output setup SS     4555.8        4555.8            -0.0            4555.8
-capture hold         SS     49.2          49.2              +0.0            49.2
-capture output hold  SS     89.9          89.9              +0.0            89.9
-capture setup        FF     4977.1        4977.1            -0.0            4977.1
-capture output setup FF     5014.9        5014.9            +0.1            5014.9
-capture hold         FF     16.6          16.6              +0.0            16.6
-capture output hold  FF     40.7          40.7              +0.0            40.7
-capture setup        TT     4780.6        4780.6            -0.0            4780.6
-capture output setup TT     4850.2        4850.2            -0.0            4850.2
-capture hold         TT     29.8          29.8              +0.0            29.8
-capture output hold  TT     57.8          57.8              +0.0            57.8
+func    setup        SS     11.5          11.5              +0.0            11.5
+func    output setup SS     43.9          43.9              +0.0            43.9
+func    hold         SS     49.8          49.8              +0.0            49.8
+func    output hold  SS     126.4         126.4             +0.0            126.4
+func    setup        FF     280.0         280.0             -0.0            280.0
+func    output setup FF     123.0         123.0             -0.0            123.0
+func    hold         FF     16.7          16.7              +0.0            16.7
+func    output hold  FF     60.5          60.5              +0.0            60.5
+func    setup        TT     185.6         185.6             -0.0            185.6
+func    output setup TT     95.5          95.5              +0.0            95.5
+func    hold         TT     30.2          30.2              +0.0            30.2
+func    output hold  TT     86.3          86.3              +0.0            86.3
+mbist   setup        SS     11.5          11.5              +0.0            11.5
+mbist   output setup SS     43.9          43.9              +0.0            43.9
+mbist   hold         SS     49.8          49.8              +0.0            49.8
+mbist   output hold  SS     126.4         126.4             +0.0            126.4
+mbist   setup        FF     280.0         280.0             -0.0            280.0
+mbist   output setup FF     123.0         123.0             -0.0            123.0
+mbist   hold         FF     16.7          16.7              +0.0            16.7
+mbist   output hold  FF     60.5          60.5              +0.0            60.5
+mbist   setup        TT     185.6         185.6             -0.0            185.6
+mbist   output setup TT     95.5          95.5              +0.0            95.5
+mbist   hold         TT     30.2          30.2              +0.0            30.2
+mbist   output hold  TT     86.3          86.3              +0.0            86.3
+shift   setup        SS     4440.6        4407.1            -33.5           4407.1
+shift   output setup SS     4682.0        4715.5            +33.5           4715.5
+shift   hold         SS     49.8          49.8              +0.0            49.8
+shift   output hold  SS     150.5         131.0             -19.5           131.0
+shift   setup        FF     4988.2        4967.7            -20.5           4967.7
+shift   output setup FF     5062.2        5082.7            +20.5           5082.7
+shift   hold         FF     16.7          16.7              +0.0            16.7
+shift   output hold  FF     70.0          59.4              -10.5           59.4
+shift   setup        TT     4794.2        4765.2            -29.0           4765.2
+shift   output setup TT     4924.1        4953.1            +29.0           4953.1
+shift   hold         TT     30.2          30.2              +0.0            30.2
+shift   output hold  TT     100.8         88.3              -12.5           88.3
+capture setup        SS     4440.6        4440.6            +0.0            4440.6
+capture output setup SS     4682.0        4682.0            +0.0            4682.0
+capture hold         SS     49.8          49.8              +0.0            49.8
+capture output hold  SS     150.5         150.5             -0.0            150.5
+capture setup        FF     4988.2        4988.2            -0.0            4988.2
+capture output setup FF     5062.2        5062.2            +0.0            5062.2
+capture hold         FF     16.7          16.7              +0.0            16.7
+capture output hold  FF     70.0          70.0              +0.0            70.0
+capture setup        TT     4794.2        4794.2            +0.0            4794.2
+capture output setup TT     4924.1        4924.1            -0.0            4924.1
+capture hold         TT     30.2          30.2              +0.0            30.2
+capture output hold  TT     100.8         100.8             +0.0            100.8
 ======= ============ ====== ============= ================= =============== =======================
 
-The largest difference on sign-off's parasitics is 0.1 ps.
+The largest difference on sign-off's parasitics is 33.5 ps.
 
 .. end of generated slack comparison
 
@@ -202,7 +205,7 @@ delays from the func constraints:
 
 .. generated top ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 121.
+From run 128.
 
 ============================================================== ======================= ===== ===== ======== ========== ===========
 Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
@@ -240,7 +243,15 @@ figures through the SRAMs are estimates, since their model is typical only.
 
 .. generated power: written by scripts/integration_tables.py; edit the generator, not the table
 
-Not yet generated.
+From run 128.
+
+================= ========= =============== ====================== ========= ===============
+Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle (mW) Idle logic (mW)
+================= ========= =============== ====================== ========= ===============
+encoder, one copy 30.60     14.60           842.8                  16.90     0.90
+fetch             19.25     9.25            534.1                  10.69     0.69
+block, all levels 154.87    74.87           4322.4                 90.57     10.57
+================= ========= =============== ====================== ========= ===============
 
 .. end of generated power
 
@@ -258,17 +269,17 @@ registers, from which the port budgets count:
 
 .. generated insertion delay: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 121, and the mean arrival at the top's registers from the sign-off report of that layout.
+From run 128, and the mean arrival at the top's registers from the sign-off report of that layout.
 
 ======= ====== ============== ============== ================= ==========================
 Clock   Corner Flops (ps)     SRAMs (ps)     Divider flop (ps) Mean at top registers (ps)
 ======= ====== ============== ============== ================= ==========================
-clk     SS     497.0 to 540.4 524.6 to 537.1 144.2             489.0
-clk     FF     271.8 to 301.9 284.7 to 314.3 83.6              267.9
-clk     TT     not run        not run        not run           348.3
-reg_clk SS     507.0 to 519.0 none           none              471.8
-reg_clk FF     278.6 to 287.5 none           none              259.8
-reg_clk TT     not run        not run        not run           336.3
+clk     SS     491.5 to 570.0 494.6 to 555.2 146.5             484.4
+clk     FF     271.5 to 330.8 277.8 to 319.7 85.4              267.7
+clk     TT     not run        not run        not run           346.8
+reg_clk SS     500.2 to 518.2 none           none              465.0
+reg_clk FF     275.1 to 287.3 none           none              256.9
+reg_clk TT     not run        not run        not run           332.2
 ======= ====== ============== ============== ================= ==========================
 
 .. end of generated insertion delay
@@ -403,35 +414,35 @@ at SS. ``none`` marks a group through which no path is timed in that mode.
 
 .. generated partition ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 121.
+From run 128.
 
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 Partition Ports        Dir Pins Mode  External (ps) Budget (ps) Setup SS (ps) Hold FF (ps) Worst setup
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
-dsc_enc   ``clk``      in  1    func  clock         300         99.6          n/a          u_enc0
-dsc_enc   ``rst_n``    in  1    func  812           329         748.4         55.6         u_enc2
-dsc_enc   ``config_*`` in  41   func  812           329         477.5         116.8        u_enc2
-dsc_enc   ``pixel_*``  in  33   func  812           329         503.4         83.6         u_enc3
-dsc_enc   ``pixel_*``  out 1    func  812           329         570.8         67.8         u_enc3
-dsc_enc   ``drain_*``  in  1    func  812           329         598.2         87.8         u_enc1
-dsc_enc   ``drain_*``  out 66   func  812           329         345.7         47.3         u_enc2
-dsc_enc   ``scan_*``   in  7    shift 7165          2800        4404.5        103.0        u_enc1
-dsc_enc   ``scan_*``   out 6    shift 7165          2800        4532.4        149.9        u_enc1
-dsc_enc   ``mbist_*``  in  2    mbist 812           329         356.2         88.1         u_enc1
-dsc_enc   ``mbist_*``  out 5    mbist 812           329         544.4         44.7         u_enc1
-dsc_fetch ``clk``      in  1    func  clock         300         87.4          n/a          u_fetch
-dsc_fetch ``rst_n``    in  1    func  812           329         796.0         52.8         u_fetch
-dsc_fetch ``por_n``    in  1    func  812           329         762.1         66.1         u_fetch
-dsc_fetch ``config_*`` in  41   func  812           329         510.5         72.7         u_fetch
-dsc_fetch ``status_*`` out 14   func  812           329         671.2         58.2         u_fetch
-dsc_fetch ``pixel_*``  in  4    func  812           329         570.8         67.8         u_fetch
-dsc_fetch ``pixel_*``  out 132  func  812           329         503.4         83.6         u_fetch
-dsc_fetch ``m_axi_*``  in  133  func  890           251         64.3          40.2         u_fetch
-dsc_fetch ``m_axi_*``  out 42   func  865           276         277.0         44.1         u_fetch
-dsc_fetch ``scan_*``   in  5    shift 7165          2800        4882.5        104.8        u_fetch
-dsc_fetch ``scan_*``   out 4    shift 7165          2800        4879.2        168.6        u_fetch
-dsc_fetch ``mbist_*``  in  2    mbist 812           329         590.6         102.7        u_fetch
-dsc_fetch ``mbist_*``  out 3    mbist 812           329         808.0         44.0         u_fetch
+dsc_enc   ``clk``      in  1    func  clock         300         74.6          n/a          u_enc2
+dsc_enc   ``rst_n``    in  1    func  812           329         743.2         69.6         u_enc2
+dsc_enc   ``config_*`` in  41   func  812           329         185.9         106.1        u_enc3
+dsc_enc   ``pixel_*``  in  33   func  812           329         467.5         91.8         u_enc2
+dsc_enc   ``pixel_*``  out 1    func  812           329         558.4         57.6         u_enc3
+dsc_enc   ``drain_*``  in  1    func  812           329         463.4         92.8         u_enc1
+dsc_enc   ``drain_*``  out 66   func  812           329         329.0         52.9         u_enc1
+dsc_enc   ``scan_*``   in  7    shift 7165          2800        4401.1        101.4        u_enc1
+dsc_enc   ``scan_*``   out 6    shift 7165          2800        4662.7        142.9        u_enc1
+dsc_enc   ``mbist_*``  in  2    mbist 812           329         371.7         106.6        u_enc1
+dsc_enc   ``mbist_*``  out 5    mbist 812           329         432.7         59.1         u_enc1
+dsc_fetch ``clk``      in  1    func  clock         300         82.3          n/a          u_fetch
+dsc_fetch ``rst_n``    in  1    func  812           329         808.1         39.8         u_fetch
+dsc_fetch ``por_n``    in  1    func  812           329         781.1         50.5         u_fetch
+dsc_fetch ``config_*`` in  41   func  812           329         513.3         69.4         u_fetch
+dsc_fetch ``status_*`` out 14   func  812           329         648.5         59.6         u_fetch
+dsc_fetch ``pixel_*``  in  4    func  812           329         558.4         57.6         u_fetch
+dsc_fetch ``pixel_*``  out 132  func  812           329         467.5         91.8         u_fetch
+dsc_fetch ``m_axi_*``  in  133  func  890           251         13.8          47.6         u_fetch
+dsc_fetch ``m_axi_*``  out 42   func  865           276         245.9         53.5         u_fetch
+dsc_fetch ``scan_*``   in  5    shift 7165          2800        4874.4        80.5         u_fetch
+dsc_fetch ``scan_*``   out 4    shift 7165          2800        4861.0        183.7        u_fetch
+dsc_fetch ``mbist_*``  in  2    mbist 812           329         669.0         85.0         u_fetch
+dsc_fetch ``mbist_*``  out 3    mbist 812           329         779.4         55.0         u_fetch
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 
 .. end of generated partition ports

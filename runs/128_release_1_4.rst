@@ -48,3 +48,22 @@ to release 1.3's (456 pins, 0 moved).
 
 Mutants: 26 of 30 and 19 of 20 at the top, 26 of 30 and 15 of 20 in the
 fetch, 30 of 30 and 15 of 20 in the encoder, each over the bar.
+
+Hand-off
+========
+
+``make handoff-sdc-check`` on the same build failed 9 of 48 figures, all in
+shift::
+
+    handoff sdc check: shift setup SS, sign-off 4440.6 ps, hand-off 4407.1 ps, difference -33.5 ps, FAIL
+    handoff sdc check: shift output_hold FF, sign-off 70.0 ps, hand-off 59.4 ps, difference -10.5 ps, FAIL
+    handoff sdc check: FAIL, 9 of 48 figures missing or more than 2.0 ps apart
+
+Func, mbist and capture agree within 2.0 ps at every corner. In shift the
+gates are held open by ``scan_en``, and the open timer brings no rising edge
+through a gate whose test enable is held at 1, so the mean clock arrival from
+which the hand-off resolves each port budget probably counts the ungated
+registers alone. That cause was not confirmed, and no fix was made. The
+self-test of the check did not run after the failure. ``make handoff-flat``,
+``make handoff-spef-timing`` and ``make images`` ran, and the integration
+guide's tables were written from this build by ``scripts/integration_tables.py``.
