@@ -14,9 +14,9 @@ Deliverables
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
 routed levels, with ``SHA256SUMS`` beside them. They are the views of
-release 1.3: its ECO'd top and release 1.2's partitions. The views of
-releases 1.0, 1.1 and 1.2 come from commits 8f39cb0, d77cebb and 485d793 with
-the same command.
+release 1.4, a new implementation of all three levels with release 1.3's top
+outline, pins and pin order. The views of releases 1.0 to 1.3 come from
+commits 8f39cb0, d77cebb, 485d793 and 2bda80d with the same command.
 
 =============================== ==========================================================
 File                            Content
@@ -38,8 +38,6 @@ File                            Content
 ``LEVEL_spares.txt``            every spare cell of the level: instance, type, cell,
                                 location, clock, use and tie cell, and the count of
                                 each type used and free
-``dsc_top_masks.txt``           each layer of the GDS against release 1.2's, changed or
-                                unchanged, base layers apart from metal and vias
 =============================== ==========================================================
 
 Every SPEF names the bar (``|``) as its hierarchy divider, because the flat
