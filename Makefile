@@ -275,8 +275,11 @@ HANDOFF_SPARES := $(foreach l,$(LEVELS),$(HANDOFF)/$(l)_spares.txt)
 HANDOFF_LAYOUT := $(HANDOFF_BUILD_dsc_top)/final.gds $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/final.v $(HANDOFF_BUILD_$(l))/handoff.spef)
 
 
-# The hand-off constraints resolve their reference registers in sign-off's own timer, on the level's DEF
-OPEN_TIMER ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+# The hand-off constraints resolve their reference registers in the layout tool's timer, on the level's DEF.
+# In shift the clock gates are held open by scan_en, and the open timer brings no rising edge through a gate
+# whose test enable is held at 1, so its mean clock arrival counted the ungated registers alone and 9 shift
+# figures of the hand-off check came 10.5 to 33.5 ps from sign-off's (run 128). The layout tool counts them all.
+OPEN_TIMER ?= $(PNR_RUN)
 
 .PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-selftest
 handoff-sdc: $(HANDOFF_SDCS)

@@ -81,25 +81,23 @@ reference pins beside those that sign-off chose:
 
 From run 128.
 
-======== ====== =========== ============================================================= =========================================
-Clock    Corner Modes       Hand-off reference pin                                        Sign-off's
-======== ====== =========== ============================================================= =========================================
-clk      SS     func, mbist ``u_frame_monitor.slice_count[0]$_DFFE_PP_/CLK``              same
-reg_clk  SS     func, mbist ``u_registers.rect_x1[112]$_SDFFE_PP0P_/CLK``                 same
-scan_clk SS     func, mbist ``u_test.u_done_sync/stage2$_DFF_P_/CLK``                     same
-clk      FF     func, mbist ``u_packetizer.gen_lane[1].u_lane.entries[44]$_DFFE_PP_/CLK`` same
-reg_clk  FF     func, mbist ``u_registers.frame_y1[88]$_DFFE_PP_/CLK``                    same
-scan_clk FF     func, mbist ``u_test.mbist_fail[11]$_SDFFE_PP0P_/CLK``                    same
-clk      TT     func, mbist ``u_packetizer.u_prefetch.entries[97]$_DFFE_PP_/CLK``         same
-reg_clk  TT     func, mbist ``u_registers.slice_columns[3]$_SDFFE_PP0P_/CLK``             same
-scan_clk TT     func, mbist ``u_test.u_done_sync/stage1$_DFF_P_/CLK``                     same
-scan_clk SS     shift       ``u_clocks.reg_clk_phase$_DFF_P_/CLK``                        ``u_test.mbist_fail[6]$_SDFFE_PP0P_/CLK``
-scan_clk FF     shift       ``u_frame_monitor.done_event$_DFFE_PP_/CLK``                  ``spare_c13_flop_scanclk_0/CLK``
-scan_clk TT     shift       ``spare_c04_flop_clk_0/CLK``                                  ``spare_c02_flop_scanclk_0/CLK``
-scan_clk SS     capture     ``u_test.mbist_fail[6]$_SDFFE_PP0P_/CLK``                     same
-scan_clk FF     capture     ``spare_c13_flop_scanclk_0/CLK``                              same
-scan_clk TT     capture     ``spare_c02_flop_scanclk_0/CLK``                              same
-======== ====== =========== ============================================================= =========================================
+======== ====== ============== ============================================================= ================================
+Clock    Corner Modes          Hand-off reference pin                                        Sign-off's
+======== ====== ============== ============================================================= ================================
+clk      SS     func, mbist    ``u_frame_monitor.slice_count[0]$_DFFE_PP_/CLK``              same
+reg_clk  SS     func, mbist    ``u_registers.rect_x1[112]$_SDFFE_PP0P_/CLK``                 same
+scan_clk SS     func, mbist    ``u_test.u_done_sync/stage2$_DFF_P_/CLK``                     same
+clk      FF     func, mbist    ``u_packetizer.gen_lane[1].u_lane.entries[44]$_DFFE_PP_/CLK`` same
+reg_clk  FF     func, mbist    ``u_registers.frame_y1[88]$_DFFE_PP_/CLK``                    same
+scan_clk FF     func, mbist    ``u_test.mbist_fail[11]$_SDFFE_PP0P_/CLK``                    same
+clk      TT     func, mbist    ``u_packetizer.u_prefetch.entries[97]$_DFFE_PP_/CLK``         same
+reg_clk  TT     func, mbist    ``u_registers.slice_columns[3]$_SDFFE_PP0P_/CLK``             same
+scan_clk TT     func, mbist    ``u_test.u_done_sync/stage1$_DFF_P_/CLK``                     same
+scan_clk SS     shift, capture ``u_test.mbist_fail[6]$_SDFFE_PP0P_/CLK``                     same
+scan_clk FF     shift, capture ``spare_c13_flop_scanclk_0/CLK``                              same
+scan_clk TT     shift          ``u_test.mbist_fail[13]$_SDFFE_PP0P_/CLK``                    ``spare_c02_flop_scanclk_0/CLK``
+scan_clk TT     capture        ``spare_c02_flop_scanclk_0/CLK``                              same
+======== ====== ============== ============================================================= ================================
 
 .. end of generated reference pins
 
@@ -148,18 +146,18 @@ mbist   setup        TT     185.6         185.6             -0.0            185.
 mbist   output setup TT     95.5          95.5              +0.0            95.5
 mbist   hold         TT     30.2          30.2              +0.0            30.2
 mbist   output hold  TT     86.3          86.3              +0.0            86.3
-shift   setup        SS     4440.6        4407.1            -33.5           4407.1
-shift   output setup SS     4682.0        4715.5            +33.5           4715.5
+shift   setup        SS     4440.6        4440.6            +0.0            4407.1
+shift   output setup SS     4682.0        4682.0            +0.0            4715.5
 shift   hold         SS     49.8          49.8              +0.0            49.8
-shift   output hold  SS     150.5         131.0             -19.5           131.0
-shift   setup        FF     4988.2        4967.7            -20.5           4967.7
-shift   output setup FF     5062.2        5082.7            +20.5           5082.7
+shift   output hold  SS     150.5         150.5             -0.0            131.0
+shift   setup        FF     4988.2        4988.2            -0.0            4967.7
+shift   output setup FF     5062.2        5062.2            +0.0            5082.7
 shift   hold         FF     16.7          16.7              +0.0            16.7
-shift   output hold  FF     70.0          59.4              -10.5           59.4
-shift   setup        TT     4794.2        4765.2            -29.0           4765.2
-shift   output setup TT     4924.1        4953.1            +29.0           4953.1
+shift   output hold  FF     70.0          71.1              +1.2            59.4
+shift   setup        TT     4794.2        4793.2            -1.0            4765.2
+shift   output setup TT     4924.1        4925.1            +1.0            4953.1
 shift   hold         TT     30.2          30.2              +0.0            30.2
-shift   output hold  TT     100.8         88.3              -12.5           88.3
+shift   output hold  TT     100.8         102.1             +1.3            88.3
 capture setup        SS     4440.6        4440.6            +0.0            4440.6
 capture output setup SS     4682.0        4682.0            +0.0            4682.0
 capture hold         SS     49.8          49.8              +0.0            49.8
@@ -174,7 +172,7 @@ capture hold         TT     30.2          30.2              +0.0            30.2
 capture output hold  TT     100.8         100.8             +0.0            100.8
 ======= ============ ====== ============= ================= =============== =======================
 
-The largest difference on sign-off's parasitics is 33.5 ps.
+The largest difference on sign-off's parasitics is 1.3 ps.
 
 .. end of generated slack comparison
 

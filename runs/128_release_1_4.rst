@@ -63,7 +63,16 @@ Func, mbist and capture agree within 2.0 ps at every corner. In shift the
 gates are held open by ``scan_en``, and the open timer brings no rising edge
 through a gate whose test enable is held at 1, so the mean clock arrival from
 which the hand-off resolves each port budget probably counts the ungated
-registers alone. That cause was not confirmed, and no fix was made. The
-self-test of the check did not run after the failure. ``make handoff-flat``,
+registers alone. With the reference registers resolved in the layout tool's
+timer, which reaches every register through the open gates, the shift
+constraints name other reference registers (``u_test.mbist_fail[6]`` in
+place of ``u_clocks.reg_clk_phase`` for the top's ports at SS), and the
+check passed::
+
+    handoff sdc check: PASS, 48 figures within 2.0 ps of sign-off
+
+Its self-test then failed the planted 20 ps output delay, as it should. The
+hand-off target now uses that timer; the layout, netlists and sign-off of the
+release are unchanged by it. ``make handoff-flat``,
 ``make handoff-spef-timing`` and ``make images`` ran, and the integration
 guide's tables were written from this build by ``scripts/integration_tables.py``.
