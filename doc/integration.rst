@@ -74,7 +74,7 @@ file of the corner that you time. A single file for all corners, with the
 register that stays nearest the mean at SS, FF and TT together, was up to
 6.6 ps of slack away from sign-off in the shift and capture modes of run 109,
 which is why there is none. The files are written from the level's DEF and
-the hand-off's parasitics, one corner a session, in sign-off's own timer. The
+the hand-off's parasitics, one corner a session, in the layout tool's timer. The
 reference pins beside those that sign-off chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
