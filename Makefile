@@ -31,6 +31,18 @@ SDC_dsc_enc ?= constraints/dsc_enc.sdc
 SDC_dsc_fetch ?= constraints/dsc_fetch.sdc
 SDC_dsc_top ?= constraints/dsc_top.sdc
 
+# Core clock period and reg_clk_phase's output delay in ps, for each grade as its sign-off configurations give them
+GRADE_850MHZ := CLK_PERIOD_PS=1176 PHASE_OUTPUT_PS=940
+GRADE_1GHZ := CLK_PERIOD_PS=1000 PHASE_OUTPUT_PS=590
+
+# The layout is built and repaired against the tighter budget of the two grades for each path: the 1 GHz clock,
+# with reg_clk_phase at 764 ps so that it keeps the 850 MHz grade's 201 ps inside the block
+GRADE_LAYOUT := CLK_PERIOD_PS=1000 PHASE_OUTPUT_PS=764
+
+# Suffix of each grade's sign-off configurations and their report folders
+GRADE_SUFFIX_850MHZ :=
+GRADE_SUFFIX_1GHZ := _1ghz
+
 # Timing modes reported after placement
 MODES := func mbist
 
@@ -52,7 +64,9 @@ FINAL_MODES := func mbist shift
 ECO_MODES_dsc_top := shift capture
 
 # Partition views that the top reads
+# Every stage of the top that times reads them, so each of those stages restarts when a view's content changes.
 VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/$(p).lef $(BUILD)/$(p)/$(p)_slow.lib $(BUILD)/$(p)/$(p)_fast.lib $(BUILD)/$(p)/$(p)_typical.lib)
+TOP_VIEWS_dsc_top = $(VIEWS)
 
 # Platform files for the GDS merge
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -79,14 +93,14 @@ help:
 define stamp
 	@mkdir -p $(dir $@)
 	@md5sum $(filter-out FORCE,$^) > $@.new
-	@echo "$(1)" >> $@.new
+	@echo "$(1) $(GRADE_LAYOUT)" >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "==> inputs of $@ changed"; fi
 endef
 
 # Run a layout script of one level with its log, showing the flow's own progress lines
 define layout
 	@echo "==> $(1) $(2)"
-	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(3) \
+	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GRADE_LAYOUT) $(3) \
 	  $(PNR_RUN) flow/common/run_$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(2).log; echo "==> $(1) $(2) failed, log in $(BUILD)/$(1)/$(2).log"; exit 1; }
 	@grep -E '^(floorplan|scan|place|timing|views|check|netlist|congestion|clock|route|eco|final|hook):' $(BUILD)/$(1)/$(2).log || true
@@ -117,7 +131,7 @@ $(BUILD)/$(1)/synth.stamp: $(RTL_$(1)) $(SDC_$(1)) tools/synth.tcl flow/common/p
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	@echo "==> $(1) synthesis"
-	@env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	@env DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GRADE_LAYOUT) \
 	  RTL_FILES="$(RTL_$(1))" BLACKBOXES="$(BLACKBOXES_$(1))" $(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth.log; echo "==> $(1) synthesis failed"; exit 1; }
 	@$(SYNTH_COUNTS) $(BUILD)/$(1) | tee $(BUILD)/$(1)/synth_counts.txt
@@ -130,7 +144,7 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	$$(call layout,$(1),floorplan,NETLIST=$(BUILD)/$(1)/synth.v)
 
 # Placement: first placement, scan stitching, timing-driven placement, repair and legalization
-$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) flow/$(1)/setup.tcl $(PLACE_SCRIPTS) FORCE
+$(BUILD)/$(1)/place.stamp: $(BUILD)/$(1)/floorplan.odb $(SDC_$(1)) flow/$(1)/setup.tcl $(PLACE_SCRIPTS) $(TOP_VIEWS_$(1)) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.stamp
@@ -139,14 +153,14 @@ $(BUILD)/$(1)/placed.odb: $(BUILD)/$(1)/place.stamp
 $(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/placed.odb ;
 
 # Clock tree, then setup and hold repair at both corners against the built tree
-$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/post_cts.tcl) $(CTS_SCRIPTS) $(PNR_CLOCK_TREE_HOOK) FORCE
+$(BUILD)/$(1)/cts.stamp: $(BUILD)/$(1)/placed.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/post_cts.tcl) $(CTS_SCRIPTS) $(PNR_CLOCK_TREE_HOOK) $(TOP_VIEWS_$(1)) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.stamp
 	$$(call layout,$(1),cts,CLOCK_TREE_HOOK=$(PNR_CLOCK_TREE_HOOK))
 
 # Global routing with repair on its wires; a route with overflow stops here
-$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/pre_route.tcl) $(SESSION) flow/common/run_groute.tcl FORCE
+$(BUILD)/$(1)/groute.stamp: $(BUILD)/$(1)/cts.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl $(wildcard flow/$(1)/pre_route.tcl) $(SESSION) flow/common/run_groute.tcl $(TOP_VIEWS_$(1)) FORCE
 	$$(call stamp)
 
 $(BUILD)/$(1)/groute.odb: $(BUILD)/$(1)/groute.stamp
@@ -160,21 +174,21 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.stamp
 	$$(call layout,$(1),route)
 
 # The level's ECO rounds on the routed database, then a hold round in each of its ECO modes, a session each
-$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(SESSION) \
-  flow/common/run_eco.tcl flow/common/run_eco_mode.tcl flow/common/run_eco_trim.tcl flow/common/eco_round.tcl $(if $(filter dsc_top,$(1)),$(filter %.lef,$(VIEWS))) FORCE
+$(BUILD)/$(1)/eco.stamp: $(BUILD)/$(1)/route.odb $(SDC_$(1)) flow/$(1)/setup.tcl flow/$(1)/clock.tcl flow/$(1)/eco.tcl $(wildcard flow/$(1)/eco_*.tcl) $(SESSION) \
+  flow/common/run_eco.tcl flow/common/run_eco_mode.tcl flow/common/run_eco_trim.tcl flow/common/eco_round.tcl $(TOP_VIEWS_$(1)) FORCE
 	$$(call stamp,$(ECO_MODES_$(1)))
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.stamp
 	$$(call layout,$(1),eco)
 	@for mode in $(ECO_MODES_$(1)); do \
 	  echo "==> $(1) eco in $$$$mode"; \
-	  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=$$$$mode \
+	  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GRADE_LAYOUT) SIGNOFF_MODE=$$$$mode \
 	    $(PNR_RUN) flow/common/run_eco_mode.tcl > $(BUILD)/$(1)/eco_$$$$mode.log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/eco_$$$$mode.log; echo "==> $(1) eco in $$$$mode failed"; rm -f $$@; exit 1; }; \
 	  grep -E '^eco:' $(BUILD)/$(1)/eco_$$$$mode.log; \
 	done
 	$(if $(ECO_MODES_$(1)),@echo "==> $(1) eco trim"; \
-	  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=func \
+	  env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GRADE_LAYOUT) SIGNOFF_MODE=func \
 	    $(PNR_RUN) flow/common/run_eco_trim.tcl > $(BUILD)/$(1)/eco_trim.log 2>&1 \
 	    || { tail -40 $(BUILD)/$(1)/eco_trim.log; echo "==> $(1) eco trim failed"; rm -f $$@; exit 1; }; \
 	  grep -E '^eco:' $(BUILD)/$(1)/eco_trim.log)
@@ -269,7 +283,8 @@ HANDOFF_CORNERS := slow fast typical
 HANDOFF_BUILD_dsc_enc := $(BUILD)/dsc_enc
 HANDOFF_BUILD_dsc_fetch := $(BUILD)/dsc_fetch
 HANDOFF_BUILD_dsc_top := $(BUILD)/dsc_top
-HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(l)_$(m)_$(c).sdc)))
+HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(l)_$(m)_$(c).sdc \
+  $(HANDOFF)/1ghz/$(l)_$(m)_$(c).sdc)))
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(l))/$(l)_$(c).lib))
 HANDOFF_SPARES := $(foreach l,$(LEVELS),$(HANDOFF)/$(l)_spares.txt)
 HANDOFF_LAYOUT := $(HANDOFF_BUILD_dsc_top)/final.gds $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/final.v $(HANDOFF_BUILD_$(l))/handoff.spef)
@@ -293,13 +308,14 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES)
 	  [ $$(echo $$arcs | tr ' ' '\n' | sort -u | wc -l) -eq 1 ] \
 	    || { echo "==> $(l) has views with different arcs at different corners"; exit 1; };)
 	@cp $(HANDOFF_BUILD_dsc_top)/final.gds $(HANDOFF)/dsc_top.gds
+	@echo "handoff: constraints of the 850 MHz grade beside the views, of the 1 GHz grade in 1ghz/"
 	@$(foreach l,$(LEVELS),\
 	  cp $(HANDOFF_BUILD_$(l))/$(l).lef $(HANDOFF)/$(l).lef && \
 	  $(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_BUILD_$(l))/$(l)_$(c).lib $(HANDOFF)/$(l)_$(c).lib && ) \
 	  cp $(HANDOFF_BUILD_$(l))/final.v $(HANDOFF)/$(l).v && \
 	  cp $(HANDOFF_BUILD_$(l))/handoff.spef $(HANDOFF)/$(l).spef && ) true
 	@echo "handoff: top from $(HANDOFF_BUILD_dsc_top), partitions from $(HANDOFF_BUILD_dsc_fetch) and $(HANDOFF_BUILD_dsc_enc)"
-	@cd $(HANDOFF) && sha256sum $$(ls | grep -v '^SHA256SUMS$$') > SHA256SUMS
+	@cd $(HANDOFF) && sha256sum $$(find . -type f ! -name SHA256SUMS | sed 's|^\./||' | sort) > SHA256SUMS
 	@ls $(HANDOFF) | sed 's/^/handoff: /'
 
 # Spare cells of each level, from its routed database
@@ -330,26 +346,35 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_spef_rules,$(l))))
 
 # Constraints of each level, mode and corner with the port budgets resolved, so that they read without the helper.
 # Each corner has a file of its own, since the register nearest the mean clock arrival differs by corner.
+# The 850 MHz grade's files lie in the hand-off folder, the 1 GHz grade's in its folder 1ghz: $(call handoff_sdc_rules,LEVEL,GRADE)
+HANDOFF_FOLDER_850MHZ = $(HANDOFF)
+HANDOFF_FOLDER_1GHZ = $(HANDOFF)/1ghz
+HANDOFF_LOG_850MHZ :=
+HANDOFF_LOG_1GHZ := 1ghz_
 define handoff_sdc_rules
-$(HANDOFF)/$(1)_%.sdc: $(HANDOFF_BUILD_$(1))/final.def $(HANDOFF_BUILD_$(1))/handoff.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
+$(HANDOFF_FOLDER_$(2))/$(1)_%.sdc: $(HANDOFF_BUILD_$(1))/final.def $(HANDOFF_BUILD_$(1))/handoff.spef $(SDC_$(1)) $(SESSION) flow/common/run_handoff_sdc.tcl \
   $(if $(filter dsc_top,$(1)),$(VIEWS))
-	@mkdir -p $(HANDOFF)
-	@echo "==> $(1) hand-off constraints in $$(word 1,$$(subst _, ,$$*)) mode at the $$(word 2,$$(subst _, ,$$*)) corner"
-	@env LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
-	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $$(OPEN_TIMER) flow/common/run_handoff_sdc.tcl > $(HANDOFF_BUILD_$(1))/handoff_$$*.log 2>&1 \
-	  || { tail -20 $(HANDOFF_BUILD_$(1))/handoff_$$*.log; echo "==> $(1) hand-off constraints failed, log in $(HANDOFF_BUILD_$(1))/handoff_$$*.log"; exit 1; }
-	@grep -E '^handoff:' $(HANDOFF_BUILD_$(1))/handoff_$$*.log | grep -v ' clock arrival at '
+	@mkdir -p $(HANDOFF_FOLDER_$(2))
+	@echo "==> $(1) hand-off constraints of the $(2) grade in $$(word 1,$$(subst _, ,$$*)) mode at the $$(word 2,$$(subst _, ,$$*)) corner"
+	@env LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GRADE_$(2)) \
+	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $$(OPEN_TIMER) flow/common/run_handoff_sdc.tcl \
+	  > $(HANDOFF_BUILD_$(1))/handoff_$(HANDOFF_LOG_$(2))$$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_BUILD_$(1))/handoff_$(HANDOFF_LOG_$(2))$$*.log; \
+	       echo "==> $(1) hand-off constraints failed, log in $(HANDOFF_BUILD_$(1))/handoff_$(HANDOFF_LOG_$(2))$$*.log"; exit 1; }
+	@grep -E '^handoff:' $(HANDOFF_BUILD_$(1))/handoff_$(HANDOFF_LOG_$(2))$$*.log | grep -v ' clock arrival at '
 endef
 
-$(foreach l,$(LEVELS),$(eval $(call handoff_sdc_rules,$(l))))
+$(foreach l,$(LEVELS),$(foreach g,850MHZ 1GHZ,$(eval $(call handoff_sdc_rules,$(l),$(g)))))
 
 # The hand-off constraints against sign-off: worst setup and hold of every mode at SS, FF and TT, on the netlist,
 # the partitions' views and sign-off's own parasitics, in a plain timer that never loads the helper.
 # The layout tool's timer reads an output delay with a reference pin otherwise than sign-off does, so the
 # open timer stands in here.
 HANDOFF_TIMER ?= sta -no_init -no_splash -threads $(THREADS) -exit
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top
-HANDOFF_CHECK ?= $(BUILD)/handoff_check
+HANDOFF_GRADE ?= 850MHZ
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/dsc_top$(GRADE_SUFFIX_$(HANDOFF_GRADE))
+HANDOFF_CHECK ?= $(BUILD)/handoff_check$(GRADE_SUFFIX_$(HANDOFF_GRADE))
+HANDOFF_SDC_FOLDER = $(HANDOFF_FOLDER_$(HANDOFF_GRADE))
 HANDOFF_TOLERANCE ?= 2.0
 
 # Parasitics of the timing: sign-off's own extraction at the corner, or the hand-off's where HANDOFF_CHECK_PARASITICS is handoff
@@ -373,16 +398,16 @@ handoff_check = rm -rf $(2) && mkdir -p $(2) && \
   status=$$?; cat $(2)/compare.txt; exit $$status
 
 handoff-sdc-check: handoff
-	@$(call handoff_check,$(HANDOFF),$(HANDOFF_CHECK),$(HANDOFF_MODES))
+	@$(call handoff_check,$(HANDOFF_SDC_FOLDER),$(HANDOFF_CHECK),$(HANDOFF_MODES))
 
 # The same timing on the hand-off's own parasitics, for the guide; it fails only where a figure is missing
-HANDOFF_SPEF_TIMING ?= $(BUILD)/handoff_spef_timing
+HANDOFF_SPEF_TIMING ?= $(BUILD)/handoff_spef_timing$(GRADE_SUFFIX_$(HANDOFF_GRADE))
 
 .PHONY: handoff-spef-timing
 handoff-spef-timing: HANDOFF_CHECK_PARASITICS = handoff
 handoff-spef-timing: HANDOFF_TOLERANCE =
 handoff-spef-timing: handoff
-	@$(call handoff_check,$(HANDOFF),$(HANDOFF_SPEF_TIMING),$(HANDOFF_MODES))
+	@$(call handoff_check,$(HANDOFF_SDC_FOLDER),$(HANDOFF_SPEF_TIMING),$(HANDOFF_MODES))
 
 # The comparison must fail on constraints whose late output delays are 20 ps longer than sign-off's at the slow corner
 HANDOFF_SELFTEST := $(BUILD)/handoff_selftest
@@ -562,6 +587,9 @@ ci-signoff:
 	signoff run signoff/dsc_top.toml --only $(SIGNOFF_ONLY) --out $(BUILD)/signoff/ci_top
 	signoff run signoff/dsc_fetch.toml --only lock,design --out $(BUILD)/signoff/ci_fetch
 	signoff run signoff/dsc_enc.toml --only lock,design --out $(BUILD)/signoff/ci_enc
+	signoff run signoff/dsc_top_1ghz.toml --only lock,design --out $(BUILD)/signoff/ci_top_1ghz
+	signoff run signoff/dsc_fetch_1ghz.toml --only lock,design --out $(BUILD)/signoff/ci_fetch_1ghz
+	signoff run signoff/dsc_enc_1ghz.toml --only lock,design --out $(BUILD)/signoff/ci_enc_1ghz
 
 # Early sign-off of every level: the placed encoder, and the other levels' synthesized netlists
 .PHONY: ci-early
@@ -587,20 +615,36 @@ signoff:
 	  $(MAKE) abstract-check || status=1; \
 	  exit $$status
 
+# Sign-off of the 1 GHz grade on the same build: each level's fast configuration, partitions first, then the
+# project's own checks with the fast grade's constraints and bench period
+.PHONY: signoff-1ghz
+signoff-1ghz:
+	$(MAKE) $(foreach p,$(PARTITIONS),$(p)-final $(p)-views)
+	$(MAKE) dsc_top-final
+	@status=0; \
+	  for level in $(PARTITIONS); do signoff run signoff/$${level}_1ghz.toml $(SIGNOFF_FLAGS) || status=1; done; \
+	  signoff run signoff/dsc_top_1ghz.toml -D partitions=views $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) power-idle GRADE=1GHZ || status=1; \
+	  $(MAKE) checks CHECK_STAGE=final CHECK_GRADE=1GHZ || status=1; \
+	  $(MAKE) check-bist-netlist CHECK_GRADE=1GHZ || status=1; \
+	  exit $$status
+
 # Idle power of every level: the sign-off power check over the workload run's window before its START, in each
 # configuration's idle variant, with the goals of that window. A partition's run takes lvs too, since only then
 # does its report name the GDS by which the top counts it, and placement for the outline's goal. The top counts
-# each partition with its idle run.
+# each partition with its idle run. GRADE=1GHZ runs the fast grade's configurations.
+GRADE ?= 850MHZ
 IDLE_SIGNOFF := $(BUILD)/signoff/idle
 
 .PHONY: power-idle
 power-idle:
 	@status=0; \
 	  for level in $(PARTITIONS); do \
-	    signoff run signoff/$$level.toml -D window=idle --only power,lvs,placement,goals --out $(IDLE_SIGNOFF)/$$level || status=1; \
+	    name=$$level$(GRADE_SUFFIX_$(GRADE)); \
+	    signoff run signoff/$$name.toml -D window=idle --only power,lvs,placement,goals --out $(IDLE_SIGNOFF)/$$name || status=1; \
 	  done; \
-	  signoff run signoff/dsc_top.toml -D partitions=views -D window=idle -D reports=$(IDLE_SIGNOFF) \
-	    --only power,placement,bench,goals --out $(IDLE_SIGNOFF)/dsc_top || status=1; \
+	  signoff run signoff/dsc_top$(GRADE_SUFFIX_$(GRADE)).toml -D partitions=views -D window=idle -D reports=$(IDLE_SIGNOFF) \
+	    --only power,placement,bench,goals --out $(IDLE_SIGNOFF)/dsc_top$(GRADE_SUFFIX_$(GRADE)) || status=1; \
 	  exit $$status
 
 clean:

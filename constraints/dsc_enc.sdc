@@ -16,14 +16,19 @@ set test_mode [expr {$mode in {shift capture}}]
 
 # Clock on port clk
 # The top feeds this port from its clock mux, so the clock is scan_clk in shift and capture.
+# The core clock's period is the grade's, from the mode's variable CLK_PERIOD_PS (1176 or 1000 ps).
+# The flow passes the 1 GHz grade's, the tighter one.
 set setup_uncertainty 35
 set hold_uncertainty 10
 if {$test_mode} {
   set clock_name scan_clk
   set period 10000
 } else {
+  if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "dsc_enc.sdc: CLK_PERIOD_PS gives no core clock period for mode $mode"
+  }
   set clock_name clk
-  set period 1176
+  set period $::env(CLK_PERIOD_PS)
 }
 create_clock -name $clock_name -period $period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock_name]

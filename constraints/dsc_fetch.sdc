@@ -16,14 +16,19 @@ set test_mode [expr {$mode in {shift capture}}]
 
 # Clock on port clk
 # The top feeds this port from its clock mux, so the clock is scan_clk in shift and capture.
+# The core clock's period is the grade's, from the mode's variable CLK_PERIOD_PS (1176 or 1000 ps).
+# The flow passes the 1 GHz grade's, the tighter one.
 set setup_uncertainty 35
 set hold_uncertainty 10
 if {$test_mode} {
   set clock_name scan_clk
   set period 10000
 } else {
+  if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "dsc_fetch.sdc: CLK_PERIOD_PS gives no core clock period for mode $mode"
+  }
   set clock_name clk
-  set period 1176
+  set period $::env(CLK_PERIOD_PS)
 }
 create_clock -name $clock_name -period $period [get_ports clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock_name]
@@ -70,16 +75,22 @@ set inside [expr {round(0.28 * $period)}]
 set outside [expr {$period - $setup_uncertainty - $inside}]
 
 # AXI4 read master
-# These carry the top's port budgets plus the top's wiring share, half of what the top has inside.
+# These carry the top's port budgets plus the top's share of what is left inside the block. In func and mbist
+# that share is 100 ps at either grade, for the top's port buffer and the short wire from the north pins to
+# this partition's, and the capture registers here take the rest. In shift and capture the top takes half.
 if {$test_mode} {
   set axi_input_budget 4500
   set axi_output_budget 4500
+  set top_input_share [expr {($period - $setup_uncertainty - $axi_input_budget) / 2}]
+  set top_output_share [expr {($period - $setup_uncertainty - $axi_output_budget) / 2}]
 } else {
   set axi_input_budget 640
   set axi_output_budget 590
+  set top_input_share 100
+  set top_output_share 100
 }
-set axi_input_delay [expr {$axi_input_budget + ($period - $setup_uncertainty - $axi_input_budget) / 2}]
-set axi_output_delay [expr {$axi_output_budget + ($period - $setup_uncertainty - $axi_output_budget) / 2}]
+set axi_input_delay [expr {$axi_input_budget + $top_input_share}]
+set axi_output_delay [expr {$axi_output_budget + $top_output_share}]
 set axi_inputs [get_ports -filter "direction == input" m_axi_*]
 set axi_outputs [get_ports -filter "direction == output" m_axi_*]
 set_input_delay {*}$core -max $axi_input_delay $axi_inputs

@@ -18,7 +18,14 @@ set test_mode [expr {$mode in {shift capture}}]
 set reset_ports [get_ports {por_n rst_n reg_rst_n test_rst_n}]
 
 # Periods and uncertainty
-set core_period 1176
+# The core clock's period is the grade's, from the mode's variable CLK_PERIOD_PS (1176 or 1000 ps).
+# The flow passes the 1 GHz grade's, the tighter one.
+if {!$test_mode} {
+  if {![info exists ::env(CLK_PERIOD_PS)]} {
+    error "dsc_top.sdc: CLK_PERIOD_PS gives no core clock period for mode $mode"
+  }
+  set core_period $::env(CLK_PERIOD_PS)
+}
 set scan_period 10000
 set setup_uncertainty 35
 set hold_uncertainty 10
@@ -185,8 +192,13 @@ if {$test_mode} {
   # The pattern has no brackets, which the layout tool and sign-off's timer escape differently.
   set_false_path -setup -from [get_cells {u_clocks.reg_clock_started*2*}] -to $register_outputs
 
-  # Register clock phase, a clk flop
-  set_output_delay {*}$core -max 940 [get_ports reg_clk_phase]
+  # Register clock phase, a clk flop that the fabric samples
+  # The fabric's budget is the grade's, from the mode's variable PHASE_OUTPUT_PS: 940 ps at 850 MHz, 590 ps at 1 GHz.
+  # The flow passes 764 ps on the 1 GHz clock, which leaves the block the 850 MHz grade's 201 ps, the tighter of the two.
+  if {![info exists ::env(PHASE_OUTPUT_PS)]} {
+    error "dsc_top.sdc: PHASE_OUTPUT_PS gives no output delay for reg_clk_phase in mode $mode"
+  }
+  set_output_delay {*}$core -max $::env(PHASE_OUTPUT_PS) [get_ports reg_clk_phase]
   set_output_delay {*}$core -min 0 [get_ports reg_clk_phase]
 
   # DSI stream and tearing effect

@@ -121,6 +121,7 @@ def main():
     parser.add_argument("--faults", nargs="*", default=[], metavar="SRAM:ADDRESS:BIT:VALUE:FIRST_READ")
     parser.add_argument("--no-clean-pass", action="store_true", help="leave out the pass without a fault")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--period-ps", type=int, default=1176, help="core clock period of the grade")
     parser.add_argument("--netlists", nargs="+", required=True)
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
@@ -183,6 +184,7 @@ def main():
     settings = work / "bist_settings.sv"
     lines = [
         f"`define BIST_PASSES {len(passes)}",
+        f"`define BIST_CLOCK_PERIOD {args.period_ps}ps",
         "`define BIST_SRAM '{" + ", ".join(str(p[0]) for p in passes) + "}",
         "`define BIST_ADDRESS '{" + ", ".join(str(p[1]) for p in passes) + "}",
         "`define BIST_BIT '{" + ", ".join(str(p[2]) for p in passes) + "}",
@@ -200,7 +202,7 @@ def main():
     file_list = work / "bist_files.f"
     file_list.write_text("".join(f"{source}\n" for source in sources))
     runs = counted(len(passes), "BIST pass", "BIST passes")
-    print(f"bist netlist: {len(sources)} sources in {file_list}, {runs}", flush=True)
+    print(f"bist netlist: {len(sources)} sources in {file_list}, {runs}, core clock {args.period_ps} ps", flush=True)
 
     # Run the passes
     log_path = work / "bist_netlist.log"

@@ -14,8 +14,8 @@ module bist_netlist_tb;
   localparam bit PASS_VALUE [PASSES] = `BIST_VALUE;
   localparam int PASS_FIRST_READ [PASSES] = `BIST_FIRST_READ;
 
-  // 850 MHz core clock and 100 MHz test clock
-  localparam time CLOCK_PERIOD = 1176ps;
+  // Core clock of the grade and 100 MHz test clock
+  localparam time CLOCK_PERIOD = `BIST_CLOCK_PERIOD;
   localparam time SCAN_PERIOD = 10000ps;
 
   // Test-clock cycles of one run before it counts as hung, about three times a run

@@ -2,7 +2,15 @@
 
 include tools/checks.mk
 
-CHECKS = $(BUILD)/checks
+# Grade whose constraints and clock the checks take, 850MHZ or 1GHZ, each with a folder of its own
+CHECK_GRADE ?= 850MHZ
+CHECK_GRADE_VARS = $(GRADE_$(CHECK_GRADE))
+CHECK_GRADE_SUFFIX_850MHZ :=
+CHECK_GRADE_SUFFIX_1GHZ := _1ghz
+CHECK_GRADE_SUFFIX = $(CHECK_GRADE_SUFFIX_$(CHECK_GRADE))
+CHECK_PERIOD_PS = $(patsubst CLK_PERIOD_PS=%,%,$(filter CLK_PERIOD_PS=%,$(CHECK_GRADE_VARS)))
+
+CHECKS = $(BUILD)/checks$(CHECK_GRADE_SUFFIX)
 CHECK_CASES := tests/cases
 
 # Limits of the specification
@@ -22,8 +30,10 @@ CHAINS_dsc_enc := 6
 # Layout stage, placed until the levels are routed and final after
 CHECK_STAGE ?= placed
 
-# Sources of the four-state run
-CHECK_DESIGN_JSON ?= design.json
+# Sources of the four-state run, and the design description whose bench period the gate-hold runs take
+CHECK_DESIGN_JSON_850MHZ := design.json
+CHECK_DESIGN_JSON_1GHZ := designs/dsc_top_1ghz.json
+CHECK_DESIGN_JSON ?= $(CHECK_DESIGN_JSON_$(CHECK_GRADE))
 
 # Build folder of each level, for its database, netlist and parasitics
 CHECK_BUILD_dsc_top ?= $(BUILD)/dsc_top
@@ -85,7 +95,7 @@ define write_design
 endef
 
 # Run one timing script on a flat design: $(call flat_run,SCRIPT,TOP,LEVELS,FOLDER,SDC,MODE,CORNER,REPORT)
-flat_run = timeout $(CHECK_TIMEOUT) env TOP=$(2) LEVELS="$(3)" DESIGN_DIR=$(4) SDC_FILE=$(5) SIGNOFF_MODE=$(6) CORNER=$(7) REPORT=$(8) \
+flat_run = timeout $(CHECK_TIMEOUT) env $(CHECK_GRADE_VARS) TOP=$(2) LEVELS="$(3)" DESIGN_DIR=$(4) SDC_FILE=$(5) SIGNOFF_MODE=$(6) CORNER=$(7) REPORT=$(8) \
   THREADS=$(THREADS) LATENCY_LIMITS="$(LATENCY_LIMITS)" SRAM_SLACK_LIMIT=$(SRAM_SLACK_LIMIT) \
   $(if $(WITHOUT_PARASITICS),WITHOUT_PARASITICS="$(WITHOUT_PARASITICS)") \
   $(PNR_RUN) scripts/$(1).tcl > $(8).log 2>&1
@@ -168,7 +178,7 @@ FLAT_RESOLVED = $(if $(filter final,$(CHECK_STAGE)),$(if $(CHECK_FOLDER),,yes))
 
 # Resolve the top's constraints of one mode and corner: $(call resolve_sdc,MODE,CORNER,SDC)
 resolve_sdc = { rm -f $(3); mkdir -p $(FLAT_SDC_DIR); \
-  timeout $(CHECK_TIMEOUT) env LEVEL=$(CHECK_TOP) BUILD_DIR=$(CHECK_BUILD_$(CHECK_TOP)) THREADS=$(THREADS) SDC_FILE=$(CHECK_SDC) \
+  timeout $(CHECK_TIMEOUT) env $(CHECK_GRADE_VARS) LEVEL=$(CHECK_TOP) BUILD_DIR=$(CHECK_BUILD_$(CHECK_TOP)) THREADS=$(THREADS) SDC_FILE=$(CHECK_SDC) \
   SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=$(1) CORNER=$(2) HANDOFF_SDC=$(3) \
   $(OPEN_TIMER) flow/common/run_handoff_sdc.tcl > $(3).log 2>&1 && test -s $(3); }
 
@@ -234,7 +244,7 @@ BIST_FAULTS := 13:200:100:1:1 1:3:77:0:1 18:255:42:1:5
 
 check-bist-netlist:
 	@python3 scripts/bist_netlist.py --work $(BIST_WORK) --models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT) \
-	  --faults $(BIST_FAULTS) --netlists $(BIST_NETLISTS) \
+	  --period-ps $(CHECK_PERIOD_PS) --faults $(BIST_FAULTS) --netlists $(BIST_NETLISTS) \
 	  -- $(call SIM_NETLIST_CHECK,bist_netlist_tb,$(BIST_WORK)/bist_files.f)
 
 # Both self-tests run on copies of the routed netlists with encoder SRAMs renamed
@@ -297,12 +307,12 @@ check-gate-hold-selftest:
 
 # Register-to-register slack of each routed level against sign-off's own run of it
 # The top is timed on the partitions' views, as sign-off runs it with partitions=views.
-REG_SLACK = $(BUILD)/reg_slack
+REG_SLACK = $(BUILD)/reg_slack$(CHECK_GRADE_SUFFIX)
 REG_SLACK_LEVELS := dsc_enc dsc_fetch dsc_top
 REG_SLACK_CORNERS := slow fast typical
 REG_SLACK_SIGNOFF ?= $(BUILD)/signoff
 REG_SLACK_LIMIT ?= 5
-REG_SLACK_RUNS ?=
+REG_SLACK_RUNS ?= $(if $(CHECK_GRADE_SUFFIX),$(foreach level,$(REG_SLACK_LEVELS),$(level)=$(level)$(CHECK_GRADE_SUFFIX)))
 REG_SLACK_REPORTS = $(foreach level,$(REG_SLACK_LEVELS),$(foreach mode,$(CHECK_MODES),$(REG_SLACK)/$(level)_$(mode).tsv))
 
 # Only routed levels have sign-off's slacks, so the comparison joins the checks at the final stage
@@ -318,7 +328,7 @@ reg-slack-compare:
 	  for mode in $(CHECK_MODES); do \
 	    report=$(REG_SLACK)/$${level}_$$mode.tsv; \
 	    rm -f $$report $$report.paths; \
-	    timeout $(CHECK_TIMEOUT) env LEVEL=$$level BUILD_DIR=$$build_dir THREADS=$(THREADS) SDC_FILE=$$sdc \
+	    timeout $(CHECK_TIMEOUT) env $(CHECK_GRADE_VARS) LEVEL=$$level BUILD_DIR=$$build_dir THREADS=$(THREADS) SDC_FILE=$$sdc \
 	      SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=$$mode CORNERS="$(REG_SLACK_CORNERS)" REPORT=$$report \
 	      $(PNR_RUN) scripts/reg_slack_compare.tcl > $$report.log 2>&1 \
 	      || { grep -h '^reg slack:' $$report.log; echo "reg slack compare: FAIL, the run of $$level in $$mode stopped, log in $$report.log"; exit 1; }; \

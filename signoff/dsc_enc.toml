@@ -1,23 +1,21 @@
-include = ["signoff/dsc_enc.limits.toml", "signoff/power_$window.toml", "signoff/dsc_enc.$window.toml"]
+include = ["signoff/dsc_enc.limits.toml", "signoff/dsc_enc.common.toml", "signoff/power_$window.toml", "signoff/dsc_enc.$window.toml"]
 design = "designs/dsc_enc.json"
 
 # Power over the whole workload run, or over its idle window with -D window=idle
 [vars]
 window = "workload"
 
-[files]
-synth = "build/dsc_enc/synth.v"
-def = "build/dsc_enc/final.def"
-gds = "build/dsc_enc/final.gds"
-
 # Modes
+# The constraints take the core clock's period from CLK_PERIOD_PS.
 [[mode]]
 name = "func"
 sdc = ["constraints/dsc_enc.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/dsc_enc.sdc"]
+vars = { CLK_PERIOD_PS = "1176" }
 
 [[mode]]
 name = "shift"
@@ -28,7 +26,7 @@ name = "capture"
 sdc = ["constraints/dsc_enc.sdc"]
 
 # Port budgets
-# A path between levels gives each partition 28% of the period, the rest counts as outside less the 35 ps uncertainty.
+# A path between levels gives each partition 28% of the 1,176 ps period, the rest counts as outside less the 35 ps uncertainty.
 
 # Ports between levels
 [[timing.port]]
@@ -42,35 +40,3 @@ name = ["*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 7.165]
 output_ns = [0.0, 7.165]
-
-# Clock from the top's tree, other ports from a neighbour's port buffer across a channel
-[[timing.port]]
-name = ["clk"]
-driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = ["*"]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3.0
-
-# Line and rate buffers
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/sram_fault_pkg.sv", "tb/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/sram_fault_pkg.sv", "tb/fakeram_256x128.sv"]
-
-# Scan chains
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "scan_en"]
-stage = "layout"
-reason = "the chains are stitched by location after the first global placement"
-
-# Unread bits of the configuration bus
-[[allow]]
-what = "unread_input"
-names = ["config_data[5]", "config_data[6]", "config_data[7]", "config_data[8]", "config_data[9]", "config_data[10]", "config_data[11]", "config_data[12]", "config_data[13]", "config_data[14]", "config_data[15]", "config_data[16]", "config_data[17]", "config_data[18]", "config_data[19]", "config_data[20]", "config_data[21]", "config_data[22]", "config_data[23]", "config_data[24]", "config_data[25]", "config_data[26]", "config_data[27]", "config_data[28]", "config_data[29]", "config_data[30]", "config_data[31]"]
-reason = "the encoders share the configuration bus with the fetch and take only bits per pixel, in bits 4:0 of address 0x25"

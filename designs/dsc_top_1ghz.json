@@ -1,0 +1,97 @@
+{
+  "top": "dsc_top",
+  "files": [
+    "rtl/dsc_pkg.sv",
+    "rtl/common/*.sv",
+    "rtl/fetch/*.sv",
+    "rtl/enc/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "por_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "test_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dsc_tb",
+    "files": [
+      "tb/bench_pkg.sv",
+      "tb/sram_fault_pkg.sv",
+      "tb/axi_read_slave.sv",
+      "tb/dsi_sink.sv",
+      "tb/axil_master.sv",
+      "tb/dsc_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +period_ns=1.0",
+      "+test=registers+status_poll +period_ns=1.0",
+      "+test=rectangles +period_ns=1.0",
+      "+test=bpp +period_ns=1.0",
+      "+test=fabric +period_ns=1.0",
+      "+test=dsi_throttle +period_ns=1.0",
+      "+test=core_resets+reset_stalled +period_ns=1.0",
+      "+test=other_resets +period_ns=1.0",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=1.0",
+      "+test=crossings +period_ns=1.0",
+      "+test=bist+bist_each+start_in_bist +period_ns=1.0",
+      "+test=pressure +period_ns=1.0"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dsc_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "dsc_fetch",
+    "dsc_enc"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/dsc_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,6 @@
+# Idle power of the fetch at 1 GHz, on the workload run's window before its START, reported without a goal
+
+# Logic power: power less the SRAMs' 11.76 mW at 1 GHz
+[[goal]]
+figure = "idle_logic_power_mw"
+value = "power_mw - 11.76"

@@ -1,0 +1,1 @@
+# Power over the whole workload run at 1 GHz
