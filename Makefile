@@ -477,6 +477,16 @@ integration-tables:
 	  --flat $(HANDOFF_FLAT) --check $(HANDOFF_CHECK) --spef-timing $(HANDOFF_SPEF_TIMING) --signoff $(HANDOFF_SIGNOFF) \
 	  --power $(BUILD)/signoff --idle $(IDLE_SIGNOFF)
 
+# Failing setup endpoints of the routed flat design by class, with the worst path of each, in func at SS
+# CHECK_GRADE=1GHZ times the fast grade, as run 129 did on release 1.4's build.
+.PHONY: timing-classes
+timing-classes: CHECK_STAGE = final
+timing-classes: $$(CHECK_SIGNOFF_SPEFS)
+	$(call write_design,timing classes)
+	@$(call flat_run,timing_classes,$(CHECK_TOP),$(CHECK_LEVELS),$(CHECK_DESIGN),$(CHECK_SDC),func,slow,$(CHECKS)/timing_classes.txt) \
+	  || { tail -5 $(CHECKS)/timing_classes.txt.log; echo "timing classes: the run stopped"; exit 1; }
+	@grep -E '^timing classes:' $(CHECKS)/timing_classes.txt.log
+
 # Register load shares of the workload, for the placement of clock gates
 LOADS = $(BUILD)/register_loads
 LOADS_TEST := workload
