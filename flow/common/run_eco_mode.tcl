@@ -27,7 +27,73 @@ proc report_mode {when} {
 }
 report_mode "as routed"
 
-# Repair hold with the margin, ports included, where the mode reads short of it
+# Level's own step for the mode, where it has one
+source_level_hook eco_$mode
+
+# Weaken the port buffer of an input that misses hold by a few ps
+# A hold cell adds about 15 ps at FF and 35 ps at SS, where func setup on such an input may not have it: 20
+# AXI read inputs missed hold in capture by up to 2.8 ps at FF, and their hold cells took func setup 73 ps short
+# at 1 GHz (run 130). The weakest buffer adds a few ps at either corner.
+set weak_port_buffer BUFx2_ASAP7_75t_R
+set weak_port_reach -8.0
+set weakened {}
+foreach port [all_inputs -no_clocks] {
+  set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+  if {![llength $paths]} {
+    continue
+  }
+  set slack [get_property [lindex $paths 0] slack]
+  if {$slack >= 0 || $slack < $weak_port_reach} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [get_cells -of_objects $loads]
+  if {[string match BUF* [get_property $buffer ref_name]] && [get_property $buffer ref_name] ne $weak_port_buffer} {
+    lappend weakened [get_full_name $buffer]
+  }
+}
+if {[llength $weakened]} {
+  eco_round {
+    foreach name $weakened {
+      replace_cell $name $weak_port_buffer
+    }
+  }
+  puts "eco: [llength $weakened] port buffers weakened to $weak_port_buffer for hold in $mode"
+  report_mode "after the weaker port buffers"
+}
+
+# Leave the ports that already meet hold in this mode out of its hold round
+# The margin is for paths inside the level, whose flat timing reads a few ps worse. A port's hold is measured
+# from the same reference register at sign-off and in the flat check, so a port path that meets hold takes no
+# cell here, where func setup, which this session does not time, may have none to give: the AXI read inputs
+# met hold in shift by 6 to 10 ps at FF, and the cells that brought them to the margin took func setup 50 ps
+# short at 1 GHz (run 130). Sign-off and the flat check still judge their hold in every mode.
+set kept_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] >= 0} {
+    lappend kept_inputs $port
+  }
+}
+set kept_outputs {}
+foreach port [all_outputs] {
+  set paths [find_timing_paths -to $port -path_delay min -group_path_count 1]
+  if {[llength $paths] && [get_property [lindex $paths 0] slack] >= 0} {
+    lappend kept_outputs $port
+  }
+}
+if {[llength $kept_inputs]} {
+  set_false_path -hold -from $kept_inputs
+}
+if {[llength $kept_outputs]} {
+  set_false_path -hold -to $kept_outputs
+}
+puts "eco: [llength $kept_inputs] inputs and [llength $kept_outputs] outputs that meet hold in $mode left out of its hold round"
+
+# Repair hold with the margin where the mode reads short of it
 if {[sta::worst_slack -min] < $hold_margin} {
   eco_round {
     unset_dont_use $hold_cells

@@ -21,7 +21,9 @@ set clock_insertion_limits {clk 600 reg_clk 700}
 # short of hold at FF after repair to 6 ps.
 set setup_margin 10
 set hold_margin 12
-set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# The three- and four-stage cells are left out: repair put an HB3 (76 ps at SS) on AXI read inputs that needed
+# about 10 ps more at FF, and took their setup to -0.2 ps at 1 GHz (run 130).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
 
 # Trunk from the clk pin through the root mux to the partitions' clock pins, built once ahead of the tree
 # One buffer beside the pin drives the 100 um up to the root mux, where a repeater would cost more than the
@@ -44,6 +46,12 @@ if {![info exists ::clock_tree_built]} {
 set clock_delay_buffer BUFx4_ASAP7_75t_R
 set clock_delay_step 33.0
 set clock_balance_rounds 8
+
+# Latest aim of the balancing at SS
+# The register tree sets the aim, since the divider and its mux come ahead of it, and between two builds of one
+# netlist it came out 526 and 582 ps. Matched to 582 ps, the encoders' latest flops passed 600 ps. Above this
+# aim reg_clk comes after clk, which the full core period between the two clocks and hold repair absorb.
+set clock_aim_limit 535.0
 
 # Hold the paths into the SRAMs to the specification's 60 ps of setup slack in repair
 # The extra setup uncertainty on the SRAM clock pins is the flow's alone, so that repair works on these paths

@@ -91,10 +91,19 @@ puts [format "eco: %s func after its setup round setup wns %.1f ps, hold wns %.1
 set port_hold_margin 25
 set output_hold_margin 40
 set port_hold_cell HB1xp67_ASAP7_75t_R
+
+# Leave a port unpadded where its setup slack at SS could not take the hold cell, about 40 ps there
+# At 1 GHz the AXI read data has little setup slack, and two rounds of this padding took it 69 ps short.
+set port_pad_setup_cost 40
 proc short_port_loads {margin output_margin} {
   set groups {}
   foreach path [find_timing_paths -to [all_outputs] -path_delay min -slack_max $output_margin -group_path_count 1000 -endpoint_path_count 1] {
     set port [get_property $path endpoint]
+    set setup_paths [find_timing_paths -to $port -path_delay max -group_path_count 1]
+    if {[llength $setup_paths] && [[lindex $setup_paths 0] slack] * 1e12 < $::setup_margin + $::port_pad_setup_cost} {
+      puts [format "eco: %s left unpadded, %.1f ps of setup slack" [get_full_name $port] [expr {[[lindex $setup_paths 0] slack] * 1e12}]]
+      continue
+    }
     foreach driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
       set loads [lmap pin [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {get_full_name $pin}]
       dict set groups [get_full_name $driver] $loads
@@ -102,6 +111,11 @@ proc short_port_loads {margin output_margin} {
   }
   foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -slack_max $margin -group_path_count 1000 -endpoint_path_count 1] {
     set port [get_property $path startpoint]
+    set setup_paths [find_timing_paths -from $port -path_delay max -group_path_count 1]
+    if {[llength $setup_paths] && [[lindex $setup_paths 0] slack] * 1e12 < $::setup_margin + $::port_pad_setup_cost} {
+      puts [format "eco: %s left unpadded, %.1f ps of setup slack" [get_full_name $port] [expr {[[lindex $setup_paths 0] slack] * 1e12}]]
+      continue
+    }
     foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
       foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
         set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {get_full_name $pin}]

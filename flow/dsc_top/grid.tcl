@@ -32,8 +32,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Die straps
-# M7 crosses the partitions' M6 pins, M8 and M9 spread the bumps' current.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# M7 crosses the partitions' M6 pins, M8 and M9 spread the bumps' current. At 1 GHz the drop on VSS read 2.526%
+# at the south-east encoder with M7 pairs every 10.8 um, over the top's 2.5% (run 129): a pair every 5.4 um
+# doubles the vias into the partitions' pins.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $die_strap_width -spacing $die_strap_spacing -pitch $die_strap_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $die_strap_width -spacing $die_strap_spacing -pitch $die_strap_pitch -offset $m9_offset
 

@@ -106,14 +106,15 @@ proc clock_groups {divider} {
 
 # Balance the groups
 # Each group that is early by more than half a delay buffer takes the whole buffers that fit the gap.
-# The latest group at the start sets the aim in func, since none can be made earlier; the shift aim
-# moves with the top's tree.
+# The latest group at the start sets the aim in func, since none can be made earlier, up to the level's
+# limit; the shift aim moves with the top's tree.
 set rounds 0
 set aim ""
 while {1} {
   set groups [clock_groups $divider]
   if {$aim eq ""} {
     set aim [tcl::mathfunc::max {*}[lmap {group entry} $groups {expr {[lindex $entry 2] eq "func" ? [lindex $entry 1] : 0}}]]
+    set aim [expr {min($aim, $clock_aim_limit)}]
   }
   set aims [dict create func $aim shift [lindex [dict get $groups shift] 1]]
   set early {}
