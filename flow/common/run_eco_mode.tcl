@@ -72,10 +72,12 @@ if {[llength $weakened]} {
 # met hold in shift by 6 to 10 ps at FF, and the cells that brought them to the margin took func setup 50 ps
 # short at 1 GHz (run 130). Sign-off and the flat check still judge their hold in every mode.
 set kept_inputs {}
+set kept_hold [dict create]
 foreach port [all_inputs -no_clocks] {
   set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
   if {[llength $paths] && [get_property [lindex $paths 0] slack] >= 0} {
     lappend kept_inputs $port
+    dict set kept_hold [get_full_name $port] [get_property [lindex $paths 0] slack]
   }
 }
 set kept_outputs {}
@@ -103,11 +105,17 @@ if {[sta::worst_slack -min] < $hold_margin} {
   report_mode "after its hold round"
 }
 # Record each input port's worst hold slack in this mode, for the trim round that follows the modes
+# A port left out of the round keeps the slack that it had, since the round added nothing to its path.
 set hold_file [open $build_dir/eco_${mode}_input_hold.txt w]
 foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {[dict exists $kept_hold $name]} {
+    puts $hold_file [format "%s %.2f" $name [dict get $kept_hold $name]]
+    continue
+  }
   set paths [find_timing_paths -from $port -path_delay min -group_path_count 1]
   if {[llength $paths]} {
-    puts $hold_file [format "%s %.2f" [get_full_name $port] [get_property [lindex $paths 0] slack]]
+    puts $hold_file [format "%s %.2f" $name [get_property [lindex $paths 0] slack]]
   }
 }
 close $hold_file

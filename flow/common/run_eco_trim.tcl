@@ -33,11 +33,13 @@ foreach file [glob -nocomplain $build_dir/eco_*_input_hold.txt] {
 
 # Trim the hold cells of input paths short of setup
 # Each mode's hold round pads the port paths against its own clock reference, so an input path into a
-# partition can carry cells for shift that func setup then pays for. A cell of three or four stages on an input
-# path short of setup gives way to a one-stage cell, about 40 ps shorter at SS and 19 ps at FF, where the
-# port's least hold slack over func and the repaired modes keeps trim_hold_reserve after the change.
+# partition can carry cells for shift that func setup then pays for. A hold cell of two to four stages on an
+# input path short of setup gives way to a one-stage cell, where the port's least hold slack over func and the
+# repaired modes keeps the cell's reserve after the change. An HB3 or HB4 is about 40 ps shorter at SS and
+# 19 ps at FF as an HB1, and an HB2 about 22 ps and 9 ps: at 1 GHz one AXI read input with an HB2 read
+# 2.3 ps short of setup at sign-off, and another 18.7 ps of hold kept its HB2 with a reserve of 20 (run 130).
 set trim_setup_margin 10
-set trim_hold_reserve 35
+set trim_hold_reserves {HB4xp67* 35 HB3xp67* 35 HB2xp67* 18}
 set trim_cell HB1xp67_ASAP7_75t_R
 set trims {}
 foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -slack_max $trim_setup_margin \
@@ -48,17 +50,24 @@ foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -s
   if {[dict exists $port_hold $port] && [dict get $port_hold $port] < $hold} {
     set hold [dict get $port_hold $port]
   }
-  if {$hold < $trim_hold_reserve} {
-    puts [format "eco: %s short of setup, hold %.1f ps too little to trim" $port $hold]
-    continue
-  }
   foreach point [get_property $path points] {
     set cell [get_cells -of_objects [get_property $point pin]]
     set master [get_property $cell ref_name]
-    if {[string match HB3xp67* $master] || [string match HB4xp67* $master]} {
-      dict set trims [get_full_name $cell] $port
-      break
+    set reserve ""
+    foreach {pattern cell_reserve} $trim_hold_reserves {
+      if {[string match $pattern $master]} {
+        set reserve $cell_reserve
+      }
     }
+    if {$reserve eq ""} {
+      continue
+    }
+    if {$hold < $reserve} {
+      puts [format "eco: %s short of setup, hold %.1f ps too little to trim its %s" $port $hold $master]
+    } else {
+      dict set trims [get_full_name $cell] $port
+    }
+    break
   }
 }
 if {[dict size $trims]} {
