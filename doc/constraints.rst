@@ -11,6 +11,30 @@ for each mode that ``signoff/LEVEL.toml`` lists. The layout flow leaves it
 unset and gets the mode ``layout``, which is func with ``scan_en`` left free,
 so that the shift paths get hold repair at the core clock.
 
+Grades
+======
+
+The block is signed off at two speed grades on one layout, 850 MHz and 1 GHz
+(specification, Fast grade). The files take the core clock's period from
+``CLK_PERIOD_PS`` and the output delay of ``reg_clk_phase`` from
+``PHASE_OUTPUT_PS``, each as an environment variable, and stop with an error
+in func, mbist or layout when one is missing. Each grade's sign-off
+configurations set them for each mode:
+
+=========== ================= =================== ===============================
+Grade       ``CLK_PERIOD_PS`` ``PHASE_OUTPUT_PS`` Configurations
+=========== ================= =================== ===============================
+850 MHz     1176              940                 ``signoff/LEVEL.toml``
+1 GHz       1000              590                 ``signoff/LEVEL_1ghz.toml``
+layout      1000              764                 the flow, from the Makefile
+=========== ================= =================== ===============================
+
+The layout is built to the tighter budget of the two grades for each path.
+That is the 1 GHz clock for every path but ``reg_clk_phase``, which keeps 201
+ps inside the block at 850 MHz and 375 ps at 1 GHz, so the layout gives it
+764 ps on the 1,000 ps clock. Shift and capture need neither variable. When
+you time a level by hand, set both for the grade that you want.
+
 Modes
 =====
 
@@ -35,10 +59,10 @@ Clocks
 ========== ===================================== ========== =============
 Clock      Defined on                            Period     Uncertainty
 ========== ===================================== ========== =============
-clk        port ``clk``                          1176 ps    35 ps setup,
-                                                            10 ps hold
-reg_clk    output of the register clock mux,     2352 ps    the same
-           ``clk`` divided by 2
+clk        port ``clk``                          1176 or   35 ps setup,
+                                                 1000 ps    10 ps hold
+reg_clk    output of the register clock mux,     2352 or   the same
+           ``clk`` divided by 2                  2000 ps
 scan_clk   port ``scan_clk``                     10000 ps   the same
 ========== ===================================== ========== =============
 
@@ -88,7 +112,8 @@ Ports                           Clock      Input       Output
 =============================== ========== =========== ============
 ``m_axi_*``                     clk        640 ps      590 ps
 ``s_axil_*``, ``irq``           reg_clk    940 ps      940 ps
-``reg_clk_phase``               clk                    940 ps
+``reg_clk_phase``, 850 MHz      clk                    940 ps
+``reg_clk_phase``, 1 GHz        clk                    590 ps
 ``dsi_*``                       clk        420 ps      420 ps
 ``scan_*``, ``mbist_*``         scan_clk   4500 ps     4500 ps
 every port in shift and capture scan_clk   4500 ps     4500 ps
@@ -122,35 +147,39 @@ Partition budgets
 A path from a flop in one partition to a flop in another has 28% of the
 period inside the launching partition, 28% in the top's channel and 28%
 inside the receiving partition, each as a derated delay. The remaining 16%
-(188 ps at 1176 ps) covers the 35 ps uncertainty and the variation of the
-clock paths that the two ends do not share. A partition's own timing already
-takes the uncertainty, so each partition port gets the period less the
-uncertainty and less the partition's share as its external delay:
+(188 ps at 1,176 ps, 160 ps at 1,000 ps) covers the 35 ps uncertainty and the
+variation of the clock paths that the two ends do not share. A partition's
+own timing already takes the uncertainty, so each partition port gets the
+period less the uncertainty and less the partition's share as its external
+delay:
 
 .. math::
 
-   d = T - U - 0.28\,T = 1176 - 35 - 329 = 812 \text{ ps}
+   d = T - U - 0.28\,T = 1176 - 35 - 329 = 812 \text{ ps at 850 MHz, } 1000 - 35 - 280 = 685 \text{ ps at 1 GHz}
 
 In shift and capture the same rule on the 10 ns clock gives 7165 ps.
 
 The fetch partition's AXI4 ports run from the top's pins straight to its
-own. Here the outside party takes the top's port budget, and what is left
-inside the die is split equally between the top's wiring and the fetch, as
-the budget splits a channel and a partition. For the inputs that is
-(1176 - 35 - 640) / 2 = 250 ps of wiring, so the fetch sees 640 + 250 =
-890 ps. For the outputs it is 275 ps, so the fetch sees 865 ps. In shift and
-capture the same split of the 4.5 ns test budget gives 7232 ps both ways.
+own, which lie right under them. The outside party takes the top's port
+budget. Of what is left inside the die, the top keeps 100 ps for its port
+buffer and the short wire at either grade, and the fetch takes the rest, so
+the fetch sees 640 + 100 = 740 ps on its inputs and 590 + 100 = 690 ps on its
+outputs. Inside the fetch that leaves 225 ps at 1 GHz and 401 ps at 850 MHz
+for the input buffer and the capture register. In shift and capture the
+rest of the 4.5 ns test budget is split equally, which gives 7232 ps both
+ways.
 
-=================================== =========== =========== ============
-Ports                               Mode        Input       Output
-=================================== =========== =========== ============
-``m_axi_*`` (fetch)                 func, mbist 890 ps      865 ps
-``m_axi_*`` (fetch)                 shift,      7232 ps     7232 ps
+=================================== =========== ============= =============
+Ports                               Mode        Input         Output
+=================================== =========== ============= =============
+``m_axi_*`` (fetch)                 func, mbist 740 ps        690 ps
+``m_axi_*`` (fetch)                 shift,      7232 ps       7232 ps
                                     capture
-every other port                    func, mbist 812 ps      812 ps
-every other port                    shift,      7165 ps     7165 ps
+every other port, 850 MHz           func, mbist 812 ps        812 ps
+every other port, 1 GHz             func, mbist 685 ps        685 ps
+every other port                    shift,      7165 ps       7165 ps
                                     capture
-=================================== =========== =========== ============
+=================================== =========== ============= =============
 
 ``rst_n`` and ``por_n`` of a partition come from top flops, so they are
 ordinary inputs. The minimum delay is 0 on every port, which leaves the
@@ -161,8 +190,9 @@ A partition input is driven by ``BUFx2_ASAP7_75t_R``, the port buffer at the
 neighbour's output across the channel, and every output loads 3 fF, about
 15 um of channel wire and the next port buffer. The clock port is driven by
 ``BUFx4_ASAP7_75t_R`` from the top's tree. The same budgets, drivers and
-loads stand as ``[[timing.port]]`` entries in ``signoff/dsc_fetch.toml`` and
-``signoff/dsc_enc.toml``.
+loads stand as ``[[timing.port]]`` entries in each grade's partition
+configurations, ``signoff/dsc_fetch.toml`` and ``signoff/dsc_enc.toml`` and
+their ``_1ghz`` twins.
 
 When you write a partition's timing views, set ``SDC_VIEWS``. The file then
 leaves out the drivers, because a view would count the clock port's driver

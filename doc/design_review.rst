@@ -646,3 +646,106 @@ path (112.4 ps) keeps more than 60 ps with a gated launch register up to 41
 ps later. No flop is added, so the fetch's chains stay at 990. No gate adds a
 stage to either fixed latency, and the SRAM read-data register's enable is a
 flop that also covers BIST reads.
+
+Release 1.5
+===========
+
+Release 1.5 adds a 1 GHz grade that is signed off on the same layout as the
+850 MHz grade. The plan was reviewed before the work began, against the
+requirements, the released project and the fast grade's limits, and these
+seven faults were fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - ``reg_clk_phase`` has 1,176 - 940 - 35 = 201 ps inside the block at
+       850 MHz and 1,000 - 590 - 35 = 375 ps at 1 GHz. A layout repaired to
+       the 1 GHz constraints alone could leave the output at 250 ps, which
+       passes the fast grade and fails the 850 MHz grade by 49 ps, and the
+       miss would show only at sign-off.
+     - high
+     - The layout is timed and repaired against the tighter budget of the
+       two grades for each path: the 1 GHz clock, with ``reg_clk_phase`` at
+       764 ps, which leaves it the 850 MHz grade's 201 ps.
+     - Both grades' sign-off on one build (the release run).
+   * - F2
+     - The top's views took each partition's report from the 850 MHz runs,
+       so the fast grade's top would pass its levels check while a fast
+       partition failed setup, and its drop would count the partitions at
+       141.6 mW instead of about 166.6 mW. Naming the fast runs like the slow
+       ones makes the two grades share one report folder and one row set of
+       the run table, so that one grade's record check fails on every run.
+     - high
+     - Each grade's top reads its own grade's partition runs (the
+       configuration's ``grade`` suffix), and each grade's partitions are
+       signed off before its top.
+     - ``dsc_top_1ghz``'s levels and ir checks on the ``*_1ghz`` partition
+       runs.
+   * - F3
+     - The bench counts cycles, so at a 1.000 ns period the workload run is
+       49,092 ns long. The idle window of 110 to 500 ns then holds the START
+       and the settings copy, a ``workload_ns`` bound of release 1.3's
+       57,732 ns fails, and subtracting the 850 MHz SRAM power of 80 mW where
+       the limits give 94.1 mW counts about 692 nJ of SRAM energy as logic.
+     - medium
+     - The fast grade has its own power variants: the same windows in
+       cycles (94 to 425 ns), the 1 GHz SRAM power and no goal.
+     - The fast grade's power rows in the release run.
+   * - F4
+     - The fetch's four chains held 3,957 flops against 4,000. A 128-bit
+       register stage added in the fetch for timing, or enables moved a
+       cycle earlier, would take a chain past 1,000 flops in both grades.
+     - medium
+     - The 32 boundary chains may be split again between the levels, none
+       over 1,000 flops and the top's pins unchanged.
+     - The chain check and the scan shift simulation on the routed
+       netlists. No flop was added, so the chains stand as in release 1.4.
+   * - F5
+     - With both grades in one ``make signoff`` under the release bars, an
+       open item of the fast grade fails the whole run, so the 850 MHz grade
+       could not be released while 1 GHz was still missed.
+     - medium
+     - Each grade has its own target and verdict on the one build:
+       ``make signoff`` and ``make signoff-1ghz``.
+     - The release run's two verdicts.
+   * - F6
+     - The remedy for a register gate whose enable fails its check at 1 GHz
+       was to clone the gate into its flops' clusters, but the tree builder
+       makes no copy of a gate, so that remedy did not exist for an enable
+       that cannot be known a cycle earlier.
+     - medium
+     - A clone is a wrapper instance of its own in the RTL, or is made by a
+       netlist step before the tree is built, with the same enable and
+       assertion.
+     - The gate-hold check and the insertion check at the first clock tree.
+       No gating check failed at 1 GHz, so no gate was cloned.
+   * - F7
+     - Every port delay stays in picoseconds because the outside delays do
+       not scale, yet ``reg_clk_phase`` was given 590 ps at 1 GHz, where it
+       had 940 ps, with no figure from the fabric. Kept at 940 ps it would
+       leave 25 ps for a flop's clock-to-output of 84 to 91 ps.
+     - low
+     - 590 ps, the fabric's budget for the block's other core-clock
+       outputs, is stated in the interface and the integration guide as the
+       chip's requirement at 1 GHz.
+     - The integration guide's port table for the fast grade.
+
+The review also read these points and found them to hold. At 1 GHz the port
+budgets leave 325 ps inside the block for AXI4 inputs, 375 ps for its
+outputs, 545 ps for DSI and 1,025 ps for AXI4-Lite on ``reg_clk``. A path
+between levels gets 280, 280 and 280 ps with 160 ps in reserve. Paths
+between ``clk`` and ``reg_clk`` get one 1,000 ps period. An SRAM read leaves
+about 700 ps after its clock-to-output and the uncertainty, and the loop has
+two stages of 1,000 ps. ``mbist_mode`` reaches the collars well before a
+start. The locked bench counts cycles, with its watchdog far above the
+workload's 49,092 cycles, and hold is the same in both grades. SLVT on a
+quarter of an encoder would add about 0.06 to 0.22 mW of leakage at TT
+against 0.63 mW of idle room. A 300-cycle fabric latency at 850 MHz is 353
+cycles at 1 GHz, under the 384-cycle read-ahead.

@@ -31,7 +31,8 @@ File                            Content
                                 uses
 ``dsc_top_MODE_CORNER.sdc``     constraints of the block in each mode (``func``,
                                 ``mbist``, ``shift``, ``capture``) at each corner
-                                (``slow``, ``fast``, ``typical``)
+                                (``slow``, ``fast``, ``typical``), at 850 MHz
+``1ghz/*.sdc``                  the same constraints of every level at 1 GHz
 ``dsc_enc.*``, ``dsc_fetch.*``  each partition as the top used it: LEF, Liberty at the
                                 three corners, netlist, SPEF, and its budgets in each
                                 mode and corner as ``PARTITION_MODE_CORNER.sdc``
@@ -388,6 +389,42 @@ From release 1.2 the pin passes one synchronizer on ``reg_clk``, so it may
 change at any time, and the interface gives the ``reg_clk`` edges at which
 a change takes effect. Give ``mbist_start`` its rising edge at least one
 ``scan_clk`` cycle after ``mbist_mode`` rises.
+
+Fast grade
+==========
+
+The same views serve the 1 GHz grade of the block (specification, Fast
+grade). Only the constraints differ: ``make handoff`` writes the fast grade's
+files in ``build/handoff/1ghz/`` under the same names. At 1 GHz the chip
+must sample ``reg_clk_phase`` with a budget of 590 ps outside the block, the
+budget of the fabric's other core-clock outputs, where the 850 MHz grade
+allows 940 ps. Every other port delay is the same in picoseconds at both
+grades.
+
+.. generated top ports at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
+
+.. end of generated top ports at 1 GHz
+
+The fast grade's constraints were timed against its sign-off in the same way
+as the 850 MHz grade's (``make handoff-sdc-check HANDOFF_GRADE=1GHZ``), each
+with the reference pins below.
+
+.. generated reference pins at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
+
+.. end of generated reference pins at 1 GHz
+
+.. generated slack comparison at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
+
+.. end of generated slack comparison at 1 GHz
+
+Power at 1 GHz comes from the bench at a 1,000 ps period, over the whole
+workload run and over the idle window of 94 to 425 ns, the 850 MHz grade's
+window in cycles. Logic power leaves out the SRAMs' 1 GHz power of the limits
+(3.53 mW per 256x64 and 5.88 mW per 256x128, 94.1 mW for the block).
+
+.. generated power at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
+
+.. end of generated power at 1 GHz
 
 Partition ports
 ===============

@@ -10,6 +10,13 @@ Release 1.4 gates the clocks inside the block and changes nothing that you
 see here: every port keeps its name, pin, timing and cycle-by-cycle
 behaviour, and every register its fields, as in release 1.3.
 
+Release 1.5 adds a 1 GHz grade of the same layout. Every port, register and
+cycle count is the same at both grades, and every port delay below is the
+same in picoseconds, with one exception: at 1 GHz the chip must sample
+``reg_clk_phase`` with a budget of 590 ps outside the block, the budget of
+the fabric's other core-clock outputs, in place of 940 ps. At 1 GHz the core
+clock's period is 1,000 ps and ``reg_clk``'s 2,000 ps.
+
 Top ports
 =========
 
@@ -68,7 +75,9 @@ Port               Dir   Bits  Use
 
 The register port is timed against ``reg_clk``. Drive it on a half-rate
 clock or enable aligned to ``reg_clk_phase``: a transfer is sampled on the
-``clk`` edge that ends a cycle in which ``reg_clk_phase`` is high. The port
+``clk`` edge that ends a cycle in which ``reg_clk_phase`` is high.
+``reg_clk_phase`` is timed with 940 ps outside the block at 850 MHz and 590 ps
+at 1 GHz. The port
 takes one write and one read at a time. A write and a read that meet on one
 register are served in the order of their address handshakes; when both
 handshake on the same edge the write goes first.
@@ -115,7 +124,7 @@ Clock and resets (south edge)
 ============== ===== =================================================================
 Port           Dir   Use
 ============== ===== =================================================================
-``clk``        in    core clock, 850 MHz
+``clk``        in    core clock, 850 MHz, or 1 GHz in the fast grade
 ``por_n``      in    power-on reset, asynchronous, active low, with the fabric's reset
 ``rst_n``      in    core reset, asynchronous, active low
 ``reg_rst_n``  in    register reset, asynchronous, active low

@@ -1206,6 +1206,124 @@ global placement. The chains shift at 100 MHz on ``scan_clk`` with
 ``scan_mode`` and ``scan_en`` at 1, and a full chain loads in 10 us.
 ``scan_out`` is gated by ``scan_mode``, so it is constant in func and mbist.
 
+Fast grade
+==========
+
+The same layout is also signed off at 1 GHz, for display pipes whose panels
+need more than the 3.4 Gpixel/s that the block gives at 850 MHz. The fast
+grade gives four pixels a cycle at 1 GHz, 4.0 Gpixel/s at peak, with the same
+cycle counts as the 850 MHz grade, since nothing in the RTL changes. Each
+grade has its own sign-off configurations (``dsc_enc_1ghz``,
+``dsc_fetch_1ghz`` and ``dsc_top_1ghz`` for the fast grade) on the same build
+folders, modes, clock names and port prefixes, and its own verdict. Each
+grade's top reads that grade's partition runs for its levels check and its
+drop.
+
+Limits
+------
+
+The fast grade keeps the specification's corners, OCV, uncertainty, cells,
+layers, outlines and bench goals. Its clocks and the budgets that change are:
+
+============================= ================= =================
+Figure                        850 MHz grade     1 GHz grade
+============================= ================= =================
+``clk`` period                1,176 ps          1,000 ps
+``reg_clk`` period            2,352 ps          2,000 ps
+``scan_clk`` period           10 ns             10 ns
+``reg_clk_phase`` output      940 ps            590 ps
+SRAM power, 256x64            3 mW              3.53 mW
+SRAM power, 256x128           5 mW              5.88 mW
+SRAM power, whole block       80 mW             94.1 mW
+============================= ================= =================
+
+Every other port delay is the same in picoseconds at both grades, since the
+fabric, the DSI controller and the tester are outside the block and their own
+delays do not scale. ``reg_clk_phase`` is the exception: at 940 ps it would
+leave 25 ps inside the block at 1 GHz, less than a flop's clock-to-output, so
+the fast grade gives it the 590 ps of the fabric's other core-clock outputs,
+which the chip must meet at 1 GHz (interface). The insertion caps of 600 and
+700 ps, the 60 ps of setup slack on every SRAM path, the SLVT share of each
+level and flat timing across both levels in every mode hold at both grades.
+
+One layout for both grades
+--------------------------
+
+The layout is built and repaired against the tighter budget of the two grades
+for each path. Nearly every budget is tighter at 1 GHz, but ``reg_clk_phase``
+keeps 1,176 - 940 - 35 = 201 ps inside the block at 850 MHz against 375 ps at
+1 GHz. The layout's constraints (mode ``layout``) therefore use the 1,000 ps
+clock with ``reg_clk_phase`` at 764 ps, which leaves it the same 201 ps. The
+constraints take the period and that output delay from the mode's variables
+``CLK_PERIOD_PS`` and ``PHASE_OUTPUT_PS``, which each configuration sets and
+the flow passes. Hold is the same at both grades.
+
+Budgets at 1 GHz
+----------------
+
+A path between levels keeps the shares of Budgets between partitions: 280 ps
+inside each partition and 280 ps in the top's channel, with 160 ps in reserve.
+Of the reserve, 35 ps is the uncertainty and about 47 ps the OCV of the clock
+paths that the two ends do not share, which leaves about 78 ps for the
+latency difference between the two ends. A partition port's external delay
+is then 1,000 - 35 - 280 = 685 ps (812 ps at 850 MHz).
+
+The AXI4 read data has 1,000 - 640 - 35 = 325 ps inside the block. At 850 MHz
+the top and the fetch took half of the rest each. Their paths are not alike:
+the top's part is its port buffer and a few microns of wire from the north
+pins to the fetch's pins, which lie right under them, and the fetch's part
+is its own input buffer and the capture register's setup (35 ps for a scan
+flop at SS). The top therefore keeps 100 ps at either grade, and the fetch's
+AXI4 inputs get 640 + 100 = 740 ps of external delay, its outputs 590 + 100
+= 690 ps.
+
+The capture registers of the read data sit at the fetch's pins, and their
+clock is set to the fetch's mean arrival. The tree builder had put them 32
+ps after the mean at SS and 22 ps after it at FF, behind their clock gate, so
+that hold buffers were needed on every read input at FF that setup at SS
+could not carry. The flow now drives their gate from two tree levels higher
+up (run 130).
+
+Clocks and the tester's reference
+---------------------------------
+
+In shift the register block's tree takes ``scan_clk`` past the divider, so
+its 1,875 flops came 71 ps ahead of the top's other flops at SS. Being most
+of the top's flops, they moved the tester's reference ahead by as much, and
+the hold round of shift padded every AXI4 read input for it. Delay cells
+ahead of the register clock mux's scan input now bring the register block to
+the other flops in shift, before that round. ``clk``'s aim is held to 535 ps
+at SS when the register tree comes later, so that the encoders' latest flops
+stay under 600 ps.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT and LVT cells, and the repairs size within them. SLVT
+is allowed on at most 25% of each level's cells, on paths that still fail at
+1 GHz after that, since it costs leakage at both grades. The SLVT share check
+reports the share of each level.
+
+Static drop at 1 GHz
+--------------------
+
+With 1 GHz activity and SRAM power, release 1.4's top read 2.526% on VSS at
+the south-east encoder (run 129), over its 2.5%. The top's M7 strap pairs
+over the partitions stand every 5.4 um instead of 10.8 um, which doubles the
+vias from the top's grid into the partitions' M6 pins, with the same bump
+assumption.
+
+Power at 1 GHz
+--------------
+
+The fast grade's power runs take the bench at ``+period_ns=1.0``. The bench
+counts cycles, so the workload run is 49,092 cycles in about 49,092 ns, and
+the idle window is the same in cycles, 94 to 425 ns. Logic power is the run's
+power less the SRAMs' 1 GHz power (18.82 mW in an encoder, 11.76 mW in the
+fetch, 94.1 mW in the block). The fast grade's busy energy and idle power are
+reported beside the 850 MHz grade's, with no goal. The 850 MHz grade keeps
+release 1.4's goals, with the leakage of any SLVT cells counted.
+
 RTL freeze
 ==========
 

@@ -49,6 +49,11 @@ and ``+period_ns=P`` for the ``clk`` period (1.176 ns by default).
 run one after the other in one run, each from its own power-on. The sign-off
 takes at most twelve runs, so ``bist_each`` shares the entry of ``bist``.
 
+The 1 GHz grade's configurations run the same twelve entries with
+``+period_ns=1.0`` added to each. The bench counts cycles, so every check,
+expected file and goal is the same at both periods, and the workload run
+lasts 49,092 cycles in about 49,092 ns.
+
 A run prints its progress with the simulation time, one ``ERROR`` line for
 each failed check, and ends with ``BENCH PASS`` or ``BENCH FAIL``. A rule that
 a monitor checks in every cycle is reported three times and then counted.
@@ -529,10 +534,54 @@ gate stops or a gate that never closes in its four runs. The other survivors
 staging queue's ring forecast, the fetch's ``lane_pointer``, the column count
 of the configuration bus, ``phase_count``, the packer's ``line`` and
 ``corner_store``) are those of earlier releases, with the reasons below. Two
-are new in the draw without gating: the fetch's ``walk_row`` bit 5 in the
-touched-column compare and ``rectangle_first_row`` bit 3 of rectangle 7
-inverted. Why no run catches them was not worked out, and no test was added
-for them; they stand as open misses of the draw.
+are new in the draw without gating, both in the fetch's touched-column
+compare. The first holds ``walk_row`` bit 5 at 0 on the left side of
+rectangle 10's first-row compare alone, one of the sixteen compares of the
+loop (``walk_row >= rectangle_first_row[10]``). The second reads bit 3 of
+rectangle 8's stored first row inverted. The draw names it as bit 59 of the
+flattened table, whose top byte holds rectangle 0, and bit 59 is therefore
+rectangle 8's bit 3 and not rectangle 7's. In the drawn netlist that compare
+is ANDed with rectangle 8's enable bit.
+
+* The ``walk_row`` mutant changes the touched columns only in a frame of at
+  least 33 slice rows in which rectangle 10 is enabled and covers a row r
+  with bit 5 set, less than 32 rows below the rectangle's first row. The
+  compare then sees row r - 32, and rectangle 10 no longer touches row r.
+  ``rows_max`` programmed with rotation 10, for example, puts the slice of
+  column 7 in row 254 into rectangle 10 alone and loses it. Rectangle 10 is
+  enabled only in ``rects16``, ``rects_edges``, ``rects_pairs`` and
+  ``rects_none``, whose frames have 2 to 8 slice rows, and ``walk_row``
+  stays below 32 in them. The two tall frames leave rectangle 10 disabled
+  (``rows_max`` at rotation 14 fills rectangles 14, 15 and 0, and
+  ``identical`` fills rectangles 0 to 3).
+* The first-row mutant moves the start of rectangle 8 by 8 slice rows, later
+  for a first row with bit 3 clear and earlier for one with bit 3 set. Any
+  frame in which rectangle 8 is enabled and alone touches a slice in the
+  moved rows catches it. ``reset_b`` programmed with rotation 8 loses its
+  one slice and ends empty, and ``rows_max`` with rotation 8 gains the
+  slices of column 7 in rows 246 to 253. In the current runs rectangle 8 is
+  enabled only in ``rects16`` (the case's rectangle 5, at rotation 3) and
+  ``rects_pairs`` (the case's rectangle 8). Both cover slice row 1 alone,
+  whose first-row bit 3 is clear, and the mutant drops them. Other enabled
+  rectangles touch the same slices (rectangles 4 and 11 of ``rects16``,
+  rectangles 1 and 15 of ``rects_pairs``), and the frames do not change. The
+  other rotated cases leave rectangle 8 disabled, or give it no slice column
+  (``rects_none``).
+
+Both causes were confirmed in simulation on a copy of the RTL and bench kept
+outside the repository, to which four directed frames were added. With each
+mutation applied to the RTL by hand, and again with the drawn mutant netlists
+of the release run, ``rows_max`` at rotation 10 failed on the ``walk_row``
+mutant (32 of 48 packets, the slice of column 7 in row 254 not requested) and
+``reset_b`` at rotation 8 failed on the first-row mutant (no packet,
+``SLICE_COUNT`` 0). ``reset_b`` at rotation 7 passed on the first-row mutant,
+and the four frames passed on the unchanged RTL. The design's runs
+(``bist+start_in_bist`` for the BIST run, and the random start from unknown
+values) passed on both hand-applied mutants, and ``rectangles`` passed on both
+drawn ones. A tall frame with enabled rectangles in the upper slots and slices
+that no other rectangle touches would catch both, as ``rows_max`` at rotation
+8 does. The bench is locked for this release, and that test waits for the
+next bench change. Until then the two stay listed as open misses of the draw.
 
 Checks seen to fail on gating
 -----------------------------

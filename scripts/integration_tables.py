@@ -17,8 +17,15 @@ PARTITION_GROUPS = {
 }
 GROUP_MODES = {"scan_*": "shift", "mbist_*": "mbist"}
 
-# SRAMs' fixed power in the limits, which the logic power leaves out
-SRAM_FIXED_MW = {"dsc_enc": 16.0, "dsc_fetch": 10.0, "dsc_top": 80.0}
+# SRAMs' fixed power in each grade's limits, which the logic power leaves out
+SRAM_FIXED_MW = {
+    "850MHZ": {"dsc_enc": 16.0, "dsc_fetch": 10.0, "dsc_top": 80.0},
+    "1GHZ": {"dsc_enc": 18.82, "dsc_fetch": 11.76, "dsc_top": 94.1},
+}
+
+# Each grade's suffix of the sign-off runs, and of the guide's table names
+GRADE_SUFFIX = {"850MHZ": "", "1GHZ": "_1ghz"}
+GRADE_TABLES = {"850MHZ": "", "1GHZ": " at 1 GHz"}
 POWER_LEVELS = [("dsc_enc", "encoder, one copy"), ("dsc_fetch", "fetch"), ("dsc_top", "block, all levels")]
 INSTANCES = {"dsc_enc": "u_enc", "dsc_fetch": "u_fetch"}
 
@@ -148,9 +155,9 @@ def insertion_table(flat, report):
     return table(("Clock", "Corner", "Flops (ps)", "SRAMs (ps)", "Divider flop (ps)", "Mean at top registers (ps)"), rows)
 
 
-def top_ports_table(handoff):
+def top_ports_table(handoff, constraints):
     pins = lef_pins(handoff / "dsc_top.lef")
-    delays, _, _ = sdc_delays(handoff / "dsc_top_func_slow.sdc")
+    delays, _, _ = sdc_delays(constraints / "dsc_top_func_slow.sdc")
     rows = []
     for patterns, use in TOP_GROUPS:
         members = [pin for pin in pins if matches(pin, patterns)]
@@ -261,17 +268,18 @@ def reference_table(check):
     return table(("Clock", "Corner", "Modes", "Hand-off reference pin", "Sign-off's"), rows)
 
 
-def power_table(busy_dir, idle_dir):
+def power_table(busy_dir, idle_dir, grade):
     """Busy and idle power of each level from the sign-off reports of the whole workload run and its idle window."""
     rows = []
     for level, label in POWER_LEVELS:
-        busy = json.loads(read(busy_dir / level / "report.json")).get("figures", {})
-        idle = json.loads(read(idle_dir / level / "report.json")).get("figures", {})
+        run = level + GRADE_SUFFIX[grade]
+        busy = json.loads(read(busy_dir / run / "report.json")).get("figures", {})
+        idle = json.loads(read(idle_dir / run / "report.json")).get("figures", {})
         for name, figures in (("busy", busy), ("idle", idle)):
             for key in ("power_mw", "workload_ns"):
                 if key not in figures:
-                    fail(f"the {name} report of {level} has no {key}")
-        fixed = SRAM_FIXED_MW[level]
+                    fail(f"the {name} report of {run} has no {key}")
+        fixed = SRAM_FIXED_MW[grade][level]
         busy_logic = busy["power_mw"] - fixed
         rows.append((label, f"{busy['power_mw']:.2f}", f"{busy_logic:.2f}", f"{busy_logic * busy['workload_ns'] / 1000:.1f}",
                      f"{idle['power_mw']:.2f}", f"{idle['power_mw'] - fixed:.2f}"))
@@ -301,22 +309,28 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--power", type=Path, required=True, help="sign-off's folder with each level's whole run")
     parser.add_argument("--idle", type=Path, required=True, help="sign-off's folder with each level's idle run")
+    parser.add_argument("--grade", choices=sorted(GRADE_SUFFIX), default="850MHZ",
+                        help="the grade whose tables are written; the layout's own tables come with 850MHZ")
+    parser.add_argument("--constraints", type=Path, help="the grade's hand-off constraints, beside the views unless given")
     args = parser.parse_args()
     if not args.run.strip():
         fail("no run named for the figures")
+    constraints = args.constraints or args.handoff
+    tables = GRADE_TABLES[args.grade]
 
-    report = json.loads(read(args.signoff / "report.json"))
     text = read(args.doc)
-    text = replace(text, "insertion delay", insertion_table(args.flat, report), args.run,
-                   ", and the mean arrival at the top's registers from the sign-off report of that layout")
-    text = replace(text, "top ports", top_ports_table(args.handoff), args.run)
-    text = replace(text, "partition ports", partition_table(args.handoff, args.flat), args.run)
-    text = replace(text, "reference pins", reference_table(args.check), args.run)
-    text = replace(text, "slack comparison", comparison_table(args.check, args.spef_timing), args.run,
+    if args.grade == "850MHZ":
+        report = json.loads(read(args.signoff / "report.json"))
+        text = replace(text, "insertion delay", insertion_table(args.flat, report), args.run,
+                       ", and the mean arrival at the top's registers from the sign-off report of that layout")
+        text = replace(text, "partition ports", partition_table(args.handoff, args.flat), args.run)
+    text = replace(text, "top ports" + tables, top_ports_table(args.handoff, constraints), args.run)
+    text = replace(text, "reference pins" + tables, reference_table(args.check), args.run)
+    text = replace(text, "slack comparison" + tables, comparison_table(args.check, args.spef_timing), args.run,
                    ", against the sign-off report of that layout")
-    text = replace(text, "power", power_table(args.power, args.idle), args.run)
+    text = replace(text, "power" + tables, power_table(args.power, args.idle, args.grade), args.run)
     args.doc.write_text(text)
-    print(f"integration tables: written into {args.doc} from {args.run}")
+    print(f"integration tables: written into {args.doc} for the {args.grade} grade from {args.run}")
     return 0
 
 
