@@ -651,7 +651,7 @@ IDLE_SIGNOFF := $(BUILD)/signoff/idle
 power-idle:
 	@status=0; \
 	  for level in $(PARTITIONS); do \
-	    name=$$level$(GRADE_SUFFIX_$(GRADE)); \
+	    name=$${level}$(GRADE_SUFFIX_$(GRADE)); \
 	    signoff run signoff/$$name.toml -D window=idle --only power,lvs,placement,goals --out $(IDLE_SIGNOFF)/$$name || status=1; \
 	  done; \
 	  signoff run signoff/dsc_top$(GRADE_SUFFIX_$(GRADE)).toml -D partitions=views -D window=idle -D reports=$(IDLE_SIGNOFF) \

@@ -61,3 +61,10 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 127,dsc_fetch,signoff,2026-12-24,16.2,0.0,12.4,0,0,2941.1,"release 1.4 recorded, SIGNOFF PASS, busy 534.1 nJ, idle 0.69 mW"
 127,dsc_top,signoff,2026-12-24,11.5,0.0,16.7,0,0,2963.3,"release 1.4 recorded, SIGNOFF PASS after the packed arrays and the trim round; block busy 4322.4 nJ"
 128,all,signoff,2026-12-24,11.5,0.0,12.4,0,0,,"release 1.4 run from a clean checkout: SIGNOFF PASS with the release bars at every level, every own check PASS; block busy 82.6%, idle 13.1% of release 1.3"
+129,dsc_enc,signoff-1ghz,2026-12-25,-96.9,-3013.0,12.7,0,0,,"release 1.4's encoder timed at 1 GHz: 121 endpoints miss, group size and loop adders built for 1,176 ps"
+129,dsc_fetch,signoff-1ghz,2026-12-25,-120.2,-17950.0,12.4,0,0,,"release 1.4's fetch at 1 GHz: 357 endpoints miss, burst address product and AXI read capture"
+129,dsc_top,signoff-1ghz,2026-12-25,-164.5,-19350.0,16.7,0,0,,"release 1.4's top at 1 GHz on the views: AXI read inputs with 330 ps of hold buffers; drop 2.526% on VSS"
+130,dsc_enc,eco,2026-12-25,33.9,0.0,10.3,0,0,,"built and repaired at 1 GHz, flow timing"
+130,dsc_fetch,eco,2026-12-25,10.9,0.0,8.6,0,0,,"1 GHz, capture gate two tree levels up, AXI inputs at 740 ps"
+130,dsc_top,eco,2026-12-25,1.1,0.0,4.4,0,0,,"1 GHz sign-off timing after the register delay in shift, ports kept from the mode rounds, HB2 trim; drop 1.66%"
+131,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"both grades recorded on one build: SIGNOFF PASS at all six configurations, own checks PASS at both grades; 1 GHz top setup +1.1 ps"
