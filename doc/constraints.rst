@@ -59,9 +59,9 @@ Clocks
 ========== ===================================== ========== =============
 Clock      Defined on                            Period     Uncertainty
 ========== ===================================== ========== =============
-clk        port ``clk``                          1176 or   35 ps setup,
+clk        port ``clk``                          1176 or    35 ps setup,
                                                  1000 ps    10 ps hold
-reg_clk    output of the register clock mux,     2352 or   the same
+reg_clk    output of the register clock mux,     2352 or    the same
            ``clk`` divided by 2                  2000 ps
 scan_clk   port ``scan_clk``                     10000 ps   the same
 ========== ===================================== ========== =============

@@ -14,9 +14,10 @@ Deliverables
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
 routed levels, with ``SHA256SUMS`` beside them. They are the views of
-release 1.4, a new implementation of all three levels with release 1.3's top
-outline, pins and pin order. The views of releases 1.0 to 1.3 come from
-commits 8f39cb0, d77cebb, 485d793 and 2bda80d with the same command.
+release 1.5, one layout signed off at 850 MHz and 1 GHz, with release 1.4's
+top outline, pins and pin order (which are release 1.3's). The views of
+releases 1.0 to 1.4 come from commits 8f39cb0, d77cebb, 485d793, 2bda80d and
+6d70a1f with the same command.
 
 =============================== ==========================================================
 File                            Content
@@ -80,25 +81,24 @@ reference pins beside those that sign-off chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 128.
+From run 132.
 
-======== ====== ============== ============================================================= ================================
-Clock    Corner Modes          Hand-off reference pin                                        Sign-off's
-======== ====== ============== ============================================================= ================================
-clk      SS     func, mbist    ``u_frame_monitor.slice_count[0]$_DFFE_PP_/CLK``              same
-reg_clk  SS     func, mbist    ``u_registers.rect_x1[112]$_SDFFE_PP0P_/CLK``                 same
-scan_clk SS     func, mbist    ``u_test.u_done_sync/stage2$_DFF_P_/CLK``                     same
-clk      FF     func, mbist    ``u_packetizer.gen_lane[1].u_lane.entries[44]$_DFFE_PP_/CLK`` same
-reg_clk  FF     func, mbist    ``u_registers.frame_y1[88]$_DFFE_PP_/CLK``                    same
-scan_clk FF     func, mbist    ``u_test.mbist_fail[11]$_SDFFE_PP0P_/CLK``                    same
-clk      TT     func, mbist    ``u_packetizer.u_prefetch.entries[97]$_DFFE_PP_/CLK``         same
-reg_clk  TT     func, mbist    ``u_registers.slice_columns[3]$_SDFFE_PP0P_/CLK``             same
-scan_clk TT     func, mbist    ``u_test.u_done_sync/stage1$_DFF_P_/CLK``                     same
-scan_clk SS     shift, capture ``u_test.mbist_fail[6]$_SDFFE_PP0P_/CLK``                     same
-scan_clk FF     shift, capture ``spare_c13_flop_scanclk_0/CLK``                              same
-scan_clk TT     shift          ``u_test.mbist_fail[13]$_SDFFE_PP0P_/CLK``                    ``spare_c02_flop_scanclk_0/CLK``
-scan_clk TT     capture        ``spare_c02_flop_scanclk_0/CLK``                              same
-======== ====== ============== ============================================================= ================================
+======== ====== ============== ============================================================== ==============================================================
+Clock    Corner Modes          Hand-off reference pin                                         Sign-off's
+======== ====== ============== ============================================================== ==============================================================
+clk      SS     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
+reg_clk  SS     func, mbist    ``u_registers.frame_y0[147]$_DFFE_PP_/CLK``                    ``u_registers.rect_y0[91]$_SDFFE_PP0P_/CLK``
+scan_clk SS     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
+clk      FF     func, mbist    ``u_packetizer.gen_lane[2].u_lane.entries[26]$_DFFE_PP_/CLK``  ``u_packetizer.gen_lane[0].u_lane.entries[108]$_DFFE_PP_/CLK``
+reg_clk  FF     func, mbist    ``u_registers.rect_y0[177]$_SDFFE_PP0P_/CLK``                  ``u_registers.frame_y0[37]$_DFFE_PP_/CLK``
+scan_clk FF     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
+clk      TT     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[110]$_DFFE_PP_/CLK`` ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``
+reg_clk  TT     func, mbist    ``u_registers.frame_y1[190]$_DFFE_PP_/CLK``                    ``u_registers.frame_y1[115]$_DFFE_PP_/CLK``
+scan_clk TT     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
+scan_clk SS     shift, capture ``u_packetizer.read_pipe_buffer[1]$_DFF_P_/CLK``               ``spare_c01_flop_clk_0/CLK``
+scan_clk FF     shift, capture ``u_packetizer.fill_addr[2]$_DFFE_PP_/CLK``                    ``u_packetizer.write_addr[0]$_DFF_P_/CLK``
+scan_clk TT     shift, capture ``u_dsi_output.u_stage.tail_data[64]$_DFFE_PP_/CLK``           ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK``
+======== ====== ============== ============================================================== ==============================================================
 
 .. end of generated reference pins
 
@@ -116,64 +116,75 @@ missed this check by up to 2.9 ps, because its SPEF named the slash as
 divider and its session lost the parasitics of the nets whose names hold
 one (run 115).
 
+Release 1.5's hand-off misses this check in 16 of 48 figures at each grade
+(run 132). At TT the layout tool's timer takes another register than sign-off
+among near ties for the mean arrival, and 11 TT figures lie 2.3 to 2.9 ps
+from sign-off's, over the 2 ps bar, as does the output hold of func and mbist
+at SS (2.5 ps). In shift at TT that register sits behind a clock gate that
+``scan_en`` holds open, where the open timer of the comparison brings no
+rising edge, so the shift outputs have no figure at TT and the shift setup
+figure comes from another path. Every other figure at SS and FF is within
+2 ps. Time the TT corner with the sign-off reference pins in the table above
+where you need it exact.
+
 .. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 128, against the sign-off report of that layout.
+From run 132, against the sign-off report of that layout.
 
 ======= ============ ====== ============= ================= =============== =======================
 Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
 ======= ============ ====== ============= ================= =============== =======================
-func    setup        SS     11.5          11.5              +0.0            11.5
-func    output setup SS     43.9          43.9              +0.0            43.9
-func    hold         SS     49.8          49.8              +0.0            49.8
-func    output hold  SS     126.4         126.4             +0.0            126.4
-func    setup        FF     280.0         280.0             -0.0            280.0
-func    output setup FF     123.0         123.0             -0.0            123.0
-func    hold         FF     16.7          16.7              +0.0            16.7
-func    output hold  FF     60.5          60.5              +0.0            60.5
-func    setup        TT     185.6         185.6             -0.0            185.6
-func    output setup TT     95.5          95.5              +0.0            95.5
-func    hold         TT     30.2          30.2              +0.0            30.2
-func    output hold  TT     86.3          86.3              +0.0            86.3
-mbist   setup        SS     11.5          11.5              +0.0            11.5
-mbist   output setup SS     43.9          43.9              +0.0            43.9
-mbist   hold         SS     49.8          49.8              +0.0            49.8
-mbist   output hold  SS     126.4         126.4             +0.0            126.4
-mbist   setup        FF     280.0         280.0             -0.0            280.0
-mbist   output setup FF     123.0         123.0             -0.0            123.0
-mbist   hold         FF     16.7          16.7              +0.0            16.7
-mbist   output hold  FF     60.5          60.5              +0.0            60.5
-mbist   setup        TT     185.6         185.6             -0.0            185.6
-mbist   output setup TT     95.5          95.5              +0.0            95.5
-mbist   hold         TT     30.2          30.2              +0.0            30.2
-mbist   output hold  TT     86.3          86.3              +0.0            86.3
-shift   setup        SS     4440.6        4440.6            +0.0            4407.1
-shift   output setup SS     4682.0        4682.0            +0.0            4715.5
-shift   hold         SS     49.8          49.8              +0.0            49.8
-shift   output hold  SS     150.5         150.5             -0.0            131.0
-shift   setup        FF     4988.2        4988.2            -0.0            4967.7
-shift   output setup FF     5062.2        5062.2            +0.0            5082.7
-shift   hold         FF     16.7          16.7              +0.0            16.7
-shift   output hold  FF     70.0          71.1              +1.2            59.4
-shift   setup        TT     4794.2        4793.2            -1.0            4765.2
-shift   output setup TT     4924.1        4925.1            +1.0            4953.1
-shift   hold         TT     30.2          30.2              +0.0            30.2
-shift   output hold  TT     100.8         102.1             +1.3            88.3
-capture setup        SS     4440.6        4440.6            +0.0            4440.6
-capture output setup SS     4682.0        4682.0            +0.0            4682.0
-capture hold         SS     49.8          49.8              +0.0            49.8
-capture output hold  SS     150.5         150.5             -0.0            150.5
-capture setup        FF     4988.2        4988.2            -0.0            4988.2
-capture output setup FF     5062.2        5062.2            +0.0            5062.2
-capture hold         FF     16.7          16.7              +0.0            16.7
-capture output hold  FF     70.0          70.0              +0.0            70.0
-capture setup        TT     4794.2        4794.2            +0.0            4794.2
-capture output setup TT     4924.1        4924.1            -0.0            4924.1
-capture hold         TT     30.2          30.2              +0.0            30.2
-capture output hold  TT     100.8         100.8             +0.0            100.8
+func    setup        SS     177.1         177.1             +0.0            177.1
+func    output setup SS     37.0          37.0              +0.0            37.0
+func    hold         SS     50.4          50.4              +0.0            50.4
+func    output hold  SS     124.0         121.6             -2.5            121.6
+func    setup        FF     351.9         352.0             +0.1            352.0
+func    output setup FF     119.9         119.8             -0.1            119.8
+func    hold         FF     5.6           5.7               +0.1            5.7
+func    output hold  FF     56.2          57.0              +0.8            57.0
+func    setup        TT     292.6         289.7             -2.9            289.7
+func    output setup TT     88.3          91.2              +2.9            91.2
+func    hold         TT     30.0          27.6              -2.4            27.6
+func    output hold  TT     80.2          80.1              -0.0            80.1
+mbist   setup        SS     177.1         177.1             +0.0            177.1
+mbist   output setup SS     37.0          37.0              +0.0            37.0
+mbist   hold         SS     50.4          50.4              +0.0            50.4
+mbist   output hold  SS     124.0         121.6             -2.5            121.6
+mbist   setup        FF     351.9         352.0             +0.1            352.0
+mbist   output setup FF     119.9         119.8             -0.1            119.8
+mbist   hold         FF     5.6           5.7               +0.1            5.7
+mbist   output hold  FF     56.2          57.0              +0.8            57.0
+mbist   setup        TT     292.6         289.7             -2.9            289.7
+mbist   output setup TT     88.3          91.2              +2.9            91.2
+mbist   hold         TT     30.0          27.6              -2.4            27.6
+mbist   output hold  TT     80.2          80.1              -0.0            80.1
+shift   setup        SS     4583.6        4583.1            -0.5            4583.1
+shift   output setup SS     4683.9        4684.5            +0.6            4684.5
+shift   hold         SS     50.4          50.4              +0.0            50.4
+shift   output hold  SS     124.0         123.6             -0.4            123.6
+shift   setup        FF     5042.2        5042.0            -0.2            5042.0
+shift   output setup FF     5069.8        5070.0            +0.2            5070.0
+shift   hold         FF     4.4           4.5               +0.1            4.5
+shift   output hold  FF     57.7          57.6              -0.1            57.6
+shift   setup        TT     4879.3        9269.7            +4390.4         9269.7
+shift   output setup TT     none          none              none            none
+shift   hold         TT     27.2          30.0              +2.8            30.0
+shift   output hold  TT     none          none              none            none
+capture setup        SS     4583.6        4583.1            -0.5            4583.1
+capture output setup SS     4683.9        4684.5            +0.6            4684.5
+capture hold         SS     50.4          50.4              +0.0            50.4
+capture output hold  SS     124.0         123.6             -0.4            123.6
+capture setup        FF     5042.2        5042.0            -0.2            5042.0
+capture output setup FF     5069.8        5070.0            +0.2            5070.0
+capture hold         FF     4.4           4.5               +0.1            4.5
+capture output hold  FF     57.7          57.6              -0.1            57.6
+capture setup        TT     4879.3        4881.6            +2.3            4881.6
+capture output setup TT     4930.3        4928.0            -2.3            4928.0
+capture hold         TT     27.2          29.6              +2.5            29.6
+capture output hold  TT     81.8          79.3              -2.5            79.3
 ======= ============ ====== ============= ================= =============== =======================
 
-The largest difference on sign-off's parasitics is 1.3 ps.
+The largest difference on sign-off's parasitics is 4390.4 ps. The comparison has no figure for shift output setup at TT, shift output hold at TT: the hand-off's timing found no endpoint there.
 
 .. end of generated slack comparison
 
@@ -202,7 +213,7 @@ delays from the func constraints:
 
 .. generated top ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 128.
+From run 132.
 
 ============================================================== ======================= ===== ===== ======== ========== ===========
 Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
@@ -240,14 +251,14 @@ figures through the SRAMs are estimates, since their model is typical only.
 
 .. generated power: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 128.
+From run 132.
 
 ================= ========= =============== ====================== ========= ===============
 Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle (mW) Idle logic (mW)
 ================= ========= =============== ====================== ========= ===============
-encoder, one copy 30.60     14.60           842.8                  16.90     0.90
-fetch             19.25     9.25            534.1                  10.69     0.69
-block, all levels 154.87    74.87           4322.4                 90.57     10.57
+encoder, one copy 30.60     14.60           842.9                  16.88     0.88
+fetch             19.33     9.33            538.9                  10.69     0.69
+block, all levels 154.82    74.82           4319.5                 90.42     10.42
 ================= ========= =============== ====================== ========= ===============
 
 .. end of generated power
@@ -266,17 +277,17 @@ registers, from which the port budgets count:
 
 .. generated insertion delay: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 128, and the mean arrival at the top's registers from the sign-off report of that layout.
+From run 132, and the mean arrival at the top's registers from the sign-off report of that layout.
 
 ======= ====== ============== ============== ================= ==========================
 Clock   Corner Flops (ps)     SRAMs (ps)     Divider flop (ps) Mean at top registers (ps)
 ======= ====== ============== ============== ================= ==========================
-clk     SS     491.5 to 570.0 494.6 to 555.2 146.5             484.4
-clk     FF     271.5 to 330.8 277.8 to 319.7 85.4              267.7
-clk     TT     not run        not run        not run           346.8
-reg_clk SS     500.2 to 518.2 none           none              465.0
-reg_clk FF     275.1 to 287.3 none           none              256.9
-reg_clk TT     not run        not run        not run           332.2
+clk     SS     526.8 to 590.1 541.6 to 566.8 184.0             502.6
+clk     FF     286.6 to 336.8 298.3 to 326.0 102.9             275.0
+clk     TT     not run        not run        not run           358.1
+reg_clk SS     524.2 to 543.5 none           none              483.7
+reg_clk FF     287.8 to 302.5 none           none              265.2
+reg_clk TT     not run        not run        not run           344.2
 ======= ====== ============== ============== ================= ==========================
 
 .. end of generated insertion delay
@@ -403,6 +414,23 @@ grades.
 
 .. generated top ports at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
+From run 132.
+
+============================================================== ======================= ===== ===== ======== ========== ===========
+Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
+============================================================== ======================= ===== ===== ======== ========== ===========
+``m_axi_*``                                                    AXI4 read master        north M5    clk      640        590
+``s_axil_*``                                                   AXI4-Lite register port north M5    reg_clk  940        940
+``irq``                                                        interrupt               north M5    reg_clk  none       940
+``reg_clk_phase``                                              register clock phase    north M5    clk      none       590
+``dsi_*``                                                      DSI stream              east  M4    clk      420        420
+``scan_mode`` ``scan_en`` ``scan_in`` ``scan_out`` ``mbist_*`` test port               west  M4    scan_clk 4500       4500
+``test_rst_n``                                                 test controller reset   west  M4    none     none       none
+``clk``                                                        core clock              south M5    none     none       none
+``scan_clk``                                                   test clock              west  M4    none     none       none
+``por_n`` ``rst_n`` ``reg_rst_n``                              resets                  south M5    none     none       none
+============================================================== ======================= ===== ===== ======== ========== ===========
+
 .. end of generated top ports at 1 GHz
 
 The fast grade's constraints were timed against its sign-off in the same way
@@ -411,9 +439,85 @@ with the reference pins below.
 
 .. generated reference pins at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
+From run 132.
+
+======== ====== ============== ============================================================== ==============================================================
+Clock    Corner Modes          Hand-off reference pin                                         Sign-off's
+======== ====== ============== ============================================================== ==============================================================
+clk      SS     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
+reg_clk  SS     func, mbist    ``u_registers.frame_y0[147]$_DFFE_PP_/CLK``                    ``u_registers.rect_y0[91]$_SDFFE_PP0P_/CLK``
+scan_clk SS     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
+clk      FF     func, mbist    ``u_packetizer.gen_lane[2].u_lane.entries[26]$_DFFE_PP_/CLK``  ``u_packetizer.gen_lane[0].u_lane.entries[108]$_DFFE_PP_/CLK``
+reg_clk  FF     func, mbist    ``u_registers.rect_y0[177]$_SDFFE_PP0P_/CLK``                  ``u_registers.frame_y0[37]$_DFFE_PP_/CLK``
+scan_clk FF     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
+clk      TT     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[110]$_DFFE_PP_/CLK`` ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``
+reg_clk  TT     func, mbist    ``u_registers.frame_y1[190]$_DFFE_PP_/CLK``                    ``u_registers.frame_y1[115]$_DFFE_PP_/CLK``
+scan_clk TT     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
+scan_clk SS     shift, capture ``u_packetizer.read_pipe_buffer[1]$_DFF_P_/CLK``               ``spare_c01_flop_clk_0/CLK``
+scan_clk FF     shift, capture ``u_packetizer.fill_addr[2]$_DFFE_PP_/CLK``                    ``u_packetizer.write_addr[0]$_DFF_P_/CLK``
+scan_clk TT     shift, capture ``u_dsi_output.u_stage.tail_data[64]$_DFFE_PP_/CLK``           ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK``
+======== ====== ============== ============================================================== ==============================================================
+
 .. end of generated reference pins at 1 GHz
 
 .. generated slack comparison at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
+
+From run 132, against the sign-off report of that layout.
+
+======= ============ ====== ============= ================= =============== =======================
+Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
+======= ============ ====== ============= ================= =============== =======================
+func    setup        SS     1.1           1.1               +0.0            1.1
+func    output setup SS     115.9         115.9             +0.0            115.9
+func    hold         SS     50.4          50.4              +0.0            50.4
+func    output hold  SS     124.0         121.6             -2.5            121.6
+func    setup        FF     175.9         176.0             +0.1            176.0
+func    output setup FF     234.6         234.5             -0.1            234.5
+func    hold         FF     5.6           5.7               +0.1            5.7
+func    output hold  FF     56.2          57.0              +0.8            57.0
+func    setup        TT     116.6         113.7             -2.9            113.7
+func    output setup TT     192.2         195.1             +2.9            195.1
+func    hold         TT     30.0          27.6              -2.4            27.6
+func    output hold  TT     80.2          80.1              -0.0            80.1
+mbist   setup        SS     1.1           1.1               +0.0            1.1
+mbist   output setup SS     115.9         115.9             +0.0            115.9
+mbist   hold         SS     50.4          50.4              +0.0            50.4
+mbist   output hold  SS     124.0         121.6             -2.5            121.6
+mbist   setup        FF     175.9         176.0             +0.1            176.0
+mbist   output setup FF     234.6         234.5             -0.1            234.5
+mbist   hold         FF     5.6           5.7               +0.1            5.7
+mbist   output hold  FF     56.2          57.0              +0.8            57.0
+mbist   setup        TT     116.6         113.7             -2.9            113.7
+mbist   output setup TT     192.2         195.1             +2.9            195.1
+mbist   hold         TT     30.0          27.6              -2.4            27.6
+mbist   output hold  TT     80.2          80.1              -0.0            80.1
+shift   setup        SS     4583.6        4583.1            -0.5            4583.1
+shift   output setup SS     4683.9        4684.5            +0.6            4684.5
+shift   hold         SS     50.4          50.4              +0.0            50.4
+shift   output hold  SS     124.0         123.6             -0.4            123.6
+shift   setup        FF     5042.2        5042.0            -0.2            5042.0
+shift   output setup FF     5069.8        5070.0            +0.2            5070.0
+shift   hold         FF     4.4           4.5               +0.1            4.5
+shift   output hold  FF     57.7          57.6              -0.1            57.6
+shift   setup        TT     4879.3        9269.7            +4390.4         9269.7
+shift   output setup TT     none          none              none            none
+shift   hold         TT     27.2          30.0              +2.8            30.0
+shift   output hold  TT     none          none              none            none
+capture setup        SS     4583.6        4583.1            -0.5            4583.1
+capture output setup SS     4683.9        4684.5            +0.6            4684.5
+capture hold         SS     50.4          50.4              +0.0            50.4
+capture output hold  SS     124.0         123.6             -0.4            123.6
+capture setup        FF     5042.2        5042.0            -0.2            5042.0
+capture output setup FF     5069.8        5070.0            +0.2            5070.0
+capture hold         FF     4.4           4.5               +0.1            4.5
+capture output hold  FF     57.7          57.6              -0.1            57.6
+capture setup        TT     4879.3        4881.6            +2.3            4881.6
+capture output setup TT     4930.3        4928.0            -2.3            4928.0
+capture hold         TT     27.2          29.6              +2.5            29.6
+capture output hold  TT     81.8          79.3              -2.5            79.3
+======= ============ ====== ============= ================= =============== =======================
+
+The largest difference on sign-off's parasitics is 4390.4 ps. The comparison has no figure for shift output setup at TT, shift output hold at TT: the hand-off's timing found no endpoint there.
 
 .. end of generated slack comparison at 1 GHz
 
@@ -423,6 +527,16 @@ window in cycles. Logic power leaves out the SRAMs' 1 GHz power of the limits
 (3.53 mW per 256x64 and 5.88 mW per 256x128, 94.1 mW for the block).
 
 .. generated power at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
+
+From run 132.
+
+================= ========= =============== ====================== ========= ===============
+Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle (mW) Idle logic (mW)
+================= ========= =============== ====================== ========= ===============
+encoder, one copy 35.90     17.08           838.4                  19.77     0.95
+fetch             22.69     10.93           536.6                  12.53     0.77
+block, all levels 181.62    87.52           4296.7                 105.89    11.79
+================= ========= =============== ====================== ========= ===============
 
 .. end of generated power at 1 GHz
 
@@ -447,35 +561,35 @@ at SS. ``none`` marks a group through which no path is timed in that mode.
 
 .. generated partition ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 128.
+From run 132.
 
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 Partition Ports        Dir Pins Mode  External (ps) Budget (ps) Setup SS (ps) Hold FF (ps) Worst setup
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
-dsc_enc   ``clk``      in  1    func  clock         300         74.6          n/a          u_enc2
-dsc_enc   ``rst_n``    in  1    func  812           329         743.2         69.6         u_enc2
-dsc_enc   ``config_*`` in  41   func  812           329         185.9         106.1        u_enc3
-dsc_enc   ``pixel_*``  in  33   func  812           329         467.5         91.8         u_enc2
-dsc_enc   ``pixel_*``  out 1    func  812           329         558.4         57.6         u_enc3
-dsc_enc   ``drain_*``  in  1    func  812           329         463.4         92.8         u_enc1
-dsc_enc   ``drain_*``  out 66   func  812           329         329.0         52.9         u_enc1
-dsc_enc   ``scan_*``   in  7    shift 7165          2800        4401.1        101.4        u_enc1
-dsc_enc   ``scan_*``   out 6    shift 7165          2800        4662.7        142.9        u_enc1
-dsc_enc   ``mbist_*``  in  2    mbist 812           329         371.7         106.6        u_enc1
-dsc_enc   ``mbist_*``  out 5    mbist 812           329         432.7         59.1         u_enc1
-dsc_fetch ``clk``      in  1    func  clock         300         82.3          n/a          u_fetch
-dsc_fetch ``rst_n``    in  1    func  812           329         808.1         39.8         u_fetch
-dsc_fetch ``por_n``    in  1    func  812           329         781.1         50.5         u_fetch
-dsc_fetch ``config_*`` in  41   func  812           329         513.3         69.4         u_fetch
-dsc_fetch ``status_*`` out 14   func  812           329         648.5         59.6         u_fetch
-dsc_fetch ``pixel_*``  in  4    func  812           329         558.4         57.6         u_fetch
-dsc_fetch ``pixel_*``  out 132  func  812           329         467.5         91.8         u_fetch
-dsc_fetch ``m_axi_*``  in  133  func  890           251         13.8          47.6         u_fetch
-dsc_fetch ``m_axi_*``  out 42   func  865           276         245.9         53.5         u_fetch
-dsc_fetch ``scan_*``   in  5    shift 7165          2800        4874.4        80.5         u_fetch
-dsc_fetch ``scan_*``   out 4    shift 7165          2800        4861.0        183.7        u_fetch
-dsc_fetch ``mbist_*``  in  2    mbist 812           329         669.0         85.0         u_fetch
-dsc_fetch ``mbist_*``  out 3    mbist 812           329         779.4         55.0         u_fetch
+dsc_enc   ``clk``      in  1    func  clock         300         73.5          n/a          u_enc2
+dsc_enc   ``rst_n``    in  1    func  812           329         743.7         52.4         u_enc2
+dsc_enc   ``config_*`` in  41   func  812           329         409.7         107.4        u_enc2
+dsc_enc   ``pixel_*``  in  33   func  812           329         592.9         68.3         u_enc2
+dsc_enc   ``pixel_*``  out 1    func  812           329         585.3         71.7         u_enc2
+dsc_enc   ``drain_*``  in  1    func  812           329         629.1         59.4         u_enc1
+dsc_enc   ``drain_*``  out 66   func  812           329         329.6         57.3         u_enc3
+dsc_enc   ``scan_*``   in  7    shift 7165          2800        4584.3        111.7        u_enc1
+dsc_enc   ``scan_*``   out 6    shift 7165          2800        4626.8        135.8        u_enc1
+dsc_enc   ``mbist_*``  in  2    mbist 812           329         396.0         54.4         u_enc1
+dsc_enc   ``mbist_*``  out 5    mbist 812           329         587.8         59.1         u_enc1
+dsc_fetch ``clk``      in  1    func  clock         300         66.5          n/a          u_fetch
+dsc_fetch ``rst_n``    in  1    func  812           329         801.5         42.1         u_fetch
+dsc_fetch ``por_n``    in  1    func  812           329         781.7         48.9         u_fetch
+dsc_fetch ``config_*`` in  41   func  812           329         488.1         75.1         u_fetch
+dsc_fetch ``status_*`` out 14   func  812           329         668.5         54.0         u_fetch
+dsc_fetch ``pixel_*``  in  4    func  812           329         585.3         71.7         u_fetch
+dsc_fetch ``pixel_*``  out 132  func  812           329         592.9         68.3         u_fetch
+dsc_fetch ``m_axi_*``  in  133  func  740           401         158.7         19.1         u_fetch
+dsc_fetch ``m_axi_*``  out 42   func  690           451         253.9         48.6         u_fetch
+dsc_fetch ``scan_*``   in  5    shift 7165          2800        4890.7        89.6         u_fetch
+dsc_fetch ``scan_*``   out 4    shift 7165          2800        4980.7        133.1        u_fetch
+dsc_fetch ``mbist_*``  in  2    mbist 812           329         698.4         66.4         u_fetch
+dsc_fetch ``mbist_*``  out 3    mbist 812           329         797.7         78.4         u_fetch
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 
 .. end of generated partition ports

@@ -1301,8 +1301,9 @@ Threshold voltages
 
 Synthesis maps to RVT and LVT cells, and the repairs size within them. SLVT
 is allowed on at most 25% of each level's cells, on paths that still fail at
-1 GHz after that, since it costs leakage at both grades. The SLVT share check
-reports the share of each level.
+1 GHz after that, since it costs leakage at both grades. No path needed it:
+synthesis and repair at 1 GHz closed every path inside the levels, and the
+SLVT share check reports 0% at every level (runs 130 and 132).
 
 Static drop at 1 GHz
 --------------------
@@ -1311,7 +1312,8 @@ With 1 GHz activity and SRAM power, release 1.4's top read 2.526% on VSS at
 the south-east encoder (run 129), over its 2.5%. The top's M7 strap pairs
 over the partitions stand every 5.4 um instead of 10.8 um, which doubles the
 vias from the top's grid into the partitions' M6 pins, with the same bump
-assumption.
+assumption. The top then drops 1.66% at 1 GHz and 1.41% at 850 MHz, and the
+partitions 0.40% and 0.31% at 1 GHz (run 132).
 
 Power at 1 GHz
 --------------

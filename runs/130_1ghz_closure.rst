@@ -55,14 +55,14 @@ register block's 1,875 flops came 71 ps ahead of the top's other flops at SS
 ``scan_clk`` past the divider. Being most of the top's flops, they drew the
 tester's reference ahead, and the shift round padded the AXI inputs for it.
 
-========================================================== ================
-Change                                                      AXI setup at SS
-========================================================== ================
-none                                                        -128.3
-2 delay cells on the mux's scan input (register block 626 ps) -50.5
-ports that meet hold left out of the mode rounds            -72.8
-the same, 3 delay cells (register block 660 ps)             +0.5
-========================================================== ================
+============================================================== ================
+Change                                                         AXI setup at SS
+============================================================== ================
+none                                                           -128.3
+2 delay cells on the mux's scan input (register block 626 ps)  -50.5
+ports that meet hold left out of the mode rounds               -72.8
+the same, 3 delay cells (register block 660 ps)                +0.5
+============================================================== ================
 
 Nets held with ``set_dont_touch`` still took 887 hold buffers in the shift
 round, so the mode rounds now leave such ports out by a ``set_false_path

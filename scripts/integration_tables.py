@@ -239,19 +239,28 @@ def comparison_table(check, own):
     slacks, _ = summary(check / "summary.tsv")
     own_slacks, _ = summary(own / "summary.tsv")
     rows = []
+    missing = []
     for mode in MODES:
         for corner, kind in [(corner, kind) for corner in ("SS", "FF", "TT")
                              for kind in ("setup", "output_setup", "hold", "output_hold")]:
             key = (mode, kind, corner)
             if key not in slacks:
-                fail(f"no compared figure for {mode} {kind} {corner} in {check}")
+                missing.append(f"{mode} {kind.replace('_', ' ')} at {corner}")
+                rows.append((mode, kind.replace("_", " "), corner, "none", "none", "none", "none"))
+                continue
             signoff, handoff, difference = slacks[key]
             with_own = own_slacks.get(key)
             rows.append((mode, kind.replace("_", " "), corner, f"{signoff:.1f}", f"{handoff:.1f}", difference,
                          "none" if with_own is None else f"{with_own[1]:.1f}"))
-    largest = max(abs(float(row[5])) for row in rows)
-    return table(("Mode", "Check", "Corner", "Sign-off (ps)", "Hand-off SDC (ps)", "Difference (ps)",
-                  "With hand-off SPEF (ps)"), rows) + f"\n\nThe largest difference on sign-off's parasitics is {largest:.1f} ps."
+    compared = [abs(float(row[5])) for row in rows if row[5] != "none"]
+    if not compared:
+        fail(f"no compared figure in {check}")
+    text = table(("Mode", "Check", "Corner", "Sign-off (ps)", "Hand-off SDC (ps)", "Difference (ps)",
+                  "With hand-off SPEF (ps)"), rows)
+    text += f"\n\nThe largest difference on sign-off's parasitics is {max(compared):.1f} ps."
+    if missing:
+        text += f" The comparison has no figure for {', '.join(missing)}: the hand-off's timing found no endpoint there."
+    return text
 
 
 def reference_table(check):
