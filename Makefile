@@ -346,6 +346,11 @@ $(foreach l,$(LEVELS),$(eval $(call handoff_spef_rules,$(l))))
 
 # Constraints of each level, mode and corner with the port budgets resolved, so that they read without the helper.
 # Each corner has a file of its own, since the register nearest the mean clock arrival differs by corner.
+# Sign-off's name of a corner
+corner_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+
+# The top's reference registers are those that the grade's sign-off run of the same layout chose, from the
+# constraints as it read them, so the top's hand-off follows make signoff and make signoff-1ghz.
 # The 850 MHz grade's files lie in the hand-off folder, the 1 GHz grade's in its folder 1ghz: $(call handoff_sdc_rules,LEVEL,GRADE)
 HANDOFF_FOLDER_850MHZ = $(HANDOFF)
 HANDOFF_FOLDER_1GHZ = $(HANDOFF)/1ghz
@@ -357,7 +362,9 @@ $(HANDOFF_FOLDER_$(2))/$(1)_%.sdc: $(HANDOFF_BUILD_$(1))/final.def $(HANDOFF_BUI
 	@mkdir -p $(HANDOFF_FOLDER_$(2))
 	@echo "==> $(1) hand-off constraints of the $(2) grade in $$(word 1,$$(subst _, ,$$*)) mode at the $$(word 2,$$(subst _, ,$$*)) corner"
 	@env LEVEL=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GRADE_$(2)) \
-	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ $$(OPEN_TIMER) flow/common/run_handoff_sdc.tcl \
+	  SIGNOFF_MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) HANDOFF_SDC=$$@ \
+	  $(if $(filter dsc_top,$(1)),SIGNOFF_REFERENCES=$(BUILD)/signoff/$(1)$(GRADE_SUFFIX_$(2))/timing/$$(word 1,$$(subst _, ,$$*))/$$(call corner_tag,$$(word 2,$$(subst _, ,$$*)))/effective.sdc) \
+	  $$(OPEN_TIMER) flow/common/run_handoff_sdc.tcl \
 	  > $(HANDOFF_BUILD_$(1))/handoff_$(HANDOFF_LOG_$(2))$$*.log 2>&1 \
 	  || { tail -20 $(HANDOFF_BUILD_$(1))/handoff_$(HANDOFF_LOG_$(2))$$*.log; \
 	       echo "==> $(1) hand-off constraints failed, log in $(HANDOFF_BUILD_$(1))/handoff_$(HANDOFF_LOG_$(2))$$*.log"; exit 1; }
@@ -568,7 +575,7 @@ check-selftest: check-floorplan-selftest check-spares-selftest $(BUILD)/dsc_enc/
 	@for case in unmatched unconstrained; do \
 	  echo "==> constraint check on $$case constraints"; \
 	  if env LEVEL=dsc_enc BUILD_DIR=$(BUILD)/dsc_enc THREADS=$(THREADS) SDC_FILE=$(BUILD)/selftest/$$case.sdc \
-	    SDC_HELPER_DIR=$(SDC_HELPER_DIR) SIGNOFF_MODE=func $(PNR_RUN) flow/common/run_constraints.tcl > $(BUILD)/selftest/$$case.log 2>&1; then \
+	    SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GRADE_LAYOUT) SIGNOFF_MODE=func $(PNR_RUN) flow/common/run_constraints.tcl > $(BUILD)/selftest/$$case.log 2>&1; then \
 	    echo "==> the constraint check passed $$case constraints"; exit 1; fi; \
 	  grep -E '^check:.*FAIL' $(BUILD)/selftest/$$case.log || { tail -5 $(BUILD)/selftest/$$case.log; exit 1; }; \
 	done
