@@ -136,8 +136,10 @@ Never source the helper on a flat netlist of the whole block, because the
 partitions' registers then enter the mean as well and a partition's flop can
 become the reference. Read the hand-off constraints of the corner that you
 time, which name each reference pin. They are resolved on the routed top in
-the layout tool's timer, and the flat timing check reads the same files from the
-final stage on and prints the reference of each clock. Sign-off's timer gives
+the layout tool's timer, with each clock's reference register taken from the
+constraints as sign-off read them on the same layout, and the flat timing
+check reads the same files from the final stage on and prints the reference
+of each clock. Sign-off's timer gives
 a port path no credit for the clock path that it shares with the reference,
 so its port slacks read higher than a timer's that does.
 

@@ -76,29 +76,30 @@ file of the corner that you time. A single file for all corners, with the
 register that stays nearest the mean at SS, FF and TT together, was up to
 6.6 ps of slack away from sign-off in the shift and capture modes of run 109,
 which is why there is none. The files are written from the level's DEF and
-the hand-off's parasitics, one corner a session, in the layout tool's timer. The
+the hand-off's parasitics, one corner a session, in the layout tool's timer,
+and the top's take their reference registers from sign-off's run. The
 reference pins beside those that sign-off chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
 
 From run 132.
 
-======== ====== ============== ============================================================== ==============================================================
+======== ====== ============== ============================================================== ==========
 Clock    Corner Modes          Hand-off reference pin                                         Sign-off's
-======== ====== ============== ============================================================== ==============================================================
+======== ====== ============== ============================================================== ==========
 clk      SS     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
-reg_clk  SS     func, mbist    ``u_registers.frame_y0[147]$_DFFE_PP_/CLK``                    ``u_registers.rect_y0[91]$_SDFFE_PP0P_/CLK``
+reg_clk  SS     func, mbist    ``u_registers.rect_y0[91]$_SDFFE_PP0P_/CLK``                   same
 scan_clk SS     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-clk      FF     func, mbist    ``u_packetizer.gen_lane[2].u_lane.entries[26]$_DFFE_PP_/CLK``  ``u_packetizer.gen_lane[0].u_lane.entries[108]$_DFFE_PP_/CLK``
-reg_clk  FF     func, mbist    ``u_registers.rect_y0[177]$_SDFFE_PP0P_/CLK``                  ``u_registers.frame_y0[37]$_DFFE_PP_/CLK``
+clk      FF     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[108]$_DFFE_PP_/CLK`` same
+reg_clk  FF     func, mbist    ``u_registers.frame_y0[37]$_DFFE_PP_/CLK``                     same
 scan_clk FF     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-clk      TT     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[110]$_DFFE_PP_/CLK`` ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``
-reg_clk  TT     func, mbist    ``u_registers.frame_y1[190]$_DFFE_PP_/CLK``                    ``u_registers.frame_y1[115]$_DFFE_PP_/CLK``
+clk      TT     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
+reg_clk  TT     func, mbist    ``u_registers.frame_y1[115]$_DFFE_PP_/CLK``                    same
 scan_clk TT     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-scan_clk SS     shift, capture ``u_packetizer.read_pipe_buffer[1]$_DFF_P_/CLK``               ``spare_c01_flop_clk_0/CLK``
-scan_clk FF     shift, capture ``u_packetizer.fill_addr[2]$_DFFE_PP_/CLK``                    ``u_packetizer.write_addr[0]$_DFF_P_/CLK``
-scan_clk TT     shift, capture ``u_dsi_output.u_stage.tail_data[64]$_DFFE_PP_/CLK``           ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK``
-======== ====== ============== ============================================================== ==============================================================
+scan_clk SS     shift, capture ``spare_c01_flop_clk_0/CLK``                                   same
+scan_clk FF     shift, capture ``u_packetizer.write_addr[0]$_DFF_P_/CLK``                     same
+scan_clk TT     shift, capture ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK``               same
+======== ====== ============== ============================================================== ==========
 
 .. end of generated reference pins
 
@@ -116,16 +117,14 @@ missed this check by up to 2.9 ps, because its SPEF named the slash as
 divider and its session lost the parasitics of the nets whose names hold
 one (run 115).
 
-Release 1.5's hand-off misses this check in 16 of 48 figures at each grade
-(run 132). At TT the layout tool's timer takes another register than sign-off
-among near ties for the mean arrival, and 11 TT figures lie 2.3 to 2.9 ps
-from sign-off's, over the 2 ps bar, as does the output hold of func and mbist
-at SS (2.5 ps). In shift at TT that register sits behind a clock gate that
-``scan_en`` holds open, where the open timer of the comparison brings no
-rising edge, so the shift outputs have no figure at TT and the shift setup
-figure comes from another path. Every other figure at SS and FF is within
-2 ps. Time the TT corner with the sign-off reference pins in the table above
-where you need it exact.
+The top's constraints take each clock's reference register from the sign-off
+run of the same layout and grade, which writes the constraints as it read
+them, so ``make handoff`` follows ``make signoff`` and ``make signoff-1ghz``.
+Resolved in the layout tool's timer alone, release 1.5's hand-off took other
+near ties at TT than sign-off and missed this check in 16 of 48 figures at
+each grade, by up to 2.9 ps, and in shift at TT it named a flop behind a
+clock gate that ``scan_en`` holds open, which the comparison's open timer does
+not clock (run 132). With sign-off's registers every figure is within 2 ps.
 
 .. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
 
@@ -137,54 +136,54 @@ Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With
 func    setup        SS     177.1         177.1             +0.0            177.1
 func    output setup SS     37.0          37.0              +0.0            37.0
 func    hold         SS     50.4          50.4              +0.0            50.4
-func    output hold  SS     124.0         121.6             -2.5            121.6
-func    setup        FF     351.9         352.0             +0.1            352.0
-func    output setup FF     119.9         119.8             -0.1            119.8
-func    hold         FF     5.6           5.7               +0.1            5.7
-func    output hold  FF     56.2          57.0              +0.8            57.0
-func    setup        TT     292.6         289.7             -2.9            289.7
-func    output setup TT     88.3          91.2              +2.9            91.2
-func    hold         TT     30.0          27.6              -2.4            27.6
-func    output hold  TT     80.2          80.1              -0.0            80.1
+func    output hold  SS     124.0         124.0             -0.0            124.0
+func    setup        FF     351.9         351.9             -0.0            351.9
+func    output setup FF     119.9         119.9             -0.0            119.9
+func    hold         FF     5.6           5.6               +0.0            5.6
+func    output hold  FF     56.2          56.2              +0.0            56.2
+func    setup        TT     292.6         292.6             +0.0            292.6
+func    output setup TT     88.3          88.3              +0.0            88.3
+func    hold         TT     30.0          30.0              +0.0            30.0
+func    output hold  TT     80.2          80.2              +0.0            80.2
 mbist   setup        SS     177.1         177.1             +0.0            177.1
 mbist   output setup SS     37.0          37.0              +0.0            37.0
 mbist   hold         SS     50.4          50.4              +0.0            50.4
-mbist   output hold  SS     124.0         121.6             -2.5            121.6
-mbist   setup        FF     351.9         352.0             +0.1            352.0
-mbist   output setup FF     119.9         119.8             -0.1            119.8
-mbist   hold         FF     5.6           5.7               +0.1            5.7
-mbist   output hold  FF     56.2          57.0              +0.8            57.0
-mbist   setup        TT     292.6         289.7             -2.9            289.7
-mbist   output setup TT     88.3          91.2              +2.9            91.2
-mbist   hold         TT     30.0          27.6              -2.4            27.6
-mbist   output hold  TT     80.2          80.1              -0.0            80.1
-shift   setup        SS     4583.6        4583.1            -0.5            4583.1
-shift   output setup SS     4683.9        4684.5            +0.6            4684.5
+mbist   output hold  SS     124.0         124.0             -0.0            124.0
+mbist   setup        FF     351.9         351.9             -0.0            351.9
+mbist   output setup FF     119.9         119.9             -0.0            119.9
+mbist   hold         FF     5.6           5.6               +0.0            5.6
+mbist   output hold  FF     56.2          56.2              +0.0            56.2
+mbist   setup        TT     292.6         292.6             +0.0            292.6
+mbist   output setup TT     88.3          88.3              +0.0            88.3
+mbist   hold         TT     30.0          30.0              +0.0            30.0
+mbist   output hold  TT     80.2          80.2              +0.0            80.2
+shift   setup        SS     4583.6        4583.6            +0.0            4583.6
+shift   output setup SS     4683.9        4683.9            +0.0            4683.9
 shift   hold         SS     50.4          50.4              +0.0            50.4
-shift   output hold  SS     124.0         123.6             -0.4            123.6
-shift   setup        FF     5042.2        5042.0            -0.2            5042.0
-shift   output setup FF     5069.8        5070.0            +0.2            5070.0
-shift   hold         FF     4.4           4.5               +0.1            4.5
-shift   output hold  FF     57.7          57.6              -0.1            57.6
-shift   setup        TT     4879.3        9269.7            +4390.4         9269.7
-shift   output setup TT     none          none              none            none
-shift   hold         TT     27.2          30.0              +2.8            30.0
-shift   output hold  TT     none          none              none            none
-capture setup        SS     4583.6        4583.1            -0.5            4583.1
-capture output setup SS     4683.9        4684.5            +0.6            4684.5
+shift   output hold  SS     124.0         124.0             -0.0            124.0
+shift   setup        FF     5042.2        5042.2            -0.0            5042.2
+shift   output setup FF     5069.8        5069.9            +0.1            5069.9
+shift   hold         FF     4.4           4.4               -0.0            4.4
+shift   output hold  FF     57.7          57.7              +0.0            57.7
+shift   setup        TT     4879.3        4879.3            +0.0            4879.3
+shift   output setup TT     4930.3        4930.3            -0.0            4930.3
+shift   hold         TT     27.2          27.2              -0.0            27.2
+shift   output hold  TT     81.8          81.8              +0.0            81.8
+capture setup        SS     4583.6        4583.6            +0.0            4583.6
+capture output setup SS     4683.9        4683.9            +0.0            4683.9
 capture hold         SS     50.4          50.4              +0.0            50.4
-capture output hold  SS     124.0         123.6             -0.4            123.6
-capture setup        FF     5042.2        5042.0            -0.2            5042.0
-capture output setup FF     5069.8        5070.0            +0.2            5070.0
-capture hold         FF     4.4           4.5               +0.1            4.5
-capture output hold  FF     57.7          57.6              -0.1            57.6
-capture setup        TT     4879.3        4881.6            +2.3            4881.6
-capture output setup TT     4930.3        4928.0            -2.3            4928.0
-capture hold         TT     27.2          29.6              +2.5            29.6
-capture output hold  TT     81.8          79.3              -2.5            79.3
+capture output hold  SS     124.0         124.0             -0.0            124.0
+capture setup        FF     5042.2        5042.2            -0.0            5042.2
+capture output setup FF     5069.8        5069.9            +0.1            5069.9
+capture hold         FF     4.4           4.4               -0.0            4.4
+capture output hold  FF     57.7          57.7              +0.0            57.7
+capture setup        TT     4879.3        4879.3            +0.0            4879.3
+capture output setup TT     4930.3        4930.3            -0.0            4930.3
+capture hold         TT     27.2          27.2              -0.0            27.2
+capture output hold  TT     81.8          81.8              +0.0            81.8
 ======= ============ ====== ============= ================= =============== =======================
 
-The largest difference on sign-off's parasitics is 4390.4 ps. The comparison has no figure for shift output setup at TT, shift output hold at TT: the hand-off's timing found no endpoint there.
+The largest difference on sign-off's parasitics is 0.1 ps.
 
 .. end of generated slack comparison
 
@@ -441,22 +440,22 @@ with the reference pins below.
 
 From run 132.
 
-======== ====== ============== ============================================================== ==============================================================
+======== ====== ============== ============================================================== ==========
 Clock    Corner Modes          Hand-off reference pin                                         Sign-off's
-======== ====== ============== ============================================================== ==============================================================
+======== ====== ============== ============================================================== ==========
 clk      SS     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
-reg_clk  SS     func, mbist    ``u_registers.frame_y0[147]$_DFFE_PP_/CLK``                    ``u_registers.rect_y0[91]$_SDFFE_PP0P_/CLK``
+reg_clk  SS     func, mbist    ``u_registers.rect_y0[91]$_SDFFE_PP0P_/CLK``                   same
 scan_clk SS     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-clk      FF     func, mbist    ``u_packetizer.gen_lane[2].u_lane.entries[26]$_DFFE_PP_/CLK``  ``u_packetizer.gen_lane[0].u_lane.entries[108]$_DFFE_PP_/CLK``
-reg_clk  FF     func, mbist    ``u_registers.rect_y0[177]$_SDFFE_PP0P_/CLK``                  ``u_registers.frame_y0[37]$_DFFE_PP_/CLK``
+clk      FF     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[108]$_DFFE_PP_/CLK`` same
+reg_clk  FF     func, mbist    ``u_registers.frame_y0[37]$_DFFE_PP_/CLK``                     same
 scan_clk FF     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-clk      TT     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[110]$_DFFE_PP_/CLK`` ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``
-reg_clk  TT     func, mbist    ``u_registers.frame_y1[190]$_DFFE_PP_/CLK``                    ``u_registers.frame_y1[115]$_DFFE_PP_/CLK``
+clk      TT     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
+reg_clk  TT     func, mbist    ``u_registers.frame_y1[115]$_DFFE_PP_/CLK``                    same
 scan_clk TT     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-scan_clk SS     shift, capture ``u_packetizer.read_pipe_buffer[1]$_DFF_P_/CLK``               ``spare_c01_flop_clk_0/CLK``
-scan_clk FF     shift, capture ``u_packetizer.fill_addr[2]$_DFFE_PP_/CLK``                    ``u_packetizer.write_addr[0]$_DFF_P_/CLK``
-scan_clk TT     shift, capture ``u_dsi_output.u_stage.tail_data[64]$_DFFE_PP_/CLK``           ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK``
-======== ====== ============== ============================================================== ==============================================================
+scan_clk SS     shift, capture ``spare_c01_flop_clk_0/CLK``                                   same
+scan_clk FF     shift, capture ``u_packetizer.write_addr[0]$_DFF_P_/CLK``                     same
+scan_clk TT     shift, capture ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK``               same
+======== ====== ============== ============================================================== ==========
 
 .. end of generated reference pins at 1 GHz
 
@@ -470,54 +469,54 @@ Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With
 func    setup        SS     1.1           1.1               +0.0            1.1
 func    output setup SS     115.9         115.9             +0.0            115.9
 func    hold         SS     50.4          50.4              +0.0            50.4
-func    output hold  SS     124.0         121.6             -2.5            121.6
-func    setup        FF     175.9         176.0             +0.1            176.0
-func    output setup FF     234.6         234.5             -0.1            234.5
-func    hold         FF     5.6           5.7               +0.1            5.7
-func    output hold  FF     56.2          57.0              +0.8            57.0
-func    setup        TT     116.6         113.7             -2.9            113.7
-func    output setup TT     192.2         195.1             +2.9            195.1
-func    hold         TT     30.0          27.6              -2.4            27.6
-func    output hold  TT     80.2          80.1              -0.0            80.1
+func    output hold  SS     124.0         124.0             -0.0            124.0
+func    setup        FF     175.9         175.9             -0.0            175.9
+func    output setup FF     234.6         234.6             +0.0            234.6
+func    hold         FF     5.6           5.6               +0.0            5.6
+func    output hold  FF     56.2          56.2              +0.0            56.2
+func    setup        TT     116.6         116.6             +0.0            116.6
+func    output setup TT     192.2         192.2             +0.0            192.2
+func    hold         TT     30.0          30.0              +0.0            30.0
+func    output hold  TT     80.2          80.2              +0.0            80.2
 mbist   setup        SS     1.1           1.1               +0.0            1.1
 mbist   output setup SS     115.9         115.9             +0.0            115.9
 mbist   hold         SS     50.4          50.4              +0.0            50.4
-mbist   output hold  SS     124.0         121.6             -2.5            121.6
-mbist   setup        FF     175.9         176.0             +0.1            176.0
-mbist   output setup FF     234.6         234.5             -0.1            234.5
-mbist   hold         FF     5.6           5.7               +0.1            5.7
-mbist   output hold  FF     56.2          57.0              +0.8            57.0
-mbist   setup        TT     116.6         113.7             -2.9            113.7
-mbist   output setup TT     192.2         195.1             +2.9            195.1
-mbist   hold         TT     30.0          27.6              -2.4            27.6
-mbist   output hold  TT     80.2          80.1              -0.0            80.1
-shift   setup        SS     4583.6        4583.1            -0.5            4583.1
-shift   output setup SS     4683.9        4684.5            +0.6            4684.5
+mbist   output hold  SS     124.0         124.0             -0.0            124.0
+mbist   setup        FF     175.9         175.9             -0.0            175.9
+mbist   output setup FF     234.6         234.6             +0.0            234.6
+mbist   hold         FF     5.6           5.6               +0.0            5.6
+mbist   output hold  FF     56.2          56.2              +0.0            56.2
+mbist   setup        TT     116.6         116.6             +0.0            116.6
+mbist   output setup TT     192.2         192.2             +0.0            192.2
+mbist   hold         TT     30.0          30.0              +0.0            30.0
+mbist   output hold  TT     80.2          80.2              +0.0            80.2
+shift   setup        SS     4583.6        4583.6            +0.0            4583.6
+shift   output setup SS     4683.9        4683.9            +0.0            4683.9
 shift   hold         SS     50.4          50.4              +0.0            50.4
-shift   output hold  SS     124.0         123.6             -0.4            123.6
-shift   setup        FF     5042.2        5042.0            -0.2            5042.0
-shift   output setup FF     5069.8        5070.0            +0.2            5070.0
-shift   hold         FF     4.4           4.5               +0.1            4.5
-shift   output hold  FF     57.7          57.6              -0.1            57.6
-shift   setup        TT     4879.3        9269.7            +4390.4         9269.7
-shift   output setup TT     none          none              none            none
-shift   hold         TT     27.2          30.0              +2.8            30.0
-shift   output hold  TT     none          none              none            none
-capture setup        SS     4583.6        4583.1            -0.5            4583.1
-capture output setup SS     4683.9        4684.5            +0.6            4684.5
+shift   output hold  SS     124.0         124.0             -0.0            124.0
+shift   setup        FF     5042.2        5042.2            -0.0            5042.2
+shift   output setup FF     5069.8        5069.9            +0.1            5069.9
+shift   hold         FF     4.4           4.4               -0.0            4.4
+shift   output hold  FF     57.7          57.7              +0.0            57.7
+shift   setup        TT     4879.3        4879.3            +0.0            4879.3
+shift   output setup TT     4930.3        4930.3            -0.0            4930.3
+shift   hold         TT     27.2          27.2              -0.0            27.2
+shift   output hold  TT     81.8          81.8              +0.0            81.8
+capture setup        SS     4583.6        4583.6            +0.0            4583.6
+capture output setup SS     4683.9        4683.9            +0.0            4683.9
 capture hold         SS     50.4          50.4              +0.0            50.4
-capture output hold  SS     124.0         123.6             -0.4            123.6
-capture setup        FF     5042.2        5042.0            -0.2            5042.0
-capture output setup FF     5069.8        5070.0            +0.2            5070.0
-capture hold         FF     4.4           4.5               +0.1            4.5
-capture output hold  FF     57.7          57.6              -0.1            57.6
-capture setup        TT     4879.3        4881.6            +2.3            4881.6
-capture output setup TT     4930.3        4928.0            -2.3            4928.0
-capture hold         TT     27.2          29.6              +2.5            29.6
-capture output hold  TT     81.8          79.3              -2.5            79.3
+capture output hold  SS     124.0         124.0             -0.0            124.0
+capture setup        FF     5042.2        5042.2            -0.0            5042.2
+capture output setup FF     5069.8        5069.9            +0.1            5069.9
+capture hold         FF     4.4           4.4               -0.0            4.4
+capture output hold  FF     57.7          57.7              +0.0            57.7
+capture setup        TT     4879.3        4879.3            +0.0            4879.3
+capture output setup TT     4930.3        4930.3            -0.0            4930.3
+capture hold         TT     27.2          27.2              -0.0            27.2
+capture output hold  TT     81.8          81.8              +0.0            81.8
 ======= ============ ====== ============= ================= =============== =======================
 
-The largest difference on sign-off's parasitics is 4390.4 ps. The comparison has no figure for shift output setup at TT, shift output hold at TT: the hand-off's timing found no endpoint there.
+The largest difference on sign-off's parasitics is 0.1 ps.
 
 .. end of generated slack comparison at 1 GHz
 

@@ -77,11 +77,22 @@ figures lie 2.3 to 2.9 ps off, as do func and mbist output hold at SS (2.5
 ps). In shift at TT the hand-off's reference is a flop behind the DSI output
 stage's clock gate, which ``scan_en`` holds open, and the check's open timer
 brings no rising edge through it, so the shift outputs have no TT figure.
-Every other figure at SS and FF is within 2 ps. The miss stands in the
-README. It cannot stand in a pending list: the sign-off command takes one
-list, the locked ``tb/pending``, whose copy may add only rows of its own
-faults. It was not worked on further in this release. The integration guide's tables come from this build
-(``make integration-tables`` for each grade); the comparison table writes
-"none" where the hand-off has no figure.
+Every other figure at SS and FF was within 2 ps.
+
+After the release, ``flow/common/run_handoff_sdc.tcl`` takes the top's
+reference register of each clock from sign-off's constraints as read
+(``build/signoff/dsc_top*/timing/MODE/CORNER/effective.sdc``) of the same
+layout and grade. No layout, netlist or sign-off figure changes. On the
+release build ``make handoff`` then wrote both grades' files again, and
+``make handoff-sdc-check`` passed at both grades::
+
+    handoff sdc check: PASS, 48 figures within 2.0 ps of sign-off
+
+The integration guide's tables come from this build with those files
+(``make integration-tables`` for each grade).
+
+CI on the release commit failed one step: the constraint check's self-test
+in ``ci-flow`` read the encoder's constraints without ``CLK_PERIOD_PS``. The
+Makefile now passes the layout's grade there, after the release.
 
 Pictures and ``tools/logs`` come from this build.
