@@ -68,4 +68,4 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 130,dsc_fetch,eco,2026-12-25,10.9,0.0,8.6,0,0,,"1 GHz, capture gate two tree levels up, AXI inputs at 740 ps"
 130,dsc_top,eco,2026-12-25,1.1,0.0,4.4,0,0,,"1 GHz sign-off timing after the register delay in shift, ports kept from the mode rounds, HB2 trim; drop 1.66%"
 131,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"both grades recorded on one build: SIGNOFF PASS at all six configurations, own checks PASS at both grades; 1 GHz top setup +1.1 ps"
-132,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"release 1.5 from a clean checkout: SIGNOFF PASS with the release bars at all six configurations, own checks PASS at both grades; hand-off check 32 of 48 at each grade"
+132,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"release 1.5 from a clean checkout: SIGNOFF PASS with the release bars at all six configurations, own checks PASS at both grades; hand-off check 32 of 48 at each grade, 48 of 48 once the top takes sign-off's reference registers"
