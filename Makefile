@@ -450,6 +450,30 @@ abstract-check-selftest: $(ABSTRACT_REFERENCE) scripts/lef_pins_compare.py
 	  echo "==> the comparison passed a moved pin"; exit 1; fi
 	@echo "==> the comparison failed the moved pin, as it should"
 
+# Each level's GDS against a released build's, byte for byte or, where only the dates differ, record for record,
+# and otherwise by an XOR of every layer. GDS_REFERENCE is that build's folder, which holds LEVEL/final.gds.
+GDS_REFERENCE ?=
+
+.PHONY: gds-compare gds-compare-selftest
+gds-compare: $(foreach l,$(LEVELS),$(BUILD)/$(l)/final.gds)
+	@test -n "$(GDS_REFERENCE)" || { echo "gds compare: FAIL, GDS_REFERENCE names no released build"; exit 1; }
+	@status=0; \
+	  for level in $(LEVELS); do \
+	    echo "==> $$level GDS against $(GDS_REFERENCE)/$$level/final.gds"; \
+	    $(GDS_PYTHON) scripts/gds_compare.py --threads $(THREADS) --reference $(GDS_REFERENCE)/$$level/final.gds \
+	      $(BUILD)/$$level/final.gds || status=1; \
+	  done; \
+	  exit $$status
+
+# The comparison must fail on the encoder's GDS with one shape moved by 10 nm
+gds-compare-selftest: $(BUILD)/dsc_enc/final.gds
+	@mkdir -p $(BUILD)/selftest
+	@echo "==> GDS comparison of the encoder against a copy with one shape moved"
+	@$(GDS_PYTHON) scripts/gds_plant.py $< $(BUILD)/selftest/moved_shape.gds
+	@$(GDS_PYTHON) scripts/gds_compare.py --threads $(THREADS) --reference $< $(BUILD)/selftest/moved_shape.gds \
+	  > $(BUILD)/selftest/moved_shape.out 2>&1; status=$$?; \
+	  $(call expect_failure,gds compare,$(BUILD)/selftest/moved_shape.out,FAIL, 1 of .* layers differ)
+
 # Flat timing for the integration guide: insertion delay at SS and FF, and the slack at every partition port group
 HANDOFF_FLAT ?= $(BUILD)/handoff_flat
 HANDOFF_FLAT_MODES := func mbist shift
