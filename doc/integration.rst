@@ -14,10 +14,10 @@ Deliverables
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
 routed levels, with ``SHA256SUMS`` beside them. They are the views of
-release 1.5, one layout signed off at 850 MHz and 1 GHz, with release 1.4's
-top outline, pins and pin order (which are release 1.3's). The views of
-releases 1.0 to 1.4 come from commits 8f39cb0, d77cebb, 485d793, 2bda80d and
-6d70a1f with the same command.
+release 1.5, one layout signed off at 850 MHz and at 1 GHz by run 132. The
+top's outline, pins and pin order are release 1.4's, which the abstract check
+on that build confirmed (456 pins, none moved). The Moldavite-DSC release
+notes give the commit from which the views of each earlier release come.
 
 =============================== ==========================================================
 File                            Content
@@ -53,7 +53,9 @@ parasitics.
 The SRAM cells ``fakeram_256x64`` and ``fakeram_256x128`` have no shapes in the
 GDS, because the platform gives them an abstract only. Merge your SRAM
 layouts by cell name. ``make handoff`` stops if the Liberty views of one
-level differ in their number of timing arcs between corners.
+level differ in their number of timing arcs between corners. In run 132 they
+held 272 arcs in the encoder, 748 in the fetch and 799 in the top at every
+corner.
 
 The scan chains, test modes and BIST numbering are given in the
 Moldavite-DSC test-port guide.
@@ -72,13 +74,13 @@ registers. The sign-off run finds the register nearest that mean at each
 corner while it reads the constraints; the hand-off files name it instead:
 every port delay carries a ``-reference_pin``, the clock pin of one register.
 That register differs by corner, so each corner has its own file: use the
-file of the corner that you time. A single file for all corners, with the
-register that stays nearest the mean at SS, FF and TT together, was up to
-6.6 ps of slack away from sign-off in the shift and capture modes of run 109,
-which is why there is none. The files are written from the level's DEF and
-the hand-off's parasitics, one corner a session, in the layout tool's timer,
-and the top's take their reference registers from sign-off's run. The
-reference pins beside those that sign-off chose:
+file of the corner that you time. No single register stays nearest the mean
+at SS, FF and TT together, and a file for all corners would move the shift
+and capture figures away from sign-off by several picoseconds. The files are
+written from the level's DEF and the hand-off's parasitics, one corner a
+session, in the layout tool's timer, and the top's take their reference
+registers from sign-off's run. The reference pins beside those that sign-off
+chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
 
@@ -112,19 +114,15 @@ To compare the constraints alone it reads the parasitics that the sign-off
 run extracted. The last column times the same constraints on
 ``dsc_top.spef``, the hand-off's own extraction, made from the block's DEF
 with the extractor, rules and via resistances that sign-off uses, which the
-layout flow also uses from release 1.2 on (run 117). Release 1.1's hand-off
-missed this check by up to 2.9 ps, because its SPEF named the slash as
-divider and its session lost the parasitics of the nets whose names hold
-one (run 115).
+layout flow also uses.
 
 The top's constraints take each clock's reference register from the sign-off
 run of the same layout and grade, which writes the constraints as it read
 them, so ``make handoff`` follows ``make signoff`` and ``make signoff-1ghz``.
-Resolved in the layout tool's timer alone, release 1.5's hand-off took other
-near ties at TT than sign-off and missed this check in 16 of 48 figures at
-each grade, by up to 2.9 ps, and in shift at TT it named a flop behind a
-clock gate that ``scan_en`` holds open, which the comparison's open timer does
-not clock (run 132). With sign-off's registers every figure is within 2 ps.
+The layout tool's timer alone can pick other near ties for the mean, which on
+the build of run 132 put 16 of 48 figures at each grade up to 2.9 ps away
+from sign-off. With sign-off's registers every figure at both grades is
+within 0.1 ps (run 132).
 
 .. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
 
@@ -189,10 +187,10 @@ The largest difference on sign-off's parasitics is 0.1 ps.
 
 Time the block with your own timer on these files and compare with the
 table before you rely on it, because timers read ``-reference_pin`` on an
-output delay in different ways. On the routed top of run 107 the project's
-layout tool counted the output delay of ``irq`` from an earlier arrival at
-the reference pin and gave 38 ps less slack than sign-off from the same
-files.
+output delay in different ways. A timer that counts an output delay from an
+earlier arrival at the reference pin reports tens of picoseconds less slack
+from the same files (the Moldavite-DSC release notes, section "Release
+1.0").
 
 Each ``PARTITION_MODE_CORNER.sdc`` holds the budgets to which that partition
 was closed, with its port delays resolved in the same way.
@@ -240,11 +238,12 @@ Power
 The block gates its clocks. A partition whose work is done stops its whole
 clock tree, SRAMs included, and register groups that hold stop their flops,
 so the block draws far less while it waits for a frame than while it codes
-one. The figures are the sign-off power check's at the typical corner, on the
-testbench's workload run (busy) and on its window from 110 to 500 ns, after
-reset and before the first START (idle). Logic power leaves out the SRAMs'
-fixed power of the limits (3 mW per 256x64 and 5 mW per 256x128, 80 mW for
-the block), and the busy energy is the logic power over the whole run. Each
+one. The figures below are the 850 MHz grade's, from the sign-off power
+check at the typical corner, on the testbench's workload run (busy) and on
+its window from 110 to 500 ns, after reset and before the first START (idle).
+The section "Fast grade" gives them at 1 GHz. Logic power leaves out the
+SRAMs' fixed power of the limits (3 mW per 256x64 and 5 mW per 256x128, 80 mW
+for the block), and the busy energy is the logic power over the whole run. Each
 SRAM's Liberty view adds 2.3 mW at its clock pin while its clock runs. All
 figures through the SRAMs are estimates, since their model is typical only.
 
@@ -292,7 +291,9 @@ reg_clk TT     not run        not run        not run           344.2
 .. end of generated insertion delay
 
 TT was not run, because the flat design of the project's checks reads the SS
-and FF cell libraries only.
+and FF cell libraries only. Both grades share the clock tree, so the table
+holds at 1 GHz too, and the 1 GHz sign-off report gives the same mean
+arrivals (run 132).
 
 Balance the chip's clock tree so that the flops of the display pipe and the
 DSI controller that talk to the block are clocked at the block's mean
@@ -302,16 +303,18 @@ clocks them earlier or later moves every budget by the difference.
 Resets
 ------
 
-======================= ======================================== ====================== ==============
-Reset                   Connect to                               Minimum length         At 850 MHz
-======================= ======================================== ====================== ==============
-``por_n``               the power-on reset, together with the    16 ``clk`` cycles      18.8 ns
+======================= ======================================== ===================== ============ ============
+Reset                   Connect to                               Minimum length        At 850 MHz   At 1 GHz
+======================= ======================================== ===================== ============ ============
+``por_n``               the power-on reset, together with the    16 ``clk`` cycles     18.8 ns      16.0 ns
                         reset of the AXI4 fabric that serves the
                         block
-``rst_n``               the core reset of the display pipe       16 ``clk`` cycles      18.8 ns
-``reg_rst_n``           the reset of the register port's master  8 ``reg_clk`` cycles   18.8 ns
-``test_rst_n``          the chip's test controller, or tied to 1 4 ``scan_clk`` cycles  40 ns at 100 MHz
-======================= ======================================== ====================== ==============
+``rst_n``               the core reset of the display pipe       16 ``clk`` cycles     18.8 ns      16.0 ns
+``reg_rst_n``           the reset of the register port's master  8 ``reg_clk`` cycles  18.8 ns      16.0 ns
+``test_rst_n``          the chip's test controller, or tied to 1 4 ``scan_clk`` cycles 40 ns        40 ns
+======================= ======================================== ===================== ============ ============
+
+``scan_clk`` runs at 100 MHz at both grades.
 
 All four resets are asynchronous and active low, and ``clk`` must run while
 any of them is released (the Moldavite-DSC specification, section "Resets").
@@ -346,10 +349,10 @@ Signal                             Value
 
 The block has no ``RID`` input and expects data in order, which a single ID
 gives. No burst crosses a 4 KB boundary. At peak a copy takes one 16-byte
-beat a cycle, 13.6 GB/s at 850 MHz. It keeps that rate when the fabric
-answers within the latency stated in the specification's section "Fetch". A
-beat answered with SLVERR or DECERR is taken as zero pixels and flagged in
-``STATUS.AXI_ERROR``.
+beat a cycle, 13.6 GB/s at 850 MHz and 16.0 GB/s at 1 GHz. It keeps that
+rate when the fabric answers within the latency stated in the specification's
+section "Fetch". A beat answered with SLVERR or DECERR is taken as zero
+pixels and flagged in ``STATUS.AXI_ERROR``.
 
 Register port and ``reg_clk_phase``
 -----------------------------------
@@ -392,12 +395,12 @@ For memory BIST, set ``mbist_mode`` to 1 while the block is idle, keep
 ``scan_clk`` running and give ``mbist_start`` a rising edge. When
 ``mbist_done`` rises, bit n of ``mbist_fail`` is 1 if SRAM n failed, with the
 numbering of the specification's section "Memory BIST". The March C- run
-takes 2,560 operations on each SRAM, all SRAMs together, about 3 us at
-850 MHz. While ``mbist_mode`` is 1, a frame's START is refused with
-``STATUS.START_REFUSED``, so the next frame after BIST needs no core reset.
-From release 1.2 the pin passes one synchronizer on ``reg_clk``, so it may
-change at any time, and the interface gives the ``reg_clk`` edges at which
-a change takes effect. Give ``mbist_start`` its rising edge at least one
+takes 2,560 operations on each SRAM, all SRAMs together, about 3.0 us at
+850 MHz and 2.6 us at 1 GHz. While ``mbist_mode`` is 1, a frame's START is
+refused with ``STATUS.START_REFUSED``, so the next frame after BIST needs no
+core reset. The pin passes one synchronizer on ``reg_clk``, so it may change
+at any time, and the interface gives the ``reg_clk`` edges at which a change
+takes effect. Give ``mbist_start`` its rising edge at least one
 ``scan_clk`` cycle after ``mbist_mode`` rises.
 
 Fast grade
@@ -547,16 +550,19 @@ A path between levels gives 28% of the period to the launching partition,
 delays, and keeps 16% for the uncertainty and the variation of the clock
 paths (the Moldavite-DSC specification, section "Budgets between
 partitions"). A partition port therefore sees an external delay of the period
-less the 35 ps uncertainty and less its own 28%, 812 ps at 1,176 ps. The
-fetch's AXI4 ports carry the top's port budget plus half of what the top has
-inside. In shift the same rules on the 10 ns clock give 7,165 ps and 7,232 ps.
+less the 35 ps uncertainty and less its own 28%, 812 ps at 1,176 ps and 685 ps
+at 1,000 ps. The fetch's AXI4 ports carry the top's port budget plus the
+100 ps that the top keeps for its port buffer and wire, 740 ps on the inputs
+and 690 ps on the outputs at both grades. In shift the same rules on the
+10 ns clock give 7,165 ps and 7,232 ps at both grades.
 
-The table gives, for every port group, the external delay of the
-partition's constraints, the budget left inside the partition, and the worst
-slack of any path through the group in flat timing across both levels,
-setup at SS and hold at FF. For ``clk`` the budget is the specification's
-300 ps of insertion inside a partition, and the setup column gives its margin
-at SS. ``none`` marks a group through which no path is timed in that mode.
+The table gives the 850 MHz grade's figures. For every port group it lists
+the external delay of the partition's constraints, the budget left inside
+the partition, and the worst slack of any path through the group in flat
+timing across both levels, setup at SS and hold at FF. For ``clk`` the budget
+is the specification's 300 ps of insertion inside a partition, and the setup
+column gives its margin at SS. ``none`` marks a group through which no path
+is timed in that mode.
 
 .. generated partition ports: written by scripts/integration_tables.py; edit the generator, not the table
 
@@ -593,13 +599,20 @@ dsc_fetch ``mbist_*``  out 3    mbist 812           329         797.7         78
 
 .. end of generated partition ports
 
+At 1 GHz the budget inside a partition is 280 ps on the ports at 685 ps, and
+225 ps and 275 ps on the fetch's AXI4 inputs and outputs. The flat timing of
+the 1 GHz grade passed all 8 mode and corner runs on the same build, with
+func setup at +1.9 ps at SS and hold at +7.5 ps at FF (run 132). Its slack by
+port group was not tabulated.
+
 Routing layers
 ==============
 
 The top routes its signals on M2 to M7, and over a partition only on M7. M8
-and M9 carry power alone, and the sign-off run measured no signal wire on
-them (run 121). The top's grid lies on M7, M8 and M9, with the supply pins on M9. The
-signal pins stand on M4 and M5 at the edges.
+and M9 carry power alone, and sign-off's routing check found no signal net
+above M7 at the top and none above M6 in the partitions (run 132). The top's
+grid lies on M7, M8 and M9, with the supply pins on M9. The signal pins stand
+on M4 and M5 at the edges.
 
 The LEF obstructs M1 to M9 over the whole outline, so no chip wiring may cross
 the block on any metal layer. The chip connects to the block at its edge pins
@@ -626,16 +639,25 @@ No signal bump may stand over the block. The encoders' SRAM rows stand at the
 block's west and east edges and draw from the outer columns of pads, so none
 of these may be left out.
 
-With these pads the sign-off runs measured a static drop of 2.32% at the top
-(run 121), against its 2.5% share of the specification's 3%, and 0.34% and
-0.45% in the encoder and the fetch (run 121), against 0.5% each. The drop is counted
-from the pads inwards. The drop in the package and the bumps is the chip's
-and comes on top of it.
+With these pads the sign-off runs measured the static drops below (run 132).
+The drop is counted from the pads inwards. The drop in the package and the
+bumps is the chip's and comes on top of it.
 
-The drop analysis takes 3 mW for each ``fakeram_256x64`` and 5 mW for each
-``fakeram_256x128``, 80 mW for the 20 SRAMs of a copy, in place of the
-figure of their model. The sign-off run put the whole block at 170.7 mW at TT
-on the workload test (run 121).
+=========== ========== ============ ==========
+Level       Limit      At 850 MHz   At 1 GHz
+=========== ========== ============ ==========
+top         2.5%       1.41%        1.66%
+encoder     0.5%       0.34%        0.40%
+fetch       0.5%       0.26%        0.31%
+=========== ========== ============ ==========
+
+The top's 2.5% is its share of the specification's 3%. The drop analysis
+takes the SRAMs' power of the grade's limits in place of the figure of their
+model: 3 mW for each ``fakeram_256x64`` and 5 mW for each
+``fakeram_256x128`` at 850 MHz, 80 mW for the 20 SRAMs of a copy, and
+3.53 mW and 5.88 mW at 1 GHz, 94.1 mW a copy. The sign-off runs put the whole
+block at 154.8 mW at 850 MHz and 181.6 mW at 1 GHz, at TT on the workload
+test (run 132).
 
 Estimates
 =========
@@ -644,9 +666,9 @@ The SRAM Liberty has a typical view only, which the constraints time at every
 corner with a 10% derate. These figures rest on it and are estimates:
 
 * every setup and hold slack on a path into or out of an SRAM, at every
-  corner, including the 60 ps SRAM setup margin in the project's README,
-* the SRAM power of 80 mW a copy, the block's total power and the static drop
-  that follows from them,
+  corner, including the specification's 60 ps SRAM setup margin,
+* the SRAM power of 80 mW a copy at 850 MHz and 94.1 mW at 1 GHz, the
+  block's total power and the static drop that follows from them,
 * the arcs of the partitions' and the block's Liberty views wherever a path
   behind them passes through an SRAM.
 
@@ -660,6 +682,8 @@ that a cluster lies within 25 um of every cell of a partition and within
 40 um of every cell of the top's own logic. The specification's Spare cells
 section gives the contents and counts. ``LEVEL_spares.txt`` lists them,
 named ``spare_cNN_TYPE_K``, with the tie cell that holds each spare's inputs.
+The lists of run 132 hold 294 spares in the encoder, 378 in the fetch and
+293 in the top, 14 of them flops at each level, all free.
 
 To make a fix, you take gates from the cluster nearest the logic to change:
 
@@ -679,47 +703,27 @@ SPEF carry them unchanged. A spare in a partition is used inside that
 partition only, because the partition's layout is shared by its instances
 (an encoder fix reaches all four encoders).
 
-Release 1.3
-===========
-
-Release 1.3 changes the top level alone, by a fix in the metal layers on
-release 1.2's layout. Four spare gates of the top, an OR2 and a NAND2 in
-cluster 6 and one OR2 in each of clusters 3 and 4, now carry the STATUS and
-output-stage fixes of design review E2 and E3. No cell was added, removed,
-resized or moved, the fill is unchanged, and 14 nets were routed again on M2
-and M3. The top's outline, pins and pin order equal release 1.2's, as its
-abstract shows, so the chip floorplan needs no change.
-
-Take these files of release 1.3 in place of release 1.2's: ``dsc_top.gds``,
-``dsc_top.v``, ``dsc_top.spef``, the top's Liberty views and constraints, and
-``dsc_top.lef``, which keeps release 1.2's pins. The partitions' files are
-release 1.2's. Your mask shop needs new masks for the layers that
-``dsc_top_masks.txt`` lists as changed, and none for the base layers, which
-the list shows unchanged. ``dsc_top_spares.txt`` marks the four spares as
-used, with the nets they drive, and gives the spares of each type that are
-left. The top's worst setup slack in sign-off went from +49.1 ps to
-+28.0 ps, on the new OR2 ahead of the head entry's flush flag, whose path
-starts at ``dsi_tready`` (run 122).
-
 Two copies
 ==========
 
 The two copies are identical, from one GDS. Each connects to one display
 pipe, with a DSI controller and tearing-effect signal, a register window and
-a port on the AXI4 fabric of its own. Both may run from one 850 MHz clock or
-from one clock each. ``por_n`` goes to both with the fabric's reset.
-The test control inputs (``scan_clk``, ``test_rst_n``, ``scan_mode``,
+a port on the AXI4 fabric of its own. Both may run from one clock or from one
+clock each, at the rate of the grade. ``por_n`` goes to both with the
+fabric's reset. The test control inputs (``scan_clk``, ``test_rst_n``, ``scan_mode``,
 ``scan_en``, ``mbist_mode``, ``mbist_start``) can be driven to both copies
 from one source, while the chains and the BIST results stay apart.
 
-================================ ================= =====================
-Item                             One copy          Two copies
-================================ ================= =====================
-area                             0.083 mm2         0.167 mm2
-SRAMs                            20                40
-SRAM power (estimated)           80 mW             160 mW
-peak AXI4 read bandwidth         13.6 GB/s         27.2 GB/s
-register windows                 one of 4 KB       two of 4 KB
-scan chains                      32                64
-BIST fail bits                   20                40
-================================ ================= =====================
+===================================== ================= =====================
+Item                                  One copy          Two copies
+===================================== ================= =====================
+area                                  0.083 mm2         0.167 mm2
+SRAMs                                 20                40
+SRAM power at 850 MHz (estimated)     80 mW             160 mW
+SRAM power at 1 GHz (estimated)       94.1 mW           188.2 mW
+peak AXI4 read bandwidth at 850 MHz   13.6 GB/s         27.2 GB/s
+peak AXI4 read bandwidth at 1 GHz     16.0 GB/s         32.0 GB/s
+register windows                      one of 4 KB       two of 4 KB
+scan chains                           32                64
+BIST fail bits                        20                40
+===================================== ================= =====================
