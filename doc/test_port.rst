@@ -4,11 +4,12 @@ Moldavite-DSC test-port guide
 
 Moldavite-DSC is tested through its test port on the west edge, at the west
 end of the central channel. The port carries 32 scan chains for the logic and
-a March C- memory BIST for the 20 SRAMs. The interface description, section
+a March C- memory BIST for the 20 SRAMs. The Moldavite-DSC interface, section
 "Test port", lists its pins.
 
-The figures below come from the routed levels of run 111, the release
-sign-off run of release 1.0.
+The figures below come from the routed levels of release 1.5, which run 132
+built and signed off at 850 MHz and at 1 GHz, and from the project's own
+checks on that build at both grades.
 
 Modes
 =====
@@ -17,7 +18,7 @@ Modes
 Mode    ``scan_mode`` ``mbist_mode`` ``scan_en`` Use
 ======= ============= ============== =========== ==========================================
 func    0             0              0           normal operation
-mbist   0             1              0           memory BIST at 850 MHz on ``clk``
+mbist   0             1              0           memory BIST at the grade's rate on ``clk``
 shift   1             0              1           shift the chains at up to 100 MHz
 capture 1             0              0           capture pulses of ``scan_clk``
 ======= ============= ============== =========== ==========================================
@@ -35,7 +36,8 @@ Every test-port input has 4.5 ns of input delay and every test-port output
 4.5 ns of output delay against ``scan_clk`` at 100 MHz, with 0 ns as the
 minimum of both. In shift and capture the same budget applies to every other
 port of the block too. The budgets are taken at the block's pins from
-``scan_clk`` at the mean arrival of the block's own clock tree.
+``scan_clk`` at the mean arrival of the block's own clock tree, and they are
+the same at both grades.
 
 For the tester this means:
 
@@ -52,8 +54,8 @@ Reset state
 
 Before BIST, and before you return the block to func, apply the four resets
 together with both clocks running. Hold them for at least the lengths that
-the specification's section "Resets" gives. Eight ``scan_clk`` cycles with
-``clk`` at 850 MHz cover all four.
+the specification's section "Resets" gives. Eight ``scan_clk`` cycles cover
+all four at either grade.
 
 =============== ======================================================
 Pin             Value during the reset
@@ -73,8 +75,9 @@ other inputs    idle, with the AXI4 and AXI4-Lite valid inputs at 0
 Release all four together. Each reset passes a two-flop synchronizer, so
 allow 16 ``scan_clk`` cycles after the release. The block then shows
 ``mbist_done`` at 0, ``mbist_fail`` at 0 and ``scan_out`` at 0. The netlist
-run below holds the resets for 85 ns (8.5 ``scan_clk`` cycles, 72 ``clk``
-cycles) and waits 16 ``scan_clk`` cycles after the release.
+run below holds the resets for 85 ns (8.5 ``scan_clk`` cycles, which are 72
+``clk`` cycles at 850 MHz and 85 at 1 GHz) and waits 16 ``scan_clk`` cycles
+after the release.
 
 Scan test
 =========
@@ -89,29 +92,34 @@ complement of what you shift in.
 ========= ================ ========== =========
 Chains    Level            Length     Inverting
 ========= ================ ========== =========
-0 to 2    top logic        826        no
-3         top logic        823        yes
+0 to 2    top logic        825        yes
+3         top logic        824        no
 4 to 6    ``u_fetch``      990        no
 7         ``u_fetch``      987        yes
-8 to 13   ``u_enc0``       621        yes
-14 to 19  ``u_enc1``       621        yes
-20 to 25  ``u_enc2``       621        yes
-26 to 31  ``u_enc3``       621        yes
+8 to 12   ``u_enc0``       622        no
+13        ``u_enc0``       620        no
+14 to 18  ``u_enc1``       622        no
+19        ``u_enc1``       620        no
+20 to 24  ``u_enc2``       622        no
+25        ``u_enc2``       620        no
+26 to 30  ``u_enc3``       622        no
+31        ``u_enc3``       620        no
 ========= ================ ========== =========
 
 The lengths and inversions are those of the project's scan-chain check on
-the routed netlists of run 121 (``make check-scan-chains CHECK_STAGE=final``),
-which shifts a marker and a pattern through every chain. The placement logs'
-stitching lines give the same lengths. To refresh the table, copy each
-chain's ``length`` and ``inverting`` figures from that check's output.
+the routed netlists of run 132 (``make check-scan-chains CHECK_STAGE=final``),
+which shifts a marker and a pattern through every chain. The check ran once
+for each grade on the same netlists and gave the same table, and the
+placement logs' stitching lines give the same lengths. To refresh the table,
+copy each chain's ``length`` and ``inverting`` figures from that check's
+output.
 
-The chains hold 22,162 scan flops in all. Every flop is a scan flop but the
+The chains hold 22,176 scan flops in all. Every flop is a scan flop but the
 two stages of each synchronizer. The longest chain takes 990 shift cycles,
-9.90 us at 100 MHz. From release 1.2 the chains also hold the spare flops of
-every level (16 in the top, 14 in the fetch and 15 in each encoder), which
-hold the value that you shift in like any other flop, so a flop that a
-metal fix takes stays scanned. Each chain is ordered by location, so the
-spares stand among the flops around them.
+9.90 us at 100 MHz. The chains also hold the spare flops of every level, 14
+in each level in run 132. A spare flop holds the value that you shift in like
+any other flop, so a flop that a metal fix takes stays scanned. Each chain is
+ordered by location, so the spares stand among the flops around them.
 
 Shift and capture
 -----------------
@@ -139,8 +147,8 @@ Memory BIST
 
 Each partition holds a March C- controller next to its SRAMs, and the top
 holds one for its two packet buffers. All 20 SRAMs run together at the
-``clk`` rate. Run ``clk`` at 850 MHz, the at-speed rate. A slower ``clk``
-tests the SRAMs' function only.
+``clk`` rate. Run ``clk`` at the grade's rate, 850 MHz or 1 GHz, for an
+at-speed test. A slower ``clk`` tests the SRAMs' function only.
 
 Procedure
 ---------
@@ -154,7 +162,8 @@ Procedure
 4. A start clears ``mbist_done`` and ``mbist_fail`` one ``scan_clk`` cycle
    after the rising edge that first samples ``mbist_start`` at 1.
 5. Poll ``mbist_done``. In the netlist run it rose 306 ``scan_clk`` cycles
-   after ``mbist_start`` had risen (3.06 us), in every pass. Treat a run as hung if
+   after ``mbist_start`` had risen with ``clk`` at 850 MHz (3.06 us), and 260
+   cycles at 1 GHz (2.60 us), in every pass. Treat a run as hung if
    ``mbist_done`` has not risen after 1,000 cycles.
 6. Read ``mbist_fail`` in the first cycle in which ``mbist_done`` is 1. Bit
    n is 1 if SRAM n failed. Both hold until the next start or
@@ -165,10 +174,11 @@ To run again, give ``mbist_start`` a new rising edge. To leave BIST, set
 frame's START while ``mbist_mode`` is 1, so no frame can run during BIST, and
 the next frame needs no ``rst_n``. Enter BIST only while the block is idle.
 
-From release 1.2 ``mbist_mode`` passes one two-flop synchronizer on
-``reg_clk``, which hands the SRAMs to the BIST and back and decides the
-refusal of a START. A change of the pin reaches every collar within 9.4 ns,
-so the wait of step 2, one ``scan_clk`` cycle, covers it. A start that
+``mbist_mode`` passes one two-flop synchronizer on ``reg_clk``, which hands
+the SRAMs to the BIST and back and decides the refusal of a START. A change
+of the pin reaches every collar within four ``reg_clk`` cycles, 9.4 ns at
+850 MHz and 8.0 ns at 1 GHz, so the wait of step 2, one ``scan_clk`` cycle,
+covers it at either grade. A start that
 comes earlier is ignored, and ``mbist_done`` then does not rise. If a frame
 is running when ``mbist_mode`` rises, the register block sets
 ``STATUS.ABORTED``, and the core needs ``rst_n`` before its next frame.
@@ -177,6 +187,13 @@ A start with ``mbist_mode`` at 0 is ignored. A core reset (``rst_n``) during
 a run ends it without a result, and ``mbist_done`` stays low until the next
 start. ``test_rst_n`` during a run clears ``mbist_done`` and ``mbist_fail``,
 and the run goes on without showing its result.
+
+If ``mbist_start`` is held at 1 while ``test_rst_n`` is asserted, with
+``mbist_mode`` at 1 and no run in progress, the release of the reset is taken
+as a new rising edge of ``mbist_start``. A March run starts, ``mbist_done``
+and ``mbist_fail`` clear, and the run's result is shown as for any start.
+Hold ``mbist_start`` at 0 during ``test_rst_n`` if you do not want that run.
+The bench run ``bist`` checks it, and passed at both grades in run 132.
 
 SRAM numbering
 --------------
@@ -217,51 +234,55 @@ The project's own check ``make check-bist-netlist`` runs the BIST on the
 routed netlists of the top and both partitions (``final.v`` of each level, as
 handed off), with the kit's cell models and behavioural models of the SRAMs
 that can stick one bit of one word. It drives the test port as this guide
-says and makes four passes, with no fault and then with one failing SRAM in
+says, with ``clk`` at the grade's period (1,176 ps from ``make signoff`` and
+1,000 ps from ``make signoff-1ghz``), and makes four passes, with no fault and then with one failing SRAM in
 an encoder, in the fetch and in the top. The last fault sits on the final
 read of the whole run, so its compare must land before done. Each pass must
 show exactly the expected bit. The check also confirms the outputs' reset
 state, that each of the 20 numbers has exactly one SRAM model and that each
 model's number is that of its instance path above.
 
-On the netlists of run 111 every pass met its expectation, in about 6 s.
+On the netlists of run 132 every pass met its expectation at both periods,
+in 5 s at 1,176 ps and 4 s at 1,000 ps.
 
-====== ================================================ =====================
-Pass   Fault                                            ``mbist_fail`` (hex)
-====== ================================================ =====================
-0      none                                             ``00000``
-1      SRAM 13, bit 100 of word 200 stuck at 1          ``02000``
-2      SRAM 1, bit 77 of word 3 stuck at 0              ``00002``
-3      SRAM 18, bit 42 of word 255 stuck at 1 from its  ``40000``
+====== ================================================ ==================== ============= ============
+Pass   Fault                                            ``mbist_fail`` (hex) Done, 850 MHz Done, 1 GHz
+====== ================================================ ==================== ============= ============
+0      none                                             ``00000``            306 cycles    260 cycles
+1      SRAM 13, bit 100 of word 200 stuck at 1          ``02000``            306 cycles    260 cycles
+2      SRAM 1, bit 77 of word 3 stuck at 0              ``00002``            306 cycles    260 cycles
+3      SRAM 18, bit 42 of word 255 stuck at 1 from its  ``40000``            306 cycles    260 cycles
        fifth read
-====== ================================================ =====================
+====== ================================================ ==================== ============= ============
 
-Its self-test (``make check-bist-netlist-selftest``) gives it two bad
+The done columns count ``scan_clk`` cycles from the rise of ``mbist_start``.
+The check's self-test (``make check-bist-netlist-selftest``) gives it two bad
 netlists, one whose encoder line A SRAM has a name outside the numbering and
-one whose encoder rate A and rate B SRAMs trade names. The check fails both,
-the second because SRAM 12 fails where SRAM 13 was faulted.
+one whose encoder rate A and rate B SRAMs trade names. The check must fail
+both, the second because SRAM 12 fails where SRAM 13 was faulted. The
+self-test was not run on the build of run 132.
 
 The netlist run is a zero-delay simulation. The cells' timing is left out
 and no delays are back-annotated, so it shows the function of the routed
 BIST logic and nothing of its timing. The at-speed timing of the BIST paths
 rests on the sign-off of the mbist mode at the slow and the fast corner. In
-run 111 that mode met setup with at least 24.8 ps of slack at the slow corner
-and hold with at least 12.3 ps at the fast corner, at every level.
+run 132 that mode met setup at SS and hold at FF at every level and both
+grades:
 
-Release 1.3
-===========
+=========== ================== ================ =============
+Level       Setup, 850 MHz     Setup, 1 GHz     Hold at FF
+=========== ================== ================ =============
+encoder     +84.6 ps           +35.6 ps         +11.5 ps
+fetch       +61.3 ps           +10.9 ps         +7.1 ps
+top         +37.0 ps           +1.1 ps          +5.6 ps
+=========== ================== ================ =============
 
-Release 1.3 changes the top level in its metal layers alone and uses four
-spare logic gates, none of its spare flops, so the chains, their lengths and
-order, the test modes and the BIST numbering are those of release 1.2. The
-netlist BIST check passes on the ECO'd top with the released partitions, four
-passes with exactly the expected bits as above (run 123).
+Hold is the same at both grades. Flat timing across both levels in the mbist
+mode gave setup +16.3 ps at 850 MHz and +1.9 ps at 1 GHz at SS, and hold
++7.5 ps at FF (run 132).
 
-Release 1.3 also states what a held start does across a test reset. If
-``mbist_start`` is held at 1 while ``test_rst_n`` is asserted, with
-``mbist_mode`` at 1 and no run in progress, the release of the reset is taken
-as a new rising edge of ``mbist_start``. A March run starts, ``mbist_done``
-and ``mbist_fail`` clear, and the run's result is shown as for any start.
-Hold ``mbist_start`` at 0 during ``test_rst_n`` if you do not want that run.
-The bench run ``bist`` checks it with a fault moved from SRAM 5 to SRAM 16
-across the reset, which passes on release 1.2's RTL too (run 122).
+Timing-annotated runs
+=====================
+
+This section describes the SDF views of the routed levels and the chain and
+BIST runs on the routed netlists with their delays annotated.
