@@ -487,7 +487,7 @@ cases.
      - The section states release 1.2 as a new implementation, its RTL
        changes listed under RTL freeze with their reasons, and releases
        1.0 and 1.1 built from their commits.
-     - The README's release section.
+     - The release notes' sections on releases 1.0 to 1.2.
    * - S11
      - Spare flops on ``scan_clk`` and ``reg_clk`` are stitched by location
        between ``clk`` flops. In shift they clock 120 to 400 ps ahead of

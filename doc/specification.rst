@@ -1426,8 +1426,9 @@ done or abort event (design review E2), and sets both output-stage entries'
 flush flags while the core reset is asserted (design review E3). The layout
 script picks the nearest free spare of each needed type, moves its inputs
 from their tie cells to the function's nets and routes the touched nets again
-on M2 and M3 (README, Releases). No cell is added, removed, resized or moved,
-so the scan chains and the test-port guide keep release 1.2's figures.
+on M2 and M3 (Moldavite-DSC release notes, section "Release 1.3"). No cell is
+added, removed, resized or moved, so the scan chains and the test-port guide
+keep release 1.2's figures.
 
 Release 1.4 is a new implementation of all three levels, with release 1.3's
 top outline, pins and testbench. Its RTL takes release 1.3's two changes,
