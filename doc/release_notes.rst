@@ -75,11 +75,11 @@ sign-off's run of the same layout and grade. No layout, netlist or sign-off
 figure changes, and on the release build the check then passed all 48
 figures at both grades, within 0.1 ps (run 132). CI on the release commit
 failed the constraint check's self-test in ``ci-flow``, which read the
-encoder's constraints without a period. The same commit passes the layout's
-grade there.
+encoder's constraints without a period, and commit 85de205 also passes the
+layout's grade there.
 
-Power on the same activity at the typical corner, against release 1.3's
-(run 124). The fast grade has no goal.
+The table gives power on the same activity at the typical corner, against
+release 1.3's (run 124). The fast grade has no power goal.
 
 =============== ===================== ===================== =================== ===================
 Level           Busy logic energy,    Busy logic energy,    Idle logic power,   Idle logic power,
@@ -142,8 +142,8 @@ Release 1.3
 ===========
 
 Release 1.3 is commit 2bda80d, built and signed off by run 123. It is a
-metal-only ECO on release 1.2's routed top that fixes errata E2 and E3 (see
-below). Four spare gates of the top, an OR2 and a NAND2 in cluster 6 and one
+metal-only ECO on release 1.2's routed top that fixes errata E2 and E3
+(section "Errata"). Four spare gates of the top, an OR2 and a NAND2 in cluster 6 and one
 OR2 in each of clusters 3 and 4, carry the fixes. No cell was added, removed,
 resized or moved, the fill is unchanged, and 14 nets were routed again on M2
 and M3. The top's outline, pins and pin order equal release 1.2's. The top's
@@ -329,10 +329,10 @@ project's own checks.
 * The spare flops stay on ungated clocks, so a metal fix that takes one in
   place of a gated register sees every edge.
 * The fetch's static drop, the fetch's chain room (its longest chain holds
-  990 flops of 1,000 in run 132), the spares kept out of the SRAM pin gaps, a START decided on the edge at which
-  ``mbist_mode`` rises, the layout flow's fast XOR arcs and the port budgets'
-  reference among near ties stand as in release 1.3 (design review S9,
-  interface, constraints guide).
+  990 flops of 1,000 in run 132), the spares kept out of the SRAM pin gaps,
+  a START decided on the edge at which ``mbist_mode`` rises, the layout
+  flow's fast XOR arcs and the port budgets' reference among near ties stand
+  as in release 1.3 (design review S9, interface, constraints guide).
 * Two mutants of release 1.4's draw in the fetch's rectangle compare survive
   because no locked run enables rectangle 10 in a frame of more than 32 slice
   rows, or rectangle 8 alone on its slices. The test plan names the frames
