@@ -143,13 +143,13 @@ Release 1.3
 
 Release 1.3 is commit 2bda80d, built and signed off by run 123. It is a
 metal-only ECO on release 1.2's routed top that fixes errata E2 and E3
-(section "Errata"). Four spare gates of the top, an OR2 and a NAND2 in cluster 6 and one
-OR2 in each of clusters 3 and 4, carry the fixes. No cell was added, removed,
-resized or moved, the fill is unchanged, and 14 nets were routed again on M2
-and M3. The top's outline, pins and pin order equal release 1.2's. The top's
-worst setup slack in sign-off went from +49.1 ps to +28.0 ps, on the new OR2
-ahead of the head entry's flush flag, whose path starts at ``dsi_tready``
-(run 122).
+(section "Errata"). Four spare gates of the top, an OR2 and a NAND2 in
+cluster 6 and one OR2 in each of clusters 3 and 4, carry the fixes. No cell
+was added, removed, resized or moved, the fill is unchanged, and 14 nets were
+routed again on M2 and M3. The top's outline, pins and pin order equal
+release 1.2's. The top's worst setup slack in sign-off went from +49.1 ps to
++28.0 ps, on the new OR2 ahead of the head entry's flush flag, whose path
+starts at ``dsi_tready`` (run 122).
 
 To build it, check out 2bda80d and run ``make signoff`` and ``make handoff``
 there. ``make signoff`` builds release 1.2's three levels, then the ECO:

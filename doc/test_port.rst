@@ -235,12 +235,12 @@ routed netlists of the top and both partitions (``final.v`` of each level, as
 handed off), with the kit's cell models and behavioural models of the SRAMs
 that can stick one bit of one word. It drives the test port as this guide
 says, with ``clk`` at the grade's period (1,176 ps from ``make signoff`` and
-1,000 ps from ``make signoff-1ghz``), and makes four passes, with no fault and then with one failing SRAM in
-an encoder, in the fetch and in the top. The last fault sits on the final
-read of the whole run, so its compare must land before done. Each pass must
-show exactly the expected bit. The check also confirms the outputs' reset
-state, that each of the 20 numbers has exactly one SRAM model and that each
-model's number is that of its instance path above.
+1,000 ps from ``make signoff-1ghz``), and makes four passes, with no fault and
+then with one failing SRAM in an encoder, in the fetch and in the top. The
+last fault sits on the final read of the whole run, so its compare must land
+before done. Each pass must show exactly the expected bit. The check also
+confirms the outputs' reset state, that each of the 20 numbers has exactly one
+SRAM model and that each model's number is that of its instance path above.
 
 On the netlists of run 132 every pass met its expectation at both periods,
 in 5 s at 1,176 ps and 4 s at 1,000 ps.
