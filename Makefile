@@ -85,7 +85,7 @@ rtl: $(foreach l,$(LEVELS),$(BUILD)/$(l)/synth.v)
 help:
 	@echo "Targets: LEVEL-synth LEVEL-floorplan LEVEL-place LEVEL-timing LEVEL-picture LEVEL-check LEVEL-congestion"
 	@echo "         LEVEL-cts LEVEL-groute LEVEL-route LEVEL-eco LEVEL-final LEVEL-final-timing LEVEL-gds"
-	@echo "         LEVEL-views (partitions), rtl, partitions, all, images, ci-flow, check-selftest"
+	@echo "         LEVEL-views (partitions), LEVEL-sdf, rtl, partitions, all, images, ci-flow, check-selftest"
 	@echo "Levels:  $(LEVELS)"
 
 # Stage stamps hold the checksums of a stage's inputs and change only when the inputs' content does,
@@ -103,7 +103,7 @@ define layout
 	@env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SDC_FILE=$(SDC_$(1)) SDC_HELPER_DIR=$(SDC_HELPER_DIR) $(GRADE_LAYOUT) $(3) \
 	  $(PNR_RUN) flow/common/run_$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(2).log; echo "==> $(1) $(2) failed, log in $(BUILD)/$(1)/$(2).log"; exit 1; }
-	@grep -E '^(floorplan|scan|place|timing|views|check|netlist|congestion|clock|route|eco|final|hook):' $(BUILD)/$(1)/$(2).log || true
+	@grep -E '^(floorplan|scan|place|timing|views|check|netlist|congestion|clock|route|eco|final|sdf|hook):' $(BUILD)/$(1)/$(2).log || true
 endef
 
 define level_rules
@@ -276,7 +276,21 @@ endef
 
 $(foreach p,$(LEVELS),$(eval $(call view_rules,$(p))))
 
-# Hand-off views of the block for chip integration: GDS, abstract, timing views, netlist, parasitics and constraints
+# Delays of each routed level for annotated simulation at the slow and the fast corner, a session a corner
+# The top's file leaves out the partitions' abstract arcs, since the partitions run as netlists with their own.
+SDF_CORNERS := slow fast
+
+define sdf_rules
+.PHONY: $(1)-sdf
+$(1)-sdf: $(foreach c,$(SDF_CORNERS),$(BUILD)/$(1)/$(1)_$(c).sdf)
+
+$(BUILD)/$(1)/$(1)_%.sdf: $(BUILD)/$(1)/final.odb $(SDC_$(1)) $(SESSION) flow/common/run_sdf.tcl $(TOP_VIEWS_$(1))
+	$$(call layout,$(1),sdf,CORNER=$$* SDF=$$@)
+endef
+
+$(foreach l,$(LEVELS),$(eval $(call sdf_rules,$(l))))
+
+# Hand-off views of the block for chip integration: GDS, abstract, timing views, netlist, parasitics, delays and constraints
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func mbist shift capture
 HANDOFF_CORNERS := slow fast typical
@@ -287,6 +301,7 @@ HANDOFF_SDCS := $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(foreach c,$
   $(HANDOFF)/1ghz/$(l)_$(m)_$(c).sdc)))
 HANDOFF_VIEWS := $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/$(l).lef $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(l))/$(l)_$(c).lib))
 HANDOFF_SPARES := $(foreach l,$(LEVELS),$(HANDOFF)/$(l)_spares.txt)
+HANDOFF_SDFS := $(foreach l,$(LEVELS),$(foreach c,$(SDF_CORNERS),$(HANDOFF_BUILD_$(l))/$(l)_$(c).sdf))
 HANDOFF_LAYOUT := $(HANDOFF_BUILD_dsc_top)/final.gds $(foreach l,$(LEVELS),$(HANDOFF_BUILD_$(l))/final.v $(HANDOFF_BUILD_$(l))/handoff.spef)
 
 
@@ -299,7 +314,7 @@ OPEN_TIMER ?= $(PNR_RUN)
 .PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-check-selftest
 handoff-sdc: $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES)
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES) $(HANDOFF_SDFS)
 	@mkdir -p $(HANDOFF)
 	@rm -f $(HANDOFF)/dsc_top.sdc $(foreach l,$(LEVELS),$(foreach m,$(HANDOFF_MODES),$(HANDOFF)/$(l)_$(m).sdc))
 	@$(foreach l,$(LEVELS),\
@@ -312,6 +327,7 @@ handoff: $(HANDOFF_LAYOUT) $(HANDOFF_VIEWS) $(HANDOFF_SDCS) $(HANDOFF_SPARES)
 	@$(foreach l,$(LEVELS),\
 	  cp $(HANDOFF_BUILD_$(l))/$(l).lef $(HANDOFF)/$(l).lef && \
 	  $(foreach c,$(HANDOFF_CORNERS),cp $(HANDOFF_BUILD_$(l))/$(l)_$(c).lib $(HANDOFF)/$(l)_$(c).lib && ) \
+	  $(foreach c,$(SDF_CORNERS),cp $(HANDOFF_BUILD_$(l))/$(l)_$(c).sdf $(HANDOFF)/$(l)_$(c).sdf && ) \
 	  cp $(HANDOFF_BUILD_$(l))/final.v $(HANDOFF)/$(l).v && \
 	  cp $(HANDOFF_BUILD_$(l))/handoff.spef $(HANDOFF)/$(l).spef && ) true
 	@echo "handoff: top from $(HANDOFF_BUILD_dsc_top), partitions from $(HANDOFF_BUILD_dsc_fetch) and $(HANDOFF_BUILD_dsc_enc)"
