@@ -9,6 +9,11 @@ module fakeram_256x128 (
   input  logic         ce_in
 );
 
+`ifdef SRAM_CLOCK_TO_OUTPUT_256X128
+  timeunit 1ns;
+  timeprecision 1ps;
+`endif
+
   import sram_fault_pkg::*;
 
   logic [127:0] mem [256];
@@ -16,6 +21,13 @@ module fakeram_256x128 (
   int number = -1;
   int epoch = -1;
   int reads = 0;
+
+  // Read data after the clock-to-output delay of the Liberty view, in runs that annotate delays
+  // The run defines the delay, derated as sign-off derates it. Zero-delay runs define nothing and see
+  // the read data at the clock edge.
+`ifdef SRAM_CLOCK_TO_OUTPUT_256X128
+  localparam realtime CLOCK_TO_OUTPUT = `SRAM_CLOCK_TO_OUTPUT_256X128;
+`endif
 
   // find the SRAM number from the instance path
   initial begin
@@ -45,7 +57,11 @@ module fakeram_256x128 (
           word[fault_bit[number]] = fault_value[number];
         end
       end
+`ifdef SRAM_CLOCK_TO_OUTPUT_256X128
+      rd_out <= #(CLOCK_TO_OUTPUT) word;
+`else
       rd_out <= word;
+`endif
     end
   end
 
