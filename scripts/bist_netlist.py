@@ -4,25 +4,26 @@
 import argparse
 import os
 import re
-import subprocess
 import sys
 import threading
 import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_chains import SRAM_MODELS, cell_models  # noqa: E402
+from annotation import judge_annotation, judge_checks  # noqa: E402
+from scan_chains import SRAM_MODELS, annotated_settings, cell_models, halt, launch  # noqa: E402
+from scan_chains import physical_models as empty_models  # noqa: E402
 from slvt_share import INSTANCE, KEYWORDS  # noqa: E402
 
 HARNESS = "scripts/bist_netlist_tb.sv"
 SRAMS = 20
 MACRO = re.compile(r"^fakeram_256x(64|128)$")
-PHYSICAL = re.compile(r"^module\s+((TAPCELL|FILLER|DECAP)\w*)_ASAP7_75t_R\s*;", re.M)
 
 INSTANCE_LINE = re.compile(r"bist netlist: instance (\S+(?: \S+)*) number (-?\d+)$")
 MODELS_LINE = re.compile(r"bist netlist: sram (\d+) models (\d+)$")
 RESET_LINE = re.compile(r"bist netlist: reset state mbist_done (\S) mbist_fail (\S{5}) scan_out (\S{8})")
 QUIET = re.compile(r"bist netlist: (instance|sram \d+ models)")
+UNKNOWN_FAIL = re.compile(r"bist netlist: mbist_fail unknown (\d+) times after the resets")
 PASS_LINE = re.compile(r"bist netlist: pass (\d+) sram (-?\d+) done after (\d+) test-clock cycles "
                        r"mbist_fail ([0-9a-fA-FxXzZ]{5}) held (\d)")
 
@@ -89,18 +90,12 @@ def wrapper_of(path):
     return parts[-2] if len(parts) >= 2 else ""
 
 
-# Write empty models of the LVT and SLVT tap and fill cells, which the kit gives only as RVT
+# Empty models of the LVT and SLVT tap and fill cells, which the kit gives only as RVT
 def physical_models(platform, models_dir):
-    source = Path(platform) / "verilog" / "stdcell" / "empty.v"
-    if not source.is_file():
-        fail(f"no {source}")
-    names = [found.group(1) for found in PHYSICAL.finditer(source.read_text())]
-    if not names:
-        fail(f"no tap or fill cell in {source}")
-    copy = models_dir / "bist_physical_cells.v"
-    copy.write_text("".join(f"module {name}_ASAP7_75t_{flavour};\nendmodule\n"
-                            for flavour in ("L", "SL") for name in names))
-    return [str(copy)]
+    try:
+        return empty_models(platform, Path(models_dir))
+    except ValueError as error:
+        fail(str(error))
 
 
 def parse_fault(text):
@@ -123,6 +118,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--period-ps", type=int, default=1176, help="core clock period of the grade")
     parser.add_argument("--netlists", nargs="+", required=True)
+    parser.add_argument("--sdf", nargs="*", default=[], metavar="LEVEL=FILE", help="delays of each level, for a timed run")
+    parser.add_argument("--triplet", choices=["min", "max"], default="max", help="delays that a timed run takes")
+    parser.add_argument("--sram-derate", type=float, default=1.0, help="derate of the SRAMs' clock-to-output delay")
+    parser.add_argument("--checks", help="table of the timing-check violations of a timed run")
     parser.add_argument("command", nargs=argparse.REMAINDER)
     args = parser.parse_args()
 
@@ -135,9 +134,14 @@ def main():
     expected = ([] if args.no_clean_pass else [0]) + [1 << fault[0] for fault in faults]
     if not passes:
         fail("no pass to run")
-    print("bist netlist: zero-delay simulation with the cells' timing left out and no back-annotated delays, "
-          "so it shows function only; the BIST paths' timing at 850 MHz is that of the mbist mode's sign-off",
-          flush=True)
+    timed = bool(args.sdf)
+    if timed:
+        print(f"bist netlist: timed simulation with the {args.triplet} delays of the routed levels and the cells' "
+              f"timing checks; setup and hold at the SRAM pins are not checked here and rest on sign-off", flush=True)
+    else:
+        print("bist netlist: zero-delay simulation with the cells' timing left out and no back-annotated delays, "
+              "so it shows function only; the BIST paths' timing at 850 MHz is that of the mbist mode's sign-off",
+              flush=True)
 
     # Find the SRAMs and their documented numbers
     modules = {}
@@ -192,10 +196,20 @@ def main():
         "`define BIST_FIRST_READ '{" + ", ".join(str(p[4]) for p in passes) + "}",
         "`define BIST_INSTANCES " + " \\\n  ".join(shows),
     ]
+    expected_annotation = {}
+    if timed:
+        try:
+            sram_lines, expected_annotation, notes = annotated_settings(args, platform, args.top, "bist_netlist_tb.dut",
+                                                                        work)
+        except (OSError, ValueError) as error:
+            fail(str(error))
+        lines += sram_lines + ["`define BIST_TIMED"]
+        for note in notes:
+            print(f"bist netlist: {note}", flush=True)
     settings.write_text("\n".join(lines) + "\n")
     models_dir = Path(args.models)
-    sources = ([str(settings)] + cell_models(platform, models_dir) + physical_models(platform, models_dir)
-               + SRAM_MODELS + args.netlists + [HARNESS])
+    models = cell_models(platform, models_dir, timed) + physical_models(platform, models_dir)
+    sources = [str(settings)] + models + SRAM_MODELS + args.netlists + [HARNESS]
     missing = [source for source in sources if not Path(source).is_file()]
     if missing:
         fail(f"missing sources: {' '.join(missing)}")
@@ -212,21 +226,25 @@ def main():
     models = {}
     results = {}
     reset_state = None
+    unknown_fail = None
+    reports = []
     done = False
     with open(log_path, "w") as log:
-        try:
-            process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-        except OSError as error:
-            fail(f"the simulator did not start: {error}")
+        process = launch(command)
         # Kill a run that goes past the time-out, even a silent one
-        timer = threading.Timer(args.timeout, process.kill)
+        timer = threading.Timer(args.timeout, halt, [process])
         timer.start()
         for line in process.stdout:
             log.write(line)
             line = line.rstrip()
+            if line.startswith(("annotation:", "timing checks:")):
+                reports.append(line)
             if ("bist netlist:" in line and not QUIET.search(line)) or "error" in line.lower() \
-                    or "no SRAM number" in line:
+                    or "no SRAM number" in line or line.startswith(("annotation:", "timing checks:")):
                 print(f"{line} [{time.monotonic() - start:.0f} s]", flush=True)
+            found = UNKNOWN_FAIL.search(line)
+            if found:
+                unknown_fail = int(found.group(1))
             found = INSTANCE_LINE.search(line)
             if found:
                 shown_numbers[found.group(1)] = int(found.group(2))
@@ -274,6 +292,12 @@ def main():
     else:
         print("bist netlist: mbist_done, mbist_fail and scan_out at 0 after the resets", flush=True)
 
+    # Judge mbist_fail between the resets and the end
+    if unknown_fail is None:
+        misses.append("no count of unknown mbist_fail values reported")
+    elif unknown_fail:
+        misses.append(f"mbist_fail unknown {unknown_fail} times after the resets")
+
     # Judge each pass against the one fail bit it should raise
     for index, (fault, want) in enumerate(zip(passes, expected)):
         result = results.get(index)
@@ -297,11 +321,21 @@ def main():
         else:
             print(f"bist netlist: pass {index} ({label}) mbist_fail {value:05x} as expected, "
                   f"done after {cycles} test-clock cycles", flush=True)
+
+    # Judge the annotation and the cells' timing checks of a timed run
+    if timed:
+        misses += judge_annotation(reports, expected_annotation)
+        check_misses, _ = judge_checks(reports, args.checks)
+        misses += check_misses
+        if not check_misses:
+            print("bist netlist: no timing-check violation", flush=True)
     for miss in misses:
         print(f"bist netlist: {miss}", flush=True)
     if misses:
-        fail(f"{counted(len(misses), 'miss', 'misses')} in {runs} and the numbering, log in {log_path}")
-    print(f"bist netlist: PASS, {runs} on the {SRAMS} SRAMs of the netlists, "
+        scope = "the numbering, the annotation and the timing checks" if timed else "the numbering"
+        fail(f"{counted(len(misses), 'miss', 'misses')} in {runs} and {scope}, log in {log_path}")
+    kind = f" with {args.triplet} delays and no timing-check violation" if timed else ""
+    print(f"bist netlist: PASS, {runs} on the {SRAMS} SRAMs of the netlists{kind}, "
           f"each with exactly the expected fail bits, {seconds:.0f} s", flush=True)
 
 

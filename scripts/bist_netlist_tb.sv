@@ -34,11 +34,36 @@ module bist_netlist_tb;
   wire [19:0] mbist_fail;
   wire [31:0] scan_out;
 
+  // Start the clocks of a timed run once the first input values have settled through the delays
+  // Clocks from time 0 met the settling logic at their first edges, with about 900 setup and hold
+  // violations in the first 1.2 ns at SS, while every reset was still asserted.
+`ifdef BIST_TIMED
+  localparam time SETTLE = 20000ps;
+
+  initial begin
+    #(SETTLE);
+    forever #(CLOCK_PERIOD / 2) clk = ~clk;
+  end
+
+  initial begin
+    #(SETTLE + SCAN_PERIOD / 4);
+    forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+  end
+`else
   always #(CLOCK_PERIOD / 2) clk = ~clk;
 
   initial begin
     #(SCAN_PERIOD / 4);
     forever #(SCAN_PERIOD / 2) scan_clk = ~scan_clk;
+  end
+`endif
+
+  // Count unknown values of mbist_fail from the end of the reset sequence on
+  bit released = 1'b0;
+  int unknown_fail = 0;
+
+  always @(mbist_fail) begin
+    if (released && $isunknown(mbist_fail)) unknown_fail++;
   end
 
   // Hold every functional input idle and the scan pins in func
@@ -129,6 +154,8 @@ module bist_netlist_tb;
     scan_cycles(16);
     $display("bist netlist: reset state mbist_done %b mbist_fail %05h scan_out %08h at %0t",
              mbist_done, mbist_fail, scan_out, $time);
+    released = 1'b1;
+    if ($isunknown(mbist_fail)) unknown_fail++;
 
     // Enter mbist mode
     mbist_mode = 1'b1;
@@ -186,6 +213,7 @@ module bist_netlist_tb;
                p, PASS_SRAM[p], cycles, result, held, $time);
     end
 
+    $display("bist netlist: mbist_fail unknown %0d times after the resets", unknown_fail);
     $display("bist netlist: done");
     $finish;
   end

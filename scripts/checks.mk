@@ -354,3 +354,90 @@ check-reg-slack-compare-selftest:
 	@python3 scripts/reg_slack_compare.py --signoff $(REG_SLACK_CASE) --limit 5 \
 	  $(REG_SLACK_CASE)/case_func.tsv > $(REG_SLACK_CASE)/case.out 2>&1; status=$$?; \
 	  $(call expect_failure,reg slack compare,$(REG_SLACK_CASE)/case.out,1 of 2 figures differ by more than 5 ps.*case func SS setup)
+
+# Timing-annotated runs on the routed netlists of every level: the chain shift at 100 MHz, and the BIST passes at
+# each grade's core clock, at SS with the late delays and at FF with the early ones. The SRAMs' clock-to-output
+# delay takes sign-off's derate of the constraints' on-chip variation section, late at SS and early at FF.
+ANNOTATED = $(BUILD)/annotated
+ANNOTATED_CORNERS := slow fast
+ANNOTATED_TRIPLET_slow := max
+ANNOTATED_TRIPLET_fast := min
+ANNOTATED_SRAM_DERATE_slow := 1.10
+ANNOTATED_SRAM_DERATE_fast := 0.90
+ANNOTATED_LEVELS := dsc_top dsc_fetch dsc_enc
+ANNOTATED_NETLISTS = $(foreach level,$(ANNOTATED_LEVELS),$(CHECK_BUILD_$(level))/final.v)
+ANNOTATED_SDFS = $(foreach level,$(ANNOTATED_LEVELS),$(CHECK_BUILD_$(level))/$(level)_$(1).sdf)
+ANNOTATED_PERIOD = $(patsubst CLK_PERIOD_PS=%,%,$(filter CLK_PERIOD_PS=%,$(GRADE_$(1))))
+
+# Runs of annotated-runs, which make signoff and signoff-1ghz narrow to their grade
+ANNOTATED_GRADES ?= 850MHZ 1GHZ
+ANNOTATED_CHAINS ?= yes
+ANNOTATED_RUNS = $(if $(ANNOTATED_CHAINS),$(foreach c,$(ANNOTATED_CORNERS),chains-$(c))) \
+  $(foreach g,$(ANNOTATED_GRADES),$(foreach c,$(ANNOTATED_CORNERS),bist-$(c)-$(call ANNOTATED_PERIOD,$(g))))
+
+# Chain shift through every chain of a level with delays: $(call annotated_chains,TOP,CHAINS,CORNER,WORK,LEVEL=SDF...)
+annotated_chains = python3 scripts/scan_chains.py --top $(1) --chains $(2) --limit $(CHAIN_LIMIT) --work $(4) --models $(CELL_MODELS) \
+  --timeout $(CHECK_TIMEOUT) --netlists $(if $(filter dsc_top,$(1)),$(ANNOTATED_NETLISTS),$(CHECK_BUILD_$(1))/final.v) \
+  --sdf $(5) --triplet $(ANNOTATED_TRIPLET_$(3)) --sram-derate $(ANNOTATED_SRAM_DERATE_$(3)) --checks $(4)/violations.tsv \
+  -- $(call SIM_NETLIST_SDF,scan_chains_tb,$(4)/scan_files.f,$(4)/sdf_scopes.txt,$(ANNOTATED_TRIPLET_$(3)),$(4)/violations.tsv)
+
+# BIST passes on the whole top with delays: $(call annotated_bist,CORNER,PERIOD,WORK,FAULTS,LEVEL=SDF...)
+annotated_bist = python3 scripts/bist_netlist.py --work $(3) --models $(CELL_MODELS) --timeout $(CHECK_TIMEOUT) --period-ps $(2) \
+  $(if $(4),--faults $(4)) --netlists $(ANNOTATED_NETLISTS) --sdf $(5) --triplet $(ANNOTATED_TRIPLET_$(1)) \
+  --sram-derate $(ANNOTATED_SRAM_DERATE_$(1)) --checks $(3)/violations.tsv \
+  -- $(call SIM_NETLIST_SDF,bist_netlist_tb,$(3)/bist_files.f,$(3)/sdf_scopes.txt,$(ANNOTATED_TRIPLET_$(1)),$(3)/violations.tsv)
+
+# Each level with its file at a corner, as LEVEL=SDF
+annotated_levels = $(join $(addsuffix =,$(ANNOTATED_LEVELS)),$(call ANNOTATED_SDFS,$(1)))
+
+define annotated_rules
+.PHONY: annotated-chains-$(1)
+
+annotated-chains-$(1): $$$$(call ANNOTATED_SDFS,$(1))
+	@$$(call annotated_chains,dsc_top,$(CHAINS_dsc_top),$(1),$$(ANNOTATED)/chains_$(1),$$(call annotated_levels,$(1)))
+
+annotated-bist-$(1)-%: $$$$(call ANNOTATED_SDFS,$(1))
+	@$$(call annotated_bist,$(1),$$*,$$(ANNOTATED)/bist_$(1)_$$*,$(BIST_FAULTS),$$(call annotated_levels,$(1)))
+endef
+
+$(foreach c,$(ANNOTATED_CORNERS),$(eval $(call annotated_rules,$(c))))
+
+.PHONY: annotated-runs annotated-runs-selftest
+
+# Run each annotated run with its time, and list the failures at the end
+annotated-runs:
+	@failed=""; passed=0; \
+	for run in $(ANNOTATED_RUNS); do \
+	  echo "==> annotated-$$run"; begin=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) annotated-$$run; then passed=$$((passed + 1)); \
+	  else failed="$$failed annotated-$$run"; fi; \
+	  echo "==> annotated-$$run: $$(( $$(date +%s) - begin )) s"; \
+	done; \
+	echo "annotated runs: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	if [ -n "$$failed" ]; then echo "==> annotated-runs failed:$$failed"; exit 1; fi
+
+# Each kind of run must fail on delays that break it. The encoder's chains run at FF twice: with one link's second
+# flop clocked 300 ps late, so that it takes its neighbour's next bit, and with that flop's hold limit on its scan
+# input raised to 500 ps, which only the cells' checks can see. The top's BIST pass without a fault runs at SS with
+# 3 ns more on one read data wire of packet buffer 0 (SRAM 18), past the 1,176 ps clock.
+ANNOTATED_SELFTEST = $(ANNOTATED)/selftest
+ANNOTATED_PLANT_SRAM := u_packet_buf0
+
+# Plant one fault in a copy of an SDF file and run a self-test case on it:
+# $(call annotated_case,NAME,SDF,PLANT,RUN,CHECK,PATTERN)
+annotated_case = python3 scripts/sdf_plant.py --sdf $(2) --out $(ANNOTATED_SELFTEST)/$(1).sdf $(3) > $(ANNOTATED_SELFTEST)/$(1).out 2>&1 && \
+  $(4) >> $(ANNOTATED_SELFTEST)/$(1).out 2>&1; status=$$?; \
+  $(call expect_failure,$(5),$(ANNOTATED_SELFTEST)/$(1).out,$(6))
+
+annotated-runs-selftest: $$(call ANNOTATED_SDFS,slow) $$(call ANNOTATED_SDFS,fast)
+	@mkdir -p $(ANNOTATED_SELFTEST)
+	@echo "==> encoder chains at FF with one link's second flop clocked 300 ps late"
+	@$(call annotated_case,late_link,$(CHECK_BUILD_dsc_enc)/dsc_enc_fast.sdf,--add-ps 300 --chain-link $(CHECK_BUILD_dsc_enc)/final.v,\
+	  $(call annotated_chains,dsc_enc,$(CHAINS_dsc_enc),fast,$(ANNOTATED_SELFTEST)/late_link,dsc_enc=$(ANNOTATED_SELFTEST)/late_link.sdf),annotated chains,chains hold [0-9]+ flops of the netlist|chain [0-9]+ read back)
+	@echo "==> encoder chains at FF with one link's second flop given a 500 ps hold limit on its scan input"
+	@$(call annotated_case,long_hold,$(CHECK_BUILD_dsc_enc)/dsc_enc_fast.sdf,--hold-ps 500 --chain-link $(CHECK_BUILD_dsc_enc)/final.v,\
+	  $(call annotated_chains,dsc_enc,$(CHAINS_dsc_enc),fast,$(ANNOTATED_SELFTEST)/long_hold,dsc_enc=$(ANNOTATED_SELFTEST)/long_hold.sdf),annotated chains,scan chains: [0-9]+ timing-check violations on 1 instances)
+	@echo "==> BIST pass without a fault at SS with 3 ns more on one read data wire of $(ANNOTATED_PLANT_SRAM)"
+	@$(call annotated_case,slow_read,$(CHECK_BUILD_dsc_top)/dsc_top_slow.sdf,--add-ps 3000 --from-pin '$(ANNOTATED_PLANT_SRAM)\\\.u_ram/rd_out',\
+	  $(call annotated_bist,slow,$(call ANNOTATED_PERIOD,850MHZ),$(ANNOTATED_SELFTEST)/slow_read,,dsc_top=$(ANNOTATED_SELFTEST)/slow_read.sdf \
+	  dsc_fetch=$(CHECK_BUILD_dsc_fetch)/dsc_fetch_slow.sdf dsc_enc=$(CHECK_BUILD_dsc_enc)/dsc_enc_slow.sdf),annotated bist,pass 0 \(no fault\) mbist_fail 40000)

@@ -48,6 +48,7 @@ module scan_chains_tb;
   bit flushed [CHAINS];
   int errors [CHAINS];
   int first_error [CHAINS];
+  int unknown [CHAINS];
   bit pattern [CHAINS][];
 
   // Shift one bit into every chain and sample the outputs after the edge
@@ -119,6 +120,7 @@ module scan_chains_tb;
     for (int c = 0; c < CHAINS; c++) begin
       errors[c] = 0;
       first_error[c] = -1;
+      unknown[c] = 0;
     end
     for (int k = 1; k <= cycles; k++) begin
       logic [CHAINS-1:0] bits;
@@ -131,6 +133,7 @@ module scan_chains_tb;
             if (errors[c] == 0) first_error[c] = index;
             errors[c]++;
           end
+          if ($isunknown(scan_out[c])) unknown[c]++;
         end
       end
     end
@@ -140,8 +143,8 @@ module scan_chains_tb;
       if (length[c] == 0) begin
         $display("scan chains: chain %0d length unknown", c);
       end else begin
-        $display("scan chains: chain %0d length %0d inverting %0d errors %0d first %0d",
-                 c, length[c], idle[c], errors[c], first_error[c]);
+        $display("scan chains: chain %0d length %0d inverting %0d errors %0d first %0d unknown %0d",
+                 c, length[c], idle[c], errors[c], first_error[c], unknown[c]);
       end
     end
     $display("scan chains: done");
