@@ -47,7 +47,8 @@ def main():
         found = SUMMARY.search(line)
         if found:
             counts = found.groupdict()
-            print(f"annotation: {counts['file']} on {counts['scope']} ({counts['triplet'].lower()}): cells {counts['cells']} of {counts['cells_all']} "
+            print(f"annotation: {counts['file']} on {counts['scope']} ({counts['triplet'].lower()}): "
+                  f"cells {counts['cells']} of {counts['cells_all']} "
                   f"with {counts['mismatch']} of another type, paths {counts['paths']} of {counts['paths_all']}, "
                   f"wires {counts['wires']} of {counts['wires_all']} with {counts['unresolved']} unresolved, "
                   f"checks {counts['checks']} of {counts['checks_all']}, skipped {counts['skipped']}, "
