@@ -633,7 +633,8 @@ ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_to
 	signoff run signoff/dsc_top.toml --early $(BUILD)/dsc_top/synth.v --out $(BUILD)/signoff/early_top
 
 # Sign-off: every level rebuilt to GDS, partitions first, then the sign-off command on each level,
-# one whole run at a time, and the project's own checks on the routed levels
+# one whole run at a time, and the project's own checks on the routed levels, the annotated chain and
+# 1,176 ps BIST runs among them (about three minutes in run 134)
 # SIGNOFF_FLAGS passes options to each run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -646,11 +647,12 @@ signoff:
 	  $(MAKE) power-idle || status=1; \
 	  $(MAKE) checks CHECK_STAGE=final || status=1; \
 	  $(MAKE) check-bist-netlist || status=1; \
+	  $(MAKE) annotated-runs ANNOTATED_GRADES=850MHZ || status=1; \
 	  $(MAKE) abstract-check || status=1; \
 	  exit $$status
 
 # Sign-off of the 1 GHz grade on the same build: each level's fast configuration, partitions first, then the
-# project's own checks with the fast grade's constraints and bench period
+# project's own checks with the fast grade's constraints and bench period, the annotated 1,000 ps BIST runs among them
 .PHONY: signoff-1ghz
 signoff-1ghz:
 	$(MAKE) $(foreach p,$(PARTITIONS),$(p)-final $(p)-views)
@@ -661,6 +663,7 @@ signoff-1ghz:
 	  $(MAKE) power-idle GRADE=1GHZ || status=1; \
 	  $(MAKE) checks CHECK_STAGE=final CHECK_GRADE=1GHZ || status=1; \
 	  $(MAKE) check-bist-netlist CHECK_GRADE=1GHZ || status=1; \
+	  $(MAKE) annotated-runs ANNOTATED_GRADES=1GHZ ANNOTATED_CHAINS= || status=1; \
 	  exit $$status
 
 # Idle power of every level: the sign-off power check over the workload run's window before its START, in each
