@@ -234,19 +234,20 @@ def judge_annotation(summaries, expected):
     return misses
 
 
-# Read the count of timing-check violations and list the first few
+# Read the count of timing-check violations, with the first few as lines to show
 def judge_checks(lines, table, shown=5):
     counts = [VIOLATIONS.search(line) for line in lines]
     counts = [found for found in counts if found]
     if len(counts) != 1:
-        return [f"{len(counts)} counts of timing-check violations reported, not one"], None
+        return [f"{len(counts)} counts of timing-check violations reported, not one"], []
     violations = int(counts[0].group(1))
     if not violations:
-        return [], 0
+        return [], []
     misses = [f"{violations} timing-check violations on {counts[0].group(2)} instances, listed in {table}"]
     rows = Path(table).read_text().splitlines()[1:] if Path(table).is_file() else []
+    details = []
     for row in rows[:shown]:
         fields = row.split("\t")
-        misses.append(f"{fields[3]} at {fields[1]} ({fields[2]}) at {fields[0]} ps, "
-                      f"limit {fields[6]} ps, short by {fields[7]} ps")
-    return misses, violations
+        details.append(f"{fields[3]} at {fields[1]} ({fields[2]}) at {fields[0]} ps, "
+                       f"limit {fields[6]} ps, short by {fields[7]} ps")
+    return misses, details

@@ -325,14 +325,16 @@ def main():
     # Judge the annotation and the cells' timing checks of a timed run
     if timed:
         misses += judge_annotation(reports, expected_annotation)
-        check_misses, _ = judge_checks(reports, args.checks)
+        check_misses, details = judge_checks(reports, args.checks)
         misses += check_misses
         if not check_misses:
             print("bist netlist: no timing-check violation", flush=True)
+        for detail in details:
+            print(f"bist netlist: {detail}", flush=True)
     for miss in misses:
         print(f"bist netlist: {miss}", flush=True)
     if misses:
-        scope = "the numbering, the annotation and the timing checks" if timed else "the numbering"
+        scope = "the numbering, the annotation or the timing checks" if timed else "the numbering"
         fail(f"{counted(len(misses), 'miss', 'misses')} in {runs} and {scope}, log in {log_path}")
     kind = f" with {args.triplet} delays and no timing-check violation" if timed else ""
     print(f"bist netlist: PASS, {runs} on the {SRAMS} SRAMs of the netlists{kind}, "

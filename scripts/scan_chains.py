@@ -230,15 +230,17 @@ def main():
     # Judge the annotation and the cells' timing checks of a timed run
     if timed:
         misses += judge_annotation(reports, expected)
-        check_misses, _ = judge_checks(reports, args.checks)
+        check_misses, details = judge_checks(reports, args.checks)
         misses += check_misses
         if not check_misses:
             print("scan chains: no timing-check violation", flush=True)
+        for detail in details:
+            print(f"scan chains: {detail}", flush=True)
     for miss in misses:
         print(f"scan chains: {miss}", flush=True)
     if misses:
         fail(f"{len(misses)} faults in {args.chains} chains against the specification's {args.limit} flops a chain"
-             + (", the annotation and the timing checks" if timed else ""))
+             + (", the annotation or the timing checks" if timed else ""))
     kind = f" with {args.triplet} delays and no timing-check violation" if timed else ""
     print(f"scan chains: PASS, {args.chains} chains shift a pattern{kind} and hold {total} flops, "
           f"none over the specification's {args.limit}, {time.monotonic() - start:.0f} s", flush=True)
