@@ -762,3 +762,44 @@ fixing the design's own timing:
   more than they use and no lane starves. The longest slice pair took 11,894
   cycles in ``workload`` and 11,840 in ``rects_pairs`` against 11,938 and
   11,846 on the design, in this bench.
+
+Annotated runs on the routed netlists
+=====================================
+
+Two of the project's own checks also run on the routed netlists of all three
+levels with the delays of their layout, taken from each level's SDF at SS and
+at FF (``make annotated-runs``). The chain run shifts a marker and a pattern
+through all 32 chains at 100 MHz. The BIST run makes the four passes of the
+netlist BIST check at the core clock of each grade. A run at SS takes the late
+delays of the files, and a run at FF the early ones. A run fails on any
+timing-check violation that a cell model reports, on an X at a chain output or
+at ``mbist_fail``, and on an annotation that leaves out more of a file than
+the SRAMs' own entries.
+
+========= ====== ========= ============================================ =====
+Run       Corner Clock     Result in run 134                            Time
+========= ====== ========= ============================================ =====
+chains    SS     10 ns     32 chains, 22,176 flops, no violation        89 s
+chains    FF     10 ns     32 chains, 22,176 flops, no violation        82 s
+BIST      SS     1,176 ps  4 passes as expected, no violation           31 s
+BIST      FF     1,176 ps  4 passes as expected, no violation           34 s
+BIST      SS     1,000 ps  4 passes as expected, no violation           32 s
+BIST      FF     1,000 ps  4 passes as expected, no violation           32 s
+========= ====== ========= ============================================ =====
+
+The six runs took 5 minutes on seven threads, so ``make signoff`` runs the
+chains and the 1,176 ps BIST runs with the other own checks, and
+``make signoff-1ghz`` runs the 1,000 ps BIST runs.
+
+The runs check setup and hold at every flop and clock gate on the activity of
+these two tests alone. They do not check setup or hold at the SRAM pins,
+which rest on sign-off, and they apply neither the cells' on-chip variation
+derate nor the func and capture modes. The test-port guide describes the
+SDF views and the SRAM models' delay.
+
+``make annotated-runs-selftest`` plants one fault in a copy of an SDF for each
+kind of run. With one chain link's second flop clocked 300 ps late at FF, the
+encoder's chains hold 3,729 of its 3,730 flops. With that flop's hold limit on
+its scan input raised to 500 ps, its timing checks report 867 violations.
+With 3 ns more on one read data wire of SRAM 18 at SS, the BIST pass without
+a fault reads ``mbist_fail`` 40000. Each case fails as planted (run 134).
