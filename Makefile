@@ -634,7 +634,7 @@ ci-early: $(BUILD)/dsc_enc/placed.def $(BUILD)/dsc_fetch/synth.v $(BUILD)/dsc_to
 
 # Sign-off: every level rebuilt to GDS, partitions first, then the sign-off command on each level,
 # one whole run at a time, and the project's own checks on the routed levels, the annotated chain and
-# 1,176 ps BIST runs among them (about three minutes in run 134)
+# 1,176 ps BIST runs among them (4 minutes of the six runs' 5 in run 134)
 # SIGNOFF_FLAGS passes options to each run, such as --record or --release.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
