@@ -34,6 +34,10 @@ File                            Content
                                 ``mbist``, ``shift``, ``capture``) at each corner
                                 (``slow``, ``fast``, ``typical``), at 850 MHz
 ``1ghz/*.sdc``                  the same constraints of every level at 1 GHz
+``LEVEL_slow.sdf``,             delays of each level at SS and FF, from its routed
+``LEVEL_fast.sdf``              database and the extraction above; the top's file holds
+                                the top's cells and wires without the partitions, and
+                                each partition's file serves every instance of it
 ``dsc_enc.*``, ``dsc_fetch.*``  each partition as the top used it: LEF, Liberty at the
                                 three corners, netlist, SPEF, and its budgets in each
                                 mode and corner as ``PARTITION_MODE_CORNER.sdc``
@@ -58,7 +62,8 @@ held 272 arcs in the encoder, 748 in the fetch and 799 in the top at every
 corner.
 
 The scan chains, test modes and BIST numbering are given in the
-Moldavite-DSC test-port guide.
+Moldavite-DSC test-port guide, and so is the way to simulate the block with
+the SDF files (section "Timing-annotated runs").
 
 Use the partition files only to time the chip flat across both levels. For
 the chip's own timing the block's Liberty views or its netlist and SPEF are

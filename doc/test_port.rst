@@ -284,5 +284,142 @@ mode gave setup +16.3 ps at 850 MHz and +1.9 ps at 1 GHz at SS, and hold
 Timing-annotated runs
 =====================
 
-This section describes the SDF views of the routed levels and the chain and
-BIST runs on the routed netlists with their delays annotated.
+The hand-off carries the delays of each routed level at the slow and the fast
+corner as SDF files, and two of the project's own checks run the routed
+netlists with them: the chain shift and the memory BIST. The figures below
+come from release 1.5's routed levels in run 134.
+
+The files
+---------
+
+================================ ==============================================
+File                             Content
+================================ ==============================================
+``dsc_top_slow.sdf``,            the top's own cells and wires, with the wires
+``dsc_top_fast.sdf``             to and from the partition pins, without the
+                                 partitions
+``dsc_enc_slow.sdf``,            each partition's cells and wires, from its
+``dsc_enc_fast.sdf``,            ports inwards, for every instance of it
+``dsc_fetch_slow.sdf``,
+``dsc_fetch_fast.sdf``
+================================ ==============================================
+
+The router writes each file from the level's routed database with the
+parasitics of the flow's final extraction, the extractor and rules that
+sign-off uses, one corner a session (``make LEVEL-sdf``, and ``make handoff``
+for the hand-off and its ``SHA256SUMS``). Delays are in ps, as early and late
+values of the one corner with the typical value left empty. The files carry no
+derate.
+
+Each file is written in the flow's own mode, in which ``scan_en`` is free and
+both ``clk`` and ``scan_clk`` are clocks, so that one file serves shift as well
+as mbist. The arcs that a mode's constants or disabled mux inputs leave
+untimed are written with their delays all the same.
+
+As first written, the top's file holds each partition instance as a cell with
+the arcs and checks of its timing view. A simulation that runs the
+partitions' netlists would add those to the netlists' own delays, so the
+writer drops these five cells and stops unless it dropped exactly one for each
+partition instance. The top's wires into and out of the partition pins stay.
+
+To simulate the block with its delays, annotate ``dsc_top_CORNER.sdf`` at the
+top and the partition's file at each of ``u_enc0`` to ``u_enc3`` and
+``u_fetch``. A wire that ends at a partition's input port lies in the top's
+file. Where your simulator applies no wire that ends at a hierarchical port,
+add it to the partition's wires from that port, as the project's runs do. At
+SS there are 532 such wires, of at most 8.2 ps, and at most 1.1 ps on the
+partitions' clock pins. 116 of them end at ports with no load inside the
+partition (``config_data[31:5]`` of each encoder, eight bits of
+``m_axi_rdata`` of the fetch).
+
+SRAM models
+-----------
+
+The SRAM models give read data after the clock-to-output delay of their
+Liberty view, 218 ps at its only corner, the typical one. Sign-off derates
+instances with only a typical view by 10%, so the SS runs take the late
+derate and 239.8 ps, and the FF runs take the early derate and 196.2 ps. The
+delay applies only in runs that annotate delays. Zero-delay runs, such as the
+bench, sign-off's gate simulation and the checks with the cells' timing left
+out, see read data at the clock edge as before.
+
+The models have no timing checks and no pin-to-pin timing, so the SRAMs'
+entries in the files stay unapplied. This includes the wires into the SRAM
+pins, up to 3.3 ps on the clock pins and 37.6 ps on the other inputs at SS.
+Setup and hold at the SRAM pins are therefore not checked by these runs and
+rest on sign-off.
+
+The runs
+--------
+
+``make annotated-runs`` runs the routed netlists of all three levels with
+the kit's cell models and their timing checks. The chain run shifts a marker
+and a pattern through all 32 chains at 100 MHz. The BIST run drives the test
+port as this guide says and makes the four passes of the netlist run above at
+the core clock of each grade. The SS runs take the files' late delays and the
+FF runs their early ones.
+
+A run fails on:
+
+* a timing-check violation reported by any cell model,
+* an X at a chain output or at ``mbist_fail`` after the resets,
+* a wrong chain length, bit or fail bit, as in the zero-delay checks,
+* an annotation that differs from the files: every cell, path, wire and
+  check of a file must be applied but the SRAMs' entries, the top's wires into
+  partition ports and port wires under half a picosecond.
+
+The BIST run starts both clocks 20 ns after time 0, once the first input
+values have settled through the delays, as a tester does after power-up.
+Started at time 0, the first edges met the settling logic while every reset
+was asserted, with 932 setup and hold violations in the first 1.2 ns at SS.
+
+========= ====== ========= ============================================ =====
+Run       Corner Clock     Result in run 134                            Time
+========= ====== ========= ============================================ =====
+chains    SS     10 ns     32 chains, 22,176 flops, no violation        89 s
+chains    FF     10 ns     32 chains, 22,176 flops, no violation        82 s
+BIST      SS     1,176 ps  4 passes as expected, no violation           31 s
+BIST      FF     1,176 ps  4 passes as expected, no violation           34 s
+BIST      SS     1,000 ps  4 passes as expected, no violation           32 s
+BIST      FF     1,000 ps  4 passes as expected, no violation           32 s
+========= ====== ========= ============================================ =====
+
+Every pass showed the bits of the table in the netlist run above. The times
+are wall-clock times on seven threads, 5 minutes for the six. ``make signoff``
+runs the chains and the 1,176 ps BIST runs with the other own checks, and
+``make signoff-1ghz`` the 1,000 ps BIST runs.
+
+================ ============= ============= ================ ===============
+File (SS)        Cells         Paths         Wires            Checks
+================ ============= ============= ================ ===============
+``dsc_top``      23,285 of     231,458 of    54,940 of        139,724 of
+                 23,287        231,586       55,802           140,022
+``dsc_enc``      18,622 of     323,930 of    58,754 of        157,143 of
+                 18,626        324,314       59,260           157,995
+``dsc_fetch``    20,257 of     261,371 of    60,463 of        166,782 of
+                 20,259        261,627       60,886           167,336
+================ ============= ============= ================ ===============
+
+The entries left out are the SRAMs' own, the wires into SRAM and partition
+pins, and wires to output ports of under 0.5 ps, below the runs' resolution
+of 1 ps (180 at the top, 78 in the encoder and 145 in the fetch).
+
+The runs show that every chain shifts and every BIST pass gives its result
+with the routed delays, at both corners and both grades, with no setup or hold
+violation at any flop or clock gate on that activity. They cover neither the
+func nor the capture mode, nor setup and hold at the SRAM pins, nor the cells'
+on-chip variation derate, which sign-off applies.
+
+``make annotated-runs-selftest`` plants one fault in a copy of an SDF file for
+each kind of run, and each case fails as planted:
+
+========================================================= =======================================
+Planted fault                                             Result in run 134
+========================================================= =======================================
+second flop of one encoder chain link clocked 300 ps late the chains hold 3,729 of the encoder's
+at FF                                                     3,730 flops
+that flop's hold limit on its scan input raised to 500 ps 867 hold violations on that flop
+at FF
+3 ns more on one read data wire of SRAM 18 at SS, in the  ``mbist_fail`` 40000, SRAM 18 failing
+pass without a fault
+========================================================= =======================================
