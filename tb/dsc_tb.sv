@@ -1042,6 +1042,15 @@ module dsc_tb;
       single_slices();
       program_case("rects_none", 6);
       check_empty_frame();
+      upper_slot_frames();
+    endtask
+
+    // Rectangles 10 and 8 alone on their slices. Rotation 10 gives slot 10 the first row 254 of rows_max,
+    // so its compare must see bit 5 of the walked row. Rotation 8 gives slot 8 the lone slice of reset_b,
+    // which a wrong bit of its stored first row moves out of the rectangle.
+    task automatic upper_slot_frames();
+      run_case("rows_max", 10);
+      run_case("reset_b", 8);
     endtask
 
     // Sixteen rectangles on seven diagonal slices, so that any two slots whose numbers differ in one bit
