@@ -62,7 +62,7 @@
       "+test=rectangles",
       "+test=bpp",
       "+test=fabric",
-      "+test=dsi_throttle",
+      "+test=dsi_throttle+quiet",
       "+test=core_resets+reset_stalled",
       "+test=other_resets",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",

@@ -39,7 +39,7 @@
       "+test=rectangles +period_ns=1.0",
       "+test=bpp +period_ns=1.0",
       "+test=fabric +period_ns=1.0",
-      "+test=dsi_throttle +period_ns=1.0",
+      "+test=dsi_throttle+quiet +period_ns=1.0",
       "+test=core_resets+reset_stalled +period_ns=1.0",
       "+test=other_resets +period_ns=1.0",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=1.0",

@@ -222,6 +222,15 @@ module dsc_tb;
   logic irq_seen = 1'b0;
   bit done_irq_watched = 1'b0;
 
+  // Quiet window. Its 2,500 cycles last 2.5 us at 1 GHz and 2.94 us at 850 MHz, at least 2 us in either grade.
+  localparam int QUIET_CYCLES = 2500;
+  localparam int QUIET_SETTLE = 64;
+  localparam int QUIET_GROUPS = 6;
+  bit quiet_watch = 1'b0;
+  bit scan_in_held = 1'b0;
+  logic [255:0] quiet_held [QUIET_GROUPS];
+  string quiet_groups [QUIET_GROUPS] = '{"AXI4 read port", "register port", "irq", "DSI stream", "test port", "resets"};
+
   // frame timing limits
   localparam int DONE_IRQ_LIMIT = 32;
   localparam int PAIR_CYCLE_BUDGET = 12500;
@@ -321,7 +330,39 @@ module dsc_tb;
 
   // scan inputs move, and must not reach scan_out
   always @(negedge scan_clk) begin
-    scan_in = {random_below(65536), random_below(65536)};
+    logic [31:0] value;
+    value = {random_below(65536), random_below(65536)};
+    scan_in = scan_in_held ? '0 : value;
+  end
+
+  // ports of each group that the quiet window watches, every port but the clocks and reg_clk_phase
+  function automatic logic [255:0] quiet_ports(int group);
+    case (group)
+      0: return 256'({m_axi_arvalid, m_axi_arready, m_axi_araddr, m_axi_arlen, m_axi_rvalid, m_axi_rready,
+                      m_axi_rdata, m_axi_rresp, m_axi_rlast});
+      1: return 256'({s_axil_awvalid, s_axil_awready, s_axil_awaddr, s_axil_wvalid, s_axil_wready, s_axil_wdata,
+                      s_axil_wstrb, s_axil_bvalid, s_axil_bready, s_axil_bresp, s_axil_arvalid, s_axil_arready,
+                      s_axil_araddr, s_axil_rvalid, s_axil_rready, s_axil_rdata, s_axil_rresp});
+      2: return 256'(irq);
+      3: return 256'({dsi_tvalid, dsi_tready, dsi_tdata, dsi_tlast, dsi_te});
+      4: return 256'({scan_mode, scan_en, scan_in, scan_out, mbist_mode, mbist_start, mbist_done, mbist_fail});
+      default: return 256'({por_n, rst_n, reg_rst_n, test_rst_n});
+    endcase
+  endfunction
+
+  // no port moves in the quiet window
+  always @(posedge clk) begin
+    logic [255:0] value;
+    if (quiet_watch) begin
+      for (int group = 0; group < QUIET_GROUPS; group++) begin
+        value = quiet_ports(group);
+        if (value !== quiet_held[group]) begin
+          fail_rule("quiet ports hold", $sformatf("%s moved in the quiet window: %h, before %h", quiet_groups[group],
+                                                  value, quiet_held[group]));
+          quiet_held[group] = value;
+        end
+      end
+    end
   end
 
   // BIST results on the test clock
@@ -831,6 +872,45 @@ module dsc_tb;
       if (pair_cycles > PAIR_CYCLE_BUDGET || pair_cycles == 0) begin
         fail($sformatf("longest slice pair took %0d cycles, the budget is %0d", pair_cycles, PAIR_CYCLE_BUDGET));
       end
+    endtask
+
+    // Settings of a frame written without START, then a window with no register access and no port
+    // traffic. The tearing effect and scan_in are held low, so that only the clocks move. The window
+    // is printed for the power runs.
+    task automatic test_quiet();
+      real from_ns;
+      te_period = 0;
+      scan_in_held = 1'b1;
+      power_on();
+      memory.arready_percent = 100;
+      memory.rvalid_percent = 100;
+      memory.stall_length = 0;
+      panel.ready_percent = 100;
+      panel.stall_length = 0;
+
+      // settings of the workload frame and both interrupt enables
+      program_case("workload");
+      reg_write(CTRL, IRQ_DONE_EN | IRQ_ERROR_EN);
+      wait_cycles(QUIET_SETTLE);
+
+      // quiet window
+      note($sformatf("quiet window of %0d cycles", QUIET_CYCLES));
+      for (int group = 0; group < QUIET_GROUPS; group++) begin
+        quiet_held[group] = quiet_ports(group);
+      end
+      from_ns = $realtime;
+      quiet_watch = 1'b1;
+      wait_cycles(QUIET_CYCLES);
+      quiet_watch = 1'b0;
+      $display("FIGURE quiet_from_ns %0.3f", from_ns);
+      $display("FIGURE quiet_to_ns %0.3f", $realtime);
+
+      // nothing started
+      reg_expect(STATUS, 32'h0);
+      reg_expect(CTRL, IRQ_DONE_EN | IRQ_ERROR_EN);
+      reg_expect(FRAME_COUNT, 32'h0);
+      scan_in_held = 1'b0;
+      te_period = 1000;
     endtask
 
     // Registers, settings check, starts and interrupts.
@@ -2636,6 +2716,7 @@ module dsc_tb;
           "status_poll": run.test_status_poll();
           "reset_stalled": run.test_reset_stalled();
           "pressure": run.test_pressure();
+          "quiet": run.test_quiet();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
       end
