@@ -628,6 +628,7 @@ signoff:
 	  for level in $(PARTITIONS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	  signoff run signoff/dsc_top.toml -D partitions=views $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) power-idle || status=1; \
+	  $(MAKE) power-quiet || status=1; \
 	  $(MAKE) checks CHECK_STAGE=final || status=1; \
 	  $(MAKE) check-bist-netlist || status=1; \
 	  $(MAKE) abstract-check || status=1; \
@@ -643,6 +644,7 @@ signoff-1ghz:
 	  for level in $(PARTITIONS); do signoff run signoff/$${level}_1ghz.toml $(SIGNOFF_FLAGS) || status=1; done; \
 	  signoff run signoff/dsc_top_1ghz.toml -D partitions=views $(SIGNOFF_FLAGS) || status=1; \
 	  $(MAKE) power-idle GRADE=1GHZ || status=1; \
+	  $(MAKE) power-quiet GRADE=1GHZ || status=1; \
 	  $(MAKE) checks CHECK_STAGE=final CHECK_GRADE=1GHZ || status=1; \
 	  $(MAKE) check-bist-netlist CHECK_GRADE=1GHZ || status=1; \
 	  exit $$status
@@ -663,6 +665,21 @@ power-idle:
 	  done; \
 	  signoff run signoff/dsc_top$(GRADE_SUFFIX_$(GRADE)).toml -D partitions=views -D window=idle -D reports=$(IDLE_SIGNOFF) \
 	    --only power,placement,bench,goals --out $(IDLE_SIGNOFF)/dsc_top$(GRADE_SUFFIX_$(GRADE)) || status=1; \
+	  exit $$status
+
+# Power of every level in the quiet run's window, with no goal: the runs of power-idle with the quiet variant of
+# each configuration, in a folder of their own. The top counts each partition with its quiet run.
+QUIET_SIGNOFF := $(BUILD)/signoff/quiet
+
+.PHONY: power-quiet
+power-quiet:
+	@status=0; \
+	  for level in $(PARTITIONS); do \
+	    name=$${level}$(GRADE_SUFFIX_$(GRADE)); \
+	    signoff run signoff/$$name.toml -D window=quiet --only power,lvs,placement,goals --out $(QUIET_SIGNOFF)/$$name || status=1; \
+	  done; \
+	  signoff run signoff/dsc_top$(GRADE_SUFFIX_$(GRADE)).toml -D partitions=views -D window=quiet -D reports=$(QUIET_SIGNOFF) \
+	    --only power,placement,bench,goals --out $(QUIET_SIGNOFF)/dsc_top$(GRADE_SUFFIX_$(GRADE)) || status=1; \
 	  exit $$status
 
 clean:

@@ -1,0 +1,6 @@
+# Power of the whole block in the quiet run's window, reported without a goal
+
+# Logic power: power less the SRAMs' fixed 80 mW
+[[goal]]
+figure = "quiet_logic_power_mw"
+value = "power_mw - 80.0"
