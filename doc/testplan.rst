@@ -47,7 +47,8 @@ because it reads its expected data from ``tests/cases``. Each run takes
 and ``+period_ns=P`` for the ``clk`` period (1.176 ns by default).
 ``scan_clk`` runs at 10 ns. Several tests joined by ``+`` (``+test=bist+bist_each``)
 run one after the other in one run, each from its own power-on. The sign-off
-takes at most twelve runs, so ``bist_each`` shares the entry of ``bist``.
+takes at most twelve runs, so ``bist_each`` shares the entry of ``bist`` and
+``quiet`` that of ``dsi_throttle``.
 
 The 1 GHz grade's configurations run the same twelve entries with
 ``+period_ns=1.0`` added to each. The bench counts cycles, so every check,
@@ -116,7 +117,11 @@ Runs
 The runs are listed in the order of the sign-off's plusargs. The findings are
 those of the Moldavite-DSC design review. Times are the wall-clock times of
 one sign-off bench run on the RTL (``signoff run signoff/dsc_top.toml --only
-bench -j 2``) on a shared machine, 10.5 s in all.
+bench -j 2``) on a shared machine, 10.5 s in all. The times of ``rectangles``
+and ``dsi_throttle+quiet`` come from such a run of the release 1.6 bench, in
+which all twelve runs took 17.0 s on a busier machine. Release 1.6 lengthens
+``rectangles`` from 192 to 222 us of simulated time and its entry of
+``dsi_throttle`` from 33 to 37 us, and leaves the other runs unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -160,9 +165,11 @@ bench -j 2``) on a shared machine, 10.5 s in all.
        17 and the first 31 slices of ``workload``, each ending in a lone
        slice, with SLICE_COUNT read all through the frame. The slices (0, 1)
        of ``identical`` and of ``te_a`` alone on lane 0, whose Cg values need
-       11 bits.
+       11 bits. From release 1.6, ``rows_max`` at rotation 10 and ``reset_b``
+       at rotation 8, where rectangles 10 and 8 each hold a slice that no
+       other rectangle touches.
      - slice selection
-     - 2.3 s
+     - 3.0 s
    * - ``+test=bpp``
      - Frames at 8, 10 and 12 bits per pixel, and 16 bits refused with
        CONFIG_ERROR.
@@ -179,6 +186,17 @@ bench -j 2``) on a shared machine, 10.5 s in all.
        the time and long stalls.
      - R6
      - 0.3 s
+   * - ``+test=dsi_throttle+quiet``
+     - Release 1.6. ``dsi_throttle`` as above, then ``quiet``. After a
+       power-on reset the settings of ``workload`` and both interrupt
+       enables are written without START. A window of 2,500 cycles follows
+       with no register access, in which no port may move but ``clk``,
+       ``scan_clk`` and ``reg_clk_phase``. STATUS, CTRL and FRAME_COUNT must
+       then show that no frame ran. The run prints the window as ``FIGURE
+       quiet_from_ns`` and ``FIGURE quiet_to_ns`` and gives the activity for
+       the quiet power.
+     - R6, G2
+     - 0.5 s
    * - ``+test=core_resets``
      - ``rects_pairs`` right after power-on and again right after ``rst_n``,
        which must take every burst and send every stream word in the same
@@ -474,6 +492,54 @@ burst and every stream word of the second frame must come in the same cycle,
 counted from the frame's first burst, as in the first. On the RTL all 706
 bursts and 4,592 words match.
 
+Quiet window
+------------
+
+``quiet`` holds the block between frames with its settings written, which is
+where a partial-update pipe spends most of its time. It follows a frame in the
+same run, so the datapath registers and SRAMs hold what that frame left
+behind, as they do in the field, while its own power-on reset clears every
+register that a reset clears. The window opens 64 cycles after the CTRL write
+that sets both interrupt enables. For 2,500 cycles, 2.94 us at 850 MHz and
+2.5 us at 1 GHz, the bench makes no register access, holds ``dsi_te`` and
+``scan_in`` at 0 and keeps the fabric's and the stream's ready signals high.
+At every rising ``clk`` edge it compares each port group with its value at the
+start of the window, unknown bits included:
+
+=================== ====================================================
+Group               Ports
+=================== ====================================================
+AXI4 read port      every ``m_axi_*`` port, valid or not
+Register port       every ``s_axil_*`` port
+Interrupt           ``irq``
+DSI stream          ``dsi_tvalid``, ``dsi_tready``, ``dsi_tdata``,
+                    ``dsi_tlast``, ``dsi_te``
+Test port           ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``,
+                    ``mbist_*``
+Resets              ``por_n``, ``rst_n``, ``reg_rst_n``, ``test_rst_n``
+=================== ====================================================
+
+After the window STATUS must read 0, CTRL the two enables and FRAME_COUNT 0.
+
+The power runs of ``make power-quiet`` take their window from the two FIGURE
+lines (``-D window=quiet``), so one configuration serves both grades. The
+window is printed rather than fixed because the length of ``dsi_throttle``
+before it was not the same in every simulator and netlist: the window opened
+at 33,509 ns in the project's simulator, at 33,681 ns in the sign-off's RTL
+run and at 33,855 ns on the top's routed netlist in its power run, all at
+850 MHz.
+
+The window sees state that the idle window of the workload run, before its
+first START, does not. The encoder loop's reconstruction pair (Moldavite-DSC
+specification, section Partition gates) and the read master's slot scan both
+run on the ungated clock, and after a frame they keep selecting values that
+differ. In RTL simulation the pair's ``recon`` values, the loop's adders and
+compares behind them, the read master's ``address`` and the lanes'
+``return_data`` changed at every edge of 850 cycles inside the window, and at
+none of 850 cycles of a window that follows a power-on with no frame before
+it. The quiet power runs on release 1.5's layouts read more logic power at
+every level than the idle window did for that reason.
+
 Clock gating
 ============
 
@@ -529,15 +595,16 @@ that its group would hold:
 
 A gate-hold run on each such mutant was not made. A widened enable cannot
 fail that check either, because the check fails only a write that a closed
-gate stops or a gate that never closes in its four runs. The other survivors
-(the encoder's line-queue throttle, the loop's ``value_valid`` reset, the
-staging queue's ring forecast, the fetch's ``lane_pointer``, the column count
-of the configuration bus, ``phase_count``, the packer's ``line`` and
-``corner_store``) are those of earlier releases, with the reasons below. Two
-are new in the draw without gating, both in the fetch's touched-column
-compare. The first holds ``walk_row`` bit 5 at 0 on the left side of
-rectangle 10's first-row compare alone, one of the sixteen compares of the
-loop (``walk_row >= rectangle_first_row[10]``). The second reads bit 3 of
+gate stops or a gate that never closes in its four runs. Of the other
+survivors, the encoder's line-queue throttle, the loop's ``value_valid``
+reset, the staging queue's ring forecast, the fetch's ``lane_pointer`` (its
+reset and bit 0), ``phase_count``, the packer's ``line`` and
+``corner_store`` are those of earlier releases, with the reasons below. The
+read master's scan slot and a skipped group's field are explained after the
+next two. Two are new in the draw without gating, both in the fetch's
+touched-column compare. The first holds ``walk_row`` bit 5 at 0 on the left
+side of rectangle 10's first-row compare alone, one of the sixteen compares of
+the loop (``walk_row >= rectangle_first_row[10]``). The second reads bit 3 of
 rectangle 8's stored first row inverted. The draw names it as bit 59 of the
 flattened table, whose top byte holds rectangle 0, and bit 59 is therefore
 rectangle 8's bit 3 and not rectangle 7's. In the drawn netlist that compare
@@ -578,10 +645,58 @@ mutant (32 of 48 packets, the slice of column 7 in row 254 not requested) and
 and the four frames passed on the unchanged RTL. The design's runs
 (``bist+start_in_bist`` for the BIST run, and the random start from unknown
 values) passed on both hand-applied mutants, and ``rectangles`` passed on both
-drawn ones. A tall frame with enabled rectangles in the upper slots and slices
-that no other rectangle touches would catch both, as ``rows_max`` at rotation
-8 does. The bench is locked for this release, and that test waits for the
-next bench change. Until then the two stay listed as open misses of the draw.
+drawn ones. The bench was locked for release 1.5, so the two stood as open
+misses of its draw.
+
+Release 1.6 ends ``rectangles`` with ``rows_max`` at rotation 10 and
+``reset_b`` at rotation 8. With each mutation applied by hand to a copy of the
+RTL, ``rows_max`` failed on the ``walk_row`` mutant (32 of 48 packets, the
+1,440 beats of the slice of column 7 in row 254 never requested, SLICE_COUNT
+2) and ``reset_b`` on the first-row mutant (no packet, no beat requested,
+SLICE_COUNT 0). Both frames pass on the unchanged RTL. The draw of run 133,
+on the same RTL, catches both drawn mutants in ``rectangles`` with the same
+errors at the same frames.
+
+Two survivors of runs 128 and 132 had no reason in this plan until release
+1.6. Both survive in run 133:
+
+* Fetch, the read master's ``scan_slot`` with bit 1 set in the cycle in which
+  the scan finds an eligible slot (``scan_slot[1]`` stuck at 1 on the hold
+  input of the mux that steps the scan). The scan reads ``scan_slot`` only in
+  its SCAN state. An eligible slot takes the state to MULTIPLY, and UPDATE
+  loads ``selected + 1`` before the next SCAN cycle, so the wrong value is
+  never read. Applied by hand, this mutant passes ``rectangles``. The same
+  bit stuck on the stepping input would skip the slots of lanes 0 and 2, and
+  ``rectangles`` then fails at its first frame, which never ends, with two
+  slices never requested, so the drawn mutant is the first one.
+* Top, ``u_enc2``'s slice A sends the field of a skipped group (``size_skip``
+  stuck at 0 in ``body_valid``). A skipped group's coded values are 0, and
+  once a group is skipped every later group of its line is too, since U(n)
+  never falls. Its fields therefore follow the line's last coded group, where
+  the chunk holds its zero padding. Applied by hand to that slice alone,
+  ``pressure`` sent all 32,240 stream words unchanged, with 508 skipped groups
+  sending their fields. In ``skips`` the slice's 16 lines code 1,773 to 1,800
+  of their 2,160 bits, and the skipped groups' fields add 69 to 126 bits of
+  zeros. A line could change only where its coded bits end within those
+  fields of its budget, which needs its last coded groups close to the worst
+  143 bits, and the test image does not come near that under rate control.
+
+============= ================ ================ ================ ================
+Level         All, run 132     All, run 133     Control, run 132 Control, run 133
+============= ================ ================ ================ ================
+``dsc_top``   26 of 30         27 of 30         19 of 20         19 of 20
+``dsc_fetch`` 26 of 30         27 of 30         15 of 20         15 of 20
+``dsc_enc``   30 of 30         30 of 30         15 of 20         15 of 20
+============= ================ ================ ================ ================
+
+Run 132 is the release 1.5 draw and run 133 the same draw on release 1.6's
+bench, both on the RTL of release 1.5. The survivors left in run 133 are the
+line-queue throttle, ``value_valid``, the ring forecast and the skipped
+group's field at the top, ``lane_pointer`` twice, ring 6's held flag, the
+four widened enables and the scan slot in the fetch, and the budget gate's
+reset, ``line_open``, ``phase_count``, the packer's ``line`` and
+``corner_store`` in the encoder. Each has its reason above or in the sections
+below.
 
 Checks seen to fail on gating
 -----------------------------
@@ -633,6 +748,13 @@ restored:
 * The SLICE_COUNT check, the odd-count frames, the single slices and the
   third-read fault failed on the mutants that they were written for, listed
   below.
+* With the tearing effect left running in a copy of the bench, ``quiet``
+  reported the DSI stream moving at both edges of each ``dsi_te`` pulse in
+  the window and ended with ``BENCH FAIL``. With a STATUS read added 1,000
+  cycles into the window, it reported the register port moving in the read's
+  first register cycle.
+* The two release 1.6 frames of ``rectangles`` failed on the mutants that
+  they were written for (section Mutants of the gated RTL).
 
 The release 1.3 runs were run by hand on three mutants of the patched RTL,
 since the sign-off's draw did not fall on the new lines (run 122):
