@@ -69,3 +69,5 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 130,dsc_top,eco,2026-12-25,1.1,0.0,4.4,0,0,,"1 GHz sign-off timing after the register delay in shift, ports kept from the mode rounds, HB2 trim; drop 1.66%"
 131,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"both grades recorded on one build: SIGNOFF PASS at all six configurations, own checks PASS at both grades; 1 GHz top setup +1.1 ps"
 132,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"release 1.5 from a clean checkout: SIGNOFF PASS with the release bars at all six configurations, own checks PASS at both grades; hand-off check 32 of 48 at each grade, 48 of 48 once the top takes sign-off's reference registers"
+133,all,bench,2026-12-25,,,,,,,"two rectangle frames and the quiet run added; draw 27 of 30 at the top and in the fetch (26 in run 132), both rectangle-compare survivors caught; quiet logic power 12.19 mW at 850 MHz, 13.88 mW at 1 GHz"
+134,all,annotated,2026-12-25,,,,,,,"SDF at SS and FF from the routed levels; chains and four BIST passes at 1,176 and 1,000 ps pass with delays, no timing-check violation, 5 min for the six runs"
