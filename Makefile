@@ -523,7 +523,7 @@ HANDOFF_RUN ?=
 integration-tables:
 	@python3 scripts/integration_tables.py --doc doc/integration.rst --run "$(HANDOFF_RUN)" --handoff $(HANDOFF) \
 	  --flat $(HANDOFF_FLAT) --check $(HANDOFF_CHECK) --spef-timing $(HANDOFF_SPEF_TIMING) --signoff $(HANDOFF_SIGNOFF) \
-	  --power $(BUILD)/signoff --idle $(IDLE_SIGNOFF) --grade $(HANDOFF_GRADE) --constraints $(HANDOFF_SDC_FOLDER)
+	  --power $(BUILD)/signoff --idle $(IDLE_SIGNOFF) --quiet $(QUIET_SIGNOFF) --grade $(HANDOFF_GRADE) --constraints $(HANDOFF_SDC_FOLDER)
 
 # Failing setup endpoints of the routed flat design by class, with the worst path of each, in func at SS
 # CHECK_GRADE=1GHZ times the fast grade, as run 129 did on release 1.4's build.

@@ -244,9 +244,17 @@ The block gates its clocks. A partition whose work is done stops its whole
 clock tree, SRAMs included, and register groups that hold stop their flops,
 so the block draws far less while it waits for a frame than while it codes
 one. The figures below are the 850 MHz grade's, from the sign-off power
-check at the typical corner, on the testbench's workload run (busy) and on
-its window from 110 to 500 ns, after reset and before the first START (idle).
-The section "Fast grade" gives them at 1 GHz. Logic power leaves out the
+check at the typical corner, on three windows of the testbench: the whole
+workload run (busy), its window from 110 to 500 ns after reset and before the
+first START (idle), and the quiet run's 2,500 cycles after a frame and a new
+configuration, with no register access and no port traffic (quiet). The
+section "Fast grade" gives them at 1 GHz.
+
+Use the quiet figure for the time between frames. The encoder loop's
+reconstruction pair and the fetch's column scan run on the ungated clock, and
+after a frame they keep toggling, which they do not do right after power-on,
+so the idle window reads about 15% lower. Only the idle figure has a goal
+(half of release 1.3's), and the quiet figure is reported without one. Logic power leaves out the
 SRAMs' fixed power of the limits (3 mW per 256x64 and 5 mW per 256x128, 80 mW
 for the block), and the busy energy is the logic power over the whole run. Each
 SRAM's Liberty view adds 2.3 mW at its clock pin while its clock runs. All

@@ -277,22 +277,24 @@ def reference_table(check):
     return table(("Clock", "Corner", "Modes", "Hand-off reference pin", "Sign-off's"), rows)
 
 
-def power_table(busy_dir, idle_dir, grade):
-    """Busy and idle power of each level from the sign-off reports of the whole workload run and its idle window."""
+def power_table(busy_dir, idle_dir, quiet_dir, grade):
+    """Power of each level from the sign-off reports of the whole workload run, its idle window and the quiet run's window."""
     rows = []
     for level, label in POWER_LEVELS:
         run = level + GRADE_SUFFIX[grade]
-        busy = json.loads(read(busy_dir / run / "report.json")).get("figures", {})
-        idle = json.loads(read(idle_dir / run / "report.json")).get("figures", {})
-        for name, figures in (("busy", busy), ("idle", idle)):
+        runs = {name: json.loads(read(folder / run / "report.json")).get("figures", {})
+                for name, folder in (("busy", busy_dir), ("idle", idle_dir), ("quiet", quiet_dir))}
+        for name, figures in runs.items():
             for key in ("power_mw", "workload_ns"):
                 if key not in figures:
                     fail(f"the {name} report of {run} has no {key}")
         fixed = SRAM_FIXED_MW[grade][level]
+        busy, idle, quiet = runs["busy"], runs["idle"], runs["quiet"]
         busy_logic = busy["power_mw"] - fixed
         rows.append((label, f"{busy['power_mw']:.2f}", f"{busy_logic:.2f}", f"{busy_logic * busy['workload_ns'] / 1000:.1f}",
-                     f"{idle['power_mw']:.2f}", f"{idle['power_mw'] - fixed:.2f}"))
-    return table(("Level", "Busy (mW)", "Busy logic (mW)", "Busy logic energy (nJ)", "Idle (mW)", "Idle logic (mW)"), rows)
+                     f"{idle['power_mw'] - fixed:.2f}", f"{quiet['power_mw'] - fixed:.2f}"))
+    return table(("Level", "Busy (mW)", "Busy logic (mW)", "Busy logic energy (nJ)", "Idle logic (mW)",
+                  "Quiet logic (mW)"), rows)
 
 
 def replace(text, name, body, run, note=""):
@@ -318,6 +320,7 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True)
     parser.add_argument("--power", type=Path, required=True, help="sign-off's folder with each level's whole run")
     parser.add_argument("--idle", type=Path, required=True, help="sign-off's folder with each level's idle run")
+    parser.add_argument("--quiet", type=Path, required=True, help="sign-off's folder with each level's quiet run")
     parser.add_argument("--grade", choices=sorted(GRADE_SUFFIX), default="850MHZ",
                         help="the grade whose tables are written; the layout's own tables come with 850MHZ")
     parser.add_argument("--constraints", type=Path, help="the grade's hand-off constraints, beside the views unless given")
@@ -337,7 +340,7 @@ def main():
     text = replace(text, "reference pins" + tables, reference_table(args.check), args.run)
     text = replace(text, "slack comparison" + tables, comparison_table(args.check, args.spef_timing), args.run,
                    ", against the sign-off report of that layout")
-    text = replace(text, "power" + tables, power_table(args.power, args.idle, args.grade), args.run)
+    text = replace(text, "power" + tables, power_table(args.power, args.idle, args.quiet, args.grade), args.run)
     args.doc.write_text(text)
     print(f"integration tables: written into {args.doc} for the {args.grade} grade from {args.run}")
     return 0
