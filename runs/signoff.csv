@@ -1,5 +1,7 @@
 name,figure,value
 dsc_enc,bench_peak_pixels_per_cycle,4
+dsc_enc,bench_quiet_from_ns,33680.6
+dsc_enc,bench_quiet_to_ns,36620.6
 dsc_enc,bench_slice_pair_cycles,11938
 dsc_enc,busy_logic_energy_nj,842.859
 dsc_enc,cell_area_um2,2829.5
@@ -15,6 +17,8 @@ dsc_enc,synth_cells,15046
 dsc_enc,timed_endpoints,31868
 dsc_enc,wire_length_um,143331
 dsc_enc_1ghz,bench_peak_pixels_per_cycle,4
+dsc_enc_1ghz,bench_quiet_from_ns,28640
+dsc_enc_1ghz,bench_quiet_to_ns,31140
 dsc_enc_1ghz,bench_slice_pair_cycles,11938
 dsc_enc_1ghz,busy_logic_energy_nj,838.361
 dsc_enc_1ghz,cell_area_um2,2829.5
@@ -30,6 +34,8 @@ dsc_enc_1ghz,synth_cells,15046
 dsc_enc_1ghz,timed_endpoints,31868
 dsc_enc_1ghz,wire_length_um,143331
 dsc_fetch,bench_peak_pixels_per_cycle,4
+dsc_fetch,bench_quiet_from_ns,33680.6
+dsc_fetch,bench_quiet_to_ns,36620.6
 dsc_fetch,bench_slice_pair_cycles,11938
 dsc_fetch,busy_logic_energy_nj,538.897
 dsc_fetch,cell_area_um2,2960.31
@@ -45,6 +51,8 @@ dsc_fetch,synth_cells,15795
 dsc_fetch,timed_endpoints,33592
 dsc_fetch,wire_length_um,147226
 dsc_fetch_1ghz,bench_peak_pixels_per_cycle,4
+dsc_fetch_1ghz,bench_quiet_from_ns,28640
+dsc_fetch_1ghz,bench_quiet_to_ns,31140
 dsc_fetch_1ghz,bench_slice_pair_cycles,11938
 dsc_fetch_1ghz,busy_logic_energy_nj,536.609
 dsc_fetch_1ghz,cell_area_um2,2960.31
@@ -60,6 +68,8 @@ dsc_fetch_1ghz,synth_cells,15795
 dsc_fetch_1ghz,timed_endpoints,33592
 dsc_fetch_1ghz,wire_length_um,147226
 dsc_top,bench_peak_pixels_per_cycle,4
+dsc_top,bench_quiet_from_ns,33680.6
+dsc_top,bench_quiet_to_ns,36620.6
 dsc_top,bench_slice_pair_cycles,11938
 dsc_top,busy_logic_energy_nj,4319.51
 dsc_top,cell_area_um2,2914.35
@@ -76,6 +86,8 @@ dsc_top,synth_cells,12387
 dsc_top,timed_endpoints,29504
 dsc_top,wire_length_um,198312
 dsc_top_1ghz,bench_peak_pixels_per_cycle,4
+dsc_top_1ghz,bench_quiet_from_ns,28640
+dsc_top_1ghz,bench_quiet_to_ns,31140
 dsc_top_1ghz,bench_slice_pair_cycles,11938
 dsc_top_1ghz,busy_logic_energy_nj,4296.72
 dsc_top_1ghz,cell_area_um2,2914.35
