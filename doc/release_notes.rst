@@ -18,6 +18,7 @@ Release Commit  Run   Grades         Layout
 1.3     2bda80d 123   850 MHz        release 1.2 with a metal-only ECO on the top
 1.4     9734dcc 128   850 MHz        new implementation of all three levels, clock gating
 1.5     3cfced5 132   850 MHz, 1 GHz new implementation, one layout for both grades
+1.6     f61a965 135   850 MHz, 1 GHz release 1.5's layout, new bench runs and hand-off views
 ======= ======= ===== ============== ====================================================
 
 To build a release, check out its commit in a clean checkout and run the
@@ -27,7 +28,50 @@ and every release run used ``THREADS=7``.
 Release 1.6
 ===========
 
-Release 1.6 brings the hand-off up to release 1.5's layout.
+Release 1.6 is commit f61a965, built and signed off by run 135 on one build:
+``SIGNOFF PASS`` at ``dsc_enc``, ``dsc_fetch`` and ``dsc_top`` at 850 MHz, and
+at ``dsc_enc_1ghz``, ``dsc_fetch_1ghz`` and ``dsc_top_1ghz`` at 1 GHz, with
+every own check passing at both grades.
+
+Its RTL, constraints and flow are release 1.5's, and so are its layouts: each
+level's GDS equals release 1.5's record for record, apart from the dates in
+its library and cell headers. Every sign-off figure is release 1.5's. The
+release adds tests and views:
+
+* Two frames at the end of ``rectangles``, in which rectangles 10 and 8 each
+  hold a slice alone, catch the two fetch mutants that survived release
+  1.5's draw (run 133).
+* The quiet run, 2,500 cycles with a frame's settings written and no register
+  access or port traffic, gives the logic power between frames at both
+  grades, without a goal (``make power-quiet``).
+* SDF of every level at SS and FF joins the hand-off, and the chain test and
+  the four BIST passes run on the routed netlists with those delays at both
+  corners, the BIST at 1,176 and 1,000 ps (``make annotated-runs``, run 134).
+* ``make gds-compare`` compares each level's GDS with a released build's.
+* The integration guide and the test-port guide give release 1.5's figures
+  at both grades, and the README is shorter, with the history here.
+
+To build it, check out f61a965 and run::
+
+    make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--release
+    make signoff-1ghz THREADS=7 SIGNOFF_FLAGS=--release
+    make handoff THREADS=7
+
+``make signoff`` runs the annotated chain and 1,176 ps BIST runs and
+``make signoff-1ghz`` the 1,000 ps BIST runs, with the other own checks.
+
+=============== =================== =================== =================== ===================
+Level           Idle logic power,   Quiet logic power,  Idle logic power,   Quiet logic power,
+                850 MHz (run 135)   850 MHz (run 135)   1 GHz (run 135)     1 GHz (run 135)
+=============== =================== =================== =================== ===================
+encoder         0.88 mW             1.29 mW             0.95 mW             1.42 mW
+fetch           0.69 mW             0.91 mW             0.77 mW             1.02 mW
+block           10.42 mW            12.19 mW            11.79 mW            13.88 mW
+=============== =================== =================== =================== ===================
+
+The quiet window reads higher than the release 1.4 idle window, whose goal
+stays, because the encoder loop's reconstruction pair and the fetch's column
+scan run on the ungated clock and keep toggling after a frame.
 
 Release 1.5
 ===========
@@ -296,7 +340,7 @@ lists them.
 Weaknesses and open items
 =========================
 
-These stand in release 1.5. None of them fails the sign-off command or the
+These stand in release 1.6. None of them fails the sign-off command or the
 project's own checks.
 
 * The fast grade closes with little to spare. The top's setup is +1.1 ps at
@@ -320,9 +364,11 @@ project's own checks.
   ungated clock, since it loads at every edge and a hold mux would lengthen
   the two-cycle loop, so it toggles while the encoder waits.
 * ``reg_clk`` sits about 16 ps ahead of ``clk`` at the top's flops at SS.
-* The idle window is 390 ns of the workload run at 850 MHz, during which
-  software writes settings. A longer wait with no register traffic was not
-  measured, and would read lower.
+* The idle window is 390 ns of the workload run at 850 MHz, right after
+  power-on, during which software writes settings. The quiet run's window
+  after a frame reads about 17% higher for the whole block (12.19 against
+  10.42 mW at 850 MHz), since the loop's pair and the fetch's column scan
+  keep toggling on the ungated clock. The goal stays on the idle window.
 * A gate whose enable only widens (a term stuck at 1) changes no port, so the
   bench cannot catch it. The gate-hold check fails a gate that never closes
   in its four runs, and prints each gate's open share.
@@ -333,13 +379,15 @@ project's own checks.
   a START decided on the edge at which ``mbist_mode`` rises, the layout
   flow's fast XOR arcs and the port budgets' reference among near ties stand
   as in release 1.3 (design review S9, interface, constraints guide).
-* Two mutants of release 1.4's draw in the fetch's rectangle compare survive
-  because no locked run enables rectangle 10 in a frame of more than 32 slice
-  rows, or rectangle 8 alone on its slices. The test plan names the frames
-  that catch them, which wait for the next bench change (test plan, section
-  "Mutants of the gated RTL").
-* The BIST runs on the routed netlists without back-annotated delays. The
-  at-speed timing of the BIST paths rests on the mbist mode's sign-off.
+* Seventeen mutants of the draw survive at the three levels (run 133), each
+  with its reason in the test plan. Two rest on reasoning and simulation by
+  hand, not on a proof: the fetch read master's scan slot, and the top's
+  skipped-group field, for which no frame of the test image comes close
+  enough to a line's bit budget.
+* The annotated chain and BIST runs check setup and hold at every flop and
+  clock gate on their own activity only. They leave out the SRAM pins, whose
+  timing rests on sign-off, the func and capture modes, and the cells'
+  on-chip variation derate.
 
 RTL freeze
 ==========

@@ -71,3 +71,5 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 132,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"release 1.5 from a clean checkout: SIGNOFF PASS with the release bars at all six configurations, own checks PASS at both grades; hand-off check 32 of 48 at each grade, 48 of 48 once the top takes sign-off's reference registers"
 133,all,bench,2026-12-25,,,,,,,"two rectangle frames and the quiet run added; draw 27 of 30 at the top and in the fetch (26 in run 132), both rectangle-compare survivors caught; quiet logic power 12.19 mW at 850 MHz, 13.88 mW at 1 GHz"
 134,all,annotated,2026-12-25,,,,,,,"SDF at SS and FF from the routed levels; chains and four BIST passes at 1,176 and 1,000 ps pass with delays, no timing-check violation, 5 min for the six runs"
+135,all,signoff,2026-12-25,,,,,,,"first attempt on commit b961580: record failed at dsc_enc and dsc_fetch on the quiet window's two new bench figures, not yet in runs/signoff.csv; stopped at the top"
+135,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"release 1.6 from a clean checkout: SIGNOFF PASS with the release bars at all six configurations, own checks and annotated runs PASS at both grades; GDS equal to release 1.5's but for dates; hand-off check 48 of 48 at both grades"
