@@ -14,7 +14,9 @@ Deliverables
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
 routed levels, with ``SHA256SUMS`` beside them. They are the views of
-release 1.5, one layout signed off at 850 MHz and at 1 GHz by run 132. The
+release 1.6, whose layout is release 1.5's, one layout signed off at 850 MHz
+and at 1 GHz by run 132 and again by run 135. Release 1.6 adds the SDF
+files. The
 top's outline, pins and pin order are release 1.4's, which the abstract check
 on that build confirmed (456 pins, none moved). The Moldavite-DSC release
 notes give the commit from which the views of each earlier release come.
@@ -89,7 +91,7 @@ chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132.
+From run 135.
 
 ======== ====== ============== ============================================================== ==========
 Clock    Corner Modes          Hand-off reference pin                                         Sign-off's
@@ -131,7 +133,7 @@ within 0.1 ps (run 132).
 
 .. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132, against the sign-off report of that layout.
+From run 135, against the sign-off report of that layout.
 
 ======= ============ ====== ============= ================= =============== =======================
 Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
@@ -215,7 +217,7 @@ delays from the func constraints:
 
 .. generated top ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132.
+From run 135.
 
 ============================================================== ======================= ===== ===== ======== ========== ===========
 Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
@@ -262,15 +264,15 @@ figures through the SRAMs are estimates, since their model is typical only.
 
 .. generated power: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132.
+From run 135.
 
-================= ========= =============== ====================== ========= ===============
-Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle (mW) Idle logic (mW)
-================= ========= =============== ====================== ========= ===============
-encoder, one copy 30.60     14.60           842.9                  16.88     0.88
-fetch             19.33     9.33            538.9                  10.69     0.69
-block, all levels 154.82    74.82           4319.5                 90.42     10.42
-================= ========= =============== ====================== ========= ===============
+================= ========= =============== ====================== =============== ================
+Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle logic (mW) Quiet logic (mW)
+================= ========= =============== ====================== =============== ================
+encoder, one copy 30.60     14.60           842.9                  0.88            1.29
+fetch             19.33     9.33            538.9                  0.69            0.91
+block, all levels 154.82    74.82           4319.5                 10.42           12.19
+================= ========= =============== ====================== =============== ================
 
 .. end of generated power
 
@@ -288,7 +290,7 @@ registers, from which the port budgets count:
 
 .. generated insertion delay: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132, and the mean arrival at the top's registers from the sign-off report of that layout.
+From run 135, and the mean arrival at the top's registers from the sign-off report of that layout.
 
 ======= ====== ============== ============== ================= ==========================
 Clock   Corner Flops (ps)     SRAMs (ps)     Divider flop (ps) Mean at top registers (ps)
@@ -429,7 +431,7 @@ grades.
 
 .. generated top ports at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132.
+From run 135.
 
 ============================================================== ======================= ===== ===== ======== ========== ===========
 Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
@@ -454,7 +456,7 @@ with the reference pins below.
 
 .. generated reference pins at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132.
+From run 135.
 
 ======== ====== ============== ============================================================== ==========
 Clock    Corner Modes          Hand-off reference pin                                         Sign-off's
@@ -477,7 +479,7 @@ scan_clk TT     shift, capture ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK`` 
 
 .. generated slack comparison at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132, against the sign-off report of that layout.
+From run 135, against the sign-off report of that layout.
 
 ======= ============ ====== ============= ================= =============== =======================
 Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
@@ -543,15 +545,15 @@ window in cycles. Logic power leaves out the SRAMs' 1 GHz power of the limits
 
 .. generated power at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132.
+From run 135.
 
-================= ========= =============== ====================== ========= ===============
-Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle (mW) Idle logic (mW)
-================= ========= =============== ====================== ========= ===============
-encoder, one copy 35.90     17.08           838.4                  19.77     0.95
-fetch             22.69     10.93           536.6                  12.53     0.77
-block, all levels 181.62    87.52           4296.7                 105.89    11.79
-================= ========= =============== ====================== ========= ===============
+================= ========= =============== ====================== =============== ================
+Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle logic (mW) Quiet logic (mW)
+================= ========= =============== ====================== =============== ================
+encoder, one copy 35.90     17.08           838.4                  0.95            1.42
+fetch             22.69     10.93           536.6                  0.77            1.02
+block, all levels 181.62    87.52           4296.7                 11.79           13.88
+================= ========= =============== ====================== =============== ================
 
 .. end of generated power at 1 GHz
 
@@ -579,7 +581,7 @@ is timed in that mode.
 
 .. generated partition ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 132.
+From run 135.
 
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 Partition Ports        Dir Pins Mode  External (ps) Budget (ps) Setup SS (ps) Hold FF (ps) Worst setup
