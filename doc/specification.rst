@@ -687,9 +687,9 @@ its area: ``clk`` in a partition, and ``clk``, ``reg_clk`` or ``scan_clk`` in
 the top. A clock has registers in the area when at least 100 of them, or a
 quarter of all its registers for a clock with fewer than 400 (``scan_clk``
 has 31), lie within the cluster's reach. A spare flop beside a few stray
-registers of a clock would stretch that clock's tree to reach it. The top's
-clusters hold 7 spare flops on ``clk``, 6 on ``reg_clk`` and 3 on
-``scan_clk``. The registers take their reset through logic, since the
+registers of a clock would stretch that clock's tree to reach it. In the
+layout of releases 1.5 and 1.6 the top's clusters hold 6 spare flops on
+``clk``, 7 on ``reg_clk`` and 1 on ``scan_clk`` (run 135). The registers take their reset through logic, since the
 platform's scan flops have no reset pin, so the spare flops have none
 either. A spare flop's data input is tied, its scan enable is on
 ``scan_en``, and it is stitched into the level's chains by location like any
@@ -1434,3 +1434,9 @@ Release 1.4 is a new implementation of all three levels, with release 1.3's
 top outline, pins and testbench. Its RTL takes release 1.3's two changes,
 listed under RTL freeze, so the ``eco/1.3/`` folder and the ECO's
 configuration leave the main line. Release 1.3 builds from its own commit.
+
+Release 1.5 is a new implementation of all three levels, signed off on one
+layout at 850 MHz and at the 1 GHz grade (section "Fast grade"). Release 1.6
+keeps release 1.5's RTL, constraints and layouts, and adds bench runs, SDF
+views and the timing-annotated chain and BIST runs. The Moldavite-DSC release
+notes give each release's commit, run and build.
