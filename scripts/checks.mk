@@ -267,7 +267,7 @@ check-bist-netlist-selftest:
 	  >> $(CHECKS)/bist_swapped.out 2>&1; status=$$?; \
 	  $(call expect_failure,bist netlist,$(CHECKS)/bist_swapped.out,mbist_fail 01000.*failing SRAMs 12.*expected 02000)
 
-# Clock gates that hold every flop and SRAM behind them, on the synthesized levels in the locked bench's runs
+# Clock gates that hold every flop and SRAM behind them, on the synthesized levels in four of the bench's runs
 # Levels in GATE_HOLD_PLAIN_LEVELS run as netlists without gates to check, and the others as RTL. Apart from
 # CHECK_NAMES, since it reads the synthesized netlists at every stage.
 GATE_HOLD_LEVELS ?= dsc_top dsc_fetch dsc_enc
