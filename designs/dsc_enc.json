@@ -38,7 +38,7 @@
       "+test=registers+status_poll",
       "+test=rectangles",
       "+test=bpp",
-      "+test=fabric",
+      "+test=fabric+idle_junk",
       "+test=dsi_throttle+quiet",
       "+test=core_resets+reset_stalled",
       "+test=other_resets",

@@ -38,7 +38,7 @@
       "+test=registers+status_poll +period_ns=1.0",
       "+test=rectangles +period_ns=1.0",
       "+test=bpp +period_ns=1.0",
-      "+test=fabric +period_ns=1.0",
+      "+test=fabric+idle_junk +period_ns=1.0",
       "+test=dsi_throttle+quiet +period_ns=1.0",
       "+test=core_resets+reset_stalled +period_ns=1.0",
       "+test=other_resets +period_ns=1.0",

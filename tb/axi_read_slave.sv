@@ -30,6 +30,13 @@ module axi_read_slave (
   int stall_length = 0;
   bit junk_top_bits = 1'b0;
 
+  // With idle_junk, RDATA, RRESP and RLAST take new values from a generator of the slave's own in every
+  // cycle with RVALID low, so that the bench's shared random draws are the same with and without it.
+  bit idle_junk = 1'b0;
+  logic [31:0] junk_state = 32'h2545_F491;
+  longint junk_cycles = 0;
+  longint junk_last_cycles = 0;
+
   // memory image
   longint base = 0;
   longint stride = 1440;
@@ -87,6 +94,29 @@ module axi_read_slave (
       window[i] = 1'b0;
     end
   end
+
+  // draw the next junk word
+  function automatic logic [31:0] junk_word();
+    junk_state ^= junk_state << 13;
+    junk_state ^= junk_state >> 17;
+    junk_state ^= junk_state << 5;
+    return junk_state;
+  endfunction
+
+  // fill the payload of a cycle with RVALID low
+  function automatic void junk_payload();
+    logic [31:0] control;
+    for (int i = 0; i < 4; i++) begin
+      rdata_next[32*i +: 32] = junk_word();
+    end
+    control = junk_word();
+    rresp_next = control[1:0];
+    rlast_next = control[2];
+    junk_cycles++;
+    if (control[2]) begin
+      junk_last_cycles++;
+    end
+  endfunction
 
   // set the image of the next frame
   function automatic void set_image(longint frame_base, longint frame_stride, int frame_seed, int frame_noise);
@@ -267,6 +297,9 @@ module axi_read_slave (
       rvalid_next = 1'b0;
       rlast_next = 1'b0;
       core_rst_seen = 1'b1;
+      if (idle_junk) begin
+        junk_payload();
+      end
     end else begin
       if (core_rst_seen && !core_rst_n) begin
         core_reset();
@@ -299,6 +332,9 @@ module axi_read_slave (
       end else begin
         rvalid_next = 1'b0;
         rlast_next = 1'b0;
+        if (idle_junk) begin
+          junk_payload();
+        end
       end
     end
 

@@ -1239,6 +1239,45 @@ module dsc_tb;
       run_case("stalls", 0, 80000);
     endtask
 
+    // Junk on RDATA, RRESP and RLAST in every cycle with RVALID low, from power-on on: before the first
+    // burst, between beats and bursts, and after the last. Two frames must match the model bit for bit
+    // without AXI_ERROR, with the design's assertions on.
+    task automatic test_idle_junk();
+      longint bursts;
+      memory.idle_junk = 1'b1;
+      power_on();
+      memory.latency = 60;
+      memory.junk_top_bits = 1'b0;
+      memory.arready_percent = 100;
+      memory.rvalid_percent = 100;
+      memory.stall_length = 0;
+      panel.ready_percent = 100;
+      panel.stall_length = 0;
+      note("junk on the read data channel while m_axi_rvalid is low, before the first burst");
+      wait_cycles(200);
+      note("junk between bursts, fabric at full rate");
+      run_case("smoke");
+      note("junk between beats, random address ready and data gaps");
+      memory.arready_percent = 40;
+      memory.rvalid_percent = 60;
+      run_case("reset_b");
+
+      // watch the junk after the last burst
+      bursts = memory.bursts_taken;
+      wait_cycles(300);
+      reg_expect(STATUS, 32'h0);
+      reg_expect(FRAME_COUNT, frames_done);
+      if (memory.outstanding != 0 || memory.bursts_taken != bursts) begin
+        fail($sformatf("%0d bursts outstanding and %0d more taken after the last frame with junk",
+                       memory.outstanding, memory.bursts_taken - bursts));
+      end
+      note($sformatf("junk in %0d cycles with m_axi_rvalid low, m_axi_rlast high in %0d of them", memory.junk_cycles,
+                     memory.junk_last_cycles));
+      memory.idle_junk = 1'b0;
+      memory.arready_percent = 100;
+      memory.rvalid_percent = 100;
+    endtask
+
     // Identical slices on four encoders with the stream throttled.
     task automatic test_dsi_throttle();
       power_on();
@@ -2705,6 +2744,7 @@ module dsc_tb;
           "rectangles": run.test_rectangles();
           "bpp": run.test_bpp();
           "fabric": run.test_fabric();
+          "idle_junk": run.test_idle_junk();
           "dsi_throttle": run.test_dsi_throttle();
           "core_resets": run.test_core_resets();
           "other_resets": run.test_other_resets();
