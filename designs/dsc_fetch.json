@@ -46,7 +46,7 @@
       "+test=bpp",
       "+test=fabric+idle_junk",
       "+test=dsi_throttle+quiet",
-      "+test=core_resets+reset_stalled",
+      "+test=core_resets+reset_stalled+start_at_release",
       "+test=other_resets",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossings",

@@ -46,7 +46,7 @@
       "+test=bpp +period_ns=1.0",
       "+test=fabric+idle_junk +period_ns=1.0",
       "+test=dsi_throttle+quiet +period_ns=1.0",
-      "+test=core_resets+reset_stalled +period_ns=1.0",
+      "+test=core_resets+reset_stalled+start_at_release +period_ns=1.0",
       "+test=other_resets +period_ns=1.0",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +period_ns=1.0",
       "+test=crossings +period_ns=1.0",

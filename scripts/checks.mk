@@ -273,7 +273,7 @@ check-bist-netlist-selftest:
 GATE_HOLD_LEVELS ?= dsc_top dsc_fetch dsc_enc
 GATE_HOLD_PLAIN_LEVELS ?=
 GATE_HOLD_NETLIST = $(if $(CHECK_FOLDER),$(CHECK_FOLDER)/$(1).v,$(CHECK_BUILD_$(1))/synth.v)
-GATE_HOLD_RUNS := +test=workload +test=core_resets+reset_stalled +test=bist+bist_each+start_in_bist \
+GATE_HOLD_RUNS := +test=workload +test=core_resets+reset_stalled+start_at_release +test=bist+bist_each+start_in_bist \
   +test=registers+status_poll
 GATE_HOLD_TIMEOUT ?= 900
 GATE_HOLD_WORK = $(CHECKS)/gate_hold

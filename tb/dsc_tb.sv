@@ -213,6 +213,10 @@ module dsc_tb;
   // The settings copy ends 40 cycles after the START write is taken, in the middle of the sweep.
   localparam int TE_SWEEP_FIRST = 36;
   localparam int TE_SWEEP_LAST = 44;
+
+  // Around a core reset's release the bench raises dsi_te itself, once in each case, so the free-running
+  // pulses are spread further apart than any of those cases lasts.
+  localparam int TE_PLACED_PERIOD = 50000;
   int te_period = 1000;
   int te_width = 6;
   int te_count = 0;
@@ -2711,6 +2715,257 @@ module dsc_tb;
       note($sformatf("DONE read after %0d packets, %0d reads", panel.packets, reads));
     endtask
 
+    // A START decided on each reg_clk edge from 4 before to 6 after the release of rst_n, and again from 1
+    // before to 2 after a release one clk cycle later against reg_clk. Each START must have one outcome:
+    // ABORTED with BUSY clear and nothing fetched, sent or counted, or BUSY and then DONE after its
+    // frame's 16 packets. A START decided before the release must abort, one decided 12 clk edges after
+    // it must run, and along the edges the outcome may change only once.
+    task automatic test_start_at_release();
+      power_on();
+      memory.latency = 100;
+      memory.arready_percent = 100;
+      memory.rvalid_percent = 100;
+      memory.stall_length = 0;
+      panel.ready_percent = 100;
+      panel.stall_length = 0;
+      te_period = TE_PLACED_PERIOD;
+
+      // Time the register master with a START that the reset settings refuse.
+      start_placed(START, 1'b0);
+      register_latency = int'(start_handshake - start_posted) / 2;
+      note($sformatf("START posted before clk edge %0d handshakes on clk edge %0d, %0d reg_clk cycles later",
+                     start_posted, start_handshake, register_latency));
+      if (register_latency < 1 || register_latency > 4 || start_handshake % 2 != start_posted % 2) begin
+        fail("the START handshake cannot be planned around the release of rst_n");
+        te_period = 1000;
+        return;
+      end
+      reg_expect(STATUS, CONFIG_ERROR, STICKY | BUSY);
+      reg_write(STATUS, STICKY);
+
+      program_case("reset_b");
+      release_sweep(1'b0, -4, 6, 1'b1);
+      release_sweep(1'b1, -1, 2, 1'b0);
+      te_period = 1000;
+    endtask
+
+    // One START for each reg_clk edge from `first` to `last` of the release, then the order of the outcomes.
+    task automatic release_sweep(bit before_edge, int first, int last, bit last_runs);
+      string outcome [int];
+      int first_run = 0;
+      int changes = 0;
+      string legal = "";
+      string phase = before_edge ? "half a clk cycle before a reg_clk edge"
+                                 : "one and a half clk cycles before a reg_clk edge";
+      note($sformatf("rst_n released %s, START on reg_clk edges %s to %s of the release", phase, edge_name(first),
+                     edge_name(last)));
+      for (int position = first; position <= last; position++) begin
+        if (position != 0) begin
+          start_near_release(position, before_edge, outcome[position]);
+          if (outcome[position] == "ran" && first_run == 0) begin
+            first_run = position;
+          end
+          if (outcome[position] == "ran" || outcome[position] == "aborted") begin
+            if (legal != "" && outcome[position] != legal) begin
+              changes++;
+            end
+            legal = outcome[position];
+          end
+        end
+      end
+
+      // check the order of the outcomes
+      if (first_run == 0) begin
+        note($sformatf("no START on reg_clk edges %s to %s ran its frame alone", edge_name(first), edge_name(last)));
+      end else begin
+        note($sformatf("first START that runs its frame alone: reg_clk edge %s, %s", edge_name(first_run),
+                       release_distance(first_run, before_edge)));
+      end
+      for (int position = first; position < 0; position++) begin
+        if (outcome[position] != "aborted") begin
+          fail($sformatf("START on reg_clk edge %s, decided with rst_n low: %s, expected aborted", edge_name(position),
+                         outcome[position]));
+        end
+      end
+      if (last_runs && outcome[last] != "ran") begin
+        fail($sformatf("START on reg_clk edge %s: %s, expected ran", edge_name(last), outcome[last]));
+      end
+      if (changes > 1) begin
+        fail($sformatf("the outcome changed %0d times along the reg_clk edges of the release", changes));
+      end
+    endtask
+
+    // reg_clk edge of the release, +1 being the first after it and -1 the last before it
+    function automatic string edge_name(int position);
+      return $sformatf("%s%0d", (position > 0) ? "+" : "-", (position > 0) ? position : -position);
+    endfunction
+
+    // clk edge of the decision, counted from the release
+    function automatic string release_distance(int position, bit before_edge);
+      int offset = before_edge ? 1 : 2;
+      if (position > 0) begin
+        return $sformatf("decided on clk edge %0d after the release", 2 * (position - 1) + offset);
+      end
+      return $sformatf("decided on clk edge %0d before the release", 1 - offset - 2 * position);
+    endfunction
+
+    // Fault of a STATUS read after a START near the release of rst_n, or an empty string. The read may
+    // show the START's outcome or BUSY, never both and never neither.
+    function automatic string release_status_fault(logic [31:0] status);
+      if ((status & ~(BUSY | DONE | ABORTED)) != 0) begin
+        return "bits other than BUSY, DONE and ABORTED set";
+      end
+      if ((status & (BUSY | ABORTED)) == (BUSY | ABORTED)) begin
+        return "BUSY and ABORTED both set";
+      end
+      if ((status & (DONE | ABORTED)) == (DONE | ABORTED)) begin
+        return "DONE and ABORTED both set";
+      end
+      if ((status & (BUSY | DONE | ABORTED)) == 0) begin
+        return "BUSY clear without an outcome";
+      end
+      return "";
+    endfunction
+
+    // Assert rst_n for 40 clk cycles from a falling clk edge and release it on a falling edge, half a clk
+    // cycle before a reg_clk edge or one and a half. Place the START write so that it is decided on
+    // reg_clk edge `position` of the release, then read STATUS 30 reg_clk cycles later, clear it and
+    // raise dsi_te, and follow the outcome that the read shows.
+    task automatic start_near_release(int position, bit before_edge, output string outcome);
+      longint asserted;
+      longint decided;
+      longint limit;
+      longint te_edge;
+      logic [31:0] status;
+      logic [31:0] outcome_status;
+      logic [31:0] count;
+      string fault;
+      int words;
+      bit done_read;
+      string what = $sformatf("START on reg_clk edge %s", edge_name(position));
+      outcome = "no outcome";
+
+      // plan the reset and the edges
+      if (before_edge) begin
+        regs.wait_sample();
+      end else begin
+        regs.wait_drive();
+      end
+      asserted = cycle;
+      decided = asserted + 40 + (before_edge ? 1 : 2) + ((position > 0) ? 2 * (position - 1) : 2 * position);
+      rst_n_drive = 1'b0;
+      -> pins_changed;
+      panel.core_reset();
+      first_arvalid_cycle = -1;
+      first_tvalid_cycle = -1;
+      words = panel.words_taken;
+
+      // The sink takes packets after a core reset only from a frame armed after its assertion.
+      wait_cycles(1);
+      arm_case("reset_b");
+      fork
+        begin
+          while (cycle < asserted + 40) @(negedge clk);
+          rst_n_drive = 1'b1;
+          -> pins_changed;
+        end
+        begin
+          wait_before_edge(decided - 2 - 2 * register_latency);
+          start_frame(IRQ_DONE_EN);
+        end
+        wait_start_handshake();
+      join
+      if (start_handshake != decided - 2) begin
+        fail($sformatf("%s: handshake on clk edge %0d, planned on %0d with rst_n released after clk edge %0d", what,
+                       start_handshake, decided - 2, asserted + 40));
+      end
+
+      // read STATUS up to 30 reg_clk cycles after the decision
+      while (cycle < decided + 50) begin
+        reg_read(STATUS, status);
+        fault = release_status_fault(status);
+        if (fault != "") begin
+          fail($sformatf("%s: STATUS read %h, %s", what, status, fault));
+        end
+      end
+      while (cycle < decided + 60) @(negedge clk);
+      reg_read(STATUS, status);
+      fault = release_status_fault(status);
+      if (fault != "") begin
+        fail($sformatf("%s: STATUS read %h 30 reg_clk cycles after the decision, %s", what, status, fault));
+      end
+      outcome_status = status;
+      if ((status & (BUSY | ABORTED)) == (BUSY | ABORTED)) begin
+        outcome = "busy and aborted";
+      end else if ((status & ABORTED) != 0) begin
+        outcome = "aborted";
+      end else if ((status & BUSY) != 0) begin
+        outcome = "ran";
+      end
+
+      // clear STATUS and raise one tearing-effect edge
+      reg_write(STATUS, STICKY);
+      @(posedge clk);
+      te_count = te_period - 1;
+      @(negedge clk);
+      te_edge = cycle;
+
+      // check an aborted START: nothing fetched, sent or counted
+      if (outcome == "aborted") begin
+        wait_cycles(1500);
+        if (first_arvalid_cycle >= 0 || memory.bursts_taken != 0) begin
+          fail($sformatf("%s: aborted, but m_axi_arvalid rose %0d cycles after the tearing-effect edge", what,
+                         first_arvalid_cycle - te_edge));
+        end
+        if (panel.words_taken != words || first_tvalid_cycle >= 0) begin
+          fail($sformatf("%s: aborted, but %0d words left on the DSI stream", what, panel.words_taken - words));
+        end
+        reg_read(STATUS, status);
+        if (status !== 32'h0) begin
+          fail($sformatf("%s: STATUS read %h after the aborted START was cleared, expected 0", what, status));
+        end
+        reg_read(FRAME_COUNT, count);
+        if (count !== 32'(frames_done)) begin
+          fail($sformatf("%s: FRAME_COUNT read %0d after an aborted START, expected %0d", what, count, frames_done));
+        end
+        note($sformatf("%s, %s: STATUS %h, aborted, %0d bursts, %0d words, FRAME_COUNT %0d", what,
+                       release_distance(position, before_edge), outcome_status, memory.bursts_taken,
+                       panel.words_taken - words, count));
+        return;
+      end
+      if (outcome == "no outcome") begin
+        fail($sformatf("%s: STATUS read %h, the START was lost", what, status));
+        return;
+      end
+
+      // follow a running frame: BUSY alone until DONE alone, after its 16th packet
+      limit = cycle + 40000;
+      done_read = 1'b0;
+      while (!done_read && cycle < limit) begin
+        reg_read(STATUS, status);
+        fault = release_status_fault(status);
+        if (fault != "") begin
+          fail($sformatf("%s: STATUS read %h while its frame runs, %s", what, status, fault));
+        end else if ((status & ABORTED) != 0) begin
+          fail($sformatf("%s: STATUS read %h, ABORTED set while its frame runs", what, status));
+        end
+        if ((status & DONE) != 0) begin
+          done_read = 1'b1;
+          if (panel.packets < 16) begin
+            fail($sformatf("%s: STATUS.DONE read after %0d of 16 packets", what, panel.packets));
+          end
+        end
+      end
+      finish_frame(2000);
+      if (outcome == "busy and aborted") begin
+        fail($sformatf("%s: ABORTED was read with BUSY, and the frame then took %0d bursts, sent %0d packets %s",
+                       what, memory.bursts_taken, panel.packets, "and set DONE"));
+      end
+      note($sformatf("%s, %s: STATUS %h, %s, %0d packets and DONE, FRAME_COUNT %0d", what,
+                     release_distance(position, before_edge), outcome_status, outcome, panel.packets, frames_done));
+      wait_cycles(100);
+    endtask
+
   endclass
 
   // Run
@@ -2756,6 +3011,7 @@ module dsc_tb;
           "status_poll": run.test_status_poll();
           "reset_stalled": run.test_reset_stalled();
           "pressure": run.test_pressure();
+          "start_at_release": run.test_start_at_release();
           "quiet": run.test_quiet();
           default: fail($sformatf("unknown test %s", names[i]));
         endcase
