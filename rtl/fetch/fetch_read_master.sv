@@ -426,11 +426,8 @@ module fetch_read_master
     assert property (@(posedge clk) $past(1'b1, 8) && !issue_enable |-> burst_slot_next[burst] === burst_slot[burst]);
   end
 
-  assert property (@(posedge free_clk) $past(1'b1, 8) && !capture_enable |-> (m_axi_rvalid === read_valid)
-                                                           && (m_axi_rlast === read_last)
-                                                           && (m_axi_rresp === read_response));
-  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_capture_check
-    assert property (@(posedge free_clk) $past(1'b1, 8) && !capture_enable |-> m_axi_rdata[32*pixel +: 30] === read_data[30*pixel +: 30]);
-  end
+  // Check that a closed capture gate loses no beat. RLAST, RRESP and RDATA
+  // are undefined while RVALID is low, so the held copies may differ.
+  assert property (@(posedge free_clk) $past(1'b1, 8) && !capture_enable |-> (m_axi_rvalid === 1'b0) && (read_valid === 1'b0));
 
 endmodule

@@ -73,6 +73,7 @@ module dsc_top
   logic [7:0]           config_addr;
   logic [31:0]          config_data;
   logic                 copy_request;
+  logic                 request_aborted;
   logic [5:0]           copy_index;
   logic [31:0]          copy_word;
   logic                 copy_begin;
@@ -178,21 +179,22 @@ module dsc_top
   );
 
   top_settings_copy u_settings_copy (
-    .clk          (root_clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .reg_edge     (reg_edge),
-    .copy_request (copy_request),
-    .frame_active (frame_active),
-    .copy_word    (copy_word),
-    .copy_index   (copy_index),
-    .copy_begin   (copy_begin),
-    .copy_sending (copy_sending),
-    .copy_sent    (copy_sent),
-    .dsi_te       (dsi_te),
-    .config_valid (config_valid),
-    .config_addr  (config_addr),
-    .config_data  (config_data)
+    .clk             (root_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .reg_edge        (reg_edge),
+    .copy_request    (copy_request),
+    .request_aborted (request_aborted),
+    .frame_active    (frame_active),
+    .copy_word       (copy_word),
+    .copy_index      (copy_index),
+    .copy_begin      (copy_begin),
+    .copy_sending    (copy_sending),
+    .copy_sent       (copy_sent),
+    .dsi_te          (dsi_te),
+    .config_valid    (config_valid),
+    .config_addr     (config_addr),
+    .config_data     (config_data)
   );
 
   top_frame_monitor u_frame_monitor (
@@ -213,7 +215,8 @@ module dsc_top
     .done_event       (done_event),
     .slices_event     (slices_event),
     .axi_error_event  (axi_error_event),
-    .abort_event      (abort_event)
+    .abort_event      (abort_event),
+    .request_aborted  (request_aborted)
   );
 
   dsc_fetch u_fetch (

@@ -20,7 +20,8 @@ module top_frame_monitor (
   output logic        done_event,
   output logic        slices_event,
   output logic        axi_error_event,
-  output logic        abort_event
+  output logic        abort_event,
+  output logic        request_aborted
 );
 
   logic [3:0]  line_count;
@@ -135,6 +136,17 @@ module top_frame_monitor (
       frame_active <= 1'b0;
     end else begin
       frame_active <= frame_active_next;
+    end
+  end
+
+  // Mark a request that a core reset aborted until the register block drops
+  // it. The block drops it only on a later reg_clk edge, by which time the
+  // core can be out of reset, and the settings copy must not start it then.
+  always_ff @(posedge clk) begin
+    if (!por_rst_n) begin
+      request_aborted <= 1'b0;
+    end else begin
+      request_aborted <= copy_request && (request_aborted || frame_abort);
     end
   end
 

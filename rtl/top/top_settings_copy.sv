@@ -9,6 +9,7 @@ module top_settings_copy
   input  logic        reg_edge,
 
   input  logic        copy_request,
+  input  logic        request_aborted,
   input  logic        frame_active,
   input  logic [31:0] copy_word,
   output logic [5:0]  copy_index,
@@ -69,7 +70,7 @@ module top_settings_copy
       case (state)
         IDLE: begin
           copy_index <= 6'd0;
-          if (copy_request && !frame_active) begin
+          if (copy_request && !request_aborted && !frame_active) begin
             state <= SEND;
           end
         end
