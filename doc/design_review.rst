@@ -747,5 +747,6 @@ two stages of 1,000 ps. ``mbist_mode`` reaches the collars well before a
 start. The locked bench counts cycles, with its watchdog far above the
 workload's 49,092 cycles, and hold is the same in both grades. SLVT on a
 quarter of an encoder would add about 0.06 to 0.22 mW of leakage at TT
-against 0.63 mW of idle room. A 300-cycle fabric latency at 850 MHz is 353
-cycles at 1 GHz, under the 384-cycle read-ahead.
+against 0.63 mW of idle room. The fabric latency is specified in cycles, 300
+at either grade, since the read-ahead does not keep four pixels a cycle at
+the 353 cycles that 300 cycles at 850 MHz would take at 1 GHz.

@@ -346,6 +346,12 @@ time. A core reset alone is safe in mid-traffic: the block completes a DSI
 packet in progress with zero words, keeps an offered read address until it is
 accepted and takes in the outstanding beats before its next frame.
 
+``clk`` may stop while ``STATUS.BUSY`` is 0, no BIST run is in progress and
+no register transfer is pending. The register port stops with it, and the
+block keeps its registers and the phase of ``reg_clk``. The test controller's
+``mbist_done`` and ``mbist_fail`` are undefined until ``scan_clk`` has run for
+4 cycles in a reset, since its flops take their reset on ``scan_clk``.
+
 AXI4 read master
 ----------------
 
@@ -365,8 +371,8 @@ Signal                             Value
 The block has no ``RID`` input and expects data in order, which a single ID
 gives. No burst crosses a 4 KB boundary. At peak a copy takes one 16-byte
 beat a cycle, 13.6 GB/s at 850 MHz and 16.0 GB/s at 1 GHz. It keeps that
-rate when the fabric answers within the latency stated in the specification's
-section "Fetch". A beat answered with SLVERR or DECERR is taken as zero
+rate when the fabric answers within the 300-cycle latency of the
+specification's section "Fetch". A beat answered with SLVERR or DECERR is taken as zero
 pixels and flagged in ``STATUS.AXI_ERROR``.
 
 Register port and ``reg_clk_phase``

@@ -152,13 +152,21 @@ Address    Name             Access Fields
 0x01C      ``BPP``          RW     4:0 bits per pixel
 0x020      ``RECT_ENABLE``  RW     15:0 one enable bit for each rectangle
 0x024      ``FRAME_COUNT``  RO     frames done since the last register reset, wrapping
-0x028      ``SLICE_COUNT``  RO     11:0 touched slices of the last started frame
+0x028      ``SLICE_COUNT``  RO     11:0 touched slices of the last frame whose slices were all
+                                   handed out to the encoders
 0x100+8i   ``RECT_X[i]``    RW     11:0 x0; 27:16 x1 (pixels, inclusive)
 0x104+8i   ``RECT_Y[i]``    RW     11:0 y0; 27:16 y1 (lines, inclusive)
 ========== ================ ====== ==============================================================
 
-Every RW register resets to 0. ``irq`` is
+Every register but ``ID`` resets to 0, ``FRAME_COUNT`` and ``SLICE_COUNT``
+included. A write to a read-only register (``ID``, ``FRAME_COUNT``,
+``SLICE_COUNT``) is ignored and answered OKAY. ``SLICE_COUNT`` is loaded when
+the fetch has handed out a frame's last slice pair. It keeps the earlier count
+until then, and through an abort before then.
+
+``irq`` is
 ``DONE & IRQ_DONE_EN | (AXI_ERROR | START_REFUSED | CONFIG_ERROR | ABORTED) & IRQ_ERROR_EN``.
+It is a register and follows STATUS and CTRL one ``reg_clk`` cycle later.
 The W1C bits are sticky: writing 1 clears them, and an event in the same
 cycle as the clearing write wins.
 

@@ -51,7 +51,7 @@ the start is refused and ``STATUS.CONFIG_ERROR`` is set. Otherwise
 ``STATUS.BUSY`` is set and the register block copies the whole set of
 settings to the core over the configuration bus, followed by a start command.
 Register writes that arrive during the copy are held (``s_axil_awready``
-stays low) until it ends. A frame therefore uses exactly the settings present
+stays low) until it ends. Reads are held in the same way. A frame therefore uses exactly the settings present
 when it was started, and you can write the next frame's settings at any time
 during a frame.
 
@@ -62,8 +62,9 @@ The settings are valid when all of these hold:
 * base address and stride multiples of 16 bytes,
 * stride at least 1,440 bytes times the slice columns.
 
-After the copy the top waits for the first rising edge of ``dsi_te`` and
-then sends the start command. The fetch partition then walks the slice rows,
+The copy takes 37 ``clk`` cycles from the START decision, and a rise of
+``dsi_te`` within it is not taken. After the copy the top waits for the first
+rising edge of ``dsi_te`` and then sends the start command. The fetch partition then walks the slice rows,
 once no burst from before a core reset is outstanding.
 
 Slice selection
@@ -80,8 +81,12 @@ rectangle has ``x0 div 360 <= c <= x1 div 360`` and ``y0 div 16 <= r <= y1 div
 The touched slices are listed in raster order, row by row and column by
 column. Consecutive slices of that list form pairs, and an odd last slice
 forms a pair alone. Pair k goes to encoder lane k mod 4, as soon as that lane
-has delivered the last pixel of its previous pair. A frame with no touched
-slice is done at its tearing-effect edge.
+has delivered the last pixel of its previous pair. The fetch walks the slice
+rows from the tearing-effect edge, 2 ``clk`` cycles for each row without a
+touched slice. A frame with no touched slice is done within 2 ``clk`` cycles a
+slice row plus 60 ``clk`` cycles after the tearing-effect edge. The first
+address of a frame is offered within 2 ``clk`` cycles for each slice row above
+its first touched slice plus 30 ``clk`` cycles after the edge.
 
 Memory layout
 -------------
@@ -90,7 +95,8 @@ Pixel (x, y) is the 32-bit little-endian word at byte address
 ``base + y * stride + 4 * x``, with red in bits 29:20, green in bits 19:10
 and blue in bits 9:0. Bits 31:30 are ignored. One 128-bit AXI beat carries
 four pixels, the lowest address in bits 31:0. Line l of slice (c, r) is the
-90 beats from ``base + (16 r + l) * stride + 1440 c``.
+90 beats from ``base + (16 r + l) * stride + 1440 c``. Addresses wrap at
+2^40, and a burst that would pass it is split there as at any 4 KB boundary.
 
 Fetch
 =====
@@ -110,9 +116,9 @@ A two-entry write queue holds a beat that arrives in the other bank's turn.
 Each cycle the read scheduler serves one lane whose next word lies in the bank
 being read. Space is freed word by word as lanes read it.
 
-A ring keeps 48 words of read-ahead, which covers a fabric latency of 384
-cycles at one beat a cycle. The specified latency, for which four pixels a
-cycle hold, is 300 cycles from the AR handshake to the first beat.
+A ring keeps 48 words of read-ahead. The specified fabric latency, for which
+four pixels a cycle hold, is 300 cycles from the AR handshake to the first
+beat.
 
 A beat with ``RRESP`` other than OKAY (SLVERR or DECERR) is stored as zero
 pixels and ``STATUS.AXI_ERROR`` is set. The frame goes on.
@@ -350,7 +356,9 @@ Reset          Clock      Clears                                                
 ``por_n`` is asserted at power-on, together with the fabric's reset, and
 asserts the other three domains' resets too. Only ``por_n`` resets the
 divider, so ``reg_clk`` keeps running and keeps its phase through any other
-reset. While a domain is in reset none of its ports accepts a transfer.
+reset. While a domain is in reset none of its ports accepts a transfer. Each
+reset acts within 5 cycles of its clock after its pin falls. A burst
+requested meanwhile belongs to the aborted frame and is drained.
 
 ``rst_n`` alone, in mid-traffic:
 
@@ -379,7 +387,10 @@ reset. While a domain is in reset none of its ports accepts a transfer.
 ``reg_rst_n`` alone returns every register to its reset value and drops an
 AXI4-Lite transfer in progress. ``FRAME_COUNT`` counts from the last register
 reset. A running frame goes on with the settings it was started with.
-``DONE`` of that frame is lost if it falls in the reset.
+``BUSY`` still reads 1 until the running frame ends, and a START meanwhile is
+refused. ``DONE`` of that frame is lost if it falls in the reset. A START
+whose write response has not been given when ``reg_rst_n`` falls may be lost,
+and one answered OKAY runs.
 
 ``test_rst_n`` alone clears ``mbist_done``, ``mbist_fail`` and the test
 controller's synchronizers. A BIST run in progress goes on, but its result is
@@ -411,7 +422,8 @@ loads the SRAM output on every read. The March C- elements on each SRAM are::
     up(w0); up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); up(r0)
 
 with all-zero and all-one words, 2,560 operations on a 256-word SRAM. All
-SRAMs run together at 850 MHz.
+SRAMs run together at 850 MHz. The Moldavite-DSC test-port guide gives the
+slowest ``clk`` for which its procedure holds.
 
 BIST runs only with ``mbist_mode`` at 1. A rising edge of ``mbist_start``
 starts a run. When every SRAM's last compare is registered, the sequencer
@@ -450,8 +462,8 @@ asserted before the next frame.
 ``mbist_mode``. The start is then registered on ``scan_clk`` at least 15.5 ns
 after the mode's pin changed and passes two ``clk`` flops before it reaches
 the BIST controllers, by which time every collar and the sequencer's mode
-flop hold the new mode. A start that arrives earlier is ignored, and ``mbist_done`` then does not
-rise. ``mbist_mode`` must stay at 1 until ``mbist_done``. A fall during a run
+flop hold the new mode. The outcome of an earlier start is undefined: it may
+run or be ignored. ``mbist_mode`` must stay at 1 until ``mbist_done``. A fall during a run
 leaves that run's result undefined. A frame started after
 ``mbist_mode`` falls needs no reset. BIST changes no functional register, only
 the SRAMs' contents, and the bench runs such a frame straight after a BIST run

@@ -72,6 +72,10 @@ Pin             Value during the reset
 other inputs    idle, with the AXI4 and AXI4-Lite valid inputs at 0
 =============== ======================================================
 
+The test controller's flops take their reset on ``scan_clk``, so
+``mbist_done`` and ``mbist_fail`` are undefined until ``scan_clk`` has run for
+4 cycles in a reset.
+
 Release all four together. Each reset passes a two-flop synchronizer, so
 allow 16 ``scan_clk`` cycles after the release. The block then shows
 ``mbist_done`` at 0, ``mbist_fail`` at 0 and ``scan_out`` at 0. The netlist
@@ -148,7 +152,12 @@ Memory BIST
 Each partition holds a March C- controller next to its SRAMs, and the top
 holds one for its two packet buffers. All 20 SRAMs run together at the
 ``clk`` rate. Run ``clk`` at the grade's rate, 850 MHz or 1 GHz, for an
-at-speed test. A slower ``clk`` tests the SRAMs' function only.
+at-speed test. A slower ``clk`` tests the SRAMs' function only, and the
+procedure below holds as written for a ``clk`` period of at most 3.5 ns. At a
+slower ``clk`` the mode reaches the BIST sequencer later, since it passes
+flops on ``clk`` and ``reg_clk`` while the wait of step 2 is counted in
+``scan_clk`` cycles, so a start can be lost (from a 7 ns period on), and the
+run's 2,560 operations can outlast the limit of step 5.
 
 Procedure
 ---------
@@ -178,8 +187,8 @@ the next frame needs no ``rst_n``. Enter BIST only while the block is idle.
 the SRAMs to the BIST and back and decides the refusal of a START. A change
 of the pin reaches every collar within four ``reg_clk`` cycles, 9.4 ns at
 850 MHz and 8.0 ns at 1 GHz, so the wait of step 2, one ``scan_clk`` cycle,
-covers it at either grade. A start that
-comes earlier is ignored, and ``mbist_done`` then does not rise. If a frame
+covers it at either grade. The outcome of a start that comes earlier is
+undefined: it may run or be ignored. If a frame
 is running when ``mbist_mode`` rises, the register block sets
 ``STATUS.ABORTED``, and the core needs ``rst_n`` before its next frame.
 
