@@ -20,7 +20,8 @@ File                        Content
 ``tb/dsc_tb.sv``            clocks, tearing-effect pulses, BIST and scan monitors,
                             the sequences of every run
 ``tb/axi_read_slave.sv``    AXI4 read slave that computes the memory image, with
-                            latency, ready patterns, stalls and error responses
+                            latency, ready patterns, stalls, error responses and
+                            junk on the read data channel while RVALID is low
 ``tb/dsi_sink.sv``          DSI stream sink with back-pressure, packet checker
 ``tb/axil_master.sv``       AXI4-Lite master that takes its phase from
                             ``reg_clk_phase``
@@ -49,6 +50,13 @@ and ``+period_ns=P`` for the ``clk`` period (1.176 ns by default).
 run one after the other in one run, each from its own power-on. The sign-off
 takes at most twelve runs, so ``bist_each`` shares the entry of ``bist`` and
 ``quiet`` that of ``dsi_throttle``.
+
+The RTL instantiates the kit's clock gate cell, which the sign-off models as
+a latch of its own. Runs in the project's simulator take a latch model of the
+same function. With the kit's own cell model, the project's simulator sent
+the bursts of ``core_resets``'s second ``rects_pairs`` frame 6 cycles further
+apart than after power-on (3 failed checks on release 1.6), which was not
+followed up.
 
 The 1 GHz grade's configurations run the same twelve entries with
 ``+period_ns=1.0`` added to each. The bench counts cycles, so every check,
@@ -123,6 +131,13 @@ which all twelve runs took 17.0 s on a busier machine. Release 1.6 lengthens
 ``rectangles`` from 192 to 222 us of simulated time and its entry of
 ``dsi_throttle`` from 33 to 37 us, and leaves the other runs unchanged.
 
+The times of the two entries that end in ``idle_junk`` and
+``start_at_release`` come from a sign-off bench run with four jobs after
+release 1.6, in which all twelve runs took 33 s, 22.3 s of them simulating.
+``idle_junk`` lengthens the entry of ``fabric`` from 56 to 87 us of simulated
+time and ``start_at_release`` the entry of ``core_resets`` from 194 to
+293 us.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 56 12 10
@@ -181,6 +196,16 @@ which all twelve runs took 17.0 s on a busier machine. Release 1.6 lengthens
        channels for 700 of every 1,500 cycles.
      - R1, R8
      - 0.6 s
+   * - ``+test=fabric+idle_junk``
+     - After release 1.6. ``fabric`` as above, then ``idle_junk``. From
+       power-on the fabric drives new junk on ``m_axi_rdata``,
+       ``m_axi_rresp`` and ``m_axi_rlast`` in every cycle with
+       ``m_axi_rvalid`` low, through a ``smoke`` frame at full rate, one
+       slice of ``reset_b`` with random address ready and data gaps, and the
+       300 cycles after them. Both frames must match the model without
+       AXI_ERROR, with the design's assertions on.
+     - read data channel
+     - 1.0 s
    * - ``+test=dsi_throttle``
      - Identical slices on all four encoders, with the stream ready 45 % of
        the time and long stalls.
@@ -215,6 +240,16 @@ which all twelve runs took 17.0 s on a busier machine. Release 1.6 lengthens
        packet.
      - E3, resets
      - 0.8 s
+   * - ``+test=core_resets+reset_stalled+start_at_release``
+     - After release 1.6. ``core_resets`` and ``reset_stalled`` as above,
+       then ``start_at_release``. A START decided on each ``reg_clk`` edge
+       from 4 before to 6 after the release of a 40-cycle ``rst_n``, and
+       from 1 before to 2 after a release one ``clk`` cycle later against
+       ``reg_clk``, with one ``reset_b`` slice each. Every START must end
+       either ABORTED with nothing fetched or sent, or in a frame that runs
+       to DONE, never both.
+     - resets, STATUS
+     - 3.1 s
    * - ``+test=other_resets``
      - ``reg_rst_n`` at its minimum length with register traffic and a read
        in the first register cycle after it, ``por_n`` alone, ``test_rst_n``
@@ -445,6 +480,127 @@ DONE, nor a new FRAME_COUNT, nor ``irq`` with IRQ_DONE_EN may show before the
 16th packet of the new frame has left, and FRAME_COUNT may not move before
 DONE. Exactly 16 packets must leave, each equal to the model's.
 
+START at the release of a core reset
+------------------------------------
+
+The Moldavite-DSC specification, section Resets, aborts a frame from its
+accepted START, so a core reset during the settings copy aborts it too, and
+the Moldavite-DSC interface, section Registers, has every STATUS read show
+BUSY or the frame's outcome. An accepted START therefore has exactly one
+outcome: ABORTED with BUSY clear and nothing fetched, or BUSY and then DONE.
+
+``start_at_release`` asserts ``rst_n`` for 40 ``clk`` cycles and releases it
+on a falling ``clk`` edge. It posts the START write of the ``reset_b``
+settings (one slice at 8 bits per pixel, rectangle 0 over it) so that its
+handshake falls on a planned ``reg_clk`` edge, as ``start_in_bist`` places
+its STARTs, and fails the case if the handshake lands on any other edge. The
+START is decided on the next ``reg_clk`` edge. Edge +1 is the first
+``reg_clk`` edge after the release and edge -1 the last one before it. In the
+first sweep the release comes one and a half ``clk`` cycles before a
+``reg_clk`` edge, so edge +1 is the second ``clk`` edge after it, and the
+sweep takes edges -4 to +6. In the second sweep the release comes half a
+cycle before one, and the sweep takes edges -1 to +2. The table below names
+them the first and the second release.
+
+In each case the bench reads STATUS back to back up to 25 ``reg_clk`` cycles
+after the decision and once more 30 cycles after it, which names the
+outcome. It then clears the sticky bits and raises ``dsi_te`` once. The
+free-running tearing-effect pulses are moved 50,000 cycles apart for the run,
+so this edge is the only one in the case. The fabric answers after 100
+cycles.
+
+================================= ================================================
+Outcome read                      Checks
+================================= ================================================
+any                               every read before it shows BUSY alone or the
+                                  outcome alone, never BUSY with ABORTED and
+                                  never neither
+ABORTED                           no ``m_axi_arvalid`` and no DSI word for 1,500
+                                  cycles after the tearing-effect edge, then
+                                  STATUS at 0 and FRAME_COUNT unchanged
+BUSY                              BUSY alone in every read until DONE alone, never
+                                  ABORTED, DONE only after the 16th packet, the
+                                  packets equal to the model's, every beat
+                                  requested once, SLICE_COUNT 1, FRAME_COUNT up
+                                  by one, and the done interrupt within 32
+                                  cycles of the last packet
+================================= ================================================
+
+Across each sweep, a START decided before the release must abort, the START
+on edge +6 of the first sweep must run, and the outcome may change only once
+along the edges. The run prints the outcome of each case and the first edge
+whose START runs its frame alone. The specification leaves that edge free,
+so the run does not fix it. The outcomes were the same in the project's
+simulator and in the sign-off's, at both periods:
+
+======= ====== ====================== ============================ ====================
+Release Edge   Decided                Release 1.6                  RTL of commit b9dc9fd
+======= ====== ====================== ============================ ====================
+first   -4     clk edge 7 before      00000020, aborted            00000020, aborted
+first   -3     clk edge 5 before      00000020, aborted            00000020, aborted
+first   -2     clk edge 3 before      00000020, aborted            00000020, aborted
+first   -1     clk edge 1 before      00000020, aborted            00000020, aborted
+first   +1     clk edge 2 after       00000021, then 100 bursts,   00000020, aborted
+                                      16 packets, DONE, counted
+first   +2     clk edge 4 after       00000001, ran                00000001, ran
+first   +3     clk edge 6 after       00000001, ran                00000001, ran
+first   +4     clk edge 8 after       00000001, ran                00000001, ran
+first   +5     clk edge 10 after      00000001, ran                00000001, ran
+first   +6     clk edge 12 after      00000001, ran                00000001, ran
+second  -1     clk edge 2 before      00000020, aborted            00000020, aborted
+second  +1     clk edge 1 after       00000020, aborted            00000020, aborted
+second  +2     clk edge 3 after       00000001, ran                00000001, ran
+======= ====== ====================== ============================ ====================
+
+On release 1.6 the START decided two ``clk`` edges after the release is
+aborted and then run, and the entry fails with 4 checks. In the project's
+simulator at 850 MHz::
+
+    ERROR 202200.264 ns: START on reg_clk edge +1: STATUS read 00000021, BUSY and ABORTED both set
+    ERROR 216145.272 ns: START on reg_clk edge +1: ABORTED was read with BUSY, and the frame then took 100 bursts, sent 16 packets and set DONE
+
+On the RTL of commit b9dc9fd that START is aborted and the entry passes.
+``start_at_release`` adds 99 us of simulated time at 850 MHz, about 84,000
+cycles, most of them in the six frames that run (seven on release 1.6). It
+places STARTs around the release of ``rst_n`` alone. No run places them edge
+by edge around the release of ``reg_rst_n`` or ``por_n``.
+
+Junk on the read data channel
+-----------------------------
+
+AMBA AXI4 defines RDATA, RRESP and RLAST only while RVALID is high. In its
+idle-junk mode the fabric model drives new values on all three in every
+cycle with RVALID low, in the fabric's reset too. They come from a generator
+of the model's own, so the bench's shared random draws, and every other run,
+stay as they were. The workload run's output is unchanged and it still lasts
+49,092 cycles.
+
+``idle_junk`` turns the mode on before its power-on and idles 200 cycles.
+It then runs a ``smoke`` frame (two slices) at full rate with a latency of
+60 cycles, where most cycles between bursts have RVALID low, and one slice
+of ``reset_b`` with address ready 40% and data valid 60% of the time, which
+puts junk between the beats of a burst too. Neither case has error lines, so
+a junk RRESP taken as a beat's response would show as AXI_ERROR or as zero
+pixels. Both frames must match the model with STATUS at DONE alone. For 300
+cycles after the last frame no burst may be requested or outstanding, and
+STATUS must then read 0 and FRAME_COUNT 2. The run prints the cycles with
+junk, about 21,900, with RLAST high in about half of them.
+
+On release 1.6 the read master's capture-gate assertions, the one that
+compares RLAST and RRESP with their held copies and ``g_capture_check`` on
+each pixel of RDATA, fail as soon as the junk starts, in the first cycle of
+``idle_junk``'s power-on, before the reset reaches the read master. The
+sign-off's simulator stops at the first failure::
+
+    [56273000] %Error: fetch_read_master.sv:429: Assertion failed in dsc_tb.dut.u_fetch.u_read_master: 'assert' failed.
+    %Error: rtl/fetch/fetch_read_master.sv:429: Verilog $stop
+
+The project's simulator reports both assertions at every edge with junk,
+44,613 failures in the entry at 850 MHz, and ends with a failing exit status
+after both frames have matched the model. The fault therefore lies in the
+assertions alone. On the RTL of commit b9dc9fd, whose closed capture gate
+checks RVALID only, the entry passes.
+
 Test reset with the start held high
 -----------------------------------
 
@@ -557,13 +713,14 @@ write or moves a cycle fails them. Three kinds of check cover the gates.
   the ungated clock takes it, and that the partition's pipeline, state
   machines, drain and BIST are at rest.
 * The gate-hold check (``make check-gate-hold``) runs four bench runs
-  (``workload``, ``core_resets+reset_stalled``, ``bist+bist_each+start_in_bist``
-  and ``registers+status_poll``) on the synthesized netlists of all three
-  levels. At every edge at which a gate is closed it checks that each flop
+  (``workload``, ``core_resets+reset_stalled+start_at_release``,
+  ``bist+bist_each+start_in_bist`` and ``registers+status_poll``) on the
+  synthesized netlists of all three levels. At every edge at which a gate is closed it checks that each flop
   behind it has D equal to Q and each SRAM behind it its enable low, so it
   states the rule for the partition gates too, where no RTL assertion can. It
   fails on a gate that never closes, on a gated clock that reaches a pin it
-  does not follow and on a run that stops.
+  does not follow and on a run that stops. It has not been run since
+  ``start_at_release`` joined its second run.
 
 The gate-hold check found two faults of the first gated encoder, which the
 bench had passed: the loop's reconstruction pair still swapped the slices'
@@ -730,7 +887,13 @@ Open misses
 Every run passes on the RTL as it stands. Four faults that the runs found
 earlier (STATUS.BUSY during the post-reset drain, the register port after a
 random start, a core reset in the settings copy and a core reset near BIST
-done) were fixed in the design, and the review table lists them.
+done) were fixed in the design, and the review table lists them. Two more,
+found on release 1.6 by ``start_at_release`` and ``idle_junk``, were fixed in
+the RTL of commit b9dc9fd (sections START at the release of a core reset and
+Junk on the read data channel). Their two entries passed in a sign-off bench
+run of ``dsc_top`` and by hand at both periods in both simulators. The
+sign-off's bench runs of the other design files, its mutant draws and the
+gate-hold check have not been run with them.
 
 Checks seen to fail
 ===================
@@ -753,6 +916,13 @@ restored:
   the window and ended with ``BENCH FAIL``. With a STATUS read added 1,000
   cycles into the window, it reported the register port moving in the read's
   first register cycle.
+* ``start_at_release`` and ``idle_junk`` failed on release 1.6's RTL, as
+  their sections show. With STATUS bit 0 cleared whenever ABORTED is set, in
+  a copy of that RTL, the START on edge +1 read 00000020 and its frame still
+  ran, and the run reported ``m_axi_arvalid`` 20 cycles after the
+  tearing-effect edge and 46 words on the stream for an aborted START. The
+  same run passed on a copy in which the settings copy waits two cycles after
+  the core reset, where that START is aborted alone.
 * The two release 1.6 frames of ``rectangles`` failed on the mutants that
   they were written for (section Mutants of the gated RTL).
 
