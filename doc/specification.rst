@@ -364,7 +364,10 @@ requested meanwhile belongs to the aborted frame and is drained.
 
 * The frame is aborted: ``STATUS.BUSY`` clears and ``STATUS.ABORTED`` is set.
   A frame runs from its accepted START, so a core reset during the settings
-  copy aborts it too.
+  copy aborts it too. A START decided while ``rst_n`` is asserted, or on one
+  of the first two ``clk`` edges after its release, is aborted in the same way
+  and fetches nothing. A START decided from the third ``clk`` edge after the
+  release runs.
 * The fetch stops requesting bursts. An address already offered on
   ``m_axi_arvalid`` stays offered until it is accepted. ``m_axi_rready``
   stays high and beats are discarded until every outstanding burst has
@@ -1402,6 +1405,15 @@ Gating assertions from the eighth edge    Run 125: the gate simulation from all 
                                           run on a start state that the reset had not reached.
 Top buffers and FIFO as packed arrays     Run 127: the sign-off's RTL reader took the gated
                                           entries for a memory on several clocks.
+Settings copy takes no request that a     Bench run ``start_at_release``: a START decided on the
+core reset aborted (``request_aborted``   first ``reg_clk`` edge after ``rst_n``'s release read
+in the frame monitor, release 1.7)        BUSY and ABORTED together and then ran to DONE. The
+                                          register block drops an aborted request only on a later
+                                          ``reg_clk`` edge, after the core has left reset, and the
+                                          settings copy took it meanwhile.
+Read master's closed capture gate checks  Bench run ``idle_junk``: the assertions compared RLAST,
+only RVALID (assertion, release 1.7)      RRESP and RDATA with their held copies and fired on
+                                          legal AXI4 input that changes them while RVALID is low.
 ========================================= =========================================================
 
 Releases
