@@ -247,7 +247,8 @@ time and ``start_at_release`` the entry of ``core_resets`` from 194 to
        from 1 before to 2 after a release one ``clk`` cycle later against
        ``reg_clk``, with one ``reset_b`` slice each. Every START must end
        either ABORTED with nothing fetched or sent, or in a frame that runs
-       to DONE, never both.
+       to DONE, never both, and with the outcome that the specification
+       gives for the ``clk`` edge of its decision.
      - resets, STATUS
      - 3.1 s
    * - ``+test=other_resets``
@@ -526,40 +527,47 @@ BUSY                              BUSY alone in every read until DONE alone, nev
                                   cycles of the last packet
 ================================= ================================================
 
-Across each sweep, a START decided before the release must abort, the START
-on edge +6 of the first sweep must run, and the outcome may change only once
-along the edges. The run prints the outcome of each case and the first edge
-whose START runs its frame alone. The specification leaves that edge free,
-so the run does not fix it. The outcomes were the same in the project's
-simulator and in the sign-off's, at both periods:
+The bench counts the ``clk`` edge of each decision from the release. The
+Moldavite-DSC specification, section Resets, fixes the outcome of a START by
+that edge, and each case must end with that outcome, which the table below
+lists as required. A case that ends otherwise fails with its ``reg_clk`` edge, its
+``clk`` edge, the outcome read and the outcome required. Between them the
+two sweeps decide on each of the first four ``clk`` edges after the release,
+so the check fixes the last edge that aborts and the first that runs. The
+run prints the outcome of each case and the first edge whose START runs its
+frame alone. The outcomes were the same in the project's simulator and in
+the sign-off's, at both periods:
 
-======= ====== ====================== ============================ ====================
-Release Edge   Decided                Release 1.6                  RTL of commit b9dc9fd
-======= ====== ====================== ============================ ====================
-first   -4     clk edge 7 before      00000020, aborted            00000020, aborted
-first   -3     clk edge 5 before      00000020, aborted            00000020, aborted
-first   -2     clk edge 3 before      00000020, aborted            00000020, aborted
-first   -1     clk edge 1 before      00000020, aborted            00000020, aborted
-first   +1     clk edge 2 after       00000021, then 100 bursts,   00000020, aborted
-                                      16 packets, DONE, counted
-first   +2     clk edge 4 after       00000001, ran                00000001, ran
-first   +3     clk edge 6 after       00000001, ran                00000001, ran
-first   +4     clk edge 8 after       00000001, ran                00000001, ran
-first   +5     clk edge 10 after      00000001, ran                00000001, ran
-first   +6     clk edge 12 after      00000001, ran                00000001, ran
-second  -1     clk edge 2 before      00000020, aborted            00000020, aborted
-second  +1     clk edge 1 after       00000020, aborted            00000020, aborted
-second  +2     clk edge 3 after       00000001, ran                00000001, ran
-======= ====== ====================== ============================ ====================
+======= ====== ================= ======== ============================ ====================
+Release Edge   Decided           Required Release 1.6                  RTL of commit b9dc9fd
+======= ====== ================= ======== ============================ ====================
+first   -4     clk edge 7 before aborted  00000020, aborted            00000020, aborted
+first   -3     clk edge 5 before aborted  00000020, aborted            00000020, aborted
+first   -2     clk edge 3 before aborted  00000020, aborted            00000020, aborted
+first   -1     clk edge 1 before aborted  00000020, aborted            00000020, aborted
+first   +1     clk edge 2 after  aborted  00000021, then 100 bursts,   00000020, aborted
+                                          16 packets, DONE, counted
+first   +2     clk edge 4 after  ran      00000001, ran                00000001, ran
+first   +3     clk edge 6 after  ran      00000001, ran                00000001, ran
+first   +4     clk edge 8 after  ran      00000001, ran                00000001, ran
+first   +5     clk edge 10 after ran      00000001, ran                00000001, ran
+first   +6     clk edge 12 after ran      00000001, ran                00000001, ran
+second  -1     clk edge 2 before aborted  00000020, aborted            00000020, aborted
+second  +1     clk edge 1 after  aborted  00000020, aborted            00000020, aborted
+second  +2     clk edge 3 after  ran      00000001, ran                00000001, ran
+======= ====== ================= ======== ============================ ====================
 
 On release 1.6 the START decided two ``clk`` edges after the release is
-aborted and then run, and the entry fails with 4 checks. In the project's
-simulator at 850 MHz::
+aborted and then run, and the entry fails with 5 checks, the last of them
+the required outcome. In the project's simulator at 850 MHz::
 
     ERROR 202200.264 ns: START on reg_clk edge +1: STATUS read 00000021, BUSY and ABORTED both set
     ERROR 216145.272 ns: START on reg_clk edge +1: ABORTED was read with BUSY, and the frame then took 100 bursts, sent 16 packets and set DONE
+    ERROR 287128.632 ns: START on reg_clk edge +1, decided on clk edge 2 after the release: busy and aborted, expected aborted, as a START decided before the release or up to clk edge 2 after it aborts
 
-On the RTL of commit b9dc9fd that START is aborted and the entry passes.
+On the RTL of commit b9dc9fd that START is aborted and the entry passes. With
+the check of the required outcome the entry passed by hand at both periods in
+both simulators. It has not yet been through a sign-off bench run.
 ``start_at_release`` adds 99 us of simulated time at 850 MHz, about 84,000
 cycles, most of them in the six frames that run (seven on release 1.6). It
 places STARTs around the release of ``rst_n`` alone. No run places them edge
@@ -923,6 +931,19 @@ restored:
   tearing-effect edge and 46 words on the stream for an aborted START. The
   same run passed on a copy in which the settings copy waits two cycles after
   the core reset, where that START is aborted alone.
+* The required outcome of ``start_at_release`` failed on two copies of the
+  RTL of commit b9dc9fd that move the release of ``core_rst_n`` by one
+  ``clk`` cycle. The run without that check passed both in the project's
+  simulator at 850 MHz. With an extra register stage on ``core_rst_n``, the
+  START decided on ``clk`` edge 3 of the second release was aborted, in both
+  simulators at both periods. In the project's simulator at 850 MHz::
+
+      ERROR 280700.616 ns: START on reg_clk edge +2, decided on clk edge 3 after the release: aborted, expected ran, as a START decided from clk edge 3 after the release runs
+
+  With ``core_rst_n`` taken straight from its synchronizer, the START decided
+  on ``clk`` edge 2 of the first release ran its frame, and the run reported
+  ``ran, expected aborted`` for that case at 850 MHz in the project's
+  simulator.
 * The two release 1.6 frames of ``rectangles`` failed on the mutants that
   they were written for (section Mutants of the gated RTL).
 

@@ -44,6 +44,9 @@ module dsc_tb;
   localparam int CFG_PACKETS = 50;
   localparam int CFG_REFUSED = 51;
 
+  // first clk edge after the release of rst_n on which a decided START runs
+  localparam int RELEASE_FIRST_RUN = 3;
+
   // clocks
   real period_ns = 1.176;
   real scan_period_ns = 10.0;
@@ -2718,8 +2721,8 @@ module dsc_tb;
     // A START decided on each reg_clk edge from 4 before to 6 after the release of rst_n, and again from 1
     // before to 2 after a release one clk cycle later against reg_clk. Each START must have one outcome:
     // ABORTED with BUSY clear and nothing fetched, sent or counted, or BUSY and then DONE after its
-    // frame's 16 packets. A START decided before the release must abort, one decided 12 clk edges after
-    // it must run, and along the edges the outcome may change only once.
+    // frame's 16 packets. A START decided before the release or on its first two clk edges must abort,
+    // and one decided from its third clk edge on must run.
     task automatic test_start_at_release();
       power_on();
       memory.latency = 100;
@@ -2744,17 +2747,18 @@ module dsc_tb;
       reg_write(STATUS, STICKY);
 
       program_case("reset_b");
-      release_sweep(1'b0, -4, 6, 1'b1);
-      release_sweep(1'b1, -1, 2, 1'b0);
+      release_sweep(1'b0, -4, 6);
+      release_sweep(1'b1, -1, 2);
       te_period = 1000;
     endtask
 
-    // One START for each reg_clk edge from `first` to `last` of the release, then the order of the outcomes.
-    task automatic release_sweep(bit before_edge, int first, int last, bit last_runs);
+    // One START for each reg_clk edge from `first` to `last` of the release, then each outcome against
+    // the clk edge of its decision.
+    task automatic release_sweep(bit before_edge, int first, int last);
       string outcome [int];
+      string expected;
+      string rule;
       int first_run = 0;
-      int changes = 0;
-      string legal = "";
       string phase = before_edge ? "half a clk cycle before a reg_clk edge"
                                  : "one and a half clk cycles before a reg_clk edge";
       note($sformatf("rst_n released %s, START on reg_clk edges %s to %s of the release", phase, edge_name(first),
@@ -2765,33 +2769,33 @@ module dsc_tb;
           if (outcome[position] == "ran" && first_run == 0) begin
             first_run = position;
           end
-          if (outcome[position] == "ran" || outcome[position] == "aborted") begin
-            if (legal != "" && outcome[position] != legal) begin
-              changes++;
-            end
-            legal = outcome[position];
-          end
         end
       end
 
-      // check the order of the outcomes
+      // report the first START that runs
       if (first_run == 0) begin
         note($sformatf("no START on reg_clk edges %s to %s ran its frame alone", edge_name(first), edge_name(last)));
       end else begin
         note($sformatf("first START that runs its frame alone: reg_clk edge %s, %s", edge_name(first_run),
                        release_distance(first_run, before_edge)));
       end
-      for (int position = first; position < 0; position++) begin
-        if (outcome[position] != "aborted") begin
-          fail($sformatf("START on reg_clk edge %s, decided with rst_n low: %s, expected aborted", edge_name(position),
-                         outcome[position]));
+
+      // check each outcome against the clk edge of its decision
+      for (int position = first; position <= last; position++) begin
+        if (position != 0) begin
+          if (release_clk_edge(position, before_edge) >= RELEASE_FIRST_RUN) begin
+            expected = "ran";
+            rule = $sformatf("a START decided from clk edge %0d after the release runs", RELEASE_FIRST_RUN);
+          end else begin
+            expected = "aborted";
+            rule = $sformatf("a START decided before the release or up to clk edge %0d after it aborts",
+                             RELEASE_FIRST_RUN - 1);
+          end
+          if (outcome[position] != expected) begin
+            fail($sformatf("START on reg_clk edge %s, %s: %s, expected %s, as %s", edge_name(position),
+                           release_distance(position, before_edge), outcome[position], expected, rule));
+          end
         end
-      end
-      if (last_runs && outcome[last] != "ran") begin
-        fail($sformatf("START on reg_clk edge %s: %s, expected ran", edge_name(last), outcome[last]));
-      end
-      if (changes > 1) begin
-        fail($sformatf("the outcome changed %0d times along the reg_clk edges of the release", changes));
       end
     endtask
 
@@ -2800,13 +2804,22 @@ module dsc_tb;
       return $sformatf("%s%0d", (position > 0) ? "+" : "-", (position > 0) ? position : -position);
     endfunction
 
-    // clk edge of the decision, counted from the release
-    function automatic string release_distance(int position, bit before_edge);
+    // clk edge of the decision counted from the release, n after it as n and n before it as -n
+    function automatic int release_clk_edge(int position, bit before_edge);
       int offset = before_edge ? 1 : 2;
       if (position > 0) begin
-        return $sformatf("decided on clk edge %0d after the release", 2 * (position - 1) + offset);
+        return 2 * (position - 1) + offset;
       end
-      return $sformatf("decided on clk edge %0d before the release", 1 - offset - 2 * position);
+      return offset - 1 + 2 * position;
+    endfunction
+
+    // clk edge of the decision, counted from the release, in words
+    function automatic string release_distance(int position, bit before_edge);
+      int clk_edge = release_clk_edge(position, before_edge);
+      if (clk_edge > 0) begin
+        return $sformatf("decided on clk edge %0d after the release", clk_edge);
+      end
+      return $sformatf("decided on clk edge %0d before the release", -clk_edge);
     endfunction
 
     // Fault of a STATUS read after a START near the release of rst_n, or an empty string. The read may
@@ -2836,6 +2849,7 @@ module dsc_tb;
       longint decided;
       longint limit;
       longint te_edge;
+      int clk_edge = release_clk_edge(position, before_edge);
       logic [31:0] status;
       logic [31:0] outcome_status;
       logic [31:0] count;
@@ -2852,7 +2866,7 @@ module dsc_tb;
         regs.wait_drive();
       end
       asserted = cycle;
-      decided = asserted + 40 + (before_edge ? 1 : 2) + ((position > 0) ? 2 * (position - 1) : 2 * position);
+      decided = asserted + 40 + ((clk_edge > 0) ? clk_edge : clk_edge + 1);
       rst_n_drive = 1'b0;
       -> pins_changed;
       panel.core_reset();
