@@ -30,6 +30,32 @@ set text [read $file]
 close $file
 regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell } text
 
+# Follow a register's clock back through buffers and clock gates to the first other cell, and return whether a
+# gate was passed and that cell's name
+proc clock_source {pin_name} {
+  set gated 0
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+      return [list $gated ""]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|CKBUF|HB|INV|CKINV)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return [list $gated [$inst getName]]
+    }
+    if {$iterm eq "NULL"} {
+      return [list $gated [$inst getName]]
+    }
+  }
+}
+
 # Take each clock's reference register from the sign-off run of this layout, where one is named
 # Many registers lie within a few thousandths of a picosecond of the mean, and this session took other near
 # ties than sign-off did at TT: 11 figures of the hand-off check came 2.3 to 2.9 ps from sign-off's, and in
@@ -48,6 +74,42 @@ if {[info exists ::env(SIGNOFF_REFERENCES)]} {
   if {![dict size $references]} {
     error "handoff: $::env(SIGNOFF_REFERENCES) names no reference register"
   }
+
+  # Keep reference registers that an open timer clocks
+  # Sign-off passes the edge of a clock gate whose test enable is held at 1, and an open timer does not, so where
+  # the mode holds scan_en at 1 a register behind a gate has no arrival in the hand-off's timing, nor in an
+  # integrator's open timer, and the port budgets on it go unclocked: in shift at FF the shift outputs had no
+  # figure (run 136). This session passes the gate, so such a register gives way to the register of its clock
+  # that no gate drives whose early and late arrivals both lie nearest the gated register's. Its clock path
+  # shares less with the other registers', so the check's figures move by up to the arrival difference and the
+  # difference in common path: 2.3 ps in shift setup and 0.7 ps in shift hold at FF (run 136).
+  if {[regexp -line {^set_case_analysis 1 \[get_ports \{?scan_en\}?\]} $text]} {
+    dict for {clock pin} $references {
+      if {![lindex [clock_source $pin] 0]} {
+        continue
+      }
+      set early [get_property [get_pins $pin] arrival_min_rise]
+      set late [get_property [get_pins $pin] arrival_max_rise]
+      set best ""
+      foreach candidate [all_registers -clock_pins] {
+        if {$clock ni [lmap item [get_property $candidate clocks] {get_name $item}]} {
+          continue
+        }
+        set off [expr {max(abs([get_property $candidate arrival_min_rise] - $early),
+                           abs([get_property $candidate arrival_max_rise] - $late))}]
+        if {($best eq "" || $off < [lindex $best 0]) && ![lindex [clock_source [get_full_name $candidate]] 0]} {
+          set best [list $off [get_full_name $candidate]]
+        }
+      }
+      if {$best eq ""} {
+        error "handoff: every register of $clock sits behind a clock gate"
+      }
+      puts [format "handoff: %s %s %s reference %s sits behind a clock gate held open, so %s takes its place, its arrivals within %.2f ps of %.2f and %.2f ps" \
+        $level $mode $clock $pin [lindex $best 1] [lindex $best 0] $early $late]
+      dict set references $clock [lindex $best 1]
+    }
+  }
+
   set lines {}
   foreach line [split $text \n] {
     if {[regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
