@@ -137,7 +137,10 @@ partitions' registers then enter the mean as well and a partition's flop can
 become the reference. Read the hand-off constraints of the corner that you
 time, which name each reference pin. They are resolved on the routed top in
 the layout tool's timer, with each clock's reference register taken from the
-constraints as sign-off read them on the same layout, and the flat timing
+constraints as sign-off read them on the same layout, except where a mode
+holds ``scan_en`` at 1 and that register sits behind a clock gate, which an
+open timer does not pass (Moldavite-DSC integration guide, section
+"Constraints"), and the flat timing
 check reads the same files from the final stage on and prints the reference
 of each clock. Sign-off's timer gives
 a port path no credit for the clock path that it shares with the reference,

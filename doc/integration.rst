@@ -14,11 +14,10 @@ Deliverables
 
 ``make handoff`` collects the views below in ``build/handoff/`` from the
 routed levels, with ``SHA256SUMS`` beside them. They are the views of
-release 1.6, whose layout is release 1.5's, one layout signed off at 850 MHz
-and at 1 GHz by run 132 and again by run 135. Release 1.6 adds the SDF
-files. The
-top's outline, pins and pin order are release 1.4's, which the abstract check
-on that build confirmed (456 pins, none moved). The Moldavite-DSC release
+release 1.7, one layout signed off at 850 MHz and at 1 GHz by run 136. Its
+partitions are release 1.6's and its top is new. The top's outline, pins and
+pin order are release 1.3's, which the abstract check on that build confirmed
+(456 pins, none moved). The Moldavite-DSC release
 notes give the commit from which the views of each earlier release come.
 
 =============================== ==========================================================
@@ -59,7 +58,7 @@ parasitics.
 The SRAM cells ``fakeram_256x64`` and ``fakeram_256x128`` have no shapes in the
 GDS, because the platform gives them an abstract only. Merge your SRAM
 layouts by cell name. ``make handoff`` stops if the Liberty views of one
-level differ in their number of timing arcs between corners. In run 132 they
+level differ in their number of timing arcs between corners. In run 136 they
 held 272 arcs in the encoder, 748 in the fetch and 799 in the top at every
 corner.
 
@@ -86,29 +85,33 @@ at SS, FF and TT together, and a file for all corners would move the shift
 and capture figures away from sign-off by several picoseconds. The files are
 written from the level's DEF and the hand-off's parasitics, one corner a
 session, in the layout tool's timer, and the top's take their reference
-registers from sign-off's run. The reference pins beside those that sign-off
-chose:
+registers from sign-off's run. Where a mode holds ``scan_en`` at 1 and
+sign-off's register sits behind a clock gate, which sign-off's timer passes
+and an open timer does not, the file names instead the register that no gate
+drives whose early and late arrivals lie nearest that register's. The
+reference pins beside those that sign-off chose:
 
 .. generated reference pins: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135.
+From run 136.
 
-======== ====== ============== ============================================================== ==========
+======== ====== ============== ============================================================== ==========================================
 Clock    Corner Modes          Hand-off reference pin                                         Sign-off's
-======== ====== ============== ============================================================== ==========
-clk      SS     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
-reg_clk  SS     func, mbist    ``u_registers.rect_y0[91]$_SDFFE_PP0P_/CLK``                   same
-scan_clk SS     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-clk      FF     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[108]$_DFFE_PP_/CLK`` same
-reg_clk  FF     func, mbist    ``u_registers.frame_y0[37]$_DFFE_PP_/CLK``                     same
-scan_clk FF     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-clk      TT     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
-reg_clk  TT     func, mbist    ``u_registers.frame_y1[115]$_DFFE_PP_/CLK``                    same
-scan_clk TT     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-scan_clk SS     shift, capture ``spare_c01_flop_clk_0/CLK``                                   same
-scan_clk FF     shift, capture ``u_packetizer.write_addr[0]$_DFF_P_/CLK``                     same
-scan_clk TT     shift, capture ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK``               same
-======== ====== ============== ============================================================== ==========
+======== ====== ============== ============================================================== ==========================================
+clk      SS     func, mbist    ``u_packetizer.gen_lane[0].u_lane.count[1]$_DFF_P_/CLK``       same
+reg_clk  SS     func, mbist    ``u_registers.rect_y0[190]$_SDFFE_PP0P_/CLK``                  same
+scan_clk SS     func, mbist    ``spare_c17_flop_scanclk_0/CLK``                               same
+clk      FF     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[111]$_DFFE_PP_/CLK`` same
+reg_clk  FF     func, mbist    ``u_registers.rect_x1[20]$_SDFFE_PP0P_/CLK``                   same
+scan_clk FF     func, mbist    ``u_test.mbist_fail[11]$_SDFFE_PP0P_/CLK``                     same
+clk      TT     func, mbist    ``u_settings_copy.config_data[15]$_DFFE_PP_/CLK``              same
+reg_clk  TT     func, mbist    ``u_registers.rect_x1[113]$_SDFFE_PP0P_/CLK``                  same
+scan_clk TT     func, mbist    ``spare_c15_flop_scanclk_0/CLK``                               same
+scan_clk SS     shift, capture ``u_clocks.reg_clk_phase$_DFF_P_/CLK``                         same
+scan_clk FF     shift          ``u_packetizer.write_data[5]$_DFF_P_/CLK``                     ``u_registers.frame_y1[22]$_DFFE_PP_/CLK``
+scan_clk TT     shift, capture ``u_packetizer.u_packet_buf0.rdata[10]$_DFFE_PP_/CLK``         same
+scan_clk FF     capture        ``u_registers.frame_y1[22]$_DFFE_PP_/CLK``                     same
+======== ====== ============== ============================================================== ==========================================
 
 .. end of generated reference pins
 
@@ -128,67 +131,71 @@ run of the same layout and grade, which writes the constraints as it read
 them, so ``make handoff`` follows ``make signoff`` and ``make signoff-1ghz``.
 The layout tool's timer alone can pick other near ties for the mean, which on
 the build of run 132 put 16 of 48 figures at each grade up to 2.9 ps away
-from sign-off. With sign-off's registers every figure at both grades is
-within 0.1 ps (run 132).
+from sign-off. With sign-off's registers every figure is within 0.1 ps, and
+on the build of run 136 46 of 48 at each grade are. In shift at FF sign-off's
+register sits behind the register block's frame gate, and with the register
+that takes its place the setup and output setup figures lie 2.3 ps from
+sign-off's, on slacks of about 5,000 ps, since its clock path shares less
+with the other registers'. Hold there is within 0.7 ps.
 
 .. generated slack comparison: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135, against the sign-off report of that layout.
+From run 136, against the sign-off report of that layout.
 
 ======= ============ ====== ============= ================= =============== =======================
 Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
 ======= ============ ====== ============= ================= =============== =======================
-func    setup        SS     177.1         177.1             +0.0            177.1
-func    output setup SS     37.0          37.0              +0.0            37.0
-func    hold         SS     50.4          50.4              +0.0            50.4
-func    output hold  SS     124.0         124.0             -0.0            124.0
-func    setup        FF     351.9         351.9             -0.0            351.9
-func    output setup FF     119.9         119.9             -0.0            119.9
-func    hold         FF     5.6           5.6               +0.0            5.6
-func    output hold  FF     56.2          56.2              +0.0            56.2
-func    setup        TT     292.6         292.6             +0.0            292.6
-func    output setup TT     88.3          88.3              +0.0            88.3
-func    hold         TT     30.0          30.0              +0.0            30.0
-func    output hold  TT     80.2          80.2              +0.0            80.2
-mbist   setup        SS     177.1         177.1             +0.0            177.1
-mbist   output setup SS     37.0          37.0              +0.0            37.0
-mbist   hold         SS     50.4          50.4              +0.0            50.4
-mbist   output hold  SS     124.0         124.0             -0.0            124.0
-mbist   setup        FF     351.9         351.9             -0.0            351.9
-mbist   output setup FF     119.9         119.9             -0.0            119.9
-mbist   hold         FF     5.6           5.6               +0.0            5.6
-mbist   output hold  FF     56.2          56.2              +0.0            56.2
-mbist   setup        TT     292.6         292.6             +0.0            292.6
-mbist   output setup TT     88.3          88.3              +0.0            88.3
-mbist   hold         TT     30.0          30.0              +0.0            30.0
-mbist   output hold  TT     80.2          80.2              +0.0            80.2
-shift   setup        SS     4583.6        4583.6            +0.0            4583.6
-shift   output setup SS     4683.9        4683.9            +0.0            4683.9
-shift   hold         SS     50.4          50.4              +0.0            50.4
-shift   output hold  SS     124.0         124.0             -0.0            124.0
-shift   setup        FF     5042.2        5042.2            -0.0            5042.2
-shift   output setup FF     5069.8        5069.9            +0.1            5069.9
-shift   hold         FF     4.4           4.4               -0.0            4.4
-shift   output hold  FF     57.7          57.7              +0.0            57.7
-shift   setup        TT     4879.3        4879.3            +0.0            4879.3
-shift   output setup TT     4930.3        4930.3            -0.0            4930.3
-shift   hold         TT     27.2          27.2              -0.0            27.2
-shift   output hold  TT     81.8          81.8              +0.0            81.8
-capture setup        SS     4583.6        4583.6            +0.0            4583.6
-capture output setup SS     4683.9        4683.9            +0.0            4683.9
-capture hold         SS     50.4          50.4              +0.0            50.4
-capture output hold  SS     124.0         124.0             -0.0            124.0
-capture setup        FF     5042.2        5042.2            -0.0            5042.2
-capture output setup FF     5069.8        5069.9            +0.1            5069.9
-capture hold         FF     4.4           4.4               -0.0            4.4
-capture output hold  FF     57.7          57.7              +0.0            57.7
-capture setup        TT     4879.3        4879.3            +0.0            4879.3
-capture output setup TT     4930.3        4930.3            -0.0            4930.3
-capture hold         TT     27.2          27.2              -0.0            27.2
-capture output hold  TT     81.8          81.8              +0.0            81.8
+func    setup        SS     179.4         179.3             -0.0            179.3
+func    output setup SS     50.7          50.7              +0.0            50.7
+func    hold         SS     49.7          49.7              +0.0            49.7
+func    output hold  SS     120.1         120.1             -0.0            120.1
+func    setup        FF     351.1         351.1             -0.0            351.1
+func    output setup FF     118.2         118.2             +0.0            118.2
+func    hold         FF     7.4           7.4               +0.0            7.4
+func    output hold  FF     61.8          61.8              +0.0            61.8
+func    setup        TT     294.0         294.0             -0.0            294.0
+func    output setup TT     91.7          91.7              +0.0            91.7
+func    hold         TT     30.3          30.3              +0.0            30.3
+func    output hold  TT     83.8          83.8              +0.0            83.8
+mbist   setup        SS     179.4         179.3             -0.0            179.3
+mbist   output setup SS     50.7          50.7              +0.0            50.7
+mbist   hold         SS     49.7          49.7              +0.0            49.7
+mbist   output hold  SS     120.1         120.1             -0.0            120.1
+mbist   setup        FF     351.1         351.1             -0.0            351.1
+mbist   output setup FF     118.2         118.2             +0.0            118.2
+mbist   hold         FF     7.4           7.4               +0.0            7.4
+mbist   output hold  FF     61.8          61.8              +0.0            61.8
+mbist   setup        TT     294.0         294.0             -0.0            294.0
+mbist   output setup TT     91.7          91.7              +0.0            91.7
+mbist   hold         TT     30.3          30.3              +0.0            30.3
+mbist   output hold  TT     83.8          83.8              +0.0            83.8
+shift   setup        SS     4633.0        4633.0            +0.0            4633.0
+shift   output setup SS     4704.8        4704.8            +0.0            4704.8
+shift   hold         SS     49.7          49.7              +0.0            49.7
+shift   output hold  SS     113.9         113.9             +0.0            113.9
+shift   setup        FF     5064.2        5066.5            +2.3            5066.5
+shift   output setup FF     5093.6        5091.3            -2.3            5091.3
+shift   hold         FF     1.5           2.1               +0.7            2.1
+shift   output hold  FF     61.8          61.1              -0.7            61.1
+shift   setup        TT     4908.5        4908.5            +0.0            4908.5
+shift   output setup TT     4958.9        4958.9            +0.0            4958.9
+shift   hold         TT     24.7          24.7              +0.0            24.7
+shift   output hold  TT     81.3          81.3              +0.0            81.3
+capture setup        SS     4633.0        4633.0            +0.0            4633.0
+capture output setup SS     4704.8        4704.8            +0.0            4704.8
+capture hold         SS     49.7          49.7              +0.0            49.7
+capture output hold  SS     113.9         113.9             +0.0            113.9
+capture setup        FF     5064.2        5064.2            +0.0            5064.2
+capture output setup FF     5093.6        5093.6            +0.0            5093.6
+capture hold         FF     1.5           1.5               +0.0            1.5
+capture output hold  FF     61.8          61.8              +0.0            61.8
+capture setup        TT     4908.5        4908.5            +0.0            4908.5
+capture output setup TT     4958.9        4958.9            +0.0            4958.9
+capture hold         TT     24.7          24.7              +0.0            24.7
+capture output hold  TT     81.3          81.3              +0.0            81.3
 ======= ============ ====== ============= ================= =============== =======================
 
-The largest difference on sign-off's parasitics is 0.1 ps.
+The largest difference on sign-off's parasitics is 2.3 ps.
 
 .. end of generated slack comparison
 
@@ -217,7 +224,7 @@ delays from the func constraints:
 
 .. generated top ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135.
+From run 136.
 
 ============================================================== ======================= ===== ===== ======== ========== ===========
 Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
@@ -264,14 +271,14 @@ figures through the SRAMs are estimates, since their model is typical only.
 
 .. generated power: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135.
+From run 136.
 
 ================= ========= =============== ====================== =============== ================
 Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle logic (mW) Quiet logic (mW)
 ================= ========= =============== ====================== =============== ================
 encoder, one copy 30.60     14.60           842.9                  0.88            1.29
 fetch             19.33     9.33            538.9                  0.69            0.91
-block, all levels 154.82    74.82           4319.5                 10.42           12.19
+block, all levels 154.91    74.91           4324.5                 10.50           12.27
 ================= ========= =============== ====================== =============== ================
 
 .. end of generated power
@@ -290,17 +297,17 @@ registers, from which the port budgets count:
 
 .. generated insertion delay: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135, and the mean arrival at the top's registers from the sign-off report of that layout.
+From run 136, and the mean arrival at the top's registers from the sign-off report of that layout.
 
 ======= ====== ============== ============== ================= ==========================
 Clock   Corner Flops (ps)     SRAMs (ps)     Divider flop (ps) Mean at top registers (ps)
 ======= ====== ============== ============== ================= ==========================
-clk     SS     526.8 to 590.1 541.6 to 566.8 184.0             502.6
-clk     FF     286.6 to 336.8 298.3 to 326.0 102.9             275.0
-clk     TT     not run        not run        not run           358.1
-reg_clk SS     524.2 to 543.5 none           none              483.7
-reg_clk FF     287.8 to 302.5 none           none              265.2
-reg_clk TT     not run        not run        not run           344.2
+clk     SS     510.8 to 588.0 515.4 to 564.8 181.6             485.3
+clk     FF     281.6 to 334.8 287.1 to 324.0 100.7             267.2
+clk     TT     not run        not run        not run           346.7
+reg_clk SS     531.9 to 556.1 none           none              492.1
+reg_clk FF     286.0 to 307.0 none           none              267.0
+reg_clk TT     not run        not run        not run           348.3
 ======= ====== ============== ============== ================= ==========================
 
 .. end of generated insertion delay
@@ -308,7 +315,7 @@ reg_clk TT     not run        not run        not run           344.2
 TT was not run, because the flat design of the project's checks reads the SS
 and FF cell libraries only. Both grades share the clock tree, so the table
 holds at 1 GHz too, and the 1 GHz sign-off report gives the same mean
-arrivals (run 132).
+arrivals (run 136).
 
 Balance the chip's clock tree so that the flops of the display pipe and the
 DSI controller that talk to the block are clocked at the block's mean
@@ -437,7 +444,7 @@ grades.
 
 .. generated top ports at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135.
+From run 136.
 
 ============================================================== ======================= ===== ===== ======== ========== ===========
 Ports                                                          Use                     Edge  Layer Clock    Input (ps) Output (ps)
@@ -462,85 +469,86 @@ with the reference pins below.
 
 .. generated reference pins at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135.
+From run 136.
 
-======== ====== ============== ============================================================== ==========
+======== ====== ============== ============================================================== ==========================================
 Clock    Corner Modes          Hand-off reference pin                                         Sign-off's
-======== ====== ============== ============================================================== ==========
-clk      SS     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
-reg_clk  SS     func, mbist    ``u_registers.rect_y0[91]$_SDFFE_PP0P_/CLK``                   same
-scan_clk SS     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-clk      FF     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[108]$_DFFE_PP_/CLK`` same
-reg_clk  FF     func, mbist    ``u_registers.frame_y0[37]$_DFFE_PP_/CLK``                     same
-scan_clk FF     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-clk      TT     func, mbist    ``u_packetizer.gen_lane[3].u_lane.count[0]$_DFF_P_/CLK``       same
-reg_clk  TT     func, mbist    ``u_registers.frame_y1[115]$_DFFE_PP_/CLK``                    same
-scan_clk TT     func, mbist    ``u_test.mbist_fail[2]$_SDFFE_PP0P_/CLK``                      same
-scan_clk SS     shift, capture ``spare_c01_flop_clk_0/CLK``                                   same
-scan_clk FF     shift, capture ``u_packetizer.write_addr[0]$_DFF_P_/CLK``                     same
-scan_clk TT     shift, capture ``u_packetizer.read_pipe_buffer[0]$_DFF_P_/CLK``               same
-======== ====== ============== ============================================================== ==========
+======== ====== ============== ============================================================== ==========================================
+clk      SS     func, mbist    ``u_packetizer.gen_lane[0].u_lane.count[1]$_DFF_P_/CLK``       same
+reg_clk  SS     func, mbist    ``u_registers.rect_y0[190]$_SDFFE_PP0P_/CLK``                  same
+scan_clk SS     func, mbist    ``spare_c17_flop_scanclk_0/CLK``                               same
+clk      FF     func, mbist    ``u_packetizer.gen_lane[0].u_lane.entries[111]$_DFFE_PP_/CLK`` same
+reg_clk  FF     func, mbist    ``u_registers.rect_x1[20]$_SDFFE_PP0P_/CLK``                   same
+scan_clk FF     func, mbist    ``u_test.mbist_fail[11]$_SDFFE_PP0P_/CLK``                     same
+clk      TT     func, mbist    ``u_settings_copy.config_data[15]$_DFFE_PP_/CLK``              same
+reg_clk  TT     func, mbist    ``u_registers.rect_x1[113]$_SDFFE_PP0P_/CLK``                  same
+scan_clk TT     func, mbist    ``spare_c15_flop_scanclk_0/CLK``                               same
+scan_clk SS     shift, capture ``u_clocks.reg_clk_phase$_DFF_P_/CLK``                         same
+scan_clk FF     shift          ``u_packetizer.write_data[5]$_DFF_P_/CLK``                     ``u_registers.frame_y1[22]$_DFFE_PP_/CLK``
+scan_clk TT     shift, capture ``u_packetizer.u_packet_buf0.rdata[10]$_DFFE_PP_/CLK``         same
+scan_clk FF     capture        ``u_registers.frame_y1[22]$_DFFE_PP_/CLK``                     same
+======== ====== ============== ============================================================== ==========================================
 
 .. end of generated reference pins at 1 GHz
 
 .. generated slack comparison at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135, against the sign-off report of that layout.
+From run 136, against the sign-off report of that layout.
 
 ======= ============ ====== ============= ================= =============== =======================
 Mode    Check        Corner Sign-off (ps) Hand-off SDC (ps) Difference (ps) With hand-off SPEF (ps)
 ======= ============ ====== ============= ================= =============== =======================
-func    setup        SS     1.1           1.1               +0.0            1.1
-func    output setup SS     115.9         115.9             +0.0            115.9
-func    hold         SS     50.4          50.4              +0.0            50.4
-func    output hold  SS     124.0         124.0             -0.0            124.0
-func    setup        FF     175.9         175.9             -0.0            175.9
-func    output setup FF     234.6         234.6             +0.0            234.6
-func    hold         FF     5.6           5.6               +0.0            5.6
-func    output hold  FF     56.2          56.2              +0.0            56.2
-func    setup        TT     116.6         116.6             +0.0            116.6
-func    output setup TT     192.2         192.2             +0.0            192.2
-func    hold         TT     30.0          30.0              +0.0            30.0
-func    output hold  TT     80.2          80.2              +0.0            80.2
-mbist   setup        SS     1.1           1.1               +0.0            1.1
-mbist   output setup SS     115.9         115.9             +0.0            115.9
-mbist   hold         SS     50.4          50.4              +0.0            50.4
-mbist   output hold  SS     124.0         124.0             -0.0            124.0
-mbist   setup        FF     175.9         175.9             -0.0            175.9
-mbist   output setup FF     234.6         234.6             +0.0            234.6
-mbist   hold         FF     5.6           5.6               +0.0            5.6
-mbist   output hold  FF     56.2          56.2              +0.0            56.2
-mbist   setup        TT     116.6         116.6             +0.0            116.6
-mbist   output setup TT     192.2         192.2             +0.0            192.2
-mbist   hold         TT     30.0          30.0              +0.0            30.0
-mbist   output hold  TT     80.2          80.2              +0.0            80.2
-shift   setup        SS     4583.6        4583.6            +0.0            4583.6
-shift   output setup SS     4683.9        4683.9            +0.0            4683.9
-shift   hold         SS     50.4          50.4              +0.0            50.4
-shift   output hold  SS     124.0         124.0             -0.0            124.0
-shift   setup        FF     5042.2        5042.2            -0.0            5042.2
-shift   output setup FF     5069.8        5069.9            +0.1            5069.9
-shift   hold         FF     4.4           4.4               -0.0            4.4
-shift   output hold  FF     57.7          57.7              +0.0            57.7
-shift   setup        TT     4879.3        4879.3            +0.0            4879.3
-shift   output setup TT     4930.3        4930.3            -0.0            4930.3
-shift   hold         TT     27.2          27.2              -0.0            27.2
-shift   output hold  TT     81.8          81.8              +0.0            81.8
-capture setup        SS     4583.6        4583.6            +0.0            4583.6
-capture output setup SS     4683.9        4683.9            +0.0            4683.9
-capture hold         SS     50.4          50.4              +0.0            50.4
-capture output hold  SS     124.0         124.0             -0.0            124.0
-capture setup        FF     5042.2        5042.2            -0.0            5042.2
-capture output setup FF     5069.8        5069.9            +0.1            5069.9
-capture hold         FF     4.4           4.4               -0.0            4.4
-capture output hold  FF     57.7          57.7              +0.0            57.7
-capture setup        TT     4879.3        4879.3            +0.0            4879.3
-capture output setup TT     4930.3        4930.3            -0.0            4930.3
-capture hold         TT     27.2          27.2              -0.0            27.2
-capture output hold  TT     81.8          81.8              +0.0            81.8
+func    setup        SS     3.3           3.3               +0.0            3.3
+func    output setup SS     105.7         105.7             -0.0            105.7
+func    hold         SS     49.7          49.7              +0.0            49.7
+func    output hold  SS     120.1         120.1             -0.0            120.1
+func    setup        FF     175.1         175.1             -0.0            175.1
+func    output setup FF     228.8         228.8             +0.0            228.8
+func    hold         FF     7.4           7.4               +0.0            7.4
+func    output hold  FF     61.8          61.8              +0.0            61.8
+func    setup        TT     118.0         118.0             -0.0            118.0
+func    output setup TT     184.3         184.3             -0.0            184.3
+func    hold         TT     30.3          30.3              +0.0            30.3
+func    output hold  TT     83.8          83.8              +0.0            83.8
+mbist   setup        SS     3.3           3.3               +0.0            3.3
+mbist   output setup SS     105.7         105.7             -0.0            105.7
+mbist   hold         SS     49.7          49.7              +0.0            49.7
+mbist   output hold  SS     120.1         120.1             -0.0            120.1
+mbist   setup        FF     175.1         175.1             -0.0            175.1
+mbist   output setup FF     228.8         228.8             +0.0            228.8
+mbist   hold         FF     7.4           7.4               +0.0            7.4
+mbist   output hold  FF     61.8          61.8              +0.0            61.8
+mbist   setup        TT     118.0         118.0             -0.0            118.0
+mbist   output setup TT     184.3         184.3             -0.0            184.3
+mbist   hold         TT     30.3          30.3              +0.0            30.3
+mbist   output hold  TT     83.8          83.8              +0.0            83.8
+shift   setup        SS     4633.0        4633.0            +0.0            4633.0
+shift   output setup SS     4704.8        4704.8            +0.0            4704.8
+shift   hold         SS     49.7          49.7              +0.0            49.7
+shift   output hold  SS     113.9         113.9             +0.0            113.9
+shift   setup        FF     5064.2        5066.5            +2.3            5066.5
+shift   output setup FF     5093.6        5091.3            -2.3            5091.3
+shift   hold         FF     1.5           2.1               +0.7            2.1
+shift   output hold  FF     61.8          61.1              -0.7            61.1
+shift   setup        TT     4908.5        4908.5            +0.0            4908.5
+shift   output setup TT     4958.9        4958.9            +0.0            4958.9
+shift   hold         TT     24.7          24.7              +0.0            24.7
+shift   output hold  TT     81.3          81.3              +0.0            81.3
+capture setup        SS     4633.0        4633.0            +0.0            4633.0
+capture output setup SS     4704.8        4704.8            +0.0            4704.8
+capture hold         SS     49.7          49.7              +0.0            49.7
+capture output hold  SS     113.9         113.9             +0.0            113.9
+capture setup        FF     5064.2        5064.2            +0.0            5064.2
+capture output setup FF     5093.6        5093.6            +0.0            5093.6
+capture hold         FF     1.5           1.5               +0.0            1.5
+capture output hold  FF     61.8          61.8              +0.0            61.8
+capture setup        TT     4908.5        4908.5            +0.0            4908.5
+capture output setup TT     4958.9        4958.9            +0.0            4958.9
+capture hold         TT     24.7          24.7              +0.0            24.7
+capture output hold  TT     81.3          81.3              +0.0            81.3
 ======= ============ ====== ============= ================= =============== =======================
 
-The largest difference on sign-off's parasitics is 0.1 ps.
+The largest difference on sign-off's parasitics is 2.3 ps.
 
 .. end of generated slack comparison at 1 GHz
 
@@ -551,14 +559,14 @@ window in cycles. Logic power leaves out the SRAMs' 1 GHz power of the limits
 
 .. generated power at 1 GHz: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135.
+From run 136.
 
 ================= ========= =============== ====================== =============== ================
 Level             Busy (mW) Busy logic (mW) Busy logic energy (nJ) Idle logic (mW) Quiet logic (mW)
 ================= ========= =============== ====================== =============== ================
 encoder, one copy 35.90     17.08           838.4                  0.95            1.42
 fetch             22.69     10.93           536.6                  0.77            1.02
-block, all levels 181.62    87.52           4296.7                 11.79           13.88
+block, all levels 181.73    87.63           4301.7                 11.88           13.97
 ================= ========= =============== ====================== =============== ================
 
 .. end of generated power at 1 GHz
@@ -587,35 +595,35 @@ is timed in that mode.
 
 .. generated partition ports: written by scripts/integration_tables.py; edit the generator, not the table
 
-From run 135.
+From run 136.
 
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 Partition Ports        Dir Pins Mode  External (ps) Budget (ps) Setup SS (ps) Hold FF (ps) Worst setup
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
-dsc_enc   ``clk``      in  1    func  clock         300         73.5          n/a          u_enc2
-dsc_enc   ``rst_n``    in  1    func  812           329         743.7         52.4         u_enc2
-dsc_enc   ``config_*`` in  41   func  812           329         409.7         107.4        u_enc2
-dsc_enc   ``pixel_*``  in  33   func  812           329         592.9         68.3         u_enc2
-dsc_enc   ``pixel_*``  out 1    func  812           329         585.3         71.7         u_enc2
-dsc_enc   ``drain_*``  in  1    func  812           329         629.1         59.4         u_enc1
-dsc_enc   ``drain_*``  out 66   func  812           329         329.6         57.3         u_enc3
-dsc_enc   ``scan_*``   in  7    shift 7165          2800        4584.3        111.7        u_enc1
-dsc_enc   ``scan_*``   out 6    shift 7165          2800        4626.8        135.8        u_enc1
-dsc_enc   ``mbist_*``  in  2    mbist 812           329         396.0         54.4         u_enc1
-dsc_enc   ``mbist_*``  out 5    mbist 812           329         587.8         59.1         u_enc1
-dsc_fetch ``clk``      in  1    func  clock         300         66.5          n/a          u_fetch
-dsc_fetch ``rst_n``    in  1    func  812           329         801.5         42.1         u_fetch
-dsc_fetch ``por_n``    in  1    func  812           329         781.7         48.9         u_fetch
-dsc_fetch ``config_*`` in  41   func  812           329         488.1         75.1         u_fetch
-dsc_fetch ``status_*`` out 14   func  812           329         668.5         54.0         u_fetch
-dsc_fetch ``pixel_*``  in  4    func  812           329         585.3         71.7         u_fetch
-dsc_fetch ``pixel_*``  out 132  func  812           329         592.9         68.3         u_fetch
-dsc_fetch ``m_axi_*``  in  133  func  740           401         158.7         19.1         u_fetch
-dsc_fetch ``m_axi_*``  out 42   func  690           451         253.9         48.6         u_fetch
-dsc_fetch ``scan_*``   in  5    shift 7165          2800        4890.7        89.6         u_fetch
-dsc_fetch ``scan_*``   out 4    shift 7165          2800        4980.7        133.1        u_fetch
-dsc_fetch ``mbist_*``  in  2    mbist 812           329         698.4         66.4         u_fetch
-dsc_fetch ``mbist_*``  out 3    mbist 812           329         797.7         78.4         u_fetch
+dsc_enc   ``clk``      in  1    func  clock         300         73.4          n/a          u_enc2
+dsc_enc   ``rst_n``    in  1    func  812           329         795.8         48.4         u_enc2
+dsc_enc   ``config_*`` in  41   func  812           329         417.1         97.1         u_enc1
+dsc_enc   ``pixel_*``  in  33   func  812           329         563.2         69.5         u_enc3
+dsc_enc   ``pixel_*``  out 1    func  812           329         569.3         72.0         u_enc3
+dsc_enc   ``drain_*``  in  1    func  812           329         615.2         62.7         u_enc1
+dsc_enc   ``drain_*``  out 66   func  812           329         313.5         66.7         u_enc1
+dsc_enc   ``scan_*``   in  7    shift 7165          2800        4608.7        89.8         u_enc1
+dsc_enc   ``scan_*``   out 6    shift 7165          2800        4669.3        136.6        u_enc1
+dsc_enc   ``mbist_*``  in  2    mbist 812           329         461.9         71.3         u_enc0
+dsc_enc   ``mbist_*``  out 5    mbist 812           329         509.1         50.2         u_enc1
+dsc_fetch ``clk``      in  1    func  clock         300         66.6          n/a          u_fetch
+dsc_fetch ``rst_n``    in  1    func  812           329         829.8         34.8         u_fetch
+dsc_fetch ``por_n``    in  1    func  812           329         801.8         44.8         u_fetch
+dsc_fetch ``config_*`` in  41   func  812           329         559.1         66.9         u_fetch
+dsc_fetch ``status_*`` out 14   func  812           329         645.0         62.8         u_fetch
+dsc_fetch ``pixel_*``  in  4    func  812           329         569.3         72.0         u_fetch
+dsc_fetch ``pixel_*``  out 132  func  812           329         563.2         69.5         u_fetch
+dsc_fetch ``m_axi_*``  in  133  func  740           401         149.1         24.7         u_fetch
+dsc_fetch ``m_axi_*``  out 42   func  690           451         255.9         47.9         u_fetch
+dsc_fetch ``scan_*``   in  5    shift 7165          2800        4879.5        83.5         u_fetch
+dsc_fetch ``scan_*``   out 4    shift 7165          2800        4938.2        123.9        u_fetch
+dsc_fetch ``mbist_*``  in  2    mbist 812           329         633.4         58.4         u_fetch
+dsc_fetch ``mbist_*``  out 3    mbist 812           329         800.8         65.2         u_fetch
 ========= ============ === ==== ===== ============= =========== ============= ============ ===========
 
 .. end of generated partition ports
@@ -623,7 +631,7 @@ dsc_fetch ``mbist_*``  out 3    mbist 812           329         797.7         78
 At 1 GHz the budget inside a partition is 280 ps on the ports at 685 ps, and
 225 ps and 275 ps on the fetch's AXI4 inputs and outputs. The flat timing of
 the 1 GHz grade passed all 8 mode and corner runs on the same build, with
-func setup at +1.9 ps at SS and hold at +7.5 ps at FF (run 132). Its slack by
+func setup at +4.4 ps at SS and hold at +9.2 ps at FF (run 136). Its slack by
 port group was not tabulated.
 
 Routing layers
@@ -631,7 +639,7 @@ Routing layers
 
 The top routes its signals on M2 to M7, and over a partition only on M7. M8
 and M9 carry power alone, and sign-off's routing check found no signal net
-above M7 at the top and none above M6 in the partitions (run 132). The top's
+above M7 at the top and none above M6 in the partitions (run 136). The top's
 grid lies on M7, M8 and M9, with the supply pins on M9. The signal pins stand
 on M4 and M5 at the edges.
 
@@ -660,7 +668,7 @@ No signal bump may stand over the block. The encoders' SRAM rows stand at the
 block's west and east edges and draw from the outer columns of pads, so none
 of these may be left out.
 
-With these pads the sign-off runs measured the static drops below (run 132).
+With these pads the sign-off runs measured the static drops below (run 136).
 The drop is counted from the pads inwards. The drop in the package and the
 bumps is the chip's and comes on top of it.
 
@@ -677,8 +685,8 @@ takes the SRAMs' power of the grade's limits in place of the figure of their
 model: 3 mW for each ``fakeram_256x64`` and 5 mW for each
 ``fakeram_256x128`` at 850 MHz, 80 mW for the 20 SRAMs of a copy, and
 3.53 mW and 5.88 mW at 1 GHz, 94.1 mW a copy. The sign-off runs put the whole
-block at 154.8 mW at 850 MHz and 181.6 mW at 1 GHz, at TT on the workload
-test (run 132).
+block at 154.9 mW at 850 MHz and 181.7 mW at 1 GHz, at TT on the workload
+test (run 136).
 
 Estimates
 =========
@@ -703,8 +711,9 @@ that a cluster lies within 25 um of every cell of a partition and within
 40 um of every cell of the top's own logic. The specification's Spare cells
 section gives the contents and counts. ``LEVEL_spares.txt`` lists them,
 named ``spare_cNN_TYPE_K``, with the tie cell that holds each spare's inputs.
-The lists of run 132 hold 294 spares in the encoder, 378 in the fetch and
-293 in the top, 14 of them flops at each level, all free.
+The lists of run 136 hold 294 spares in the encoder, 378 in the fetch and
+326 in the top, of them 14 flops in each partition and 17 in the top, all
+free.
 
 To make a fix, you take gates from the cluster nearest the logic to change:
 

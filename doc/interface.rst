@@ -186,7 +186,11 @@ Two rectangles on one slice                      The slice is sent once.
 Register write during a frame                    Written to the registers only; the running frame
                                                  keeps the settings it was started with.
 Register write during the settings copy          Held by ``s_axil_awready`` low until the copy ends.
+Register read during the settings copy           Held by ``s_axil_arready`` low until the copy ends.
 START while ``BUSY``                             Refused, START_REFUSED set, the frame goes on.
+START decided while ``rst_n`` is asserted or on  Aborted: ABORTED set, BUSY clear, nothing fetched
+one of the first two ``clk`` edges after its     or sent. A START decided from the third ``clk``
+release                                          edge after the release runs.
 START with invalid settings                      Refused, CONFIG_ERROR set.
 START while the read master drains after a       Accepted; the frame waits for ``dsi_te``, then
 core reset                                       for the last outstanding beat.

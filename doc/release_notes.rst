@@ -19,11 +19,60 @@ Release Commit  Run   Grades         Layout
 1.4     9734dcc 128   850 MHz        new implementation of all three levels, clock gating
 1.5     3cfced5 132   850 MHz, 1 GHz new implementation, one layout for both grades
 1.6     f61a965 135   850 MHz, 1 GHz release 1.5's layout, new bench runs and hand-off views
+1.7     this    136   850 MHz, 1 GHz new implementation of the top, release 1.6's partitions
 ======= ======= ===== ============== ====================================================
 
 To build a release, check out its commit in a clean checkout and run the
 commands of its section. The layout repeats exactly at a fixed thread count,
 and every release run used ``THREADS=7``.
+
+Release 1.7
+===========
+
+Release 1.7 is this commit. Run 136 built its layout and signed it off on
+one build: ``SIGNOFF PASS`` at ``dsc_enc``, ``dsc_fetch`` and ``dsc_top`` at
+850 MHz, and at ``dsc_enc_1ghz``, ``dsc_fetch_1ghz`` and ``dsc_top_1ghz`` at
+1 GHz, with every own check passing at both grades but the hand-off check,
+which gives 46 of 48 figures.
+
+It mends erratum E4. The frame monitor marks a copy request that a core
+reset aborted until the register block drops it, and the settings copy
+starts only on an unmarked request, so a START decided during ``rst_n`` or
+on one of the first two ``clk`` edges after its release is aborted and
+fetches nothing, and a later one runs (specification, sections "Resets" and
+"RTL freeze"). The change adds one flop and a gate to the top's logic, so
+the top is a new implementation. Its outline, pins and pin order are release
+1.3's, and the partitions' layouts are release 1.6's, since their netlists
+are unchanged. The read master's capture-gate assertion now checks only
+RVALID (erratum E5), which changes no netlist. The bench adds
+``start_at_release`` and ``idle_junk``, which fail on release 1.6's RTL.
+
+The new top first missed setup at 1 GHz by 1.7 ps on three AXI read inputs,
+each behind two hold cells of the shift hold round. The top's trim round now
+replaces a one-stage hold cell on such a path with a buffer where hold keeps
+12 ps, which took 13 inputs and closed both grades (run 136). In shift at FF
+sign-off took a reference register behind a clock gate held open, which the
+hand-off's open timer does not pass, so the hand-off constraints name another
+register there and the hand-off check gives 46 of 48 figures (section
+"Weaknesses and open items").
+
+To build it, run::
+
+    make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--release
+    make signoff-1ghz THREADS=7 SIGNOFF_FLAGS=--release
+    make handoff THREADS=7
+
+=============== =================== =================== =================== ===================
+Level           Idle logic power,   Quiet logic power,  Idle logic power,   Quiet logic power,
+                850 MHz (run 136)   850 MHz (run 136)   1 GHz (run 136)     1 GHz (run 136)
+=============== =================== =================== =================== ===================
+encoder         0.88 mW             1.29 mW             0.95 mW             1.42 mW
+fetch           0.69 mW             0.91 mW             0.77 mW             1.02 mW
+block           10.50 mW            12.27 mW            11.88 mW            13.97 mW
+=============== =================== =================== =================== ===================
+
+Busy logic energy of the block is 4,324.5 nJ at 850 MHz, 82.6% of release
+1.3's, and 4,301.7 nJ at 1 GHz. The partitions' figures are release 1.6's.
 
 Release 1.6
 ===========
@@ -154,8 +203,8 @@ the fetch has a gate at the root of its clock tree, which stops the
 partition's whole tree and its SRAMs while it has no work, and 91 register
 gates stop the groups that hold (specification, section "Clock gating"). No
 port moves by a cycle, and every bench run gives release 1.3's figures and
-outputs. Its RTL takes release 1.3's two changes, so the ``eco/1.3/`` folder
-and the ECO's configuration left the main line.
+outputs. Its RTL takes release 1.3's two changes, so the release 1.3 ECO left
+the build.
 
 =============== ================= ================= ================= =================
 Level           Busy energy, 1.3  Busy energy, 1.4  Idle power, 1.3   Idle power, 1.4
@@ -231,8 +280,8 @@ Release 1.2 is commit 485d793, built and signed off by run 121. It is a new
 implementation of all three levels on release 1.1's outlines, pins and pin
 order. Its RTL takes release 1.1's change and a synchronizer on
 ``mbist_mode``, each listed under the specification's RTL freeze with its
-reason, and every level carries spare cells. The ``eco/`` folder and the
-ECO's configuration left the main line. Its RTL and scripts are unchanged in
+reason, and every level carries spare cells. The release 1.1 ECO left the
+build. Its RTL and scripts are unchanged in
 release 1.3, so ``make signoff`` on either commit rebuilds its three
 databases, and ``make handoff`` on 485d793 collects its views.
 
@@ -325,8 +374,9 @@ Errata
 ======
 
 Errata E2 and E3 affect releases 1.0 to 1.2. Both are fixed in release 1.3,
-and releases 1.4 and 1.5 hold the fixes in their RTL. The design review
-lists them.
+and releases 1.4 to 1.7 hold the fixes in their RTL. The design review
+lists them. Errata E4 and E5 affect releases up to 1.6 and are fixed in
+release 1.7.
 
 * E2: a STATUS read whose data is taken on the ``reg_clk`` edge after the
   ``clk`` edge at which a frame ends returns 0x00000000, BUSY clear with
@@ -336,25 +386,48 @@ lists them.
   packet held in the output stage are counted for the next frame, so its
   DONE, FRAME_COUNT and ``irq`` come one packet early. Software must not
   start a frame on that DONE before the stream has drained.
+* E4 (releases 1.0 to 1.6): a START decided on one of the first two ``clk``
+  edges after the release of ``rst_n`` is both aborted and run. It was seen
+  in simulation of release 1.6, and the earlier releases have the same
+  request, abort and copy logic. STATUS reads
+  BUSY and ABORTED together, and the frame then fetches, sends its packets,
+  sets DONE and counts in FRAME_COUNT. Software that writes START soon after
+  a core reset must take BUSY as the frame's state and wait for DONE when
+  BUSY and ABORTED read together.
+* E5 (releases 1.4 to 1.6, simulation only): the read master's capture-gate
+  assertions fire when ``m_axi_rlast``, ``m_axi_rresp`` or ``m_axi_rdata``
+  change while ``m_axi_rvalid`` is low, which AXI4 allows, and stop a
+  simulation that runs with the design's assertions. The netlists are not
+  affected. Simulate those releases with a fabric model that holds the read
+  data channel while RVALID is low, or with these assertions off.
 
 Weaknesses and open items
 =========================
 
-These stand in release 1.6. None of them fails the sign-off command or the
+These stand in release 1.7. None of them fails the sign-off command or the
 project's own checks.
 
-* The fast grade closes with little to spare. The top's setup is +1.1 ps at
-  SS on one AXI read input into the fetch, and the top's hold +4.4 ps at FF
-  (both grades). The AXI read data has 325 ps inside the block at 1 GHz, and
+* The fast grade closes with little to spare. The top's setup is +3.3 ps at
+  SS on the AXI read inputs into the fetch, and the top's hold +1.5 ps at FF
+  in shift on one of them (both grades, run 136). The trim round gives 13 of
+  these inputs a buffer in place of a hold cell, keeping at least 12 ps of
+  hold in the flow's timing. The AXI read data has 325 ps inside the block at 1 GHz, and
   its capture in the fetch still arrives about 20 ps after the top's
   reference at FF relative to SS, since the fetch's LVT tree and the top's
   delay cells ahead of it scale less from SS to FF than the top's own tree.
   An RVT fetch tree, which would track better, took the fetch's pin to 597.6
   ps of the 600 ps cap (run 130).
-* The latest ``clk`` pin is at 590.1 ps of the 600 ps cap (flat, SS, run
-  132).
-* Flat hold in shift and capture is +6.2 ps at FF on AXI read inputs, which
-  the mode hold rounds leave unpadded since they meet hold there (run 132).
+* The latest ``clk`` pin is at 588.0 ps of the 600 ps cap (flat, SS, run
+  136).
+* The hand-off check gives 46 of 48 figures within 2.0 ps at each grade (run
+  136). In shift at FF sign-off's reference register sits behind the register
+  block's frame gate, which ``scan_en`` holds open. Sign-off's timer passes
+  the gate and an open timer does not, so the hand-off names the ungated
+  register with the nearest early and late arrivals (2.16 ps away), and
+  setup and output setup there lie 2.3 ps from sign-off's, on about 5,000 ps
+  of slack. Hold lies within 0.7 ps. The miss stands in ``signoff/pending``.
+* Flat hold in shift and capture is +3.6 ps at FF on AXI read inputs, which
+  the mode hold rounds leave unpadded since they meet hold there (run 136).
 * The SRAM Liberty has a typical view only, timed at every corner with a 10%
   derate, so every timing and power figure through an SRAM is an estimate.
 * The register gates are not cloned per cluster of their flops, as the plan
@@ -366,8 +439,8 @@ project's own checks.
 * ``reg_clk`` sits about 16 ps ahead of ``clk`` at the top's flops at SS.
 * The idle window is 390 ns of the workload run at 850 MHz, right after
   power-on, during which software writes settings. The quiet run's window
-  after a frame reads about 17% higher for the whole block (12.19 against
-  10.42 mW at 850 MHz), since the loop's pair and the fetch's column scan
+  after a frame reads about 17% higher for the whole block (12.27 against
+  10.50 mW at 850 MHz, run 136), since the loop's pair and the fetch's column scan
   keep toggling on the ungated clock. The goal stays on the idle window.
 * A gate whose enable only widens (a term stuck at 1) changes no port, so the
   bench cannot catch it. The gate-hold check fails a gate that never closes
@@ -379,8 +452,8 @@ project's own checks.
   a START decided on the edge at which ``mbist_mode`` rises, the layout
   flow's fast XOR arcs and the port budgets' reference among near ties stand
   as in release 1.3 (design review S9, interface, constraints guide).
-* Seventeen mutants of the draw survive at the three levels (run 133), each
-  with its reason in the test plan. Two rest on reasoning and simulation by
+* Seventeen mutants of the draw survive at the three levels (runs 133 and
+  136, the same ones), each with its reason in the test plan. Two rest on reasoning and simulation by
   hand, not on a proof: the fetch read master's scan slot, and the top's
   skipped-group field, for which no frame of the test image comes close
   enough to a line's bit budget.
@@ -388,6 +461,13 @@ project's own checks.
   clock gate on their own activity only. They leave out the SRAM pins, whose
   timing rests on sign-off, the func and capture modes, and the cells'
   on-chip variation derate.
+* By its rule, the gate-hold check would count the read master's capture
+  flops as lost writes under ``idle_junk``, whose read data changes behind
+  the closed gate without being used, so that run is not among its four.
+* The project's simulator runs the RTL with a latch model of the clock gate
+  cell. With the kit's own cell model it sent the bursts of a
+  ``core_resets`` frame 6 cycles further apart than after power-on, which was
+  not followed up (test plan).
 
 RTL freeze
 ==========

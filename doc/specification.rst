@@ -703,10 +703,10 @@ the top. A clock has registers in the area when at least 100 of them, or a
 quarter of all its registers for a clock with fewer than 400 (``scan_clk``
 has 31), lie within the cluster's reach. A spare flop beside a few stray
 registers of a clock would stretch that clock's tree to reach it. In the
-layout of releases 1.5 and 1.6 the top's clusters hold 6 spare flops on
-``clk``, 7 on ``reg_clk`` and 1 on ``scan_clk`` (run 135). The registers take their reset through logic, since the
-platform's scan flops have no reset pin, so the spare flops have none
-either. A spare flop's data input is tied, its scan enable is on
+layout of release 1.7 the top's 19 clusters hold 7 spare flops on ``clk``, 7
+on ``reg_clk`` and 3 on ``scan_clk`` (run 136). The registers take their reset
+through logic, since the platform's scan flops have no reset pin, so the
+spare flops have none either. A spare flop's data input is tied, its scan enable is on
 ``scan_en``, and it is stitched into the level's chains by location like any
 other flop, so a flop that a fix takes stays scanned. It hangs on the
 ungated net of its clock, ahead of every clock gate, so that a fix can use it
@@ -1420,16 +1420,15 @@ Releases
 ========
 
 Release 1.0 is commit 8f39cb0. Release 1.1 (commit d77cebb) changed it by an
-ECO: a patch in ``eco/`` that the build applied to a copy of the sources, a
+ECO: a patch in ``eco/1.1`` that the build applied to a copy of the sources, a
 script on the released routed top, and a sign-off configuration of its own
 with the locked limits and a frozen check against the released layout.
 
 Release 1.2 is a new implementation of all three levels on the same outlines
 and pins. Its RTL takes release 1.1's change and the ``mbist_mode``
 synchronizer, each listed under RTL freeze with its reason, and every level
-carries spare cells. The ``eco/`` folder and the ECO's configuration leave the
-main line, since their change is in the RTL. Releases 1.0 and 1.1 build from
-their own commits.
+carries spare cells. The release 1.1 ECO leaves the build, since its change
+is in the RTL. Releases 1.0 and 1.1 build from their own commits.
 
 Release 1.1 refused a START while the SRAMs belong to the BIST. The patch
 passes ``mbist_mode`` to the register block and adds it to the busy term of the
@@ -1456,11 +1455,21 @@ keep release 1.2's figures.
 
 Release 1.4 is a new implementation of all three levels, with release 1.3's
 top outline, pins and testbench. Its RTL takes release 1.3's two changes,
-listed under RTL freeze, so the ``eco/1.3/`` folder and the ECO's
-configuration leave the main line. Release 1.3 builds from its own commit.
+listed under RTL freeze, so the release 1.3 ECO leaves the build. Release 1.3
+builds from its own commit.
 
 Release 1.5 is a new implementation of all three levels, signed off on one
 layout at 850 MHz and at the 1 GHz grade (section "Fast grade"). Release 1.6
 keeps release 1.5's RTL, constraints and layouts, and adds bench runs, SDF
-views and the timing-annotated chain and BIST runs. The Moldavite-DSC release
-notes give each release's commit, run and build.
+views and the timing-annotated chain and BIST runs.
+
+Release 1.7 is a new implementation of the top, signed off at both grades,
+with the partitions' layouts of release 1.6. Its RTL takes the two changes
+of release 1.7 under RTL freeze: the settings copy takes no request that a
+core reset aborted, which changes the top's logic by one flop and a gate,
+and an assertion of the fetch's read master, which changes no netlist. The
+top keeps its outline, pins and pin order, so the block drops into the chip's
+floorplan unchanged. The folders ``eco/1.1`` and ``eco/1.3`` keep the patches,
+layout scripts and configurations of the release 1.1 and 1.3 ECOs, which run
+at those releases' commits and are not part of the build. The Moldavite-DSC
+release notes give each release's commit, run and build.

@@ -7,7 +7,7 @@ end of the central channel. The port carries 32 scan chains for the logic and
 a March C- memory BIST for the 20 SRAMs. The Moldavite-DSC interface, section
 "Test port", lists its pins.
 
-The figures below come from the routed levels of release 1.5, which run 132
+The figures below come from the routed levels of release 1.7, which run 136
 built and signed off at 850 MHz and at 1 GHz, and from the project's own
 checks on that build at both grades.
 
@@ -96,8 +96,8 @@ complement of what you shift in.
 ========= ================ ========== =========
 Chains    Level            Length     Inverting
 ========= ================ ========== =========
-0 to 2    top logic        825        yes
-3         top logic        824        no
+0 to 2    top logic        826        no
+3         top logic        825        yes
 4 to 6    ``u_fetch``      990        no
 7         ``u_fetch``      987        yes
 8 to 12   ``u_enc0``       622        no
@@ -111,19 +111,20 @@ Chains    Level            Length     Inverting
 ========= ================ ========== =========
 
 The lengths and inversions are those of the project's scan-chain check on
-the routed netlists of run 132 (``make check-scan-chains CHECK_STAGE=final``),
+the routed netlists of run 136 (``make check-scan-chains CHECK_STAGE=final``),
 which shifts a marker and a pattern through every chain. The check ran once
 for each grade on the same netlists and gave the same table, and the
 placement logs' stitching lines give the same lengths. To refresh the table,
 copy each chain's ``length`` and ``inverting`` figures from that check's
 output.
 
-The chains hold 22,176 scan flops in all. Every flop is a scan flop but the
+The chains hold 22,180 scan flops in all. Every flop is a scan flop but the
 two stages of each synchronizer. The longest chain takes 990 shift cycles,
-9.90 us at 100 MHz. The chains also hold the spare flops of every level, 14
-in each level in run 132. A spare flop holds the value that you shift in like
-any other flop, so a flop that a metal fix takes stays scanned. Each chain is
-ordered by location, so the spares stand among the flops around them.
+9.90 us at 100 MHz. The chains also hold the spare flops of every level, 17
+in the top and 14 in each partition in run 136. A spare flop holds the value
+that you shift in like any other flop, so a flop that a metal fix takes stays
+scanned. Each chain is ordered by location, so the spares stand among the
+flops around them.
 
 Shift and capture
 -----------------
@@ -202,7 +203,7 @@ If ``mbist_start`` is held at 1 while ``test_rst_n`` is asserted, with
 as a new rising edge of ``mbist_start``. A March run starts, ``mbist_done``
 and ``mbist_fail`` clear, and the run's result is shown as for any start.
 Hold ``mbist_start`` at 0 during ``test_rst_n`` if you do not want that run.
-The bench run ``bist`` checks it, and passed at both grades in run 132.
+The bench run ``bist`` checks it, and passed at both grades in run 136.
 
 SRAM numbering
 --------------
@@ -251,8 +252,8 @@ before done. Each pass must show exactly the expected bit. The check also
 confirms the outputs' reset state, that each of the 20 numbers has exactly one
 SRAM model and that each model's number is that of its instance path above.
 
-On the netlists of run 132 every pass met its expectation at both periods,
-in 5 s at 1,176 ps and 4 s at 1,000 ps.
+On the netlists of run 136 every pass met its expectation at both periods,
+in 5 s at each.
 
 ====== ================================================ ==================== ============= ============
 Pass   Fault                                            ``mbist_fail`` (hex) Done, 850 MHz Done, 1 GHz
@@ -269,13 +270,13 @@ The check's self-test (``make check-bist-netlist-selftest``) gives it two bad
 netlists, one whose encoder line A SRAM has a name outside the numbering and
 one whose encoder rate A and rate B SRAMs trade names. The check must fail
 both, the second because SRAM 12 fails where SRAM 13 was faulted. The
-self-test was not run on the build of run 132.
+self-test was not run on the build of run 136.
 
 The netlist run is a zero-delay simulation. The cells' timing is left out
 and no delays are back-annotated, so it shows the function of the routed
 BIST logic and nothing of its timing. The at-speed timing of the BIST paths
 rests on the sign-off of the mbist mode at the slow and the fast corner. In
-run 132 that mode met setup at SS and hold at FF at every level and both
+run 136 that mode met setup at SS and hold at FF at every level and both
 grades:
 
 =========== ================== ================ =============
@@ -283,12 +284,12 @@ Level       Setup, 850 MHz     Setup, 1 GHz     Hold at FF
 =========== ================== ================ =============
 encoder     +84.6 ps           +35.6 ps         +11.5 ps
 fetch       +61.3 ps           +10.9 ps         +7.1 ps
-top         +37.0 ps           +1.1 ps          +5.6 ps
+top         +50.7 ps           +3.3 ps          +7.4 ps
 =========== ================== ================ =============
 
 Hold is the same at both grades. Flat timing across both levels in the mbist
-mode gave setup +16.3 ps at 850 MHz and +1.9 ps at 1 GHz at SS, and hold
-+7.5 ps at FF (run 132).
+mode gave setup +24.7 ps at 850 MHz and +4.4 ps at 1 GHz at SS, and hold
++9.2 ps at FF (run 136).
 
 Timing-annotated runs
 =====================
@@ -296,7 +297,8 @@ Timing-annotated runs
 The hand-off carries the delays of each routed level at the slow and the fast
 corner as SDF files, and two of the project's own checks run the routed
 netlists with them: the chain shift and the memory BIST. The figures below
-come from release 1.5's routed levels in run 134.
+come from release 1.7's routed levels in run 136, and the self-test's from
+release 1.5's in run 134.
 
 The files
 ---------
@@ -383,26 +385,26 @@ Started at time 0, the first edges met the settling logic while every reset
 was asserted, with 932 setup and hold violations in the first 1.2 ns at SS.
 
 ========= ====== ========= ============================================ =====
-Run       Corner Clock     Result in run 134                            Time
+Run       Corner Clock     Result in run 136                            Time
 ========= ====== ========= ============================================ =====
-chains    SS     10 ns     32 chains, 22,176 flops, no violation        89 s
-chains    FF     10 ns     32 chains, 22,176 flops, no violation        82 s
-BIST      SS     1,176 ps  4 passes as expected, no violation           31 s
-BIST      FF     1,176 ps  4 passes as expected, no violation           34 s
-BIST      SS     1,000 ps  4 passes as expected, no violation           32 s
-BIST      FF     1,000 ps  4 passes as expected, no violation           32 s
+chains    SS     10 ns     32 chains, 22,180 flops, no violation        83 s
+chains    FF     10 ns     32 chains, 22,180 flops, no violation        93 s
+BIST      SS     1,176 ps  4 passes as expected, no violation           19 s
+BIST      FF     1,176 ps  4 passes as expected, no violation           23 s
+BIST      SS     1,000 ps  4 passes as expected, no violation           18 s
+BIST      FF     1,000 ps  4 passes as expected, no violation           17 s
 ========= ====== ========= ============================================ =====
 
 Every pass showed the bits of the table in the netlist run above. The times
-are wall-clock times on seven threads, 5 minutes for the six. ``make signoff``
+are wall-clock times on seven threads, about 4 minutes for the six. ``make signoff``
 runs the chains and the 1,176 ps BIST runs with the other own checks, and
 ``make signoff-1ghz`` the 1,000 ps BIST runs.
 
 ================ ============= ============= ================ ===============
 File (SS)        Cells         Paths         Wires            Checks
 ================ ============= ============= ================ ===============
-``dsc_top``      23,285 of     231,458 of    54,940 of        139,724 of
-                 23,287        231,586       55,802           140,022
+``dsc_top``      23,129 of     228,743 of    54,915 of        139,892 of
+                 23,131        228,871       55,745           140,190
 ``dsc_enc``      18,622 of     323,930 of    58,754 of        157,143 of
                  18,626        324,314       59,260           157,995
 ``dsc_fetch``    20,257 of     261,371 of    60,463 of        166,782 of
@@ -411,7 +413,7 @@ File (SS)        Cells         Paths         Wires            Checks
 
 The entries left out are the SRAMs' own, the wires into SRAM and partition
 pins, and wires to output ports of under 0.5 ps, below the runs' resolution
-of 1 ps (180 at the top, 78 in the encoder and 145 in the fetch).
+of 1 ps (148 at the top, 78 in the encoder and 145 in the fetch).
 
 The runs show that every chain shifts and every BIST pass gives its result
 with the routed delays, at both corners and both grades, with no setup or hold

@@ -567,7 +567,8 @@ the required outcome. In the project's simulator at 850 MHz::
 
 On the RTL of commit b9dc9fd that START is aborted and the entry passes. With
 the check of the required outcome the entry passed by hand at both periods in
-both simulators. It has not yet been through a sign-off bench run.
+both simulators, and in the sign-off's bench runs of all six configurations
+in run 136.
 ``start_at_release`` adds 99 us of simulated time at 850 MHz, about 84,000
 cycles, most of them in the six frames that run (seven on release 1.6). It
 places STARTs around the release of ``rst_n`` alone. No run places them edge
@@ -861,7 +862,8 @@ group's field at the top, ``lane_pointer`` twice, ring 6's held flag, the
 four widened enables and the scan slot in the fetch, and the budget gate's
 reset, ``line_open``, ``phase_count``, the packer's ``line`` and
 ``corner_store`` in the encoder. Each has its reason above or in the sections
-below.
+below. Run 136, the draw on release 1.7's RTL and bench, gave run 133's
+scores and the same survivors at every level.
 
 Checks seen to fail on gating
 -----------------------------

@@ -73,3 +73,6 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 134,all,annotated,2026-12-25,,,,,,,"SDF at SS and FF from the routed levels; chains and four BIST passes at 1,176 and 1,000 ps pass with delays, no timing-check violation, 5 min for the six runs"
 135,all,signoff,2026-12-25,,,,,,,"first attempt on commit b961580: record failed at dsc_enc and dsc_fetch on the quiet window's two new bench figures, not yet in runs/signoff.csv; stopped at the top"
 135,all,signoff,2026-12-25,1.1,0.0,4.4,0,0,,"release 1.6 from a clean checkout: SIGNOFF PASS with the release bars at all six configurations, own checks and annotated runs PASS at both grades; GDS equal to release 1.5's but for dates; hand-off check 48 of 48 at both grades"
+136,dsc_top,groute,2026-12-25,0.6,0.0,12.0,0,,,"release 1.7's top from the new RTL (one flop and a gate), layout constraints at 1 GHz"
+136,dsc_top,signoff,2026-12-25,-1.7,-3.1,1.5,0,0,,"sign-off slack at 1 GHz after the ECO rounds: three AXI read inputs short, each behind an HB2 and an HB1 of the shift round, too little hold for the HB2 trim"
+136,all,signoff,2026-12-25,3.3,0.0,1.5,0,0,,"trim round replaces an HB1 with a BUFx2 where hold keeps 12 ps (13 inputs); SIGNOFF PASS at all six configurations with --record, own checks and annotated runs PASS at both grades; top setup +50.7 ps at 850 MHz"

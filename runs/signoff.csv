@@ -71,35 +71,35 @@ dsc_top,bench_peak_pixels_per_cycle,4
 dsc_top,bench_quiet_from_ns,33680.6
 dsc_top,bench_quiet_to_ns,36620.6
 dsc_top,bench_slice_pair_cycles,11938
-dsc_top,busy_logic_energy_nj,4319.51
-dsc_top,cell_area_um2,2914.35
+dsc_top,busy_logic_energy_nj,4324.5
+dsc_top,cell_area_um2,2908.62
 dsc_top,core_area_um2,81972.3
 dsc_top,die_area_um2,83272.6
 dsc_top,excepted_endpoints,348
 dsc_top,exceptions,19
-dsc_top,hold_slack_ns,0.004414
+dsc_top,hold_slack_ns,0.001453
 dsc_top,max_delays_ns,13.528
 dsc_top,period_ns,1.176
-dsc_top,power_mw,154.82
-dsc_top,setup_slack_ns,0.037042
-dsc_top,synth_cells,12387
-dsc_top,timed_endpoints,29504
-dsc_top,wire_length_um,198312
+dsc_top,power_mw,154.906
+dsc_top,setup_slack_ns,0.050679
+dsc_top,synth_cells,12418
+dsc_top,timed_endpoints,29524
+dsc_top,wire_length_um,197996
 dsc_top_1ghz,bench_peak_pixels_per_cycle,4
 dsc_top_1ghz,bench_quiet_from_ns,28640
 dsc_top_1ghz,bench_quiet_to_ns,31140
 dsc_top_1ghz,bench_slice_pair_cycles,11938
-dsc_top_1ghz,busy_logic_energy_nj,4296.72
-dsc_top_1ghz,cell_area_um2,2914.35
+dsc_top_1ghz,busy_logic_energy_nj,4301.7
+dsc_top_1ghz,cell_area_um2,2908.62
 dsc_top_1ghz,core_area_um2,81972.3
 dsc_top_1ghz,die_area_um2,83272.6
 dsc_top_1ghz,excepted_endpoints,348
 dsc_top_1ghz,exceptions,19
-dsc_top_1ghz,hold_slack_ns,0.004414
+dsc_top_1ghz,hold_slack_ns,0.001453
 dsc_top_1ghz,max_delays_ns,13
 dsc_top_1ghz,period_ns,1
-dsc_top_1ghz,power_mw,181.624
-dsc_top_1ghz,setup_slack_ns,0.001113
-dsc_top_1ghz,synth_cells,12387
-dsc_top_1ghz,timed_endpoints,29504
-dsc_top_1ghz,wire_length_um,198312
+dsc_top_1ghz,power_mw,181.725
+dsc_top_1ghz,setup_slack_ns,0.003348
+dsc_top_1ghz,synth_cells,12418
+dsc_top_1ghz,timed_endpoints,29524
+dsc_top_1ghz,wire_length_um,197996
