@@ -19,7 +19,7 @@ Release Commit  Run   Grades         Layout
 1.4     9734dcc 128   850 MHz        new implementation of all three levels, clock gating
 1.5     3cfced5 132   850 MHz, 1 GHz new implementation, one layout for both grades
 1.6     f61a965 135   850 MHz, 1 GHz release 1.5's layout, new bench runs and hand-off views
-1.7     this    136   850 MHz, 1 GHz new implementation of the top, release 1.6's partitions
+1.7     f3b4026 137   850 MHz, 1 GHz new implementation of the top, release 1.6's partitions
 ======= ======= ===== ============== ====================================================
 
 To build a release, check out its commit in a clean checkout and run the
@@ -29,11 +29,13 @@ and every release run used ``THREADS=7``.
 Release 1.7
 ===========
 
-Release 1.7 is this commit. Run 136 built its layout and signed it off on
-one build: ``SIGNOFF PASS`` at ``dsc_enc``, ``dsc_fetch`` and ``dsc_top`` at
-850 MHz, and at ``dsc_enc_1ghz``, ``dsc_fetch_1ghz`` and ``dsc_top_1ghz`` at
-1 GHz, with every own check passing at both grades but the hand-off check,
-which gives 46 of 48 figures.
+Release 1.7 is commit f3b4026, built and signed off by run 137 on one build:
+``SIGNOFF PASS`` at ``dsc_enc``, ``dsc_fetch`` and ``dsc_top`` at 850 MHz, and
+at ``dsc_enc_1ghz``, ``dsc_fetch_1ghz`` and ``dsc_top_1ghz`` at 1 GHz, with
+every own check of both sign-off targets passing. Every figure equals run
+136's, which built the same layout first, and the GDS of each level equals
+run 136's record for record but for the dates. The hand-off check gives 46 of
+48 figures at each grade.
 
 It mends erratum E4. The frame monitor marks a copy request that a core
 reset aborted until the register block drops it, and the settings copy
@@ -56,7 +58,7 @@ hand-off's open timer does not pass, so the hand-off constraints name another
 register there and the hand-off check gives 46 of 48 figures (section
 "Weaknesses and open items").
 
-To build it, run::
+To build it, check out f3b4026 and run::
 
     make -j2 signoff THREADS=7 SIGNOFF_FLAGS=--release
     make signoff-1ghz THREADS=7 SIGNOFF_FLAGS=--release

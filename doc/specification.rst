@@ -44,14 +44,14 @@ Start
 -----
 
 You write the frame registers and rectangles, then write ``CTRL.START``. The
-register block checks the settings. If a frame is running, or the SRAMs
-belong to the memory BIST (``mbist_mode`` at 1), the start is refused and
-``STATUS.START_REFUSED`` is set. If a setting is out of range,
-the start is refused and ``STATUS.CONFIG_ERROR`` is set. Otherwise
-``STATUS.BUSY`` is set and the register block copies the whole set of
-settings to the core over the configuration bus, followed by a start command.
-Register writes that arrive during the copy are held (``s_axil_awready``
-stays low) until it ends. Reads are held in the same way. A frame therefore uses exactly the settings present
+register block checks the settings. If a frame is running, or the SRAMs belong
+to the memory BIST (``mbist_mode`` at 1), the start is refused and
+``STATUS.START_REFUSED`` is set. If a setting is out of range, the start is
+refused and ``STATUS.CONFIG_ERROR`` is set. Otherwise ``STATUS.BUSY`` is set
+and the register block copies the whole set of settings to the core over the
+configuration bus, followed by a start command. Register writes that arrive
+during the copy are held (``s_axil_awready`` stays low) until it ends. Reads
+are held in the same way. A frame therefore uses exactly the settings present
 when it was started, and you can write the next frame's settings at any time
 during a frame.
 
@@ -64,8 +64,9 @@ The settings are valid when all of these hold:
 
 The copy takes 37 ``clk`` cycles from the START decision, and a rise of
 ``dsi_te`` within it is not taken. After the copy the top waits for the first
-rising edge of ``dsi_te`` and then sends the start command. The fetch partition then walks the slice rows,
-once no burst from before a core reset is outstanding.
+rising edge of ``dsi_te`` and then sends the start command. The fetch
+partition then walks the slice rows, once no burst from before a core reset is
+outstanding.
 
 Slice selection
 ---------------
@@ -464,13 +465,13 @@ asserted before the next frame.
 ``mbist_start`` must rise at least one ``scan_clk`` cycle after
 ``mbist_mode``. The start is then registered on ``scan_clk`` at least 15.5 ns
 after the mode's pin changed and passes two ``clk`` flops before it reaches
-the BIST controllers, by which time every collar and the sequencer's mode
-flop hold the new mode. The outcome of an earlier start is undefined: it may
-run or be ignored. ``mbist_mode`` must stay at 1 until ``mbist_done``. A fall during a run
-leaves that run's result undefined. A frame started after
-``mbist_mode`` falls needs no reset. BIST changes no functional register, only
-the SRAMs' contents, and the bench runs such a frame straight after a BIST run
-and compares it with the model bit for bit.
+the BIST controllers, by which time every collar and the sequencer's mode flop
+hold the new mode. The outcome of an earlier start is undefined: it may run or
+be ignored. ``mbist_mode`` must stay at 1 until ``mbist_done``. A fall during
+a run leaves that run's result undefined. A frame started after ``mbist_mode``
+falls needs no reset. BIST changes no functional register, only the SRAMs'
+contents, and the bench runs such a frame straight after a BIST run and
+compares it with the model bit for bit.
 
 Floorplan
 =========
@@ -696,22 +697,22 @@ Type             Cell                     Encoder Fetch   Top, full  Top, small
 gates                                     20      26      21         6
 ================ ======================== ======= ======= ========== ===========
 
-A cluster also holds one scan flop (``SDFHx1_ASAP7_75t_R``, the type of
-almost every register of each level) on each clock that has registers in
-its area: ``clk`` in a partition, and ``clk``, ``reg_clk`` or ``scan_clk`` in
-the top. A clock has registers in the area when at least 100 of them, or a
-quarter of all its registers for a clock with fewer than 400 (``scan_clk``
-has 31), lie within the cluster's reach. A spare flop beside a few stray
-registers of a clock would stretch that clock's tree to reach it. In the
-layout of release 1.7 the top's 19 clusters hold 7 spare flops on ``clk``, 7
-on ``reg_clk`` and 3 on ``scan_clk`` (run 136). The registers take their reset
-through logic, since the platform's scan flops have no reset pin, so the
-spare flops have none either. A spare flop's data input is tied, its scan enable is on
+A cluster also holds one scan flop (``SDFHx1_ASAP7_75t_R``, the type of almost
+every register of each level) on each clock that has registers in its area:
+``clk`` in a partition, and ``clk``, ``reg_clk`` or ``scan_clk`` in the top. A
+clock has registers in the area when at least 100 of them, or a quarter of all
+its registers for a clock with fewer than 400 (``scan_clk`` has 31), lie
+within the cluster's reach. A spare flop beside a few stray registers of a
+clock would stretch that clock's tree to reach it. In the layout of release
+1.7 the top's 19 clusters hold 7 spare flops on ``clk``, 7 on ``reg_clk`` and
+3 on ``scan_clk`` (run 136). The registers take their reset through logic,
+since the platform's scan flops have no reset pin, so the spare flops have
+none either. A spare flop's data input is tied, its scan enable is on
 ``scan_en``, and it is stitched into the level's chains by location like any
-other flop, so a flop that a fix takes stays scanned. It hangs on the
-ungated net of its clock, ahead of every clock gate, so that a fix can use it
-without changing the tree. Its clock pin counts against the insertion-delay
-limit like every flop's.
+other flop, so a flop that a fix takes stays scanned. It hangs on the ungated
+net of its clock, ahead of every clock gate, so that a fix can use it without
+changing the tree. Its clock pin counts against the insertion-delay limit like
+every flop's.
 
 In the top, a cluster where fewer than 300 of the top's cells are within
 reach (in the channels and along the die edge, where the cells are port

@@ -76,3 +76,4 @@ run,level,stage,date,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 136,dsc_top,groute,2026-12-25,0.6,0.0,12.0,0,,,"release 1.7's top from the new RTL (one flop and a gate), layout constraints at 1 GHz"
 136,dsc_top,signoff,2026-12-25,-1.7,-3.1,1.5,0,0,,"sign-off slack at 1 GHz after the ECO rounds: three AXI read inputs short, each behind an HB2 and an HB1 of the shift round, too little hold for the HB2 trim"
 136,all,signoff,2026-12-25,3.3,0.0,1.5,0,0,,"trim round replaces an HB1 with a BUFx2 where hold keeps 12 ps (13 inputs); SIGNOFF PASS at all six configurations with --record, own checks and annotated runs PASS at both grades; top setup +50.7 ps at 850 MHz"
+137,all,signoff,2026-12-26,3.3,0.0,1.5,0,0,,"release 1.7 from a clean checkout: SIGNOFF PASS with the release bars at all six configurations, own checks and annotated runs PASS at both grades, every figure equal to run 136's; GDS equal to run 136's but for dates; hand-off check 46 of 48 at both grades"
