@@ -351,23 +351,24 @@ Figures across releases
 =======================
 
 The top level's sign-off figures at 850 MHz, and the hand-off check, by
-release. For releases 1.1 and 1.3 the top is the ECO'd top.
+release. For releases 1.1 and 1.3 the top is the ECO'd top. Release 1.6's
+figures are release 1.5's.
 
-=============================== ======== ======== ======== ======== ============ ==============
-Figure                          1.0      1.1      1.2      1.3      1.4          1.5
-=============================== ======== ======== ======== ======== ============ ==============
-Run                             111      114      121      123      128          132
-Top setup at SS                 +53.7 ps +53.7 ps +49.1 ps +28.0 ps +11.5 ps     +37.0 ps
-                                                                                 (1 GHz +1.1)
-Top hold at FF                  +13.9 ps +13.9 ps +16.6 ps +16.6 ps +16.7 ps     +4.4 ps
-Top static drop                 2.32%    2.32%    2.32%    2.32%    2.15%        1.41%
-                                                                                 (1 GHz 1.66%)
-Block power at TT, workload     170.7 mW 170.7 mW 170.7 mW 170.7 mW 154.9 mW     154.8 mW
-                                                                                 (1 GHz 181.6)
-Latest ``clk`` pin, flat at SS  580.2 ps 586.1 ps 540.4 ps 540.4 ps 570.0 ps     590.1 ps
-Hand-off figures within 2.0 ps  48 of 48 42 of 48 48 of 48 48 of 48 39, then 48  32, then 48
+=============================== ======== ======== ======== ======== ============ ============== ==============
+Figure                          1.0      1.1      1.2      1.3      1.4          1.5            1.7
+=============================== ======== ======== ======== ======== ============ ============== ==============
+Run                             111      114      121      123      128          132            137
+Top setup at SS                 +53.7 ps +53.7 ps +49.1 ps +28.0 ps +11.5 ps     +37.0 ps       +50.7 ps
+                                                                                 (1 GHz +1.1)   (1 GHz +3.3)
+Top hold at FF                  +13.9 ps +13.9 ps +16.6 ps +16.6 ps +16.7 ps     +4.4 ps        +1.5 ps
+Top static drop                 2.32%    2.32%    2.32%    2.32%    2.15%        1.41%          1.41%
+                                                                                 (1 GHz 1.66%)  (1 GHz 1.66%)
+Block power at TT, workload     170.7 mW 170.7 mW 170.7 mW 170.7 mW 154.9 mW     154.8 mW       154.9 mW
+                                                                                 (1 GHz 181.6)  (1 GHz 181.7)
+Latest ``clk`` pin, flat at SS  580.2 ps 586.1 ps 540.4 ps 540.4 ps 570.0 ps     590.1 ps       588.0 ps
+Hand-off figures within 2.0 ps  48 of 48 42 of 48 48 of 48 48 of 48 39, then 48  32, then 48    46 of 48
                                                                     of 48        of 48
-=============================== ======== ======== ======== ======== ============ ==============
+=============================== ======== ======== ======== ======== ============ ============== ==============
 
 Release 1.1's hand-off figure is run 115's, and "then" gives the figure on
 the release build after the hand-off fix that followed the release.

@@ -1,6 +1,6 @@
-===========================================================
+==================================================================
 Run 136: release 1.7's top, a new layout signed off at both grades
-===========================================================
+==================================================================
 
 Release 1.7 changes the top's logic (commit b9dc9fd). A START decided on the
 first ``reg_clk`` edge after ``rst_n``'s release was both aborted and run:
