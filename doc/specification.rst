@@ -62,7 +62,7 @@ The settings are valid when all of these hold:
 * base address and stride multiples of 16 bytes,
 * stride at least 1,440 bytes times the slice columns.
 
-The copy takes 37 ``clk`` cycles from the START decision, and a rise of
+The copy takes 38 ``clk`` cycles from the START decision, and a rise of
 ``dsi_te`` within it is not taken. After the copy the top waits for the first
 rising edge of ``dsi_te`` and then sends the start command. The fetch
 partition then walks the slice rows, once no burst from before a core reset is
@@ -86,8 +86,9 @@ has delivered the last pixel of its previous pair. The fetch walks the slice
 rows from the tearing-effect edge, 2 ``clk`` cycles for each row without a
 touched slice. A frame with no touched slice is done within 2 ``clk`` cycles a
 slice row plus 60 ``clk`` cycles after the tearing-effect edge. The first
-address of a frame is offered within 2 ``clk`` cycles for each slice row above
-its first touched slice plus 30 ``clk`` cycles after the edge.
+address of a frame is offered within 2 ``clk`` cycles for each slice row up to
+and including the row of its second touched slice (every slice row when it
+touches one slice) plus 30 ``clk`` cycles after the edge.
 
 Memory layout
 -------------
